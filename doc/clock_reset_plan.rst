@@ -282,10 +282,11 @@ No. From             To               Signals                              Synch
                                       clear of a FIFO's write ready        the clear ends
 29  system           hit gearing n,   system reset of the dividers of the  none, a divider released late only   none
                      RGMII receive    clock monitors                       delays its first toggle
-30  system PLL lock  system           system PLL not locked, as the reset  none, asserted and released with the none
-                                      of the hold-over supervisor and the  lock
-                                      reference select, and as the reset
-                                      and request of the start sequencers
+30  system PLL lock  system           system PLL not locked, as the        reset synchronizer, two flops, which none
+                                      configuration reset of the hold-over are the reset of the hold-over
+                                      supervisor and the reference select, supervisor, the reference select and
+                                      and as the reset and request of the  the start sequencers, and part of
+                                      start sequencers                     their request
 31  system           RGMII transmit   system reset of the rgmii_txc        none, one PLL makes both clocks, and none
                                       ODDRX1F                              a late release only delays the first
                                                                            clock edge
@@ -307,14 +308,16 @@ edge clock start (8 system cycles), and STOP and both resets must reach their
 cells within it. A reset synchronizer and an input taken from a pin or a PLL
 need no bound.
 
-Some synchronizer inputs are not flops, and verification must allow for
-them. The lanes aligned signal of crossings 2 and 17 is decoded from the
-state of each lane and ANDed over both lanes, so a state change can pass a
-short pulse to the first flop. The configuration reset of crossing 30 is the
-inverted system PLL lock, and it is released without a synchronizer. The
-start sequencers also take the inverted lock as part of their request, on
-the data inputs of their flops, so at the rise of the lock both the reset
-and the request of a sequencer end asynchronously.
+Every data crossing leaves from one flop of its source clock, so no decode
+can pass a short pulse to a first flop. The lanes aligned signal of
+crossings 2 and 17 is the AND of both lanes' lock registered once in the
+hit gearing domain, and the bank clear and link lost copies of crossing 16
+are registered in the engine domain. The netlist scan fails on a data input
+that takes more than one flop of another clock. Resets are excepted, because
+an OR of asynchronous reset requests is released through a synchronizer.
+The configuration reset of crossing 30 is set by a loss of the system PLL
+lock and released through two system flops, which also form the start
+sequencers' request, so a sequencer leaves its reset on a system clock edge.
 
 Counter events cross as 4-bit Gray counts and never as one toggle per event.
 A source may give one event per cycle of its own clock (a link sending

@@ -143,12 +143,18 @@ def port_name(cell_type, pin):
     return "LSR" if cell_type == "TRELLIS_FF" and pin == "LSR" else pin
 
 
-def scan(netlist, table):
+def scan(netlist, table, decoded=None):
+    """Listed crossings by row and unlisted ones. A data input that takes more
+    than one launching cell of other clocks is a decode that can glitch into
+    its synchronizer, and is added to decoded when a list is given."""
     matched, unlisted = collections.Counter(), []
     for cell, pin, (domain, clock) in netlist.endpoints():
-        for source_domain, source_clock, source in sorted(netlist.sources(netlist.cells[cell]["connections"][pin])):
-            if source_clock == clock:
-                continue
+        crossing = [source for source in sorted(netlist.sources(netlist.cells[cell]["connections"][pin]))
+                    if source[1] != clock]
+        if decoded is not None and len(crossing) > 1 and port_name(netlist.cells[cell]["type"], pin) != "LSR":
+            end = netlist.key(cell).replace(cell, f"{cell}.{pin}", 1)
+            decoded.append((end, [netlist.key(source) for _, _, source in crossing]))
+        for source_domain, source_clock, source in crossing:
             entry = match_crossing(table, source_domain, domain, netlist.key(source), netlist.key(cell),
                                    port_name(netlist.cells[cell]["type"], pin))
             if entry:
@@ -167,7 +173,8 @@ def main():
 
     try:
         table = load_crossings()
-        matched, unlisted = scan(Netlist(args.netlist, args.top), table)
+        decoded = []
+        matched, unlisted = scan(Netlist(args.netlist, args.top), table, decoded)
     except (ReportError, KeyError, ValueError, OSError) as error:
         print(f"crossing_scan: {error}", file=sys.stderr)
         return 1
@@ -177,10 +184,12 @@ def main():
         print(f"{row:>4} {matched[row]:6d}")
     for source_domain, domain, source, end in unlisted:
         print(f"unlisted {source_domain} -> {domain}: {source} -> {end}")
+    for end, sources in decoded:
+        print(f"decoded {end} from {len(sources)} cells: {', '.join(sources)}")
     if not matched:
         print("crossing_scan: no crossing found", file=sys.stderr)
         return 1
-    return 1 if unlisted else 0
+    return 1 if unlisted or decoded else 0
 
 
 if __name__ == "__main__":

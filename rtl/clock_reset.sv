@@ -258,7 +258,16 @@ module clock_reset #(
     .CLKINTFB     ()
   );
 
-  assign configuration_reset = !system_pll_lock;
+  // The configuration reset is set at once by a loss of the system PLL lock
+  // and released through two system flops, so the hold-over and the start
+  // sequencers leave it on a system clock edge.
+  logic [1:0] configuration_sync;
+
+  always_ff @(posedge system_clk or negedge system_pll_lock)
+    if (!system_pll_lock) configuration_sync <= '1;
+    else                  configuration_sync <= {configuration_sync[0], 1'b0};
+
+  assign configuration_reset = configuration_sync[1];
 
   bunch_holdover #(
     .WINDOW        (HOLDOVER_WINDOW),
@@ -293,7 +302,7 @@ module clock_reset #(
   assign system_reset_in = !system_pll_lock || system_reset_request;
   assign bunch_reset_in  = domain_hold || bunch_reset_request;
   assign engine_reset_in = domain_hold || engine_reset_request;
-  assign hit_reset_in    = {3{!system_pll_lock}} | ~hit_clock_present | link_reset_request;
+  assign hit_reset_in    = {3{configuration_reset}} | ~hit_clock_present | link_reset_request;
   assign rgmii_reset_in  = !system_pll_lock || !rgmii_clock_present || rgmii_reset_request;
 
   // ==========================================================================

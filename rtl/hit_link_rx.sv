@@ -231,8 +231,13 @@ module hit_link_rx
   // Status
   // ==========================================================================
 
-  assign aligned = &lane_aligned;
   assign events  = {fifo_drop, word_partial, word_violation};
+
+  // aligned crosses to the engine and system clocks, so it leaves from one
+  // flop and no decode of the lane states can glitch into a synchronizer.
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) aligned <= 1'b0;
+    else          aligned <= &lane_aligned;
 
   always_ff @(posedge sclk or posedge sclk_rst) begin
     if (sclk_rst) begin

@@ -111,15 +111,28 @@ module net_readout #(
   // ==========================================================================
 
   logic [31:0] buffer [512];
-  logic        write_enable;
-  logic [8:0]  write_address;
-  logic [31:0] write_data;
+  logic        write_enable, write_enable_q;
+  logic [8:0]  write_address, write_address_q;
+  logic [31:0] write_data, write_data_q;
   logic [31:0] buffer_out, buffer_out_q;
   logic [1:0]  byte_select, byte_select_q;
 
+  // The write port is registered once, so the header fill ends in flops and
+  // not at the block RAM inputs. The last word is written in the cycle that
+  // raises frame_valid, and the transmitter reads no payload word before
+  // it has sent the frame headers.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_enable_q <= 1'b0;
+    else     write_enable_q <= write_enable;
+
   always_ff @(posedge clk) begin
-    if (write_enable)
-      buffer[write_address] <= write_data;
+    write_address_q <= write_address;
+    write_data_q    <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable_q)
+      buffer[write_address_q] <= write_data_q;
     buffer_out <= buffer[read_address[10:2]];
   end
 

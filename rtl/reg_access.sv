@@ -158,6 +158,7 @@ module reg_access #(
   logic [1:0] lk_wait;
   logic       lk_move;
   logic       ex_done;
+  logic [8:0] st_left;
   logic       tx_done;
   logic       flush;
   logic       armed;
@@ -317,6 +318,7 @@ module reg_access #(
   logic [ENTRIES-1:0][7:0]  entry_opcode;
   logic [ENTRIES-1:0][2:0]  entry_status;
   logic [ENTRIES-1:0][6:0]  entry_words;
+  logic [ENTRIES-1:0][8:0]  entry_left;
   logic [ENTRIES-1:0][1:0]  entry_age;
   logic [ENTRIES-1:0][2:0]  entry_rank;
 
@@ -506,6 +508,7 @@ module reg_access #(
       entry_opcode <= '0;
       entry_status <= '0;
       entry_words  <= '0;
+      entry_left   <= {ENTRIES{9'd15}};
       entry_age    <= '0;
       for (int e = 0; e < ENTRIES; e++)
         entry_rank[e] <= 3'(e);
@@ -533,6 +536,7 @@ module reg_access #(
         entry_opcode[st.entry] <= st.opcode;
         entry_status[st.entry] <= st.status;
         entry_words[st.entry]  <= st.words;
+        entry_left[st.entry]   <= st_left;
       end
 
       if (tx_done && (tx.action == ACT_EXECUTE || tx.action == ACT_REPLAY))
@@ -796,6 +800,7 @@ module reg_access #(
     if (rst) begin
       st_valid <= 1'b0;
       st       <= '0;
+      st_left  <= '0;
       armed    <= 1'b0;
     end else begin
       if (st_valid && !tx_valid)
@@ -803,6 +808,7 @@ module reg_access #(
       if (ex_done) begin
         st_valid <= 1'b1;
         st       <= ex;
+        st_left  <= 9'd15 + {ex.words, 2'b00};
       end
       if (flush)
         armed <= 1'b1;
@@ -893,14 +899,14 @@ module reg_access #(
         slot_read_index <= '0;
         tx_word         <= {VERSION, st.opcode | 8'h80, st.id};
         tx_length       <= 9'd16 + {st.words, 2'b00};
-        tx_left         <= 9'd15 + {st.words, 2'b00};
+        tx_left         <= st_left;
         if (st.action == ACT_REPLAY) begin
           tx.opcode <= entry_opcode[st.entry];
           tx.status <= entry_status[st.entry];
           tx.words  <= entry_words[st.entry];
           tx_word   <= {VERSION, entry_opcode[st.entry] | 8'h80, st.id};
           tx_length <= 9'd16 + {entry_words[st.entry], 2'b00};
-          tx_left   <= 9'd15 + {entry_words[st.entry], 2'b00};
+          tx_left   <= entry_left[st.entry];
         end
       end
     end

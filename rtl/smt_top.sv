@@ -161,7 +161,7 @@ module smt_top
     .engines_ready        (engines_ready),
     .bank_clear           (bank_clear),
     .link_aligned         (link_aligned),
-    .link_lost            (link_lost),
+    .link_lost            (link_lost_status),
     .domain_reset         ({rgmii_rx_rst, hit_rst, bunch_rst, engine_rst}),
     .bunch_clk            (bunch_gear_clk),
     .bunch_events         (bunch_pulse),
@@ -378,7 +378,18 @@ module smt_top
     .engines_ready       (engines_ready)
   );
 
-  assign bank_clear = !engine_rst && !engines_ready;
+  // The status copies cross to the system clock, so each leaves from one
+  // engine flop and no decode can glitch into a synchronizer.
+  logic [2:0] link_lost_status;
+
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) begin
+      bank_clear       <= 1'b0;
+      link_lost_status <= '1;
+    end else begin
+      bank_clear       <= !engines_ready;
+      link_lost_status <= link_lost;
+    end
 
   logic seeds_lost_reset;
 

@@ -72,3 +72,22 @@ def test_registered_multiplier_fails(tmp_path):
         json.dump(design, handle)
     with pytest.raises(report.ReportError, match="does not model"):
         crossing_scan.Netlist(path, "smt_top")
+
+
+# Two system flops decoded by one LUT into the first flop of a listed crossing
+def test_decoded_crossing_fails_the_scan(tmp_path, capsys, monkeypatch):
+    path = netlist(tmp_path, "engine_copy.update_sync_TRELLIS_FF_Q")
+    design = json.loads(open(path).read())
+    cells = design["modules"]["smt_top"]["cells"]
+    cells["engine_copy.update_state_TRELLIS_FF_Q"] = flop(2, "0", 7)
+    cells["engine_copy.update_LUT4_Z"]["connections"]["B"] = [7]
+    with open(path, "w") as handle:
+        json.dump(design, handle)
+    decoded = []
+    matched, unlisted = crossing_scan.scan(crossing_scan.Netlist(path, "smt_top"), report.load_crossings(), decoded)
+    assert matched["10"] == 2 and not unlisted
+    assert decoded == [("engine_copy.update_sync_TRELLIS_FF_Q.DI",
+                        ["engine_copy.update_state_TRELLIS_FF_Q", "engine_copy.update_toggle_TRELLIS_FF_Q"])]
+    monkeypatch.setattr(sys, "argv", ["crossing_scan.py", path])
+    assert crossing_scan.main() == 1
+    assert "decoded engine_copy.update_sync_TRELLIS_FF_Q.DI from 2 cells" in capsys.readouterr().out
