@@ -193,7 +193,9 @@ PNR_THREADS ?= 1
 # router1 routed the placement of run 10's floorplan.
 PNR_ROUTER  ?= router1
 # A run that has not finished by then is stopped and reported as failed.
-PNR_TIMEOUT ?= 7200
+# router1 took up to 62 minutes on the seeds of run 16 that finished, and
+# seed 37 was still routing after 78 minutes.
+PNR_TIMEOUT ?= 10800
 FLOORPLAN := flow/floorplan.py
 PNR_KEY   := $(call key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_FLAGS) --placer static --router $(PNR_ROUTER))
 PNR_DIR   := $(BUILD)/pnr/$(PNR_KEY)

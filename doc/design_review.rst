@@ -430,19 +430,24 @@ The rows below were found after the plan was built and run.
        scan in make full
    * - C13
      - Minor
-     - Lanes aligned reaches its synchronizers (crossings 2 and 17) from a
-       decode of two lane states, so a glitch can be sampled.
-     - None yet. Register the aligned output in the hit gearing domain.
-     - open, found after the RTL of release 1.0 was fixed for its
-       full-size runs
+     - Lanes aligned reached its synchronizers (crossings 2 and 17) from a
+       decode of two lane states, so a glitch could be sampled. The scan
+       below found the same on crossing 16, where the bank clear was
+       decoded from the engine reset and the engines' ready, and link lost
+       from eight flops of the link's clock watch.
+     - Lanes aligned is registered in the hit gearing domain, and the bank
+       clear and link lost status copies in the engine domain. The netlist
+       scan fails on a data crossing input that takes more than one flop of
+       another clock, which it did on the netlist of commit ``9694304``.
+     - ``tests/test_crossing_scan.py``, crossing-scan in CI and make full
    * - C14
      - Minor
-     - The configuration reset, the inverted system PLL lock, is released
-       without a synchronizer, and the start sequencers take it on their
+     - The configuration reset, the inverted system PLL lock, was released
+       without a synchronizer, and the start sequencers took it on their
        data inputs as well.
-     - None yet. Release it through two system flops.
-     - open, found after the RTL of release 1.0 was fixed for its
-       full-size runs
+     - The reset is set by the lock's loss and released through two system
+       flops, which are also the sequencers' request.
+     - ``tb_clock_reset``, crossing-scan (crossing 30)
    * - C15
      - Major
      - The testbench host took TXD at the exact TXC edges and drove RXD

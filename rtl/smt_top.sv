@@ -116,7 +116,7 @@ module smt_top
   logic [11:0]       bunch_orbit;
   logic [3:0]        status_led;
   logic [2:0]        link_aligned;
-  logic [2:0]        link_lost;
+  logic [2:0]        link_lost, link_lost_status;
 
   logic              reg_valid, reg_write;
   logic [15:0]       reg_address, check_address;
@@ -380,8 +380,6 @@ module smt_top
 
   // The status copies cross to the system clock, so each leaves from one
   // engine flop and no decode can glitch into a synchronizer.
-  logic [2:0] link_lost_status;
-
   always_ff @(posedge engine_clk or posedge engine_rst)
     if (engine_rst) begin
       bank_clear       <= 1'b0;

@@ -180,10 +180,7 @@ run, or open with its reason (`doc/design_review.rst`).
 - **Clock crossings are bounded through the worst path of each clock pair.**
   nextpnr-ecp5 reports one path per pair, so most crossings have no routed
   path of their own, and their bounds hold only to within the spread of
-  clock arrival. Lanes aligned reaches its synchronizers from a decode of
-  two lane states (review row C13), the configuration reset is released
-  without a synchronizer (C14), and the `rgmii_txc` output cell reset has
-  no bound. The crossing table matches some flops by their RTL line, which
+  clock arrival. The `rgmii_txc` output cell reset has no bound. The crossing table matches some flops by their RTL line, which
   an edit of that line breaks until the table is updated.
 - **Seed stamp correction.** The stamp corrects the tap difference of the
   bunch lanes rounded to whole bits, which is exact only when both lanes
