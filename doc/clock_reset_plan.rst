@@ -528,7 +528,7 @@ pins of all four edge clocks (``tb/top/edge_start_check.sv``). It fails a
 case when a CLKDIVF RST or DDR cell RST falls while its STOP is low, or when
 an edge clock is never started. The clock unit testbench
 (``tb/unit/tb_clock_reset.sv``) runs the starts through a forwarded clock
-loss and a link reset request.
+loss, a link reset request and a loss of the system PLL lock.
 
 The engine reset is released when the hold-over reaches Normal, and the
 bunch gearing reset 0.5 µs later, after the start. A reset request of the

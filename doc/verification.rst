@@ -309,6 +309,15 @@ gearing reset at the ports of ``clock_reset``. The gearing reset must fall on
 the third gearing clock edge after cycle 63 begins, where the sequencer ends
 its hold.
 
+The same testbench checks the configuration reset against the system PLL
+lock, after power-up and after a loss of the lock made by stopping the
+oscillator. The reset must be set whenever the lock is low, apart from a
+change within one time step, and must fall on the second rising system clock
+edge after the lock rises. The PLL model raises its lock in the time step of
+a system clock edge at power-up, and that edge may then count as the first.
+The oscillator returns 250 ppm slow, so the second lock rises between edges
+and only the second edge is accepted. A run without a release fails.
+
 The lane unit testbench counts the blocks of the loss monitor from the lock
 comma, the last character given before ``aligned`` rises, as character 0. It
 places K28.0 violations so that 3 + 1 and 1 + 3 across a block boundary keep

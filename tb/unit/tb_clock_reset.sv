@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tb_clock_reset.sv  Edge clock starts after power-up and clock loss
+// tb_clock_reset.sv  Edge clock starts and configuration reset release
 // ----------------------------------------------------------------------------
 `timescale 1ps/1ps
 
@@ -146,6 +146,107 @@ module start_timing #(
 
 endmodule
 
+// ============================================================================
+// Configuration reset release
+// ============================================================================
+
+module configuration_release #(
+  parameter int RELEASE_EDGE = 2
+) (
+  input wire system_clk,
+  input wire lock,
+  input wire reset
+);
+
+  int      releases  = 0;
+  int      tied      = 0;
+  int      errors    = 0;
+  int      edges     = 0;
+  bit      lock_on_edge;
+  realtime lock_rise = 0.0;
+  realtime last_edge = -1.0;
+  realtime low_since = 0.0;
+  logic    low_level;
+
+  // ---- set while unlocked ------------------------------------------------------
+  // The lock starts low and gives no fall to set the reset, so both simulators
+  // leave it unknown or low until the first system clock edge sets it. The
+  // check starts at that edge. The lock and the set may change in either
+  // order within one time step, so only a reset that stays low or unknown
+  // past its time step is counted.
+  initial begin
+    @(posedge system_clk);
+    forever begin
+      wait (lock === 1'b0 && reset !== 1'b1);
+      low_since = $realtime;
+      low_level = reset;
+      wait (lock !== 1'b0 || reset === 1'b1);
+      if ($realtime > low_since) begin
+        $display("ERROR configuration reset %b from %0.0f ps to %0.0f ps with the system PLL unlocked",
+                 low_level, low_since, $realtime);
+        errors++;
+      end
+    end
+  end
+
+  // ---- system edges after the lock rise ---------------------------------------
+  // The PLL model raises LOCK in the time step of an aligned output edge, and
+  // whether the first flop takes the lock on that edge is a zero-time race.
+  // Such an edge may count as the first one, so the fall may come one edge
+  // early. A lock rise between edges leaves no choice.
+  always @(posedge lock) begin
+    lock_rise    = $realtime;
+    lock_on_edge = (last_edge == $realtime);
+    edges        = 0;
+  end
+
+  always @(posedge system_clk) begin
+    if ($realtime == lock_rise)
+      lock_on_edge = 1'b1;
+    else if (lock === 1'b1)
+      edges++;
+    last_edge = $realtime;
+  end
+
+  // ---- release -----------------------------------------------------------------
+  always @(negedge reset) begin
+    if (lock !== 1'b1) begin
+      $display("ERROR configuration reset fell at %0.0f ps with the system PLL unlocked", $realtime);
+      errors++;
+    end else if ($realtime != last_edge) begin
+      $display("ERROR configuration reset fell at %0.0f ps, %0.0f ps after a rising system clock edge",
+               $realtime, $realtime - last_edge);
+      errors++;
+    end else if (edges != RELEASE_EDGE && !(lock_on_edge && edges == RELEASE_EDGE - 1)) begin
+      if (lock_on_edge)
+        $display("ERROR configuration reset fell on system clock edge %0d after a lock rise on an edge, expected %0d or %0d",
+                 edges, RELEASE_EDGE - 1, RELEASE_EDGE);
+      else
+        $display("ERROR configuration reset fell on system clock edge %0d after the lock rose, expected %0d",
+                 edges, RELEASE_EDGE);
+      errors++;
+    end
+    releases++;
+    if (lock_on_edge)
+      tied++;
+  end
+
+  function automatic int finish();
+    if (lock === 1'b0 && reset !== 1'b1 && $realtime > low_since) begin
+      $display("ERROR configuration reset %b at the end with the system PLL unlocked", reset);
+      errors++;
+    end
+    $display("configuration reset releases: %0d, %0d with the lock on a system clock edge, %0d errors",
+             releases, tied, errors);
+    if (releases == 0) begin
+      $display("FAIL configuration reset never released");
+      return errors + 1;
+    end
+    return errors;
+  endfunction
+
+endmodule
+
 module tb_clock_reset;
 
   localparam realtime OSC_HALF_PS   = 4000.0;
@@ -156,6 +257,7 @@ module tb_clock_reset;
   localparam realtime RETURN_LIMIT  = 40.0e6;
 
   logic       osc_125   = 1'b0;
+  logic       osc_on    = 1'b1;
   logic       bunch_clk = 1'b0;
   logic       rgmii_rxc = 1'b0;
   logic [2:0] hit_clk   = '0;
@@ -179,7 +281,9 @@ module tb_clock_reset;
   // Clocks
   // ==========================================================================
 
-  always #(OSC_HALF_PS)   osc_125   = !osc_125;
+  realtime osc_half_ps = OSC_HALF_PS;
+
+  always #(osc_half_ps)   osc_125   = osc_on && !osc_125;
   always #(BUNCH_HALF_PS) bunch_clk = !bunch_clk;
   always #(RXC_HALF_PS)   rgmii_rxc = !rgmii_rxc;
 
@@ -246,6 +350,12 @@ module tb_clock_reset;
 
   edge_start_check #(.NAME ("hit edge clock 2")) link2_start (
     .stop (dut.hit2_edge_sync.STOP), .divider_reset (dut.hit2_divider.RST), .cell_reset (hit_ddr_rst[2])
+  );
+
+  configuration_release configuration (
+    .system_clk (system_clk),
+    .lock       (dut.system_pll_lock),
+    .reset      (dut.configuration_reset)
   );
 
   // ==========================================================================
@@ -413,16 +523,34 @@ module tb_clock_reset;
     bunch_reset_request = 1'b0;
     `WAIT_FOR("bunch gearing out of reset", RETURN_LIMIT, !bunch_rst)
     expect_starts("bunch gearing reset request", 1, 0, 0, 0);
+
+    // ---- system PLL lock lost and regained -------------------------------------
+    // The oscillator returns 250 ppm slow. The VCO steps of the PLL model are
+    // rounded to the picosecond, so the new lock rises apart from a system
+    // clock edge and only one release edge is allowed.
+    note_starts();
+    osc_on = 1'b0;
+    `WAIT_FOR("system PLL lock lost", LOSS_LIMIT, !dut.system_pll_lock)
+    `WAIT_FOR("every domain in reset", LOSS_LIMIT, bunch_rst && engine_rst && hit_rst == 3'b111)
+    #(0.1e6);
+    osc_half_ps = OSC_HALF_PS + 1.0;
+    osc_on      = 1'b1;
+    `WAIT_FOR("system PLL lock regained", RETURN_LIMIT, dut.system_pll_lock)
+    `WAIT_FOR("every domain out of reset after the relock", START_LIMIT,
+              !bunch_rst && !engine_rst && hit_rst == 3'b000)
+    expect_starts("system PLL relock", 1, 1, 1, 1);
     repeat (4) @(posedge system_clk);
 
     // ---- result -------------------------------------------------------------------
     errors += bunch_start.finish() + link0_start.finish() + link1_start.finish() + link2_start.finish();
     errors += bunch_timing.finish() + link0_timing.finish() + link1_timing.finish() + link2_timing.finish();
+    errors += configuration.finish();
     if (errors != 0)
       $fatal(1, "FAIL tb_clock_reset: %0d errors", errors);
-    $display("PASS tb_clock_reset: %0d, %0d, %0d and %0d edge clock starts in order, %0d timed to the cycle",
+    $display("PASS tb_clock_reset: %0d, %0d, %0d and %0d edge clock starts in order, %0d timed to the cycle, %0d configuration reset releases on system edge %0d after the lock (%0d with the lock on an edge)",
              bunch_start.starts, link0_start.starts, link1_start.starts, link2_start.starts,
-             bunch_timing.timed + link0_timing.timed + link1_timing.timed + link2_timing.timed);
+             bunch_timing.timed + link0_timing.timed + link1_timing.timed + link2_timing.timed,
+             configuration.releases, configuration.RELEASE_EDGE, configuration.tied);
     $finish;
   end
 
