@@ -154,7 +154,7 @@ stage, which also catches an I/O register that nextpnr cannot pack.
 
 ``make full`` runs nextpnr-ecp5 with ``--placer static`` on four seeds in
 parallel (``PNR_JOBS``, default 4), each with one thread (``PNR_THREADS``) and
-a limit of two hours (``PNR_TIMEOUT``), after which the run is stopped and
+a limit of three hours (``PNR_TIMEOUT``), after which the run is stopped and
 reported as failed. Before placement nextpnr runs ``flow/floorplan.py``, which
 keeps the fabric cells of each hit link receiver next to its bank and the
 bunch timing unit next to bank 3, and fixes most block RAMs and multipliers

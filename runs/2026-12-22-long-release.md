@@ -50,3 +50,25 @@ The forwarded clock of a hit link is never stopped in these runs. The comma
 gaps of the worst-case run are shorter than the 65 characters that the bound
 allows, and only link 1 is made absent. The seed and timing lanes keep an
 ideal eye in every run.
+
+## Repeat on commit `a72a663`
+
+The four runs were repeated with `make long-runs` on commit `a72a663`,
+which registers the lanes aligned, bank clear and link lost crossings, the
+configuration reset release, the readout framer's write port and the
+register access response length.
+
+```
+long_rates: 264 passed, 0 failed, 79 s
+long_link_loss: 31 passed, 0 failed, 60 s
+long_bunch_loss: 285 passed, 0 failed, 114 s
+long_realign_worst: 16 passed, 0 failed, 128 s
+```
+
+Every slot of the recovery table is the same as above: the first word of
+link 1 at slots 24,351 and 26,181 (7.8 and 140.8 µs), the engine reset
+released at slot 32,342, the bunch lanes aligned at 32,592 and the first
+candidate on a valid count at 36,136 (119.5 µs). The record FIFO of
+`long_rates` again peaks at 54 of 512 words. The one-cycle later lanes
+aligned flag reaches the engine within the same slot.
+
