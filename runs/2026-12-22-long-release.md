@@ -69,6 +69,6 @@ Every slot of the recovery table is the same as above: the first word of
 link 1 at slots 24,351 and 26,181 (7.8 and 140.8 µs), the engine reset
 released at slot 32,342, the bunch lanes aligned at 32,592 and the first
 candidate on a valid count at 36,136 (119.5 µs). The record FIFO of
-`long_rates` again peaks at 54 of 512 words. The one-cycle later lanes
-aligned flag reaches the engine within the same slot.
+`long_rates` again peaks at 54 of 512 words. The lanes aligned flag, now
+one hit gearing cycle later, changes no slot of the recovery table.
 
