@@ -169,11 +169,17 @@ module net_readout #(
   logic [16:0] queue_full_next;
   logic        flag_lost, flag_late;
 
+  // The header words and the buffer limit are decoded one word ahead, so the
+  // fill starts at flops. at_word is one-hot for words 0 to 3, and in_range
+  // is word_index below MAX_WORDS.
+  logic [3:0]  at_word;
+  logic        in_range;
+
   assign record_ready    = state == COPY;
   assign flag_lost       = bunch_lost || lost_since_sent;
   assign flag_late       = lock_late || late_since_sent;
   assign queue_full_next = {1'b0, queue_full_sum} + {5'd0, word[23:12]};
-  assign capture         = (word_valid && word_index == 9'd1) || (state == STATUS && status_word == 2'd1);
+  assign capture         = (word_valid && at_word[1]) || (state == STATUS && status_word == 2'd1);
 
   always_comb begin
     write_enable  = 1'b0;
@@ -188,14 +194,11 @@ module net_readout #(
         2'd2:    write_data = {sequence_number, 16'd4};
         default: write_data = {loss_count, queue_full_sum};
       endcase
-    end else if (word_valid && word_index < 9'(MAX_WORDS)) begin
+    end else if (word_valid && in_range) begin
       write_enable = 1'b1;
-      case (word_index)
-        9'd1:    write_data = {flag_lost, word[30:25], flag_late, word[23:0]};
-        9'd2:    write_data = {sequence_number, word[15:0]};
-        9'd3:    write_data = {loss_count, queue_full_sum};
-        default: write_data = word;
-      endcase
+      if (at_word[1])      write_data = {flag_lost, word[30:25], flag_late, word[23:0]};
+      else if (at_word[2]) write_data = {sequence_number, word[15:0]};
+      else if (at_word[3]) write_data = {loss_count, queue_full_sum};
     end
   end
 
@@ -206,6 +209,8 @@ module net_readout #(
       word_last      <= 1'b0;
       word           <= '0;
       word_index     <= '0;
+      at_word        <= 4'b0001;
+      in_range       <= 1'b1;
       word_count     <= '0;
       sequence_number       <= '0;
       queue_full_sum <= '0;
@@ -221,16 +226,21 @@ module net_readout #(
         if (word_count != '1)
           word_count <= word_count + 10'd1;
       end
-      if (word_valid && word_index != '1)
+      if (word_valid && word_index != '1) begin
         word_index <= word_index + 9'd1;
+        at_word    <= {at_word[2:0], 1'b0};
+        in_range   <= word_index < 9'(MAX_WORDS - 1);
+      end
 
       // bit 30 of word 1 is flag 6, bit 29 flag 5 (queue full)
-      if (word_valid && word_index == 9'd1 && word[29])
+      if (word_valid && at_word[1] && word[29])
         queue_full_sum <= queue_full_next[16] ? 16'hFFFF : queue_full_next[15:0];
 
       case (state)
         IDLE: begin
           word_index  <= '0;
+          at_word     <= 4'b0001;
+          in_range    <= 1'b1;
           word_count  <= '0;
           status_word <= '0;
           if (status_pending)
