@@ -52,8 +52,8 @@ infers the eye from the code violation counters instead.
 
 After configuration the resets are released in the order of "Clock and Reset
 Plan", section 4.2. Two pins show the locks of the PLLs that start from rest.
-``phy_reset_n`` rises 2^21 system cycles (16,777.2 µs) after the system reset
-ends, which is 3 system cycles after the system PLL locks, as long as
+``phy_reset_n`` rises 2^21 system cycles (16,777.2 µs) after the registers
+leave reset, which is 4 system cycles after the system PLL locks, as long as
 ``PHY_CONTROL`` keeps its reset value. LED 0 lights when the hold-over
 reaches Normal, 1,024 system cycles (8.2 µs) after the bunch PLL lock has
 become steady. The lock times follow from the scope as listed below, with

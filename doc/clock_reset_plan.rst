@@ -467,6 +467,16 @@ register or at a first synchronizer stage. A full FIFO, or one whose read
 side has just left reset, is therefore seen ready one write clock later than
 its synchronized state allows, and never earlier.
 
+The system reset reaches about 5,500 flops on every side of the device, so
+each system unit takes a local copy of it, a flop set with the reset and
+released one system cycle after it (``reset_copy``). The registers, the
+counter bank, both quasi-static copies, register access, the readout's
+system side, the network, each clock monitor and the LEDs have a copy of
+their own. Every copy is taken from the system reset itself, so these units
+leave reset in the same cycle, and the counter bank, whose copy is taken
+from the registers' copy, one cycle later. The engine domain does the same
+for the calibration and refit units of each station engine.
+
 A lost bunch clock holds the bunch gearing and engine domains in reset until
 the hold-over of section 5 returns to the bunch clock. Their clocks keep
 running on the local reference meanwhile. The system domain never loses its
@@ -548,7 +558,7 @@ rest are not known, and "Board Bring-Up", section 2, measures them.
 ==== ======================================================== ===============================
 Step Event                                                    Time
 ==== ======================================================== ===============================
-1    system PLL locked, system reset released, registers at   3 system cycles after the lock
+1    system PLL locked, system reset released, registers at   4 system cycles after the lock
      their defaults
 2    hit edge clock starts, with every forwarded clock taken  0.5 µs after the lock
      as present

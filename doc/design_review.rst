@@ -507,6 +507,16 @@ The rows below were found after the plan was built and run.
        copies of the three engines are still merged.
      - net names of the synthesized netlist, and the full-size runs in
        runs/ after commit ``0d0a1b5``
+   * - C22
+     - Minor
+     - The system reset drove about 5,500 flops on every side of the device
+       from one register, and its release took 7.92 ns of the 8 ns system
+       cycle on one route (run 17, seed 23).
+     - Every system unit, each clock monitor and the counter bank take a
+       local reset copy released one cycle after the system reset
+       ("Clock and Reset Plan", section 4).
+     - every top-level case, ``tb_clock_reset``, ``tb_regs`` and the
+       full-size run 19 in runs/
 
 2. Open point
 =============

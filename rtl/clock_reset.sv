@@ -457,33 +457,40 @@ module clock_reset #(
   // Every monitor has its own window count, kept apart so that each monitor
   // is placed as one small group near its clock instead of sharing one
   // window enable across the device.
+  // Each monitor also has its own copy of the system reset, because the
+  // monitors sit near their clock pins on every side of the device.
   for (genvar i = 0; i < MONITORS; i++) begin : monitor
     logic       activity_meta, activity_sync, activity_last;
     logic [6:0] edge_count;
     logic [9:0] window_count;
+    logic       monitor_rst, monitor_present;
+
+    reset_copy monitor_reset (.clk(system_clk), .rst_in(system_rst), .rst(monitor_rst));
 
     (* keep *)
-    always_ff @(posedge system_clk or posedge system_rst) begin
-      if (system_rst) begin
-        activity_meta <= 1'b0;
-        activity_sync <= 1'b0;
-        activity_last <= 1'b0;
-        edge_count    <= '0;
-        window_count  <= '0;
-        present[i]    <= 1'b1;
+    always_ff @(posedge system_clk or posedge monitor_rst) begin
+      if (monitor_rst) begin
+        activity_meta   <= 1'b0;
+        activity_sync   <= 1'b0;
+        activity_last   <= 1'b0;
+        edge_count      <= '0;
+        window_count    <= '0;
+        monitor_present <= 1'b1;
       end else begin
-        activity_meta <= activity[i];
-        activity_sync <= activity_meta;
-        activity_last <= activity_sync;
-        window_count  <= window_count + 10'd1;
+        activity_meta   <= activity[i];
+        activity_sync   <= activity_meta;
+        activity_last   <= activity_sync;
+        window_count    <= window_count + 10'd1;
         if (window_count == 10'd1023) begin
-          present[i] <= edge_count >= EDGES_NEEDED;
+          monitor_present <= edge_count >= EDGES_NEEDED;
           edge_count <= '0;
         end else if (activity_sync != activity_last && edge_count != 7'd127) begin
           edge_count <= edge_count + 7'd1;
         end
       end
     end
+
+    assign present[i] = monitor_present;
   end
 
   assign hit_clock_present   = present[2:0];

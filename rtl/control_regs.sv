@@ -483,8 +483,14 @@ module control_regs
 
   assign counter_read = reg_valid && !reg_write && reg_address[15:6] == COUNTERS[15:6];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // The counter bank lies near the event sources and has a reset copy of its
+  // own, so it leaves reset one cycle after the registers.
+  logic counter_rst;
+
+  reset_copy counter_reset (.clk(clk), .rst_in(rst), .rst(counter_rst));
+
+  always_ff @(posedge clk or posedge counter_rst) begin
+    if (counter_rst) begin
       for (int i = 0; i < COUNTER_SLOTS; i++) begin
         pending[i]        <= '0;
         increment_held[i] <= '0;

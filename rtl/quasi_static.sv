@@ -47,24 +47,25 @@ module quasi_static #(
   logic             load;
 
   // The comparison of the held bus with the registers is registered in two
-  // stages, 32-bit slices and then their OR, because a compare of several
-  // hundred bits took a whole system cycle (8.05 ns in run 13). It is two
+  // stages, 16-bit slices and then their OR, because a compare of several
+  // hundred bits took a whole system cycle (8.05 ns in run 13, and 7.85 ns
+  // with 32-bit slices in run 17). It is two
   // cycles old when it is used, and it is fresh again before the next load
   // can start: after a load, busy holds while the toggle goes through two
   // destination flops and the acknowledge through one destination and two
   // system flops, more than two cycles.
-  localparam int SLICES = (WIDTH + 31) / 32;
+  localparam int SLICES = (WIDTH + 15) / 16;
 
-  logic [SLICES*32-1:0] held_wide, value_wide;
+  logic [SLICES*16-1:0] held_wide, value_wide;
   logic [SLICES-1:0]    slice_differs;
   logic                 differs;
 
-  assign held_wide  = (SLICES*32)'(held);
-  assign value_wide = (SLICES*32)'(value);
+  assign held_wide  = (SLICES*16)'(held);
+  assign value_wide = (SLICES*16)'(value);
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLICES; k++)
-      slice_differs[k] <= held_wide[32*k +: 32] != value_wide[32*k +: 32];
+      slice_differs[k] <= held_wide[16*k +: 16] != value_wide[16*k +: 16];
     differs <= |slice_differs;
   end
 

@@ -100,6 +100,22 @@ module smt_top
     .rgmii_clock_present  (rgmii_clock_present)
   );
 
+  // ---- system reset copies ---------------------------------------------------
+  // The system reset reaches about 5,500 flops across the device, and its
+  // release alone took 7.92 ns of the 8 ns system cycle in run 17. Every
+  // system unit takes a local copy, set with the reset and released one cycle
+  // after it, so the units still leave reset together.
+  logic registers_rst, engine_copy_rst, bunch_copy_rst, access_rst;
+  logic readout_system_rst, network_rst, board_rst;
+
+  reset_copy registers_reset   (.clk(system_clk), .rst_in(system_rst), .rst(registers_rst));
+  reset_copy engine_copy_reset (.clk(system_clk), .rst_in(system_rst), .rst(engine_copy_rst));
+  reset_copy bunch_copy_reset  (.clk(system_clk), .rst_in(system_rst), .rst(bunch_copy_rst));
+  reset_copy access_reset      (.clk(system_clk), .rst_in(system_rst), .rst(access_rst));
+  reset_copy readout_reset     (.clk(system_clk), .rst_in(system_rst), .rst(readout_system_rst));
+  reset_copy network_reset     (.clk(system_clk), .rst_in(system_rst), .rst(network_rst));
+  reset_copy board_reset       (.clk(system_clk), .rst_in(system_rst), .rst(board_rst));
+
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -141,7 +157,7 @@ module smt_top
 
   control_regs registers (
     .clk                  (system_clk),
-    .rst                  (system_rst),
+    .rst                  (registers_rst),
     .reg_valid            (reg_valid),
     .reg_write            (reg_write),
     .reg_address          (reg_address),
@@ -224,7 +240,7 @@ module smt_top
     .COPIES  (4)
   ) engine_copy (
     .clk      (system_clk),
-    .rst      (system_rst),
+    .rst      (engine_copy_rst),
     .value    ({system_engine_regs, system_combination_regs, system_seed_latency,
                 system_accept_latency}),
     .dest_clk (engine_clk),
@@ -254,7 +270,7 @@ module smt_top
     .INITIAL ({12'(ORBIT_DEFAULT), 12'd40, 1'b0})
   ) bunch_copy (
     .clk      (system_clk),
-    .rst      (system_rst),
+    .rst      (bunch_copy_rst),
     .value    ({system_engine_regs.orbit, system_seed_latency, orbit_write}),
     .dest_clk (bunch_gear_clk),
     .dest_rst (bunch_rst),
@@ -282,7 +298,7 @@ module smt_top
     .LEASE_TICK_LOG2 (LEASE_TICK_LOG2)
   ) register_access (
     .clk                  (system_clk),
-    .rst                  (system_rst),
+    .rst                  (access_rst),
     .req_valid            (req_valid),
     .req_data             (req_data),
     .req_last             (req_last),
@@ -592,7 +608,7 @@ module smt_top
     .accept_valid        (accept_valid),
     .accept_word         (accept_word),
     .system_clk          (system_clk),
-    .system_rst          (system_rst),
+    .system_rst          (readout_system_rst),
     .record_valid        (record_valid),
     .record_data         (record_data),
     .record_last         (record_last),
@@ -617,8 +633,8 @@ module smt_top
 
   // The bunch clock is absent until the bunch PLL first locks, which is not
   // a loss, so the status records and their flag wait for the first lock.
-  always_ff @(posedge system_clk or posedge system_rst)
-    if (system_rst)        bunch_seen <= 1'b0;
+  always_ff @(posedge system_clk or posedge board_rst)
+    if (board_rst)         bunch_seen <= 1'b0;
     else if (!bunch_lost)  bunch_seen <= 1'b1;
 
   assign readout_bunch_lost = bunch_lost && bunch_seen;
@@ -626,7 +642,7 @@ module smt_top
   network network (
     .system_clk       (system_clk),
     .system_clk_90    (system_clk_90),
-    .system_rst       (system_rst),
+    .system_rst       (network_rst),
     .rgmii_rx_clk     (rgmii_rx_clk),
     .rgmii_rx_rst     (rgmii_rx_rst),
     .rgmii_rxd        (rgmii_rxd),
@@ -690,7 +706,7 @@ module smt_top
 
   for (genvar i = 0; i < 4; i++) begin : led_out
     (* keep *)
-    ODDRX1F out (.D0(status_led[i]), .D1(status_led[i]), .SCLK(system_clk), .RST(system_rst), .Q(led[i]));
+    ODDRX1F out (.D0(status_led[i]), .D1(status_led[i]), .SCLK(system_clk), .RST(board_rst), .Q(led[i]));
   end
 
 endmodule

@@ -6,7 +6,7 @@ BUILD ?= build
 REGS_BUILD := $(BUILD)/regs
 
 REGS_RTL := rtl/smt_pkg.sv rtl/reg_access.sv rtl/reg_bridge.sv rtl/control_regs.sv \
-            rtl/counter_cdc.sv rtl/quasi_static.sv
+            rtl/counter_cdc.sv rtl/quasi_static.sv rtl/reset_copy.sv
 REGS_TB  := tb/regs/tb_regs.sv
 
 # The testbench drives its stimulus with nonblocking assignments from

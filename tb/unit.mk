@@ -26,7 +26,7 @@ FIFO_TB      := tb/unit/tb_dcfifo.sv
 # time, which Verilator reports as possibly zero.
 LANE_VERILATOR_FLAGS := -Wno-ZERODLY
 
-CLOCK_RTL := rtl/edge_start.sv rtl/bunch_holdover.sv rtl/clock_reset.sv
+CLOCK_RTL := rtl/edge_start.sv rtl/bunch_holdover.sv rtl/reset_copy.sv rtl/clock_reset.sv
 CLOCK_TB  := tb/ecp5/EHXPLLL.sv tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/top/edge_start_check.sv \
              tb/unit/tb_clock_reset.sv
 
@@ -184,7 +184,7 @@ endef
 $(foreach fault,$(BANK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/raster_bank.sv,tb_raster_bank,$(BANK_TB),rtl/smt_pkg.sv,$(BANK_INCLUDE),$(BANK_ARGS))))
 $(foreach fault,$(LANE_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,tb_lvds_rx_lane,$(LANE_TB),rtl/decoder_8b10b.sv,$(LANE_INCLUDE) $(LANE_VERILATOR_FLAGS),$(LANE_ARGS))))
 $(foreach fault,$(SEARCH_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_search_tb,$(SEARCH_TB),rtl/decoder_8b10b.sv,$(LANE_VERILATOR_FLAGS),)))
-$(foreach fault,$(CLOCK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/edge_start.sv,tb_clock_reset,rtl/bunch_holdover.sv rtl/clock_reset.sv $(CLOCK_TB),,$(CLOCK_VERILATOR_FLAGS),)))
+$(foreach fault,$(CLOCK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/edge_start.sv,tb_clock_reset,rtl/bunch_holdover.sv rtl/reset_copy.sv rtl/clock_reset.sv $(CLOCK_TB),,$(CLOCK_VERILATOR_FLAGS),)))
 
 .PHONY: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS))
 unit-broken: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS))
