@@ -46,8 +46,8 @@ NET_FILE_padding  := rtl/net_tx.sv
 NET_OLD_padding   := ? 6'(11'd60 - 11'(header_count) - frame_length)
 NET_NEW_padding   := ? 6'(11'd59 - 11'(header_count) - frame_length)
 NET_FILE_sequence := rtl/net_readout.sv
-NET_OLD_sequence  := 9'd2:    write_data = {sequence_number, word[15:0]};
-NET_NEW_sequence  := 9'd2:    write_data = {16'd0, word[15:0]};
+NET_OLD_sequence  := else if (at_word[2]) write_data = {sequence_number, word[15:0]};
+NET_NEW_sequence  := else if (at_word[2]) write_data = {16'd0, word[15:0]};
 NET_FILE_fcs      := rtl/rgmii_rx.sv
 NET_OLD_fcs       := && crc == CRC_RESIDUE && accepted)
 NET_NEW_fcs       := && accepted)
