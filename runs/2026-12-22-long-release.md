@@ -1,6 +1,7 @@
 # Long runs of the release candidate: four full-length runs within 1 ms
 
-`make long-runs` was run on commit `1e60a88` with the production eye search
+`make long-runs` was run on commit `1e60a88`, and repeated on commits
+`a72a663` and `958cce7` (sections at the end), with the production eye search
 (`DWELL` 128, `TAP_STEP` 8, `MIN_EYE` 32, no stored tap at power-up) and
 the production hold-over constants, including the late-lock limit of 90,500
 system cycles. All four runs match the model on every candidate and readout
@@ -71,4 +72,20 @@ released at slot 32,342, the bunch lanes aligned at 32,592 and the first
 candidate on a valid count at 36,136 (119.5 µs). The record FIFO of
 `long_rates` again peaks at 54 of 512 words. The lanes aligned flag, now
 one hit gearing cycle later, changes no slot of the recovery table.
+
+## Repeat on commit `958cce7`
+
+The four runs were repeated with `make long-runs` on commit `958cce7`,
+which adds the framer's header decode one word ahead, the local copies of
+the system reset and the 16-bit slices of the quasi-static compare.
+
+```
+long_rates: 264 passed, 0 failed, 97 s
+long_link_loss: 31 passed, 0 failed, 66 s
+long_bunch_loss: 285 passed, 0 failed, 125 s
+long_realign_worst: 16 passed, 0 failed, 136 s
+```
+
+Every slot of the recovery table and the record FIFO depth of 54 of 512
+words are again the same.
 
