@@ -282,11 +282,11 @@ No. From             To               Signals                              Synch
                                       clear of a FIFO's write ready        the clear ends
 29  system           hit gearing n,   system reset of the dividers of the  none, a divider released late only   none
                      RGMII receive    clock monitors                       delays its first toggle
-30  system PLL lock  system           system PLL not locked, as the        reset synchronizer, two flops, which none
-                                      configuration reset of the hold-over are the reset of the hold-over
-                                      supervisor and the reference select, supervisor, the reference select and
-                                      and as the reset and request of the  the start sequencers, and part of
-                                      start sequencers                     their request
+30  system PLL lock  system           system PLL not locked, as the        reset synchronizer, two flops, and a none
+                                      configuration reset of the hold-over local copy one flop later for each
+                                      supervisor and the reference select, start sequencer
+                                      and as the reset and request of the
+                                      start sequencers
 31  system           RGMII transmit   system reset of the rgmii_txc        none, one PLL makes both clocks, and none
                                       ODDRX1F                              a late release only delays the first
                                                                            clock edge
@@ -316,8 +316,9 @@ are registered in the engine domain. The netlist scan fails on a data input
 that takes more than one flop of another clock. Resets are excepted, because
 an OR of asynchronous reset requests is released through a synchronizer.
 The configuration reset of crossing 30 is set by a loss of the system PLL
-lock and released through two system flops, which also form the start
-sequencers' request, so a sequencer leaves its reset on a system clock edge.
+lock and released through two system flops. Each start sequencer takes a
+local copy of it one system cycle later, which is also part of its request,
+so a sequencer leaves its reset on a system clock edge.
 
 Counter events cross as 4-bit Gray counts and never as one toggle per event.
 A source may give one event per cycle of its own clock (a link sending
@@ -472,7 +473,8 @@ each system unit takes a local copy of it, a flop set with the reset and
 released one system cycle after it (``reset_copy``). The registers, the
 counter bank, both quasi-static copies, register access, the readout's
 system side, the network, each clock monitor and the LEDs have a copy of
-their own. Every copy is taken from the system reset itself, so these units
+their own, and so does each start sequencer of the configuration reset.
+Every system reset copy is taken from the system reset itself, so these units
 leave reset in the same cycle, and the counter bank, whose copy is taken
 from the registers' copy, one cycle later. The engine domain does the same
 for the calibration and refit units of each station engine.

@@ -269,6 +269,17 @@ module clock_reset #(
 
   assign configuration_reset = configuration_sync[1];
 
+  // Each start sequencer takes its own copy, one cycle later, because the
+  // sequencers sit beside their edge clocks on both sides of the device.
+  logic       bunch_configuration_rst;
+  logic [2:0] hit_configuration_rst;
+
+  reset_copy bunch_configuration (.clk(system_clk), .rst_in(configuration_reset), .rst(bunch_configuration_rst));
+
+  for (genvar n = 0; n < 3; n++) begin : hit_configuration
+    reset_copy copy (.clk(system_clk), .rst_in(configuration_reset), .rst(hit_configuration_rst[n]));
+  end
+
   bunch_holdover #(
     .WINDOW        (HOLDOVER_WINDOW),
     .EDGES_LOW     (HOLDOVER_EDGES_LOW),
@@ -302,7 +313,7 @@ module clock_reset #(
   assign system_reset_in = !system_pll_lock || system_reset_request;
   assign bunch_reset_in  = domain_hold || bunch_reset_request;
   assign engine_reset_in = domain_hold || engine_reset_request;
-  assign hit_reset_in    = {3{configuration_reset}} | ~hit_clock_present | link_reset_request;
+  assign hit_reset_in    = hit_configuration_rst | ~hit_clock_present | link_reset_request;
   assign rgmii_reset_in  = !system_pll_lock || !rgmii_clock_present || rgmii_reset_request;
 
   // ==========================================================================
@@ -320,7 +331,7 @@ module clock_reset #(
 
   edge_start bunch_start (
     .clk           (system_clk),
-    .rst           (configuration_reset),
+    .rst           (bunch_configuration_rst),
     .request       (bunch_reset_in),
     .edge_stop     (bunch_edge_stop),
     .divider_reset (bunch_edge_reset),
@@ -331,7 +342,7 @@ module clock_reset #(
   for (genvar n = 0; n < 3; n++) begin : hit_start
     edge_start sequencer (
       .clk           (system_clk),
-      .rst           (configuration_reset),
+      .rst           (hit_configuration_rst[n]),
       .request       (hit_reset_in[n]),
       .edge_stop     (hit_edge_stop[n]),
       .divider_reset (hit_divider_reset[n]),

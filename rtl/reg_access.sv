@@ -339,12 +339,20 @@ module reg_access #(
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] match_r;
   logic [2:0]         match_entry;
-  logic [15:0]        stored_id_r;
+  logic [15:0]        id_distance;
+  logic               id_same_r, id_older_r;
   logic               interlock_r;
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] unused;
   logic [2:0]         claim_entry_r;
   logic               claim_any_r;
+
+  // The id comparison is registered with the entry it compares against, so
+  // the lookup decision starts at flops.
+  logic unused_distance;
+
+  assign id_distance     = lk.id - entry_id[match_entry];
+  assign unused_distance = ^id_distance[14:0];
 
   always_comb begin
     match_entry = '0;
@@ -399,13 +407,15 @@ module reg_access #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       match_r       <= '0;
-      stored_id_r   <= '0;
+      id_same_r     <= 1'b0;
+      id_older_r    <= 1'b0;
       interlock_r   <= 1'b0;
       claim_entry_r <= '0;
       claim_any_r   <= 1'b0;
     end else begin
       match_r       <= match;
-      stored_id_r   <= entry_id[match_entry];
+      id_same_r     <= lk.id == entry_id[match_entry];
+      id_older_r    <= id_distance[15];
       interlock_r   <= (ex_valid && {ex.ip, ex.port} == {lk.ip, lk.port})
                        || (st_valid && {st.ip, st.port} == {lk.ip, lk.port})
                        || (tx_valid && {tx.ip, tx.port} == {lk.ip, lk.port});
@@ -418,12 +428,10 @@ module reg_access #(
   // Lookup
   // ==========================================================================
 
-  logic [15:0] id_distance;
   request_t    decided;
   logic        use_entry;
   logic        claim;
 
-  assign id_distance = lk.id - stored_id_r;
   assign lk_move     = lk_valid && lk_wait == 2'd0 && !ex_valid && !interlock_r && !flush;
 
   always_comb begin
@@ -437,9 +445,9 @@ module reg_access #(
       end else if (|match_r) begin
         decided.entry = match_entry;
         use_entry     = 1'b1;
-        if (id_distance == 16'd0) begin
+        if (id_same_r) begin
           decided.action = ACT_REPLAY;
-        end else if (!id_distance[15]) begin
+        end else if (!id_older_r) begin
           decided.action = ACT_EXECUTE;
         end else begin
           decided.action = ACT_REFUSE;

@@ -34,7 +34,7 @@ REGS_FILE_stall       := rtl/reg_access.sv
 REGS_OLD_stall        := !ex_valid && !interlock_r && !flush
 REGS_NEW_stall        := !ex_valid && !flush
 REGS_FILE_replay      := rtl/reg_access.sv
-REGS_OLD_replay       := if (id_distance == 16'd0) begin
+REGS_OLD_replay       := if (id_same_r) begin
 REGS_NEW_replay       := if (1'b0) begin
 REGS_FILE_lease       := rtl/reg_access.sv
 REGS_OLD_lease        := !entry_held[e] && entry_age[e] == 2'd3
