@@ -244,6 +244,8 @@ module net_rx (
   logic [16:0] sum_folded;
   logic        sum_ok;
   logic        ip_fits, udp_fits, request_fits, icmp_fits;
+  logic        is_icmp, is_register;
+  logic [10:0] icmp_length, request_length;
   logic [16:0] reply_sum;
   logic [15:0] reply_checksum;
 
@@ -255,16 +257,24 @@ module net_rx (
       udp_fits       <= 1'b0;
       request_fits   <= 1'b0;
       icmp_fits      <= 1'b0;
+      is_icmp        <= 1'b0;
+      is_register    <= 1'b0;
+      icmp_length    <= '0;
+      request_length <= '0;
       reply_sum      <= '0;
       reply_checksum <= '0;
     end else begin
       if (state == CHECK) begin
-        sum_folded   <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
-        ip_fits      <= {5'd0, index} >= total_length + 16'd18 && total_length >= 16'd28;
-        udp_fits     <= udp_length >= 16'd8 && udp_length + 16'd20 <= total_length;
-        request_fits <= udp_length >= 16'd24 && version == 8'h01;
-        icmp_fits    <= icmp_type == 8'd8 && icmp_code == 8'd0;
-        reply_sum    <= {1'b0, icmp_checksum} + 17'h00800;
+        sum_folded     <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
+        ip_fits        <= {5'd0, index} >= total_length + 16'd18 && total_length >= 16'd28;
+        udp_fits       <= udp_length >= 16'd8 && udp_length + 16'd20 <= total_length;
+        request_fits   <= udp_length >= 16'd24 && version == 8'h01;
+        icmp_fits      <= icmp_type == 8'd8 && icmp_code == 8'd0;
+        is_icmp        <= protocol == 8'd1;
+        is_register    <= protocol == 8'd17 && dest_port == REGISTER_PORT;
+        icmp_length    <= 11'(total_length - 16'd20);
+        request_length <= 11'(udp_length - 16'd8);
+        reply_sum      <= {1'b0, icmp_checksum} + 17'h00800;
       end
       if (state == FOLD) begin
         sum_ok         <= sum_folded[15:0] + {15'd0, sum_folded[16]} == 16'hFFFF;
@@ -332,16 +342,16 @@ module net_rx (
               unsupported <= 1'b1;
             end
           end else if (is_ipv4 && ip_ok && sum_ok && ip_fits) begin
-            if (protocol == 8'd1 && icmp_fits) begin
+            if (is_icmp && icmp_fits) begin
               state        <= REPLY;
               reply_valid  <= 1'b1;
               reply_arp    <= 1'b0;
-              reply_length <= 11'(total_length - 16'd20);
-            end else if (protocol == 8'd17 && dest_port == REGISTER_PORT && udp_fits) begin
+              reply_length <= icmp_length;
+            end else if (is_register && udp_fits) begin
               if (request_fits) begin
                 state            <= REQUEST;
                 stream_address   <= 11'd42;
-                stream_remaining <= 11'(udp_length - 16'd8);
+                stream_remaining <= request_length;
               end else begin
                 request_dropped <= 1'b1;
               end
