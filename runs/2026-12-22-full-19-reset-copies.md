@@ -56,5 +56,8 @@ the device from one place.
   held the stored id, so the decision starts at flops one cycle as before.
 - Each start sequencer takes its own copy of the configuration reset, one
   system cycle later, which is also part of its request.
+- The receive dispatch works out its protocol matches and the ICMP and
+  request lengths in its check stage, two cycles before the decision that
+  uses them.
 
 The placement image of seed 1 is `2026-12-22-full-19-placement.png`.
