@@ -1,7 +1,7 @@
 # Long runs of the release candidate: four full-length runs within 1 ms
 
 `make long-runs` was run on commit `1e60a88`, and repeated on commits
-`a72a663` and `958cce7` (sections at the end), with the production eye search
+`a72a663`, `958cce7` and `203dc58` (sections at the end), with the production eye search
 (`DWELL` 128, `TAP_STEP` 8, `MIN_EYE` 32, no stored tap at power-up) and
 the production hold-over constants, including the late-lock limit of 90,500
 system cycles. All four runs match the model on every candidate and readout
@@ -88,4 +88,22 @@ long_realign_worst: 16 passed, 0 failed, 136 s
 
 Every slot of the recovery table and the record FIFO depth of 54 of 512
 words are again the same.
+
+## Repeat on commit `203dc58`
+
+The four runs were repeated with `make long-runs` on commit `203dc58`,
+which adds the registered id comparison of register access, a copy of the
+configuration reset for each start sequencer and the dispatch checks
+worked out in the check stage.
+
+```
+long_rates: 264 passed, 0 failed, 119 s
+long_link_loss: 31 passed, 0 failed, 66 s
+long_bunch_loss: 285 passed, 0 failed, 130 s
+long_realign_worst: 16 passed, 0 failed, 138 s
+```
+
+Every slot of the recovery table and the record FIFO depth of 54 of 512
+words are the same again. After the bunch clock's return, link 1 now
+resumes one slot earlier than links 0 and 2 (slot 32,345).
 
