@@ -339,7 +339,8 @@ module reg_access #(
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] match_r;
   logic [2:0]         match_entry;
-  logic [15:0]        id_distance;
+  logic [ENTRIES-1:0] match_top;
+  logic [ENTRIES-1:0] id_same, id_older;
   logic               id_same_r, id_older_r;
   logic               interlock_r;
   logic [ENTRIES-1:0] free;
@@ -348,18 +349,32 @@ module reg_access #(
   logic               claim_any_r;
 
   // The id comparison is registered with the entry it compares against, so
-  // the lookup decision starts at flops.
-  logic unused_distance;
-
-  assign id_distance     = lk.id - entry_id[match_entry];
-  assign unused_distance = ^id_distance[14:0];
-
+  // the lookup decision starts at flops. Every entry compares its own id, and
+  // the registered match selects one result, so no entry multiplexer lies
+  // before the subtract.
   always_comb begin
     match_entry = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       match[e] = entry_valid[e] && entry_key[e] == {lk.ip, lk.port};
       if (match_r[e])
         match_entry = 3'(e);
+    end
+  end
+
+  logic [ENTRIES-1:0][15:0] id_distance;
+  logic                     unused_distance;
+
+  assign unused_distance = ^id_distance;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      match_top[e] = match_r[e];
+      for (int f = e + 1; f < ENTRIES; f++)
+        if (match_r[f])
+          match_top[e] = 1'b0;
+      id_distance[e] = lk.id - entry_id[e];
+      id_same[e]     = lk.id == entry_id[e];
+      id_older[e]    = id_distance[e][15];
     end
   end
 
@@ -414,8 +429,8 @@ module reg_access #(
       claim_any_r   <= 1'b0;
     end else begin
       match_r       <= match;
-      id_same_r     <= lk.id == entry_id[match_entry];
-      id_older_r    <= id_distance[15];
+      id_same_r     <= |(match_top & id_same);
+      id_older_r    <= |(match_top & id_older);
       interlock_r   <= (ex_valid && {ex.ip, ex.port} == {lk.ip, lk.port})
                        || (st_valid && {st.ip, st.port} == {lk.ip, lk.port})
                        || (tx_valid && {tx.ip, tx.port} == {lk.ip, lk.port});
