@@ -71,28 +71,30 @@ the committed files with these targets.
 
 ## Release 1.0
 
-Release 1.0 is the head of `main` that carries this section. Full-size run
-16 and CI were run on commit `9694304` and the four full-length runs on
-commit `1e60a88`, whose RTL and testbenches are the same (the commits
-between add crossing table entries, documents and run records only). The
-commits after `9694304` change only documents and run records. The
-`VERSION` register (0x0006) reads 0x00010000, version 1.0, over UDP.
+Release 1.0 is the head of `main` that carries this section. Its last RTL
+change is commit `5c39293`, which takes the request id comparison of the
+register access lookup out of the worst system path of full-size run 21.
+Run 21, CI and the four full-length runs were made on RTL before that
+change: run 21 and CI on commit `7e0ee22` and the full-length runs on commit
+`203dc58`, whose RTL and testbenches are the same. The commits after
+`5c39293` change only documents and run records. The `VERSION` register
+(0x0006) reads 0x00010000, version 1.0, over UDP.
 
 ### Met
 
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Every clock met at full size, hold too | seeds 1 (committed), 11 and 23 meet every clock with no hold violation; seed 37 did not finish routing (see Open) | run 16, `runs/2026-12-22-full-16-release.md`, `9694304` |
-| Margin per clock, committed seed 1 | engine 91.58 MHz (14.5%), bunch gearing 120.00 (20.0%), system 138.70 (11.0%), RGMII receive 161.52 (29.2%), hit gearing 133.62 or more (33.6%) | run 16 |
-| Clock crossings | every reported cross-clock path on a listed crossing within its bound; every crossing of the netlist listed | run 16 and CI, `9694304` |
-| Bitstream | seed 1 packs (1,690,922 bytes, not committed) | run 16 |
-| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 904 s, three candidates, four register writes and four readout frames match, no unknown value at any pin | run 16 |
-| Four-state run and line coverage | no unknown control output after reset; 92.0% of RTL lines (4,281 of 4,651, target 90%) | run 16, CI |
-| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `9694304` |
-| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `9694304` |
-| Planted faults | all 14 rows of `tests/mutations.tsv` caught, among them four new rows in the lane and the edge clock start, and every unit testbench catches its own planted faults | CI on `9694304` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 26 min 46 s, with the four place-and-route runs of run 16 beside it | `9694304` |
-| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `1e60a88` |
+| Every clock met at full size, hold too | seed 23 meets every clock with no hold violation; seeds 1, 11 and 37 miss the system clock (see Open) | run 21, `runs/2026-12-22-full-21-id-compare.md`, `7e0ee22` |
+| Margin per clock, run 21 | engine 13.1 to 23.5%, bunch gearing 10.5 to 27.5%, RGMII receive 25.7 to 34.3%, hit gearing 26.9% or more on all four seeds; system 3.4% on seed 23 | run 21 |
+| Clock crossings | every reported cross-clock path of seed 23 on a listed crossing within its bound; every crossing of the netlist listed | run 21 and CI, `7e0ee22` |
+| Bitstream | seed 1 of run 19 packs (1,711,874 bytes, not committed); run 21 packed none, because its committed seed failed | run 19, `runs/2026-12-22-full-19-reset-copies.md`, `df2c7f6` |
+| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 455 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 21 |
+| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,321 of 4,691, target 90%) | CI on `7e0ee22` |
+| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `7e0ee22` |
+| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `7e0ee22` |
+| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `7e0ee22` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 15 min 52 s, with the four place-and-route runs of run 21 beside it for its first minutes | `7e0ee22` |
+| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `203dc58` |
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.9 µs, first candidate on a valid count after 119.5 µs | same run record |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
 | Full rate in CI | `full_rate`, which fails with the road close of before commit `3fb0e6f` | `runs/2026-12-21-full-rate-case.md` |
@@ -107,24 +109,23 @@ run, or open with its reason (`doc/design_review.rst`).
 
 ### Open
 
-- **Area.** The design packs to 63,435 LUT cells against the
-  requirement's 47,000 LUTs (run 16). The three station engines hold about
+- **Every clock on all four seeds is not shown for one commit.** In run 21
+  seeds 1 (committed), 11 and 37 miss the system clock at 121.97, 122.50
+  and 123.59 MHz, all on the register access lookup's id compare (8.09 to
+  8.20 ns). Run 19 met every clock on seeds 1, 11 and 37 and missed on seed
+  23, on the same compare before its first fix. Commit `5c39293` removes the
+  entry multiplexer in front of the subtract; it passes the register access
+  unit testbench and its planted faults, and no full-size run of it is
+  recorded.
+- **Timing margin.** The system clock keeps 3.4% on the passing seed of run
+  21 and 3.3 to 6.3% on the passing seeds of run 19, against the 10% aimed
+  at. Its worst paths move between the register access lookup, the receive
+  dispatch and the reset copies from seed to seed, at 75 to 78% LUT use.
+- **Area.** The design packs to 63,454 LUT cells against the
+  requirement's 47,000 LUTs (run 21). The three station engines hold about
   40,000 of them, and the eye search of the eight receive lanes about 2,000.
   The readout uses 18 EBR against a budget of 16, and the peak units 18
   multipliers against 12 (72 in all, within the design's 115).
-- **Timing margin.** The committed seed has 10% or more on every clock, but
-  the system clock of seeds 11 and 23 keeps only 5.8 and 7.1% (run 16). The
-  worst system paths are the readout framer's word index into its block RAM
-  and the register access state into the response buffer, which were not
-  changed for the release.
-- **Seed 37 of run 16 did not route.** router1 still had about 100,000
-  arcs after 4,691 s with its overuse swinging, and the run was stopped to
-  leave time for the release records, before the flow's 7,200 s limit. The
-  remaining steps of `make full` were run with their own commands
-  (`runs/2026-12-22-full-16-release.md`). Run 15 routed all four seeds of
-  the same floorplan, so the miss is router convergence on this placement,
-  not a known timing failure, but every clock on all four seeds is not shown
-  for the release commit.
 - **Assumed figures.** The PLL pull-in time, the DDR cell behaviour and the
   tap of DELAYF, the data valid window at 400 Mb/s, the RGMII device and
   board terms, the eye width per link and the front-end and seed latencies
@@ -243,7 +244,8 @@ run, or open with its reason (`doc/design_review.rst`).
   least 10 crossings away from them.
 - nextpnr-ecp5 reports hold only as a count of violations, with no slack.
   Placement estimates are 22 to 32% below the routed figures, and router1
-  takes about 30 minutes a seed, so `make full` takes about 80 minutes.
+  took 10 to 36 minutes a seed in run 21, where `make full` reached its
+  summary after about 60 minutes.
 - The floorplan fixes block RAMs and multipliers by their synthesized cell
   names. A renamed bank pair stops placement with an error rather than
   leaving the cell free.

@@ -25,8 +25,8 @@ margin over each target:
 Seed 23 meets every clock with no hold violation, and every reported
 cross-clock path of it ends on a listed crossing within its bound; the
 report gives no hold or crossing figures for a failed seed. The netlist
-smoke test passed (1,370 crossings in 455 s; 11 checks, three candidates and
-three readout frames). `make full` stopped at the summary because the
+smoke test passed (1,370 crossings in 455 s; three candidates, four register
+writes and four readout frames matched, 11 checks). `make full` stopped at the summary because the
 committed seed failed, so no bitstream was packed and the four-state run and
 coverage ran only in CI on the same commit (coverage 92.1%, 4,321 of 4,691
 lines; `.ci/run` with an empty HOME passed in 15 min 52 s).
