@@ -366,16 +366,21 @@ module reg_access #(
 
   assign unused_distance = ^id_distance;
 
+  // the highest registered match, as match_entry takes it
+  logic match_above [ENTRIES+1];
+
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      match_top[e] = match_r[e];
-      for (int f = e + 1; f < ENTRIES; f++)
-        if (match_r[f])
-          match_top[e] = 1'b0;
-      id_distance[e] = lk.id - entry_id[e];
-      id_same[e]     = lk.id == entry_id[e];
-      id_older[e]    = id_distance[e][15];
+    match_above[ENTRIES] = 1'b0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      match_top[e]   = match_r[e] && !match_above[e+1];
+      match_above[e] = match_above[e+1] || match_r[e];
     end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_id_compare
+    assign id_distance[e] = lk.id - entry_id[e];
+    assign id_same[e]     = lk.id == entry_id[e];
+    assign id_older[e]    = id_distance[e][15];
   end
 
   // first unused entry, otherwise the least recently used free one
