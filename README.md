@@ -72,20 +72,21 @@ the committed files with these targets.
 ## Release 1.0
 
 Release 1.0 is the head of `main` that carries this section. Its last RTL
-change is commit `5c39293`, which takes the request id comparison of the
-register access lookup out of the worst system path of full-size run 21.
-Run 21, CI and the four full-length runs were made on RTL before that
-change: run 21 and CI on commit `7e0ee22` and the full-length runs on commit
-`203dc58`, whose RTL and testbenches are the same. The commits after
-`5c39293` change only documents and run records. The `VERSION` register
+change is commit `06fe4e0`, which writes the parallel id compare of commit
+`5c39293` in a form that Icarus elaborates; full-size run 22 was made on
+`5c39293`. Run 21 and the CI figures below were made on commit `7e0ee22`
+and the four full-length runs on commit `203dc58`, whose RTL and
+testbenches are the same, before the id compare change. CI on `06fe4e0` is
+stated in the closing lines of this section's Open list. The commits after
+`06fe4e0` change only documents and run records. The `VERSION` register
 (0x0006) reads 0x00010000, version 1.0, over UDP.
 
 ### Met
 
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Every clock met at full size, hold too | seed 23 meets every clock with no hold violation; seeds 1, 11 and 37 miss the system clock (see Open) | run 21, `runs/2026-12-22-full-21-id-compare.md`, `7e0ee22` |
-| Margin per clock, run 21 | engine 13.1 to 23.5%, bunch gearing 10.5 to 27.5%, RGMII receive 25.7 to 34.3%, hit gearing 26.9% or more on all four seeds; system 3.4% on seed 23 | run 21 |
+| Every clock met at full size, hold too | seeds 11, 23 and 37 meet every clock with no hold violation; the committed seed 1 misses the system clock (see Open) | run 22, `runs/2026-12-22-full-22-id-compare-parallel.md`, `5c39293` |
+| Margin per clock, run 22, passing seeds | engine 0.4 to 6.6%, bunch gearing 18.8 to 22.1%, system 5.6 to 8.1%, RGMII receive 22.7 to 27.6%, hit gearing 34.7% or more | run 22 |
 | Clock crossings | every reported cross-clock path of seed 23 on a listed crossing within its bound; every crossing of the netlist listed | run 21 and CI, `7e0ee22` |
 | Bitstream | seed 1 of run 19 packs (1,711,874 bytes, not committed); run 21 packed none, because its committed seed failed | run 19, `runs/2026-12-22-full-19-reset-copies.md`, `df2c7f6` |
 | Netlist smoke test | passes: 1,370 crossings of `segment_select` in 455 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 21 |
@@ -109,18 +110,22 @@ run, or open with its reason (`doc/design_review.rst`).
 
 ### Open
 
-- **Every clock on all four seeds is not shown for one commit.** In run 21
-  seeds 1 (committed), 11 and 37 miss the system clock at 121.97, 122.50
-  and 123.59 MHz, all on the register access lookup's id compare (8.09 to
-  8.20 ns). Run 19 met every clock on seeds 1, 11 and 37 and missed on seed
-  23, on the same compare before its first fix. Commit `5c39293` removes the
-  entry multiplexer in front of the subtract; it passes the register access
-  unit testbench and its planted faults, and no full-size run of it is
-  recorded.
-- **Timing margin.** The system clock keeps 3.4% on the passing seed of run
-  21 and 3.3 to 6.3% on the passing seeds of run 19, against the 10% aimed
-  at. Its worst paths move between the register access lookup, the receive
-  dispatch and the reset copies from seed to seed, at 75 to 78% LUT use.
+- **Every clock on all four seeds is not shown for one commit.** In run 22
+  the committed seed 1 misses the system clock at 121.57 MHz on the receive
+  dispatch's UDP length decision (8.23 ns), and seeds 11, 23 and 37 meet
+  every clock. In run 21 seeds 1, 11 and 37 missed on the lookup's id
+  compare, which run 22 no longer shows. No bitstream was packed for runs
+  21 and 22, because `make full` packs only a passing committed seed, and
+  no full-size run of commit `06fe4e0` is recorded.
+- **Timing margin.** On the passing seeds of run 22 the system clock keeps
+  5.6 to 8.1% and the engine clock 0.4 to 6.6%, against the 10% aimed at.
+  The engine paths are the calibration queue of station 0 and the
+  combination's pair index, which were not changed; the system paths are
+  the dispatch's length decision and the lookup's claim. The next fixes are
+  named in the run 22 record. LUT use is 78%.
+- **CI on the release head.** `.ci/run` on commit `5c39293` failed in the
+  four-state run, because Icarus refused its loop form; commit `06fe4e0`
+  fixes it, and `make lint xcheck` passes on it.
 - **Area.** The design packs to 63,454 LUT cells against the
   requirement's 47,000 LUTs (run 21). The three station engines hold about
   40,000 of them, and the eye search of the eight receive lanes about 2,000.
