@@ -77,7 +77,7 @@ change is commit `06fe4e0`, which writes the parallel id compare of commit
 `5c39293`. Run 21 and the CI figures below were made on commit `7e0ee22`
 and the four full-length runs on commit `203dc58`, whose RTL and
 testbenches are the same, before the id compare change. CI on `06fe4e0` is
-stated in the closing lines of this section's Open list. The commits after
+stated in the last item of this section's Open list. The commits after
 `06fe4e0` change only documents and run records. The `VERSION` register
 (0x0006) reads 0x00010000, version 1.0, over UDP.
 
@@ -124,8 +124,10 @@ run, or open with its reason (`doc/design_review.rst`).
   the dispatch's length decision and the lookup's claim. The next fixes are
   named in the run 22 record. LUT use is 78%.
 - **CI on the release head.** `.ci/run` on commit `5c39293` failed in the
-  four-state run, because Icarus refused its loop form; commit `06fe4e0`
-  fixes it, and `make lint xcheck` passes on it.
+  four-state run, because Icarus refused its loop form. Commit `06fe4e0`
+  fixes it, and `.ci/run` from a clean clone with an empty HOME passed on
+  it in 15 min 12 s (line coverage 92.0%, 4,322 of 4,696 lines; 14 of 14
+  planted faults caught).
 - **Area.** The design packs to 63,454 LUT cells against the
   requirement's 47,000 LUTs (run 21). The three station engines hold about
   40,000 of them, and the eye search of the eight receive lanes about 2,000.
