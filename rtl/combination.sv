@@ -205,7 +205,19 @@ module combination
   logic [2:0]         s3_used;
   logic               s3_lost, s3_overflow, s3_measured;
   logic [1:0]         s3_pair;
+  logic [3:0]         s3_shift;
   logic signed [25:0] s3_measure;
+
+  // The shift of the pair is selected in stage 3, so the quantizer of stage
+  // 4 starts at its flops.
+  always_ff @(posedge clk) begin
+    case (s2_used)
+      3'b111:  s3_shift <= regs.shift[3];
+      3'b101:  s3_shift <= regs.shift[1];
+      3'b110:  s3_shift <= regs.shift[2];
+      default: s3_shift <= regs.shift[0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     s3_head     <= s2_head;
@@ -251,20 +263,20 @@ module combination
   logic signed [15:0] s4_measure;
   logic [11:0]        s4_index;
 
-  logic [15:0]        shifts;
   logic signed [25:0] shifted;
+  logic               in_range;
   logic [6:0]         quantized;
 
-  assign shifts = regs.shift;
-
+  // The shifted value lies in -64 to 63 when its bits 25 to 6 are all equal,
+  // and adding 64 to it then inverts bit 6. Out of range it saturates to 0 or
+  // 127 by its sign.
   always_comb begin
-    shifted = s3_measure >>> shifts[4*s3_pair +: 4];
-    if (shifted < -26'sd64)
-      quantized = 7'd0;
-    else if (shifted > 26'sd63)
-      quantized = 7'd127;
+    shifted   = s3_measure >>> s3_shift;
+    in_range  = shifted[25:6] == '0 || shifted[25:6] == '1;
+    if (in_range)
+      quantized = {!shifted[6], shifted[5:0]};
     else
-      quantized = 7'(shifted + 26'sd64);
+      quantized = shifted[25] ? 7'd0 : 7'd127;
   end
 
   always_ff @(posedge clk) begin

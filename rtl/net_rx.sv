@@ -241,8 +241,14 @@ module net_rx (
   // Checks
   // ==========================================================================
 
+  // The length checks are an addition followed by a comparison. The check
+  // stage registers the sums, and the fold stage compares them, so the
+  // decision stage reads only flops.
   logic [16:0] sum_folded;
   logic        sum_ok;
+  logic [15:0] ip_end, udp_end;
+  logic        ip_min, udp_min;
+  logic        frame_arp, frame_ipv4;
   logic        ip_fits, udp_fits, request_fits, icmp_fits;
   logic        is_icmp, is_register;
   logic [10:0] icmp_length, request_length;
@@ -253,6 +259,12 @@ module net_rx (
     if (rst) begin
       sum_folded     <= '0;
       sum_ok         <= 1'b0;
+      ip_end         <= '0;
+      udp_end        <= '0;
+      ip_min         <= 1'b0;
+      udp_min        <= 1'b0;
+      frame_arp      <= 1'b0;
+      frame_ipv4     <= 1'b0;
       ip_fits        <= 1'b0;
       udp_fits       <= 1'b0;
       request_fits   <= 1'b0;
@@ -266,8 +278,12 @@ module net_rx (
     end else begin
       if (state == CHECK) begin
         sum_folded     <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
-        ip_fits        <= {5'd0, index} >= total_length + 16'd18 && total_length >= 16'd28;
-        udp_fits       <= udp_length >= 16'd8 && udp_length + 16'd20 <= total_length;
+        ip_end         <= total_length + 16'd18;
+        ip_min         <= total_length >= 16'd28;
+        udp_end        <= udp_length + 16'd20;
+        udp_min        <= udp_length >= 16'd8;
+        frame_arp      <= is_arp;
+        frame_ipv4     <= is_ipv4;
         request_fits   <= udp_length >= 16'd24 && version == 8'h01;
         icmp_fits      <= icmp_type == 8'd8 && icmp_code == 8'd0;
         is_icmp        <= protocol == 8'd1;
@@ -278,6 +294,8 @@ module net_rx (
       end
       if (state == FOLD) begin
         sum_ok         <= sum_folded[15:0] + {15'd0, sum_folded[16]} == 16'hFFFF;
+        ip_fits        <= ip_min && {5'd0, index} >= ip_end;
+        udp_fits       <= udp_min && udp_end <= total_length;
         reply_checksum <= reply_sum[15:0] + {15'd0, reply_sum[16]};
       end
     end
@@ -332,7 +350,7 @@ module net_rx (
 
         DECIDE: begin
           state <= RECEIVE;
-          if (is_arp) begin
+          if (frame_arp) begin
             if (arp_ok) begin
               state        <= REPLY;
               reply_valid  <= 1'b1;
@@ -341,7 +359,7 @@ module net_rx (
             end else begin
               unsupported <= 1'b1;
             end
-          end else if (is_ipv4 && ip_ok && sum_ok && ip_fits) begin
+          end else if (frame_ipv4 && ip_ok && sum_ok && ip_fits) begin
             if (is_icmp && icmp_fits) begin
               state        <= REPLY;
               reply_valid  <= 1'b1;
