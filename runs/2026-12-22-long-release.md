@@ -107,3 +107,23 @@ Every slot of the recovery table and the record FIFO depth of 54 of 512
 words are the same again. After the bunch clock's return, link 1 now
 resumes one slot earlier than links 0 and 2 (slot 32,345).
 
+
+## Repeat on commit `7ff1ad6`
+
+The four runs were repeated with `make long-runs` on commit `7ff1ad6`,
+which adds the parallel id compare of register access (commits `5c39293`
+and `06fe4e0`), the registered length sums and frame type of the receive
+dispatch and the combination's pair shift registered in stage 3.
+
+```
+long_rates: 264 passed, 0 failed, 109 s
+long_link_loss: 31 passed, 0 failed, 84 s
+long_bunch_loss: 285 passed, 0 failed, 128 s
+long_realign_worst: 16 passed, 0 failed, 151 s
+```
+
+Every slot of the recovery table is the same as on commit `203dc58`: the
+first word of link 1 at slots 24,351 and 26,181, the engine reset released
+at slot 32,342, the bunch lanes aligned at 32,592, link 1 resuming at
+32,345 and the first candidate on a valid count at 36,136. The record FIFO
+of `long_rates` again peaks at 54 of 512 words.
