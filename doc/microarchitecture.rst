@@ -517,8 +517,10 @@ EBR) and checks the headers as the bytes pass, with a one-hot byte position
 for the fixed offsets and a 16-bit sum of the IPv4 header. The header fields
 and checks run one cycle behind the byte position, so the last byte is
 checked at the latest in the cycle in which the end word is taken. When a
-delivered frame ends, two cycles fold the sums and compare the lengths, and
-the frame is handled as listed below.
+delivered frame ends, the first of two cycles adds the length offsets and
+registers the frame type and the second folds the sums and compares the
+lengths, so the decision reads only registers. The frame is then handled
+as listed below.
 
 =================================================================================== ============== ====================
 Frame                                                                               Action         Count pulse

@@ -72,30 +72,27 @@ the committed files with these targets.
 ## Release 1.0
 
 Release 1.0 is the head of `main` that carries this section. Its last RTL
-change is commit `06fe4e0`, which writes the parallel id compare of commit
-`5c39293` in a form that Icarus elaborates; full-size run 22 was made on
-`5c39293`. Run 21 and the CI figures below were made on commit `7e0ee22`
-and the four full-length runs on commit `203dc58`, whose RTL and
-testbenches are the same, before the id compare change. CI on `06fe4e0` is
-stated in the last item of this section's Open list. The commits after
-`06fe4e0` change only documents and run records. The `VERSION` register
-(0x0006) reads 0x00010000, version 1.0, over UDP.
+change is commit `7ff1ad6`, on which full-size run 23, `.ci/run` from a
+clean clone and `make long-runs` were made. The commits after `7ff1ad6`
+change only documents and run records. The `VERSION` register (0x0006)
+reads 0x00010000, version 1.0, over UDP.
 
 ### Met
 
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Every clock met at full size, hold too | seeds 11, 23 and 37 meet every clock with no hold violation; the committed seed 1 misses the system clock (see Open) | run 22, `runs/2026-12-22-full-22-id-compare-parallel.md`, `5c39293` |
-| Margin per clock, run 22, passing seeds | engine 0.4 to 6.6%, bunch gearing 18.8 to 22.1%, system 5.6 to 8.1%, RGMII receive 22.7 to 27.6%, hit gearing 34.7% or more | run 22 |
-| Clock crossings | every reported cross-clock path of seed 23 on a listed crossing within its bound; every crossing of the netlist listed | run 21 and CI, `7e0ee22` |
-| Bitstream | seed 1 of run 19 packs (1,711,874 bytes, not committed); run 21 packed none, because its committed seed failed | run 19, `runs/2026-12-22-full-19-reset-copies.md`, `df2c7f6` |
-| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 455 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 21 |
-| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,321 of 4,691, target 90%) | CI on `7e0ee22` |
-| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `7e0ee22` |
-| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `7e0ee22` |
-| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `7e0ee22` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 15 min 52 s, with the four place-and-route runs of run 21 beside it for its first minutes | `7e0ee22` |
-| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `203dc58` |
+| Every clock met at full size, hold too | seeds 1 (committed), 23 and 37 meet every clock with no hold violation; seed 11 does not finish routing (see Open) | run 23, `runs/2026-12-22-full-23-release.md`, `7ff1ad6` |
+| 10% margin on the committed seed | seed 1: engine 29.4%, bunch gearing 34.0%, system 10.3%, RGMII receive 46.3%, hit gearing 32.6% or more | run 23 |
+| Margin per clock, seeds 23 and 37 | engine 30.8 and 24.5%, bunch gearing 31.4 and 27.3%, system 3.7 and 13.7%, RGMII receive 36.8 and 45.1%, hit gearing 34.0 and 32.1% or more | run 23 |
+| Clock crossings | every reported cross-clock path of seeds 1, 23 and 37 on a listed crossing within its bound; every crossing of the netlist listed | run 23 and CI, `7ff1ad6` |
+| Bitstream | seed 1 packs (1,689,185 bytes, not committed) | run 23 |
+| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 1,266 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 23 |
+| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,339 of 4,713, target 90%) | run 23 and CI on `7ff1ad6` |
+| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `7ff1ad6` |
+| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `7ff1ad6` |
+| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `7ff1ad6` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 32 min 44 s, with the synthesis and placement of run 23 sharing the machine; 15 min 12 s on `06fe4e0` alone | `7ff1ad6` |
+| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `7ff1ad6` |
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.9 µs, first candidate on a valid count after 119.5 µs | same run record |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
 | Full rate in CI | `full_rate`, which fails with the road close of before commit `3fb0e6f` | `runs/2026-12-21-full-rate-case.md` |
@@ -110,26 +107,22 @@ run, or open with its reason (`doc/design_review.rst`).
 
 ### Open
 
-- **Every clock on all four seeds is not shown for one commit.** In run 22
-  the committed seed 1 misses the system clock at 121.57 MHz on the receive
-  dispatch's UDP length decision (8.23 ns), and seeds 11, 23 and 37 meet
-  every clock. In run 21 seeds 1, 11 and 37 missed on the lookup's id
-  compare, which run 22 no longer shows. No bitstream was packed for runs
-  21 and 22, because `make full` packs only a passing committed seed, and
-  no full-size run of commit `06fe4e0` is recorded.
-- **Timing margin.** On the passing seeds of run 22 the system clock keeps
-  5.6 to 8.1% and the engine clock 0.4 to 6.6%, against the 10% aimed at.
-  The engine paths are the calibration queue of station 0 and the
-  combination's pair index, which were not changed; the system paths are
-  the dispatch's length decision and the lookup's claim. The next fixes are
-  named in the run 22 record. LUT use is 78%.
-- **CI on the release head.** `.ci/run` on commit `5c39293` failed in the
-  four-state run, because Icarus refused its loop form. Commit `06fe4e0`
-  fixes it, and `.ci/run` from a clean clone with an empty HOME passed on
-  it in 15 min 12 s (line coverage 92.0%, 4,322 of 4,696 lines; 14 of 14
-  planted faults caught).
-- **Area.** The design packs to 63,454 LUT cells against the
-  requirement's 47,000 LUTs (run 21). The three station engines hold about
+- **Every clock on all four seeds is not shown for one commit.** In run 23
+  seed 11 was stopped by the 10,800 s limit of `make full` with 28,627 arcs
+  still to route, so it has no routed figure; seeds 1, 23 and 37 meet every
+  clock. Router1 took 2,187 to 3,853 s on those seeds against 684 to
+  1,232 s in run 22. Congestion heat maps of seeds 1 and 11 show the
+  overuse spread over the device, somewhat denser for seed 11 around the
+  calibration units, the network unit and register access, and no fix that
+  they justify was found (run 23 record). In run 22, on the RTL before the
+  dispatch and combination changes, seeds 11, 23 and 37 met every clock
+  and the committed seed missed the system clock.
+- **Timing margin.** The committed seed keeps 10.3% or more on every clock,
+  but seed 23 keeps 3.7% on the system clock, through eight LUT levels into
+  the write enable of the receive frame buffer whose source in the RTL was
+  not found under the merged cell names (run 23). LUT use is 76%.
+- **Area.** The design packs to 63,547 LUT cells against the
+  requirement's 47,000 LUTs (run 23). The three station engines hold about
   40,000 of them, and the eye search of the eight receive lanes about 2,000.
   The readout uses 18 EBR against a budget of 16, and the peak units 18
   multipliers against 12 (72 in all, within the design's 115).
@@ -250,9 +243,11 @@ run, or open with its reason (`doc/design_review.rst`).
   synchronizer uncertainty at their boundaries, and the cases keep seeds at
   least 10 crossings away from them.
 - nextpnr-ecp5 reports hold only as a count of violations, with no slack.
-  Placement estimates are 22 to 32% below the routed figures, and router1
-  took 10 to 36 minutes a seed in run 21, where `make full` reached its
-  summary after about 60 minutes.
+  Placement estimates were 19 to 28% below the routed figures in run 23
+  (engine and system clocks of seeds 1, 23 and 37). Router1 took
+  36 to 64 minutes on three seeds of run 23 and did not finish the fourth
+  within the 3-hour limit, so `make full` reached its summary after 3 hours
+  (10 to 36 minutes a seed in run 21).
 - The floorplan fixes block RAMs and multipliers by their synthesized cell
   names. A renamed bank pair stops placement with an error rather than
   leaving the cell free.
