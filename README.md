@@ -118,9 +118,12 @@ run, or open with its reason (`doc/design_review.rst`).
   dispatch and combination changes, seeds 11, 23 and 37 met every clock
   and the committed seed missed the system clock.
 - **Timing margin.** The committed seed keeps 10.3% or more on every clock,
-  but seed 23 keeps 3.7% on the system clock, through eight LUT levels into
-  the write enable of the receive frame buffer whose source in the RTL was
-  not found under the merged cell names (run 23). LUT use is 76%.
+  but seed 23 keeps 3.7% on the system clock. Its path runs from the byte
+  position registers of the receive dispatch (`rtl/net_rx.sv`, field stage)
+  through eight LUT levels, two of them named after the frame type compare,
+  into the clock enable of a header field register (cell names and source
+  attributes of run 23). Registering the frame type once the Ethernet type
+  bytes are taken is the next fix; it has not been made or run. LUT use is 76%.
 - **Area.** The design packs to 63,547 LUT cells against the
   requirement's 47,000 LUTs (run 23). The three station engines hold about
   40,000 of them, and the eye search of the eight receive lanes about 2,000.

@@ -51,15 +51,24 @@ caught.
 ```
 seed 1   engine  timing seed FIFO read data -> carry chain -> seed lookup write    9.66 ns (5.59 ns routing)
 seed 1   system  bunch reference count -> hold-over late-lock compare              7.25 ns
-seed 23  system  eight LUT levels into the receive frame buffer write enable       7.71 ns
+seed 23  system  dispatch byte position -> eight LUT levels -> header field enable 7.71 ns
 seed 37  system  register access match -> claim entry -> decision register        7.04 ns
 ```
 
 The dispatch length decision of run 22 and the calibration and pair index
 paths of the engine clock no longer appear. The engine clock gained 14 to
-24 MHz on every seed against run 22. The system path of seed 23 runs through
-eight LUT levels whose cells carry names of the register file and the
-dispatch, which synthesis merged, so its source in the RTL was not found.
+24 MHz on seeds 1, 23 and 37 against run 22.
+
+The system path of seed 23 runs through eight LUT levels whose cells carry
+merged names of the register file and the dispatch. The source attributes
+of its end cells place it in the receive dispatch: it starts at the byte
+position registers of the field stage and ends on the clock enable of a
+header field register (`rtl/net_rx.sv`, field stage and header field
+registers). Two of its LUTs carry the name of the frame type compare
+(`is_arp`), so the compare and the position enables of the ARP and IPv4
+address fields most likely meet on this path; the exact enable was not
+traced. Registering the frame type once the Ethernet type bytes are taken
+would remove the compare from it; that change has not been made or run.
 
 ## Routing time
 
