@@ -91,7 +91,7 @@ reads 0x00010000, version 1.0, over UDP.
 | Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `7ff1ad6` |
 | Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `7ff1ad6` |
 | Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `7ff1ad6` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 32 min 44 s, with the synthesis and placement of run 23 sharing the machine; 15 min 12 s on `06fe4e0` alone | `7ff1ad6` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 32 min 44 s on `7ff1ad6`, with the synthesis and placement of run 23 sharing the machine, and in 33 min 36 s alone on `58293ca`, which changes only documents and run records; 15 min 12 s on `06fe4e0` on an earlier machine | `7ff1ad6`, `58293ca` |
 | Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `7ff1ad6` |
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.9 µs, first candidate on a valid count after 119.5 µs | same run record |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
