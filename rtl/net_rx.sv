@@ -118,6 +118,7 @@ module net_rx (
   logic [15:0]          peer_port;
   logic [7:0]           ip_byte;
   logic                 is_arp, is_ipv4;
+  logic                 type_arp;
 
   assign byte_q  = word_q[7:0];
   assign is_arp  = ethertype == 16'h0806;
@@ -176,6 +177,7 @@ module net_rx (
     if (rst) begin
       last_byte     <= '0;
       ethertype     <= '0;
+      type_arp      <= 1'b0;
       arp_ok        <= 1'b0;
       ip_ok         <= 1'b0;
       total_length  <= '0;
@@ -200,6 +202,9 @@ module net_rx (
       // Ethernet
       if (|field_at[11:6])  peer_mac  <= {peer_mac[39:0], field_byte};
       if (|field_at[13:12]) ethertype <= {ethertype[7:0], field_byte};
+      // The frame type is registered with the second type byte, so the
+      // address field enables from byte 22 on read a flop, not the compare.
+      if (field_at[13])     type_arp  <= {ethertype[7:0], field_byte} == 16'h0806;
 
       // ARP request
       if (field_at[14] && field_byte != 8'h00) arp_ok <= 1'b0;
@@ -211,8 +216,8 @@ module net_rx (
       if (field_at[20] && field_byte != 8'h00) arp_ok <= 1'b0;
       if (field_at[21] && field_byte != 8'h01) arp_ok <= 1'b0;
       if (|field_at[41:38] && field_byte != ip_byte) arp_ok <= 1'b0;
-      if (is_arp && |field_at[27:22]) peer_mac <= {peer_mac[39:0], field_byte};
-      if (is_arp && |field_at[31:28]) peer_ip  <= {peer_ip[23:0], field_byte};
+      if (type_arp && |field_at[27:22]) peer_mac <= {peer_mac[39:0], field_byte};
+      if (type_arp && |field_at[31:28]) peer_ip  <= {peer_ip[23:0], field_byte};
 
       // IPv4 header, summed a 16-bit word at a time
       if (field_at[14] && field_byte != 8'h45) ip_ok <= 1'b0;
@@ -221,7 +226,7 @@ module net_rx (
       if (|field_at[33:30] && field_byte != ip_byte) ip_ok <= 1'b0;
       if (|field_at[17:16]) total_length <= {total_length[7:0], field_byte};
       if (field_at[23])     protocol     <= field_byte;
-      if (!is_arp && |field_at[29:26]) peer_ip <= {peer_ip[23:0], field_byte};
+      if (!type_arp && |field_at[29:26]) peer_ip <= {peer_ip[23:0], field_byte};
       if (field_at[15] || field_at[17] || field_at[19] || field_at[21] || field_at[23] || field_at[25]
           || field_at[27] || field_at[29] || field_at[31] || field_at[33])
         header_sum <= header_sum + {4'd0, last_byte, field_byte};
