@@ -516,8 +516,10 @@ The system side writes every frame into a frame buffer of 2,048 bytes (one
 EBR) and checks the headers as the bytes pass, with a one-hot byte position
 for the fixed offsets and a 16-bit sum of the IPv4 header. The header fields
 and checks run one cycle behind the byte position, so the last byte is
-checked at the latest in the cycle in which the end word is taken. When a
-delivered frame ends, the first of two cycles adds the length offsets and
+checked at the latest in the cycle in which the end word is taken. The
+frame type is registered with the second EtherType byte, so the enables of
+the ARP and IPv4 address fields, which start at byte 22, read a register and
+not the type compare. When a delivered frame ends, the first of two cycles adds the length offsets and
 registers the frame type and the second folds the sums and compares the
 lengths, so the decision reads only registers. The frame is then handled
 as listed below.
