@@ -127,3 +127,21 @@ first word of link 1 at slots 24,351 and 26,181, the engine reset released
 at slot 32,342, the bunch lanes aligned at 32,592, link 1 resuming at
 32,345 and the first candidate on a valid count at 36,136. The record FIFO
 of `long_rates` again peaks at 54 of 512 words.
+
+
+## Repeat on commit `867abaf`
+
+The four runs were repeated with `make long-runs` on commit `867abaf`,
+which registers the receive dispatch's frame type with the second EtherType
+byte.
+
+```
+long_rates: 264 passed, 0 failed, 112 s
+long_link_loss: 31 passed, 0 failed, 72 s
+long_bunch_loss: 285 passed, 0 failed, 126 s
+long_realign_worst: 16 passed, 0 failed, 150 s
+```
+
+The logs and reports of the four runs are byte for byte those of commit
+`7ff1ad6`, so every slot of the recovery table and the record FIFO peak of
+54 of 512 words are unchanged.
