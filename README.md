@@ -72,8 +72,8 @@ the committed files with these targets.
 ## Release 1.0
 
 Release 1.0 is the head of `main` that carries this section. Its last RTL
-change is commit `7ff1ad6`, on which full-size run 23, `.ci/run` from a
-clean clone and `make long-runs` were made. The commits after `7ff1ad6`
+change is commit `867abaf`, on which full-size run 24, `.ci/run` from a
+clean clone and `make long-runs` were made. The commits after `867abaf`
 change only documents and run records. The `VERSION` register (0x0006)
 reads 0x00010000, version 1.0, over UDP.
 
@@ -81,18 +81,18 @@ reads 0x00010000, version 1.0, over UDP.
 
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Every clock met at full size, hold too | seeds 1 (committed), 23 and 37 meet every clock with no hold violation; seed 11 does not finish routing (see Open) | run 23, `runs/2026-12-22-full-23-release.md`, `7ff1ad6` |
-| 10% margin on the committed seed | seed 1: engine 29.4%, bunch gearing 34.0%, system 10.3%, RGMII receive 46.3%, hit gearing 32.6% or more | run 23 |
-| Margin per clock, seeds 23 and 37 | engine 30.8 and 24.5%, bunch gearing 31.4 and 27.3%, system 3.7 and 13.7%, RGMII receive 36.8 and 45.1%, hit gearing 34.0 and 32.1% or more | run 23 |
-| Clock crossings | every reported cross-clock path of seeds 1, 23 and 37 on a listed crossing within its bound; every crossing of the netlist listed | run 23 and CI, `7ff1ad6` |
-| Bitstream | seed 1 packs (1,689,185 bytes, not committed) | run 23 |
-| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 1,266 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 23 |
-| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,339 of 4,713, target 90%) | run 23 and CI on `7ff1ad6` |
-| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `7ff1ad6` |
-| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `7ff1ad6` |
-| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `7ff1ad6` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 32 min 44 s on `7ff1ad6`, with the synthesis and placement of run 23 sharing the machine, and in 33 min 36 s alone on `58293ca`, which changes only documents and run records; 15 min 12 s on `06fe4e0` on an earlier machine | `7ff1ad6`, `58293ca` |
-| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `7ff1ad6` |
+| Every clock met at full size, hold too | all four seeds (1 committed, 11, 23, 37) meet every clock with no hold violation | run 24, `runs/2026-12-22-full-24-release.md`, `867abaf` |
+| Margin per clock, committed seed 1 | engine 20.6%, bunch gearing 30.4%, system 7.9% (10% aimed at, see Open), RGMII receive 42.7%, hit gearing 37.3% or more | run 24 |
+| Margin per clock, seeds 11, 23 and 37 | engine 29.4, 14.7 and 23.9%, bunch gearing 23.2, 21.4 and 29.3%, system 15.5, 6.8 and 11.0%, RGMII receive 30.4, 29.0 and 31.5%, hit gearing 35.2, 23.0 and 34.7% or more | run 24 |
+| Clock crossings | every reported cross-clock path of all four seeds on a listed crossing within its bound; every crossing of the netlist listed | run 24 and CI, `867abaf` |
+| Bitstream | seed 1 packs (1,695,365 bytes, not committed) | run 24 |
+| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 1,050 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 24 |
+| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,341 of 4,715, target 90%) | run 24 and CI on `867abaf` |
+| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `867abaf` |
+| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `867abaf` |
+| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `867abaf` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 30 min 55 s on `867abaf`, with the synthesis and placement of run 24 sharing the machine; 33 min 36 s alone on `58293ca` (RTL of `7ff1ad6`) on the same machine, and 15 min 12 s on `06fe4e0` on an earlier machine | `867abaf`, `58293ca` |
+| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `867abaf` |
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.9 µs, first candidate on a valid count after 119.5 µs | same run record |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
 | Full rate in CI | `full_rate`, which fails with the road close of before commit `3fb0e6f` | `runs/2026-12-21-full-rate-case.md` |
@@ -107,25 +107,18 @@ run, or open with its reason (`doc/design_review.rst`).
 
 ### Open
 
-- **Every clock on all four seeds is not shown for one commit.** In run 23
-  seed 11 was stopped by the 10,800 s limit of `make full` with 28,627 arcs
-  still to route, so it has no routed figure; seeds 1, 23 and 37 meet every
-  clock. Router1 took 2,187 to 3,853 s on those seeds against 684 to
-  1,232 s in run 22. Congestion heat maps of seeds 1 and 11 show the
-  overuse spread over the device, somewhat denser for seed 11 around the
-  calibration units, the network unit and register access, and no fix that
-  they justify was found (run 23 record). In run 22, on the RTL before the
-  dispatch and combination changes, seeds 11, 23 and 37 met every clock
-  and the committed seed missed the system clock.
-- **Timing margin.** The committed seed keeps 10.3% or more on every clock,
-  but seed 23 keeps 3.7% on the system clock. Its path runs from the byte
-  position registers of the receive dispatch (`rtl/net_rx.sv`, field stage)
-  through eight LUT levels, two of them named after the frame type compare,
-  into the clock enable of a header field register (cell names and source
-  attributes of run 23). Registering the frame type once the Ethernet type
-  bytes are taken is the next fix; it has not been made or run. LUT use is 76%.
-- **Area.** The design packs to 63,547 LUT cells against the
-  requirement's 47,000 LUTs (run 23). The three station engines hold about
+- **10% system clock margin on the committed seed.** Seed 1 keeps 7.9% on
+  the system clock in run 24 (10.3% in run 23, with the same seed on the
+  RTL before the frame type change), and seed 23 keeps 6.8%; every other
+  clock of every seed keeps 14.7% or more. The system paths of seeds 1, 23
+  and 37 lie in register access and the register file: the response's
+  last-byte compare into the entry release, the sticky status clear decode
+  and the address map check, with 5.4 to 5.8 ns of each 7.2 to 7.5 ns path
+  in routing (run 24 record). The units of the system clock sit below the
+  RGMII pins while the register file reaches every unit, so the margin is
+  limited by wire length as much as by logic depth. LUT use is 76%.
+- **Area.** The design packs to 63,552 LUT cells against the
+  requirement's 47,000 LUTs (run 24). The three station engines hold about
   40,000 of them, and the eye search of the eight receive lanes about 2,000.
   The readout uses 18 EBR against a budget of 16, and the peak units 18
   multipliers against 12 (72 in all, within the design's 115).
@@ -247,10 +240,10 @@ run, or open with its reason (`doc/design_review.rst`).
   least 10 crossings away from them.
 - nextpnr-ecp5 reports hold only as a count of violations, with no slack.
   Placement estimates were 19 to 28% below the routed figures in run 23
-  (engine and system clocks of seeds 1, 23 and 37). Router1 took
-  36 to 64 minutes on three seeds of run 23 and did not finish the fourth
-  within the 3-hour limit, so `make full` reached its summary after 3 hours
-  (10 to 36 minutes a seed in run 21).
+  (engine and system clocks of seeds 1, 23 and 37). Router1 took 35 to 61
+  minutes a seed in run 24 and `make full` 111 minutes; in run 23 seed 11
+  stalled near 28,600 arcs and was stopped by the 3-hour limit, so the
+  routing time of a seed is not predictable from the last run.
 - The floorplan fixes block RAMs and multipliers by their synthesized cell
   names. A renamed bank pair stops placement with an error rather than
   leaving the cell free.
