@@ -195,6 +195,14 @@ module control_regs
     end
   end
 
+  // The sticky status clear is decoded with the write stage, so the sticky
+  // bits take it from flops.
+  logic [11:0] sticky_clear;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sticky_clear <= '0;
+    else     sticky_clear <= (reg_valid && reg_write && reg_address == STATUS_STICKY) ? reg_wdata[11:0] : '0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       orbit                <= 12'(ORBIT_DEFAULT);
@@ -326,7 +334,6 @@ module control_regs
   logic            late_last;
   logic            orbit_valid_last;
   logic [11:0]     sticky;
-  logic [11:0]     sticky_clear;
   logic [11:0]     sticky_set;
   logic [25:0]     heartbeat;
 
@@ -352,7 +359,6 @@ module control_regs
 
   // A loss bit latches when it rises, so the start-up before the first lock
   // leaves no mark. A bit that is set and cleared in one cycle stays set.
-  assign sticky_clear = (write && write_address == STATUS_STICKY) ? write_data[11:0] : '0;
   assign sticky_set   = {status[11] && !late_last, loss[5:1] & ~loss_last[5:1], 1'b0,
                          orbit_valid_last && !status[4], 2'b00, loss[0] && !loss_last[0], 1'b0};
 

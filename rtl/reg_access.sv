@@ -853,6 +853,7 @@ module reg_access #(
   logic [8:0]  tx_bytes;
   logic [8:0]  tx_length;
   logic [8:0]  tx_left;
+  logic        tx_last;
   logic [31:0] tx_word;
   logic [31:0] header_word;
   logic [1:0]  header_index;
@@ -887,7 +888,7 @@ module reg_access #(
 
   assign rsp_valid  = tx_valid;
   assign rsp_data   = tx_word[31:24];
-  assign rsp_last   = tx_left == 9'd0;
+  assign rsp_last   = tx_last;
   assign rsp_length = {7'd0, tx_length};
   assign rsp_mac    = tx.mac;
   assign rsp_ip     = tx.ip;
@@ -901,12 +902,14 @@ module reg_access #(
       tx_bytes        <= '0;
       tx_length       <= '0;
       tx_left         <= '0;
+      tx_last         <= 1'b1;
       tx_word         <= '0;
       slot_read_index <= '0;
     end else begin
       if (tx_valid && rsp_ready) begin
         tx_bytes <= tx_bytes + 9'd1;
         tx_left  <= tx_left - 9'd1;
+        tx_last  <= tx_left == 9'd1;
         tx_word  <= {tx_word[23:0], 8'd0};
         if (tx_bytes[1:0] == 2'd3) begin
           if (tx_bytes < 9'd12) begin
@@ -928,6 +931,7 @@ module reg_access #(
         tx_word         <= {VERSION, st.opcode | 8'h80, st.id};
         tx_length       <= 9'd16 + {st.words, 2'b00};
         tx_left         <= st_left;
+        tx_last         <= st_left == 9'd0;
         if (st.action == ACT_REPLAY) begin
           tx.opcode <= entry_opcode[st.entry];
           tx.status <= entry_status[st.entry];
@@ -935,6 +939,7 @@ module reg_access #(
           tx_word   <= {VERSION, entry_opcode[st.entry] | 8'h80, st.id};
           tx_length <= 9'd16 + {entry_words[st.entry], 2'b00};
           tx_left   <= entry_left[st.entry];
+          tx_last   <= entry_left[st.entry] == 9'd0;
         end
       end
     end
