@@ -145,3 +145,21 @@ long_realign_worst: 16 passed, 0 failed, 150 s
 The logs and reports of the four runs are byte for byte those of commit
 `7ff1ad6`, so every slot of the recovery table and the record FIFO peak of
 54 of 512 words are unchanged.
+
+
+## Repeat on commit `82f93bf`
+
+The four runs were repeated with `make long-runs` on commit `82f93bf`,
+which registers the register access response's last-byte flag and the
+sticky status clear decode.
+
+```
+long_rates: 264 passed, 0 failed, 98 s
+long_link_loss: 31 passed, 0 failed, 68 s
+long_bunch_loss: 285 passed, 0 failed, 120 s
+long_realign_worst: 16 passed, 0 failed, 131 s
+```
+
+The logs and reports of the four runs are again byte for byte those of
+commit `7ff1ad6`, so every slot of the recovery table and the record FIFO
+peak of 54 of 512 words are unchanged.
