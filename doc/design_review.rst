@@ -516,7 +516,7 @@ The rows below were found after the plan was built and run.
        local reset copy released one cycle after the system reset
        ("Clock and Reset Plan", section 4).
      - every top-level case, ``tb_clock_reset``, ``tb_regs`` and the
-       full-size runs 19, 21, 23 and 24 in runs/
+       full-size runs 19, 21, 23, 24 and 25 in runs/
 
 2. Open point
 =============

@@ -257,8 +257,8 @@ gives the crossings, the form of the table and the limits of this check.
 The placement image colours each cell by its unit (the three stations, the
 link receivers, the readout, the network unit, the registers and the
 combination), so the spread of a unit can be seen. The image of the
-committed seed of full-size run 24 is
-``runs/2026-12-22-full-24-placement.png``, drawn with row Y0 at the top.
+committed seed of full-size run 25 is
+``runs/2026-12-22-full-25-placement.png``, drawn with row Y0 at the top.
 It shows the three station blocks side by side in the lower two thirds,
 the network, registers and readout in the band above them, where row Y22
 and the RGMII pins lie, and the link receivers near their banks on both

@@ -61,10 +61,10 @@ Device                                                                        83
 
 The synthesis flattens the design, so block RAM and multiplier cells are
 assigned to units by their instance names, while LUTs are known only for the
-whole design. At commit 867abaf (full-size run 24) it gave 42,272 LUT4 and
-7,782 carry cells (CCU2C), which is 57,836 LUT cells with each carry cell
+whole design. At commit 82f93bf (full-size run 25) it gave 42,210 LUT4 and
+7,780 carry cells (CCU2C), which is 57,770 LUT cells with each carry cell
 counted as two, or 69% of the device against the budget of 47,000 (56%).
-Packing for placement places 63,552 logic cells (76%) and 51,106 flip-flops
+Packing for placement places 63,486 logic cells (76%) and 51,119 flip-flops
 (61%). The calibration figures include the seed
 geometry table (5 EBR) and the rotation multiplier of each station, which the
 budget counts with the rasterizer. The link receivers keep their FIFOs in

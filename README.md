@@ -72,27 +72,29 @@ the committed files with these targets.
 ## Release 1.0
 
 Release 1.0 is the head of `main` that carries this section. Its last RTL
-change is commit `867abaf`, on which full-size run 24, `.ci/run` from a
-clean clone and `make long-runs` were made. The commits after `867abaf`
-change only documents and run records. The `VERSION` register (0x0006)
-reads 0x00010000, version 1.0, over UDP.
+change is commit `82f93bf`, on which full-size run 25, `.ci/run` from a
+clean clone and `make long-runs` were made. The commits after `82f93bf`
+change only documents and run records. Run 24, made on the commit before
+it (`867abaf`), is kept for comparison in
+`runs/2026-12-22-full-24-release.md`. The `VERSION` register (0x0006) reads
+0x00010000, version 1.0, over UDP.
 
 ### Met
 
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Every clock met at full size, hold too | all four seeds (1 committed, 11, 23, 37) meet every clock with no hold violation | run 24, `runs/2026-12-22-full-24-release.md`, `867abaf` |
-| Margin per clock, committed seed 1 | engine 20.6%, bunch gearing 30.4%, system 7.9% (10% aimed at, see Open), RGMII receive 42.7%, hit gearing 37.3% or more | run 24 |
-| Margin per clock, seeds 11, 23 and 37 | engine 29.4, 14.7 and 23.9%, bunch gearing 23.2, 21.4 and 29.3%, system 15.5, 6.8 and 11.0%, RGMII receive 30.4, 29.0 and 31.5%, hit gearing 35.2, 23.0 and 34.7% or more | run 24 |
-| Clock crossings | every reported cross-clock path of all four seeds on a listed crossing within its bound; every crossing of the netlist listed | run 24 and CI, `867abaf` |
-| Bitstream | seed 1 packs (1,695,365 bytes, not committed) | run 24 |
-| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 1,050 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 24 |
-| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,341 of 4,715, target 90%) | run 24 and CI on `867abaf` |
-| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `867abaf` |
-| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `867abaf` |
-| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `867abaf` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 30 min 55 s on `867abaf`, with the synthesis and placement of run 24 sharing the machine; 33 min 36 s alone on `58293ca` (RTL of `7ff1ad6`) on the same machine, and 15 min 12 s on `06fe4e0` on an earlier machine | `867abaf`, `58293ca` |
-| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `867abaf` |
+| Every clock met at full size, hold too | all four seeds (1 committed, 11, 23, 37) meet every clock with no hold violation | run 25, `runs/2026-12-22-full-25-release.md`, `82f93bf` |
+| 10% margin on the committed seed | seed 1: engine 30.6%, bunch gearing 26.8%, system 12.4%, RGMII receive 25.3%, hit gearing 34.0% or more | run 25 |
+| Margin per clock, seeds 11, 23 and 37 | engine 29.5, 0.9 and 31.2%, bunch gearing 32.8, 23.4 and 25.3%, system 13.1, 9.4 and 9.7%, RGMII receive 31.4, 35.6 and 28.4%, hit gearing 40.4, 31.5 and 32.8% or more (see Open for seed 23's engine clock) | run 25 |
+| Clock crossings | every reported cross-clock path of all four seeds on a listed crossing within its bound; every crossing of the netlist listed; every bounded row covered on seeds 1, 11 and 23 (seed 37: see Open) | run 25 and CI, `82f93bf` |
+| Bitstream | seed 1 packs (1,691,068 bytes, not committed) | run 25 |
+| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 1,101 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 25 |
+| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,346 of 4,721, target 90%) | run 25 and CI on `82f93bf` |
+| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `82f93bf` |
+| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `82f93bf` |
+| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `82f93bf` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 28 min 45 s on `82f93bf` and in 30 min 55 s on `867abaf`, each with a full-size run sharing the machine; 33 min 36 s alone on `58293ca` (RTL of `7ff1ad6`) on the same machine, and 15 min 12 s on `06fe4e0` on an earlier machine | `82f93bf`, `867abaf` |
+| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `82f93bf` |
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.9 µs, first candidate on a valid count after 119.5 µs | same run record |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
 | Full rate in CI | `full_rate`, which fails with the road close of before commit `3fb0e6f` | `runs/2026-12-21-full-rate-case.md` |
@@ -107,18 +109,25 @@ run, or open with its reason (`doc/design_review.rst`).
 
 ### Open
 
-- **10% system clock margin on the committed seed.** Seed 1 keeps 7.9% on
-  the system clock in run 24 (10.3% in run 23, with the same seed on the
-  RTL before the frame type change), and seed 23 keeps 6.8%; every other
-  clock of every seed keeps 14.7% or more. The system paths of seeds 1, 23
-  and 37 lie in register access and the register file: the response's
-  last-byte compare into the entry release, the sticky status clear decode
-  and the address map check, with 5.4 to 5.8 ns of each 7.2 to 7.5 ns path
-  in routing (run 24 record). The units of the system clock sit below the
-  RGMII pins while the register file reaches every unit, so the margin is
-  limited by wire length as much as by logic depth. LUT use is 76%.
-- **Area.** The design packs to 63,552 LUT cells against the
-  requirement's 47,000 LUTs (run 24). The three station engines hold about
+- **Margin on the other seeds.** The committed seed keeps 12.4% or more
+  on every clock in run 25, but seed 23 keeps 0.9% on the engine clock and
+  9.4% on the system clock, and seed 37 9.7% on the system clock. Seed
+  23's engine path lies inside the calibration unit of station 2 (read
+  pointer, queue pop, pick slot, history block RAM address), with 10.19 ns
+  of its 12.39 ns in routing; the floorplan leaves the calibration units
+  free, because regions for them stalled the legalizer or drew their logic
+  out in earlier runs. The system paths of the seeds below 10% run from the
+  register file into the engine register copy and through the bunch clock
+  hold-over, with 5.3 to 5.8 ns of about 7.3 ns in routing (run 25
+  record). In run 24, on the RTL before the last change, the committed seed
+  kept 7.9% on the system clock and every other seed and clock 6.8% or more.
+- **Row 6 unchecked on seed 37.** The summary of run 25 lists the bound of
+  row 6 (the crossing count's toggle and marker synchronizers, bunch
+  gearing to engine, 5 ns) as not checked on seed 37, because the worst
+  path of that pair there is a FIFO reset path of row 28 at 5.33 ns, which
+  has no bound. The other three seeds, and all four of run 24, cover it.
+- **Area.** The design packs to 63,486 LUT cells against the
+  requirement's 47,000 LUTs (run 25). The three station engines hold about
   40,000 of them, and the eye search of the eight receive lanes about 2,000.
   The readout uses 18 EBR against a budget of 16, and the peak units 18
   multipliers against 12 (72 in all, within the design's 115).
@@ -240,10 +249,10 @@ run, or open with its reason (`doc/design_review.rst`).
   least 10 crossings away from them.
 - nextpnr-ecp5 reports hold only as a count of violations, with no slack.
   Placement estimates were 19 to 28% below the routed figures in run 23
-  (engine and system clocks of seeds 1, 23 and 37). Router1 took 35 to 61
-  minutes a seed in run 24 and `make full` 111 minutes; in run 23 seed 11
-  stalled near 28,600 arcs and was stopped by the 3-hour limit, so the
-  routing time of a seed is not predictable from the last run.
+  (engine and system clocks of seeds 1, 23 and 37). Router1 took 31 to 61
+  minutes a seed in runs 24 and 25 and `make full` 101 to 111 minutes; in
+  run 23 seed 11 stalled near 28,600 arcs and was stopped by the 3-hour
+  limit, so the routing time of a seed is not predictable from the last run.
 - The floorplan fixes block RAMs and multipliers by their synthesized cell
   names. A renamed bank pair stops placement with an error rather than
   leaving the cell free.
