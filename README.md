@@ -253,6 +253,12 @@ run, or open with its reason (`doc/design_review.rst`).
   minutes a seed in runs 24 and 25 and `make full` 101 to 111 minutes; in
   run 23 seed 11 stalled near 28,600 arcs and was stopped by the 3-hour
   limit, so the routing time of a seed is not predictable from the last run.
+- The seed gate of the bunch timing unit (engine ready and the stamp
+  compare) drives the enable of the 144 flops of the seed lookup's seed
+  register, with most of that path in routing. It was the engine clock's
+  worst path of seeds 23 and 37 in run 24 (14.7% and 23.9%). Loading the
+  seed register whenever the lookup is idle would take the gate off that
+  enable; this has not been made.
 - The floorplan fixes block RAMs and multipliers by their synthesized cell
   names. A renamed bank pair stops placement with an error rather than
   leaving the cell free.
