@@ -93,7 +93,7 @@ it (`867abaf`), is kept for comparison in
 | Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `82f93bf` |
 | Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `82f93bf` |
 | Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `82f93bf` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 28 min 45 s on `82f93bf` and in 30 min 55 s on `867abaf`, each with a full-size run sharing the machine; 33 min 36 s alone on `58293ca` (RTL of `7ff1ad6`) on the same machine, and 15 min 12 s on `06fe4e0` on an earlier machine | `82f93bf`, `867abaf` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 27 min 26 s alone on `e492a68`, which adds only documents and run records to `82f93bf`, in 28 min 45 s on `82f93bf` and in 30 min 55 s on `867abaf`, each with a full-size run sharing the machine; 33 min 36 s alone on `58293ca` (RTL of `7ff1ad6`) on the same machine, and 15 min 12 s on `06fe4e0` on an earlier machine | `e492a68`, `82f93bf`, `867abaf` |
 | Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `82f93bf` |
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.9 µs, first candidate on a valid count after 119.5 µs | same run record |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
