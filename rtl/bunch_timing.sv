@@ -53,9 +53,10 @@ module bunch_timing
 
   // counter events: seeds received, malformed, stamped with the count
   // invalid, lost at a reset of this domain, candidates sent, launches
-  // missed, accepts, timing and seed violations, seed FIFO drops (sclk);
-  // seeds lost to an engine reset and launch FIFO drops (engine clock)
-  output logic [9:0]  bunch_pulse,
+  // missed, accepts, timing and seed violations, seed FIFO drops, invalid
+  // timing characters, seed CRC errors (sclk); seeds lost to an engine reset
+  // and launch FIFO drops (engine clock)
+  output logic [11:0] bunch_pulse,
   output logic [1:0]  engine_pulse,
 
   // status: orbit count valid (sclk), engines ready after the bank clear
@@ -182,6 +183,9 @@ module bunch_timing
   endfunction
 
   logic        command_valid;
+  logic        command_form;
+  logic        command_invalid;
+  logic        timing_violation;
   logic        char_good;
   logic [3:0]  phase;
   logic [3:0]  timing_phase;
@@ -195,12 +199,13 @@ module bunch_timing
   logic [11:0] orbit_active;
   logic        orbit_write_last;
 
-  // command bits 7:3 are zero on the link
-  logic unused_command_bits;
-
+  // A command is sent in both sub-blocks, so that one line error in either
+  // sub-block gives an invalid character and never another command.
+  assign command_form        = timing_data[4:3] == 2'b00 && timing_data[7:5] == timing_data[2:0] && timing_data[2:0] != 3'b000;
   assign char_good           = timing_valid && !timing_error;
-  assign command_valid       = char_good && !timing_k;
-  assign unused_command_bits = ^timing_data[7:3];
+  assign command_valid       = char_good && !timing_k && command_form;
+  assign command_invalid     = char_good && !timing_k && !command_form && timing_aligned;
+  assign timing_violation    = timing_aligned && (timing_error || (char_good && timing_k && timing_data != K_COMMA));
   assign timing_phase        = mod10(timing_position);
   assign tick                = has_boundary(word_index, phase);
   assign command_lag         = boundaries_after({1'b0, bits_since(word_index, timing_position)});
@@ -419,45 +424,65 @@ module bunch_timing
   end
 
   // frames, taken only while both lanes are aligned
+  localparam logic [4:0] SEED_DATA  = 5'd14;
+  localparam logic [4:0] SEED_CHECK = 5'd16;
+
   logic        in_frame;
-  logic [3:0]  byte_count;
+  logic [4:0]  byte_count;
   logic [7:0]  frame_bytes [14];
   stamp_t      frame_stamp;
-  logic        seed_done, seed_drop;
+  logic [15:0] seed_crc, seed_crc_next;
+  logic        seed_crc_good;
+  logic        seed_done, seed_drop, seed_crc_error;
+
+  crc16 seed_check (.crc(seed_crc), .data(seed_data), .next(seed_crc_next));
+
+  // The CRC runs over the data and its own two characters, which leaves 0 in
+  // the register for a good frame.
+  assign seed_crc_good = seed_crc == 16'h0000;
 
   always_ff @(posedge sclk) begin
-    if (seed_char_valid && in_frame && !seed_k && !seed_error && byte_count < 4'd14)
-      frame_bytes[byte_count] <= seed_data;
+    if (seed_char_valid && in_frame && !seed_k && !seed_error && byte_count < SEED_DATA)
+      frame_bytes[byte_count[3:0]] <= seed_data;
     if (sof_pending)
       frame_stamp <= stamp;
   end
 
   always_ff @(posedge sclk or posedge rst) begin
     if (rst) begin
-      in_frame   <= 1'b0;
-      byte_count <= '0;
-      seed_done  <= 1'b0;
-      seed_drop  <= 1'b0;
+      in_frame       <= 1'b0;
+      byte_count     <= '0;
+      seed_crc       <= '1;
+      seed_done      <= 1'b0;
+      seed_drop      <= 1'b0;
+      seed_crc_error <= 1'b0;
     end else begin
-      seed_done <= 1'b0;
-      seed_drop <= 1'b0;
+      seed_done      <= 1'b0;
+      seed_drop      <= 1'b0;
+      seed_crc_error <= 1'b0;
       if (!seed_aligned || !timing_aligned) begin
         in_frame  <= 1'b0;
         seed_drop <= in_frame;
       end else if (seed_is_sof) begin
         in_frame   <= 1'b1;
         byte_count <= '0;
+        seed_crc   <= '1;
         seed_drop  <= in_frame;
       end else if (seed_char_valid && in_frame) begin
         if (seed_is_eof) begin
-          in_frame  <= 1'b0;
-          seed_done <= byte_count == 4'd14;
-          seed_drop <= byte_count != 4'd14;
-        end else if (seed_k || seed_error || byte_count == 4'd14) begin
+          in_frame <= 1'b0;
+          if (byte_count != SEED_CHECK)
+            seed_drop <= 1'b1;
+          else if (!seed_crc_good)
+            seed_crc_error <= 1'b1;
+          else
+            seed_done <= 1'b1;
+        end else if (seed_k || seed_error || byte_count == SEED_CHECK) begin
           in_frame  <= 1'b0;
           seed_drop <= 1'b1;
         end else begin
-          byte_count <= byte_count + 4'd1;
+          byte_count <= byte_count + 5'd1;
+          seed_crc   <= seed_crc_next;
         end
       end
     end
@@ -714,15 +739,21 @@ module bunch_timing
     frame_data[7] = launch.measurement[7:0];
   end
 
-  logic [3:0] send_index;
-  logic       char_load;
-  logic [7:0] char_data;
-  logic       char_k;
-  logic       candidate_sent, candidate_late;
+  logic [3:0]  send_index;
+  logic        char_load;
+  logic [7:0]  char_data;
+  logic        char_k;
+  logic        candidate_sent, candidate_late;
+  logic [7:0]  send_byte;
+  logic [15:0] candidate_crc, candidate_crc_next;
 
   always_ff @(posedge sclk)
     if (launch_take && launch_distance == 12'd0)
       sent_data <= frame_data;
+
+  assign send_byte = sent_data[send_index[2:0]];
+
+  crc16 candidate_check (.crc(candidate_crc), .data(send_byte), .next(candidate_crc_next));
 
   // An engine reset cuts a frame on the wire, which then has no EOF.
   logic [2:0] engine_reset_sync;
@@ -735,11 +766,13 @@ module bunch_timing
   assign engine_in_reset = engine_reset_sync[2];
 
   // One character per crossing: the frame from its launch crossing, K28.5
-  // otherwise. A candidate found past its crossing is dropped.
+  // otherwise. A candidate found past its crossing is dropped. The CRC of
+  // the eight data characters follows them, high byte first.
   always_ff @(posedge sclk or posedge rst) begin
     if (rst) begin
       sending        <= 1'b0;
       send_index     <= '0;
+      candidate_crc  <= '1;
       char_load      <= 1'b0;
       char_data      <= K_COMMA;
       char_k         <= 1'b1;
@@ -756,17 +789,19 @@ module bunch_timing
           sending <= 1'b0;
         end else if (sending) begin
           send_index <= send_index + 4'd1;
-          if (send_index == 4'd8) begin
-            char_data <= K_EOF;
-            sending   <= 1'b0;
-          end else begin
-            char_data <= sent_data[send_index[2:0]];
-            char_k    <= 1'b0;
-          end
+          if (send_index < 4'd8)
+            candidate_crc <= candidate_crc_next;
+          case (send_index)
+            4'd8:    begin char_data <= candidate_crc[15:8]; char_k <= 1'b0; end
+            4'd9:    begin char_data <= candidate_crc[7:0];  char_k <= 1'b0; end
+            4'd10:   begin char_data <= K_EOF;               sending <= 1'b0; end
+            default: begin char_data <= send_byte;           char_k <= 1'b0; end
+          endcase
         end else if (launch_take && launch_distance == 12'd0) begin
           char_data      <= K_SOF;
           sending        <= 1'b1;
           send_index     <= '0;
+          candidate_crc  <= '1;
           candidate_sent <= 1'b1;
         end else if (launch_take) begin
           candidate_late <= 1'b1;
@@ -904,7 +939,8 @@ module bunch_timing
 
   // Violations count on an aligned lane only, because the tap search sees
   // them on every rejected tap.
-  assign bunch_pulse  = {seed_fifo_drop, seed_error && seed_aligned, timing_error && timing_aligned,
+  assign bunch_pulse  = {seed_crc_error, command_invalid,
+                         seed_fifo_drop, seed_error && seed_aligned, timing_violation,
                          accept, candidate_late, candidate_sent, lost_event, seed_done && new_seed.counter_invalid,
                          seed_drop, seed_done};
   assign count_valid   = orbit_valid;

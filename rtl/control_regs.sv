@@ -36,7 +36,7 @@ module control_regs
 
   // event pulses, at most one per bit and cycle of their own clock
   input  logic              bunch_clk,
-  input  logic [9:0]        bunch_events,
+  input  logic [11:0]       bunch_events,
   input  logic              engine_clk,
   input  logic [11:0]       engine_events,
   input  logic [2:0]        link_clk,
@@ -117,11 +117,13 @@ module control_regs
     8'hFF,                        // 0x0128 to 0x012F, network
     8'h7F,                        // 0x0120 to 0x0126, FIFO writes dropped
     8'h77, 8'h77,                 // 0x0110 to 0x011F, per link
-    16'h3FFF                      // 0x0100 to 0x010D
+    16'hFFFF                      // 0x0100 to 0x010F
   };
 
   localparam int BUNCH_CLOCK_LOSSES = 'h0A;
   localparam int BUNCH_LOCK_LATE    = 'h0D;
+  localparam int TIMING_INVALID     = 'h0E;
+  localparam int SEEDS_CRC_ERRORS   = 'h0F;
   localparam int LINK_LOSSES        = 'h10;
 
   function automatic logic counter_mapped(input logic [15:0] address);
@@ -393,12 +395,12 @@ module control_regs
   // Counters
   // ==========================================================================
 
-  logic [3:0] bunch_step  [10];
+  logic [3:0] bunch_step  [12];
   logic [3:0] engine_step [12];
   logic [3:0] link_step   [3][5];
   logic [3:0] rgmii_step  [5];
 
-  for (genvar i = 0; i < 10; i++) begin : bunch_count
+  for (genvar i = 0; i < 12; i++) begin : bunch_count
     counter_cdc crossing (
       .source_clk (bunch_clk), .source_event (bunch_events[i]), .clk (clk), .increment (bunch_step[i])
     );
@@ -442,6 +444,8 @@ module control_regs
     increment['h0B] = 6'(bunch_step[7]);
     increment['h0C] = 6'(bunch_step[8]);
     increment[BUNCH_LOCK_LATE] = 6'(status[11] && !late_last);
+    increment[TIMING_INVALID]   = 6'(bunch_step[10]);
+    increment[SEEDS_CRC_ERRORS] = 6'(bunch_step[11]);
 
     for (int n = 0; n < 3; n++) begin
       increment[LINK_LOSSES + n] = 6'(loss[n + 1] && !loss_last[n + 1]);

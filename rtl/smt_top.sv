@@ -148,7 +148,7 @@ module smt_top
   logic              bunch_lost, engines_running;
 
   logic              timing_aligned, seed_aligned, count_valid, engines_ready, bank_clear;
-  logic [9:0]        bunch_pulse;
+  logic [11:0]       bunch_pulse;
   logic [1:0]        engine_pulse;
   logic [11:0]       engine_events;
   logic [2:0][4:0]   link_events;
