@@ -616,11 +616,22 @@ module tb_top #(
     end
   endfunction
 
+  // CRC-16 of the link frames, polynomial 0x1021 from 0xFFFF, MSB first
+  function automatic logic [15:0] frame_crc(input logic [63:0] bytes);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 63; i >= 0; i--)
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ bytes[i]) ? 16'h1021 : 16'h0000);
+    return crc;
+  endfunction
+
   // Characters are taken on the crossing grid, so a frame that is not on it
-  // is never found and counts as missing.
+  // is never found and counts as missing. A frame is SOF, eight data
+  // characters, their CRC and EOF, and any other length breaks it.
   task automatic watch_candidates();
     logic [9:0]  symbol;
     logic [63:0] bytes;
+    logic [15:0] check;
     code_t       code;
     int          in_frame, frame_slot;
     logic        positive, positive_after, synced;
@@ -663,8 +674,17 @@ module tb_top #(
       end else if (in_frame >= 0 && in_frame < 8 && !code.k) begin
         bytes[63 - 8*in_frame -: 8] = code.data;
         in_frame++;
-      end else if (in_frame == 8 && code.k && code.data == 8'hFD) begin
-        check_frame(frame_slot, bytes);
+      end else if (in_frame >= 8 && in_frame < 10 && !code.k) begin
+        check[15 - 8*(in_frame - 8) -: 8] = code.data;
+        in_frame++;
+      end else if (in_frame == 10 && code.k && code.data == 8'hFD) begin
+        if (check !== frame_crc(bytes)) begin
+          $display("FAIL frame in slot %0d: %016h with CRC %04h, expected %04h", frame_slot, bytes, check,
+                   frame_crc(bytes));
+          failed++;
+        end else begin
+          check_frame(frame_slot, bytes);
+        end
         in_frame = -1;
       end else if (in_frame >= 0) begin
         $display("FAIL frame from slot %0d broken by %s%02h", frame_slot, code.k ? "K" : "D",
