@@ -5,7 +5,7 @@ module lvds_rx_lane #(
   parameter int DWELL          = 128,   // characters checked per trial
   parameter int TAP_STEP       = 8,     // taps between coarse trials
   parameter int MIN_EYE        = 32,    // taps
-  parameter int COMMA_TIMEOUT  = 100,   // characters without a comma
+  parameter int COMMA_TIMEOUT  = 160,   // characters without a comma
   parameter int ERROR_LIMIT    = 4,     // violations per error window
   parameter int ERROR_WINDOW   = 128,   // characters
   parameter int INITIAL_TAP    = -1     // stored tap at configuration, -1 none

@@ -7,7 +7,7 @@ module tb_lvds_rx_lane;
 
   localparam int DWELL         = 32;
   localparam int TAP_STEP      = 4;
-  localparam int COMMA_TIMEOUT = 100;
+  localparam int COMMA_TIMEOUT = 160;
   localparam int ERROR_LIMIT   = 4;
   localparam int ERROR_WINDOW  = 128;
   localparam int BIT_PS        = 2500;
@@ -173,6 +173,7 @@ module tb_lvds_rx_lane;
   int  pending_violations = 0;
   int  pending_disparity = 0;
   int  pending_other_k = 0;
+  int  pending_lost_comma = 0;
   int  quiet_characters = 0;
   bit  tolerate_next = 1'b0;
 
@@ -234,10 +235,21 @@ module tb_lvds_rx_lane;
       return ~symbol;
     end
 
-    if (frame_left == 0 && quiet_characters == 0) begin
+    // A lost comma is sent as a data character between two blocks of 16
+    // words, which leaves 129 characters from one comma to the next.
+    if (frame_left == 0 && quiet_characters == 0 && pending_lost_comma == 1) begin
+      pending_lost_comma = 0;
+      value = 8'(random_range(0, 255));
+      k = 1'b0;
+      frame_left = 64;
+    end else if (frame_left == 0 && quiet_characters == 0) begin
       value = 8'hBC;
       k = 1'b1;
       frame_left = 4 * random_range(1, 16);
+      if (pending_lost_comma == 2) begin
+        pending_lost_comma = 1;
+        frame_left = 64;
+      end
     end else if (pending_other_k > 0) begin
       pending_other_k--;
       value = 8'h1C;
@@ -471,6 +483,16 @@ module tb_lvds_rx_lane;
     if (flagged - flagged_before < 2) begin
       errors++;
       $display("ERROR single violations: %0d flagged", flagged - flagged_before);
+    end
+
+    // ---- one comma lost between full blocks ----------------------------------
+    losses_before = losses;
+    pending_lost_comma = 2;
+    run_characters(600);
+    expect_kept("comma lost between full blocks", losses_before);
+    if (pending_lost_comma != 0) begin
+      errors++;
+      $display("ERROR comma lost between full blocks: not sent");
     end
 
     // ---- a burst of violations drops the lock --------------------------------
