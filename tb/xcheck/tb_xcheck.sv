@@ -296,6 +296,90 @@ module tb_xcheck;
       `CHECK(cand_data, "pins")
     end
 
+  // ---- candidate frames -----------------------------------------------------
+  // The line is sampled on the crossing grid and decoded by a copy of the
+  // receive decoder. Every frame must be SOF, eight data characters, their
+  // CRC and EOF.
+  reg   [9:0]  cand_symbol = 10'h17c;
+  reg          cand_tick = 1'b0;
+  reg          cand_rst = 1'b1;
+  wire         cand_valid, cand_k, cand_code_error, cand_disparity_error;
+  wire  [7:0]  cand_char;
+  integer      frames_good = 0, frames_bad = 0;
+
+  decoder_8b10b candidate_decoder (
+    .clk             (cand_tick),
+    .rst             (cand_rst),
+    .in_valid        (1'b1),
+    .in_symbol       (cand_symbol),
+    .resync          (1'b0),
+    .out_valid       (cand_valid),
+    .out_data        (cand_char),
+    .out_k           (cand_k),
+    .code_error      (cand_code_error),
+    .disparity_error (cand_disparity_error)
+  );
+
+  function automatic integer slot_now();
+    return $rtoi(($realtime - T0) / SLOT_PS);
+  endfunction
+
+  task automatic sample_candidates();
+    for (int k = 0; k < limit; k++) begin
+      for (int j = 0; j < 10; j++) begin
+        wait_until(T0 + k * SLOT_PS + (j + 0.5) * BIT_PS);
+        cand_symbol[j] = cand_data;
+      end
+      if (bunch_armed && !$isunknown(cand_symbol))
+        cand_rst = 1'b0;
+      #1 cand_tick = 1'b1;
+      #1 cand_tick = 1'b0;
+    end
+  endtask
+
+  function automatic [15:0] crc_step(input [15:0] crc, input [7:0] data);
+    crc_step = crc;
+    for (int i = 7; i >= 0; i--)
+      crc_step = {crc_step[14:0], 1'b0} ^ ((crc_step[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+  endfunction
+
+  integer      frame_length = -1;
+  integer      frame_start = 0;
+  reg   [15:0] frame_crc;
+
+  task frame_bad(input string reason);
+    frames_bad = frames_bad + 1;
+    $display("FAIL candidate frame from slot %0d %s", frame_start, reason);
+    frame_length = -1;
+  endtask
+
+  always @(posedge cand_tick)
+    if (!cand_rst && cand_valid === 1'b1) begin
+      if (cand_code_error !== 1'b0 || cand_disparity_error !== 1'b0 || $isunknown({cand_k, cand_char})) begin
+        if (frame_length >= 0)
+          frame_bad("broken by a bad character");
+      end else if (cand_k && cand_char == 8'hFB) begin
+        if (frame_length >= 0)
+          frame_bad("cut by a new SOF");
+        frame_length = 0;
+        frame_start  = slot_now() - 2;
+        frame_crc    = 16'hFFFF;
+      end else if (frame_length >= 0 && frame_length < 10 && !cand_k) begin
+        frame_crc    = crc_step(frame_crc, cand_char);
+        frame_length = frame_length + 1;
+      end else if (frame_length == 10 && cand_k && cand_char == 8'hFD) begin
+        if (frame_crc != 16'h0000) begin
+          frame_bad("with a bad CRC");
+        end else begin
+          frames_good  = frames_good + 1;
+          frame_length = -1;
+        end
+      end else if (frame_length >= 0) begin
+        frame_bad($sformatf("broken by %s%02h after %0d characters", cand_k ? "K" : "D", cand_char,
+                            frame_length + 1));
+      end
+    end
+
   // ---- engine domain --------------------------------------------------------
   reg     engine_seen_reset = 1'b0, engine_armed = 1'b0;
   integer engine_edges = 0;
@@ -404,6 +488,7 @@ module tb_xcheck;
 
     fork
       drive_bunch_clock();
+      sample_candidates();
       drive_line(TIMING, T0, BIT_PS);
       drive_line(SEED, T0 + seed_phase_bits * BIT_PS, BIT_PS);
       drive_seed_clock(T0 + seed_phase_bits * BIT_PS);
@@ -435,9 +520,14 @@ module tb_xcheck;
       $display("FAIL no candidate reached the launch queue");
       problems = problems + 1;
     end
+    if (frames_good == 0 || frames_bad != 0) begin
+      $display("FAIL %0d candidate frames with a good CRC, %0d broken", frames_good, frames_bad);
+      problems = problems + 1;
+    end
     $display("edges checked: system %0d, bunch %0d, engine %0d, hit links %0d %0d %0d",
              system_edges, bunch_edges, engine_edges, hit_edges[0], hit_edges[1], hit_edges[2]);
-    $display("seeds %0d, station 0 segments %0d, candidates %0d", seeds, segments, candidates);
+    $display("seeds %0d, station 0 segments %0d, candidates %0d, candidate frames %0d",
+             seeds, segments, candidates, frames_good);
     $finish;
   end
 
