@@ -210,9 +210,9 @@ coverage: $(COVERAGE_BIN) flow/coverage.py
 #
 # The basic case sends no readout, so segment_select is used. Its first three
 # readout frames end by crossing 1358 in the model and its third candidate
-# leaves in crossing 1360.
+# frame takes crossings 1360 to 1371.
 NETLIST_CASE       ?= segment_select
-NETLIST_CROSSINGS  ?= 1370
+NETLIST_CROSSINGS  ?= 1372
 NETLIST_CANDIDATES ?= 3
 NETLIST_READOUT    ?= 3
 NETLIST_LIMIT      ?= 1800
@@ -256,7 +256,7 @@ $(NETLIST_VVP): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(PRIM_MODELS) $(NETLIST_TB)
 netlist-sim: $(NETLIST_VVP) tb/netlist/check_frames.py
 	rm -rf $(NETLIST_SIM_DIR)/case && cp -r tests/cases/$(NETLIST_CASE) $(NETLIST_SIM_DIR)/case
 	sed -i 's/^crossings .*/crossings $(NETLIST_CROSSINGS)/' $(NETLIST_SIM_DIR)/case/case.cfg
-	awk '/^#/ || $$1 + 10 <= $(NETLIST_CROSSINGS)' tests/cases/$(NETLIST_CASE)/candidates.exp \
+	awk '/^#/ || $$1 + 12 <= $(NETLIST_CROSSINGS)' tests/cases/$(NETLIST_CASE)/candidates.exp \
 	    > $(NETLIST_SIM_DIR)/case/candidates.exp
 	@rc=0; start=$$(date +%s); \
 	timeout $(NETLIST_LIMIT) vvp -n $(NETLIST_VVP) +case=$(NETLIST_SIM_DIR)/case \

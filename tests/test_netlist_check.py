@@ -35,12 +35,22 @@ def response():
     return response_frame(payload, BOARD_MAC, BOARD_IP, host_mac(OWN_IP), OWN_IP, 50000)
 
 
-def candidate_lane(data):
+def crc16(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc ^= byte << 8
+        for _ in range(8):
+            crc = (((crc << 1) ^ 0x1021) if crc & 0x8000 else crc << 1) & 0xFFFF
+    return crc
+
+
+def candidate_lane(data, check=None):
     encoder = Encoder()
     lane = [encoder.encode(K_COMMA, True) for _ in range(CANDIDATE_SLOT)]
     if data is not None:
+        check = crc16(data) if check is None else check
         lane.append(encoder.encode(K_SOF, True))
-        lane += [encoder.encode(byte) for byte in data]
+        lane += [encoder.encode(byte) for byte in data + bytes([check >> 8, check & 0xFF])]
         lane.append(encoder.encode(K_EOF, True))
     while len(lane) < SLOTS:
         lane.append(encoder.encode(K_COMMA, True))
@@ -122,6 +132,31 @@ def test_wrong_candidate_fails(case_dir):
     code, output = run(case_dir, capture_lines(candidate_lane(wrong)))
     assert code == 1
     assert f"FAIL frame in slot {CANDIDATE_SLOT}: {wrong.hex()}, expected {CANDIDATE.hex()}" in output
+
+
+def test_candidate_crc_mismatch_fails(case_dir):
+    bad = crc16(CANDIDATE) ^ 0x0100
+    code, output = run(case_dir, capture_lines(candidate_lane(CANDIDATE, bad)))
+    assert code == 1
+    assert f"FAIL frame in slot {CANDIDATE_SLOT}: {CANDIDATE.hex()} with CRC {bad:04x}" in output
+
+
+def test_candidate_without_crc_fails(case_dir):
+    encoder = Encoder()
+    lane = [encoder.encode(K_COMMA, True) for _ in range(CANDIDATE_SLOT)]
+    lane += [encoder.encode(K_SOF, True)] + [encoder.encode(byte) for byte in CANDIDATE]
+    lane.append(encoder.encode(K_EOF, True))
+    lane += [encoder.encode(K_COMMA, True) for _ in range(SLOTS - len(lane))]
+    code, output = run(case_dir, capture_lines([f"{symbol:03x}" for symbol in lane]))
+    assert code == 1
+    assert f"FAIL frame from slot {CANDIDATE_SLOT} broken by Kfd" in output
+
+
+def test_crc_check_value():
+    sys.path.insert(0, os.path.dirname(CHECKER))
+    import check_frames
+    assert crc16(b"123456789") == 0x29B1
+    assert check_frames.frame_crc(b"123456789") == 0x29B1
 
 
 def test_missing_candidate_fails(case_dir):

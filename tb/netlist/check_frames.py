@@ -14,6 +14,7 @@ from smt.ethernet import PREAMBLE, REGISTER_PORT, fcs_ok  # noqa: E402
 from smt.link import K_COMMA, K_EOF, K_SOF, decode_table  # noqa: E402
 
 LATENCY = 320
+FRAME_DATA = 8
 SEED_SOF = (0x05B, 0x3A4)
 READOUT_IP = 0x0035
 READOUT_PORT = 0x0036
@@ -84,6 +85,18 @@ def read_capture(path):
     if capture.end is None:
         raise CaptureError(f"{path}: no end line, the run stopped early")
     return capture
+
+
+# CRC-16 of the link frames: polynomial 0x1021 from 0xFFFF, MSB first, no
+# final XOR
+def frame_crc(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc ^= byte << 8
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x1021) if crc & 0x8000 else crc << 1
+            crc &= 0xFFFF
+    return crc
 
 
 # ---- case files -------------------------------------------------------------
@@ -179,10 +192,15 @@ class Checker:
                 if frame_slot is not None:
                     self.fail(f"frame from slot {frame_slot} cut by a new SOF")
                 frame_slot, data = slot, []
-            elif frame_slot is not None and len(data) < 8 and not control:
+            elif frame_slot is not None and len(data) < FRAME_DATA + 2 and not control:
                 data.append(byte)
-            elif frame_slot is not None and len(data) == 8 and control and byte == K_EOF:
-                check(frame_slot, bytes(data))
+            elif frame_slot is not None and len(data) == FRAME_DATA + 2 and control and byte == K_EOF:
+                frame, sent = bytes(data[:FRAME_DATA]), data[FRAME_DATA] << 8 | data[FRAME_DATA + 1]
+                if sent != frame_crc(frame):
+                    self.fail(f"frame in slot {frame_slot}: {frame.hex()} with CRC {sent:04x}, "
+                              f"expected {frame_crc(frame):04x}")
+                else:
+                    check(frame_slot, frame)
                 frame_slot = None
             elif frame_slot is not None:
                 self.fail(f"frame from slot {frame_slot} broken by {'K' if control else 'D'}{byte:02x}")
