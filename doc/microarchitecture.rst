@@ -59,6 +59,7 @@ net_response         rtl/net_response.sv      system
 net_tx               rtl/net_tx.sv            system, TXC from the 90° clock
 mdio_master          rtl/mdio_master.sv       system
 crc32                rtl/crc32.sv             none (byte step of the FCS)
+crc16                rtl/crc16.sv             none (byte step of the link frame CRC)
 ==================== ======================== ============================================
 
 The packages ``smt_pkg`` (``rtl/smt_pkg.sv``) and ``raster_pkg``
@@ -682,3 +683,73 @@ RGMII receive clock             188.5 MHz    179.1 MHz    189.5 MHz
 
 The stand-ins leave the timing of the real I/O cells and of the 90° clock
 unchecked, which the full placement of the board has to cover.
+
+9. Link checks
+==============
+
+The bunch timing unit checks every character of the timing lane and every
+seed frame, and closes every candidate frame with a CRC. The seed and
+candidate frames use CRC-16 with polynomial 0x1021, initial value 0xFFFF,
+most significant bit first and no final XOR (check value 0x29B1 over the
+ASCII string 123456789). The module ``crc16`` advances the CRC by one byte
+and is instantiated once for each link.
+
+9.1 Timing commands
+-------------------
+
+A data character is a command only when bits 4:3 are zero and bits 7:5
+equal bits 2:0, with those three bits not zero. A single line error
+corrupts one sub-block, so it can only give a character that fails this
+test. The characters of the timing lane are classified as listed below.
+
+================================================= ========== ======================
+Character                                         Command    Counted in
+================================================= ========== ======================
+K28.5                                             none
+Data, command form                                bits 2:0
+Data, any other value                             lost       ``TIMING_INVALID``
+Other control character, code or disparity error  lost       ``TIMING_VIOLATIONS``
+================================================= ========== ======================
+
+Both counts are taken only while the lane is aligned, because the eye search
+sees bad characters on every rejected tap. Every character without a code or
+disparity error still sets the grid phase, so an invalid character moves
+neither count nor stamp.
+
+9.2 Seed frames
+---------------
+
+A seed frame is K27.7, 14 data characters, the CRC high and low bytes and
+K29.7. The receiver runs the CRC over all 16 characters between SOF and EOF,
+which leaves 0 for a good frame, so the CRC characters are not stored. The
+outcomes are listed below.
+
+========================================================= ================== ======================
+Frame                                                     Outcome            Counted in
+========================================================= ================== ======================
+16 characters, CRC remainder 0                            seed written       ``SEEDS_RECEIVED``
+16 characters, CRC remainder not 0                        dropped            ``SEEDS_CRC_ERRORS``
+Other length, no EOF, code violation or lane out of lock  dropped            ``SEEDS_MALFORMED``
+========================================================= ================== ======================
+
+The stamp is still taken from the K27.7. The EOF arrives two crossings later
+than with the 16-character frame of release 1.0, and the seed is written to
+the seed FIFO 19 to 20 crossings after its stamp in the cases, by the
+free-running count of the bunch gearing domain. The seed gate needs a seed to
+reach it within 44 crossings of its stamp (a stamp up to 20 crossings after
+the ready crossing, checked for 64 crossings), so it is unchanged.
+
+9.3 Candidate frames
+--------------------
+
+The candidate frame is K27.7, the eight data characters, the CRC high and
+low bytes and K29.7, 12 characters in all. The CRC register is set at the
+SOF and takes each data character in the crossing in which it is loaded, so
+it is complete when its high byte is loaded. The SOF is
+launched in the same crossing as before, so the candidate still leaves
+exactly 320 crossings after its seed. An engine reset cuts a frame at any
+character, and the frame then has no EOF.
+
+The testbench receivers at the candidate pins (top level, four-state run and
+netlist capture checker) compute the CRC themselves and fail on a mismatch or
+on a frame that is not 12 characters long.
