@@ -892,9 +892,18 @@ A hit link is declared lost on any of the conditions below.
   lane locks as the first character of the first block. A violation is a
   code or disparity error, a control character other than K28.5, K27.7 and
   K29.7, or a comma at another bit position.
-* No comma for 100 characters on a lane.
+* No comma for ``COMMA_TIMEOUT`` (160) characters on a lane.
 
 The seed and timing lanes use the same code violation and comma conditions.
+
+The comma timeout is set so that a lane survives the loss of one comma. A hit
+lane sends at most 16 words, 64 characters, between two commas, so a bad
+comma between two full blocks leaves 64 + 1 + 64 = 129 characters without a
+comma, and the timeout must be at least 130. ``COMMA_TIMEOUT`` is 160, which
+keeps 31 characters of margin and stays below the 193 characters that a trial
+of section 11.2 is already allowed. The seed lane sends a frame of 18
+characters between idles. The timing lane must not carry 160 commands in
+consecutive crossings.
 
 A lane that meets a violation or comma condition leaves lock and starts its
 eye search at once. A missing forwarded clock holds the link's gearing domain
@@ -960,7 +969,7 @@ Parameter         Production Meaning
 ``DWELL``         128        characters checked by a trial
 ``TAP_STEP``      8          taps between coarse trials (``S``)
 ``MIN_EYE``       32         narrowest run of taps taken as an eye
-``COMMA_TIMEOUT`` 100        characters without a comma that fail a trial or a lock
+``COMMA_TIMEOUT`` 160        characters without a comma that fail a trial or a lock
 ``ERROR_LIMIT``   4          violations in a block that end a lock
 ``ERROR_WINDOW``  128        characters in a block
 ``INITIAL_TAP``   −1         stored tap at configuration, −1 for none
@@ -969,29 +978,52 @@ Parameter         Production Meaning
 11.1 Single-bit errors
 ----------------------
 
-A single-bit error that turns a code group into a code violation, a group
-that is no code in either running disparity, has the outcomes listed below.
-The lane takes the running disparity after the bad group from the group's own
-sub-blocks, so the characters after it decode without error when the error
-leaves the disparity unchanged. One violation is far below the loss threshold
-above, so the lane stays aligned and keeps its character boundaries. A
-violation is counted only while its lane is aligned, so the eye search counts
-none.
+A single-bit error changes one code group. The group becomes a code
+violation, a control character or another data character. A group of the
+wrong weight also leaves the receiver's running disparity wrong, and the next
+unbalanced sub-block, at the latest the next K28.5 or K29.7, then shows a
+disparity error. The lane takes the running disparity after a bad group from
+the group's own sub-blocks, so the characters after that disparity error
+decode without error. A violation is counted only while its lane is aligned,
+so the eye search counts none. One violation is far below the loss threshold
+of section 11, and a bad comma between two full blocks leaves 129 characters
+without a comma, below ``COMMA_TIMEOUT``, so the lane stays aligned and keeps
+its character boundaries in every case below.
 
-============ ======================= ================================================ ==================================
-Lane         Character hit           Outcome                                          Counted in
-============ ======================= ================================================ ==================================
-Hit link n   data character, or the  the word holding it and the words sent directly  ``LINK_VIOLATIONS_n``,
-             comma before a word     behind it on that lane are dropped, the other    ``HITS_DROPPED_n`` (once per word)
-                                     words of both lanes are delivered
-Seed         character after the SOF the frame is dropped, the seed gets no           ``SEED_VIOLATIONS``,
-                                     candidate and is not stored for readout          ``SEEDS_MALFORMED``
-Seed         SOF or idle             no frame starts, characters up to the next SOF   ``SEED_VIOLATIONS``
-                                     are ignored
-Timing       accept                  the accept is lost, no event and no event        ``TIMING_VIOLATIONS``
-                                     number
-Timing       idle                    none                                             ``TIMING_VIOLATIONS``
-============ ======================= ================================================ ==================================
+The outcomes are listed below. A disparity error carried onto a later
+character has the outcome of a violation on that character.
+
+============ ========================= ============================================== ==================================
+Lane         Character hit             Outcome                                        Counted in
+============ ========================= ============================================== ==================================
+Hit link n   data character, or the    the word holding it and the words sent         ``LINK_VIOLATIONS_n``,
+             comma before a word,      directly behind it on that lane are dropped,   ``HITS_DROPPED_n`` (once per word)
+             turned into a violation   the other words of both lanes are delivered
+Hit link n   data character turned     the word is delivered with the wrong value,    ``LINK_VIOLATIONS_n``,
+             into another data         and the disparity error that follows drops     ``HITS_DROPPED_n``
+             character                 the word or breaks the comma that carries it
+Hit link n   comma turned into a data  the character is framed as a word start, and   ``LINK_VIOLATIONS_n``,
+             character (D.x.5, D.x.2)  the disparity error that follows drops the     ``HITS_DROPPED_n``
+                                       words from there to the next comma
+Seed         character after the SOF   the frame is dropped, the seed gets no         ``SEED_VIOLATIONS``,
+                                       candidate and is not stored for readout        ``SEEDS_MALFORMED``
+Seed         SOF or idle               no frame starts, an idle turned into a data    ``SEED_VIOLATIONS``
+                                       character is ignored
+Timing       command, violation        the command is lost, an accept gives no event  ``TIMING_VIOLATIONS``
+                                       and no event number
+Timing       command or idle turned    the character is invalid and its command is    ``TIMING_INVALID``, then
+             into a data character     lost, and the disparity error that follows     ``TIMING_VIOLATIONS``
+                                       loses the command of its own character
+Timing       idle, violation           none                                           ``TIMING_VIOLATIONS``
+============ ========================= ============================================== ==================================
+
+A seed frame that takes a single-bit error is always dropped as malformed,
+because a data character turned into another one leaves a disparity error on
+a later character of the frame, at the latest on its K29.7. The CRC of the
+frame catches the errors that keep the running disparity, such as two bit
+errors in one sub-block, which are counted in ``SEEDS_CRC_ERRORS``.
+A hit word has no check of its own, so a hit link error that decodes as a
+valid data character delivers a wrong hit word.
 
 A hit lane drops its word framing at a bad character (a code violation or a
 control character other than K28.5) and frames words again from the next
@@ -1029,6 +1061,23 @@ tap, so a climb from tap 0 takes at most 2.54 µs. A scan makes at most 16
 coarse trials and 7 at each edge, and climbs twice (coarse scan, edges), so
 it takes at most 30 × 5.1 + 2.4 + 2.54 = 157.9 µs. The centre step climbs
 once more, settles and finds a comma in at most 4.4 µs.
+
+The comma timeout does not enter this figure. A trial ends its wait at the
+first comma it recognizes and fails when ``COMMA_TIMEOUT`` characters pass
+without one, so a trial that fails by the timeout costs 20 gearing cycles and
+160 characters, 4.3 µs (2.8 µs with the timeout of 100 of release 1.0). This
+is less than the 5.1 µs of a trial that finds its comma and fails on the last
+character of its dwell. A passing trial never waits for the timeout, because
+a tap inside the eye receives the commas that the link sends at least every
+65 characters.
+
+The figure assumes that a failed trial which recognizes a comma does so
+within 65 characters. A tap at the edge of the eye can miss the link's
+commas, recognize a later one and then spend its dwell. Such a trial costs at
+most 20 gearing cycles and 160 + 128 characters, 7.5 µs (6.0 µs with the
+timeout of 100). If every failed trial took that long, a scan would take
+30 × 7.5 + 2.4 + 2.54 = 229.9 µs and the worst case below 481.1 µs, which
+still meets the 1 ms of the requirement.
 
 One scan finds the eye whenever the link is present. The narrowest eye that
 the budget of section 13 allows is 1,212 ps, or 48 taps, and it repeats
