@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # link.py  8b/10b encoder and link stream builders
 # ----------------------------------------------------------------------------
+import functools
 import math
 
 K_COMMA = 0xBC
@@ -162,9 +163,176 @@ class HitLink:
         return [encode_lane(characters[0]), encode_lane(characters[1])], [slot for _, _, slot in placed]
 
 
-# ---- seed and timing links ------------------------------------------------------
-def seed_frame(seed_id, region, field_words):
+# ---- receiver decoding ----------------------------------------------------------
+DECODE_6B = {K28_6B: 28, complement(K28_6B): 28}
+for _value, _code in enumerate(CODE_6B):
+    DECODE_6B[_code] = _value
+    if disparity(_code) or _code == "111000":
+        DECODE_6B[complement(_code)] = _value
+DECODE_4B = {"1011": 0, "0100": 0, "1001": 1, "0101": 2, "1100": 3, "0011": 3, "1101": 4, "0010": 4,
+             "1010": 5, "0110": 6, "1110": 7, "0001": 7, "0111": 7, "1000": 7}
+
+
+def block_class(bits, negative_only, positive_only):
+    """(needs negative, needs positive, sets) of one sub-block, sets None when balanced."""
+    balance = disparity(bits)
+    sets = None if balance == 0 else balance > 0
+    return balance > 0 or bits == negative_only, balance < 0 or bits == positive_only, sets
+
+
+class Decoder:
+    """Receiver's 8b/10b decoder, sub-block by sub-block as the lane decodes.
+
+    The running disparity starts unknown and takes the value that the first
+    block needs. After a bad group it follows the group's own sub-blocks.
+    """
+
+    def __init__(self, positive=None):
+        self.positive = positive
+
+    def decode(self, symbol):
+        """(byte, control, error) with error None, "code" or "disparity"."""
+        bits = "".join("1" if (symbol >> index) & 1 else "0" for index in range(10))
+        six, four = bits[:6], bits[6:]
+        k28 = six in (K28_6B, complement(K28_6B))
+        low = DECODE_6B.get(six)
+        lookup = four
+        if six == "110000" and four.count("1") == 2 and four not in ("1100", "0011"):
+            lookup = complement(four)
+        high = DECODE_4B.get(lookup)
+        alternate = lookup in ("0111", "1000")
+        primary = lookup in ("1110", "0001")
+        k_other = alternate and not k28 and low in (23, 27, 29, 30)
+        bad = ((alternate and not k28 and not k_other
+                and not (four == "0111" and low in (17, 18, 20))
+                and not (four == "1000" and low in (11, 13, 14)))
+               or (primary and k28)
+               or (four == "1110" and low in (17, 18, 20))
+               or (four == "0001" and low in (11, 13, 14)))
+        code_error = low is None or high is None or bad
+
+        # running disparity
+        needs_negative6, needs_positive6, sets6 = block_class(six, "111000", "000111")
+        needs_negative4, needs_positive4, sets4 = block_class(four, "1100", "0011")
+        start = needs_positive6 if self.positive is None else self.positive
+        middle = start if sets6 is None else sets6
+        self.positive = middle if sets4 is None else sets4
+        mismatch = ((start and needs_negative6) or (not start and needs_positive6)
+                    or (middle and needs_negative4) or (not middle and needs_positive4))
+
+        byte = ((high or 0) << 5) | (low or 0)
+        error = "code" if code_error else "disparity" if mismatch else None
+        return byte, k28 or k_other, error
+
+
+@functools.lru_cache(maxsize=None)
+def decode_step(symbol, positive):
+    """Decoded character and the running disparity after it."""
+    decoder = Decoder(positive)
+    return decoder.decode(symbol), decoder.positive
+
+
+def decode_lane(symbols, positive=None):
+    characters = []
+    for symbol in symbols:
+        character, positive = decode_step(symbol, positive)
+        characters.append(character)
+    return characters
+
+
+# ---- link checks ----------------------------------------------------------------
+def crc_step(value):
+    for _ in range(8):
+        value = ((value << 1) ^ 0x1021) if value & 0x8000 else value << 1
+    return value & 0xFFFF
+
+
+CRC_TABLE = [crc_step(byte << 8) for byte in range(256)]
+
+
+def crc16(data, value=0xFFFF):
+    """CRC-16/CCITT-FALSE, MSB first."""
+    for byte in data:
+        value = ((value << 8) & 0xFFFF) ^ CRC_TABLE[(value >> 8) ^ byte]
+    return value
+
+
+def with_crc(data):
+    value = crc16(data)
+    return list(data) + [value >> 8, value & 0xFF]
+
+
+def timing_character(command):
+    """Data character of a timing command, the command bits in both sub-blocks."""
+    if not 1 <= command <= 7:
+        raise ValueError("timing command %d is not sent" % command)
+    return (command << 5) | command
+
+
+def timing_command(byte):
+    """Command bits of a timing data character, None when it is invalid."""
+    command = byte & 7
+    return command if command and byte == timing_character(command) else None
+
+
+def receive_timing(character):
+    """Outcome of one decoded timing character: "idle", "violation", "invalid" or the command."""
+    byte, control, error = character
+    if error or (control and byte != K_COMMA):
+        return "violation"
+    if control:
+        return "idle"
+    command = timing_command(byte)
+    return "invalid" if command is None else command
+
+
+class FrameReceiver:
+    """Frame rules of the seed receiver, also those of the candidate's receiver.
+
+    feed() returns None, ("received", data), ("crc", data) or ("malformed",).
+    """
+
+    def __init__(self, data_characters):
+        self.length = data_characters + 2
+        self.data = None
+
+    def feed(self, character):
+        byte, control, error = character
+        if control and not error and byte == K_SOF:
+            broken = self.data is not None
+            self.data = []
+            return ("malformed",) if broken else None
+        if self.data is None:
+            return None
+        if control and not error and byte == K_EOF:
+            data, self.data = self.data, None
+            if len(data) != self.length:
+                return ("malformed",)
+            return ("received" if crc16(data) == 0 else "crc", data[:-2])
+        if control or error or len(self.data) == self.length:
+            self.data = None
+            return ("malformed",)
+        self.data.append(byte)
+        return None
+
+
+# ---- seed, timing and candidate links ------------------------------------------------
+def seed_data(seed_id, region, field_words):
     data = [seed_id & 0xFF, region & 7]
     for word in field_words:
         data += [(word >> shift) & 0xFF for shift in (24, 16, 8, 0)]
-    return [(K_SOF, True)] + [(byte, False) for byte in data] + [(K_EOF, True)]
+    return data
+
+
+def framed(data):
+    return [(K_SOF, True)] + [(byte, False) for byte in with_crc(data)] + [(K_EOF, True)]
+
+
+def seed_frame(seed_id, region, field_words):
+    return framed(seed_data(seed_id, region, field_words))
+
+
+def candidate_frame(data):
+    if len(data) != 8:
+        raise ValueError("a candidate frame carries 8 data characters")
+    return framed(data)
