@@ -23,7 +23,9 @@ from smt.ethernet import (  # noqa: E402
     BOARD_IP, BOARD_MAC, MIN_FRAME, PREAMBLE, arp_request, board_receive, board_reply, ethernet, fcs, host_mac,
     pad, ping_request, readout_frame, request_frame,
 )
-from smt.link import K_COMMA, Encoder, HitLink, decode_table, encode_lane, idle_lane, seed_frame  # noqa: E402
+from smt.link import (  # noqa: E402
+    K_COMMA, Decoder, Encoder, HitLink, decode_table, encode_lane, idle_lane, seed_frame, timing_character,
+)
 from smt.readout import (  # noqa: E402
     BYTE, FLAG_OVERWRITTEN, Accept, Readout, ReadoutRegisters, Reset, StoredSeed, Undecided, status_words,
     take_records,
@@ -37,11 +39,12 @@ EDGE_MARGIN = 4
 ENGINE_RESET_BEFORE = 330
 ENGINE_RESET_AFTER = 20
 RESET_SLOTS = 4
-LOSS_DETECT = 100
+COMMA_TIMEOUT = 160
+LOSS_DETECT = COMMA_TIMEOUT
 REALIGN = 1000
 BANK_CLEAR = 64
 LAUNCH_AHEAD = 4
-SEED_FRAME = 16
+SEED_FRAME = 18
 BUNCH_REALIGN = 600
 LAUNCH_LOAD = 4
 LATE_SLACK = 16
@@ -63,13 +66,14 @@ STATUS_PERIOD = 40000
 RELOCK_PS = 1000000
 LATE_RELOCK_PS = 4000000
 VERSION = 0x00010000
+STATUS_RUNNING = 0x0000003D
 
 # ---- readout through the RGMII port -------------------------------------------
 READOUT_HOST = 0x0A000064
 READOUT_PORT = 0xC351C352
 REGISTER_SLOTS = (200, 20)
 HISTORY_STOP = 5630
-ADDRESS = {"COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010, "SEED_LATENCY": 0x0011, "WINDOW": 0x0012,
+ADDRESS = {"STATUS": 0x0001, "STATUS_STICKY": 0x0002, "COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010, "SEED_LATENCY": 0x0011, "WINDOW": 0x0012,
            "ROAD_WIDTH": 0x0013, "PEAK": 0x0014, "ACCEPT_LATENCY": 0x0015, "Z0_1": 0x0021, "SHIFT": 0x0023,
            "READOUT_MAC_HIGH": 0x0033, "READOUT_MAC_LOW": 0x0034, "READOUT_IP": 0x0035, "READOUT_PORT": 0x0036}
 
@@ -96,7 +100,8 @@ SEED_ERROR_CHARACTER = 5
 COUNTERS = {0x0100 + index: name for index, name in enumerate((
     "SEEDS_RECEIVED", "SEEDS_MALFORMED", "SEEDS_COUNTER_INVALID", "SEEDS_LOST_RESET", "CANDIDATES_SENT",
     "LAUNCHES_MISSED", "ACCEPTS_RECEIVED", "ACCEPTS_QUEUE_FULL", "EVENTS_OVERWRITTEN", "ACCEPTS_LOST_RESET",
-    "BUNCH_CLOCK_LOSSES", "TIMING_VIOLATIONS", "SEED_VIOLATIONS", "BUNCH_LOCK_LATE"))}
+    "BUNCH_CLOCK_LOSSES", "TIMING_VIOLATIONS", "SEED_VIOLATIONS", "BUNCH_LOCK_LATE", "TIMING_INVALID",
+    "SEEDS_CRC_ERRORS"))}
 for _station in range(3):
     for _base, _name in ((0x0110, "LINK_LOSSES"), (0x0114, "LINK_VIOLATIONS"), (0x0118, "HITS_DROPPED"),
                          (0x011C, "ROAD_OVERFLOWS")):
@@ -168,6 +173,64 @@ def bit_error(symbols, index):
                 and comma_positions(around) <= commas):
             return symbol
     raise CaseError("no single-bit code violation for group %03x" % original)
+
+
+def clean_after(symbols, index, flips, disparity_error):
+    """The code group at index with the given bits flipped, if it decodes as another data character.
+
+    With disparity_error set the next character must show a disparity error,
+    which puts the receiver back in step, and otherwise none may. The two
+    characters after that decode as sent, and no comma is formed.
+    """
+    positive = False
+    for symbol in symbols[:index]:
+        positive = disparity_after(symbol, positive)
+    low = max(index - 2, 0)
+    around = list(symbols[low:index + 4])
+    commas = comma_positions(around)
+    decoder = Decoder(positive)
+    sent = [decoder.decode(symbol) for symbol in symbols[index:index + 4]]
+    symbol = symbols[index]
+    for bit in flips:
+        symbol ^= 1 << bit
+    around[index - low] = symbol
+    decoder = Decoder(positive)
+    received = [decoder.decode(symbol)] + [decoder.decode(other) for other in symbols[index + 1:index + 4]]
+    byte, control, error = received[0]
+    if control or error or (byte, control) == sent[0][:2] or comma_positions(around) > commas:
+        return None
+    following = 1 if disparity_error else 0
+    if disparity_error and (received[1][:2] != sent[1][:2] or received[1][2] != "disparity"):
+        return None
+    if received[1 + following:] != sent[1 + following:]:
+        return None
+    return symbol, byte
+
+
+def data_error(symbols, index, prefer=lambda byte: 0):
+    """The code group at index with one bit flipped into another data character, and the byte it gives.
+
+    A single flip always changes the weight of a sub-block, so the next
+    character shows a disparity error. Bytes that prefer() ranks lower are
+    taken first.
+    """
+    options = [option for option in (clean_after(symbols, index, (bit,), True) for bit in range(10)) if option]
+    if not options:
+        raise CaseError("no single flip of group %03x gives a data character" % symbols[index])
+    return min(options, key=lambda option: prefer(option[1]))
+
+
+def substitution(symbols, index):
+    """The code group at index with two bits of one sub-block flipped into another data character.
+
+    The two flips keep the weight of the sub-block, so no disparity error
+    follows and only a check over the data can see the change.
+    """
+    for first, second in [(a, b) for a in range(10) for b in range(a + 1, 10) if (a < 6) == (b < 6)]:
+        option = clean_after(symbols, index, (first, second), False)
+        if option:
+            return option[0]
+    raise CaseError("no weight-keeping flip of group %03x gives a data character" % symbols[index])
 
 
 # ---- register and table writes ----------------------------------------------------
@@ -297,6 +360,7 @@ class Case:
         self.writes = []
         self.hit_errors = [[] for _ in range(3)]
         self.lane_errors = {"timing": [], "seed": []}
+        self.data_errors = set()
         self.overflows = [0, 0, 0]
         self.records = []
         self.readout_model = None
@@ -451,9 +515,15 @@ class Case:
         """
         self.hit_errors[station].append((slot, lane, character, followed))
 
-    def lane_error(self, lane, slot):
-        """Code violation in the idle character of the timing or seed lane at slot."""
+    def lane_error(self, lane, slot, data=False):
+        """Code violation in the idle character of the timing or seed lane at slot.
+
+        With data set the idle is turned into a data character instead, and
+        the disparity error that this leaves falls on the idle after it.
+        """
         self.lane_errors[lane].append(slot)
+        if data:
+            self.data_errors.add((lane, slot))
 
     # ---- host script -----------------------------------------------------------------
     def host_write(self, slot, address, words, table=False, check=True):
@@ -472,7 +542,7 @@ class Case:
         elif table:
             write["apply"] = lambda state: write_table(state, address, words)
             self.writes.append(write)
-        elif address != ADDRESS["COUNTER_CLEAR"]:
+        elif address not in (ADDRESS["COUNTER_CLEAR"], ADDRESS["STATUS_STICKY"]):
             def apply(state):
                 for offset, value in enumerate(words):
                     state = write_register(state, address + offset, value)
@@ -578,9 +648,12 @@ class Case:
                            (ADDRESS["READOUT_PORT"], READOUT_PORT), (ADDRESS["READOUT_IP"], READOUT_HOST)]
 
     def accept(self, slot, broken=False):
+        """An accept, broken by a code violation or, with broken "data", turned into an invalid character."""
         self.accepts.append(slot)
         if broken:
             self.broken_accepts.add(slot)
+        if broken == "data":
+            self.data_errors.add(("timing", slot))
 
     def readout_frames(self, arrivals):
         """Readout frames in the order the board sends them."""
@@ -991,7 +1064,8 @@ class Case:
             raise CaseError("counters are modelled only without resets and link losses")
         good = [seed for seed in self.seeds if not seed["broken"]]
         values["SEEDS_RECEIVED"] = len(good)
-        values["SEEDS_MALFORMED"] = len(self.seeds) - len(good)
+        values["SEEDS_CRC_ERRORS"] = sum(seed["broken"] == "crc" for seed in self.seeds)
+        values["SEEDS_MALFORMED"] = len(self.seeds) - len(good) - values["SEEDS_CRC_ERRORS"]
         values["SEEDS_COUNTER_INVALID"] = sum(self.counter_invalid(seed["slot"]) for seed in good)
         values["CANDIDATES_SENT"] = len(candidates)
         values["ACCEPTS_RECEIVED"] = len(set(self.accepts) - self.broken_accepts)
@@ -1001,7 +1075,10 @@ class Case:
             values["EVENTS_OVERWRITTEN"] = sum(record.words[0] >> 28 == 1 and (record.words[1] >> 24) & FLAG_OVERWRITTEN
                                                != 0 for record in self.records)
             values["RECORDS_SENT"] = len(self.records)
+        # A character turned into data is invalid, and the disparity error
+        # behind it is one violation, as a code violation would have been.
         values["TIMING_VIOLATIONS"] = len(self.lane_errors["timing"]) + len(self.broken_accepts)
+        values["TIMING_INVALID"] = sum(lane == "timing" for lane, _ in self.data_errors)
         values["SEED_VIOLATIONS"] = len(self.lane_errors["seed"]) + values["SEEDS_MALFORMED"]
         for station in range(3):
             values["LINK_VIOLATIONS_%d" % station] = violations[station]
@@ -1062,17 +1139,25 @@ class Case:
         for slot in self.ecrs:
             commands[slot] = commands.get(slot, 0) | ECR
         for slot, command in commands.items():
-            timing[slot] = (command, False)
+            timing[slot] = (timing_character(command), False)
         timing_symbols = encode_lane(timing)
         for slot in sorted(self.broken_accepts):
             if commands[slot] != ACCEPT:
                 raise CaseError("the broken accept at %d shares its character with a BCR" % slot)
+            if ("timing", slot) in self.data_errors and slot + 1 in commands:
+                raise CaseError("the accept at %d turned into data needs an idle behind it" % slot)
         busy = sorted(commands) + [seed["slot"] for seed in self.seeds]
         for slot in self.lane_errors["timing"]:
             if any(abs(slot - other) < ERROR_CLEARANCE for other in busy):
                 raise CaseError("timing lane error at %d is near a command or a seed" % slot)
+
+        # A character turned into data is taken first where its bits 2:0
+        # would have read as a BCR at a receiver of release 1.0.
         for slot in sorted(self.lane_errors["timing"] + list(self.broken_accepts)):
-            timing_symbols[slot] = bit_error(timing_symbols, slot)
+            if ("timing", slot) in self.data_errors:
+                timing_symbols[slot] = data_error(timing_symbols, slot, lambda byte: 1 - (byte & 1))[0]
+            else:
+                timing_symbols[slot] = bit_error(timing_symbols, slot)
 
         # seed link
         seed_characters = idle_lane(self.crossings)
@@ -1082,12 +1167,18 @@ class Case:
                 seed_characters[seed["slot"] - lead + offset] = character
         seed_symbols = encode_lane(seed_characters)
         for slot in self.lane_errors["seed"]:
-            if any(-ERROR_CLEARANCE < slot - seed["slot"] < 16 + ERROR_CLEARANCE for seed in self.seeds):
+            if any(-ERROR_CLEARANCE < slot - seed["slot"] < SEED_FRAME + ERROR_CLEARANCE for seed in self.seeds):
                 raise CaseError("seed lane error at %d is near a seed frame" % slot)
         errors = self.lane_errors["seed"] + [seed["slot"] + SEED_ERROR_CHARACTER
                                              for seed in self.seeds if seed["broken"]]
+        substituted = {seed["slot"] + SEED_ERROR_CHARACTER for seed in self.seeds if seed["broken"] == "crc"}
         for slot in sorted(errors):
-            seed_symbols[slot] = bit_error(seed_symbols, slot)
+            if slot in substituted:
+                seed_symbols[slot] = substitution(seed_symbols, slot)
+            elif ("seed", slot) in self.data_errors:
+                seed_symbols[slot] = data_error(seed_symbols, slot)[0]
+            else:
+                seed_symbols[slot] = bit_error(seed_symbols, slot)
         for lane, slots in (("timing", self.lane_errors["timing"] + list(self.broken_accepts)), ("seed", errors)):
             slots = sorted(slots)
             if any(later - earlier < ERROR_SPACING for earlier, later in zip(slots, slots[1:])):
@@ -1222,7 +1313,7 @@ def link_loss():
     case = Case("link_loss", 3000, seed_phase_bits=3)
     case.mute(1000, 1, 400)
     standard(case, 0)
-    for slot in (400, 620, 1150, 2440, 2660):
+    for slot in (400, 620, 1200, 2440, 2660):
         case.seed(slot)
     return case
 

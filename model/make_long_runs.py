@@ -37,7 +37,7 @@ LINK_OFFSETS   = (0, 9130, 17870)
 # "Sector Trigger Specification", section 11 (336.6 us), with 100 crossings
 # of margin.
 MUTE           = 4000
-LOSS_DETECT    = 100
+LOSS_DETECT    = 160
 REALIGN_FIRST  = 128 + 16
 REALIGN_LIMIT  = 13464 + 100
 

@@ -32,7 +32,7 @@ STOP_RESUME = 800
 RELOCK_PS = 1000000
 COUNTER_NAMES = {0x0100: "SEEDS_RECEIVED", 0x0101: "SEEDS_MALFORMED", 0x0102: "SEEDS_COUNTER_INVALID",
                  0x0103: "SEEDS_LOST_RESET", 0x0104: "CANDIDATES_SENT", 0x0106: "ACCEPTS_RECEIVED", 0x010B: "TIMING_VIOLATIONS",
-                 0x010C: "SEED_VIOLATIONS"}
+                 0x010C: "SEED_VIOLATIONS", 0x010E: "TIMING_INVALID", 0x010F: "SEEDS_CRC_ERRORS"}
 for _station in range(3):
     COUNTER_NAMES[0x0114 + _station] = "LINK_VIOLATIONS_%d" % _station
     COUNTER_NAMES[0x0118 + _station] = "HITS_DROPPED_%d" % _station
@@ -129,26 +129,41 @@ def disparity_after(symbol, positive):
 
 
 def decode_strict(symbols, name):
-    """Characters of a symbol stream, None for a code violation.
+    """Characters of a symbol stream, None for a code violation or a disparity error.
 
-    Every valid group must match the running disparity. A violation leaves
-    the disparity as its own sub-blocks set it.
+    A bad group leaves the disparity as its own sub-blocks set it.
     """
     positive = False
     characters = []
-    for slot, symbol in enumerate(symbols):
-        if symbol not in TABLE:
-            positive = disparity_after(symbol, positive)
-            characters.append(None)
-            continue
-        byte, control = TABLE[symbol]
-        encoder = Encoder()
-        encoder.positive = positive
-        if encoder.encode(byte, control) != symbol:
-            raise CaseFault("%s slot %d: disparity error" % (name, slot))
-        positive = encoder.positive
-        characters.append((byte, control))
+    for symbol in symbols:
+        if symbol in TABLE:
+            byte, control = TABLE[symbol]
+            encoder = Encoder()
+            encoder.positive = positive
+            if encoder.encode(byte, control) == symbol:
+                positive = encoder.positive
+                characters.append((byte, control))
+                continue
+        positive = disparity_after(symbol, positive)
+        characters.append(None)
     return characters
+
+
+def crc16(data):
+    value = 0xFFFF
+    for byte in data:
+        for bit in range(7, -1, -1):
+            feedback = ((value >> 15) ^ (byte >> bit)) & 1
+            value = ((value << 1) & 0xFFFF) ^ (0x1021 if feedback else 0)
+    return value
+
+
+def timing_command(character):
+    """Command bits of a good timing data character, 0 when it is invalid."""
+    if character is None or character[1]:
+        return 0
+    command = character[0] & 7
+    return command if character[0] == (command << 5) | command else 0
 
 
 def decode_aligned(symbols):
@@ -180,6 +195,8 @@ def hit_words(characters, name):
         if character is not None and character[1]:
             if character[0] != K_COMMA or (partial and not dropping):
                 raise CaseFault("%s slot %d: control character inside a word" % (name, slot))
+            # A comma turned into data is framed as a word start, and the
+            # disparity error behind it makes the lane drop to the next comma.
             if dropping and None in partial and partial != [None]:
                 broken += 1
             partial, since_comma, dropping = [], 0, False
@@ -188,7 +205,7 @@ def hit_words(characters, name):
         dropping = dropping or character is None
         if len(partial) == 4:
             since_comma += 1
-            if since_comma > 16:
+            if since_comma > 16 and not dropping:
                 raise CaseFault("%s slot %d: more than 16 words without a comma" % (name, slot))
             if dropping:
                 broken += 1
@@ -199,8 +216,8 @@ def hit_words(characters, name):
 
 
 def seed_frames(symbols):
-    """Good frames with their slot, and the count of frames broken by a violation."""
-    frames, current, broken = [], None, 0
+    """Good frames with their slot, and the counts of frames broken by a violation and by their CRC."""
+    frames, current, broken, crc_errors = [], None, 0, 0
     for slot, character in decode_aligned(symbols):
         if character == (K_SOF, True):
             if current:
@@ -209,10 +226,12 @@ def seed_frames(symbols):
         elif character == (K_EOF, True) and current:
             if current[1] is None:
                 broken += 1
-            elif len(current[1]) != 14:
+            elif len(current[1]) != 16:
                 raise CaseFault("seed frame at %d has %d characters" % (current[0], len(current[1])))
+            elif crc16(current[1]):
+                crc_errors += 1
             else:
-                frames.append((current[0], current[1]))
+                frames.append((current[0], current[1][:14]))
             current = None
         elif current and character is None:
             current = (current[0], None)
@@ -221,7 +240,7 @@ def seed_frames(symbols):
                 current[1].append(character[0])
         elif current:
             raise CaseFault("seed frame at %d broken" % current[0])
-    return frames, broken
+    return frames, broken, crc_errors
 
 
 # ---- registers and tables ----------------------------------------------------------
@@ -264,7 +283,7 @@ def apply_write(regs, tables, address, words):
                 tables.seed_sec[slope], tables.seed_ang[slope] = staged[2] & 0x3FFFF, signed(staged[3], 20)
         elif 0x5000 <= target < 0x6000:
             tables.momentum[target - 0x5000] = value & 0xFFF
-        elif target not in (0x0005, 0x0010, 0x0015):
+        elif target not in (0x0002, 0x0005, 0x0010, 0x0015):
             raise CaseFault("write of 0x%04X under traffic has no rule" % target)
     regs.z0, regs.shift = tuple(regs.z0), tuple(regs.shift)
     return regs, tables
@@ -288,14 +307,18 @@ def check_case(directory):
     counts = {}
 
     timing = decode_strict(read_symbols(os.path.join(directory, "timing.sym"), crossings), "timing")
-    bcrs = [slot for slot, character in enumerate(timing) if character and not character[1] and character[0] & 1]
+    commands = [timing_command(character) for character in timing]
+    bcrs = [slot for slot, command in enumerate(commands) if command & 1]
     if not bcrs or bcrs[0] < 300:
         raise CaseFault("first BCR missing or before slot 300")
-    counts["TIMING_VIOLATIONS"] = timing.count(None)
-    counts["ACCEPTS_RECEIVED"] = sum(1 for character in timing if character and not character[1] and character[0] & 2)
+    counts["TIMING_VIOLATIONS"] = sum(character is None or (character[1] and character[0] != K_COMMA)
+                                      for character in timing)
+    counts["TIMING_INVALID"] = sum(character is not None and not character[1] and not command
+                                   for character, command in zip(timing, commands))
+    counts["ACCEPTS_RECEIVED"] = sum(1 for command in commands if command & 2)
     seed_symbols = read_symbols(os.path.join(directory, "seed.sym"), crossings)
     counts["SEED_VIOLATIONS"] = decode_strict(seed_symbols, "seed").count(None)
-    frames, counts["SEEDS_MALFORMED"] = seed_frames(seed_symbols)
+    frames, counts["SEEDS_MALFORMED"], counts["SEEDS_CRC_ERRORS"] = seed_frames(seed_symbols)
     counts["SEEDS_RECEIVED"] = len(frames)
 
     # a seed belongs to the crossing in which its SOF starts at the pins
@@ -359,7 +382,7 @@ def check_case(directory):
     engine_resets = [slot for slot, kind, target, _ in config["events"] if (kind, target) == ("reset", "engine")]
     for reset in engine_resets:
         counts["SEEDS_LOST_RESET"] += sum(reset - (LATENCY - 4) < slot < reset + 4 + 20
-                                          and not reset <= slot + 16 <= reset + 4 for slot, _ in frames)
+                                          and not reset <= slot + 18 <= reset + 4 for slot, _ in frames)
     if any(address <= 0x0103 < address + len(values) for address, values in reads):
         if bunch_resets and len(bunch_resets) != len(config["events"]):
             raise CaseFault("SEEDS_LOST_RESET is read in a case with resets other than of the bunch gearing domain")
