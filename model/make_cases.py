@@ -94,6 +94,10 @@ CLEAR_LEAD = 600
 CODES = frozenset(decode_table())
 COMMA_PATTERNS = ("0011111", "1100000")
 ERROR_SPACING = 300
+
+# Tubes whose first hit word character starts with an unbalanced 5b/6b
+# sub-block, which puts a receiver out of step back in step.
+UNBALANCED_TUBES = [tube for tube in range(72) if (tube >> 2) in (0, 1, 2, 4, 8, 15, 16)]
 ERROR_CLEARANCE = 16
 SEED_ERROR_CHARACTER = 5
 
@@ -197,7 +201,7 @@ def clean_after(symbols, index, flips, disparity_error):
     decoder = Decoder(positive)
     received = [decoder.decode(symbol)] + [decoder.decode(other) for other in symbols[index + 1:index + 4]]
     byte, control, error = received[0]
-    if control or error or (byte, control) == sent[0][:2] or comma_positions(around) > commas:
+    if control or error or (byte, control) == sent[0][:2] or not comma_positions(around) <= commas:
         return None
     following = 1 if disparity_error else 0
     if disparity_error and (received[1][:2] != sent[1][:2] or received[1][2] != "disparity"):
@@ -359,6 +363,7 @@ class Case:
         self.host = []
         self.writes = []
         self.hit_errors = [[] for _ in range(3)]
+        self.comma_errors = [[] for _ in range(3)]
         self.lane_errors = {"timing": [], "seed": []}
         self.data_errors = set()
         self.overflows = [0, 0, 0]
@@ -499,6 +504,30 @@ class Case:
             word = encode_hit(layer, tube, self.orbit(int(ready) - 20), int(self.rng.integers(0, 32)),
                               int(self.rng.integers(0, 32)))
             self.hits[station].append([ready, word, None])
+
+    def block_pair(self, station, slot, data=False):
+        """Two full blocks of 16 words on lane 0 from about slot on, with a bit error on the comma between them.
+
+        Words ready every four link slots run back to back on lane 0. A word
+        sent on lane 1 during the sixteenth keeps lane 1 busy while lane 0
+        closes its block, so lane 0 sends one comma and the next 16 words.
+        The error on that comma is a code violation, or with data set a flip
+        into a data character. The first word behind the comma starts with a
+        sub-block that is not balanced, so the disparity error of the flip
+        falls on it.
+        """
+        link = self.links[station]
+        first = link.link_slot(slot)
+        self.hits[station] = [hit for hit in self.hits[station] if not slot - 40 <= hit[0] <= slot + 200]
+        starts = [first + 4 * index for index in range(16)] + [first + 62]
+        starts += [first + 65 + 4 * index for index in range(16)]
+        for number, start in enumerate(starts):
+            ready = (start * link.period_ps + link.offset_ps - 1) / 25000.0
+            tube = int(self.rng.choice(UNBALANCED_TUBES)) if number == 17 else int(self.rng.integers(0, 72))
+            word = encode_hit(int(self.rng.integers(0, 8)), tube, self.orbit(int(ready) - 20),
+                              int(self.rng.integers(0, 32)), int(self.rng.integers(0, 32)))
+            self.hits[station].append([ready, word, None])
+        self.comma_errors[station].append((first, data))
 
     def wide_tube(self, slot, station):
         """A hit with a tube above 71, which the engine drops and counts."""
@@ -987,6 +1016,21 @@ class Case:
                 break
             else:
                 raise CaseError("no word on link %d lane %d after slot %d takes an error" % (station, lane, slot))
+        for first, data in self.comma_errors[station]:
+            lane_zero = {start: index for index, (word_lane, start, _) in enumerate(placed) if word_lane == 0}
+            blocks = [first + 4 * index for index in range(16)] + [first + 65 + 4 * index for index in range(16)]
+            if (sorted(start for start in lane_zero if first - 5 < start < first + 133) != blocks
+                    or not any(word_lane == 1 and start == first + 62 for word_lane, start, _ in placed)):
+                raise CaseError("link %d lane 0 does not carry two full blocks from link slot %d" % (station, first))
+            position = first + 64
+            if data:
+                symbols[0][position] = data_error(symbols[0], position)[0]
+                positions[0].append(position + 1)
+            else:
+                symbols[0][position] = bit_error(symbols[0], position)
+                positions[0].append(position)
+            dropped |= {lane_zero[start] for start in blocks[16:]}
+
         for lane in range(2):
             lane_positions = sorted(positions[lane])
             if any(later - earlier < ERROR_SPACING for earlier, later in zip(lane_positions, lane_positions[1:])):
@@ -1635,6 +1679,53 @@ def bit_errors():
     return case
 
 
+def link_checks():
+    # The accept at 1450 and an idle at 1050 are turned into data characters,
+    # which are invalid, and an idle at 1900 takes a code violation. The
+    # seed frame at 1080 has two bits of one character flipped into another
+    # data character, which only its CRC catches, and the frame at 1560 a
+    # code violation. An idle of the seed lane is turned into data at 1950.
+    case = Case("link_checks", 4300, seed_phase_bits=6)
+    case.send_readout(rxc_ppm=38)
+    case.bcr(310)
+    case.background(2e6, 320, 3000)
+    for index, slot in enumerate(range(600, 2300, 240)):
+        case.seed(slot, broken={2: "crc", 4: True}.get(index, False))
+    for seed_slot, offset in ((600, 10), (840, 20), (1320, 6), (1800, 12), (2040, 25)):
+        case.accept(window_around(seed_slot, offset))
+    case.accept(1450, broken="data")
+    case.lane_error("timing", 1050, data=True)
+    case.lane_error("timing", 1900)
+    case.lane_error("seed", 1950, data=True)
+    read_counters(case, 3000, ((0x0100, 16), (0x0114, 3), (0x0118, 3)))
+    return case
+
+
+def comma_errors():
+    # Lane 0 of every link sends two full blocks with one comma between
+    # them, twice. The first comma takes a code violation and the second is
+    # turned into a data character, and each time the 16 words behind it are
+    # dropped while the lane stays locked. Idles of the timing and seed lanes
+    # take a violation and a flip into data. The sticky status is cleared
+    # after the first BCR and read back clean at the end.
+    case = Case("comma_errors", 4200, seed_phase_bits=4)
+    case.bcr(310)
+    case.host_write(330, ADDRESS["STATUS_STICKY"], 0xFFFFFFFF, check=False)
+    case.background(2e6, 320, 3200)
+    for slot in (400, 2000, 2220, 2440):
+        case.seed(slot)
+    for station in range(3):
+        case.block_pair(station, 800 + 40 * station)
+        case.block_pair(station, 1300 + 40 * station, data=True)
+    case.lane_error("timing", 900)
+    case.lane_error("timing", 1400, data=True)
+    case.lane_error("seed", 950)
+    case.lane_error("seed", 1450, data=True)
+    read_counters(case, 2880, ((0x0100, 16), (0x0110, 3), (0x0114, 3), (0x0118, 3)))
+    case.host_read(2960, ADDRESS["STATUS"], 2, [STATUS_RUNNING, 0])
+    return case
+
+
 def counters():
     # Every counter that the model fixes is read back. The trigger traffic
     # waits until the counter clear is surely done, the host's frames come
@@ -1809,7 +1900,7 @@ CASES = {
     "seed_skew_late": seed_skew_late, "seed_skew_early": seed_skew_early,
     "clock_phase": clock_phase, "segment_select": segment_select, "queue_full": queue_full,
     "accept_burst": accept_burst, "readout_rate": readout_rate, "history_overwrite": history_overwrite,
-    "bit_errors": bit_errors, "counters": counters, "table_write": table_write, "register_change": register_change,
+    "bit_errors": bit_errors, "link_checks": link_checks, "comma_errors": comma_errors, "counters": counters, "table_write": table_write, "register_change": register_change,
     "readout_interleave": readout_interleave, "bunch_stop": bunch_stop, "bunch_late_lock": bunch_late_lock,
     "full_rate": full_rate,
 }

@@ -294,7 +294,7 @@ def seed_settings(writes, slot, seed_latency):
     for at, _, address, words in writes:
         if at + SETTLE + WORD_SETTLE * (len(words) - 1) <= slot - SEED_LEAD:
             regs, tables = apply_write(regs, tables, address, words)
-        elif at < slot + LATENCY and address not in (0x0005, 0x0010, 0x0015):
+        elif at < slot + LATENCY and address not in (0x0002, 0x0005, 0x0010, 0x0015):
             raise CaseFault("seed at %d may see the old or the new contents written at %d" % (slot, at))
     return regs, tables
 
@@ -604,3 +604,35 @@ def test_checker_rejects_moved_write(tmp_path):
                 return
     with pytest.raises(CaseFault, match="old or the new"):
         check_case(corrupt(tmp_path, "host.txt", change, case="table_write"))
+
+
+def test_checker_rejects_uncounted_crc_error(tmp_path):
+    # SEEDS_CRC_ERRORS is the last word of the first read of link_checks.
+    def change(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("expect A read ok 2 "):
+                fields = line.split()
+                lines[index] = " ".join(fields[:-1] + ["0x0"])
+                return
+    with pytest.raises(CaseFault, match="SEEDS_CRC_ERRORS is read as 0"):
+        check_case(corrupt(tmp_path, "host.txt", change, case="link_checks"))
+
+
+def test_checker_rejects_accept_in_one_sub_block(tmp_path):
+    # An accept sent as 0x02, as release 1.0 did, is an invalid character and
+    # no accept.
+    def change(lines):
+        encoder = Encoder()
+        for index, line in enumerate(lines):
+            if line.startswith("#"):
+                continue
+            symbol = int(line, 16)
+            byte, control = TABLE[symbol]
+            positive = encoder.positive
+            if (byte, control) == (0x42, False):
+                encoder.positive = positive
+                lines[index] = "%03x" % encoder.encode(0x02)
+                return
+            encoder.encode(byte, control)
+    with pytest.raises(CaseFault, match="ACCEPTS_RECEIVED is read as 5, the streams give 4"):
+        check_case(corrupt(tmp_path, "timing.sym", change, case="link_checks"))
