@@ -66,17 +66,50 @@ K29.7     0xFD   end of frame (EOF) on the seed and candidate links
 Any other control character, a code violation or a disparity error is a code
 violation for the loss detector.
 
+The seed, timing and candidate links carry a check of their own, because a
+single bit error on a line can turn one character into another valid one.
+Such an error changes one 8b/10b sub-block, bits 4:0 or bits 7:5 of the
+decoded byte, or turns a control character into a data character, which can
+then differ from any intended byte in both sub-blocks. A sub-block of the
+wrong weight also leaves a disparity error on a later character. The hit
+links keep the format of release 1.0.
+
+The seed and candidate frames end in a CRC over their data characters,
+high byte first. The CRC is listed below.
+
+================== ==========================================================
+Property           Value
+================== ==========================================================
+Polynomial         0x1021 (x^16 + x^12 + x^5 + 1)
+Initial value      0xFFFF
+Bit order          most significant bit of each byte first, no reflection
+Final XOR          none
+Check value        0x29B1 over the ASCII string ``123456789``
+================== ==========================================================
+
+This is CRC-16/CCITT-FALSE. It detects every error burst of up to 16 bits,
+so every substitution of one data character by another is caught.
+
 3.1 Hit links
 -------------
 
 A hit link has two data lanes and a forwarded 200 MHz clock (double data
-rate). Each lane carries complete 32-bit hit words as four data characters,
+rate). Its format has no check beyond the 8b/10b code. Each lane carries complete 32-bit hit words as four data characters,
 most significant byte first. The four characters after a comma form one word,
 the next four the next word, and so on until the next comma. The transmitter
 sends at least one comma after every 16 words on each lane, so a lane carries
 at most 16/65 of 40 M characters per second as words (9.85 M words/s) and a link
 19.7 M words/s, against the required 16 M hits/s. A comma or control character
 inside a word discards the partial word and counts it.
+
+A bit error that decodes as another valid data character corrupts the hit
+word that holds it, and the receiver cannot tell. The disparity error that
+such an error leaves on a later character drops the word that carries it. A
+comma turned into a data character is framed as the first character of a
+word, and the words up to the next comma are dropped at that disparity error.
+A check character per block would cost two characters at every block close,
+which neither the 16 M hits/s nor the hit spacing of the latency budget
+allows.
 
 The hit word is listed below.
 
@@ -93,9 +126,10 @@ Bits   Field    Meaning
 3.2 Seed link
 -------------
 
-The seed link has one data lane. A seed frame is K27.7, 14 data characters and
-K29.7, 16 characters in all, with K28.5 idles between frames. The data
-characters are listed below, most significant byte of each field first.
+The seed link has one data lane. A seed frame is K27.7, 14 data characters,
+the two CRC characters and K29.7, 18 characters in all, with K28.5 idles
+between frames. The seed's time reference is its K27.7. The data characters
+are listed below, most significant byte of each field first.
 
 ========= ======== ==============================================================
 Character Field    Meaning
@@ -105,27 +139,69 @@ Character Field    Meaning
 2-5       station0 station field of the inner station
 6-9       station1 station field of the middle station
 10-13     station2 station field of the outer station
+14        crc      CRC bits 15:8 over characters 0 to 13
+15        crc      CRC bits 7:0
 ========= ======== ==============================================================
 
 A station field is 32 bits: bit 31 valid, bits 30:12 the seed position
 ``xs`` at the reference plane (19 bits, length LSB), bit 11 zero and bits 10:0
 the seed slope ``s = dx/dy`` (signed, units of 2^-10, −1024 is read as −1023).
-A frame with a missing EOF, a wrong length or a code violation is dropped and
-counted.
+
+The receiver drops a frame in the cases listed below. A dropped frame gives
+no candidate and is not stored for readout.
+
+===================================================== ========================
+Frame                                                 Counted in
+===================================================== ========================
+16 data characters between K27.7 and K29.7, CRC good  ``SEEDS_RECEIVED``
+CRC bad                                               ``SEEDS_CRC_ERRORS``
+other length, K27.7 without K29.7, another control    ``SEEDS_MALFORMED``
+character or a code violation inside the frame
+===================================================== ========================
+
+A K27.7 inside a frame drops that frame and starts a new one. Data
+characters outside a frame are ignored. A single bit error in a frame always
+leaves a code violation or a disparity error before the K29.7 is accepted,
+because K29.7 is not balanced, so the frame is counted as malformed. The CRC
+catches the errors that keep the running disparity, for example two bit
+errors in one sub-block.
 
 3.3 Timing command link
 -----------------------
 
 The timing link carries one character per crossing. K28.5 means no command. A
-data character carries command bits: bit 0 bunch-counter reset (BCR), bit 1
-accept, bit 2 event-counter reset, bits 7:3 zero. The crossing in which a BCR
-character is received is crossing 0.
+command is a data character ``{c[2:0], 2'b00, c[2:0]}``, which carries the
+three command bits ``c`` in both sub-blocks: bit 0 bunch-counter reset (BCR),
+bit 1 accept, bit 2 event-counter reset. The crossing in which a BCR
+character is received is crossing 0. The characters are listed below.
+
+========= ===== ===============================================
+Character Value Command
+========= ===== ===============================================
+D.1.1     0x21  BCR
+D.2.2     0x42  accept
+D.4.4     0x84  event-counter reset
+D.3.3     0x63  BCR and accept
+========= ===== ===============================================
+
+The other combinations follow the same rule. ``c = 0`` is never sent. Any
+other data character is invalid, its command is lost and it is counted in
+``TIMING_INVALID``. A control character other than K28.5, a code violation and
+a disparity error are code violations, counted in ``TIMING_VIOLATIONS``, and
+the command of that crossing is lost. A single bit error changes only one
+sub-block, so it can never turn K28.5 or one command into another command.
+Release 1.0 sent ``c`` in bits 2:0 alone and could turn an idle into an
+event-counter reset (D.28.5, 0xBC) or into a BCR with an accept (D.3.2,
+0x43).
 
 3.4 Candidate link
 ------------------
 
-The candidate frame is K27.7, eight data characters and K29.7. Its data
-characters are listed below.
+The candidate frame is K27.7, eight data characters, the two CRC characters
+over them and K29.7, 12 characters in all. The first bit of its K27.7 leaves
+exactly 320 crossings after the seed's K27.7, and the CRC follows the data,
+so the launch is unchanged. The receiving side checks the CRC and the length
+as the seed receiver does. Its data characters are listed below.
 
 ========= ===================================================================
 Character Contents
@@ -141,6 +217,8 @@ Character Contents
           bits 1:0 zero
 6         measurement 15:8 (saturated to 16 bits signed)
 7         measurement 7:0
+8         CRC bits 15:8 over characters 0 to 7
+9         CRC bits 7:0
 ========= ===================================================================
 
 Every seed that is received produces exactly one candidate frame, also when

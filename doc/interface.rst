@@ -318,7 +318,7 @@ The counters are listed below. They are 32 bits wide, read only, wrap at
 =============== ======================== ========================================================
 Address         Name                     Counts
 =============== ======================== ========================================================
-0x0100          SEEDS_RECEIVED           well-formed seed frames (SOF, 14 data characters, EOF)
+0x0100          SEEDS_RECEIVED           seed frames with 16 data characters and a good CRC
 0x0101          SEEDS_MALFORMED          seed frames dropped for length, EOF or code violation
 0x0102          SEEDS_COUNTER_INVALID    seeds stamped while the orbit count was invalid
 0x0103          SEEDS_LOST_RESET         seeds lost to a reset of the bunch gearing or engine
@@ -333,6 +333,10 @@ Address         Name                     Counts
 0x010B          TIMING_VIOLATIONS        code violations on the timing lane
 0x010C          SEED_VIOLATIONS          code violations on the seed lane
 0x010D          BUNCH_LOCK_LATE          late locks of the bunch PLL after a switch back
+0x010E          TIMING_INVALID           good data characters on the timing lane that are no
+                                         command (copies of the command bits differ, bits 4:3
+                                         not zero, or no command bit)
+0x010F          SEEDS_CRC_ERRORS         seed frames of 16 data characters dropped for a bad CRC
 0x0110 + n      LINK_LOSSES_n            losses of hit link ``n``
 0x0114 + n      LINK_VIOLATIONS_n        code violations on both lanes of hit link ``n``
 0x0118 + n      HITS_DROPPED_n           hit words with a tube above 71, words arriving while the

@@ -194,6 +194,43 @@ groups with bit 0 as code bit ``a``. The pytest cases check known code groups,
 the round trip of every character at both disparities, the run length and
 the position of every comma pattern.
 
+The receiver side is modelled as the lanes decode. ``Decoder`` decodes each
+sub-block on its own, flags a code error or a disparity error, and takes the
+running disparity after any group from its own sub-blocks, starting from the
+value that the first block needs. ``receive_timing`` classifies a timing
+character as an idle, a command, an invalid character or a violation, and
+``FrameReceiver`` applies the frame rules of the seed receiver, which the
+candidate's receiver shares with 8 data characters instead of 14. ``crc16``
+is CRC-16/CCITT-FALSE, and ``seed_frame`` and ``candidate_frame`` build the
+frames with it.
+
+``tests/test_link_errors.py`` enumerates every single-bit error on the
+checked links. Every one of the 10 bits is flipped in every character that a
+link sends, at both running disparities, in the streams listed below.
+
+========= =====================================================================
+Link      Streams
+========= =====================================================================
+Timing    K28.5 and the seven commands, each followed by every pair of them,
+          so that the disparity error of the hit lands on each
+Seed      one frame with every byte value in each of the 16 data and CRC
+          positions, and the K27.7, the K29.7 and the idles on either side
+Candidate the same with 8 data characters
+========= =====================================================================
+
+The test fails when a hit character is taken as another idle or command, when
+a character behind it comes out other than as sent or as a violation, or when
+a hit frame is received. It also checks that no single-bit error reaches the
+CRC check, because a frame always shows a violation first, that the CRC
+detects every error pattern within one character of either frame, and that
+a two-bit error that keeps the weight of one sub-block is caught by the CRC
+alone. The same enumeration with the encoding of release 1.0, command bits in
+bits 2:0 with bits 7:5 zero and a receiver that takes bits 2:0 of every good
+data character, must find the idles turned into an event-counter reset
+(D.28.5) and into a BCR with an accept (D.3.2), and the frame enumeration
+with a receiver that neither checks the CRC nor sees disparity errors must
+find a changed frame. Both show that the enumeration can fail.
+
 A hit link places words on its two lanes in order of readiness. A word starts
 on the lane that can take it first, either right after a comma or right after
 another word, and every lane sends a comma after at most 16 words. Word starts
@@ -303,11 +340,30 @@ idle error keeps 16 crossings from every command and every seed frame. Errors
 on one lane are at least 300 characters apart, so a block of 128 characters
 holds at most one.
 
+Three more kinds of error are placed with the receiver's decoder, and each
+must give exactly the stated characters, with no comma formed.
+
+* An idle or an accept turned into another data character by one bit flip.
+  The flip changes the weight of a sub-block, so the next character, an
+  idle, shows a disparity error. A flip whose byte has bit 0 set is taken
+  first, because release 1.0 would have read it as a BCR.
+* A seed data character turned into another by two bit flips in one
+  sub-block that keep its weight, so no disparity error follows and the
+  frame is caught by its CRC alone.
+* Two full blocks of 16 words on lane 0 of a hit link with one comma between
+  them, which takes a violation or a flip into a data character. The case
+  sends 16 words ready every four link slots, one word on lane 1 two slots
+  before the sixteenth ends, and 16 more from one slot after it, and the
+  generator checks the placement. The first word behind the comma starts
+  with a sub-block that is not balanced, so the disparity error of the flip
+  falls on its first character. Either error drops the 16 words behind the
+  comma.
+
 The outcome is that of "Sector Trigger Specification", section 11.1. A broken
 word, and every word sent directly behind it on its lane, is removed from the
 hits before the candidates and the records are computed. A broken seed has no candidate and no entry in the segment store. A
 broken accept is removed from the accepts, so the event numbers after it are
-one lower.
+one lower. A seed caught by its CRC is treated as a broken seed.
 
 7.5 Host writes under traffic
 -----------------------------
@@ -363,14 +419,18 @@ frame ends while the reset lasts.
 Counter                                   Model value
 ========================================= ==========================================================
 ``SEEDS_RECEIVED``                        seed frames without a violation
-``SEEDS_MALFORMED``                       broken seed frames
+``SEEDS_MALFORMED``                       seed frames broken by a violation
+``SEEDS_CRC_ERRORS``                      seed frames with a weight-keeping substitution
 ``SEEDS_COUNTER_INVALID``                 seeds stamped while the orbit count is invalid
 ``CANDIDATES_SENT``                       lines of candidates.exp
 ``ACCEPTS_RECEIVED``                      accepts without a violation
 ``ACCEPTS_QUEUE_FULL``                    accepts that join a queue-full run, from the readout model
 ``EVENTS_OVERWRITTEN``                    event records with flag 3
-``TIMING_VIOLATIONS``                     bad characters placed on the timing lane
-``SEED_VIOLATIONS``                       bad characters placed on the seed lane
+``TIMING_VIOLATIONS``                     violations placed on the timing lane, and one disparity
+                                          error behind every character turned into data
+``TIMING_INVALID``                        characters turned into data on the timing lane
+``SEED_VIOLATIONS``                       violations placed on the seed lane, and one disparity
+                                          error behind every idle turned into data
 ``LINK_VIOLATIONS_n``                     bad characters placed on both lanes of link ``n``
 ``HITS_DROPPED_n``                        broken words, the words behind them, and words with a
                                           tube above 71
@@ -427,7 +487,7 @@ road_overflow       900       2     roads of 49 and 56 matched hits 2.5 crossing
 orbit_wrap          4460      4     orbit wraps at slot 3874, a seed whose hits straddle
                                     3563 to 0, seed phase 2
 link_loss           3000      5     link 1 muted for 400 crossings from slot 1000, the seed
-                                    at 1150 falls back to inner and outer, seed phase 3
+                                    at 1200 falls back to inner and outer, seed phase 3
 reset_engine        3400      9     engine resets at 1200 and 1740, the seeds at 900, 1110,
                                     1520 and 1744 get none and are read back in
                                     ``SEEDS_LOST_RESET``, seed phase 4
@@ -460,6 +520,15 @@ bit_errors          4000      8     three broken words on every link, road hits 
                                     of a word pair on lane 0 of every link, a broken seed
                                     frame and accept, idle errors on both bunch lanes, bunch
                                     and link counters read back
+link_checks         4300      8     an accept and an idle turned into invalid characters, an
+                                    idle violation, a seed frame caught by its CRC alone, a
+                                    seed frame with a violation, a seed idle turned into
+                                    data, the bunch and link counters read back
+comma_errors        4200      4     on lane 0 of every link a violation and a flip into data
+                                    on the comma between two full blocks, a violation and a
+                                    flip into data on an idle of each bunch lane, the
+                                    violation and dropped-word counters, ``STATUS`` and
+                                    ``STATUS_STICKY`` read back
 counters            6300      10    a counter clear, ARP and ping, a queue-full run of 5, a
                                     road over 48 hits in every station, broken words, seed
                                     and accept, a tube above 71 on every link, a write of
@@ -537,17 +606,21 @@ record of the engines ready carries flag 0 as well as flag 7.
 
 ``tests/test_cases.py`` checks every committed case without the generator's
 internals. It decodes every symbol file with strict disparity checking, takes
-a group that is no code group as a violation with the outcome of "Sector
-Trigger Specification", section 11.1, finds seed frames by comma alignment on
+a group that is no code group or breaks the running disparity as a violation
+with the outcome of "Sector Trigger Specification", section 11.1, reads the
+timing commands in both sub-blocks, checks the CRC of every seed frame of 16
+data characters, finds seed frames by comma alignment on
 the bit stream, rebuilds the hit words and their arrival slots from the
 configuration, applies the outcome rules and the host writes with the rules
 above and recomputes ``candidates.exp``. It compares every counter read that
 the streams fix (seeds, candidates, accepts, lane and link violations,
-dropped hits, road overflows) with its own count. It checks that the link
+dropped hits, road overflows, invalid timing characters, seed CRC errors)
+with its own count. It checks that the link
 clocks differ between the links and the cases, regenerates the cases and
 fails when a committed file differs. It must fail on a changed counter, a hit
-word with its error removed, a table write moved into a seed's span and a
-shortened bunch clock stop.
+word with its error removed, a table write moved into a seed's span, a
+shortened bunch clock stop, an uncounted seed CRC error and an accept sent
+in bits 2:0 alone.
 
 8. Readout records
 ==================

@@ -313,10 +313,10 @@ by 2.5). The latency budget of section 7 depends on this rule.
 5.2 Seed link
 -------------
 
-A seed frame takes 16 crossings, and at least one idle follows it, so the link
-carries one seed per 17 crossings. Seeds are at least 200 crossings apart, a
-margin of 200/17 = 11.8. The link is busy 8% of the time at the minimum
-spacing.
+A seed frame takes 18 crossings with its CRC, and at least one idle follows
+it, so the link carries one seed per 19 crossings. Seeds are at least 200
+crossings apart, a margin of 200/19 = 10.5. The link is busy 9% of the time
+at the minimum spacing.
 
 5.3 Rasterizer
 --------------
@@ -420,8 +420,11 @@ Launch queue, gearing and output                    4
 Total                                               302.5
 =================================================== =========
 
-The margin is 17.5 crossings. The seed frame itself (16 crossings) and its
-decode end by crossing 18, before the latest first hit, so they do not add.
+The margin is 17.5 crossings. The seed frame itself takes 18 crossings with
+its CRC, and the seed is written to the seed FIFO 19 to 20 crossings after
+its stamp. Even a frame of 20 characters would be decoded by crossing 22,
+before the latest first hit at 42.5, so the frame does not add. The candidate's CRC follows its eight data
+characters, so its SOF still leaves exactly 320 crossings after the stamp.
 The pipeline and processing figures are the architecture's unit budgets,
 except the peak search and refit, which takes 84 engine cycles (42
 crossings) against its 40 because the column maxima reach it in four beats.

@@ -101,8 +101,18 @@ Key                             Meaning
 Each line of ``candidates.exp`` is ``SLOT B0 B1 B2 B3 B4 B5 B6 B7`` with the
 slot in decimal and the eight data characters of the frame in hex. ``SLOT`` is
 the bunch slot in which the first bit of the candidate's K27.7 must be at the
-output pins, which is the slot of the seed's K27.7 plus 320. The testbench
-fails on a missing, extra, late, early or different frame.
+output pins, which is the slot of the seed's K27.7 plus 320. The frame on the
+line is 12 characters long, and the two CRC characters after the data are
+not listed, because the testbench's candidate receiver computes the CRC of
+every frame itself ("Sector Trigger Datapath and Formats", section 3). The
+testbench fails on a missing, extra, late, early or different frame, on a
+frame of another length and on a bad CRC.
+
+The seed frames of ``seed.sym`` are 18 characters long with their CRC, and
+the commands of ``timing.sym`` carry the command bits in both sub-blocks. A
+case that places an error makes it a code violation, a flip of one bit into
+another data character, or a flip of two bits that keeps the weight of one
+sub-block ("Reference Model", section 7.4).
 
 1.5 RGMII frames
 ----------------
@@ -323,6 +333,39 @@ comma, the last character given before ``aligned`` rises, as character 0. It
 places K28.0 violations so that 3 + 1 and 1 + 3 across a block boundary keep
 the lock, and four in one block, on its first and last characters among them,
 end the lock on the fourth.
+
+Two model tests carry the link checks. ``tests/test_link_errors.py``
+flips every bit of every character that the timing, seed and candidate links
+send, at both running disparities and with every character that can follow
+it, and decodes the result with the receiver's rules. The pass conditions
+are listed below.
+
+=============================================== ==============================================
+Test                                            Pass condition
+=============================================== ==============================================
+Timing link, release 1.1 encoding               no flip gives another idle or command, and
+                                                every character behind the hit comes out as
+                                                sent or as a violation
+Timing link, release 1.0 encoding               the flips of K28.5 into D.28.5 (read as an
+                                                event-counter reset) and D.3.2 (read as a BCR
+                                                with an accept) are found, and no others
+Seed and candidate frames                       no hit frame is received, none reaches the
+                                                CRC check, and a hit idle never changes a
+                                                frame
+Frames at a receiver without CRC and disparity  a changed frame is received
+check
+CRC                                             every error pattern within one character of
+                                                either frame is detected, and a weight-keeping
+                                                two-bit error is caught by the CRC alone
+=============================================== ==============================================
+
+The second and fourth rows show that the enumeration can fail. Note that a
+command of release 1.0 cannot be turned into another one by a single bit,
+because its bits 7:5 of zero give an unbalanced 3b/4b sub-block that shows
+the disparity error of the hit in the same character. The weakness of
+release 1.0 was the idle. ``tests/test_cases.py`` decodes the streams of the
+cases with the same rules and checks ``TIMING_INVALID`` and
+``SEEDS_CRC_ERRORS`` where a case reads them.
 
 2.1 Netlist smoke test
 ----------------------
