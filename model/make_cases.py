@@ -73,8 +73,9 @@ READOUT_HOST = 0x0A000064
 READOUT_PORT = 0xC351C352
 REGISTER_SLOTS = (200, 20)
 HISTORY_STOP = 5630
-ADDRESS = {"STATUS": 0x0001, "STATUS_STICKY": 0x0002, "COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010, "SEED_LATENCY": 0x0011, "WINDOW": 0x0012,
-           "ROAD_WIDTH": 0x0013, "PEAK": 0x0014, "ACCEPT_LATENCY": 0x0015, "Z0_1": 0x0021, "SHIFT": 0x0023,
+ADDRESS = {"STATUS": 0x0001, "STATUS_STICKY": 0x0002, "COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010,
+           "SEED_LATENCY": 0x0011, "WINDOW": 0x0012, "ROAD_WIDTH": 0x0013, "PEAK": 0x0014, "ACCEPT_LATENCY": 0x0015,
+           "Z0_1": 0x0021, "SHIFT": 0x0023,
            "READOUT_MAC_HIGH": 0x0033, "READOUT_MAC_LOW": 0x0034, "READOUT_IP": 0x0035, "READOUT_PORT": 0x0036}
 
 # ---- host script --------------------------------------------------------------
@@ -1901,7 +1902,8 @@ CASES = {
     "seed_skew_late": seed_skew_late, "seed_skew_early": seed_skew_early,
     "clock_phase": clock_phase, "segment_select": segment_select, "queue_full": queue_full,
     "accept_burst": accept_burst, "readout_rate": readout_rate, "history_overwrite": history_overwrite,
-    "bit_errors": bit_errors, "link_checks": link_checks, "comma_errors": comma_errors, "counters": counters, "table_write": table_write, "register_change": register_change,
+    "bit_errors": bit_errors, "link_checks": link_checks, "comma_errors": comma_errors, "counters": counters,
+    "table_write": table_write, "register_change": register_change,
     "readout_interleave": readout_interleave, "bunch_stop": bunch_stop, "bunch_late_lock": bunch_late_lock,
     "full_rate": full_rate,
 }

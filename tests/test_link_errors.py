@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
 from smt.link import (  # noqa: E402
-    K_COMMA, K_EOF, K_SOF, Encoder, FrameReceiver, crc16, decode_lane, decode_step, encode_lane, framed,
-    receive_timing, timing_character, with_crc,
+    K_COMMA, K_EOF, K_SOF, VALID_CONTROL, Encoder, FrameReceiver, crc16, decode_lane, decode_step, encode_lane,
+    framed, receive_timing, timing_character, with_crc,
 )
 
 IDLE = (K_COMMA, True)
@@ -237,3 +237,16 @@ def test_decoder_flags_disparity_error_of_wrong_weight():
     assert characters[1][2] == "disparity"
     assert decode_step(symbols[0], False)[0] == (K_COMMA, True, None)
     assert decode_lane([Encoder().encode(K_SOF, True)]) == [(K_SOF, True, None)]
+
+
+def test_decoder_round_trip():
+    for positive in (False, True):
+        for control in (False, True):
+            for byte in range(256):
+                if control and byte not in VALID_CONTROL:
+                    continue
+                encoder = Encoder()
+                encoder.positive = positive
+                symbol = encoder.encode(byte, control)
+                assert decode_step(symbol, positive) == ((byte, control, None), encoder.positive)
+                assert decode_step(symbol, not positive)[0][2] in (None, "disparity")
