@@ -1005,9 +1005,10 @@ Hit link n   data character, or the    the word holding it and the words sent   
 Hit link n   data character turned     the word is delivered with the wrong value,    ``LINK_VIOLATIONS_n``,
              into another data         and the disparity error that follows drops     ``HITS_DROPPED_n``
              character                 the word or breaks the comma that carries it
-Hit link n   comma turned into a data  the character is framed as a word start, and   ``LINK_VIOLATIONS_n``,
-             character (D.x.5, D.x.2)  the disparity error that follows drops the     ``HITS_DROPPED_n``
-                                       words from there to the next comma
+Hit link n   comma turned into a data  the character is framed as the first of a      ``LINK_VIOLATIONS_n``,
+             character (D.x.5, D.x.2)  word, a word completed before the disparity    ``HITS_DROPPED_n``
+                                       error that follows is delivered wrong, and the
+                                       words from there to the next comma are dropped
 Seed         character after the SOF   the frame is dropped, the seed gets no         ``SEED_VIOLATIONS``,
                                        candidate and is not stored for readout        ``SEEDS_MALFORMED``
 Seed         SOF or idle               no frame starts, an idle turned into a data    ``SEED_VIOLATIONS``
