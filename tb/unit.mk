@@ -22,6 +22,10 @@ SEARCH_TB    := tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/links/lane_search_tb.sv
 FIFO_RTL     := rtl/dcfifo.sv
 FIFO_TB      := tb/unit/tb_dcfifo.sv
 
+TIMING_RTL   := rtl/smt_pkg.sv rtl/crc16.sv rtl/encoder_8b10b.sv rtl/decoder_8b10b.sv rtl/dcfifo.sv \
+                rtl/lvds_rx_lane.sv rtl/candidate_tx.sv rtl/bunch_timing.sv
+TIMING_TB    := tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/ecp5/ODDRX2F.sv tb/unit/tb_timing_commands.sv
+
 # The behavioural DELAYF and the lane transmitter use delays computed at run
 # time, which Verilator reports as possibly zero.
 LANE_VERILATOR_FLAGS := -Wno-ZERODLY
@@ -34,9 +38,9 @@ CLOCK_TB  := tb/ecp5/EHXPLLL.sv tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/top/e
 # its VCO with a delay computed at run time.
 CLOCK_VERILATOR_FLAGS := -Wno-WIDTHEXPAND -Wno-ZERODLY
 
-.PHONY: unit unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-broken
+.PHONY: unit unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-broken
 
-unit: unit-bank unit-lane unit-search unit-fifo unit-clock unit-start
+unit: unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-timing
 
 # ---- one testbench under both simulators -------------------------------------
 # $(1) top, $(2) sources, $(3) include flags, $(4) run arguments, $(5) folder,
@@ -108,6 +112,12 @@ unit-start: $(START_TB)
 # The FIFO testbench draws its reset times at run time, as the lane's does.
 unit-fifo:
 	$(call unit_run,tb_dcfifo,$(FIFO_RTL) $(FIFO_TB),,,$(UNIT_BUILD)/fifo,-Wno-ZERODLY)
+
+# Every data character and the control characters of the timing lane go
+# through the bunch timing unit, and each must give exactly its command or
+# its count.
+unit-timing:
+	$(call unit_run,tb_timing_commands,$(TIMING_RTL) $(TIMING_TB),-Irtl,,$(UNIT_BUILD)/timing,$(LANE_VERILATOR_FLAGS))
 
 # ---- planted RTL faults --------------------------------------------------------
 # Each fault is one text replacement in a copy of the RTL, checked with
