@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# unit.mk  Unit testbenches of the bank, receive lane, FIFO and clocks
+# unit.mk  Unit testbenches of the bank, lanes, bunch links, FIFO, clocks
 # ----------------------------------------------------------------------------
 
 BUILD ?= build
@@ -115,7 +115,7 @@ unit-fifo:
 
 # Every data character and the control characters of the timing lane go
 # through the bunch timing unit, and each must give exactly its command or
-# its count.
+# its count. Seed frames with a good CRC, a bad CRC and a wrong length follow.
 unit-timing:
 	$(call unit_run,tb_timing_commands,$(TIMING_RTL) $(TIMING_TB),-Irtl,,$(UNIT_BUILD)/timing,$(LANE_VERILATOR_FLAGS))
 
