@@ -714,7 +714,9 @@ Other control character, code or disparity error  lost       ``TIMING_VIOLATIONS
 Both counts are taken only while the lane is aligned, because the eye search
 sees bad characters on every rejected tap. Every character without a code or
 disparity error still sets the grid phase, so an invalid character moves
-neither count nor stamp.
+neither count nor stamp. The unit testbench ``tb_timing_commands``
+(``make unit-timing``) sends all 256 data characters and eight control
+characters through the unit and checks each outcome of the table.
 
 9.2 Seed frames
 ---------------
@@ -737,7 +739,9 @@ than with the 16-character frame of release 1.0, and the seed is written to
 the seed FIFO 19 to 20 crossings after its stamp in the cases, by the
 free-running count of the bunch gearing domain. The seed gate needs a seed to
 reach it within 44 crossings of its stamp (a stamp up to 20 crossings after
-the ready crossing, checked for 64 crossings), so it is unchanged.
+the ready crossing, checked for 64 crossings), so it is unchanged. The same
+unit testbench sends a good frame, frames with a changed data or CRC
+character, and frames of 15, 17 and 14 characters between SOF and EOF.
 
 9.3 Candidate frames
 --------------------
