@@ -424,8 +424,8 @@ module bunch_timing
   end
 
   // frames, taken only while both lanes are aligned
-  localparam logic [4:0] SEED_DATA  = 5'd14;
-  localparam logic [4:0] SEED_CHECK = 5'd16;
+  localparam logic [4:0] SEED_DATA   = 5'd14;
+  localparam logic [4:0] SEED_LENGTH = 5'd16;
 
   logic        in_frame;
   logic [4:0]  byte_count;
@@ -471,13 +471,13 @@ module bunch_timing
       end else if (seed_char_valid && in_frame) begin
         if (seed_is_eof) begin
           in_frame <= 1'b0;
-          if (byte_count != SEED_CHECK)
+          if (byte_count != SEED_LENGTH)
             seed_drop <= 1'b1;
           else if (!seed_crc_good)
             seed_crc_error <= 1'b1;
           else
             seed_done <= 1'b1;
-        end else if (seed_k || seed_error || byte_count == SEED_CHECK) begin
+        end else if (seed_k || seed_error || byte_count == SEED_LENGTH) begin
           in_frame  <= 1'b0;
           seed_drop <= 1'b1;
         end else begin
