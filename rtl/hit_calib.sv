@@ -314,6 +314,7 @@ module hit_calib #(
   // ==========================================================================
   // Every EBR output is registered in the fabric before it is used, because
   // the block RAM clock-to-output time takes a third of the cycle.
+  logic                    m0_valid, m0_slot;
   logic                    m1_valid, m1_slot;
   logic [35:0]             history_value;
   logic                    m2_valid, m2_slot;
@@ -345,10 +346,13 @@ module hit_calib #(
     ready1 = slot_state[1] == SLOT_MATCH && slot_pointer[1] != (slot_ended[1] ? slot_end[1] : write_pointer);
     pick_valid = ready0 || ready1;
     pick_slot  = ready1 && (!ready0 || !last_pick);
-    read_pointer = slot_pointer[pick_slot][HISTORY_LOG2-1:0];
   end
 
+  // The pick is registered before it addresses the history, because the
+  // pointer compare, the pick and the address mux with the block RAM's write
+  // collision check came to 12.39 ns at full size, 10.19 ns of it routing.
   always_ff @(posedge clk) begin
+    read_pointer  <= slot_pointer[pick_slot][HISTORY_LOG2-1:0];
     history_value <= history[read_pointer];
   end
 
@@ -401,6 +405,8 @@ module hit_calib #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      m0_valid  <= 1'b0;
+      m0_slot   <= 1'b0;
       m1_valid  <= 1'b0;
       m1_slot   <= 1'b0;
       m2_valid  <= 1'b0;
@@ -433,9 +439,12 @@ module hit_calib #(
       m6_rd     <= '0;
       last_pick <= 1'b0;
     end else begin
-      m1_valid <= pick_valid;
-      m1_slot  <= pick_slot;
+      m0_valid <= pick_valid;
+      m0_slot  <= pick_slot;
       if (pick_valid) last_pick <= pick_slot;
+
+      m1_valid <= m0_valid;
+      m1_slot  <= m0_slot;
 
       m2_valid <= m1_valid;
       m2_slot  <= m1_slot;
@@ -474,6 +483,7 @@ module hit_calib #(
 
   always_comb begin
     slot_busy = '0;
+    if (m0_valid) slot_busy[m0_slot] = 1'b1;
     if (m1_valid) slot_busy[m1_slot] = 1'b1;
     if (m2_valid) slot_busy[m2_slot] = 1'b1;
     if (m3_valid) slot_busy[m3_slot] = 1'b1;
@@ -564,8 +574,10 @@ module hit_calib #(
         end
       end
 
-      // history scan
-      if (pick_valid) slot_pointer[pick_slot] <= slot_pointer[pick_slot] + 1'b1;
+      // history scan, each pointer with its own incrementer so that the
+      // pick only selects
+      for (int r = 0; r < 2; r++)
+        if (pick_valid && pick_slot == 1'(r)) slot_pointer[r] <= slot_pointer[r] + 1'b1;
 
       // kept hits and overflow
       if (m6_valid && m6_pass) begin
