@@ -97,12 +97,14 @@ module seed_geometry #(
     end else begin
       entry_valid   <= |step[2:0];
       entry_station <= station;
-      if (seed_valid_in && step == '0) begin
-        seed  <= seed_in;
-        step  <= 4'b0001;
+      if (seed_valid_in && step == '0) step <= 4'b0001;
+      else                             step <= {step[2:0], 1'b0};
+
+      // The seed is taken in every idle cycle, so that the seed gate does
+      // not reach the enable of all 144 flops.
+      if (step == '0) begin
+        seed     <= seed_in;
         negative <= {seed_in.station[2].slope[10], seed_in.station[1].slope[10], seed_in.station[0].slope[10]};
-      end else begin
-        step <= {step[2:0], 1'b0};
       end
     end
   end
