@@ -46,26 +46,28 @@ module quasi_static #(
   logic             active;
   logic             load;
 
-  // The comparison of the held bus with the registers is registered in two
-  // stages, 16-bit slices and then their OR, because a compare of several
-  // hundred bits took a whole system cycle (8.05 ns in run 13, and 7.85 ns
-  // with 32-bit slices in run 17). It is two
-  // cycles old when it is used, and it is fresh again before the next load
-  // can start: after a load, busy holds while the toggle goes through two
-  // destination flops and the acknowledge through one destination and two
-  // system flops, more than two cycles.
+  // The register bus is sampled before it is compared with the held bus,
+  // and the comparison is registered in two stages, 16-bit slices and then
+  // their OR. The bus comes from across the die, and the route from the
+  // register file into the slice compare took 5.81 of 7.31 ns at full size.
+  // The comparison is three cycles old when it is used, and it is fresh again
+  // before the next load can start: after a load, busy holds while the toggle
+  // goes through two destination flops and the acknowledge through one
+  // destination and two system flops, more than three cycles.
   localparam int SLICES = (WIDTH + 15) / 16;
 
-  logic [SLICES*16-1:0] held_wide, value_wide;
+  logic [WIDTH-1:0]     sample;
+  logic [SLICES*16-1:0] held_wide, sample_wide;
   logic [SLICES-1:0]    slice_differs;
   logic                 differs;
 
-  assign held_wide  = (SLICES*16)'(held);
-  assign value_wide = (SLICES*16)'(value);
+  assign held_wide   = (SLICES*16)'(held);
+  assign sample_wide = (SLICES*16)'(sample);
 
   always_ff @(posedge clk) begin
+    sample <= value;
     for (int k = 0; k < SLICES; k++)
-      slice_differs[k] <= held_wide[16*k +: 16] != value_wide[16*k +: 16];
+      slice_differs[k] <= held_wide[16*k +: 16] != sample_wide[16*k +: 16];
     differs <= |slice_differs;
   end
 
@@ -97,7 +99,7 @@ module quasi_static #(
 
   always_ff @(posedge clk)
     if (load)
-      held <= value;
+      held <= sample;
 
   // ==========================================================================
   // Destination side
@@ -109,6 +111,7 @@ module quasi_static #(
 
   initial begin
     held          = INITIAL;
+    sample        = INITIAL;
     ack_sync      = '0;
     slice_differs = '0;
     differs       = 1'b0;
