@@ -61,6 +61,7 @@ module bunch_holdover #(
   // clock period, so every rising edge reaches the third flop.
   logic bunch_edge;
   logic gap_seen;
+  logic locked;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -74,6 +75,7 @@ module bunch_holdover #(
 
   assign bunch_edge = bunch_sample[1] && !bunch_sample[2];
   assign gap_seen   = (gap == 4'(GAP_LIMIT));
+  assign locked     = lock_sample[1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)             gap <= '0;
@@ -84,73 +86,128 @@ module bunch_holdover #(
   // States
   // ==========================================================================
 
+  // Every counter compare is read from a flag that is loaded with the compare
+  // of the counter's next value, taken on the present count against the
+  // constant less one when the counter steps. The flags equal the compares in
+  // every cycle, and the compares no longer sit between the counters and the
+  // state and counter enables, which came to 7.30 ns at full size.
+  logic window_last;
+  logic edges_good;
+  logic wait_over;
+  logic lock_steady;
+  logic late_reached;
+
+  logic in_hold, in_qualify, in_relock, in_normal;
+  logic qualify_end, qualified, relock_done;
+  logic timer_clear, timer_step;
+  logic edges_clear, edges_step;
+  logic steady_clear, steady_step;
+  logic since_step;
+
+  function automatic logic in_range(input logic [8:0] count);
+    return count >= 9'(EDGES_LOW) && count <= 9'(EDGES_HIGH);
+  endfunction
+
+  // The edge count flag takes the step as a shift of the range, which holds
+  // only for a lower limit of at least one.
+  if (EDGES_LOW < 1 || EDGES_HIGH > 510) begin : edge_limit_check
+    $error("EDGES_LOW must be at least 1 and EDGES_HIGH at most 510");
+  end
+
+  assign in_hold    = state == HOLD;
+  assign in_qualify = state == QUALIFY;
+  assign in_relock  = state == RELOCK;
+  assign in_normal  = state == NORMAL;
+
+  assign qualify_end = in_qualify && !gap_seen && window_last;
+  assign qualified   = qualify_end && edges_good;
+  assign relock_done = in_relock && !gap_seen && wait_over && lock_steady;
+
+  assign timer_clear  = in_hold || qualify_end || relock_done;
+  assign timer_step   = !timer_clear && (in_qualify || (in_relock && !wait_over));
+  assign edges_clear  = in_hold || qualify_end;
+  assign edges_step   = in_qualify && !qualify_end && bunch_edge;
+  assign steady_clear = qualified || (in_relock && !locked);
+  assign steady_step  = in_relock && locked && !lock_steady;
+  assign since_step   = in_relock && !late_reached;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state        <= RELOCK;
       timer        <= 12'(RELOCK_WAIT);
-      steady       <= '0;
-      edges        <= '0;
-      loss_event   <= 1'b0;
-      switched     <= 1'b0;
+      window_last  <= 12'(RELOCK_WAIT) == 12'(WINDOW - 1);
+      wait_over    <= 1'b1;
+    end else if (timer_clear) begin
+      timer        <= '0;
+      window_last  <= 12'(WINDOW - 1) == '0;
+      wait_over    <= 12'(RELOCK_WAIT) == '0;
+    end else if (timer_step) begin
+      timer        <= timer + 12'd1;
+      window_last  <= timer == 12'(WINDOW - 2);
+      wait_over    <= timer == 12'(RELOCK_WAIT - 1);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      edges      <= '0;
+      edges_good <= in_range('0);
+    end else if (edges_clear) begin
+      edges      <= '0;
+      edges_good <= in_range('0);
+    end else if (edges_step) begin
+      edges      <= edges + 9'd1;
+      edges_good <= edges >= 9'(EDGES_LOW - 1) && edges <= 9'(EDGES_HIGH - 1);
+    end
+  end
+
+  // The lock may fall only some time after the switch, so the lock counts as
+  // steady no earlier than RELOCK_WAIT cycles after it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      steady      <= '0;
+      lock_steady <= 12'(LOCK_STEADY) == '0;
+    end else if (steady_clear) begin
+      steady      <= '0;
+      lock_steady <= 12'(LOCK_STEADY) == '0;
+    end else if (steady_step) begin
+      steady      <= steady + 12'd1;
+      lock_steady <= steady == 12'(LOCK_STEADY - 1);
+    end
+  end
+
+  // A lock still not steady LATE_CYCLES after a switch back is reported
+  // late, and the wait goes on.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       since_switch <= '0;
-    end else begin
+      late_reached <= LATE_WIDTH'(LATE_CYCLES) == '0;
+    end else if (qualified) begin
+      since_switch <= '0;
+      late_reached <= LATE_WIDTH'(LATE_CYCLES) == '0;
+    end else if (since_step) begin
+      since_switch <= since_switch + LATE_WIDTH'(1);
+      late_reached <= since_switch == LATE_WIDTH'(LATE_CYCLES - 1);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state      <= RELOCK;
+      switched   <= 1'b0;
       loss_event <= 1'b0;
+    end else begin
+      loss_event <= in_normal && (gap_seen || !locked);
+      if (qualified)
+        switched <= 1'b1;
+      else if (in_relock && (gap_seen || relock_done))
+        switched <= 1'b0;
       case (state)
-        HOLD: begin
-          timer <= '0;
-          edges <= '0;
-          if (bunch_edge)
-            state <= QUALIFY;
-        end
-
-        QUALIFY: begin
-          timer <= timer + 12'd1;
-          if (bunch_edge)
-            edges <= edges + 9'd1;
-          if (gap_seen) begin
-            state <= HOLD;
-          end else if (timer == 12'(WINDOW - 1)) begin
-            timer <= '0;
-            edges <= '0;
-            if (edges >= 9'(EDGES_LOW) && edges <= 9'(EDGES_HIGH)) begin
-              steady       <= '0;
-              switched     <= 1'b1;
-              since_switch <= '0;
-              state        <= RELOCK;
-            end
-          end
-        end
-
-        // The lock may fall only some time after the switch, so the lock
-        // counts as steady no earlier than RELOCK_WAIT cycles after it. A
-        // lock still not steady LATE_CYCLES after a switch back is reported
-        // late, and the wait goes on.
-        RELOCK: begin
-          if (timer != 12'(RELOCK_WAIT))
-            timer <= timer + 12'd1;
-          if (since_switch != LATE_WIDTH'(LATE_CYCLES))
-            since_switch <= since_switch + LATE_WIDTH'(1);
-          if (!lock_sample[1])
-            steady <= '0;
-          else if (steady != 12'(LOCK_STEADY))
-            steady <= steady + 12'd1;
-          if (gap_seen) begin
-            switched <= 1'b0;
-            state    <= HOLD;
-          end else if (timer == 12'(RELOCK_WAIT) && steady == 12'(LOCK_STEADY)) begin
-            timer    <= '0;
-            switched <= 1'b0;
-            state    <= NORMAL;
-          end
-        end
-
-        NORMAL: begin
-          if (gap_seen || !lock_sample[1]) begin
-            loss_event <= 1'b1;
-            state      <= HOLD;
-          end
-        end
-
+        HOLD:    if (bunch_edge) state <= QUALIFY;
+        QUALIFY: if (gap_seen) state <= HOLD;
+                 else if (qualified) state <= RELOCK;
+        RELOCK:  if (gap_seen) state <= HOLD;
+                 else if (relock_done) state <= NORMAL;
+        NORMAL:  if (gap_seen || !locked) state <= HOLD;
         default: state <= HOLD;
       endcase
     end
@@ -170,7 +227,7 @@ module bunch_holdover #(
       reference_hold <= (state == HOLD) || (state == QUALIFY);
       domain_hold    <= (state != NORMAL);
       bunch_lost     <= (state != NORMAL);
-      lock_late      <= (state == RELOCK) && switched && since_switch == LATE_WIDTH'(LATE_CYCLES);
+      lock_late      <= (state == RELOCK) && switched && late_reached;
     end
   end
 
