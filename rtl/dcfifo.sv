@@ -108,6 +108,7 @@ module dcfifo #(
   assign write_enable    = wr_valid && wr_ready;
   assign ready_clear     = wr_rst || rd_rst;
 
+  (* crossing = "dcfifo.wr_ready" *)
   always_ff @(posedge wr_clk or posedge ready_clear)
     if (ready_clear) wr_ready <= 1'b0;
     else             wr_ready <= !rd_reset_at_wr[1] && !(write_enable ? full_after_step : full_after_stay);

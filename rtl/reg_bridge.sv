@@ -63,6 +63,7 @@ module reg_bridge (
 
   // An access that has timed out still waits for its acknowledge, so that a
   // late one is never taken for the next access.
+  (* crossing = "reg_bridge.system_side" *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       req_toggle  <= 1'b0;
@@ -126,6 +127,7 @@ module reg_bridge (
   logic [1:0] req_sync;
   logic       busy;
 
+  (* crossing = "reg_bridge.local_side" *)
   always_ff @(posedge local_clk or posedge local_rst) begin
     if (local_rst) begin
       req_sync      <= '0;

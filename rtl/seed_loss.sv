@@ -112,6 +112,7 @@ module seed_loss (
     if (engine_rst) engine_hold <= '1;
     else            engine_hold <= {engine_hold[3:0], 1'b0};
 
+  (* crossing = "seed_loss.bunch_hold" *)
   always_ff @(posedge engine_clk or posedge sclk_rst)
     if (sclk_rst) bunch_hold <= '1;
     else          bunch_hold <= {bunch_hold[3:0], 1'b0};
