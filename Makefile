@@ -197,7 +197,7 @@ PNR_ROUTER  ?= router1
 # seed 37 was still routing after 78 minutes.
 PNR_TIMEOUT ?= 10800
 FLOORPLAN := flow/floorplan.py
-PNR_KEY   := $(call key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_FLAGS) --placer static --router $(PNR_ROUTER))
+PNR_KEY   := $(call key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_FLAGS) --placer static --router $(PNR_ROUTER) --detailed-timing-report)
 PNR_DIR   := $(BUILD)/pnr/$(PNR_KEY)
 
 .PHONY: pnr-seeds full bitstream
@@ -208,7 +208,7 @@ $(PNR_DIR)/seed%/done: $(NETLIST)
 	rm -rf $(@D) && mkdir -p $(@D)
 	status=0; timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $(NETLIST) --lpf $(LPF) \
 	    --pre-place $(FLOORPLAN) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --seed $* \
-	    --report $(@D)/report.json \
+	    --report $(@D)/report.json --detailed-timing-report \
 	    --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
 	    --log $(@D)/nextpnr.log > /dev/null || status=$$?; \
 	echo $$status > $(@D)/status
@@ -225,7 +225,7 @@ full: $(NETLIST)
 	test -n "$(SEED)" || { echo "full: flow/seed.txt holds no seed" >&2; exit 1; }
 	$(PYTHON) flow/crossing_scan.py $(NETLIST)
 	$(MAKE) -j$$(( $(PNR_JOBS) + 1 )) pnr-seeds netlist-sim
-	$(PYTHON) flow/report.py --committed $(SEED) --out $(PNR_DIR)/summary.txt \
+	$(PYTHON) flow/report.py --committed $(SEED) --netlist $(NETLIST) --out $(PNR_DIR)/summary.txt \
 	    $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s))
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/placement.png
 	$(MAKE) bitstream

@@ -275,11 +275,11 @@ No. From             To               Signals                              Synch
                                       frame
 27  system           engine           system reset, to drop a record for   reset synchronizer, two flops        none
                                       the held record FIFO
-28  every domain     every domain     each side's reset to the other side  reset synchronizer, two flops; the   none
-                                      of a FIFO or bridge, the destination clear of a FIFO's write ready needs
-                                      reset to the system side of a quasi- none, because its input is held low
-                                      static copy, the read reset to the   by the synchronized read reset when
-                                      clear of a FIFO's write ready        the clear ends
+28  every domain     every domain     each side's reset to the other side  reset synchronizer, two flops, and   8 ns
+                                      of a FIFO or bridge, the destination the write ready clear of each FIFO
+                                      reset to the system side of a quasi-
+                                      static copy, the read reset to the
+                                      clear of a FIFO's write ready
 29  system           hit gearing n,   system reset of the dividers of the  none, a divider released late only   none
                      RGMII receive    clock monitors                       delays its first toggle
 30  system PLL lock  system           system PLL not locked, as the        reset synchronizer, two flops, and a none
@@ -287,9 +287,8 @@ No. From             To               Signals                              Synch
                                       supervisor and the reference select, start sequencer
                                       and as the reset and request of the
                                       start sequencers
-31  system           RGMII transmit   system reset of the rgmii_txc        none, one PLL makes both clocks, and none
-                                      ODDRX1F                              a late release only delays the first
-                                                                           clock edge
+31  system           RGMII transmit   system reset of the rgmii_txc        none, one PLL makes both clocks      8 ns
+                                      ODDRX1F
 32  bunch gearing    engine           seeds written to the seed FIFO,      4-bit Gray counts without reset, two 10 ns
                                       candidates taken for launch, for the flops
                                       seed loss count
@@ -307,6 +306,28 @@ one engine cycle apart. The bound of crossing 23 is the shortest step of the
 edge clock start (8 system cycles), and STOP and both resets must reach their
 cells within it. A reset synchronizer and an input taken from a pin or a PLL
 need no bound.
+
+A FIFO read through distributed RAM (the read data of crossings 1, 3, 4 and
+7) has the bound of its pointers. The word is written one write cycle before
+its pointer is exported and is read at least two read edges after the pointer
+arrives, so a read within the bound always finds the new word.
+
+Crossing 28 is bounded to 8 ns, the shortest period of any domain it joins,
+for every pair of domains. An assertion of one side's reset must reach the
+hold of the other side within one period of that side's clock. The pointer
+cleared by the reset passes two synchronizer stages of the other side before
+it is used there, which takes more than one period, so the other side is held
+before it can take the cleared pointer for new words. The clear of a FIFO's
+write ready must also end within one write clock period of its release. The
+synchronized read reset holds the ready's input low for at least one write
+clock period after the release reaches the synchronizer, so a clear that ends
+within the bound cannot set the ready on an edge close to the release.
+
+Crossing 31 is bounded to the system clock period. The 90° clock follows the
+system clock by 2 ns, so a release of the ``rgmii_txc`` cell within 8 ns of
+its system edge starts the transmit clock on the first or second 90° edge
+after it. The first frame waits for ``phy_reset_n`` and so starts long after
+either edge.
 
 Every data crossing leaves from one flop of its source clock, so no decode
 can pass a short pulse to a first flop. The lanes aligned signal of
@@ -354,53 +375,93 @@ as patterns, the pin of the first flop (reset or data) and the bound. A
 pattern can also name the launching flop. The domains are ``engine``,
 ``bunch_gear``, ``hit_gear``, ``system``, ``rgmii_rx``, ``rgmii_tx`` and
 ``async`` (a pin, a PLL lock output or a clock cell input). A pattern is
-matched against the cell name followed by a space and the RTL line that the
-netlist records for the cell (``src``), which nextpnr keeps in the routed
-netlist. Yosys names a flop after a net near its output, and the flops of
-the register bridge took names of unrelated nets in both netlists that were
-scanned, so crossing 13 is given by the lines of ``reg_bridge.sv`` instead.
-A test compares the numbers, domains and bounds of the table with this
-section.
+matched from the start of every name of a cell: the cell name, the value of
+its ``crossing`` attribute and each name of the net on its output. A test
+compares the numbers, domains and bounds of the table with this section, and
+another fails on a pattern that names an RTL file.
 
-3.2 Check of the placement report
----------------------------------
+Yosys names a flop after one of the nets near its output, which can be a net
+of unrelated logic and changes with unrelated edits. The flops whose names
+did so in earlier netlists carry a ``crossing`` attribute on their
+``always_ff`` block, which Yosys copies to every flop of the block and
+nextpnr keeps. They are listed below.
 
-nextpnr-ecp5 0.11.1 reports one path for each pair of clock edges, the one
-with the largest delay, and no option of this version reports more paths
-per pair. ``--detailed-timing-report`` adds the routed delay of every net with
-its launching and capturing clock, but not whole paths, and the full-size
-runs do not use it. ``flow/report.py`` checks every reported path between
-two different clocks as follows.
+========================== ========================================== ========
+Attribute                  Flops                                      Crossing
+========================== ========================================== ========
+``reg_bridge.system_side`` system side of the register bridge         13
+``reg_bridge.local_side``  domain side of the register bridge         13
+``dcfifo.wr_ready``        registered write ready of each FIFO        28
+``seed_loss.bunch_hold``   bunch gearing reset hold of the seed loss  33
+                           count
+========================== ========================================== ========
 
-* The path must match a listed crossing of its pair of domains, by its first
-  flop and, for some rows, by its launching flop. A path that matches no
-  row fails the seed and is named in the summary. A path to or from a pin
-  buffer that matches no row belongs to the interface budgets of "Board
-  Interface" and is only listed.
-* The delay must be within the bound of its row.
-* Between two clocked domains, the delay must also be within the shorter
-  period of the two clocks.
+The last stage of the system reset synchronizer and the configuration reset
+synchronizer are found by the register names on their outputs
+(``clocks.system_sync``, ``clocks.configuration_sync``). nextpnr keeps only one
+name for each net, so the full-size summary takes the other names of a flop's
+output from the synthesized netlist.
 
-Because the reported path is the longest of its pair, a bounded row is met
-on a seed whenever the reported path of its pair is within the row's bound.
-The summary lists every bounded row that no reported path covers in this
-way. Note that nextpnr picks the path by its delay between the two clock
-edges, which includes the arrival of each clock at its flop, while the
-summary adds up the path from the launching flop. The cover therefore holds
-only to within the spread of clock arrival over the flops of one clock,
-which the report does not give. The placement report sees no path but the
-longest of each pair, so a crossing missing from the table is found there
-only when it is the longest of its pair. The scan of section 3.3 finds the
-others.
+3.2 Check of the routed delays
+------------------------------
 
-In full-size run 14 (commit ``7cda871``), each of seeds 1, 11, 23 and 37
-reported 23 paths between two different clocks. On seeds 11, 23 and 37 one
-of them ran from the MDIO output register to its pin, and every other path
-ended on a listed crossing within its bound. The longest path between the
-bunch gearing and engine clocks was 4.87 ns (seed 23), so crossing 6 met its
-5 ns bound on every seed with a margin of 0.13 ns, and no bounded row was
-left unchecked. Most reported paths ended on a reset synchronizer, so 18
-rows were the longest path of their pair on no seed.
+The full-size runs call nextpnr-ecp5 with ``--detailed-timing-report``, which
+adds the routed delay of every net arc to ``report.json``. ``flow/report.py``
+builds from it the routed figure of every line of the crossing table on every
+seed. For each first flop that matches the line in its destination domain,
+and each of its inputs on the line's pin, the routed netlist is traced back
+through logic to the cells of the source domain that launch it. The figure
+of a path is the sum of the terms listed below, and the figure of the line is
+the largest over its paths.
+
+========================================= ============ ====================================
+Term                                      Figure       Source
+========================================= ============ ====================================
+Clock-to-out of a flop (``TRELLIS_FF``)   0.395 ns     nextpnr device timing, and the
+                                                       clk-to-q step of every reported path
+Clock-to-out of an I/O register           0.500 ns     nextpnr device timing
+Clock-to-out of a block RAM, port A or B  4.099 ns,    nextpnr device timing
+                                          4.263 ns
+Write to read output of a distributed RAM 1.0 ns       assumed
+Routed nets from the launching cell to    per net      detailed net timing
+the first flop
+Logic cells on the way                    per arc      nextpnr device timing (LUT 0.180 ns)
+Setup or recovery time of the first flop  0, 0.287 ns  nextpnr device timing (data, LSR)
+Clock arrival, both clocks                0.5 ns       assumed
+========================================= ============ ====================================
+
+The device figures are those of nextpnr-ecp5 0.11.1 for speed grade 8, the
+largest of the three corners that it writes to SDF for the routed designs of
+full-size run 25. nextpnr times the write port of a distributed RAM as
+register inputs of the write clock and has no arc from the write clock to
+the read output, so that delay is assumed. nextpnr also gives every route of
+a primary clock a delay of 0 (every sink of the eight global clocks of run 25
+reads 0 ps), so neither its device timing nor its reports hold a figure for
+the arrival of a clock. An allowance of 0.25 ns for each of the two clocks is
+therefore assumed and must be replaced by a device figure.
+
+A line fails on a seed when no first flop matches it, when no launching cell
+of its source domain matches it, when a net on one of its paths has no routed
+delay, and when its figure is over its bound. A line whose bound is none only
+needs a figure. The summary gives for every line the number of first-flop
+inputs and of paths, the worst figure with its launching cell and first flop
+input, and the bound.
+
+The worst path of each pair of clock edges that nextpnr reports is still
+checked on its own. It must match a listed crossing of its pair, stay within
+the bound of its row and, between two clocked domains, within the shorter
+period. A path to or from a pin buffer that matches no row belongs to the
+interface budgets of "Board Interface" and is only listed. On every seed of
+run 25 the figure of each of these paths, less the clock arrival allowance,
+equals the delay that nextpnr reports for it.
+
+A routed design written without the detailed net timing is checked from the
+SDF of its routing. ``nextpnr-ecp5 --no-pack --no-place --no-route --sdf
+routed.sdf`` reloads a routed netlist and writes it in under two minutes, but
+it runs no timing analysis, so its report holds no net timing, and a reload
+with routing enabled stops on the global clock nets. When ``report.json`` has
+no net timing, ``report.py`` reads ``routed.sdf`` from the seed folder, and
+the summary names the source of the net delays.
 
 3.3 Scan of the netlist
 -----------------------
@@ -422,10 +483,15 @@ Netlist                                        Pairs  Unlisted
 ============================================== ====== ========
 run 14 (commit ``7cda871``)                    1,255  0
 RTL of commit ``9c57c70`` (start sequencers)   1,369  0
+run 25 (commit ``82f93bf``), earlier table     1,233  0
+run 25, table with crossing attributes         1,165  68
+RTL of commit ``383df9f`` (attributes)         1,233  0
 ============================================== ====== ========
 
 A pair is a launching cell and a first flop input. The start sequencers add
-17 pairs to crossing 23, 12 to crossing 24 and 85 to crossing 30.
+17 pairs to crossing 23, 12 to crossing 24 and 85 to crossing 30. The netlist
+of run 25 predates the crossing attributes, so the present table leaves the
+68 pairs of the attributed flops unlisted there, and the scan fails on it.
 
 4. Reset tree
 =============

@@ -233,10 +233,11 @@ stops if the netlist has an unlisted crossing. The netlist smoke test
 takes its own synthesis and needs none of their results. The flow then writes
 ``pnr/<key>/summary.txt`` with, for every seed, each clock's target and
 achieved frequency, the hold violation count, every cross-clock figure, the
-utilization against the device and the placement of every PLL, ECLKSYNCB and
-CLKDIVF. It also writes ``placement.png`` from the committed seed's placed
-netlist, packs the bitstream and then runs the ``xcheck`` and ``coverage``
-targets of ``tb/top.mk``.
+utilization against the device, the placement of every PLL, ECLKSYNCB and
+CLKDIVF, and the routed figure of every clock crossing. It also writes
+``placement.png`` from the committed seed's placed netlist, packs the
+bitstream and then runs the ``xcheck`` and ``coverage`` targets of
+``tb/top.mk``.
 
 The run fails unless the committed seed and at least one other seed meet every
 clock with no hold violation. A clock whose target is none of 40, 80, 100, 125
@@ -244,15 +245,22 @@ or 200 MHz has fallen back to the tool default and counts as a failure.
 nextpnr prints a hold line only when there are violations, so a count of zero
 is accepted only from a log that reached the end of routing.
 
-nextpnr reports one path for every pair of clocks, the one with the largest
-delay. The summary gives for each such path the row of the crossing table
-``flow/crossings.txt`` that its first flop matches, its delay and its bound.
-A seed fails on a path that matches no listed crossing of its pair (the
-summary names its start and end cells), on a path over the bound of its
-row, on a path between two clocked domains over the shorter of their
-periods, and when no crossing is reported at all. The summary also lists the
-bounded rows that no reported path covers. "Clock and Reset Plan", section 3
-gives the crossings, the form of the table and the limits of this check.
+Every seed is run with ``--detailed-timing-report``, and the summary gives
+the routed figure of every line of the crossing table ``flow/crossings.txt``
+with its bound. The figure adds the routed nets from the launching cell to
+the first flop, the cells on the way, the launching cell's clock-to-out, the
+first flop's setup or recovery time and an assumed allowance for
+clock arrival. A seed fails on a line over its bound and on a line without a
+routed figure, which is a line that matches no first flop or no launching
+cell, or one whose path has a net without a routed delay. The summary takes
+the other net names of the first flops from the synthesized netlist
+(``--netlist``). The worst path of every pair of clocks that nextpnr reports
+is also checked. A seed fails on such a path that matches no listed crossing
+of its pair (the summary names its start and end cells), on one over the
+bound of its row, on one between two clocked domains over the shorter of
+their periods, and when no crossing is reported at all. "Clock and Reset
+Plan", section 3 gives the crossings, the terms of the figure and their
+sources.
 
 The placement image colours each cell by its unit (the three stations, the
 link receivers, the readout, the network unit, the registers and the

@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from report import ReportError, cell_key, load_crossings, match_crossing  # noqa: E402
+from report import ReportError, cell_names, load_crossings, match_crossing, net_aliases  # noqa: E402
 
 # Clock nets of the synthesized top, by the domain names of the crossing table
 CLOCK_NETS = {
@@ -75,6 +75,7 @@ class Netlist:
             if clocks and cell["type"] not in MODELLED:
                 raise ReportError(f"{name} is a clocked {cell['type']}, which the scan does not model")
         self.port = {bit: name for name, port in module["ports"].items() for bit in port["bits"]}
+        self.aliases = net_aliases(module)
         self.driver = {}
         for name, cell in self.cells.items():
             for pin, bits in cell["connections"].items():
@@ -82,8 +83,8 @@ class Netlist:
                     for bit in bits:
                         self.driver[bit] = (name, pin)
 
-    def key(self, cell):
-        return cell_key(cell, self.cells[cell].get("attributes", {})) if cell in self.cells else cell
+    def names(self, cell):
+        return cell_names(cell, self.cells[cell], self.aliases) if cell in self.cells else [cell]
 
     def clock(self, cell, pin):
         bit = self.cells[cell]["connections"][pin][0]
@@ -152,16 +153,14 @@ def scan(netlist, table, decoded=None):
         crossing = [source for source in sorted(netlist.sources(netlist.cells[cell]["connections"][pin]))
                     if source[1] != clock]
         if decoded is not None and len(crossing) > 1 and port_name(netlist.cells[cell]["type"], pin) != "LSR":
-            end = netlist.key(cell).replace(cell, f"{cell}.{pin}", 1)
-            decoded.append((end, [netlist.key(source) for _, _, source in crossing]))
+            decoded.append((f"{cell}.{pin}", [source for _, _, source in crossing]))
         for source_domain, source_clock, source in crossing:
-            entry = match_crossing(table, source_domain, domain, netlist.key(source), netlist.key(cell),
+            entry = match_crossing(table, source_domain, domain, netlist.names(source), netlist.names(cell),
                                    port_name(netlist.cells[cell]["type"], pin))
             if entry:
                 matched[entry["row"]] += 1
             else:
-                end = netlist.key(cell).replace(cell, f"{cell}.{pin}", 1)
-                unlisted.append((source_domain, domain, netlist.key(source), end))
+                unlisted.append((source_domain, domain, source, f"{cell}.{pin}"))
     return matched, unlisted
 
 

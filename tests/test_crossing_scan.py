@@ -91,3 +91,39 @@ def test_decoded_crossing_fails_the_scan(tmp_path, capsys, monkeypatch):
     monkeypatch.setattr(sys, "argv", ["crossing_scan.py", path])
     assert crossing_scan.main() == 1
     assert "decoded engine_copy.update_sync_TRELLIS_FF_Q.DI from 2 cells" in capsys.readouterr().out
+
+
+# The write ready of a FIFO named after an unrelated net, cleared by the
+# system reset (nets: 2 system_clk, 3 engine_clk, 4 the reset, 6 the ready)
+def ready_netlist(tmp_path, attributes):
+    ready = flop(3, "0", 6)
+    ready["connections"]["LSR"] = [4]
+    ready["attributes"] = attributes
+    cells = {"readout_reset.rst_TRELLIS_FF_Q": flop(2, "0", 4),
+             "readout.record_fifo.write_enable_LUT4_Z_C_TRELLIS_FF_Q": ready}
+    nets = {"system_clk": {"bits": [2]}, "engine_clk": {"bits": [3]}}
+    path = tmp_path / "smt_top.json"
+    path.write_text(json.dumps({"modules": {"smt_top": {"ports": {}, "cells": cells, "netnames": nets}}}))
+    return str(path)
+
+
+def test_first_flop_matched_by_attribute(tmp_path):
+    scanned = crossing_scan.Netlist(ready_netlist(tmp_path, {"crossing": "dcfifo.wr_ready"}), "smt_top")
+    matched, unlisted = crossing_scan.scan(scanned, report.load_crossings())
+    assert matched["28"] == 1 and not unlisted
+
+    scanned = crossing_scan.Netlist(ready_netlist(tmp_path, {"src": "rtl/dcfifo.sv:112.3"}), "smt_top")
+    matched, unlisted = crossing_scan.scan(scanned, report.load_crossings())
+    assert unlisted == [("system", "engine", "readout_reset.rst_TRELLIS_FF_Q",
+                         "readout.record_fifo.write_enable_LUT4_Z_C_TRELLIS_FF_Q.LSR")]
+
+
+# The last system reset flop takes the name of one of its many nets
+def test_first_flop_matched_by_net_name(tmp_path):
+    path = netlist(tmp_path, "access_reset.rst_in_TRELLIS_FF_Q")
+    design = json.loads(open(path).read())
+    design["modules"]["smt_top"]["netnames"]["engine_copy.update_sync"] = {"bits": [6, 7]}
+    with open(path, "w") as handle:
+        json.dump(design, handle)
+    matched, unlisted = crossing_scan.scan(crossing_scan.Netlist(path, "smt_top"), report.load_crossings())
+    assert matched["10"] == 1 and not unlisted

@@ -12,7 +12,16 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import report  # noqa: E402
 
-CLOCKS = {"$glbnet$engine_clk": 80.0, "$glbnet$system_clk": 125.0, "$glbnet$bunch_gear_clk": 100.0}
+CLOCKS = {"$glbnet$engine_clk": 80.0, "$glbnet$system_clk": 125.0, "$glbnet$bunch_gear_clk": 100.0,
+          "$glbnet$hit_gear_clk[0]": 100.0}
+CLOCK_BITS = {clock: bit for bit, clock in enumerate(CLOCKS, 2)}
+FF_PINS = {"CLK": "input", "DI": "input", "LSR": "input", "Q": "output"}
+LUT_PINS = {"A": "input", "B": "input", "C": "input", "D": "input", "F": "output"}
+RAM_PINS = {"A": "input", "B": "input", "C": "input", "D": "input", "WCK": "input", "WD": "input", "F": "output"}
+
+GRAY = "registers.engine_count[3].crossing.gray_TRELLIS_FF_Q"
+META = "registers.engine_count[3].crossing.gray_meta_TRELLIS_FF_Q"
+ROW_14 = r"14  engine  system  *  registers\.\w+_count\[\d+\](\.lane\[\d+\])?\.crossing\.gray_meta  data  8"
 
 
 def path(source, sink, start, end, port, delay):
@@ -26,24 +35,62 @@ def path(source, sink, start, end, port, delay):
     }
 
 
-def seed_folder(tmp_path, paths, cells=None):
+def flop(clock, data, output, reset=None, attributes=None):
+    return {"type": "TRELLIS_FF", "port_directions": FF_PINS, "parameters": {}, "attributes": attributes or {},
+            "connections": {"CLK": [CLOCK_BITS[clock]], "DI": [data], "LSR": [] if reset is None else [reset],
+                            "Q": [output]}}
+
+
+def lut(inputs, output):
+    connections = {pin: [bit] for pin, bit in zip("ABCD", inputs)}
+    return {"type": "TRELLIS_COMB", "port_directions": LUT_PINS, "parameters": {}, "attributes": {},
+            "connections": {**connections, "F": [output]}}
+
+
+def net(driver, port, sink, sink_port, delay, source="$glbnet$engine_clk", clock="$glbnet$system_clk"):
+    return {"net": f"{driver}_{port}", "driver": driver, "port": port, "event": f"posedge {source}",
+            "sources": [], "endpoints": [{"cell": sink, "port": sink_port, "event": f"posedge {clock}",
+                                          "delay": [delay / 2, delay]}]}
+
+
+# A count bit of the engine crossing into its first system flop
+# (nets: 10 the count output, 11 the first flop output)
+def count_cells():
+    return {GRAY: flop("$glbnet$engine_clk", 20, 10), META: flop("$glbnet$system_clk", 10, 11)}
+
+
+def seed_folder(tmp_path, paths, cells=None, nets=None, netnames=None):
     folder = tmp_path / "seed1"
     folder.mkdir()
     (folder / "status").write_text("0\n")
     (folder / "nextpnr.log").write_text("Info: Routing complete.\nInfo: Program finished normally.\n")
-    (folder / "report.json").write_text(json.dumps({
+    contents = {
         "fmax": {clock: {"achieved": 2 * mhz, "constraint": mhz} for clock, mhz in CLOCKS.items()},
         "critical_paths": paths,
         "utilization": {},
-    }))
-    (folder / "routed.json").write_text(json.dumps({"modules": {"smt_top": {"cells": cells or {}}}}))
+    }
+    if nets is not None:
+        contents["detailed_net_timings"] = nets
+    (folder / "report.json").write_text(json.dumps(contents))
+    names = {clock: {"bits": [bit], "hide_name": 0} for clock, bit in CLOCK_BITS.items()}
+    names.update(netnames or {})
+    (folder / "routed.json").write_text(json.dumps({"modules": {"top": {"cells": cells or {}, "netnames": names}}}))
     return str(folder)
 
 
-def summary(tmp_path, paths, cells=None):
-    table = report.load_crossings()
-    result = report.summarize_seed(seed_folder(tmp_path, paths, cells), table)
+def small_table(tmp_path, *lines):
+    table = tmp_path / "crossings.txt"
+    table.write_text("\n".join(lines) + "\n")
+    return report.load_crossings(str(table))
+
+
+def summary(tmp_path, paths, cells=None, nets=None, table=None, netlist_names=None):
+    table = table or report.load_crossings()
+    result = report.summarize_seed(seed_folder(tmp_path, paths, cells, nets), table, netlist_names)
     return result, report.render([result], "1", table)
+
+
+COUNT_PATH = path("$glbnet$engine_clk", "$glbnet$system_clk", GRAY, META, "DI", 2.0)
 
 
 # ============================================================================
@@ -51,16 +98,14 @@ def summary(tmp_path, paths, cells=None):
 # ============================================================================
 
 def test_listed_crossing_within_bound(tmp_path):
-    result, _ = summary(tmp_path, [path("$glbnet$engine_clk", "$glbnet$system_clk", "registers.engine_count[3].crossing.gray_TRELLIS_FF_Q",
-                                        "registers.engine_count[3].crossing.gray_meta_TRELLIS_FF_Q_1", "M", 7.5)])
+    result, _ = summary(tmp_path, [path("$glbnet$engine_clk", "$glbnet$system_clk", GRAY, META, "M", 7.5)])
     assert result["crossings"][0]["row"] == "14"
     assert result["crossings"][0]["bound"] == pytest.approx(8.0)
-    assert report.seed_passes(result)
+    assert result["crossings"][0]["met"]
 
 
 def test_listed_crossing_over_bound_fails(tmp_path):
-    result, _ = summary(tmp_path, [path("$glbnet$engine_clk", "$glbnet$system_clk", "registers.engine_count[3].crossing.gray_TRELLIS_FF_Q",
-                                        "registers.engine_count[3].crossing.gray_meta_TRELLIS_FF_Q_1", "M", 8.5)])
+    result, _ = summary(tmp_path, [path("$glbnet$engine_clk", "$glbnet$system_clk", GRAY, META, "M", 8.5)])
     assert not result["crossings"][0]["met"]
     assert not report.seed_passes(result)
 
@@ -86,39 +131,33 @@ def test_crossing_six_bound(tmp_path):
     assert not report.seed_passes(result)
 
 
-def test_reset_path_checks_crossing_six_by_its_pair(tmp_path):
-    short = path("$glbnet$bunch_gear_clk", "$glbnet$engine_clk", "bunch_copy.dest_rst_TRELLIS_FF_Q", "timing.copy_rst_TRELLIS_FF_Q", "LSR", 4.5)
-    result, text = summary(tmp_path, [short])
-    assert report.seed_passes(result)
-    assert "6 (bunch_gear to engine)" not in text
-
-    long = path("$glbnet$bunch_gear_clk", "$glbnet$engine_clk", "bunch_copy.dest_rst_TRELLIS_FF_Q", "timing.copy_rst_TRELLIS_FF_Q", "LSR", 6.0)
-    (tmp_path / "long").mkdir()
-    result, text = summary(tmp_path / "long", [long])
-    assert report.seed_passes(result)
-    assert "6 (bunch_gear to engine)" in text
+def test_fifo_reset_path_has_a_bound(tmp_path):
+    ready = "timing.candidate_fifo.write_enable_LUT4_Z_C_TRELLIS_FF_Q"
+    cells = {ready: flop("$glbnet$engine_clk", 20, 21, attributes={"crossing": "dcfifo.wr_ready"})}
+    result, _ = summary(tmp_path, [path("$glbnet$bunch_gear_clk", "$glbnet$engine_clk", "bunch_copy.dest_rst_TRELLIS_FF_Q",
+                                        ready, "LSR", 8.5)], cells)
+    assert result["crossings"][0]["row"] == "28"
+    assert not result["crossings"][0]["met"]
 
 
 def test_reset_path_over_period_fails(tmp_path):
     result, _ = summary(tmp_path, [path("$glbnet$system_clk", "$glbnet$engine_clk", "clocks.holdover.bunch_lost_TRELLIS_FF_Q",
                                         "clocks.engine_sync_TRELLIS_FF_Q_1", "LSR", 8.5)])
     assert result["crossings"][0]["row"] == "24"
-    assert not report.seed_passes(result)
+    assert not result["crossings"][0]["met"]
 
 
 def test_pin_path_is_listed_only(tmp_path):
     pin = path("$glbnet$system_clk", "<async>", "network.management.drive_TRELLIS_FF_Q", "mdio$tr_io", "T", 2.0)
-    listed = path("$glbnet$engine_clk", "$glbnet$system_clk", "registers.engine_count[3].crossing.gray_TRELLIS_FF_Q",
-                  "registers.engine_count[3].crossing.gray_meta_TRELLIS_FF_Q_1", "M", 3.0)
-    result, text = summary(tmp_path, [pin, listed])
-    assert report.seed_passes(result)
+    result, text = summary(tmp_path, [pin, COUNT_PATH])
+    assert [row["met"] for row in result["crossings"]] == [True, True]
     assert "mdio$tr_io.T at a pin" in text
 
 
-def test_crossing_matched_by_rtl_line(tmp_path):
+def test_crossing_matched_by_attribute(tmp_path):
     start, end = "combine.write_now_LUT4_D_Z_TRELLIS_FF_Q", "combine.write_now_LUT4_C_Z_TRELLIS_FF_Q_1"
-    cells = {start: {"type": "TRELLIS_FF", "attributes": {"src": "rtl/reg_bridge.sv:129.3|cells_map_trellis.v:63.1"}},
-             end: {"type": "TRELLIS_FF", "attributes": {"src": "rtl/reg_bridge.sv:66.3"}}}
+    cells = {start: flop("$glbnet$engine_clk", 20, 21, attributes={"crossing": "reg_bridge.local_side"}),
+             end: flop("$glbnet$system_clk", 21, 22, attributes={"crossing": "reg_bridge.system_side"})}
     crossing = path("$glbnet$engine_clk", "$glbnet$system_clk", start, end, "DI", 3.0)
     result, _ = summary(tmp_path, [crossing], cells)
     assert result["crossings"][0]["row"] == "13"
@@ -138,6 +177,131 @@ def test_probe_checks_periods_only(tmp_path):
 
 
 # ============================================================================
+# Routed figure of every row
+# ============================================================================
+
+def test_row_figure_from_detailed_timing(tmp_path):
+    table = small_table(tmp_path, ROW_14)
+    (tmp_path / "seed").mkdir()
+    result, text = summary(tmp_path / "seed", [COUNT_PATH], count_cells(), [net(GRAY, "Q", META, "DI", 2.0)], table)
+    row = result["rows"][0]
+    expected = report.CLOCK_TO_OUT["TRELLIS_FF"] + 2.0 + report.CLOCK_ARRIVAL
+    assert (row["pins"], row["paths"]) == (1, 1)
+    assert row["worst"] == pytest.approx(expected)
+    assert row["met"] and report.seed_passes(result)
+    assert f"{GRAY} -> {META}.DI" in text
+
+
+def test_row_over_tight_bound_fails(tmp_path):
+    table = small_table(tmp_path, ROW_14.replace("data  8", "data  2.5"))
+    (tmp_path / "seed").mkdir()
+    result, text = summary(tmp_path / "seed", [COUNT_PATH], count_cells(), [net(GRAY, "Q", META, "DI", 2.0)], table)
+    assert not result["rows"][0]["met"]
+    assert not report.seed_passes(result)
+    assert re.search(r"14 engine\s+system\s+1\s+1\s+2\.90\s+2\.50  over bound  FAILED", text)
+
+
+def test_row_without_cells_fails(tmp_path):
+    table = small_table(tmp_path, ROW_14, r"16  engine  system  *  registers\.(engine_sync|lost_sync)  data  8")
+    (tmp_path / "seed").mkdir()
+    result, text = summary(tmp_path / "seed", [COUNT_PATH], count_cells(), [net(GRAY, "Q", META, "DI", 2.0)], table)
+    assert [row["met"] for row in result["rows"]] == [True, False]
+    assert not report.seed_passes(result)
+    assert "no first flop matches  FAILED" in text
+
+
+def test_row_without_launching_cell_fails(tmp_path):
+    table = small_table(tmp_path, ROW_14.replace("engine  system", "bunch_gear  system"))
+    (tmp_path / "seed").mkdir()
+    result, text = summary(tmp_path / "seed", [COUNT_PATH], count_cells(), [net(GRAY, "Q", META, "DI", 2.0)], table)
+    assert result["rows"][0]["problem"] == "no launching cell matches"
+    assert not report.seed_passes(result)
+
+
+def test_row_without_net_timing_fails(tmp_path):
+    table = small_table(tmp_path, ROW_14)
+    (tmp_path / "missing").mkdir()
+    other = net(GRAY, "Q", "registers.other_TRELLIS_FF_Q", "DI", 2.0)
+    result, text = summary(tmp_path / "missing", [COUNT_PATH], count_cells(), [other], table)
+    assert result["rows"][0]["problem"] == "1 paths without net timing"
+    assert not report.seed_passes(result)
+
+    (tmp_path / "absent").mkdir()
+    result, text = summary(tmp_path / "absent", [COUNT_PATH], count_cells(), None, table)
+    assert result["delays"] == "none"
+    assert not report.seed_passes(result)
+
+
+def test_logic_on_the_way_adds_its_delay(tmp_path):
+    table = small_table(tmp_path, ROW_14)
+    cells = {GRAY: flop("$glbnet$engine_clk", 20, 10), "registers.mix_LUT4_Z": lut([10, 30], 12),
+             META: flop("$glbnet$system_clk", 12, 11), "registers.local_TRELLIS_FF_Q": flop("$glbnet$system_clk", 20, 30)}
+    nets = [net(GRAY, "Q", "registers.mix_LUT4_Z", "A", 1.0), net("registers.mix_LUT4_Z", "F", META, "DI", 0.5),
+            net("registers.local_TRELLIS_FF_Q", "Q", "registers.mix_LUT4_Z", "B", 3.0)]
+    (tmp_path / "seed").mkdir()
+    result, _ = summary(tmp_path / "seed", [COUNT_PATH], cells, nets, table)
+    expected = report.CLOCK_TO_OUT["TRELLIS_FF"] + 1.0 + 0.180 + 0.5 + report.CLOCK_ARRIVAL
+    assert result["rows"][0]["worst"] == pytest.approx(expected)
+    assert result["rows"][0]["paths"] == 1
+
+
+def test_ram_read_counts_from_the_write_clock(tmp_path):
+    table = small_table(tmp_path, r"1  hit_gear  engine  *  link\[\d\]\.receiver\.crossing\.(wr_gray_meta|rd_data)  data  10")
+    ram, data = "link[0].receiver.crossing.memory.0.1$DPRAM_COMB2", "link[0].receiver.crossing.rd_data_TRELLIS_FF_Q_9"
+    pointer = "link[0].receiver.crossing.rd_pointer_TRELLIS_FF_Q"
+    cells = {pointer: flop("$glbnet$engine_clk", 20, 40),
+             ram: {"type": "TRELLIS_COMB", "port_directions": RAM_PINS, "parameters": {"MODE": "DPRAM"},
+                   "attributes": {}, "connections": {"A": [40], "WCK": [CLOCK_BITS["$glbnet$hit_gear_clk[0]"]],
+                                                     "WD": [41], "F": [42]}},
+             data: flop("$glbnet$engine_clk", 42, 43)}
+    nets = [net(ram, "F", data, "DI", 0.7), net(pointer, "Q", ram, "A", 0.9)]
+    (tmp_path / "seed").mkdir()
+    result, text = summary(tmp_path / "seed", [COUNT_PATH], cells, nets, table)
+    expected = report.RAM_WRITE_TO_READ + 0.7 + report.CLOCK_ARRIVAL
+    assert result["rows"][0]["worst"] == pytest.approx(expected)
+    assert f"{ram} -> {data}.DI" in text
+
+
+def test_reset_row_adds_recovery_time(tmp_path):
+    table = small_table(tmp_path, r"28  bunch_gear  engine  *  dcfifo\.wr_ready  LSR  8")
+    source, ready = "bunch_copy.dest_rst_TRELLIS_FF_Q", "timing.candidate_fifo.write_enable_LUT4_Z_C_TRELLIS_FF_Q"
+    cells = {source: flop("$glbnet$bunch_gear_clk", 20, 50),
+             ready: flop("$glbnet$engine_clk", 20, 51, reset=50, attributes={"crossing": "dcfifo.wr_ready"})}
+    (tmp_path / "seed").mkdir()
+    result, _ = summary(tmp_path / "seed", [COUNT_PATH], cells, [net(source, "Q", ready, "LSR", 4.0)], table)
+    expected = report.CLOCK_TO_OUT["TRELLIS_FF"] + 4.0 + report.SETUP[("TRELLIS_FF", "LSR")] + report.CLOCK_ARRIVAL
+    assert result["rows"][0]["worst"] == pytest.approx(expected)
+
+
+def test_first_flop_found_by_synthesized_net_name(tmp_path):
+    table = small_table(tmp_path, r"24  async  system  clocks\.system_pll  (clocks\.system_sync|bunch_copy\.rst)  LSR  none")
+    pll, last = "clocks.system_pll", "access_reset.rst_in_TRELLIS_FF_Q"
+    cells = {pll: {"type": "EHXPLLL", "port_directions": {"LOCK": "output"}, "parameters": {}, "attributes": {},
+                   "connections": {"LOCK": [60]}},
+             "clocks.system_lost_LUT4_Z": lut([60], 61),
+             last: flop("$glbnet$system_clk", 20, 62, reset=61)}
+    nets = [net(pll, "LOCK", "clocks.system_lost_LUT4_Z", "A", 1.0),
+            net("clocks.system_lost_LUT4_Z", "F", last, "LSR", 1.0)]
+    (tmp_path / "seed").mkdir()
+    result, _ = summary(tmp_path / "seed", [COUNT_PATH], cells, nets, table)
+    assert result["rows"][0]["problem"] == "no first flop matches"
+    (tmp_path / "named").mkdir()
+    result, _ = summary(tmp_path / "named", [COUNT_PATH], cells, nets, table, {last: ["clocks.system_sync[2]"]})
+    assert result["rows"][0]["met"] and result["rows"][0]["worst"] == pytest.approx(2.18 + 0.287 + report.CLOCK_ARRIVAL)
+
+
+def test_sdf_gives_the_same_figure(tmp_path):
+    table = small_table(tmp_path, ROW_14)
+    folder = seed_folder(tmp_path, [COUNT_PATH], count_cells())
+    escaped = lambda name: re.sub(r"([\[\]$])", r"\\\1", name)  # noqa: E731
+    with open(os.path.join(folder, "routed.sdf"), "w") as handle:
+        handle.write(f"    (INTERCONNECT {escaped(GRAY)}/Q {escaped(META)}/DI (1000:1500:2000) (1000:1500:2000))\n")
+    result = report.summarize_seed(folder, table)
+    assert result["delays"] == "routed.sdf"
+    assert result["rows"][0]["worst"] == pytest.approx(report.CLOCK_TO_OUT["TRELLIS_FF"] + 2.0 + report.CLOCK_ARRIVAL)
+
+
+# ============================================================================
 # Crossing table
 # ============================================================================
 
@@ -149,6 +313,12 @@ def test_malformed_table_fails(tmp_path):
     table.write_text("1  hit_gear  engine  *  link  data\n")
     with pytest.raises(report.ReportError, match="columns"):
         report.load_crossings(str(table))
+
+
+def test_table_names_no_rtl_line():
+    for entry in report.load_crossings():
+        for pattern in (entry["start"], entry["end"]):
+            assert pattern is None or not re.search(r"\.sv", pattern.pattern), entry["row"]
 
 
 # Terms of the From and To columns of the document, by table domain
