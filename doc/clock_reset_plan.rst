@@ -304,8 +304,8 @@ toggle arrives, so it is stable whenever it is sampled. The crossing toggle
 and the zero marker are bounded to 5 ns so that they cannot resolve more than
 one engine cycle apart. The bound of crossing 23 is the shortest step of the
 edge clock start (8 system cycles), and STOP and both resets must reach their
-cells within it. A reset synchronizer and an input taken from a pin or a PLL
-need no bound.
+cells within it. A reset synchronizer outside crossing 28 and an input taken
+from a pin or a PLL need no bound.
 
 A FIFO read through distributed RAM (the read data of crossings 1, 3, 4 and
 7) has the bound of its pointers. The word is written one write cycle before
@@ -321,7 +321,8 @@ before it can take the cleared pointer for new words. The clear of a FIFO's
 write ready must also end within one write clock period of its release. The
 synchronized read reset holds the ready's input low for at least one write
 clock period after the release reaches the synchronizer, so a clear that ends
-within the bound cannot set the ready on an edge close to the release.
+within the bound cannot set the ready on an edge close to the release. The
+register bridge and the quasi-static copies take the same bound.
 
 Crossing 31 is bounded to the system clock period. The 90° clock follows the
 system clock by 2 ns, so a release of the ``rgmii_txc`` cell within 8 ns of

@@ -180,7 +180,9 @@ on a copy of the netlist in which one block RAM of a bank pair of station 1
 was renamed. The committed seed is the number in
 ``flow/seed.txt``, and the others are the first three of 11, 23, 37 and 53
 that differ from it. Neither ``--timing-allow-fail`` nor
-``--lpf-allow-unconstrained`` is used. The router is router1
+``--lpf-allow-unconstrained`` is used. Every run writes the routed delay of
+each net into ``report.json`` (``--detailed-timing-report``) for the crossing
+check of section 5. The router is router1
 (``PNR_ROUTER``). router2 was used up to run 10: it routed runs 2 to 4, and
 on runs 5, 6, 9 and 10 it reached its fewest overused wires within about 25
 iterations and then lost ground until the runs were stopped. router1 routed
