@@ -62,14 +62,14 @@ STATUS_PERIOD = 40000
 # testbench's late-lock limit, 320 system cycles (2.56 us) after the switch.
 RELOCK_PS = 1000000
 LATE_RELOCK_PS = 4000000
-VERSION = 0x00010000
+VERSION = 0x00010001
 
 # ---- readout through the RGMII port -------------------------------------------
 READOUT_HOST = 0x0A000064
 READOUT_PORT = 0xC351C352
 REGISTER_SLOTS = (200, 20)
 HISTORY_STOP = 5630
-ADDRESS = {"COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010, "SEED_LATENCY": 0x0011, "WINDOW": 0x0012,
+ADDRESS = {"STATUS": 0x0001, "STATUS_STICKY": 0x0002, "COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010, "SEED_LATENCY": 0x0011, "WINDOW": 0x0012,
            "ROAD_WIDTH": 0x0013, "PEAK": 0x0014, "ACCEPT_LATENCY": 0x0015, "Z0_1": 0x0021, "SHIFT": 0x0023,
            "READOUT_MAC_HIGH": 0x0033, "READOUT_MAC_LOW": 0x0034, "READOUT_IP": 0x0035, "READOUT_PORT": 0x0036}
 
@@ -106,7 +106,25 @@ for _fifo in range(7):
 COUNTERS.update({0x0128 + index: name for index, name in enumerate((
     "RX_FRAMES", "RX_FCS_ERRORS", "RX_LENGTH_ERRORS", "RX_FOREIGN", "RX_UNSUPPORTED", "REQUESTS_DROPPED",
     "TX_FRAMES", "RECORDS_SENT"))})
+COUNTERS[0x0130] = "REFERENCE_LOCK_LOSSES"
+for _lane in range(8):
+    COUNTERS[0x0148 + _lane] = "LANE_LOCKS_%d" % _lane
 COUNTER_ADDRESS = {name: address for address, name in COUNTERS.items()}
+
+# ---- lane reports and status ------------------------------------------------------
+# Lane k is hit link n lane m at k = 2n + m, the seed lane at 6 and the timing
+# lane at 7. Every lane of the testbench has INITIAL_TAP stored, away from the
+# taps where the DDR input model samples the bit edges, so its first trial
+# passes and every lock keeps the stale edges of no full search.
+STORED_TAP = 24
+LANES = 8
+STATUS_RUNNING = 0x003D
+REFERENCE_LOCKED = 1 << 12
+
+
+def lane_eye_word(tap, low=0, high=0, stale=True, aligned=True):
+    """LANE_EYE_k as the board reports it."""
+    return tap | low << 8 | high << 16 | int(stale) << 24 | int(aligned) << 25
 RECEIVE_COUNTERS = {"fcs": "RX_FCS_ERRORS", "runt": "RX_LENGTH_ERRORS", "oversize": "RX_LENGTH_ERRORS",
                     "destination": "RX_FOREIGN", "arp ignored": "RX_UNSUPPORTED", "ethertype": "RX_UNSUPPORTED",
                     "ipv4": "RX_UNSUPPORTED", "udp port": "RX_UNSUPPORTED", "ignored": "RX_UNSUPPORTED"}
@@ -472,7 +490,7 @@ class Case:
         elif table:
             write["apply"] = lambda state: write_table(state, address, words)
             self.writes.append(write)
-        elif address != ADDRESS["COUNTER_CLEAR"]:
+        elif address not in (ADDRESS["COUNTER_CLEAR"], ADDRESS["STATUS_STICKY"]):
             def apply(state):
                 for offset, value in enumerate(words):
                     state = write_register(state, address + offset, value)
@@ -595,8 +613,10 @@ class Case:
             if any(stop - 2 * EDGE_MARGIN < slot < valid for stop, _, valid, _ in self.stops):
                 raise CaseError("the accept at %d finds the orbit count restarted after a stop" % slot)
 
-            # An event-counter reset in the accept's own character applies first.
-            cleared = max([ecr for ecr in self.ecrs if ecr <= slot], default=None)
+            # An event-counter reset in the accept's own character applies
+            # first. A bunch gearing reset, and so a bunch clock stop, clears
+            # the event number as well.
+            cleared = max([ecr for ecr in self.ecrs + self.bunch_resets() if ecr <= slot], default=None)
             number = sum(1 for accept in accepts if cleared is None or accept.time >= cleared)
             accepts.append(Accept(slot, self.orbit(slot), number, int(self.counter_invalid(slot)),
                                   state.accept_latency))
@@ -649,6 +669,11 @@ class Case:
             frame = readout_frame(record, BOARD_MAC, BOARD_IP, host_mac(READOUT_HOST), READOUT_HOST, READOUT_PORT)
             frames.append(frame.hex())
         return frames
+
+    def bunch_resets(self):
+        """Slots at which the bunch gearing domain is reset or its clock stops."""
+        return sorted([slot for slot, name in self.events if name == "reset bunch"]
+                      + [stop for stop, _, _, _ in self.stops])
 
     def status_records(self, records):
         """Records with two status records for every stop, the records with flags 7 and 0, and the losses."""
@@ -1455,13 +1480,12 @@ def readout_interleave():
 def bunch_stop():
     # The bunch clock stops for 100 us from slot 2000. The BCR of the next
     # orbit, at 3874, falls in the stop, so the seeds after the engines are
-    # back are stamped on an invalid count until the BCR at 7438. An
-    # event-counter reset follows that BCR, ahead of the accepts.
+    # back are stamped on an invalid count until the BCR at 7438. The
+    # bunch gearing reset of the stop restarts the event numbers at 0.
     case = Case("bunch_stop", 9000, seed_phase_bits=8)
     case.send_readout(rxc_ppm=-25)
     for orbit in range(3):
         case.bcr(310 + orbit * REGS.orbit)
-    case.ecr(7448)
     case.stop_bunch(2000, 4000)
     case.background(2e6, 320, 8940)
 
@@ -1485,15 +1509,13 @@ def bunch_late_lock():
     # The bunch clock stops for 25 us from slot 1500, and after its return
     # the PLL model takes 6 us to pull in, past the late-lock limit of the
     # testbench. The resume status record carries flags 7 and 0, and the
-    # seeds before the BCR at 3874 are stamped on an invalid count. An
-    # event-counter reset follows that BCR, ahead of the accepts, so the
-    # event numbers do not depend on the bunch gearing reset. The host reads
+    # seeds before the BCR at 3874 are stamped on an invalid count. The
+    # accepts after the stop are numbered from 0 again. The host reads
     # VERSION and the loss and late-lock counters at the end.
     case = Case("bunch_late_lock", 6600, seed_phase_bits=3)
     case.send_readout(rxc_ppm=48)
     for orbit in range(2):
         case.bcr(310 + orbit * REGS.orbit)
-    case.ecr(3884)
     case.stop_bunch(1500, 1000, relock_ps=6000000)
     case.background(2e6, 320, 5000)
 
@@ -1505,6 +1527,36 @@ def bunch_late_lock():
     case.host_read(5300, 0x0006, 1, [VERSION])
     case.host_read(5380, COUNTER_ADDRESS["BUNCH_CLOCK_LOSSES"], 1, [1])
     case.host_read(5460, COUNTER_ADDRESS["BUNCH_LOCK_LATE"], 1, [1])
+    return case
+
+
+def lane_eye():
+    # Every lane locks once on its stored tap, and the lanes of link 1 again
+    # after its reset. The host reads each lane's report and lock count.
+    case = Case("lane_eye", 3300, seed_phase_bits=2)
+    standard(case, 0)
+    case.reset(900, "link1")
+    for slot in (360, 570, 1940):
+        case.seed(slot)
+    locks = [1] * LANES
+    locks[2] = locks[3] = 2
+    case.host_read(2100, 0x0140, LANES, [lane_eye_word(STORED_TAP)] * LANES)
+    case.host_read(2100, 0x0148, LANES, locks)
+    return case
+
+
+def reference_drop():
+    # The lock output of the local reference PLL falls for 10 us. STATUS is
+    # read before, during and after the drop, and the sticky bit and the loss
+    # count after it. Only the loss sets a sticky bit after the clear.
+    case = Case("reference_drop", 2800, seed_phase_bits=1)
+    standard(case, 3, first=400, spacing=300)
+    case.events.append((1000, "drop reference 400"))
+    case.host_write(500, ADDRESS["STATUS_STICKY"], 0x1FFF, check=False)
+    case.host_read(800, ADDRESS["STATUS"], 1, [STATUS_RUNNING | REFERENCE_LOCKED])
+    case.host_read(1200, ADDRESS["STATUS"], 1, [STATUS_RUNNING])
+    case.host_read(1600, ADDRESS["STATUS"], 2, [STATUS_RUNNING | REFERENCE_LOCKED, REFERENCE_LOCKED])
+    case.host_read(1600, COUNTER_ADDRESS["REFERENCE_LOCK_LOSSES"], 1, [1])
     return case
 
 
@@ -1720,7 +1772,7 @@ CASES = {
     "accept_burst": accept_burst, "readout_rate": readout_rate, "history_overwrite": history_overwrite,
     "bit_errors": bit_errors, "counters": counters, "table_write": table_write, "register_change": register_change,
     "readout_interleave": readout_interleave, "bunch_stop": bunch_stop, "bunch_late_lock": bunch_late_lock,
-    "full_rate": full_rate,
+    "full_rate": full_rate, "lane_eye": lane_eye, "reference_drop": reference_drop,
 }
 
 

@@ -69,12 +69,12 @@ Z0_DEFAULTS = (160000, 240000, 320000)
 
 REGISTERS = {
     0x0000: Register("BOARD_ID", "RO", 0x534D5431, 0xFFFFFFFF),
-    0x0001: Register("STATUS", "RO", 0, 0x00000FFF, live=True),
-    0x0002: Register("STATUS_STICKY", "W1C", 0, 0x00000FD2, live=True),
+    0x0001: Register("STATUS", "RO", 0, 0x00001FFF, live=True),
+    0x0002: Register("STATUS_STICKY", "W1C", 0, 0x00001FD2, live=True),
     0x0003: Register("RESET_CONTROL", "RW", 0, 0x0000007F),
     0x0004: Register("RESET_STATE", "RO", 0, 0x000000BF, live=True),
     0x0005: Register("COUNTER_CLEAR", "WO", 0, 0xFFFFFFFF),
-    0x0006: Register("VERSION", "RO", 0x00010000, 0xFFFFFFFF),
+    0x0006: Register("VERSION", "RO", 0x00010001, 0xFFFFFFFF),
     0x0010: Register("ORBIT", "RW", 3564, 0x00000FFF),
     0x0011: Register("SEED_LATENCY", "RW", 40, 0x00000FFF),
     0x0012: Register("WINDOW", "RW", 0x00A00020, 0x01FF00FF),
@@ -113,6 +113,10 @@ for fifo in range(7):
     REGISTERS[0x0120 + fifo] = Register("FIFO_WRITES_DROPPED_%d" % fifo, "RO", 0, 0xFFFFFFFF)
 for index in range(8):
     REGISTERS[0x0128 + index] = Register("NETWORK_%d" % index, "RO", 0, 0xFFFFFFFF)
+REGISTERS[0x0130] = Register("REFERENCE_LOCK_LOSSES", "RO", 0, 0xFFFFFFFF)
+for lane in range(8):
+    REGISTERS[0x0140 + lane] = Register("LANE_EYE_%d" % lane, "RO", 0x01000000, 0x037F7F7F, live=True)
+    REGISTERS[0x0148 + lane] = Register("LANE_LOCKS_%d" % lane, "RO", 0, 0xFFFFFFFF)
 
 ADDRESSES = {register.name: address for address, register in REGISTERS.items()}
 

@@ -61,7 +61,11 @@ module bunch_timing
   // status: orbit count valid (sclk), engines ready after the bank clear
   // (engine clock)
   output logic        count_valid,
-  output logic        engines_ready
+  output logic        engines_ready,
+
+  // seed and timing lane reports and lock pulses (sclk)
+  output logic [1:0][22:0] lane_eye,
+  output logic [1:0]       lane_lock
 );
 
   // ==========================================================================
@@ -127,7 +131,9 @@ module bunch_timing
     .char_position (timing_position),
     .aligned       (timing_aligned),
     .delay_tap     (timing_tap),
-    .loss_event    (timing_loss)
+    .loss_event    (timing_loss),
+    .eye           (lane_eye[1]),
+    .lock_event    (lane_lock[1])
   );
 
   lvds_rx_lane #(
@@ -150,7 +156,9 @@ module bunch_timing
     .char_position (seed_position),
     .aligned       (seed_aligned),
     .delay_tap     (seed_tap),
-    .loss_event    ()
+    .loss_event    (),
+    .eye           (lane_eye[0]),
+    .lock_event    (lane_lock[0])
   );
 
   assign seed_is_sof = seed_char_valid && seed_k && !seed_error && seed_data == K_SOF;

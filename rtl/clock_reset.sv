@@ -46,6 +46,7 @@ module clock_reset #(
   // supervisors, system domain
   output logic       bunch_locked,
   output logic       bunch_lock_late,
+  output logic       reference_locked,
   output logic [2:0] hit_clock_present,
   output logic       seed_clock_present,
   output logic       rgmii_clock_present
@@ -204,7 +205,7 @@ module clock_reset #(
   // ==========================================================================
 
   // 125 MHz in, 25 MHz PFD, CLKOS feedback, 600 MHz VCO, CLKOP 40 MHz
-  logic local_feedback, configuration_reset, domain_hold, bunch_lost;
+  logic local_feedback, local_pll_lock, configuration_reset, domain_hold, bunch_lost;
 
   (* BEL = "X2/Y94/EHXPLL_LL" *)
   (* FREQUENCY_PIN_CLKI = "125" *)
@@ -252,7 +253,7 @@ module clock_reset #(
     .CLKOS        (local_feedback),
     .CLKOS2       (),
     .CLKOS3       (),
-    .LOCK         (),
+    .LOCK         (local_pll_lock),
     .INTLOCK      (),
     .REFCLK       (),
     .CLKINTFB     ()
@@ -510,5 +511,14 @@ module clock_reset #(
 
   // bunch clock present and the domains running
   assign bunch_locked = !bunch_lost;
+
+  // ---- local reference lock -------------------------------------------------
+  logic [1:0] reference_lock_sync;
+
+  always_ff @(posedge system_clk or posedge system_rst)
+    if (system_rst) reference_lock_sync <= '0;
+    else            reference_lock_sync <= {reference_lock_sync[0], local_pll_lock};
+
+  assign reference_locked = reference_lock_sync[1];
 
 endmodule

@@ -23,6 +23,7 @@ module control_regs
   input  logic              bunch_lock_late,
   input  logic              seed_clock_present,
   input  logic              rgmii_clock_present,
+  input  logic              reference_locked,
 
   // status of other domains, synchronized here
   input  logic              timing_aligned,
@@ -33,6 +34,7 @@ module control_regs
   input  logic [2:0]        link_aligned,
   input  logic [2:0]        link_lost,
   input  logic [5:0]        domain_reset,
+  input  logic [7:0][22:0]  lane_eye,
 
   // event pulses, at most one per bit and cycle of their own clock
   input  logic              bunch_clk,
@@ -44,6 +46,8 @@ module control_regs
   input  logic              rgmii_clk,
   input  logic [4:0]        rgmii_events,
   input  logic [3:0]        system_events,
+  input  logic [2:0][1:0]   link_lock_events,
+  input  logic [1:0]        bunch_lock_events,
 
   // reset requests
   input  logic [5:0]        reset_pulse,
@@ -106,14 +110,17 @@ module control_regs
   localparam logic [15:0] MDIO_DATA        = 16'h0041;
   localparam logic [15:0] PHY_CONTROL      = 16'h0042;
   localparam logic [15:0] COUNTERS         = 16'h0100;
+  localparam logic [15:0] LANE_EYE         = 16'h0140;
+  localparam logic [15:0] LANE_LOCKS       = 16'h0148;
 
   localparam logic [31:0] BOARD_ID_VALUE = 32'h534D5431;
-  localparam logic [31:0] VERSION_VALUE  = {16'd1, 16'd0};
+  localparam logic [31:0] VERSION_VALUE  = {16'd1, 16'd1};
 
   // counters at 0x0100 + index
   localparam int COUNTER_SLOTS = 64;
   localparam logic [COUNTER_SLOTS-1:0] COUNTER_MAPPED = {
-    16'h0000,
+    8'hFF,                        // 0x0148 to 0x014F, lane locks
+    8'h01,                        // 0x0130, reference lock losses
     8'hFF,                        // 0x0128 to 0x012F, network
     8'h7F,                        // 0x0120 to 0x0126, FIFO writes dropped
     8'h77, 8'h77,                 // 0x0110 to 0x011F, per link
@@ -123,9 +130,17 @@ module control_regs
   localparam int BUNCH_CLOCK_LOSSES = 'h0A;
   localparam int BUNCH_LOCK_LATE    = 'h0D;
   localparam int LINK_LOSSES        = 'h10;
+  localparam int REFERENCE_LOSSES   = 'h30;
+  localparam int LANE_LOCK_SLOTS    = 'h38;
+
+  // LANE_LOCKS_k is kept in slot 0x38 + k, so 0x0138 to 0x013F stay unmapped.
+  function automatic logic [5:0] counter_slot(input logic [6:0] offset);
+    return offset[6] ? {3'b111, offset[2:0]} : offset[5:0];
+  endfunction
 
   function automatic logic counter_mapped(input logic [15:0] address);
-    return address[15:6] == COUNTERS[15:6] && COUNTER_MAPPED[address[5:0]];
+    return (address[15:6] == COUNTERS[15:6] && address[5:3] != 3'b111 || address[15:3] == LANE_LOCKS[15:3])
+           && COUNTER_MAPPED[counter_slot(address[6:0])];
   endfunction
 
   // ==========================================================================
@@ -136,7 +151,7 @@ module control_regs
     check_mapped   = 1'b1;
     check_writable = 1'b1;
     casez (check_address)
-      BOARD_ID, STATUS, RESET_STATE, VERSION, MDIO_DATA:
+      BOARD_ID, STATUS, RESET_STATE, VERSION, MDIO_DATA, 16'b0000_0001_0100_0???:
         check_writable = 1'b0;
       STATUS_STICKY, RESET_CONTROL, COUNTER_CLEAR,
       ORBIT, SEED_LATENCY, WINDOW, ROAD_WIDTH, PEAK, ACCEPT_LATENCY,
@@ -197,11 +212,11 @@ module control_regs
 
   // The sticky status clear is decoded with the write stage, so the sticky
   // bits take it from flops.
-  logic [11:0] sticky_clear;
+  logic [12:0] sticky_clear;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sticky_clear <= '0;
-    else     sticky_clear <= (reg_valid && reg_write && reg_address == STATUS_STICKY) ? reg_wdata[11:0] : '0;
+    else     sticky_clear <= (reg_valid && reg_write && reg_address == STATUS_STICKY) ? reg_wdata[12:0] : '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -329,12 +344,13 @@ module control_regs
   logic [1:0][2:0] aligned_sync;
   logic [1:0][2:0] lost_sync;
   logic [1:0][5:0] reset_sync;
-  logic [11:0]     status;
+  logic [12:0]     status;
   logic [5:0]      loss, loss_last;
   logic            late_last;
   logic            orbit_valid_last;
-  logic [11:0]     sticky;
-  logic [11:0]     sticky_set;
+  logic            reference_last;
+  logic [12:0]     sticky;
+  logic [12:0]     sticky_set;
   logic [25:0]     heartbeat;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -353,13 +369,13 @@ module control_regs
     end
   end
 
-  assign status = {bunch_lock_late, !rgmii_clock_present, !seed_clock_present, lost_sync[1],
+  assign status = {reference_locked, bunch_lock_late, !rgmii_clock_present, !seed_clock_present, lost_sync[1],
                    engine_sync[1][0], bunch_sync[1], !bunch_locked, bunch_locked};
   assign loss   = {status[10:6], status[1]};
 
   // A loss bit latches when it rises, so the start-up before the first lock
   // leaves no mark. A bit that is set and cleared in one cycle stays set.
-  assign sticky_set   = {status[11] && !late_last, loss[5:1] & ~loss_last[5:1], 1'b0,
+  assign sticky_set   = {reference_last && !status[12], status[11] && !late_last, loss[5:1] & ~loss_last[5:1], 1'b0,
                          orbit_valid_last && !status[4], 2'b00, loss[0] && !loss_last[0], 1'b0};
 
   always_ff @(posedge clk or posedge rst) begin
@@ -367,12 +383,14 @@ module control_regs
       loss_last        <= '1;
       late_last        <= 1'b1;
       orbit_valid_last <= 1'b0;
+      reference_last   <= 1'b0;
       sticky           <= '0;
       heartbeat        <= '0;
     end else begin
       loss_last        <= loss;
       late_last        <= status[11];
       orbit_valid_last <= status[4];
+      reference_last   <= status[12];
       heartbeat        <= heartbeat + 26'd1;
 
       sticky <= sticky & ~sticky_clear | sticky_set;
@@ -419,6 +437,24 @@ module control_regs
     end
   end
 
+  logic [3:0] link_lock_step [3][2];
+  logic [3:0] bunch_lock_step [2];
+
+  for (genvar n = 0; n < 3; n++) begin : link_lock_count
+    for (genvar m = 0; m < 2; m++) begin : lane
+      counter_cdc crossing (
+        .source_clk (link_clk[n]), .source_event (link_lock_events[n][m]), .clk (clk),
+        .increment (link_lock_step[n][m])
+      );
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : bunch_lock_count
+    counter_cdc crossing (
+      .source_clk (bunch_clk), .source_event (bunch_lock_events[i]), .clk (clk), .increment (bunch_lock_step[i])
+    );
+  end
+
   for (genvar i = 0; i < 5; i++) begin : rgmii_count
     counter_cdc crossing (
       .source_clk (rgmii_clk), .source_event (rgmii_events[i]), .clk (clk), .increment (rgmii_step[i])
@@ -459,6 +495,13 @@ module control_regs
       increment['h28 + i] = 6'(rgmii_step[i]);
       increment['h2C + i] = 6'(system_events[i]);
     end
+
+    increment[REFERENCE_LOSSES] = 6'(reference_last && !status[12]);
+    for (int n = 0; n < 3; n++)
+      for (int m = 0; m < 2; m++)
+        increment[LANE_LOCK_SLOTS + 2*n + m] = 6'(link_lock_step[n][m]);
+    for (int i = 0; i < 2; i++)
+      increment[LANE_LOCK_SLOTS + 6 + i] = 6'(bunch_lock_step[i]);
   end
 
   // Counter bank
@@ -486,8 +529,11 @@ module control_regs
   logic [1:0]               counter_read_stage;
   logic [1:0]               read_zero;
   logic [31:0]              counter_update;
+  logic [5:0]               read_slot;
 
-  assign counter_read = reg_valid && !reg_write && reg_address[15:6] == COUNTERS[15:6];
+  assign counter_read = reg_valid && !reg_write
+                     && (reg_address[15:6] == COUNTERS[15:6] || reg_address[15:3] == LANE_LOCKS[15:3]);
+  assign read_slot    = counter_slot(reg_address[6:0]);
 
   // The counter bank lies near the event sources and has a reset copy of its
   // own, so it leaves reset one cycle after the registers.
@@ -531,9 +577,9 @@ module control_regs
       copy_held          <= copy_word;
       counter_read_stage <= {counter_read_stage[0], counter_read};
       read_zero[1]       <= read_zero[0];
-      read_zero[0]       <= sweep && reg_address[5:0] >= scan_index
-                            || scan_sweep[0] && reg_address[5:0] == scan_slot[0]
-                            || scan_sweep[1] && reg_address[5:0] == scan_slot[1];
+      read_zero[0]       <= sweep && read_slot >= scan_index
+                            || scan_sweep[0] && read_slot == scan_slot[0]
+                            || scan_sweep[1] && read_slot == scan_slot[1];
 
       if (counter_clear) begin
         scan_index  <= '0;
@@ -555,7 +601,7 @@ module control_regs
 
   always_ff @(posedge clk) begin
     counter_word <= counter_memory[scan_index];
-    copy_word    <= counter_copy[reg_address[5:0]];
+    copy_word    <= counter_copy[read_slot];
     counter_memory[scan_slot[1]] <= counter_update;
     counter_copy[scan_slot[1]]   <= counter_update;
   end
@@ -582,6 +628,12 @@ module control_regs
   logic [READS-1:0]       read_select;
   logic [READS-1:0][31:0] read_word;
   logic [31:0]            read_value;
+  logic                   eye_select;
+  logic [31:0]            eye_word;
+  logic [22:0]            eye_lane;
+
+  // LANE_EYE_k fields: tap 6:0, low edge 14:8, high edge 22:16, stale 24, aligned 25
+  assign eye_lane = lane_eye[reg_address[2:0]];
 
   always_comb begin
     read_word[0]  = BOARD_ID_VALUE;
@@ -614,7 +666,7 @@ module control_regs
   end
 
   always_comb begin
-    read_value = '0;
+    read_value = eye_select ? eye_word : '0;
     for (int k = 0; k < READS; k++)
       if (read_select[k])
         read_value = read_value | read_word[k];
@@ -627,10 +679,14 @@ module control_regs
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       read_select   <= '0;
+      eye_select    <= 1'b0;
+      eye_word      <= '0;
       register_word <= '0;
     end else begin
       for (int k = 0; k < READS; k++)
         read_select[k] <= reg_address == READ_ADDRESS[16*k +: 16];
+      eye_select    <= reg_address[15:3] == LANE_EYE[15:3];
+      eye_word      <= {6'd0, eye_lane[22:21], 1'b0, eye_lane[20:14], 1'b0, eye_lane[13:7], 1'b0, eye_lane[6:0]};
       register_word <= read_value;
     end
   end

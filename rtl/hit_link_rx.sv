@@ -31,7 +31,11 @@ module hit_link_rx
 
   // counter events, sclk domain: violations of lanes 0 and 1, broken or
   // dropped words of lanes 0 and 1, FIFO write dropped
-  output logic [4:0]  events
+  output logic [4:0]  events,
+
+  // lane reports and lock pulses, sclk domain
+  output logic [1:0][22:0] lane_eye,
+  output logic [1:0]       lane_lock
 );
 
   // ==========================================================================
@@ -78,7 +82,9 @@ module hit_link_rx
       .char_position (),
       .aligned       (lane_aligned[lane]),
       .delay_tap     (),
-      .loss_event    (lane_loss[lane])
+      .loss_event    (lane_loss[lane]),
+      .eye           (lane_eye[lane]),
+      .lock_event    (lane_lock[lane])
     );
 
     // ---- word formation ---------------------------------------------------

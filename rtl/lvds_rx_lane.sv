@@ -25,7 +25,11 @@ module lvds_rx_lane #(
   output logic [5:0] char_position,
   output logic       aligned,
   output logic [6:0] delay_tap,
-  output logic       loss_event
+  output logic       loss_event,
+
+  // aligned, edges stale, high edge, low edge, tap
+  output logic [22:0] eye,
+  output logic        lock_event
 );
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0101111100;
@@ -345,6 +349,9 @@ module lvds_rx_lane #(
   logic [6:0]    eye_high;
   logic [7:0]    high_limit;
   logic [7:0]    eye_width;
+  logic [6:0]    edge_low;
+  logic [6:0]    edge_high;
+  logic          edges_stale;
 
   // The stored tap has no reset and takes its value at configuration, so
   // that it survives every reset of the gearing domain.
@@ -358,6 +365,7 @@ module lvds_rx_lane #(
   assign eye_width  = 8'(eye_high) - 8'(eye_low) + 8'd1;
   assign delay_tap  = tap;
   assign aligned    = (state == LOCKED);
+  assign eye        = {aligned, edges_stale, edge_high, edge_low, tap};
 
   always_ff @(posedge sclk)
     if (state == LOCK_COMMA && comma_seen) begin
@@ -388,9 +396,14 @@ module lvds_rx_lane #(
       best_high       <= '0;
       eye_low         <= '0;
       eye_high        <= '0;
+      edge_low        <= '0;
+      edge_high       <= '0;
+      edges_stale     <= 1'b1;
       loss_event      <= 1'b0;
+      lock_event      <= 1'b0;
     end else begin
       loss_event      <= 1'b0;
+      lock_event      <= 1'b0;
       delay_loadn     <= 1'b1;
       delay_direction <= 1'b0;
 
@@ -463,7 +476,13 @@ module lvds_rx_lane #(
             state <= CENTRE;
         end
 
+        // A lock on the stored tap keeps the edges of the last full search.
         CENTRE: begin
+          edges_stale <= step == STORED_TRIAL;
+          if (step != STORED_TRIAL) begin
+            edge_low  <= eye_low;
+            edge_high <= eye_high;
+          end
           delay_loadn <= 1'b0;
           tap         <= '0;
           hunt        <= 1'b1;
@@ -602,8 +621,9 @@ module lvds_rx_lane #(
           error_count  <= '0;
           char_count   <= char_count + 1'b1;
           if (comma_seen) begin
-            comma_gap <= '0;
-            state     <= LOCKED;
+            comma_gap  <= '0;
+            lock_event <= 1'b1;
+            state      <= LOCKED;
           end else if (char_count == count_t'(COMMA_CYCLES - 1)) begin
             state <= COARSE_START;
           end

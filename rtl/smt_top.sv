@@ -59,6 +59,7 @@ module smt_top
   logic [2:0] link_reset_request;
   logic       seed_clock_toggle;
   logic       bunch_locked, bunch_lock_late, seed_clock_present, rgmii_clock_present;
+  logic       reference_locked;
 
   clock_reset #(
     .HOLDOVER_WINDOW        (HOLDOVER_WINDOW),
@@ -95,6 +96,7 @@ module smt_top
     .seed_clock_toggle    (seed_clock_toggle),
     .bunch_locked         (bunch_locked),
     .bunch_lock_late      (bunch_lock_late),
+    .reference_locked     (reference_locked),
     .hit_clock_present    (),
     .seed_clock_present   (seed_clock_present),
     .rgmii_clock_present  (rgmii_clock_present)
@@ -154,6 +156,9 @@ module smt_top
   logic [2:0][4:0]   link_events;
   logic [4:0]        rgmii_events;
   logic [3:0]        system_events;
+  logic [7:0][22:0]  lane_eye;
+  logic [2:0][1:0]   link_lock_events;
+  logic [1:0]        bunch_lock_events;
 
   control_regs registers (
     .clk                  (system_clk),
@@ -171,6 +176,7 @@ module smt_top
     .bunch_lock_late      (bunch_lock_late),
     .seed_clock_present   (seed_clock_present),
     .rgmii_clock_present  (rgmii_clock_present),
+    .reference_locked     (reference_locked),
     .timing_aligned       (timing_aligned),
     .seed_aligned         (seed_aligned),
     .orbit_valid          (count_valid),
@@ -179,6 +185,7 @@ module smt_top
     .link_aligned         (link_aligned),
     .link_lost            (link_lost_status),
     .domain_reset         ({rgmii_rx_rst, hit_rst, bunch_rst, engine_rst}),
+    .lane_eye             (lane_eye),
     .bunch_clk            (bunch_gear_clk),
     .bunch_events         (bunch_pulse),
     .engine_clk           (engine_clk),
@@ -188,6 +195,8 @@ module smt_top
     .rgmii_clk            (rgmii_rx_clk),
     .rgmii_events         (rgmii_events),
     .system_events        (system_events),
+    .link_lock_events     (link_lock_events),
+    .bunch_lock_events    (bunch_lock_events),
     .reset_pulse          (reset_pulse),
     .engine_reset_request (engine_reset_request),
     .bunch_reset_request  (bunch_reset_request),
@@ -341,6 +350,9 @@ module smt_top
   // Bunch timing, seeds and candidate link
   // ==========================================================================
 
+  // lane report after a reset of its gearing domain: edges stale, all else 0
+  localparam logic [22:0] EYE_RESET = 23'h200000;
+
   logic        seed_valid;
   seed_t       seed;
   logic        candidate_valid;
@@ -353,6 +365,7 @@ module smt_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  timing_toggle;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][22:0] bunch_lane_eye;
 
   bunch_timing #(
     .DWELL       (DWELL),
@@ -391,8 +404,29 @@ module smt_top
     .bunch_pulse         (bunch_pulse),
     .engine_pulse        (engine_pulse),
     .count_valid         (count_valid),
-    .engines_ready       (engines_ready)
+    .engines_ready       (engines_ready),
+    .lane_eye            (bunch_lane_eye),
+    .lane_lock           (bunch_lock_events)
   );
+
+  // Lane reports
+  // Each gearing domain sends its lane reports as one held bus, so the tap
+  // and the edges of a lane are always read from the same search.
+  logic [0:0][45:0] bunch_eye_copy;
+
+  quasi_static #(
+    .WIDTH   (46),
+    .INITIAL ({2{EYE_RESET}})
+  ) bunch_eye (
+    .clk      (bunch_gear_clk),
+    .rst      (bunch_rst),
+    .value    (bunch_lane_eye),
+    .dest_clk (system_clk),
+    .dest_rst (registers_rst),
+    .copy     (bunch_eye_copy)
+  );
+
+  assign lane_eye[7:6] = bunch_eye_copy[0];
 
   // The status copies cross to the system clock, so each leaves from one
   // engine flop and no decode can glitch into a synchronizer.
@@ -432,6 +466,9 @@ module smt_top
   hit_word_t   hit [3];
 
   for (genvar n = 0; n < 3; n++) begin : link
+    logic [1:0][22:0] link_lane_eye;
+    logic [0:0][45:0] link_eye_copy;
+
     hit_link_rx #(
       .DWELL       (DWELL),
       .TAP_STEP    (TAP_STEP),
@@ -454,8 +491,24 @@ module smt_top
       .violation_count (),
       .loss_count      (),
       .drop_count      (),
-      .events          (link_events[n])
+      .events          (link_events[n]),
+      .lane_eye        (link_lane_eye),
+      .lane_lock       (link_lock_events[n])
     );
+
+    quasi_static #(
+      .WIDTH   (46),
+      .INITIAL ({2{EYE_RESET}})
+    ) eye_copy (
+      .clk      (hit_gear_clk[n]),
+      .rst      (hit_rst[n]),
+      .value    (link_lane_eye),
+      .dest_clk (system_clk),
+      .dest_rst (registers_rst),
+      .copy     (link_eye_copy)
+    );
+
+    assign lane_eye[2*n +: 2] = link_eye_copy[0];
   end
 
   // ==========================================================================

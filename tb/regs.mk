@@ -46,8 +46,8 @@ REGS_FILE_drain       := rtl/reg_access.sv
 REGS_OLD_drain        := drain_count <= 13'(DRAIN_CYCLES);
 REGS_NEW_drain        := drain_count <= 13'd2;
 REGS_FILE_clear_sweep := rtl/control_regs.sv
-REGS_OLD_clear_sweep  := <= sweep && reg_address[5:0] >= scan_index
-REGS_NEW_clear_sweep  := <= 1'b0 && reg_address[5:0] >= scan_index
+REGS_OLD_clear_sweep  := <= sweep && read_slot >= scan_index
+REGS_NEW_clear_sweep  := <= 1'b0 && read_slot >= scan_index
 
 REGS_REPLACE := python3 -c 'import sys; text = open(sys.argv[1]).read(); \
   sys.exit("replacement text not found in " + sys.argv[1]) if sys.argv[2] not in text else None; \

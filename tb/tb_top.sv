@@ -187,6 +187,9 @@ module tb_top #(
                && ((kind == "mute" && target inside {"timing", "seed", "link0", "link1", "link2"})
                    || (kind == "stop" && target == "bunch")))
         events.push_back('{slot: slot, kind: kind, target: target, length: length});
+      else if (key == "event" && $sscanf(line, "%s %d %s %s %d", word, slot, kind, target, length) == 5
+               && kind == "drop" && target == "reference" && length > 0)
+        events.push_back('{slot: slot, kind: kind, target: target, length: length});
       else if (key == "event" && $sscanf(line, "%s %d %s %s", word, slot, kind, target) == 4
                && kind == "reset" && domain_known(target))
         events.push_back('{slot: slot, kind: kind, target: target, length: 4});
@@ -567,6 +570,15 @@ module tb_top #(
     endcase
     if (target == "system")
       board_defaults();
+  endtask
+
+  // The lock output of the local reference PLL model falls while its loop
+  // runs on, which is how a lock glitch looks to the board.
+  task automatic drop_reference(input case_event_t item);
+    wait_until(T0 + real'(item.slot) * SLOT_PS);
+    dut.clocks.local_pll.lock_drop = 1'b1;
+    wait_until(T0 + real'(item.slot + item.length) * SLOT_PS);
+    dut.clocks.local_pll.lock_drop = 1'b0;
   endtask
 
   task automatic apply_reset(input case_event_t item);
@@ -1291,6 +1303,10 @@ module tb_top #(
       if (item.kind == "reset")
         fork
           apply_reset(item);
+        join_none
+      else if (item.kind == "drop")
+        fork
+          drop_reference(item);
         join_none
     end
 

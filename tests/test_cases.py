@@ -71,6 +71,8 @@ def read_config(directory):
             config["events"].append((int(fields[1]), "mute", fields[3], int(fields[4])))
         elif fields[0] == "event" and fields[2:4] == ["stop", "bunch"] and len(fields) == 5:
             config["events"].append((int(fields[1]), "stop", "bunch", int(fields[4])))
+        elif fields[0] == "event" and fields[2:4] == ["drop", "reference"] and len(fields) == 5:
+            config["events"].append((int(fields[1]), "drop", "reference", int(fields[4])))
         elif fields[0] == "register" and len(fields) == 3:
             if int(fields[1], 0) == 0x0011:
                 config["seed_latency"] = int(fields[2], 0)
@@ -264,7 +266,7 @@ def apply_write(regs, tables, address, words):
                 tables.seed_sec[slope], tables.seed_ang[slope] = staged[2] & 0x3FFFF, signed(staged[3], 20)
         elif 0x5000 <= target < 0x6000:
             tables.momentum[target - 0x5000] = value & 0xFFF
-        elif target not in (0x0005, 0x0010, 0x0015):
+        elif target not in (0x0002, 0x0005, 0x0010, 0x0015):
             raise CaseFault("write of 0x%04X under traffic has no rule" % target)
     regs.z0, regs.shift = tuple(regs.z0), tuple(regs.shift)
     return regs, tables
@@ -275,7 +277,7 @@ def seed_settings(writes, slot, seed_latency):
     for at, _, address, words in writes:
         if at + SETTLE + WORD_SETTLE * (len(words) - 1) <= slot - SEED_LEAD:
             regs, tables = apply_write(regs, tables, address, words)
-        elif at < slot + LATENCY and address not in (0x0005, 0x0010, 0x0015):
+        elif at < slot + LATENCY and address not in (0x0002, 0x0005, 0x0010, 0x0015):
             raise CaseFault("seed at %d may see the old or the new contents written at %d" % (slot, at))
     return regs, tables
 
@@ -438,7 +440,7 @@ def test_all_cases_present():
     for name in ("basic", "worst_road", "orbit_wrap", "link_loss", "reset_engine", "reset_bunch", "reset_system",
                  "reset_link0", "reset_link1", "reset_link2", "stale_votes", "bcr_after_reset", "seed_phase", "road_overflow",
                  "clock_phase", "bit_errors", "counters", "table_write", "register_change", "readout_interleave",
-                 "bunch_stop", "bunch_late_lock", "full_rate"):
+                 "bunch_stop", "bunch_late_lock", "full_rate", "lane_eye", "reference_drop"):
         assert name in OWN_CASES
 
 

@@ -21,7 +21,7 @@ module EHXPLLL (
   output reg  CLKOS,
   output reg  CLKOS2,
   output reg  CLKOS3,
-  output reg  LOCK,
+  output wire LOCK,
   output wire INTLOCK,
   output wire REFCLK,
   output wire CLKINTFB
@@ -73,8 +73,13 @@ module EHXPLLL (
   parameter integer SIM_RELOCK_DELAY_PS = 1_000_000;
   parameter integer SIM_HOLD_PS         = 250_000;
 
-  // A testbench may lengthen the pull-in of one instance at run time.
+  // A testbench may lengthen the pull-in of one instance at run time, and
+  // hold its LOCK output low without touching the loop.
   integer relock_delay_ps = SIM_RELOCK_DELAY_PS;
+  reg     lock_drop       = 1'b0;
+  reg     locked;
+
+  assign LOCK = locked && !lock_drop;
 
   // The feedback output is aligned to CLKI when LOCK rises, and every other
   // output keeps its CPHASE distance from it in VCO cycles. In between, the
@@ -90,7 +95,7 @@ module EHXPLLL (
                                     : CLKOP_CPHASE;
   localparam integer VCO_PER_REF    = CLKFB_DIV * FEEDBACK_DIV;
 
-  assign INTLOCK  = LOCK;
+  assign INTLOCK  = locked;
   assign REFCLK   = CLKI;
   assign CLKINTFB = 1'b0;
 
@@ -106,7 +111,7 @@ module EHXPLLL (
   reg      rephase;
 
   initial begin
-    LOCK              = 1'b0;
+    locked            = 1'b0;
     last_edge         = 0;
     reference_ps      = 0;
     steady_since      = 0;
@@ -119,7 +124,7 @@ module EHXPLLL (
   end
 
   always @(posedge RST) begin
-    LOCK         = 1'b0;
+    locked       = 1'b0;
     steady_edges = 0;
     lock_due     = 0;
     cold         = 1'b1;
@@ -143,19 +148,19 @@ module EHXPLLL (
       end else begin
         steady_edges = 0;
         lock_due     = 0;
-        LOCK         = 1'b0;
+        locked       = 1'b0;
       end
       previous_interval = interval;
     end
     reference_seen = reference_seen + 1;
     last_edge      = $realtime;
-    if (!LOCK && lock_due == 0 && steady_edges > 0 && !RST
+    if (!locked && lock_due == 0 && steady_edges > 0 && !RST
         && $realtime - steady_since >= (cold ? SIM_LOCK_DELAY_PS : relock_delay_ps)) begin
       rephase  = 1'b1;
       lock_due = reference_seen + 2;
     end
-    if (!LOCK && lock_due != 0 && reference_seen >= lock_due) begin
-      LOCK     = 1'b1;
+    if (!locked && lock_due != 0 && reference_seen >= lock_due) begin
+      locked   = 1'b1;
       cold     = 1'b0;
       lock_due = 0;
     end
@@ -219,7 +224,7 @@ module EHXPLLL (
       os2_count = (os2_count + 1) % CLKOS2_DIV;
       os3_count = (os3_count + 1) % CLKOS3_DIV;
       if ($realtime - last_edge > 2.0 * reference_ps) begin
-        LOCK         = 1'b0;
+        locked       = 1'b0;
         steady_edges = 0;
         lock_due     = 0;
       end

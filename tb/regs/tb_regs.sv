@@ -120,6 +120,10 @@ module tb_regs;
   logic        bunch_locked = 1'b1;
   logic        bunch_lock_late = 1'b0;
   logic        seed_clock_present = 1'b1;
+  logic        reference_locked = 1'b0;
+  logic [7:0][22:0] lane_eye = '0;
+  logic [2:0][1:0]  link_lock_events = '0;
+  logic [1:0]       bunch_lock_events = '0;
   logic [4:0]  rgmii_events = '0;
   logic [3:0]  system_events = '0;
   logic        bunch_reset_request, rgmii_reset_request;
@@ -149,6 +153,7 @@ module tb_regs;
     .bunch_lock_late      (bunch_lock_late),
     .seed_clock_present   (seed_clock_present),
     .rgmii_clock_present  (1'b1),
+    .reference_locked     (reference_locked),
     .timing_aligned       (1'b1),
     .seed_aligned         (1'b1),
     .orbit_valid          (1'b1),
@@ -157,6 +162,7 @@ module tb_regs;
     .link_aligned         (3'b111),
     .link_lost            (3'b000),
     .domain_reset         ({5'd0, engine_rst}),
+    .lane_eye             (lane_eye),
     .bunch_clk            (engine_clk),
     .bunch_events         ('0),
     .engine_clk           (engine_clk),
@@ -166,6 +172,8 @@ module tb_regs;
     .rgmii_clk            (rgmii_clk),
     .rgmii_events         (rgmii_events),
     .system_events        (system_events),
+    .link_lock_events     (link_lock_events),
+    .bunch_lock_events    (bunch_lock_events),
     .reset_pulse          (reset_pulse),
     .engine_reset_request (engine_reset_request),
     .bunch_reset_request  (bunch_reset_request),
@@ -566,7 +574,7 @@ module tb_regs;
     expect_response("nothing written", 0, OP_READ, OK, 13, s1, s1, {32'h1680});
     send(0, OP_READ, 14, s1, 16'h0007, NONE, 1);
     expect_response("unmapped", 0, OP_READ, BAD_ADDRESS, 14, s1, s1);
-    send(0, OP_READ, 15, s1, 16'h012F, NONE, 2);
+    send(0, OP_READ, 15, s1, 16'h0130, NONE, 2);
     expect_response("past the counters", 0, OP_READ, BAD_ADDRESS, 15, s1, s1);
     send(0, OP_READ, 16, s1, 16'h5FFF, NONE, 2);
     expect_response("past the tables", 0, OP_READ, BAD_ADDRESS, 16, s1, s1);
@@ -626,7 +634,7 @@ module tb_regs;
 
     // ---- version and late lock ------------------------------------------------------
     send(5, OP_READ, 3, s1, 16'h0006, NONE, 1);
-    expect_response("version", 5, OP_READ, OK, 3, s1, s1, {32'h0001_0000});
+    expect_response("version", 5, OP_READ, OK, 3, s1, s1, {32'h0001_0001});
     bunch_lock_late <= 1'b1;
     repeat (100) @(posedge clk);
     send(5, OP_READ, 4, s1, 16'h0001, NONE, 2);
@@ -639,6 +647,41 @@ module tb_regs;
     expect_response("late lock cleared", 5, OP_WRITE, OK, 6, s1, s1);
     send(5, OP_READ, 7, s1, 16'h0001, NONE, 2);
     expect_response("late lock gone", 5, OP_READ, OK, 7, s1, s1, {32'h0000_003D, 32'h0000_0000});
+
+    // ---- reference lock, lane reports and lock counts -----------------------------
+    reference_locked <= 1'b1;
+    repeat (100) @(posedge clk);
+    send(5, OP_READ, 8, s1, 16'h0001, NONE, 2);
+    expect_response("reference locked", 5, OP_READ, OK, 8, s1, s1, {32'h0000_103D, 32'h0000_0000});
+    reference_locked <= 1'b0;
+    repeat (100) @(posedge clk);
+    send(5, OP_READ, 9, s1, 16'h0001, NONE, 2);
+    expect_response("reference lock lost", 5, OP_READ, OK, 9, s1, s1, {32'h0000_003D, 32'h0000_1000});
+    send(5, OP_READ, 10, s1, 16'h0130, NONE, 1);
+    expect_response("reference loss counted", 5, OP_READ, OK, 10, s1, s1, {32'd1});
+
+    for (int k = 0; k < 8; k++)
+      lane_eye[k] <= {k[0], !k[0], 7'(70 + k), 7'(10 + k), 7'(40 + k)};
+    repeat (10) @(posedge clk);
+    send(5, OP_READ, 11, s1, 16'h0140, NONE, 8);
+    expect_response("lane reports", 5, OP_READ, OK, 11, s1, s1,
+                    {32'h0146_0A28, 32'h0247_0B29, 32'h0148_0C2A, 32'h0249_0D2B,
+                     32'h014A_0E2C, 32'h024B_0F2D, 32'h014C_102E, 32'h024D_112F});
+    send(5, OP_WRITE, 12, s1, 16'h0143, {32'h0});
+    expect_response("lane report read only", 5, OP_WRITE, BAD_ADDRESS, 12, s1, s1);
+    send(5, OP_READ, 13, s1, 16'h0138, NONE, 1);
+    expect_response("hole below the lane locks", 5, OP_READ, BAD_ADDRESS, 13, s1, s1);
+
+    @(posedge engine_clk) link_lock_events[1][0] <= 1'b1;
+    @(posedge engine_clk) link_lock_events[1][0] <= 1'b0;
+    repeat (3) begin
+      @(posedge engine_clk) bunch_lock_events[1] <= 1'b1;
+      @(posedge engine_clk) bunch_lock_events[1] <= 1'b0;
+    end
+    repeat (200) @(posedge clk);
+    send(5, OP_READ, 14, s1, 16'h0148, NONE, 8);
+    expect_response("lane locks", 5, OP_READ, OK, 14, s1, s1,
+                    {32'd0, 32'd0, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0, 32'd3});
 
     // ---- lookup stall, copies one to four cycles behind ------------------------------
     block = {};
