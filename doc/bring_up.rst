@@ -32,7 +32,7 @@ Realignment of a hit link                                337.1 µs at worst   se
 Transmitter jitter and duty-cycle distortion             400 ps              section 13              5
 Edge clock jitter at the sampling cell                   200 ps              section 13              5
 Narrowest eye                                            1,212 ps            section 13              5
-DELAYF tap                                               25 ps               section 13              none
+DELAYF tap                                               25 ps               section 13              5
 Candidate skew at the connector                          ±210 ps             section 13.2            6
 RGMII receive clock delay of the PHY                     on                  "Board Interface",      7
                                                                              section 1.3
@@ -43,9 +43,9 @@ Front-end latency                                        10 to 32 crossings  sec
 Receive path                                             0 to 3 crossings    section 6               8.3
 ======================================================== =================== ======================= =======
 
-The register map gives no access to the delay taps of the lanes, so the tap
-size, the tap that a lane chose and the eye in taps cannot be read. Section 5
-infers the eye from the code violation counters instead.
+The register map gives the tap that each lane chose and its eye in taps, but
+not the size of a tap. Section 5 reads the eye from the lane reports and
+measures the tap against a known shift of the data.
 
 2. Configuration and PLL lock
 =============================
@@ -128,10 +128,11 @@ While the bunch clock is absent, the bunch PLL runs on the local reference.
 The engine clock has no pin, so its frequency during a stop cannot be
 measured directly. A local reference that does not lock would leave the
 bunch PLL far off frequency, and the pull-in would then grow towards a lock
-from rest or be reported late. Stops of 10 ms and of 1 s must therefore give
-no longer a ``t_pull`` than stops of 100 µs. A longer one points to the local
-reference PLL, whose lock is not watched ("Clock and Reset Plan", section
-1.2).
+from rest or be reported late. ``STATUS`` bit 12 must be set after
+configuration, and ``STATUS_STICKY`` bit 12 and ``REFERENCE_LOCK_LOSSES``
+must stay clear through every stop. Stops of 10 ms and of 1 s must also give
+no longer a ``t_pull`` than stops of 100 µs. A longer one with the lock never
+lost points to a local reference that is locked but off frequency.
 
 The duty cycle of ``bunch_clk`` is measured at the pins and must lie between
 35% and 65%.
@@ -179,44 +180,66 @@ rejected tap showing its violation on the last character of its dwell
 5. Eye width per lane
 =====================
 
-Every lane searches its own eye and samples at its centre, and the register
-map does not show the tap. A lane that aligns has found a run of at least
-``MIN_EYE`` clean taps (32 taps, 800 ps with the assumed tap). That is less
-than the 1,212 ps that the budget needs, so alignment alone does not confirm
-the budget.
+Every receive lane reports its eye in ``LANE_EYE_k`` and its locks in
+``LANE_LOCKS_k`` ("Board Interface", sections 2.3 and 2.5). The report holds
+the tap that the lane samples at and the low and high edges that its last
+full search found. No tap is stored at configuration, so the first lock of
+every lane comes from a full search and its report has bit 24 clear. A later
+lock on the stored tap, after a link loss or a reset of the lane's domain,
+skips the edge trials and sets bit 24, and the edges then stay those of the
+earlier search. A new configuration gives a fresh search.
 
-The eye is found by shifting the data of one lane against its clock at the
-transmitter, which the front end and the seed and timing sources must allow
-(a delay step of their own output, or a phase step of their PLL). The lane
-keeps its tap while it stays aligned, so the shift moves the sampling point
-through the eye until violations start. The steps are listed below for hit
-link ``n``. The seed and timing lanes are measured in the same way, with
-``SEED_VIOLATIONS``, ``TIMING_VIOLATIONS`` and ``RESET_CONTROL`` bit 1.
+The steps are listed below.
 
 ==== =========================================================================
 Step Action
 ==== =========================================================================
-1    Align the link at zero shift (``STATUS`` bit ``6 + n`` clear) and read
-     ``LINK_VIOLATIONS_n``.
-2    Delay the data of one lane by one step of the transmitter, wait the dwell
-     and read ``LINK_VIOLATIONS_n`` again.
-3    Repeat step 2 until the count grows. The total delay is the late edge
-     ``d_late``.
-4    Return to zero shift, realign the link by setting and clearing
-     ``RESET_CONTROL`` bit ``2 + n``, and repeat steps 2 and 3 with the data
-     advanced. The total advance is the early edge ``d_early``.
-5    Repeat steps 1 to 4 for the other lane.
+1    After configuration, wait until ``STATUS`` shows both bunch lanes aligned
+     (bits 2 and 3) and no hit link lost (bits 6 to 8).
+2    Read ``LANE_EYE_0`` to ``LANE_EYE_7`` in one request (0x0140, 8 words)
+     and ``LANE_LOCKS_0`` to ``LANE_LOCKS_7`` in another (0x0148, 8 words).
+3    Check that every report has bit 25 set and bit 24 clear and that every
+     lock count is 1, and work out the figures of the table below.
+4    Repeat step 2 after the run. A lock count that has grown shows a lane
+     that left lock, and bit 24 shows whether it came back on its stored tap.
 ==== =========================================================================
 
-The eye is ``d_late + d_early`` and must be at least 1,212 ps. The sampling
-point lies ``(d_late − d_early) / 2`` from the centre of the eye, and each of
-``d_late`` and ``d_early`` must be at least 400 ps ("Sector Trigger
-Specification", section 11.2). The dwell sets the error rate that an edge
-stands for, and 2.5 s at 400 Mb/s is 10^9 bits. The counter adds both lanes
-of a link, so only one lane is shifted at a time. A lane leaves lock at 4
-violations in 128 characters, and the first violations are counted before
-that. Without a transmitter that can shift its data, the eye cannot be
-measured on the board.
+The figures of a lane follow from its report as listed below, where
+``t_tap`` is the DELAYF tap (25 ps assumed).
+
+============= ============================ ==================================
+Figure        From the report              Limit
+============= ============================ ==================================
+Eye width     (high − low + 1) × ``t_tap`` at least 1,212 ps (48 taps)
+Early margin  (tap − low) × ``t_tap``      at least 400 ps (16 taps)
+Late margin   (high − tap) × ``t_tap``     at least 400 ps (16 taps)
+============= ============================ ==================================
+
+The limits are those of "Sector Trigger Specification", sections 11.2 and
+13. The eye repeats every 100 taps, so a low edge at tap 0 or a high edge at
+tap 127 is the end of the delay range and not of the eye, and the eye is then
+at least as wide as reported. A trial passes on 128 clean characters, so the
+reported edges lie where about one bit in 10^3 fails. The eye at the error
+rate of the budget is narrower, and a lane that meets the limits only just
+must be measured as below.
+
+That measurement shifts the data of one lane against its clock at the
+transmitter, which the front end and the seed and timing sources must allow
+(a delay step of their own output, or a phase step of their PLL). The lane
+keeps its tap while it stays aligned, so the shift moves the sampling point
+through the eye until violations start. For hit link ``n`` the data of one
+lane is delayed one step at a time, with a dwell of 2.5 s (10^9 bits) and a
+read of ``LINK_VIOLATIONS_n`` after each, until the count grows. The total
+delay is the late edge ``d_late``. After a realignment (``RESET_CONTROL`` bit
+``2 + n`` set and cleared) the data is advanced in the same way to give the
+early edge ``d_early``. The counter adds both lanes of a link, so only one
+lane is shifted at a time, and ``LANE_LOCKS_k`` must not grow during a
+sweep. The seed and timing lanes are measured in the same way, with
+``SEED_VIOLATIONS``, ``TIMING_VIOLATIONS`` and ``RESET_CONTROL`` bit 1. The
+eye is ``d_late + d_early`` and the early and late margins are ``d_early``
+and ``d_late``, against the limits above. A full search after a shift of the
+data by a known delay moves the reported edges by that delay over
+``t_tap``, which measures the tap.
 
 6. Candidate link
 =================

@@ -119,15 +119,15 @@ bunch lanes takes it out.
 
 The lock output of the bunch PLL goes to the hold-over supervisor and that of
 the system PLL to every reset (section 4). The lock of the local reference
-PLL is not used.
+PLL is only reported (section 5).
 
 All three PLLs carry the loop-filter attributes that ``ecppll`` writes
 (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8, ``MFG_ENABLE_FILTEROPAMP`` 1,
 ``MFG_GMCREF_SEL`` 2). The local reference PLL had none of them up to the
-configuration of full-size run 14, which left its four fields at zero.
-Because its lock is not watched, a local reference that fails shows only
-while the bunch clock is absent. The check of "Board Bring-Up", section 3.2,
-covers it.
+configuration of full-size run 14, which left its four fields at zero. A
+local reference that does not lock is reported in ``STATUS`` bit 12 at once,
+before the bunch clock is ever absent, and "Board Bring-Up", section 3.2,
+checks it.
 
 2. Edge clocks and dividers
 ===========================
@@ -247,8 +247,8 @@ No. From             To               Signals                              Synch
                                                                            acknowledge toggles on two flops,
                                                                            held buses
 14  every other      system           counter events, one crossing per     4-bit Gray event count without       8 ns
-    domain                            input (10 bunch gearing, 12 engine,  reset, two flops
-                                      5 per hit link, 5 RGMII receive)
+    domain                            input (12 bunch gearing, 12 engine,  reset, two flops
+                                      7 per hit link, 5 RGMII receive)
 15  bunch gearing    system           timing and seed lanes aligned, orbit two flops each                       8 ns
                                       count valid
 16  engine           system           engines ready, bank clear, hit links two flops each                       8 ns
@@ -295,6 +295,10 @@ No. From             To               Signals                              Synch
                                       seed loss count
 33  bunch gearing    engine           bunch gearing reset, for the seed    flops set by the reset, five         none
                                       loss count
+34  hit gearing n,   system           lane reports of both lanes (46 bits) quasi-static copy                    8 ns
+    bunch gearing
+35  local reference  system           lock                                 two flops                            none
+    PLL lock
 === ================ ================ ==================================== ==================================== =====
 
 The bound of a crossing between two clocked domains is the shorter of the two
@@ -319,6 +323,12 @@ The configuration reset of crossing 30 is set by a loss of the system PLL
 lock and released through two system flops. Each start sequencer takes a
 local copy of it one system cycle later, which is also part of its request,
 so a sequencer leaves its reset on a system clock edge.
+
+The lane reports of crossing 34 change at every tap step of a search, and the
+copy follows at most once per handshake, so a report read during a search
+can be a few steps behind the lane. A report read while its gearing clock is
+stopped keeps the last value sent, because the source side of the copy is
+held in reset.
 
 Counter events cross as 4-bit Gray counts and never as one toggle per event.
 A source may give one event per cycle of its own clock (a link sending
@@ -639,6 +649,13 @@ Relock   bunch clock  held             the bunch PLL lock has been high for 1,02
 Normal   bunch clock  released         a gap of 8 system cycles without an edge, or the bunch PLL lock
                                        falls (to Hold)
 ======== ============ ================ ===================================================================
+
+The lock output of the local reference PLL is watched through two system
+flops. It drives STATUS bit 12 and, when it falls, sets STATUS_STICKY bit 12
+and counts in ``REFERENCE_LOCK_LOSSES``, as the bunch PLL lock does for the
+bunch clock. The lock takes no part in the reference select. It is reported
+because the bunch PLL follows the local reference whenever the bunch clock is
+absent.
 
 The supervisor leaves configuration in Relock with no switch to wait for, so
 the first lock of the bunch PLL, from rest, is taken on the bunch clock. A

@@ -206,7 +206,7 @@ Address Name              Access Reset        Fields
 0x0003  RESET_CONTROL     RW     0            reset requests, see 2.3
 0x0004  RESET_STATE       RO     see 2.3      domains in reset
 0x0005  COUNTER_CLEAR     WO     0            any write clears every counter
-0x0006  VERSION           RO     0x00010000   31:16 major version (1), 15:0 minor version (0)
+0x0006  VERSION           RO     0x00010001   31:16 major version (1), 15:0 minor version (1)
 0x0010  ORBIT             RW     3564         11:0 orbit length
 0x0011  SEED_LATENCY      RW     40           11:0 seed latency in crossings
 0x0012  WINDOW            RW     0x00A00020   7:0 ``WINDOW_PRE`` (32), 24:16 ``WINDOW_POST`` (160)
@@ -226,6 +226,7 @@ Address Name              Access Reset        Fields
 0x0040  MDIO_COMMAND      RW     0            see 2.3
 0x0041  MDIO_DATA         RO     0            15:0 data of the last read
 0x0042  PHY_CONTROL       RW     0            0 PHY reset asserted
+0x0140  LANE_EYE_0 to 7   RO     0x01000000   report of receive lane ``k`` at 0x0140 + k, see 2.3
 ======= ================= ====== ============ ===================================================
 
 ``ORBIT`` values below 1,024 are not supported. An ``ACCEPT_LATENCY`` above
@@ -237,8 +238,9 @@ Address Name              Access Reset        Fields
 -----------------
 
 The bits of ``STATUS`` are listed below. ``STATUS_STICKY`` uses the same bit
-positions for its loss bits (1, 6 to 10) and for a late lock (11), and sets
-bit 4 when the orbit count becomes invalid. A late lock is a bunch PLL lock
+positions for its loss bits (1, 6 to 10 and 12) and for a late lock (11),
+and sets bit 4 when the orbit count becomes invalid. Bit 12 of
+``STATUS_STICKY`` is set when the local reference PLL loses its lock. A late lock is a bunch PLL lock
 that is not yet steady when the limit of "Sector Trigger Specification",
 section 12, has passed after the switch back to a returned bunch clock. Bit 11
 stays set until the lock is steady or the clock is lost again.
@@ -258,6 +260,7 @@ Bit Meaning                                                Reset
 9   seed forwarded clock absent                            live
 10  RGMII receive clock absent                             live
 11  bunch PLL lock late                                    live
+12  local reference PLL locked                             live
 === ====================================================== ==========
 
 The bits of ``RESET_CONTROL`` and ``RESET_STATE`` are listed below. A domain
@@ -292,6 +295,31 @@ Bits  Field
 24:20 PHY register
 15:0  write data
 ===== ==================================
+
+Receive lane ``k`` is lane ``m`` of hit link ``n`` for ``k = 2n + m`` (0 to 5),
+the seed lane for 6 and the timing lane for 7. The fields of ``LANE_EYE_k``
+are listed below. The edges are those of the lane's last full search (steps 3
+and 4 of "Sector Trigger Specification", section 11). A lock on the stored
+tap skips that search and sets bit 24, and the edges then stay those of the
+last full search, or 0 if none has run since the last reset of the lane's
+gearing domain.
+
+===== ============================================================= =====
+Bits  Field                                                         Reset
+===== ============================================================= =====
+6:0   delay tap, the chosen tap while the lane is aligned           0
+14:8  low edge of the eye, first passing tap                        0
+22:16 high edge of the eye, last passing tap                        0
+24    edges stale, set when the current lock did not search them    1
+25    lane aligned                                                  0
+===== ============================================================= =====
+
+Each gearing domain sends the reports of its lanes to the system domain as
+one quasi-static copy, so a read never mixes the fields of two searches. A
+report read during a search can lag the lane by a few tap steps, and a
+report keeps its last value while the lane's gearing clock is stopped. The
+reset values apply after a reset of the lane's gearing domain. A system reset
+leaves the report unchanged.
 
 2.4 Defaults of the geometry registers
 --------------------------------------
@@ -353,6 +381,9 @@ Address         Name                     Counts
                                          another version
 0x012E          TX_FRAMES                frames sent
 0x012F          RECORDS_SENT             readout records sent (events and status)
+0x0130          REFERENCE_LOCK_LOSSES    losses of the local reference PLL lock
+0x0148 + k      LANE_LOCKS_k             locks of receive lane ``k`` (section 2.3), on the
+                                         stored tap or after a full search
 =============== ======================== ========================================================
 
 Every counter is kept in the system domain. A unit in another domain reports
@@ -410,6 +441,11 @@ RX_UNSUPPORTED           system                   ``system_events[0]``
 REQUESTS_DROPPED         system                   ``system_events[1]``
 TX_FRAMES                system                   ``system_events[2]``
 RECORDS_SENT             system                   ``system_events[3]``
+REFERENCE_LOCK_LOSSES    system                   falling edge of the synchronized local reference PLL
+                                                  lock
+LANE_LOCKS_k             hit gearing ``n``, bunch ``link_lock_events[n][m]`` for ``k = 2n + m``,
+                         gearing                  ``bunch_lock_events[0]`` (seed lane, 6) and
+                                                  ``bunch_lock_events[1]`` (timing lane, 7)
 ======================== ======================== =====================================================
 
 ``SEEDS_RECEIVED`` counts every well-formed frame, also one that is later
@@ -423,6 +459,11 @@ engines or the launch FIFO when an engine reset starts (section 10.4). A
 seed whose frame ends while the engine domain is in reset is refused by the
 seed FIFO and counted in ``FIFO_WRITES_DROPPED_3`` instead. Accepts refused
 by the accept FIFO of the readout are counted in ``ACCEPTS_LOST_RESET``.
+
+``LANE_LOCKS_k`` is kept in counter word 0x38 + k of the RAM, so the scan
+stays at 64 words and addresses 0x0131 to 0x013F are unmapped. A lane counts
+one lock each time it enters the aligned state, after a full search or on
+its stored tap.
 
 ``HITS_DROPPED_n`` counts each word that a bad character costs a hit lane,
 which is the word holding it and every word sent directly behind that word

@@ -45,12 +45,13 @@ The table and ``constraints/smt_top.lpf`` are generated together by
 2.1 Electrical settings
 -----------------------
 
-The constraints set the I/O standard of every port and, on the LVDS inputs,
-the on-chip termination. They set no drive strength, slew rate or pull mode,
-so those keep the values that nextpnr-ecp5 0.11 and ecppack leave in the
-bitstream. The settings of each group of pins are listed below, as written in
-the configuration of full-size run 14 (commit ``7cda871``, seed 1) and decoded
-with the Trellis database.
+The constraints set the I/O standard of every port, the on-chip termination
+of the LVDS inputs, and the drive strength and slew rate of every LVCMOS
+output. They set no pull mode, so that keeps the value that nextpnr-ecp5 0.11
+and ecppack leave in the bitstream. The settings of each group of pins are
+listed below. The pull and hysteresis columns are those of the configuration
+of full-size run 14 (commit ``7cda871``, seed 1), decoded with the Trellis
+database.
 
 ============== =============================== ======== ============ =================== ============= ================
 Group          Pins                            Standard On-chip      Board termination   Drive, slew   Pull, hysteresis
@@ -63,12 +64,12 @@ LVDS outputs   ``cand_clk``, ``cand_data``     LVDS     none         100 Ω diff
                                                                      at the far end
 LVCMOS inputs  ``osc_125``, ``rgmii_rxc``,     LVCMOS25 none         series, at the      none          down, on
                ``rgmii_rxd``, ``rgmii_rx_ctl``                       oscillator or PHY
-LVCMOS outputs ``rgmii_txc``, ``rgmii_txd``,   LVCMOS25 none         series, at the FPGA default, slow none, none
-               ``rgmii_tx_ctl``, ``mdc``,
-               ``phy_reset_n``
-MDIO           ``mdio``                        LVCMOS25 none         pull-up of the      default, slow down, on
+RGMII transmit ``rgmii_txc``, ``rgmii_txd``,   LVCMOS25 none         series, at the FPGA 8 mA, fast    none, none
+               ``rgmii_tx_ctl``
+Management     ``mdc``, ``phy_reset_n``        LVCMOS25 none         series, at the FPGA 4 mA, slow    none, none
+MDIO           ``mdio``                        LVCMOS25 none         pull-up of the      4 mA, slow    down, on
                                                                      MDIO bus
-LEDs           ``led``                         LVCMOS33 none         LED series resistor default, slow none, none
+LEDs           ``led``                         LVCMOS33 none         LED series resistor 4 mA, slow    none, none
 ============== =============================== ======== ============ =================== ============= ================
 
 The ECP5 offers a 100 Ω differential termination on the input pairs of the
@@ -81,14 +82,24 @@ resistor at the balls, left unfitted, keeps the option of switching the
 on-chip resistor off. The candidate pairs are driven by the true LVDS
 drivers of their A/B pairs and are terminated only at the receiver.
 
-A drive of "default" means that the bitstream has no ``DRIVE`` entry for the
-pin, so the driver keeps the strength that the base setting of its standard
-leaves. Its value in mA is not decoded here. The slew rate reads as ``SLOW``,
-and the pull of an LVCMOS input as a weak pull-down, because neither entry is
-written and both fields read so when cleared. The pull-up of the MDIO bus must
-therefore hold ``mdio`` high against that pull-down while no side drives it.
-The value of each series resistor follows from the board's own line
-impedance and is not fixed by the design.
+The RGMII transmit pins toggle at up to 125 MHz on both edges, so each bit
+lasts 4 ns and its edges must be short against the 1.2 ns setup and hold
+that the PHY sees ("Sector Trigger Specification", section 13.3). They take
+the fast slew rate and 8 mA, which drives a short point-to-point trace with
+a series resistor at the FPGA. All six take the same setting, so their buffer
+delays track and the assumed output skew of the transmit budget does not
+grow. A slow slew rate on TXC alone would delay the clock against the data
+and take from the 200 ps margin. MDC runs at 1.95 MHz, and ``phy_reset_n``,
+``mdio`` and the LEDs change rarely, so they take the slow slew rate and the
+weakest drive (4 mA) to keep their edges from coupling into the RGMII lines
+and the LVDS pairs beside them. The series resistor of each LED must hold its
+current within the 4 mA drive.
+
+The pull of an LVCMOS input reads as a weak pull-down, because the entry is
+not written and the field reads so when cleared. The pull-up of the MDIO bus
+must therefore hold ``mdio`` high against that pull-down while no side
+drives it. The value of each series resistor follows from the board's own
+line impedance and is not fixed by the design.
 
 ``phy_reset_n`` is driven only after configuration. A pull-down on the board
 keeps the PHY in reset until then.
@@ -259,6 +270,8 @@ every I/O standard matches the VCCIO of its bank                       plan
 each link lies in one bank                                             plan, nextpnr-ecp5 packer
 each side has at most two edge clock domains, both in one bank         plan, nextpnr-ecp5 packer
 every port has LOCATE, IO_TYPE and the planned FREQUENCY               committed constraints
+every LVCMOS output has the planned DRIVE and SLEWRATE, no other port  plan
+has either
 the committed constraints and port table equal the generated ones      committed files
 ===================================================================== =============================
 

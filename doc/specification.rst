@@ -479,7 +479,8 @@ block is written with address 0, and that block is the first valid block.
 An accept is decoded in the bunch gearing domain and carries its orbit
 crossing, its free-running crossing, its event number and the counter invalid
 flag of section 4.3. The event number counts accepts since the last
-event-counter reset, starting at 0, in 24 bits. The accept reaches the
+event-counter reset or bunch gearing reset (section 10.1), starting at 0, in
+24 bits. The accept reaches the
 readout through the readout's own dual-clock FIFO of four words, which the
 engine side reads in every cycle.
 
@@ -777,6 +778,12 @@ Hit gearing ``n``   lane alignment, decoder, partial words      Hit FIFO ``n`` n
 RGMII receive       receive MAC, receive FIFO                   A frame in progress is dropped, reception restarts at
                                                                 the next preamble.
 =================== =========================================== =======================================================
+
+A bunch gearing reset also clears the event number of section 8.2, and a
+lost bunch clock holds that domain in reset, so the first accept after a
+reset or a loss carries event number 0. An event-counter reset in the first
+accept's own character gives the same number, so the host need not send one
+after a loss.
 
 Tables and the history keep their contents through every reset. The quasi-
 static register copies in other domains keep their values through a system
@@ -1341,6 +1348,16 @@ without integrated delay, would see 200 ps too much delay at that end. TXC has
 the duty cycle of CLKOS, whose output divider of 4 gives 50% before the
 assumed distortion of the pins, within Duty_G. The system clock comes from
 the local oscillator and is well within tcyc.
+
+TXC, TXD and TX_CTL are driven with 8 mA and the fast slew rate ("Pin and
+Bank Plan", section 2.1). All six take the same setting, so their buffer
+delays cancel in the data-to-clock terms above, and the edge time of the
+fast setting is part of the assumed 500 ps output skew. The slow setting is
+not used there, because its edge time is not known and the budget holds no
+term for it. MDC, MDIO and
+``phy_reset_n`` take 4 mA and the slow slew rate. Their edges enter no
+budget, because the PHY samples MDIO on the rising edge of MDC, about 256 ns
+after the board changes it.
 
 The receive budget is listed below for the same two sides of an RXC edge.
 

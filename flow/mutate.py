@@ -114,10 +114,18 @@ def remove_locate(line):
     return "" if line.startswith("LOCATE COMP") else None
 
 
+def remove_drive(line):
+    match = re.search(r" DRIVE=\d+", line)
+    if match is None or not line.startswith("IOBUF PORT"):
+        return None
+    return line[:match.start()] + line[match.end():]
+
+
 CONSTRAINT_OPERATORS = {
     "change-io-type": (change_io_type, "pinplan-check"),
     "change-frequency": (change_frequency, "pinplan-check"),
     "remove-locate": (remove_locate, "pack"),
+    "remove-drive": (remove_drive, "pinplan-check"),
 }
 
 

@@ -21,6 +21,31 @@ VCCIO = {0: 2.5, 1: 3.3, 2: 2.5, 3: 2.5, 6: 2.5, 7: 2.5, 8: 3.3}
 SIDE_BANKS = {"left": (6, 7), "right": (2, 3)}
 STANDARD_VCCIO = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
 
+# ---- output drive -----------------------------------------------------------
+# Drive in mA and slew rate of every LVCMOS output, by port name without its
+# index. The RGMII transmit pins share one setting, so their buffer delays
+# track. Every slow output gets the weakest drive.
+DRIVES = (4, 8, 12, 16)
+SLEWRATES = ("FAST", "SLOW")
+OUTPUT_DRIVE = {
+    "rgmii_txc":    (8, "FAST"),
+    "rgmii_txd":    (8, "FAST"),
+    "rgmii_tx_ctl": (8, "FAST"),
+    "mdc":          (4, "SLOW"),
+    "mdio":         (4, "SLOW"),
+    "phy_reset_n":  (4, "SLOW"),
+    "led":          (4, "SLOW"),
+}
+
+
+def drives_pin(row):
+    return row["standard"].startswith("LVCMOS") and row["direction"] in ("out", "inout")
+
+
+def planned_drive(port):
+    return OUTPUT_DRIVE.get(port.split("[")[0])
+
+
 # ---- clocks -----------------------------------------------------------------
 FREQUENCY_MHZ = {
     "bunch_clk":  40.0,
@@ -237,6 +262,9 @@ def render_lpf(rows):
             attributes = f"IO_TYPE={row['standard']}"
             if row["standard"] == "LVDS" and row["direction"] == "in":
                 attributes += " DIFFRESISTOR=100"
+            if drives_pin(row):
+                drive, slew = planned_drive(port)
+                attributes += f" DRIVE={drive} SLEWRATE={slew}"
             lines.append(f"IOBUF PORT {quoted:<{width}} {attributes};")
         for port in ports:
             if port in FREQUENCY_MHZ:
@@ -338,6 +366,19 @@ def check_lpf(text, rows, balls, metadata):
         else:
             errors.append(f"lpf: {port} on unbonded ball {ball}")
 
+        attributes = parsed["IOBUF"].get(port, {})
+        settings = (attributes.get("DRIVE"), attributes.get("SLEWRATE"))
+        if drives_pin(row):
+            if None in settings:
+                errors.append(f"lpf: output {port} needs both DRIVE and SLEWRATE")
+            elif settings[0] not in map(str, DRIVES) or settings[1] not in SLEWRATES:
+                errors.append(f"lpf: {port} DRIVE={settings[0]} SLEWRATE={settings[1]} is not a setting")
+            elif settings != tuple(map(str, planned_drive(port))):
+                errors.append(f"lpf: {port} DRIVE={settings[0]} SLEWRATE={settings[1]}, planned "
+                              f"{planned_drive(port)}")
+        elif settings != (None, None):
+            errors.append(f"lpf: {port} is no LVCMOS output and takes no DRIVE or SLEWRATE")
+
     for port in set(parsed["LOCATE"]) | set(parsed["IOBUF"]) | set(parsed["FREQUENCY"]):
         if port not in by_port:
             errors.append(f"lpf: unknown port {port}")
@@ -370,6 +411,9 @@ def main():
         return 1
 
     rows, errors = resolve(balls, metadata, sites)
+    for row in rows:
+        if drives_pin(row) and planned_drive(row["port"]) is None:
+            errors.append(f"{row['port']} has no planned drive and slew rate")
     if errors:
         for error in errors:
             print(f"pinplan: {error}", file=sys.stderr)

@@ -404,7 +404,7 @@ module control_regs
     if (rst)
       led <= '0;
     else
-      led <= {heartbeat[25], &aligned_sync[1], |{sticky[10:6], sticky[1]}, bunch_locked};
+      led <= {heartbeat[25], &aligned_sync[1], |{sticky[12], sticky[10:6], sticky[1]}, bunch_locked};
   end
 
   // ==========================================================================

@@ -146,7 +146,7 @@ FAULT_NEW_late_release  := parameter int RESET_UNTIL  = 40,
 
 # ---- planted search faults, checked by the eye search testbench -------------
 SEARCH_FAULTS := search_stored search_low_edge search_high_edge search_min_eye \
-                 search_centre search_quiet search_phase
+                 search_centre search_quiet search_phase search_stale search_report
 
 FAULT_OLD_search_stored    := if (stored_valid) begin
 FAULT_NEW_search_stored    := if (1'b0) begin
@@ -162,6 +162,10 @@ FAULT_OLD_search_quiet     := if (quiet && state != LOCKED) begin
 FAULT_NEW_search_quiet     := if (1'b0 && state != LOCKED) begin
 FAULT_OLD_search_phase     := $(FAULT_OLD_phase)
 FAULT_NEW_search_phase     := $(FAULT_NEW_phase)
+FAULT_OLD_search_stale     := edges_stale <= step == STORED_TRIAL;
+FAULT_NEW_search_stale     := edges_stale <= 1'b0;
+FAULT_OLD_search_report    := if (step != STORED_TRIAL) begin
+FAULT_NEW_search_report    := if (1'b1) begin
 
 UNIT_REPLACE := python3 -c 'import sys; text = open(sys.argv[1]).read(); \
   sys.exit("replacement text not found in " + sys.argv[1]) if sys.argv[2] not in text else None; \

@@ -68,6 +68,8 @@ module lane_search_tb;
   logic [7:0] char_data;
   logic [5:0] char_position;
   logic [6:0] delay_tap;
+  logic [22:0] eye_report;
+  logic       lock_event;
 
   lvds_rx_lane #(
     .DWELL         (DWELL),
@@ -89,7 +91,9 @@ module lane_search_tb;
     .char_position (char_position),
     .aligned       (aligned),
     .delay_tap     (delay_tap),
-    .loss_event    (loss_event)
+    .loss_event    (loss_event),
+    .eye           (eye_report),
+    .lock_event    (lock_event)
   );
 
   int errors = 0;
@@ -245,10 +249,18 @@ module lane_search_tb;
   int      stored = -1;
   realtime lock_time;
 
+  int      locks = 0;
+  int      lock_pulses = 0;
+
   always @(posedge aligned) begin
     lock_tap  = lane.input_delay.tap;
     lock_time = $realtime;
+    locks++;
   end
+
+  always @(posedge sclk)
+    if (lock_event)
+      lock_pulses++;
 
   always @(posedge sclk)
     if (aligned && int'(delay_tap) != lane.input_delay.tap)
@@ -263,6 +275,13 @@ module lane_search_tb;
   int expected [$];
   int observed [$];
   int centre;
+  int search_low, search_high;
+  int report_low = 0, report_high = 0;
+
+  always @(posedge rst) begin
+    report_low  = 0;
+    report_high = 0;
+  end
 
   task automatic plan(input int from_tap);
     int a, b, lo, hi, top, run_start, run_length, best_start, best_length;
@@ -317,8 +336,11 @@ module lane_search_tb;
         end
       end
 
-      if (hi - lo + 1 >= MIN_EYE)
-        centre = (lo + hi) / 2;
+      if (hi - lo + 1 >= MIN_EYE) begin
+        centre      = (lo + hi) / 2;
+        search_low  = lo;
+        search_high = hi;
+      end
       return;
     end
   endtask
@@ -351,7 +373,7 @@ module lane_search_tb;
 
   // trials that started after since and ended before the lock
   task automatic check_search(input string label, input realtime since);
-    bit same;
+    bit same, stale;
     wait_lock(label, since);
     observed = {};
     foreach (trial_tap[i])
@@ -367,6 +389,17 @@ module lane_search_tb;
     end
     if (lock_tap != centre)
       fail($sformatf("%s: locked at tap %0d, expected %0d", label, lock_tap, centre));
+
+    // A lock on the stored tap keeps the edges of the last full search.
+    stale = expected.size() == 1 && expected[0] == centre;
+    if (!stale) begin
+      report_low  = search_low;
+      report_high = search_high;
+    end
+    if (eye_report !== {1'b1, stale, 7'(report_high), 7'(report_low), 7'(centre)})
+      fail($sformatf("%s: report tap %0d, edges %0d to %0d, stale %b, aligned %b, expected %0d, %0d to %0d, %b",
+                     label, eye_report[6:0], eye_report[13:7], eye_report[20:14], eye_report[21],
+                     eye_report[22], centre, report_low, report_high, stale));
     $display("%s: %0d trials, locked at tap %0d at %0.1f us", label, observed.size(), lock_tap,
              lock_time / 1.0e6);
     stored = lock_tap;
@@ -513,6 +546,9 @@ module lane_search_tb;
     centre   = stored;
     check_search("lane reset", since);
 
+    repeat (2) @(posedge sclk);
+    if (lock_pulses != locks)
+      fail($sformatf("%0d lock pulses for %0d locks", lock_pulses, locks));
     if (errors != 0)
       $fatal(1, "FAIL lane_search_tb: %0d errors", errors);
     $display("PASS lane_search_tb: %0d trials in all", trial_tap.size());

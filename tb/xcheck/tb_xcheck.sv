@@ -239,6 +239,8 @@ module tb_xcheck;
       `CHECK(dut.system_reset_request, "system")
       `CHECK(dut.mdio_busy, "system")
       `CHECK(dut.system_events, "system")
+      `CHECK(dut.reference_locked, "system")
+      `CHECK(dut.lane_eye, "system")
     end
   end
 
@@ -277,6 +279,7 @@ module tb_xcheck;
       `CHECK(dut.timing.launch_take, "bunch")
       `CHECK(dut.seed_clock_toggle, "bunch")
       `CHECK(dut.bunch_pulse, "bunch")
+      `CHECK(dut.bunch_lock_events, "bunch")
       `CHECK(dut.accept_valid, "bunch")
       if (dut.timing.timing_aligned === 1'b1 && !timing_was_aligned) begin
         timing_was_aligned = 1'b1;
