@@ -277,7 +277,7 @@ No. From             To               Signals                              Synch
                                       the held record FIFO
 28  every domain     every domain     each side's reset to the other side  reset synchronizer, two flops; the   none
                                       of a FIFO or bridge, the destination clear of a FIFO's write ready needs
-                                      reset to the system side of a quasi- none, because its input is held low
+                                      reset to the source side of a quasi- none, because its input is held low
                                       static copy, the read reset to the   by the synchronized read reset when
                                       clear of a FIFO's write ready        the clear ends
 29  system           hit gearing n,   system reset of the dividers of the  none, a divider released late only   none
@@ -295,8 +295,8 @@ No. From             To               Signals                              Synch
                                       seed loss count
 33  bunch gearing    engine           bunch gearing reset, for the seed    flops set by the reset, five         none
                                       loss count
-34  hit gearing n,   system           lane reports of both lanes (46 bits) quasi-static copy                    8 ns
-    bunch gearing
+34  hit gearing n,   system           lane reports of both lanes (46 bits) quasi-static copy, reloaded at every 8 ns
+    bunch gearing                                                          free handshake
 35  local reference  system           lock                                 two flops                            none
     PLL lock
 === ================ ================ ==================================== ==================================== =====
@@ -324,9 +324,10 @@ lock and released through two system flops. Each start sequencer takes a
 local copy of it one system cycle later, which is also part of its request,
 so a sequencer leaves its reset on a system clock edge.
 
-The lane reports of crossing 34 change at every tap step of a search, and the
-copy follows at most once per handshake, so a report read during a search
-can be a few steps behind the lane. A report read while its gearing clock is
+The lane reports of crossing 34 change at every tap step of a search. Their
+copies have no compare of the held bus with the value and reload it at every
+free handshake instead, which saves the compare's LUTs. A report read during
+a search can therefore be a few steps behind the lane. A report read while its gearing clock is
 stopped keeps the last value sent, because the source side of the copy is
 held in reset.
 

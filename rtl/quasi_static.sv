@@ -4,7 +4,8 @@
 module quasi_static #(
   parameter int               WIDTH   = 32,
   parameter logic [WIDTH-1:0] INITIAL = '0,
-  parameter int               COPIES  = 1     // identical copies for distant users
+  parameter int               COPIES  = 1,    // identical copies for distant users
+  parameter bit               FOLLOW  = 1'b0  // reload whenever the handshake is free
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -69,8 +70,10 @@ module quasi_static #(
     differs <= |slice_differs;
   end
 
+  // A bus that changes often follows without the compare, which saves its
+  // LUTs, and the copy then lags the value by at most two handshakes.
   assign busy = update_toggle != ack_sync[1];
-  assign load = active && !dest_hold && !busy && (pending || differs);
+  assign load = active && !dest_hold && !busy && (FOLLOW || pending || differs);
 
   // The acknowledge synchronizer has no reset, so that after a system reset
   // the first update waits until the destination has really followed the

@@ -416,7 +416,8 @@ module smt_top
 
   quasi_static #(
     .WIDTH   (46),
-    .INITIAL ({2{EYE_RESET}})
+    .INITIAL ({2{EYE_RESET}}),
+    .FOLLOW  (1'b1)
   ) bunch_eye (
     .clk      (bunch_gear_clk),
     .rst      (bunch_rst),
@@ -498,7 +499,8 @@ module smt_top
 
     quasi_static #(
       .WIDTH   (46),
-      .INITIAL ({2{EYE_RESET}})
+      .INITIAL ({2{EYE_RESET}}),
+      .FOLLOW  (1'b1)
     ) eye_copy (
       .clk      (hit_gear_clk[n]),
       .rst      (hit_rst[n]),

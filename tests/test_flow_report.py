@@ -161,6 +161,7 @@ TERMS = {
     "RGMII transmit": {"rgmii_tx"},
     "bunch PLL lock": {"async"},
     "system PLL lock": {"async"},
+    "local reference PLL lock": {"async"},
     "bunch clock pin": {"async"},
     "bunch PLL reference": {"async"},
     "every edge clock": {"async", "bunch_gear", "hit_gear"},

@@ -556,7 +556,9 @@ module links_tb;
       .char_position (loop_position[lane]),
       .aligned       (loop_aligned[lane]),
       .delay_tap     (),
-      .loss_event    ()
+      .loss_event    (),
+      .eye           (),
+      .lock_event    ()
     );
   end
 

@@ -324,6 +324,7 @@ module tb_clock_reset;
     .bunch_ddr_rst        (bunch_ddr_rst),
     .hit_ddr_rst          (hit_ddr_rst),
     .bunch_lock_late      (),
+    .reference_locked     (),
     .engine_reset_request (1'b0),
     .bunch_reset_request  (bunch_reset_request),
     .link_reset_request   (link_reset_request),

@@ -80,7 +80,9 @@ module tb_lvds_rx_lane;
     .char_position (char_position),
     .aligned       (aligned),
     .delay_tap     (delay_tap),
-    .loss_event    (loss_event)
+    .loss_event    (loss_event),
+    .eye           (),
+    .lock_event    ()
   );
 
   // ==========================================================================
