@@ -73,7 +73,7 @@ are kept.
 
 After each configuration, once the PHY has left reset and its link is up,
 the registers must read as follows: ``BOARD_ID`` 0x534D5431, ``VERSION``
-0x00010000, ``STATUS`` bits 0, 2, 3 and 5 set and bits 1 and 6 to 11 clear,
+0x00010001, ``STATUS`` bits 0, 2, 3, 5 and 12 set and bits 1 and 6 to 11 clear,
 bit 4 set after the first BCR, and ``BUNCH_CLOCK_LOSSES`` 0. The first lock
 is not a loss, and no status record is sent for it.
 

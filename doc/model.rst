@@ -477,20 +477,34 @@ readout_interleave  7000      18    48-hit roads 220 to 320 crossings apart, an 
                                     every 200 crossings while the frames are sent
 bunch_stop          9000      17    bunch clock stopped from slot 2000 for 4000 slots, seeds
                                     before, in and after the stop, three on an invalid count
-                                    before the BCR of slot 7438, an event-counter reset at
-                                    7448, accepts before the stop and after that reset
+                                    before the BCR of slot 7438, accepts before the stop
+                                    and after that BCR, numbered from 0 after the stop
 bunch_late_lock     6600      9     bunch clock stopped from slot 1500 for 1000 slots and a
                                     PLL pull-in of 6 µs after its return, two seeds on an
-                                    invalid count before the BCR of slot 3874, an
-                                    event-counter reset at 3884, reads of ``VERSION``,
-                                    ``BUNCH_CLOCK_LOSSES`` and ``BUNCH_LOCK_LATE``
+                                    invalid count before the BCR of slot 3874, reads of
+                                    ``VERSION``, ``BUNCH_CLOCK_LOSSES`` and
+                                    ``BUNCH_LOCK_LATE``
 full_rate           4000      11    a word in every 2.5-crossing slot of every link from slot
                                     360 to 3700, 48-hit roads, seeds alternately 200 and
                                     333 apart, accepts at 100 kHz
+lane_eye            3300      3     reset of link 1 at 900, every ``LANE_EYE_k`` and
+                                    ``LANE_LOCKS_k`` read back at 2100 (stored tap 24,
+                                    edges stale, two locks on the lanes of link 1)
+reference_drop      2800      3     lock of the local reference PLL low from slot 1000 for
+                                    400 slots, ``STATUS`` read before, during and after,
+                                    ``STATUS_STICKY`` and ``REFERENCE_LOCK_LOSSES`` after
 =================== ========= ===== ===========================================================
 
 ``seed_phase_bits`` holds for a whole case, so the phases 0 to 9 are spread
 over the case set rather than over the seeds of one case.
+
+Every lane of the testbench starts from the stored tap 24 (``INITIAL_TAP``),
+which lies away from the taps where the DDR input model samples the bit
+edges, so its first trial passes. The model therefore gives each
+``LANE_EYE_k`` as tap 24 with zero edges, the stale flag and the aligned flag
+(0x03000018), and counts one lock per lane at the start and one more at every
+reset of its link. ``STATUS`` reads 0x003D while the board runs with its
+links aligned, plus bit 12 while the local reference PLL is locked.
 
 Each line of ``segments.exp`` describes one station of one seed that has a
 candidate, in decimal: the candidate slot, the station, valid, angle (µrad),
@@ -523,10 +537,12 @@ from the first status record on, and the sequence numbers run over all
 records. A stop whose loss may last 1 ms is refused, because a further
 status record would then be due. An accept from the stop to the
 first BCR after it is refused, because the orbit crossing of the restarted
-count is not fixed. ``bunch_stop`` sends an event-counter reset after that
-BCR, so its event numbers do not depend on whether a bunch gearing reset
-clears the event counter, which "Sector Trigger Specification", section
-10.1, leaves open. ``bunch_late_lock`` does the same.
+count is not fixed. A bunch gearing reset clears the event number, and so
+does a stop, which holds that domain in reset ("Sector Trigger
+Specification", section 10.1). The model numbers the accepts from the last
+event-counter reset, bunch gearing reset or stop, so the first accept after
+the stops of ``bunch_stop`` and ``bunch_late_lock`` carries event number 0
+without an event-counter reset.
 
 A stop may set the pull-in of the bunch PLL model with the ``bunch_relock_ps``
 key. The generator takes at least 4 µs, well past the testbench's late-lock

@@ -91,6 +91,9 @@ Key                             Meaning
                                 from slot ``K`` for ``N`` slots
 ``event K stop bunch N``        the bunch clock is held low from slot ``K`` for
                                 ``N`` slots while every link keeps running
+``event K drop reference N``    the lock output of the local reference PLL model is
+                                low from slot ``K`` for ``N`` slots while its loop
+                                runs on
 ``bunch_relock_ps V``           pull-in time of the bunch PLL model in ps after a
                                 short reference gap (default 1,000,000)
 =============================== =====================================================
