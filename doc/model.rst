@@ -490,6 +490,9 @@ full_rate           4000      11    a word in every 2.5-crossing slot of every l
 lane_eye            3300      3     reset of link 1 at 900, every ``LANE_EYE_k`` and
                                     ``LANE_LOCKS_k`` read back at 2100 (stored tap 24,
                                     edges stale, two locks on the lanes of link 1)
+seed_lane_search    3300      3     seed pair 640 ps ahead of the timing pair, seed lane in
+                                    a full search (tap 76, edges 33 and 119), every
+                                    ``LANE_EYE_k`` and ``LANE_LOCKS_k`` read back at 2100
 reference_drop      2800      3     lock of the local reference PLL low from slot 1000 for
                                     400 slots, ``STATUS`` read before, during and after,
                                     ``STATUS_STICKY`` and ``REFERENCE_LOCK_LOSSES`` after
@@ -505,6 +508,18 @@ edges, so its first trial passes. The model therefore gives each
 (0x03000018), and counts one lock per lane at the start and one more at every
 reset of its link. ``STATUS`` reads 0x003D while the board runs with its
 links aligned, plus bit 12 while the local reference PLL is locked.
+
+The seed lane samples on the bunch edge clock, whose edges fall on the bit
+boundaries of the timing characters, so a seed skew moves its sampling
+window in taps. The model runs the search of "Sector Trigger
+Specification", section 11, on that lane. A tap fails where the delayed line
+changes less than 150 ps before an edge. A trial that keeps the framing of a
+passing trial before it also fails when the delay between the two carried
+the line across an edge, because every bit then moves by one sample. A trial
+after LOADN or after a failed trial takes a fresh comma. In
+``seed_lane_search`` the stored tap falls in the window, the coarse trial at
+tap 32 fails on the moved framing, and the edge trials give the eye 33 to
+119 with its centre at 76.
 
 Each line of ``segments.exp`` describes one station of one seed that has a
 candidate, in decimal: the candidate slot, the station, valid, angle (µrad),

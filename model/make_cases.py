@@ -1545,6 +1545,72 @@ def lane_eye():
     return case
 
 
+def search_eye(skew_ps, phase_bits, step=16, taps=128, window_ps=150, tap_ps=25):
+    """Centre and edges that a full search of the seed lane finds, or None for a pass on the stored tap.
+
+    The bunch edge clock samples at every bit boundary of the timing
+    characters, and the DDR input model gives a random bit where the delayed
+    line changed less than window_ps before an edge, so a trial there fails.
+    A trial that keeps the framing of a passing trial before it also fails
+    when the delay between them carried the line across an edge, because
+    every bit then moves by one sample.
+    """
+    delay = [phase_bits * BIT_PS + skew_ps + tap * tap_ps for tap in range(taps)]
+    if any(late % BIT_PS in (0, BIT_PS - window_ps) for late in delay):
+        raise CaseError("a skew of %d ps puts a tap on the edge of the sampling window" % skew_ps)
+
+    state = {"held": None}
+
+    def trial(tap, loadn=False):
+        held = None if loadn else state["held"]
+        passed = delay[tap] % BIT_PS < BIT_PS - window_ps
+        passed = passed and (held is None or delay[held] // BIT_PS == delay[tap] // BIT_PS)
+        state["held"] = tap if passed else None
+        return passed
+
+    if trial(STORED_TAP, loadn=True):
+        return None
+    best, run = [], []
+    for tap in range(0, taps, step):
+        run = run + [tap] if trial(tap, loadn=tap == 0) else []
+        if len(run) > len(best):
+            best = list(run)
+    first, last = best[0], best[-1]
+    low, position = first, list(range(0, taps, step))[-1]
+    if first > 0:
+        for tap in range(first - step + 1, first):
+            position = tap
+            if trial(tap, loadn=tap == first - step + 1):
+                low = tap
+                break
+    limit = min(last + step - 1, taps - 1)
+    high = limit
+    for tap in range(last + 1, limit + 1):
+        if not trial(tap, loadn=tap == last + 1 and position > last + 1):
+            high = tap - 1
+            break
+    return (low + high) // 2, low, high
+
+
+def seed_lane_search():
+    # The seed pair leads the timing pair by 640 ps, which puts the stored
+    # tap in the sampling window of the DDR input model, so the seed lane
+    # makes a full search and reports fresh edges. The other lanes lock on
+    # the stored tap. The seeds wait until the search is surely done.
+    case = Case("seed_lane_search", 3300, seed_phase_bits=2, seed_skew_ps=-640)
+    case.bcr(310)
+    case.accepts_at_rate(100e3, 330, 3260)
+    case.background(2e6, 320, 3240)
+    for slot in (1300, 1520, 1740):
+        case.seed(slot)
+    centre, low, high = search_eye(case.seed_skew_ps, case.seed_phase_bits)
+    reports = [lane_eye_word(STORED_TAP)] * LANES
+    reports[6] = lane_eye_word(centre, low, high, stale=False)
+    case.host_read(2100, 0x0140, LANES, reports)
+    case.host_read(2100, 0x0148, LANES, [1] * LANES)
+    return case
+
+
 def reference_drop():
     # The lock output of the local reference PLL falls for 10 us. STATUS is
     # read before, during and after the drop, and the sticky bit and the loss
@@ -1773,6 +1839,7 @@ CASES = {
     "bit_errors": bit_errors, "counters": counters, "table_write": table_write, "register_change": register_change,
     "readout_interleave": readout_interleave, "bunch_stop": bunch_stop, "bunch_late_lock": bunch_late_lock,
     "full_rate": full_rate, "lane_eye": lane_eye, "reference_drop": reference_drop,
+    "seed_lane_search": seed_lane_search,
 }
 
 

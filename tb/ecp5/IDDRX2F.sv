@@ -26,7 +26,9 @@ module IDDRX2F (
 
   initial last_change = -1.0e9;
 
-  always @(D) last_change = $realtime;
+  // Both edges are named, because Verilator 5.046 never ran this block as
+  // always @(D), which left every sample clean.
+  always @(posedge D or negedge D) last_change = $realtime;
 
   function automatic reg sample(input reg value);
     if ($realtime - last_change < SAMPLE_WINDOW_PS)
