@@ -440,7 +440,7 @@ def test_all_cases_present():
     for name in ("basic", "worst_road", "orbit_wrap", "link_loss", "reset_engine", "reset_bunch", "reset_system",
                  "reset_link0", "reset_link1", "reset_link2", "stale_votes", "bcr_after_reset", "seed_phase", "road_overflow",
                  "clock_phase", "bit_errors", "counters", "table_write", "register_change", "readout_interleave",
-                 "bunch_stop", "bunch_late_lock", "full_rate", "lane_eye", "reference_drop"):
+                 "bunch_stop", "bunch_late_lock", "full_rate", "lane_eye", "reference_drop", "seed_lane_search"):
         assert name in OWN_CASES
 
 
