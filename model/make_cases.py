@@ -65,8 +65,7 @@ STATUS_PERIOD = 40000
 # testbench's late-lock limit, 320 system cycles (2.56 us) after the switch.
 RELOCK_PS = 1000000
 LATE_RELOCK_PS = 4000000
-VERSION = 0x00010000
-STATUS_RUNNING = 0x0000003D
+VERSION = 0x00010001
 
 # ---- readout through the RGMII port -------------------------------------------
 READOUT_HOST = 0x0A000064
@@ -116,7 +115,25 @@ for _fifo in range(7):
 COUNTERS.update({0x0128 + index: name for index, name in enumerate((
     "RX_FRAMES", "RX_FCS_ERRORS", "RX_LENGTH_ERRORS", "RX_FOREIGN", "RX_UNSUPPORTED", "REQUESTS_DROPPED",
     "TX_FRAMES", "RECORDS_SENT"))})
+COUNTERS[0x0130] = "REFERENCE_LOCK_LOSSES"
+for _lane in range(8):
+    COUNTERS[0x0148 + _lane] = "LANE_LOCKS_%d" % _lane
 COUNTER_ADDRESS = {name: address for address, name in COUNTERS.items()}
+
+# ---- lane reports and status ------------------------------------------------------
+# Lane k is hit link n lane m at k = 2n + m, the seed lane at 6 and the timing
+# lane at 7. Every lane of the testbench has INITIAL_TAP stored, away from the
+# taps where the DDR input model samples the bit edges, so its first trial
+# passes and every lock keeps the stale edges of no full search.
+STORED_TAP = 24
+LANES = 8
+STATUS_RUNNING = 0x003D
+REFERENCE_LOCKED = 1 << 12
+
+
+def lane_eye_word(tap, low=0, high=0, stale=True, aligned=True):
+    """LANE_EYE_k as the board reports it."""
+    return tap | low << 8 | high << 16 | int(stale) << 24 | int(aligned) << 25
 RECEIVE_COUNTERS = {"fcs": "RX_FCS_ERRORS", "runt": "RX_LENGTH_ERRORS", "oversize": "RX_LENGTH_ERRORS",
                     "destination": "RX_FOREIGN", "arp ignored": "RX_UNSUPPORTED", "ethertype": "RX_UNSUPPORTED",
                     "ipv4": "RX_UNSUPPORTED", "udp port": "RX_UNSUPPORTED", "ignored": "RX_UNSUPPORTED"}
@@ -698,8 +715,10 @@ class Case:
             if any(stop - 2 * EDGE_MARGIN < slot < valid for stop, _, valid, _ in self.stops):
                 raise CaseError("the accept at %d finds the orbit count restarted after a stop" % slot)
 
-            # An event-counter reset in the accept's own character applies first.
-            cleared = max([ecr for ecr in self.ecrs if ecr <= slot], default=None)
+            # An event-counter reset in the accept's own character applies
+            # first. A bunch gearing reset, and so a bunch clock stop, clears
+            # the event number as well.
+            cleared = max([ecr for ecr in self.ecrs + self.bunch_resets() if ecr <= slot], default=None)
             number = sum(1 for accept in accepts if cleared is None or accept.time >= cleared)
             accepts.append(Accept(slot, self.orbit(slot), number, int(self.counter_invalid(slot)),
                                   state.accept_latency))
@@ -752,6 +771,11 @@ class Case:
             frame = readout_frame(record, BOARD_MAC, BOARD_IP, host_mac(READOUT_HOST), READOUT_HOST, READOUT_PORT)
             frames.append(frame.hex())
         return frames
+
+    def bunch_resets(self):
+        """Slots at which the bunch gearing domain is reset or its clock stops."""
+        return sorted([slot for slot, name in self.events if name == "reset bunch"]
+                      + [stop for stop, _, _, _ in self.stops])
 
     def status_records(self, records):
         """Records with two status records for every stop, the records with flags 7 and 0, and the losses."""
@@ -1591,13 +1615,12 @@ def readout_interleave():
 def bunch_stop():
     # The bunch clock stops for 100 us from slot 2000. The BCR of the next
     # orbit, at 3874, falls in the stop, so the seeds after the engines are
-    # back are stamped on an invalid count until the BCR at 7438. An
-    # event-counter reset follows that BCR, ahead of the accepts.
+    # back are stamped on an invalid count until the BCR at 7438. The
+    # bunch gearing reset of the stop restarts the event numbers at 0.
     case = Case("bunch_stop", 9000, seed_phase_bits=8)
     case.send_readout(rxc_ppm=-25)
     for orbit in range(3):
         case.bcr(310 + orbit * REGS.orbit)
-    case.ecr(7448)
     case.stop_bunch(2000, 4000)
     case.background(2e6, 320, 8940)
 
@@ -1621,15 +1644,13 @@ def bunch_late_lock():
     # The bunch clock stops for 25 us from slot 1500, and after its return
     # the PLL model takes 6 us to pull in, past the late-lock limit of the
     # testbench. The resume status record carries flags 7 and 0, and the
-    # seeds before the BCR at 3874 are stamped on an invalid count. An
-    # event-counter reset follows that BCR, ahead of the accepts, so the
-    # event numbers do not depend on the bunch gearing reset. The host reads
+    # seeds before the BCR at 3874 are stamped on an invalid count. The
+    # accepts after the stop are numbered from 0 again. The host reads
     # VERSION and the loss and late-lock counters at the end.
     case = Case("bunch_late_lock", 6600, seed_phase_bits=3)
     case.send_readout(rxc_ppm=48)
     for orbit in range(2):
         case.bcr(310 + orbit * REGS.orbit)
-    case.ecr(3884)
     case.stop_bunch(1500, 1000, relock_ps=6000000)
     case.background(2e6, 320, 5000)
 
@@ -1641,6 +1662,102 @@ def bunch_late_lock():
     case.host_read(5300, 0x0006, 1, [VERSION])
     case.host_read(5380, COUNTER_ADDRESS["BUNCH_CLOCK_LOSSES"], 1, [1])
     case.host_read(5460, COUNTER_ADDRESS["BUNCH_LOCK_LATE"], 1, [1])
+    return case
+
+
+def lane_eye():
+    # Every lane locks once on its stored tap, and the lanes of link 1 again
+    # after its reset. The host reads each lane's report and lock count.
+    case = Case("lane_eye", 3300, seed_phase_bits=2)
+    standard(case, 0)
+    case.reset(900, "link1")
+    for slot in (360, 570, 1940):
+        case.seed(slot)
+    locks = [1] * LANES
+    locks[2] = locks[3] = 2
+    case.host_read(2100, 0x0140, LANES, [lane_eye_word(STORED_TAP)] * LANES)
+    case.host_read(2100, 0x0148, LANES, locks)
+    return case
+
+
+def search_eye(skew_ps, phase_bits, step=16, taps=128, window_ps=150, tap_ps=25):
+    """Centre and edges that a full search of the seed lane finds, or None for a pass on the stored tap.
+
+    The bunch edge clock samples at every bit boundary of the timing
+    characters, and the DDR input model gives a random bit where the delayed
+    line changed less than window_ps before an edge, so a trial there fails.
+    A trial that keeps the framing of a passing trial before it also fails
+    when the delay between them carried the line across an edge, because
+    every bit then moves by one sample.
+    """
+    delay = [phase_bits * BIT_PS + skew_ps + tap * tap_ps for tap in range(taps)]
+    if any(late % BIT_PS in (0, BIT_PS - window_ps) for late in delay):
+        raise CaseError("a skew of %d ps puts a tap on the edge of the sampling window" % skew_ps)
+
+    state = {"held": None}
+
+    def trial(tap, loadn=False):
+        held = None if loadn else state["held"]
+        passed = delay[tap] % BIT_PS < BIT_PS - window_ps
+        passed = passed and (held is None or delay[held] // BIT_PS == delay[tap] // BIT_PS)
+        state["held"] = tap if passed else None
+        return passed
+
+    if trial(STORED_TAP, loadn=True):
+        return None
+    best, run = [], []
+    for tap in range(0, taps, step):
+        run = run + [tap] if trial(tap, loadn=tap == 0) else []
+        if len(run) > len(best):
+            best = list(run)
+    first, last = best[0], best[-1]
+    low, position = first, list(range(0, taps, step))[-1]
+    if first > 0:
+        for tap in range(first - step + 1, first):
+            position = tap
+            if trial(tap, loadn=tap == first - step + 1):
+                low = tap
+                break
+    limit = min(last + step - 1, taps - 1)
+    high = limit
+    for tap in range(last + 1, limit + 1):
+        if not trial(tap, loadn=tap == last + 1 and position > last + 1):
+            high = tap - 1
+            break
+    return (low + high) // 2, low, high
+
+
+def seed_lane_search():
+    # The seed pair leads the timing pair by 640 ps, which puts the stored
+    # tap in the sampling window of the DDR input model, so the seed lane
+    # makes a full search and reports fresh edges. The other lanes lock on
+    # the stored tap. The seeds wait until the search is surely done.
+    case = Case("seed_lane_search", 3300, seed_phase_bits=2, seed_skew_ps=-640)
+    case.bcr(310)
+    case.accepts_at_rate(100e3, 330, 3260)
+    case.background(2e6, 320, 3240)
+    for slot in (1300, 1520, 1740):
+        case.seed(slot)
+    centre, low, high = search_eye(case.seed_skew_ps, case.seed_phase_bits)
+    reports = [lane_eye_word(STORED_TAP)] * LANES
+    reports[6] = lane_eye_word(centre, low, high, stale=False)
+    case.host_read(2100, 0x0140, LANES, reports)
+    case.host_read(2100, 0x0148, LANES, [1] * LANES)
+    return case
+
+
+def reference_drop():
+    # The lock output of the local reference PLL falls for 10 us. STATUS is
+    # read before, during and after the drop, and the sticky bit and the loss
+    # count after it. Only the loss sets a sticky bit after the clear.
+    case = Case("reference_drop", 2800, seed_phase_bits=1)
+    standard(case, 3, first=400, spacing=300)
+    case.events.append((1000, "drop reference 400"))
+    case.host_write(500, ADDRESS["STATUS_STICKY"], 0x1FFF, check=False)
+    case.host_read(800, ADDRESS["STATUS"], 1, [STATUS_RUNNING | REFERENCE_LOCKED])
+    case.host_read(1200, ADDRESS["STATUS"], 1, [STATUS_RUNNING])
+    case.host_read(1600, ADDRESS["STATUS"], 2, [STATUS_RUNNING | REFERENCE_LOCKED, REFERENCE_LOCKED])
+    case.host_read(1600, COUNTER_ADDRESS["REFERENCE_LOCK_LOSSES"], 1, [1])
     return case
 
 
@@ -1905,7 +2022,8 @@ CASES = {
     "bit_errors": bit_errors, "link_checks": link_checks, "comma_errors": comma_errors, "counters": counters,
     "table_write": table_write, "register_change": register_change,
     "readout_interleave": readout_interleave, "bunch_stop": bunch_stop, "bunch_late_lock": bunch_late_lock,
-    "full_rate": full_rate,
+    "full_rate": full_rate, "lane_eye": lane_eye, "reference_drop": reference_drop,
+    "seed_lane_search": seed_lane_search,
 }
 
 

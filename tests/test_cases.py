@@ -71,6 +71,8 @@ def read_config(directory):
             config["events"].append((int(fields[1]), "mute", fields[3], int(fields[4])))
         elif fields[0] == "event" and fields[2:4] == ["stop", "bunch"] and len(fields) == 5:
             config["events"].append((int(fields[1]), "stop", "bunch", int(fields[4])))
+        elif fields[0] == "event" and fields[2:4] == ["drop", "reference"] and len(fields) == 5:
+            config["events"].append((int(fields[1]), "drop", "reference", int(fields[4])))
         elif fields[0] == "register" and len(fields) == 3:
             if int(fields[1], 0) == 0x0011:
                 config["seed_latency"] = int(fields[2], 0)
@@ -461,7 +463,7 @@ def test_all_cases_present():
     for name in ("basic", "worst_road", "orbit_wrap", "link_loss", "reset_engine", "reset_bunch", "reset_system",
                  "reset_link0", "reset_link1", "reset_link2", "stale_votes", "bcr_after_reset", "seed_phase", "road_overflow",
                  "clock_phase", "bit_errors", "counters", "table_write", "register_change", "readout_interleave",
-                 "bunch_stop", "bunch_late_lock", "full_rate"):
+                 "bunch_stop", "bunch_late_lock", "full_rate", "lane_eye", "reference_drop", "seed_lane_search"):
         assert name in OWN_CASES
 
 
