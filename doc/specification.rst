@@ -428,6 +428,16 @@ crossings) against its 40 because the column maxima reach it in four beats.
 Without the spacing rule, hits at the link's burst rate of one word per 2
 crossings would allow a first hit at 160 − 94 = 66 and a total of 324.
 
+A change to the peak search or refit may take at most 8 crossings (16 engine
+cycles) of that margin, so that at least 9.5 crossings stay in hand. The
+figure counts the unit's own added cycles and any longer hold of the banks
+after the four beats, because a longer hold delays the next seed's voting by
+the same amount. A second residual pass and fit over a full road would take
+84 more engine cycles (42 crossings) and bring the total to 344.5, so the
+refit makes one pass. Where equal counts are grouped into a plateau, the
+plateau holds adjacent columns or bins only, because two tied peaks 20 bins
+apart would otherwise put its centre outside the fit window of both.
+
 A road's voting ends at most 234.5 crossings after its stamp, which is 34.5
 crossings into the next seed at the minimum spacing. The four beats of the
 peak search hold the banks for 2 more crossings, so that seed's voting waits
