@@ -61,6 +61,14 @@ def test_central_sigma():
 
 def test_small_study():
     rows = resolution.summarize(resolution.simulate(300, 4, 16e6))
-    label, count, valid, kept, sigma_angle, sigma_offset, inside, overflow = rows[-1]
+    label, count, valid, kept, sigma_angle, sigma_offset, inside, overflow, tail_angle, tail_offset, _ = rows[-1]
     assert label == "all" and count == 900
     assert sigma_angle < 0.5 and sigma_offset < 0.1 and inside > 0.95
+    assert 0 < tail_angle < 0.05 and tail_offset < 0.05
+
+
+def test_exact_study():
+    rows = resolution.summarize(resolution.simulate(40, 1, 0, exact=True))
+    label, count, valid, _, sigma_angle, sigma_offset, inside, _, _, _, misses = rows[-1]
+    assert label == "all" and count == 120 and valid == 1.0 and inside == 1.0
+    assert sigma_angle < 0.2 and sigma_offset < 0.05 and misses < 12
