@@ -241,10 +241,20 @@ that holds it, whatever the order of the votes.
 8. Peak search and refit
 ========================
 
-The peak column ``kp`` is the column with the largest maximum count, ties to
-the lower column, and ``jp`` is that column's bin. The segment is invalid if
-the count is below ``PEAK_MIN`` (register, default 3). The peak line has the
-offset ``rp = (jp − 64)·32 + 16``. For every hit of the road:
+The peak column ``kp`` is the column with the largest maximum count. Among
+columns of equal count, the one with the largest neighbour sum
+``n(k − 1) + n(k + 1)`` is taken, where ``n(k)`` is the maximum count of
+column ``k`` and ``n(−1) = n(128) = 0``. A remaining tie goes to the lower
+column. ``jp`` is the bin of the peak column. The segment is invalid if the
+count is below ``PEAK_MIN`` (register, default 3).
+
+The neighbour sum moves the peak off a single column that ties with a wider
+ridge of equal counts, because the refit would choose the side of a small
+drift circle from a line that can lie 2 mrad off the track. Tied columns are
+never averaged, so of two separate tied peaks one is kept whole.
+
+The peak line has the offset ``rp = (jp − 64)·32 + 16``. For every hit of the
+road:
 
 * ``c = (A·Ckp + B·Skp + 2^16) >>> 17``,
 * ``u = (B·Ckp − A·Skp + 2^16) >>> 17``,

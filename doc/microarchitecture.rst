@@ -150,12 +150,18 @@ Lanes     Banks          Column
 16 to 31  mirrored       4b + 3 − t
 ========= ============== ==============
 
-The peak unit reduces each beat in a registered tree of 31 pairwise compares.
-The tree keeps the lower lane on equal counts, which is the lower column
-within a beat, and the four beat winners are merged with the lower column
-first on equal counts. The result is held until the refit takes it, and no
-other copy of the maxima is kept. The peak unit takes 84 cycles (42
-crossings) from the drain to ``segment_valid`` for a 48-hit road.
+The peak unit keeps the four beats of every lane in a ring of four entries,
+which it turns for three cycles after the last beat. Position 1 of the ring
+then holds beats 1, 2, 3 and 0 in turn, and positions 0 and 2 hold the
+columns beside it within the lane. The edge columns of a lane take their
+outer neighbour from the next lane, and lanes 15 and 16 meet at columns 63
+and 64. Each slot is reduced in a registered tree of 31 pairwise compares,
+which keeps the larger count, then the larger neighbour sum, then the lower
+lane, which is the lower column within a slot. The four slot winners are
+merged with the lower column first on equal keys, and the result is held
+until the refit takes it. The peak unit takes 87 cycles (43.5 crossings) from
+the drain to ``segment_valid`` for a 48-hit road, 3 more than the search
+without neighbours, and the banks are not held longer.
 
 The refit uses six multipliers. Four form ``A·S`` and ``B·S`` in the residual
 pass and the squares, cross products and final products after it, and two

@@ -109,8 +109,11 @@ registers. The raster and peak roads cycle through seven shapes: a track with
 a little noise, a full 48-hit road, a road duplicated at an offset of whole
 bins (ties between bins and columns), repeated hits, hits with votes out of
 range (including ``rd`` up to 4095), roads of zero to two hits and two crossing
-tracks. A road of at most 48 hits cannot saturate a count, so saturation at
-127 is covered only by the pytest cases.
+tracks. The peak file ends with 255 roads without hits whose maxima tie two
+columns 64 apart, with one neighbour of one of them deciding, once for every
+column and side, and one road in which columns 0 and 127 tie. A road of at
+most 48 hits cannot saturate a count, so saturation at 127 is covered only by
+the pytest cases.
 
 4. Track generator
 ==================

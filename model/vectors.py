@@ -102,13 +102,42 @@ def write_raster(rng, roads):
     return lines
 
 
+def neighbour_ties(rng):
+    """Maxima without hits in which one neighbour count decides a tie."""
+    patterns = []
+    for column in range(128):
+        for side in (-1, 1):
+            if not 0 <= column + side < 128:
+                continue
+            maxima = [(0, rng.randint(0, 127)) for _ in range(128)]
+            rival = (column + 64) % 128
+            maxima[column] = (6, rng.randint(0, 127))
+            maxima[column + side] = (5, rng.randint(0, 127))
+            maxima[rival] = (6, rng.randint(0, 127))
+            for near in (rival - 1, rival + 1):
+                if 0 <= near < 128:
+                    maxima[near] = (2, rng.randint(0, 127))
+            patterns.append(maxima)
+
+    # columns 0 and 127 must not see each other
+    maxima = [(0, rng.randint(0, 127)) for _ in range(128)]
+    maxima[0] = maxima[127] = maxima[64] = (6, 9)
+    maxima[63] = maxima[65] = (1, 9)
+    patterns.append(maxima)
+    return patterns
+
+
 def write_peak(rng, roads):
-    lines = ["%x" % roads]
+    directed = neighbour_ties(rng)
+    lines = ["%x" % (roads + len(directed))]
     for index in range(roads):
         road = random_road(rng, index)
         maxima = rasterize(road)
         lines += road_lines(road, maxima)
         lines.append("%015x" % segment_word(peak_refit(road, maxima)))
+    for maxima in directed:
+        lines += road_lines([], maxima)
+        lines.append("%015x" % segment_word(peak_refit([], maxima)))
     return lines
 
 

@@ -90,45 +90,114 @@ module peak_refit #(
   // ==========================================================================
   // Peak search
   // ==========================================================================
-  // The maxima arrive in four beats of one column per bank. A registered tree
-  // of pairwise compares keeps the larger count of each beat, the lower lane
-  // on a tie, which is also the lower column within a beat. The beat winners
-  // are then merged with the lower column first on equal counts, and the
-  // result is held until the refit takes it.
+  // The maxima arrive in four beats of one column per bank. Lane b carries
+  // column 4b + t in beat t, or 4b + 3 - t for b of 16 and up. Each lane keeps
+  // its four beats in a ring, so that every column can be ranked with the
+  // counts of the two columns beside it. The ring is read at position 1 for
+  // beats 1, 2, 3 and 0 in turn, from the cycle of the last beat on.
+  //
+  // A registered tree of pairwise compares keeps the larger count of each
+  // slot, then the larger neighbour sum, then the lower lane, which is also
+  // the lower column within a slot. The slot winners are merged with the
+  // lower column first on equal keys, and the result is held until the
+  // refit takes it.
   typedef struct packed {
     logic [6:0] count;
+    logic [7:0] neighbours;
     logic [4:0] lane;
     logic [6:0] bin;
   } lane_entry_t;
 
   typedef struct packed {
     logic [6:0] count;
+    logic [7:0] neighbours;
     logic [6:0] column;
     logic [6:0] bin;
   } peak_entry_t;
 
   function automatic lane_entry_t better(input lane_entry_t low, input lane_entry_t high);
-    return (high.count > low.count) ? high : low;
+    return ({high.count, high.neighbours} > {low.count, low.neighbours}) ? high : low;
   endfunction
 
-  refit_state_t state;
-  logic         search_go;
-  lane_entry_t  lane_entry [32];
-  lane_entry_t  node       [1:31];
-  lane_entry_t  root;
-  logic [1:0]   beat;
-  logic [4:0]   tree_valid;
-  logic [1:0]   tree_beat  [5];
-  peak_entry_t  beat_best, found;
-  logic         found_valid;
-  logic [6:0]   peak_count;
-  logic [6:0]   peak_column;
-  logic [6:0]   peak_bin;
+  refit_state_t         state;
+  logic                 search_go;
+  logic [6:0]           ring_count [32][4];
+  logic [6:0]           ring_bin   [32][4];
+  logic [1:0]           beat;
+  logic                 slot_first;
+  logic [2:0]           slot_later;
+  logic                 slot_valid;
+  logic [1:0]           slot_beat;
+  logic [6:0]           newer_count   [32];
+  logic [6:0]           older_count  [32];
+  lane_entry_t          lane_entry [32];
+  lane_entry_t          node       [1:31];
+  lane_entry_t          root;
+  logic [4:0]           tree_valid;
+  logic [1:0]           tree_beat  [5];
+  peak_entry_t          beat_best, found;
+  logic                 found_valid;
+  logic [6:0]           peak_count;
+  logic [6:0]           peak_column;
+  logic [6:0]           peak_bin;
 
   assign search_go = state == REFIT_IDLE && found_valid;
 
-  for (genvar l = 0; l < 32; l++) begin : g_lane
-    assign lane_entry[l] = {maxima[l].count, 5'(l), maxima[l].bin};
+  // beat number, counted from the first beat of a delivery
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      beat       <= '0;
+      slot_later <= '0;
+    end else begin
+      beat       <= maxima_valid ? beat + 2'd1 : 2'd0;
+      slot_later <= {slot_later[1:0], slot_first};
+    end
+  end
+
+  // ring of every lane, loaded by the beats and turned for three slots after
+  // Count and bin are kept in separate arrays, because Icarus fails to
+  // elaborate a member select of a two-dimensional array of structs.
+  always_ff @(posedge clk)
+    for (int l = 0; l < 32; l++) begin
+      ring_count[l][0] <= maxima_valid ? maxima[l].count : ring_count[l][3];
+      ring_bin[l][0]   <= maxima_valid ? maxima[l].bin : ring_bin[l][3];
+      for (int p = 1; p < 4; p++) begin
+        ring_count[l][p] <= ring_count[l][p-1];
+        ring_bin[l][p]   <= ring_bin[l][p-1];
+      end
+    end
+
+  assign slot_first = maxima_valid && beat == 2'd3;
+  assign slot_valid = slot_first || slot_later != '0;
+  assign slot_beat  = slot_first ? 2'd1 : slot_later[0] ? 2'd2 : slot_later[1] ? 2'd3 : 2'd0;
+
+  // Neighbours within the lane sit at positions 0 and 2. Beat 3 and beat 0
+  // hold the edge columns of a lane, whose outer neighbour is in the next
+  // lane. Lanes 15 and 16 meet at columns 63 and 64, both in beat 3.
+  for (genvar l = 0; l < 32; l++) begin : g_side
+    always_comb begin
+      newer_count[l] = ring_count[l][0];
+      older_count[l] = ring_count[l][2];
+      if (slot_beat == 2'd3) begin
+        if (l == 15)
+          newer_count[l] = ring_count[16][1];
+        else if (l == 16)
+          newer_count[l] = ring_count[15][1];
+        else if (l < 15)
+          newer_count[l] = ring_count[(l + 1) % 32][0];
+        else
+          newer_count[l] = ring_count[(l + 31) % 32][0];
+      end else if (slot_beat == 2'd0) begin
+        if (l == 0 || l == 31)
+          older_count[l] = '0;
+        else if (l < 16)
+          older_count[l] = ring_count[(l + 31) % 32][2];
+        else
+          older_count[l] = ring_count[(l + 1) % 32][2];
+      end
+    end
+
+    assign lane_entry[l] = {ring_count[l][1], 8'(newer_count[l]) + 8'(older_count[l]), 5'(l), ring_bin[l][1]};
   end
 
   for (genvar i = 1; i < 32; i++) begin : g_node
@@ -139,34 +208,32 @@ module peak_refit #(
     end
   end
 
-  // beat number, counted from the first beat of a delivery
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      beat       <= '0;
+    if (rst)
       tree_valid <= '0;
-    end else begin
-      beat       <= maxima_valid ? beat + 2'd1 : 2'd0;
-      tree_valid <= {tree_valid[3:0], maxima_valid};
-    end
+    else
+      tree_valid <= {tree_valid[3:0], slot_valid};
   end
 
   always_ff @(posedge clk) begin
-    tree_beat[0] <= beat;
+    tree_beat[0] <= slot_beat;
     for (int d = 1; d < 5; d++) tree_beat[d] <= tree_beat[d-1];
   end
 
-  // Lane b carries column 4b + t in beat t, or 4b + 3 - t for b of 16 and up.
   assign root      = node[1];
-  assign beat_best = {root.count, root.lane, root.lane[4] ? ~tree_beat[4] : tree_beat[4], root.bin};
+  assign beat_best = {root.count, root.neighbours, root.lane,
+                      root.lane[4] ? ~tree_beat[4] : tree_beat[4], root.bin};
 
+  // slots come in beat order 1, 2, 3, 0
   always_ff @(posedge clk)
-    if (tree_valid[4] && (tree_beat[4] == 2'd0 || {beat_best.count, ~beat_best.column} > {found.count, ~found.column}))
+    if (tree_valid[4] && (tree_beat[4] == 2'd1 ||
+        {beat_best.count, beat_best.neighbours, ~beat_best.column} > {found.count, found.neighbours, ~found.column}))
       found <= beat_best;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       found_valid <= 1'b0;
-    else if (tree_valid[4] && tree_beat[4] == 2'd3)
+    else if (tree_valid[4] && tree_beat[4] == 2'd0)
       found_valid <= 1'b1;
     else if (search_go)
       found_valid <= 1'b0;

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_datapath.py  Known answers for the datapath model
 # ----------------------------------------------------------------------------
+import math
 import os
 import random
 import sys
@@ -12,7 +13,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 from smt import tables as table_files  # noqa: E402
 from smt.datapath import (  # noqa: E402
     Segment, calibrate, combine, decode_hit, decode_station_field, encode_hit,
-    encode_station_field, muon_crossing, peak_refit, rasterize, rasterize_sequential, rotate,
+    encode_station_field, muon_crossing, neighbour_sum, peak_column, peak_refit, rasterize,
+    rasterize_sequential, rotate,
 )
 
 
@@ -138,6 +140,13 @@ def test_sequential_matches_histogram():
 
 
 # ---- peak and refit -----------------------------------------------------------
+def line_road(column, bin_number, b_values=(-24000, -8000, 8000, 24000)):
+    """Hits of zero radius on the line through the centre of a histogram cell."""
+    angle = (2 * column - 127) * 250e-6
+    offset = (bin_number - 64) * 32 + 16
+    return [(int(round((offset - b * math.sin(angle)) / math.cos(angle))), b, 0) for b in b_values]
+
+
 def test_tie_between_columns():
     maxima = [(0, 0)] * 128
     maxima[20] = (5, 70)
@@ -146,20 +155,60 @@ def test_tie_between_columns():
     assert (segment.column, segment.bin, segment.peak_count) == (10, 90, 5)
 
 
+def test_tie_broken_by_neighbours():
+    maxima = [(0, 0)] * 128
+    maxima[10] = (5, 90)
+    maxima[29], maxima[30], maxima[31] = (4, 60), (5, 70), (3, 75)
+    assert peak_column(maxima) == 30
+    maxima[11] = (2, 88)
+    maxima[9] = (5, 91)
+    assert neighbour_sum(maxima, 10) == 7 and peak_column(maxima) == 10
+
+
+def test_neighbours_at_the_histogram_edges():
+    maxima = [(0, 0)] * 128
+    maxima[0], maxima[1], maxima[126], maxima[127] = (6, 1), (2, 1), (3, 1), (6, 1)
+    assert neighbour_sum(maxima, 0) == 2 and neighbour_sum(maxima, 127) == 3
+    assert peak_column(maxima) == 127
+
+
+def test_two_tied_peaks_in_one_column():
+    # Two parallel lines 20 bins apart tie in column 64. A centre at bin 50
+    # would use no hit, so the peak stays on the lower line.
+    for road in (line_road(64, 40) + line_road(64, 60), line_road(64, 60) + line_road(64, 40)):
+        maxima = rasterize(road)
+        assert maxima[64] == (8, 40)
+        assert peak_refit(road, maxima) == Segment(1, 250, -752, 4, 8, 64, 40, 0)
+        centre = list(maxima)
+        centre[64] = (8, 50)
+        assert peak_refit(road, centre).valid == 0
+
+
+def test_two_tied_peaks_in_separate_columns():
+    # Lines in columns 40 and 60 tie on count and neighbour sum, and the lower
+    # one is taken whole instead of a column between them.
+    for road in (line_road(40, 48) + line_road(60, 68), line_road(60, 68) + line_road(40, 48)):
+        maxima = rasterize(road)
+        assert maxima[40] == (8, 48) and maxima[60] == (8, 68)
+        assert neighbour_sum(maxima, 40) == neighbour_sum(maxima, 60) == 16
+        assert peak_refit(road, maxima) == Segment(1, -11750, -496, 4, 8, 40, 48, 0)
+
+
 def test_refit_three_collinear():
     road = [(0, -16000, 0), (0, 0, 0), (0, 16000, 0)]
     maxima = rasterize(road)
     assert maxima[59][0] == 2 and maxima[60] == (4, 64) and maxima[67] == (4, 64) and maxima[68][0] == 2
-    # e = -44, -16, 12 at u' = 1000, 0, -1000: b = -1750, a = -16
-    assert peak_refit(road, maxima) == Segment(1, 0, 0, 3, 4, 60, 64, 0)
+    # columns 61 to 66 have the full neighbour sum of 8
+    # e = 4, -16, -36 at u' = -1000, 0, 1000: b = -1250, a = -16
+    assert peak_refit(road, maxima) == Segment(1, 0, 0, 3, 4, 61, 64, 0)
 
 
 def test_refit_window_edge():
     # a fourth hit at u' = 0 with e = rd - 16, used up to |e| = 160
     road = [(0, -16000, 0), (0, 0, 0), (0, 16000, 0), (0, 0, 176)]
-    assert peak_refit(road, rasterize(road)) == Segment(1, 0, 44, 4, 4, 60, 64, 0)
+    assert peak_refit(road, rasterize(road)) == Segment(1, 0, 44, 4, 4, 61, 64, 0)
     road[3] = (0, 0, 177)
-    assert peak_refit(road, rasterize(road)) == Segment(1, 0, 0, 3, 4, 60, 64, 0)
+    assert peak_refit(road, rasterize(road)) == Segment(1, 0, 0, 3, 4, 61, 64, 0)
 
 
 def test_refit_too_few_hits():

@@ -12,12 +12,12 @@ from smt.datapath import Segment, calibrate, combine, peak_refit, rasterize, rot
 from smt.tables import signed  # noqa: E402
 
 
-def write(tmp_path, kind, records=40):
+def write(tmp_path, kind, records=40, directed=0):
     subprocess.run([sys.executable, os.path.join(ROOT, "model", "vectors.py"), kind, "--roads", str(records),
                     "--seed", "3", "--out", str(tmp_path)], check=True, stdout=subprocess.DEVNULL)
     with open(os.path.join(tmp_path, kind + ".hex")) as handle:
         lines = handle.read().splitlines()
-    assert int(lines[0], 16) == records
+    assert int(lines[0], 16) == records + directed
     return lines
 
 
@@ -54,10 +54,16 @@ def test_raster_vectors(tmp_path):
 
 
 def test_peak_vectors(tmp_path):
-    roads = read_roads(write(tmp_path, "peak"), True)
+    roads = read_roads(write(tmp_path, "peak", directed=255), True)
+    assert len(roads) == 295
     assert any(segment.valid for _, _, segment in roads) and not all(segment.valid for _, _, segment in roads)
     for road, maxima, segment in roads:
         assert segment == peak_refit(road, maxima)
+
+    # every column wins one directed tie through each neighbour it has
+    winners = [segment.column for _, _, segment in roads[40:-1]]
+    assert winners == sorted([0, 127] + [k for k in range(1, 127) for _ in (0, 1)])
+    assert roads[-1][2].column == 64
 
 
 def test_calib_vectors(tmp_path):

@@ -201,15 +201,29 @@ def rasterize(road, tables=None, full=False):
 
 
 # ---- peak search and refit --------------------------------------------------
+def neighbour_sum(maxima, k):
+    """Counts of the two columns beside k, zero beyond the histogram."""
+    low = maxima[k - 1][0] if k > 0 else 0
+    high = maxima[k + 1][0] if k < COLUMNS - 1 else 0
+    return low + high
+
+
+def peak_column(maxima):
+    """Largest count, then largest neighbour sum, then the lower column."""
+    kp = 0
+    best = (maxima[0][0], neighbour_sum(maxima, 0))
+    for k in range(1, COLUMNS):
+        key = (maxima[k][0], neighbour_sum(maxima, k))
+        if key > best:
+            kp, best = k, key
+    return kp
+
+
 def peak_refit(road, maxima, overflow=0, tables=None, regs=None):
     tables = tables or default_tables()
     regs = regs or Registers()
 
-    # peak column, ties to the lower column
-    kp = 0
-    for k in range(1, COLUMNS):
-        if maxima[k][0] > maxima[kp][0]:
-            kp = k
+    kp = peak_column(maxima)
     count, jp = maxima[kp]
     if count < regs.peak_min:
         return Segment(0, 0, 0, 0, count, kp, jp, overflow)
