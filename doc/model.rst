@@ -164,29 +164,30 @@ road and compares every valid segment with the true one. σθ and σr are the
 standard deviations of ``δ − δ_true`` and ``r − r_true`` after the lowest and
 highest 2.5% of the valid segments are removed, each quantity separately. A
 road is inside the search space when ``|δ_true| ≤ 31.75`` mrad and
-``|r_true| ≤ 12.8`` mm. The script exits with an error when a target is
-missed.
+``|r_true| ≤ 12.8`` mm. The script also reports, over all valid segments, the
+fractions beyond 1 mrad and beyond 1 mm and the number beyond 0.6 mrad or
+0.2 mm. It exits with an error when a target is missed. With ``--exact``
+every hit is found with its true radius, the seed lies on the track and no
+background is added.
 
-The recorded run used 10,000 seeds (30,000 station roads), random seed 1 and
-16 M background hits/s per station, at commit ``559725f`` with the model files
-not yet committed. Its figures are listed below, with the run without
-background for comparison.
+The recorded runs used 10,000 seeds (30,000 station roads) and random seed 1,
+with the neighbour tie rule of "Datapath", section 8. Their figures are listed
+below.
 
-============== ========== ========= =========== ========= ==========
-Background     Valid      Kept      σθ          σr        Inside
-============== ========== ========= =========== ========= ==========
-16 M hits/s    98.08%     27,952    0.231 mrad  0.035 mm  97.84%
-None           98.03%     27,940    0.223 mrad  0.034 mm  97.79%
-Target                              ≤ 1 mrad    ≤ 1 mm    ≥ 95%
-============== ========== ========= =========== ========= ==========
+============== ========== ========= ============ ========= ========== ========== ========
+Background     Valid      Kept      σθ           σr        Inside     > 1 mrad   > 1 mm
+============== ========== ========= ============ ========= ========== ========== ========
+16 M hits/s    98.08%     27,952    0.2203 mrad  0.0335 mm 97.84%     0.74%      0.12%
+None           98.03%     27,940    0.2139 mrad  0.0325 mm 97.79%     0.65%      0.12%
+Target                              ≤ 1 mrad     ≤ 1 mm    ≥ 95%
+============== ========== ========= ============ ========= ========== ========== ========
 
 Roads outside the search space come from seed outliers, and they account for
 nearly every invalid segment. Within the kept 95%, the spread is set by the
-drift radius resolution and the eight hits of a station. The remaining tail
-is mostly hits whose side is chosen wrongly against the peak line, because
-ties between columns move the peak to the low edge of a plateau and a small
-drift circle can then lie on the wrong side. No road in the study exceeded 48
-matched hits.
+drift radius resolution and the eight hits of a station. With exact hits, 15
+of 3,000 segments lie beyond 0.6 mrad or 0.2 mm. In 14 of them the true line
+lies on a cell corner, its votes split, and a line about 2 mrad away gets one
+vote more. No road in the study exceeded 48 matched hits.
 
 6. Link layer
 =============
