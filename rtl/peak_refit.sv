@@ -121,20 +121,20 @@ module peak_refit #(
 
   refit_state_t         state;
   logic                 search_go;
-  logic [6:0]           ring_count [32][4];
-  logic [6:0]           ring_bin   [32][4];
+  logic [6:0]           ring_count  [32][4];
+  logic [6:0]           ring_bin    [32][4];
   logic [1:0]           beat;
   logic                 slot_first;
   logic [2:0]           slot_later;
   logic                 slot_valid;
   logic [1:0]           slot_beat;
-  logic [6:0]           newer_count   [32];
-  logic [6:0]           older_count  [32];
-  lane_entry_t          lane_entry [32];
-  lane_entry_t          node       [1:31];
+  logic [6:0]           newer_count [32];
+  logic [6:0]           older_count [32];
+  lane_entry_t          lane_entry  [32];
+  lane_entry_t          node        [1:31];
   lane_entry_t          root;
   logic [4:0]           tree_valid;
-  logic [1:0]           tree_beat  [5];
+  logic [1:0]           tree_beat   [5];
   peak_entry_t          beat_best, found;
   logic                 found_valid;
   logic [6:0]           peak_count;
