@@ -431,10 +431,9 @@ crossings would allow a first hit at 160 − 94 = 66 and a total of 325.5.
 
 A change to the peak search or refit may take at most 8 crossings (16 engine
 cycles) of the 17.5 crossings of margin that release 1.0 left, so that at
-least 9.5 crossings stay in hand. The
-figure counts the unit's own added cycles and any longer hold of the banks
-after the four beats, because a longer hold delays the next seed's voting by
-the same amount. A second residual pass and fit over a full road would take
+least 9.5 crossings stay in hand. The figure counts the unit's own added
+cycles and any longer hold of the banks after the four beats, because a
+longer hold delays the next seed's voting by the same amount. A second residual pass and fit over a full road would take
 84 more engine cycles (42 crossings) and bring the total to 344.5, so the
 refit makes one pass. Where equal counts are grouped into a plateau, the
 plateau holds adjacent columns or bins only, because two tied peaks 20 bins

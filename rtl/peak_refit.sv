@@ -124,8 +124,6 @@ module peak_refit #(
   logic [6:0]           ring_count  [32][4];
   logic [6:0]           ring_bin    [32][4];
   logic [1:0]           beat;
-  logic                 slot_first;
-  logic [2:0]           slot_later;
   logic                 slot_valid;
   logic [1:0]           slot_beat;
   logic [6:0]           newer_count [32];
@@ -145,12 +143,24 @@ module peak_refit #(
 
   // beat number, counted from the first beat of a delivery
   always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      beat <= '0;
+    else
+      beat <= maxima_valid ? beat + 2'd1 : 2'd0;
+  end
+
+  // The slot is registered a cycle ahead, so that the neighbour selects of
+  // all lanes start at a local flop instead of the rasterizer's beat valid.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      beat       <= '0;
-      slot_later <= '0;
-    end else begin
-      beat       <= maxima_valid ? beat + 2'd1 : 2'd0;
-      slot_later <= {slot_later[1:0], slot_first};
+      slot_valid <= 1'b0;
+      slot_beat  <= '0;
+    end else if (maxima_valid && beat == 2'd2) begin
+      slot_valid <= 1'b1;
+      slot_beat  <= 2'd1;
+    end else if (slot_valid) begin
+      slot_valid <= slot_beat != 2'd0;
+      slot_beat  <= slot_beat + 2'd1;
     end
   end
 
@@ -166,10 +176,6 @@ module peak_refit #(
         ring_bin[l][p]   <= ring_bin[l][p-1];
       end
     end
-
-  assign slot_first = maxima_valid && beat == 2'd3;
-  assign slot_valid = slot_first || slot_later != '0;
-  assign slot_beat  = slot_first ? 2'd1 : slot_later[0] ? 2'd2 : slot_later[1] ? 2'd3 : 2'd0;
 
   // Neighbours within the lane sit at positions 0 and 2. Beat 3 and beat 0
   // hold the edge columns of a lane, whose outer neighbour is in the next
