@@ -72,6 +72,20 @@ averaged into a cell between them. The peak unit ranks the four beats of the
 column maxima from a ring of its own, which costs 3 engine cycles and no
 longer bank hold ("Sector Trigger Specification", section 7).
 
+The cost out of context (`make ooc UNIT=peak_refit`, 80 MHz) is listed
+below for one peak unit. The ring holds 1,792 of the 2,051 added
+flip-flops, and the multipliers and block RAMs are unchanged.
+
+| Peak unit | Commit | LUT4 | CCU2C | Logic cells | Flip-flops | MULT18 | EBR | Fmax |
+|---|---|---|---|---|---|---|---|---|
+| Release 1.0 rule | `12ed1b6` | 2,097 | 516 | 3,395 | 1,784 | 6 | 2 | 114.5 MHz |
+| Neighbour rule | `393d075` | 3,513 | 796 | 5,503 | 3,835 | 6 | 2 | 107.9 MHz |
+
+The three stations therefore add about 6,300 logic cells and 6,150
+flip-flops to the image. The worst path of the unit runs from the registered
+slot through the neighbour select, the 8-bit sum and the first compare of the
+tree (9.26 ns of 12.5 ns).
+
 Four other rules were compared on the same histograms with a study script
 that is not part of the repository. On 3,000 exact roads and 30,000 smeared
 roads at 16 M hits/s they gave the misses and tails listed below.
@@ -126,6 +140,8 @@ space.
 ## 5. Not checked
 
 The 186 segments beyond 1 mrad with the true segment inside the search space
-were not classified further. Only random seed 1 was run at full size.
+were not classified further. Only random seed 1 was run at full size. The
+full-size image was not placed and routed with the new peak unit, so its
+effect on the engine clock margin and on congestion is not known.
 Multiple scattering, delta rays and dead tubes are not modelled, and the seed
 figures are assumptions that the coarse trigger must confirm.
