@@ -81,10 +81,17 @@ flip-flops, and the multipliers and block RAMs are unchanged.
 | Release 1.0 rule | `12ed1b6` | 2,097 | 516 | 3,395 | 1,784 | 6 | 2 | 114.5 MHz |
 | Neighbour rule | `393d075` | 3,513 | 796 | 5,503 | 3,835 | 6 | 2 | 107.9 MHz |
 
-The three stations therefore add about 6,300 logic cells and 6,150
-flip-flops to the image. The worst path of the unit runs from the registered
-slot through the neighbour select, the 8-bit sum and the first compare of the
-tree (9.26 ns of 12.5 ns).
+The worst path of the unit runs from the registered slot through the
+neighbour select, the 8-bit sum and the first compare of the tree (9.26 ns
+of 12.5 ns). The three stations add about 6,300 logic cells and 6,150
+flip-flops to the image. The synthesis and packing of the whole design at
+commit `393d075` (`make synth`, `make pack`) give the figures below, next to
+those recorded for run 25.
+
+| Whole design | LUT4 | CCU2C | Packed logic cells | Flip-flops | MULT18 | EBR |
+|---|---|---|---|---|---|---|
+| Commit `82f93bf` (run 25) | 42,210 | 7,780 | 63,486 (76%) | 51,119 (61%) | 72 | 157 |
+| Commit `393d075` | 46,945 | 8,549 | 70,143 (84%) | 57,272 (68%) | 72 | 157 |
 
 Four other rules were compared on the same histograms with a study script
 that is not part of the repository. On 3,000 exact roads and 30,000 smeared
@@ -141,7 +148,8 @@ space.
 
 The 186 segments beyond 1 mrad with the true segment inside the search space
 were not classified further. Only random seed 1 was run at full size. The
-full-size image was not placed and routed with the new peak unit, so its
-effect on the engine clock margin and on congestion is not known.
+full-size image was not placed and routed with the new peak unit, so the
+effect of 84% packed logic cells on the engine clock margin and on
+congestion is not known.
 Multiple scattering, delta rays and dead tubes are not modelled, and the seed
 figures are assumptions that the coarse trigger must confirm.
