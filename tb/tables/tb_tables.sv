@@ -7,7 +7,7 @@ module tb_tables;
   import smt_pkg::*;
 
   localparam int ACCESS_LIMIT  = 13;     // engine cycles from local_valid to local_done
-  localparam int TRAFFIC_SEEDS = 40;
+  localparam int TRAFFIC_SEEDS = 80;
   localparam int SEED_SPACING  = 400;    // engine cycles, 200 crossings
   localparam int BUSY_TUBE     = 20;
   localparam int ROAD_TUBE     = 40;
@@ -182,6 +182,7 @@ module tb_tables;
   // model entry as it is after the writes of its own read edge, which holds
   // only if the matcher takes the written word on a port collision.
   int collisions [3];
+  int table_collisions [3];   // t0, position, r(t), on a checked lookup that the write changes
 
   for (genvar n = 0; n < 3; n++) begin : station
     station_engine engine (
@@ -238,6 +239,18 @@ module tb_tables;
           radius_valid[s] = 1'b0;
         end
       end
+
+      // collisions that change the entry of a checked lookup
+      if (engine.calibration.m2_valid && engine.calibration.table_address == engine.calibration.table_read_address) begin
+        if (engine.calibration.t0_we && t0_model[engine.calibration.table_address] !== engine.calibration.table_data[9:0])
+          table_collisions[0]++;
+        if (engine.calibration.pos_we && pos_model[engine.calibration.table_address] !== engine.calibration.table_data)
+          table_collisions[1]++;
+      end
+      if (engine.calibration.m4_valid && engine.calibration.rt_we
+          && engine.calibration.table_address == engine.calibration.rt_read_address
+          && rt_model[engine.calibration.table_address] !== engine.calibration.table_data[11:0])
+        table_collisions[2]++;
 
       // writes of this cycle
       if (engine.calibration.t0_we)
@@ -711,12 +724,15 @@ module tb_tables;
       fail($sformatf("%0d candidates for %0d seeds", candidates_seen, seeds_sent));
 
     // ---- coverage of the checks -----------------------------------------------
-    if (collisions[0] + collisions[1] + collisions[2] == 0) fail("no port collision was exercised");
+    if (table_collisions[0] == 0 || table_collisions[1] == 0 || table_collisions[2] == 0)
+      fail($sformatf("port collisions %0d %0d %0d on the t0, position and r(t) tables, one of them none",
+                     table_collisions[0], table_collisions[1], table_collisions[2]));
     if (geometry_waits == 0 || momentum_waits == 0) fail("no write waited for a lookup");
     if (geometry_lookups == 0 || momentum_lookups == 0) fail("no geometry or momentum lookup");
 
-    $display("accesses %0d, slowest %0d cycles, collisions %0d %0d %0d, waits %0d %0d, drops %0d %0d %0d",
-             accesses, slowest_access, collisions[0], collisions[1], collisions[2], geometry_waits,
+    $display("accesses %0d, slowest %0d cycles, collisions %0d %0d %0d (changing %0d %0d %0d), waits %0d %0d, drops %0d %0d %0d",
+             accesses, slowest_access, collisions[0], collisions[1], collisions[2],
+             table_collisions[0], table_collisions[1], table_collisions[2], geometry_waits,
              momentum_waits, drops_seen[0], drops_seen[1], drops_seen[2]);
     if (errors != 0) begin
       $display("FAIL tb_tables: %0d errors", errors);
