@@ -43,10 +43,10 @@ they do not form one run. A ridge of four to six adjacent columns lies around
 the true angle, and one or two single columns about 2 mrad away tie with it.
 The 1.0 rule takes the lowest tied column, which is often such a single
 column. For example, one road had its true line at column 64.1 and a count of
-5 in columns 60, 62 to 66 and 68, with column 61 lower. The peak was column
-60, and the refit used all 8 hits but put the smallest drift circle (0.34 mm)
-on the wrong side of that line, so the segment was 0.61 mrad off. A fit from the true cell
-of the same road is 0.004 mrad off.
+5 in columns 60, 62 to 66 and 68, with column 61 at 4. The peak was column
+60, and the refit used all 9 hits but put the smallest drift circle
+(0.29 mm) on the wrong side of that line, so the segment was 0.61 mrad off.
+A fit from the true cell of the same road is 0.006 mrad off.
 
 The chosen column was a plateau of its own in 10 of the first 11 misses, and
 no miss had more than one bin of its count in that column. The centre of the
