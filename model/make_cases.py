@@ -1841,7 +1841,7 @@ def comma_errors():
     case.lane_error("seed", 950)
     case.lane_error("seed", 1450, data=True)
     read_counters(case, 2880, ((0x0100, 16), (0x0114, 3), (0x0118, 3)))
-    case.host_read(2960, ADDRESS["STATUS"], 2, [STATUS_RUNNING, 0])
+    case.host_read(2960, ADDRESS["STATUS"], 2, [STATUS_RUNNING | REFERENCE_LOCKED, 0])
     return case
 
 
