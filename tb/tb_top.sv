@@ -33,10 +33,8 @@ module tb_top #(
   localparam int TIMING = 0;
   localparam int SEED   = 1;
 
-  // K28.5 of either disparity, sent on every line of a run without a case
-  localparam logic [9:0] COMMA_NEGATIVE = 10'h17c;
-  localparam logic [9:0] COMMA_POSITIVE = 10'h283;
-  localparam int         IDLE_CROSSINGS = 1 << 30;
+  // A run without a case sends K28.5 on every line.
+  localparam int IDLE_CROSSINGS = 1 << 30;
 
   // register access through the RGMII pins
   localparam realtime     HOST_START_PS   = 2.5e6;
@@ -98,7 +96,6 @@ module tb_top #(
 
   case_event_t    events [$];
   frame_t         expected [$];
-  logic [9:0]     symbols [LINES][$];
   register_line_t register_lines [$];
   script_line_t   script [$];
   bytes_t         readout_expected [$];
@@ -197,26 +194,6 @@ module tb_top #(
 
     if (crossings <= 0 || seed_phase_bits < 0)
       $fatal(1, "%s: crossings or seed_phase_bits missing", path);
-  endtask
-
-  task automatic read_symbols(input string path, input int line_index);
-    int    fd, value;
-    string line;
-
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      $fatal(1, "cannot open %s", path);
-    while ($fgets(line, fd) != 0) begin
-      line = trimmed(line);
-      if (line.len() == 0 || line[0] == "#")
-        continue;
-      if (line.len() != 3 || $sscanf(line, "%h", value) != 1)
-        $fatal(1, "%s: line not understood: %s", path, line);
-      symbols[line_index].push_back(10'(value));
-    end
-    $fclose(fd);
-    if (symbols[line_index].size() < crossings)
-      $fatal(1, "%s: %0d symbols for %0d crossings", path, symbols[line_index].size(), crossings);
   endtask
 
   task automatic read_expected(input string path);
@@ -369,10 +346,10 @@ module tb_top #(
   // ==========================================================================
 
   logic       osc_125 = 1'b0;
-  logic       bunch_clk = 1'b0;
-  logic       seed_clk = 1'b0;
-  logic [2:0] hit_clk = '0;
-  logic [LINES-1:0] line_out = '0;
+  wire        bunch_clk;
+  wire        seed_clk;
+  wire  [2:0] hit_clk;
+  wire  [LINES-1:0] line_out;
   logic       cand_clk, cand_data;
   logic       rgmii_rxc, rgmii_rx_ctl;
   logic [3:0] rgmii_rxd;
@@ -475,69 +452,57 @@ module tb_top #(
 
   always #(OSC_PS / 2) osc_125 = !osc_125;
 
-  function automatic bit in_event(input string kind, input string target, input int slot);
-    foreach (events[i])
-      if (events[i].kind == kind && events[i].target == target
-          && slot >= events[i].slot && slot < events[i].slot + events[i].length)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit muted(input int line_index, input int slot);
-    string name;
-    name = (line_index == TIMING) ? "timing"
-         : (line_index == SEED)   ? "seed"
-         : $sformatf("link%0d", (line_index - 2) / 2);
-    return in_event("mute", name, slot);
-  endfunction
-
-  function automatic logic [9:0] symbol(input int line_index, input int slot);
-    if (slot < symbols[line_index].size())
-      return symbols[line_index][slot];
-    return (slot % 2 == 0) ? COMMA_NEGATIVE : COMMA_POSITIVE;
-  endfunction
-
   task automatic wait_until(input realtime moment);
     if (moment > $realtime)
       #(moment - $realtime);
   endtask
 
-  // one line, bit j of slot k at start + (10k + j) bit periods
-  task automatic drive_line(input int line_index, input realtime start, input realtime bit_ps);
-    logic [9:0] value;
-    for (int k = 0; k < crossings; k++) begin
-      value = symbol(line_index, k);
-      for (int j = 0; j < 10; j++) begin
-        wait_until(start + real'(10*k + j) * bit_ps);
-        line_out[line_index] = muted(line_index, k) ? 1'b0 : value[j];
-      end
-    end
+  bunch_clock_driver #(.PERIOD_PS (SLOT_PS)) bunch_source (.clk (bunch_clk));
+
+  link_driver #(.LANES (1), .CLOCKED (1'b0)) timing_link (.clk (), .data (line_out[TIMING]));
+  link_driver #(.LANES (1)) seed_link (.clk (seed_clk), .data (line_out[SEED]));
+  link_driver #(.LANES (2)) hit_link0 (.clk (hit_clk[0]), .data (line_out[3:2]));
+  link_driver #(.LANES (2)) hit_link1 (.clk (hit_clk[1]), .data (line_out[5:4]));
+  link_driver #(.LANES (2)) hit_link2 (.clk (hit_clk[2]), .data (line_out[7:6]));
+
+  task automatic load_links();
+    timing_link.load(0, {case_dir, "/timing.sym"}, crossings);
+    seed_link.load(0, {case_dir, "/seed.sym"}, crossings);
+    hit_link0.load(0, {case_dir, "/hit0_lane0.sym"}, crossings);
+    hit_link0.load(1, {case_dir, "/hit0_lane1.sym"}, crossings);
+    hit_link1.load(0, {case_dir, "/hit1_lane0.sym"}, crossings);
+    hit_link1.load(1, {case_dir, "/hit1_lane1.sym"}, crossings);
+    hit_link2.load(0, {case_dir, "/hit2_lane0.sym"}, crossings);
+    hit_link2.load(1, {case_dir, "/hit2_lane1.sym"}, crossings);
   endtask
 
-  // forwarded clock with an edge in the centre of every bit
-  task automatic drive_hit_clock(input int link, input realtime start, input realtime bit_ps);
-    for (longint i = 0; i < 10 * longint'(crossings); i++) begin
-      wait_until(start + (real'(i) + 0.5) * bit_ps);
-      hit_clk[link] = !hit_clk[link];
-    end
-  endtask
+  function automatic void add_link_event(input case_event_t item);
+    case ({item.kind, " ", item.target})
+      "mute timing": timing_link.mute(item.slot, item.length);
+      "mute seed":   seed_link.mute(item.slot, item.length);
+      "mute link0":  hit_link0.mute(item.slot, item.length);
+      "mute link1":  hit_link1.mute(item.slot, item.length);
+      "mute link2":  hit_link2.mute(item.slot, item.length);
+      "stop bunch":  bunch_source.stop(item.slot, item.length);
+      default:       ;
+    endcase
+  endfunction
 
-  task automatic drive_seed_clock(input realtime start);
-    for (longint i = 0; i < 10 * longint'(crossings); i++) begin
-      wait_until(start + (real'(i) + 0.5) * BIT_PS);
-      seed_clk = !seed_clk;
-    end
-  endtask
+  function automatic realtime hit_bit_ps(input int link);
+    return BIT_PS * (1.0 - hit_ppm[link] * 1.0e-6);
+  endfunction
 
-  // A stopped bunch clock stays low while the links keep running.
-  task automatic drive_bunch_clock();
-    for (int k = 0; k < last_slot; k++) begin
-      wait_until(T0 + real'(k) * SLOT_PS);
-      bunch_clk = !in_event("stop", "bunch", k);
-      wait_until(T0 + (real'(k) + 0.5) * SLOT_PS);
-      bunch_clk = 1'b0;
-    end
-  endtask
+  function automatic void start_links();
+    realtime seed_start;
+
+    seed_start = T0 + real'(seed_phase_bits) * BIT_PS + seed_skew_ps;
+    bunch_source.start(T0, last_slot);
+    timing_link.start(T0, BIT_PS, crossings);
+    seed_link.start(seed_start, BIT_PS, crossings);
+    hit_link0.start(T0 + hit_offset_ps[0], hit_bit_ps(0), crossings);
+    hit_link1.start(T0 + hit_offset_ps[1], hit_bit_ps(1), crossings);
+    hit_link2.start(T0 + hit_offset_ps[2], hit_bit_ps(2), crossings);
+  endfunction
 
   // Resets go through the request nets of the reset synchronizers, which no
   // port of the board reaches.
@@ -1222,11 +1187,7 @@ module tb_top #(
     if ($value$plusargs("case=%s", case_dir)) begin
       idle_links = 1'b0;
       read_config({case_dir, "/case.cfg"});
-      read_symbols({case_dir, "/timing.sym"}, TIMING);
-      read_symbols({case_dir, "/seed.sym"}, SEED);
-      for (int n = 0; n < 3; n++)
-        for (int m = 0; m < 2; m++)
-          read_symbols($sformatf("%s/hit%0d_lane%0d.sym", case_dir, n, m), 2 + 2*n + m);
+      load_links();
       read_expected({case_dir, "/candidates.exp"});
       read_readout({case_dir, "/readout.exp"});
     end else if ($value$plusargs("script=%s", script_path)) begin
@@ -1259,32 +1220,20 @@ module tb_top #(
     // K27.7 in either disparity, kept under the crossing in which its first
     // bit reaches the pins
     sof_shift = int'($floor((real'(seed_phase_bits) * BIT_PS + seed_skew_ps) / SLOT_PS));
-    foreach (symbols[SEED][k])
-      if (symbols[SEED][k] == 10'h05b || symbols[SEED][k] == 10'h3a4)
+    for (int k = 0; k < crossings && !idle_links; k++)
+      if (seed_link.symbol(0, k) inside {10'h05b, 10'h3a4})
         seed_sof[k + sof_shift] = 1;
 
     set_host_timing();
     host.start(rxc_ppm);
+    foreach (events[i])
+      add_link_event(events[i]);
+    start_links();
     fork
-      drive_bunch_clock();
-      drive_line(TIMING, T0, BIT_PS);
-      drive_line(SEED, T0 + real'(seed_phase_bits) * BIT_PS + seed_skew_ps, BIT_PS);
-      drive_seed_clock(T0 + real'(seed_phase_bits) * BIT_PS + seed_skew_ps);
       watch_candidates();
       watch_frames();
       run_host();
     join_none
-
-    for (int n = 0; n < 3; n++) begin
-      automatic int      link   = n;
-      automatic realtime start  = T0 + hit_offset_ps[n];
-      automatic realtime bit_ps = BIT_PS * (1.0 - hit_ppm[n] * 1.0e-6);
-      fork
-        drive_hit_clock(link, start, bit_ps);
-        drive_line(2 + 2*link, start, bit_ps);
-        drive_line(3 + 2*link, start, bit_ps);
-      join_none
-    end
 
     foreach (events[i]) begin
       automatic case_event_t item = events[i];

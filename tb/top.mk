@@ -6,7 +6,7 @@
 SIM_CASES ?= $(sort $(patsubst tests/cases/%/case.cfg,%,$(wildcard tests/cases/*/case.cfg)))
 SIM_DIR   := $(BUILD)/sim
 SIM_TB    := tb/top/code_group_pkg.sv tb/top/ethernet_pkg.sv tb/top/rgmii_host.sv \
-             tb/top/edge_start_check.sv tb/tb_top.sv
+             tb/top/edge_start_check.sv tb/top/link_driver.sv tb/tb_top.sv
 SIM_FLAGS ?=
 SIM_BIN   := $(SIM_DIR)/obj/Vtb_top
 SIM_LIMIT ?= 900
@@ -126,7 +126,7 @@ sim-checkers: $(SIM_BIN) tb/top/make_checks.py
 XCHECK_CASE      ?= basic
 XCHECK_CROSSINGS ?= 800
 XCHECK_DIR       := $(BUILD)/xcheck
-XCHECK_TB        := tb/xcheck/tb_xcheck.sv
+XCHECK_TB        := tb/top/link_driver.sv tb/xcheck/tb_xcheck.sv
 VERIFY_INCLUDES  := $(subst -I ,-I,$(INCLUDES))
 XCHECK_RESET     := if (system_rst)                phy_reset_count <= '0;
 XCHECK_NO_RESET  := if (1'b0)                      phy_reset_count <= '0;
@@ -226,7 +226,7 @@ NETLIST_SIM_DIR    := $(BUILD)/netlist-sim/$(NETLIST_SIM_KEY)
 NETLIST_VERILOG    := $(NETLIST_SIM_DIR)/$(TOP)_netlist.v
 NETLIST_VVP        := $(NETLIST_SIM_DIR)/tb_netlist.vvp
 NETLIST_CELLS      := tb/netlist/cells.sv tb/netlist/DP16KD.sv tb/netlist/MULT18X18D.sv
-NETLIST_TB         := tb/netlist/smt_top.sv tb/netlist/tb_netlist.sv
+NETLIST_TB         := tb/top/link_driver.sv tb/netlist/smt_top.sv tb/netlist/tb_netlist.sv
 
 # Only the top is written, because the JSON also holds the helper modules of
 # abc9 and those would clash with the cell library. GSR is dropped from the

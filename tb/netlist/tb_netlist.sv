@@ -13,7 +13,6 @@ module tb_netlist;
   localparam realtime BIT_PS  = 2500.0;
   localparam realtime OSC_PS  = 8000.0;
   localparam realtime T0      = 100000.0;
-  localparam int      SLOTS   = 4096;
 
   // register access through the RGMII pins
   localparam realtime     HOST_START_PS = 2.5e6;
@@ -47,7 +46,6 @@ module tb_netlist;
   integer      register_count;
   reg   [31:0] register_address [0:REGISTERS-1];
   reg   [31:0] register_value [0:REGISTERS-1];
-  reg   [9:0]  symbols [0:LINES-1][0:SLOTS-1];
 
   // Icarus reads "\r" as a plain r, so line ends are compared by code.
   function automatic bit blank(input string line);
@@ -114,39 +112,18 @@ module tb_netlist;
       $fatal(1, "%s: crossings or seed_phase_bits missing", path);
   endtask
 
-  task read_symbols(input string path, input integer line_index);
-    integer fd, value, count;
-    string  line;
-
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      $fatal(1, "cannot open %s", path);
-    count = 0;
-    while (count < limit && $fgets(line, fd) != 0) begin
-      if (blank(line))
-        continue;
-      if ($sscanf(line, "%h", value) != 1 || $isunknown(value) || value < 0 || value > 1023)
-        $fatal(1, "%s: line not understood: %s", path, line);
-      symbols[line_index][count] = value[9:0];
-      count = count + 1;
-    end
-    $fclose(fd);
-    if (count < limit)
-      $fatal(1, "%s: %0d symbols for %0d crossings", path, count, limit);
-  endtask
-
   // ==========================================================================
   // Device
   // ==========================================================================
 
   reg         osc_125   = 1'b0;
-  reg         bunch_clk = 1'b0;
-  reg         seed_clk  = 1'b0;
-  reg   [2:0] hit_clk   = 3'b000;
+  wire        bunch_clk;
+  wire        seed_clk;
+  wire  [2:0] hit_clk;
   reg         rgmii_rxc = 1'b0;
   reg   [3:0] rgmii_rxd = 4'h0;
   reg         rgmii_rx_ctl = 1'b0;
-  reg   [LINES-1:0] line_out = '0;
+  wire  [LINES-1:0] line_out;
   wire        cand_clk, cand_data;
   wire        rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
   wire  [3:0] rgmii_txd, led;
@@ -190,36 +167,13 @@ module tb_netlist;
       #(moment - $realtime);
   endtask
 
-  task automatic drive_line(input integer line_index, input realtime start, input realtime bit_ps);
-    for (int k = 0; k < limit; k++)
-      for (int j = 0; j < 10; j++) begin
-        wait_until(start + (10.0 * k + j) * bit_ps);
-        line_out[line_index] = symbols[line_index][k][j];
-      end
-  endtask
+  bunch_clock_driver #(.PERIOD_PS (SLOT_PS)) bunch_source (.clk (bunch_clk));
 
-  task automatic drive_hit_clock(input integer link, input realtime start, input realtime bit_ps);
-    for (int i = 0; i < 10 * limit; i++) begin
-      wait_until(start + (i + 0.5) * bit_ps);
-      hit_clk[link] = !hit_clk[link];
-    end
-  endtask
-
-  task automatic drive_seed_clock(input realtime start);
-    for (int i = 0; i < 10 * limit; i++) begin
-      wait_until(start + (i + 0.5) * BIT_PS);
-      seed_clk = !seed_clk;
-    end
-  endtask
-
-  task automatic drive_bunch_clock(input integer slots);
-    for (int k = 0; k < slots; k++) begin
-      wait_until(T0 + k * SLOT_PS);
-      bunch_clk = 1'b1;
-      wait_until(T0 + (k + 0.5) * SLOT_PS);
-      bunch_clk = 1'b0;
-    end
-  endtask
+  link_driver #(.LANES (1), .CLOCKED (1'b0)) timing_link (.clk (), .data (line_out[TIMING]));
+  link_driver #(.LANES (1)) seed_link (.clk (seed_clk), .data (line_out[SEED]));
+  link_driver #(.LANES (2)) hit_link0 (.clk (hit_clk[0]), .data (line_out[3:2]));
+  link_driver #(.LANES (2)) hit_link1 (.clk (hit_clk[1]), .data (line_out[5:4]));
+  link_driver #(.LANES (2)) hit_link2 (.clk (hit_clk[2]), .data (line_out[7:6]));
 
   // ==========================================================================
   // Capture file
@@ -542,17 +496,14 @@ module tb_netlist;
       $fatal(1, "no +capture=<file>");
     read_config({case_dir, "/case.cfg"});
     limit = crossings;
-    if (limit > SLOTS)
-      $fatal(1, "%0d crossings, at most %0d", limit, SLOTS);
-
-    read_symbols({case_dir, "/timing.sym"}, TIMING);
-    read_symbols({case_dir, "/seed.sym"}, SEED);
-    read_symbols({case_dir, "/hit0_lane0.sym"}, 2);
-    read_symbols({case_dir, "/hit0_lane1.sym"}, 3);
-    read_symbols({case_dir, "/hit1_lane0.sym"}, 4);
-    read_symbols({case_dir, "/hit1_lane1.sym"}, 5);
-    read_symbols({case_dir, "/hit2_lane0.sym"}, 6);
-    read_symbols({case_dir, "/hit2_lane1.sym"}, 7);
+    timing_link.load(0, {case_dir, "/timing.sym"}, limit);
+    seed_link.load(0, {case_dir, "/seed.sym"}, limit);
+    hit_link0.load(0, {case_dir, "/hit0_lane0.sym"}, limit);
+    hit_link0.load(1, {case_dir, "/hit0_lane1.sym"}, limit);
+    hit_link1.load(0, {case_dir, "/hit1_lane0.sym"}, limit);
+    hit_link1.load(1, {case_dir, "/hit1_lane1.sym"}, limit);
+    hit_link2.load(0, {case_dir, "/hit2_lane0.sym"}, limit);
+    hit_link2.load(1, {case_dir, "/hit2_lane1.sym"}, limit);
     capture = $fopen(capture_path, "w");
     if (capture == 0)
       $fatal(1, "cannot write %s", capture_path);
@@ -560,20 +511,13 @@ module tb_netlist;
     // The frame of the last crossings may still be on the line at the end.
     tail_slots = 30;
 
+    bunch_source.start(T0, limit + tail_slots);
+    timing_link.start(T0, BIT_PS, limit);
+    seed_link.start(T0 + seed_phase_bits * BIT_PS, BIT_PS, limit);
+    hit_link0.start(T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6), limit);
+    hit_link1.start(T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6), limit);
+    hit_link2.start(T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6), limit);
     fork
-      drive_bunch_clock(limit + tail_slots);
-      drive_line(TIMING, T0, BIT_PS);
-      drive_line(SEED, T0 + seed_phase_bits * BIT_PS, BIT_PS);
-      drive_seed_clock(T0 + seed_phase_bits * BIT_PS);
-      drive_hit_clock(0, T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6));
-      drive_line(2, T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6));
-      drive_line(3, T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6));
-      drive_hit_clock(1, T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6));
-      drive_line(4, T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6));
-      drive_line(5, T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6));
-      drive_hit_clock(2, T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6));
-      drive_line(6, T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6));
-      drive_line(7, T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6));
       if (register_count > 0)
         configure_board();
     join_none

@@ -13,7 +13,6 @@ module tb_xcheck;
   localparam realtime BIT_PS  = 2500.0;
   localparam realtime OSC_PS  = 8000.0;
   localparam realtime T0      = 100000.0;
-  localparam int      SLOTS   = 4096;
 
   // serial lines: timing, seed, then hit link n lane m at 2 + 2n + m
   localparam int LINES  = 8;
@@ -30,7 +29,6 @@ module tb_xcheck;
   integer      seed_phase_bits;
   real         hit_ppm [0:2];
   real         hit_offset_ps [0:2];
-  reg   [9:0]  symbols [0:LINES-1][0:SLOTS-1];
 
   function automatic bit blank(input string line);
     return line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == "\r";
@@ -71,37 +69,16 @@ module tb_xcheck;
       $fatal(1, "%s: crossings or seed_phase_bits missing", path);
   endtask
 
-  task read_symbols(input string path, input integer line_index);
-    integer fd, value, count;
-    string  line;
-
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      $fatal(1, "cannot open %s", path);
-    count = 0;
-    while (count < limit && $fgets(line, fd) != 0) begin
-      if (blank(line))
-        continue;
-      if ($sscanf(line, "%h", value) != 1 || $isunknown(value) || value < 0 || value > 1023)
-        $fatal(1, "%s: line not understood: %s", path, line);
-      symbols[line_index][count] = value[9:0];
-      count = count + 1;
-    end
-    $fclose(fd);
-    if (count < limit)
-      $fatal(1, "%s: %0d symbols for %0d crossings", path, count, limit);
-  endtask
-
   // ==========================================================================
   // Device
   // ==========================================================================
 
   reg         osc_125   = 1'b0;
-  reg         bunch_clk = 1'b0;
-  reg         seed_clk  = 1'b0;
-  reg   [2:0] hit_clk   = 3'b000;
+  wire        bunch_clk;
+  wire        seed_clk;
+  wire  [2:0] hit_clk;
   reg         rgmii_rxc = 1'b0;
-  reg   [LINES-1:0] line_out = '0;
+  wire  [LINES-1:0] line_out;
   wire        cand_clk, cand_data;
   wire        rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
   wire  [3:0] rgmii_txd, led;
@@ -153,36 +130,13 @@ module tb_xcheck;
       #(moment - $realtime);
   endtask
 
-  task automatic drive_line(input integer line_index, input realtime start, input realtime bit_ps);
-    for (int k = 0; k < limit; k++)
-      for (int j = 0; j < 10; j++) begin
-        wait_until(start + (10.0 * k + j) * bit_ps);
-        line_out[line_index] = symbols[line_index][k][j];
-      end
-  endtask
+  bunch_clock_driver #(.PERIOD_PS (SLOT_PS)) bunch_source (.clk (bunch_clk));
 
-  task automatic drive_hit_clock(input integer link, input realtime start, input realtime bit_ps);
-    for (int i = 0; i < 10 * limit; i++) begin
-      wait_until(start + (i + 0.5) * bit_ps);
-      hit_clk[link] = !hit_clk[link];
-    end
-  endtask
-
-  task automatic drive_seed_clock(input realtime start);
-    for (int i = 0; i < 10 * limit; i++) begin
-      wait_until(start + (i + 0.5) * BIT_PS);
-      seed_clk = !seed_clk;
-    end
-  endtask
-
-  task automatic drive_bunch_clock();
-    for (int k = 0; k < limit; k++) begin
-      wait_until(T0 + k * SLOT_PS);
-      bunch_clk = 1'b1;
-      wait_until(T0 + (k + 0.5) * SLOT_PS);
-      bunch_clk = 1'b0;
-    end
-  endtask
+  link_driver #(.LANES (1), .CLOCKED (1'b0)) timing_link (.clk (), .data (line_out[TIMING]));
+  link_driver #(.LANES (1)) seed_link (.clk (seed_clk), .data (line_out[SEED]));
+  link_driver #(.LANES (2)) hit_link0 (.clk (hit_clk[0]), .data (line_out[3:2]));
+  link_driver #(.LANES (2)) hit_link1 (.clk (hit_clk[1]), .data (line_out[5:4]));
+  link_driver #(.LANES (2)) hit_link2 (.clk (hit_clk[2]), .data (line_out[7:6]));
 
   // ==========================================================================
   // Checks
@@ -389,34 +343,23 @@ module tb_xcheck;
     limit = crossings;
     if ($value$plusargs("crossings=%d", limit) && (limit <= 0 || limit > crossings))
       $fatal(1, "+crossings=%0d outside 1 to %0d", limit, crossings);
-    if (limit > SLOTS)
-      $fatal(1, "%0d crossings, at most %0d", limit, SLOTS);
 
-    read_symbols({case_dir, "/timing.sym"}, TIMING);
-    read_symbols({case_dir, "/seed.sym"}, SEED);
-    read_symbols({case_dir, "/hit0_lane0.sym"}, 2);
-    read_symbols({case_dir, "/hit0_lane1.sym"}, 3);
-    read_symbols({case_dir, "/hit1_lane0.sym"}, 4);
-    read_symbols({case_dir, "/hit1_lane1.sym"}, 5);
-    read_symbols({case_dir, "/hit2_lane0.sym"}, 6);
-    read_symbols({case_dir, "/hit2_lane1.sym"}, 7);
+    timing_link.load(0, {case_dir, "/timing.sym"}, limit);
+    seed_link.load(0, {case_dir, "/seed.sym"}, limit);
+    hit_link0.load(0, {case_dir, "/hit0_lane0.sym"}, limit);
+    hit_link0.load(1, {case_dir, "/hit0_lane1.sym"}, limit);
+    hit_link1.load(0, {case_dir, "/hit1_lane0.sym"}, limit);
+    hit_link1.load(1, {case_dir, "/hit1_lane1.sym"}, limit);
+    hit_link2.load(0, {case_dir, "/hit2_lane0.sym"}, limit);
+    hit_link2.load(1, {case_dir, "/hit2_lane1.sym"}, limit);
     $display("%0d of %0d crossings of %s", limit, crossings, case_dir);
 
-    fork
-      drive_bunch_clock();
-      drive_line(TIMING, T0, BIT_PS);
-      drive_line(SEED, T0 + seed_phase_bits * BIT_PS, BIT_PS);
-      drive_seed_clock(T0 + seed_phase_bits * BIT_PS);
-      drive_hit_clock(0, T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6));
-      drive_line(2, T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6));
-      drive_line(3, T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6));
-      drive_hit_clock(1, T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6));
-      drive_line(4, T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6));
-      drive_line(5, T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6));
-      drive_hit_clock(2, T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6));
-      drive_line(6, T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6));
-      drive_line(7, T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6));
-    join_none
+    bunch_source.start(T0, limit);
+    timing_link.start(T0, BIT_PS, limit);
+    seed_link.start(T0 + seed_phase_bits * BIT_PS, BIT_PS, limit);
+    hit_link0.start(T0 + hit_offset_ps[0], BIT_PS * (1.0 - hit_ppm[0] * 1.0e-6), limit);
+    hit_link1.start(T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6), limit);
+    hit_link2.start(T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6), limit);
 
     wait_until(T0 + limit * SLOT_PS);
 
