@@ -261,6 +261,12 @@ Link reset or mute  The station is lost for a seed whose window overlaps
                     of a muted link arrives from ``K − 8`` to ``end + 8``. After
                     a link reset one hit arrives in the first crossing after it
                     ends.
+Link clock stop     As for a mute, with ``end + 1000`` replaced by
+                    ``end + 680 + 1000``, because the forwarded clock is seen
+                    again at the end of the second presence window after its
+                    return and the edge clock start follows. No hit arrives
+                    from ``K − 16`` to ``end + 16``. The stop must last at
+                    least 680 slots, so that the clock is surely found absent.
 System reset        No effect on candidates.
 Bunch clock stop    A seed gets no candidate when ``K − 330 < SOF < K + N + 800``,
                     where ``N`` is the length of the stop, and a later seed is
@@ -405,6 +411,13 @@ access. A read of registers other than counters expects the values of the
 ``register`` lines or the reset values, and the timing rules of this section
 do not apply to it.
 
+The stop cases clear the counters at slot 200 and ``STATUS_STICKY`` at slot
+260 before they read ``LINK_LOSSES_n`` and the sticky bits. The hit links are
+still searching when the system reset ends, and the board counts that start
+as one loss of every link and sets bits 6 to 8 of ``STATUS_STICKY``. A read of
+``STATUS`` expects bits 0 and 2 to 5 set and bit ``6 + n`` set while link
+``n`` is surely lost.
+
 The stimulus of a case with a host script runs at least 1,000 slots past the
 last ``at`` line, and 80 more for every request on that line. The testbench
 checks 20 µs of quiet after the script, and the bunch clock stops with the
@@ -437,6 +450,15 @@ reset_bunch         2360      6     bunch reset at 1100, BCR at 1800, the seeds 
 reset_system        1500      4     system reset at 900 mid-traffic, seed phase 6
 reset_link0 to 2    2500      4     reset of link ``n`` at 900, no seed within reach,
                                     seed phases 7 to 9
+stop_link0 to 2     5400      7     forwarded clock of link ``n`` stopped for 1000 crossings
+                                    from slot 1400, three seeds without station ``n``,
+                                    ``STATUS``, ``STATUS_STICKY`` and ``LINK_LOSSES_0`` to 2
+                                    read in the stop and after the return, seed phases 2, 5
+                                    and 8
+stop_links          7500      8     links 0 and 2 stopped from slots 1400 and 1500 for 1000
+                                    and 3100 crossings, two seeds with the middle station
+                                    alone and two without the outer station, status read
+                                    three times, seed phase 6
 stale_votes         3320      12    six seeds, engine reset at 1800, six seeds over the old
                                     votes with 60% tube efficiency
 bcr_after_reset     1900      6     engine reset at 1000 and a BCR in its first crossing after,

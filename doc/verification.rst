@@ -91,6 +91,9 @@ Key                             Meaning
                                 from slot ``K`` for ``N`` slots
 ``event K stop bunch N``        the bunch clock is held low from slot ``K`` for
                                 ``N`` slots while every link keeps running
+``event K stop LINK N``         the forwarded clock of link ``LINK`` (``link0`` to
+                                ``link2``) is held low and both its lanes keep
+                                their last bit from slot ``K`` for ``N`` slots
 ``bunch_relock_ps V``           pull-in time of the bunch PLL model in ps after a
                                 short reference gap (default 1,000,000)
 =============================== =====================================================

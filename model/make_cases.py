@@ -45,6 +45,15 @@ SEED_FRAME = 16
 BUNCH_REALIGN = 600
 LAUNCH_LOAD = 4
 LATE_SLACK = 16
+
+# ---- hit link clock stop --------------------------------------------------------
+# The forwarded clock is seen again at the end of the second presence window
+# after its return at the latest (2 x 1,024 system cycles, 655.4 crossings),
+# and the edge clock start takes 64 system cycles more. Hits stay away from
+# the stop by STOP_EDGE, because the characters in the gearing pipeline when
+# the clock stops are never decoded and the link reset drops them.
+CLOCK_RETURN = 680
+STOP_EDGE = 16
 BCR = 0x01
 ACCEPT = 0x02
 ECR = 0x04
@@ -64,12 +73,17 @@ RELOCK_PS = 1000000
 LATE_RELOCK_PS = 4000000
 VERSION = 0x00010000
 
+# STATUS with both bunch lanes aligned, a valid orbit count and the engines
+# ready, and the bit of hit link n lost
+STATUS_RUNNING = 0x003D
+STATUS_LINK_LOST = 6
+
 # ---- readout through the RGMII port -------------------------------------------
 READOUT_HOST = 0x0A000064
 READOUT_PORT = 0xC351C352
 REGISTER_SLOTS = (200, 20)
 HISTORY_STOP = 5630
-ADDRESS = {"COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010, "SEED_LATENCY": 0x0011, "WINDOW": 0x0012,
+ADDRESS = {"STATUS_STICKY": 0x0002, "COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010, "SEED_LATENCY": 0x0011, "WINDOW": 0x0012,
            "ROAD_WIDTH": 0x0013, "PEAK": 0x0014, "ACCEPT_LATENCY": 0x0015, "Z0_1": 0x0021, "SHIFT": 0x0023,
            "READOUT_MAC_HIGH": 0x0033, "READOUT_MAC_LOW": 0x0034, "READOUT_IP": 0x0035, "READOUT_PORT": 0x0036}
 
@@ -285,6 +299,7 @@ class Case:
         self.events = []
         self.quiet = [[] for _ in range(3)]
         self.lost = [[] for _ in range(3)]
+        self.held = {}
         self.silent = []
         self.ambiguous = []
         self.drift = [generator.DriftTimes(station) for station in range(3)]
@@ -472,7 +487,7 @@ class Case:
         elif table:
             write["apply"] = lambda state: write_table(state, address, words)
             self.writes.append(write)
-        elif address != ADDRESS["COUNTER_CLEAR"]:
+        elif address not in (ADDRESS["COUNTER_CLEAR"], ADDRESS["STATUS_STICKY"]):
             def apply(state):
                 for offset, value in enumerate(words):
                     state = write_register(state, address + offset, value)
@@ -766,6 +781,16 @@ class Case:
         self.lost[station].append((slot, slot + length + REALIGN))
         self.quiet[station].append((slot - 8, slot + length + 8))
 
+    def stop_link(self, slot, station, length):
+        """The forwarded clock and both lanes of a hit link stop, the link lost until it has realigned."""
+        if length < CLOCK_RETURN:
+            raise CaseError("a stop of %d slots may leave the forwarded clock present" % length)
+        back = slot + length
+        self.events.append((slot, "stop link%d %d" % (station, length)))
+        self.lost[station].append((slot, back + CLOCK_RETURN + REALIGN))
+        self.held[(station, slot)] = back
+        self.quiet[station].append((slot - STOP_EDGE, back + STOP_EDGE))
+
     # ---- outcome rules ------------------------------------------------------------
     def candidate_expected(self, slot):
         for low, high in self.ambiguous:
@@ -830,7 +855,7 @@ class Case:
         lost = 0
         for low, high in self.lost[station]:
             realign_end = high
-            loss_end = high - REALIGN
+            loss_end = self.held.get((station, low), high - REALIGN)
             clean = slot + LATENCY < low or slot - 32 > realign_end
             surely = slot - 32 >= low + LOSS_DETECT and slot + 160 <= loss_end
             if not (clean or surely):
@@ -1282,6 +1307,55 @@ def reset_link(station):
     return build
 
 
+def stopped_traffic(case):
+    """BCR, accepts and hits of a stop case, with its counters and sticky bits cleared before them.
+
+    The links are still searching when the system reset ends, and the board
+    counts that as a loss of each, so both clears follow the start-up.
+    """
+    case.host_write(200, ADDRESS["COUNTER_CLEAR"], 1, check=False)
+    case.host_write(260, ADDRESS["STATUS_STICKY"], 0x1FFF, check=False)
+    case.bcr(310)
+    case.accepts_at_rate(100e3, 200 + CLEAR_LEAD + 20, case.crossings - 40)
+    case.background(2e6, 320, case.crossings - 60)
+
+
+def stop_link(station):
+    # The forwarded clock of one link stops for 25 us under traffic. The
+    # seeds at 1600 to 2040 see the station lost and those from 4120 see it
+    # back. The host reads the status in the stop and after the return.
+    def build():
+        case = Case("stop_link%d" % station, 5400, seed_phase_bits=2 + 3 * station)
+        stopped_traffic(case)
+        case.stop_link(1400, station, 1000)
+        for slot in (820, 1040, 1600, 1820, 2040, 4120, 4340):
+            case.seed(slot)
+        lost = 1 << (STATUS_LINK_LOST + station)
+        case.host_read(1900, 0x0001, 2, [STATUS_RUNNING | lost, lost])
+        case.host_read(4200, 0x0001, 2, [STATUS_RUNNING, lost])
+        case.host_read(4200, COUNTER_ADDRESS["LINK_LOSSES_0"], 3, [int(n == station) for n in range(3)])
+        return case
+    return build
+
+
+def stop_links():
+    # Links 0 and 2 stop together and return apart, so the seeds at 1800 and
+    # 2020 keep station 1 alone, those at 4200 and 4420 stations 0 and 1, and
+    # those from 6320 all three.
+    case = Case("stop_links", 7500, seed_phase_bits=6)
+    stopped_traffic(case)
+    case.stop_link(1400, 0, 1000)
+    case.stop_link(1500, 2, 3100)
+    for slot in (820, 1040, 1800, 2020, 4200, 4420, 6320, 6540):
+        case.seed(slot)
+    link0, link2 = 1 << STATUS_LINK_LOST, 1 << (STATUS_LINK_LOST + 2)
+    case.host_read(1900, 0x0001, 2, [STATUS_RUNNING | link0 | link2, link0 | link2])
+    case.host_read(4300, 0x0001, 2, [STATUS_RUNNING | link2, link0 | link2])
+    case.host_read(6300, 0x0001, 2, [STATUS_RUNNING, link0 | link2])
+    case.host_read(6300, COUNTER_ADDRESS["LINK_LOSSES_0"], 3, [1, 0, 1])
+    return case
+
+
 def stale_votes():
     case = Case("stale_votes", 3320)
     standard(case, 0)
@@ -1714,6 +1788,7 @@ CASES = {
     "basic": basic, "worst_road": worst_road, "road_overflow": road_overflow, "orbit_wrap": orbit_wrap, "link_loss": link_loss,
     "reset_engine": reset_engine, "reset_bunch": reset_bunch, "reset_system": reset_system,
     "reset_link0": reset_link(0), "reset_link1": reset_link(1), "reset_link2": reset_link(2),
+    "stop_link0": stop_link(0), "stop_link1": stop_link(1), "stop_link2": stop_link(2), "stop_links": stop_links,
     "stale_votes": stale_votes, "bcr_after_reset": bcr_after_reset, "seed_phase": seed_phase,
     "seed_skew_late": seed_skew_late, "seed_skew_early": seed_skew_early,
     "clock_phase": clock_phase, "segment_select": segment_select, "queue_full": queue_full,

@@ -182,7 +182,7 @@ module tb_top #(
         dut.clocks.bunch_pll.relock_delay_ps = value;
       else if (key == "event" && $sscanf(line, "%s %d %s %s %d", word, slot, kind, target, length) == 5
                && ((kind == "mute" && target inside {"timing", "seed", "link0", "link1", "link2"})
-                   || (kind == "stop" && target == "bunch")))
+                   || (kind == "stop" && target inside {"bunch", "link0", "link1", "link2"})))
         events.push_back('{slot: slot, kind: kind, target: target, length: length});
       else if (key == "event" && $sscanf(line, "%s %d %s %s", word, slot, kind, target) == 4
                && kind == "reset" && domain_known(target))
@@ -465,6 +465,8 @@ module tb_top #(
   link_driver #(.LANES (2)) hit_link1 (.clk (hit_clk[1]), .data (line_out[5:4]));
   link_driver #(.LANES (2)) hit_link2 (.clk (hit_clk[2]), .data (line_out[7:6]));
 
+  bit links_started = 1'b0;
+
   task automatic load_links();
     timing_link.load(0, {case_dir, "/timing.sym"}, crossings);
     seed_link.load(0, {case_dir, "/seed.sym"}, crossings);
@@ -483,6 +485,9 @@ module tb_top #(
       "mute link0":  hit_link0.mute(item.slot, item.length);
       "mute link1":  hit_link1.mute(item.slot, item.length);
       "mute link2":  hit_link2.mute(item.slot, item.length);
+      "stop link0":  hit_link0.stop(item.slot, item.length);
+      "stop link1":  hit_link1.stop(item.slot, item.length);
+      "stop link2":  hit_link2.stop(item.slot, item.length);
       "stop bunch":  bunch_source.stop(item.slot, item.length);
       default:       ;
     endcase
@@ -502,6 +507,7 @@ module tb_top #(
     hit_link0.start(T0 + hit_offset_ps[0], hit_bit_ps(0), crossings);
     hit_link1.start(T0 + hit_offset_ps[1], hit_bit_ps(1), crossings);
     hit_link2.start(T0 + hit_offset_ps[2], hit_bit_ps(2), crossings);
+    links_started = 1'b1;
   endfunction
 
   // Resets go through the request nets of the reset synchronizers, which no
@@ -639,6 +645,45 @@ module tb_top #(
       end
     end
   endtask
+
+  // ==========================================================================
+  // Stopped hit links
+  // ==========================================================================
+
+  // A link whose forwarded clock stopped must come back on the trial of its
+  // stored tap, because the eye of the testbench lines never moves. A coarse
+  // scan of either lane before the link is aligned again fails the case.
+  for (genvar n = 0; n < 3; n++) begin : stop_return
+    bit watching = 1'b0;
+    int scans    = 0;
+
+    always @(posedge dut.hit_gear_clk[n])
+      if (watching && (dut.link[n].receiver.lanes[0].receiver.state.name() == "COARSE_START"
+                       || dut.link[n].receiver.lanes[1].receiver.state.name() == "COARSE_START"))
+        scans++;
+
+    task automatic follow(input int first, input int length);
+      wait_until(T0 + real'(first) * SLOT_PS);
+      watching = 1'b1;
+      scans    = 0;
+      wait (dut.link_aligned[n] === 1'b0);
+      wait (dut.link_aligned[n] === 1'b1);
+      watching = 1'b0;
+      $display("NOTE %s: hit link %0d aligned %0.1f us after its clock returned", slot_now(), n,
+               ($realtime - T0 - real'(first + length) * SLOT_PS) / 1.0e6);
+      if (scans != 0) begin
+        $display("FAIL %s: hit link %0d scanned after its clock stop", slot_now(), n);
+        failed++;
+      end
+    endtask
+
+    initial begin
+      wait (links_started);
+      foreach (events[i])
+        if (events[i].kind == "stop" && events[i].target == $sformatf("link%0d", n))
+          follow(events[i].slot, events[i].length);
+    end
+  end
 
   // ==========================================================================
   // RGMII frames from the board
@@ -1271,6 +1316,10 @@ module tb_top #(
 
     failed += bunch_start.finish() + link0_start.finish() + link1_start.finish()
             + link2_start.finish();
+    if (stop_return[0].watching || stop_return[1].watching || stop_return[2].watching) begin
+      $display("FAIL a hit link never aligned again after its clock stop");
+      failed++;
+    end
 
     $finish;
   end
