@@ -1067,6 +1067,15 @@ the run does not model), within the bound for that eye placement. A lane whose f
 trial of its stored tap (7.6 µs with its climb), which is shorter than the
 rest of a scan, and needs the whole scan only when that trial fails.
 
+The full-length runs ``long_realign_stop`` and ``long_realign_all`` stop the
+forwarded clock of link 1, and of all three links at once, and let it return
+with random bits on the line until the scan has passed the same eye, while
+the links send full blocks with a comma every 65 characters. The gearing
+reset of every stopped link was released 8.6 µs after its clock returned,
+and the engine took its first word 176.1 µs after the line became valid,
+184.7 µs in all against the bound, or 200.1 µs at most counted from the
+return of the clock.
+
 12. Bunch-clock loss and recovery
 =================================
 

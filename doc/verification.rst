@@ -284,9 +284,9 @@ Line coverage          coverage         at least 90% of the RTL lines reached by
 Planted faults         mutate           the named check fails on every row of the fault table
 Netlist smoke test     netlist-sim      the start of segment_select passes on the synthesized
                                         netlist (section 2.1)
-Full-length runs       long-runs        the rates, link loss, bunch-clock loss and worst-case
-                                        realignment runs at the production eye search match the
-                                        model (section 4.3)
+Full-length runs       long-runs        the rates, link loss, bunch-clock loss and three
+                                        worst-case realignment runs at the production eye search
+                                        match the model (sections 4.3 and 4.4)
 Protocol models        model            both Murphi models finish without error in 5 minutes
 ====================== ================ ==========================================================
 
@@ -461,7 +461,7 @@ Key                            Meaning
 ``absent LINK K FIRST LAST``   hit link ``LINK`` carries random bits from slot
                                ``K``, and returns between slots ``FIRST`` and
                                ``LAST`` once both its lanes have moved past the
-                               eye's last coarse tap
+                               eye's last coarse tap, one line per absent link
 ============================== =====================================================
 
 The model follows the protocol from the DELAYF pins. A trial starts 20
@@ -501,3 +501,29 @@ forwarded clock that was absent this is 222.8 µs, inside the general bound of
 The run fails if a lane locks on any tap other than 31, if the link never
 passes the eye while absent, if the engine takes no word of link 1 after
 its return, or if the first word comes 1 ms or more after it.
+
+4.4 Stopped forwarded clock runs
+--------------------------------
+
+``long_realign_stop`` holds the forwarded clock of link 1 low and its lanes
+constant for 2,000 crossings (50 µs) from slot 20,040, and
+``long_realign_all`` does the same to all three links at once. The clock
+returns with random bits on the line, as from a cable plugged into a
+transmitter that is still starting up. Each lane then waits for the two
+presence windows and the edge clock start, fails its stored tap on the
+noise and scans. The line becomes valid once both lanes of the link have
+moved past tap 48, so the scan under way has passed the 48-tap eye of
+section 4.3. From the return of the clock until 350 µs after the last slot
+at which the line may return, the stopped links send full blocks at the link capacity
+of 20 M words/s, 16 words back to back on each lane followed by a comma, so
+that every trial waits up to the 65 characters of "Sector Trigger
+Specification", section 11.2, for its comma. The transmitter model of these
+runs drops the 2.5-crossing spacing and keeps only 2 crossings between the
+starts of successive words.
+
+Each run reports, per link, the time from the return of the clock to the
+release of the gearing reset and the times from the return of the line and
+of the clock to the first word that the engine takes. The sum of the first
+two is the measured counterpart of the 337.1 µs bound, in which the stored
+trial and the scan on the noise do not appear. The runs fail on the same
+conditions as ``long_realign_worst``.

@@ -11,9 +11,10 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from make_cases import READOUT_HOST, READOUT_PORT, REGS, Case, CaseError  # noqa: E402
+from make_cases import CLOCK_RETURN, READOUT_HOST, READOUT_PORT, REGS, Case, CaseError  # noqa: E402
 from smt.datapath import LATENCY, ROAD_HITS, calibrate, encode_hit  # noqa: E402
 from smt.ethernet import BOARD_IP, BOARD_MAC, host_mac, readout_frame  # noqa: E402
+from smt.link import HitLink  # noqa: E402
 from smt.readout import (  # noqa: E402
     STORE_SEEDS, WINDOW, Accept, Readout, Reset, Undecided, in_window, status_words, take_records,
 )
@@ -55,6 +56,19 @@ ABSENT_FIRST   = 40
 ABSENT_LAST    = 2000
 WORST_LIMIT    = 40000
 
+# ---- stopped forwarded clock ---------------------------------------------------------
+# The forwarded clock stops for CLOCK_STOP crossings while the line goes
+# absent, and returns with random bits on the line, so the lanes fail their
+# stored tap on noise and scan. The line is valid again once both lanes have
+# passed the eye, which they do within STOPPED_LAST crossings of the stop.
+# From the return of the clock until FULL_SPAN after the latest return of the
+# line, the stopped links send full blocks at the link capacity, 16 words
+# back to back on each lane and then a comma.
+CLOCK_STOP     = 2000
+STOPPED_LAST   = CLOCK_STOP + CLOCK_RETURN + 4000
+FULL_SPACING   = 2.0
+FULL_SPAN      = 14000
+
 # ---- bunch clock loss ---------------------------------------------------------------
 # Both bunch lanes align again within RESUME crossings after the clock returns,
 # at most 37.2 us by section 12 when the stored taps pass and the pull-in ends
@@ -64,6 +78,36 @@ RESUME         = (1100, 1600)
 RESUME_LIMIT   = 40000
 BUNCH_REALIGN  = 600
 RESET_GAP      = 16
+
+
+class BlockLink(HitLink):
+    """A transmitter that fills both lanes back to back, without the 2.5-crossing spacing."""
+
+    def schedule(self, ready_words):
+        free = [0, 0]
+        count = [16, 16]
+        placed = []
+        last = None
+        for ready, _ in ready_words:
+            earliest = self.link_slot(ready)
+            if last is not None:
+                earliest = max(earliest, last + 2)
+            options = []
+            for lane in range(2):
+                if earliest > free[lane]:
+                    start = earliest
+                elif count[lane] < 16:
+                    start = free[lane]
+                else:
+                    start = free[lane] + 1
+                options.append((start, lane))
+            start, lane = min(options)
+            back_to_back = start == free[lane] and count[lane] < 16
+            count[lane] = count[lane] + 1 if back_to_back else 1
+            free[lane] = start + 4
+            last = start
+            placed.append((lane, start, self.bunch_slot(start + 3)))
+        return placed
 
 
 class LongCase(Case):
@@ -168,6 +212,20 @@ class LongCase(Case):
         # event of its own in case.cfg. Hits are still sent, so the line
         # carries words from the moment the testbench lets it return.
         self.lost[station].append((slot, slot + length))
+
+    def stop_absent(self, slot, station, length, latest):
+        """The forwarded clock stops, and the line stays absent until the testbench lets it return."""
+        self.events.append((slot, "stop link%d %d" % (station, length)))
+        self.lost[station].append((slot, latest))
+
+    def full_blocks(self, station, first, last):
+        """Background words every FULL_SPACING crossings from first to last, sent in full blocks."""
+        self.links[station] = BlockLink(self.ppm[station], self.offsets[station])
+        self.hits[station] = [hit for hit in self.hits[station] if hit[2] is not None or not first <= hit[0] < last]
+        ready = float(first)
+        while ready < last:
+            self.hits[station].append([ready, self.background_word(station, ready, []), None])
+            ready += FULL_SPACING
 
     # ---- bunch clock loss -----------------------------------------------------------
     def stop_bunch(self, slot, length):
@@ -323,8 +381,30 @@ def realign_worst():
     return case
 
 
+def realign_stopped(name, stations):
+    # The forwarded clocks stop and return with noise on the lines, as a
+    # cable that is pulled and then plugged into a transmitter still starting
+    # up. Seeds come before the stop and from 1 ms after the latest return.
+    stopped = TRAFFIC_START + 2000
+    back = stopped + CLOCK_STOP
+    latest = stopped + STOPPED_LAST
+    stop = latest + WORST_LIMIT + 3000
+    case = LongCase(name, stop + 400, seed_phase_bits=3, ppm=LINK_PPM, offsets=LINK_OFFSETS)
+    case.seeds_from(TRAFFIC_START + 260, stopped - LATENCY - 20)
+    case.seeds_from(latest + WORST_LIMIT + REGS.window_pre + 20, stop - 400)
+    case.traffic(TRAFFIC_START, stop)
+    case.eye_lines = ["eye %d %d" % EYE, "late %d" % EYE_LATE]
+    for station in stations:
+        case.stop_absent(stopped, station, CLOCK_STOP, latest)
+        case.full_blocks(station, back, latest + FULL_SPAN)
+        case.eye_lines.append("absent %d %d %d %d" % (station, stopped, back + CLOCK_RETURN + 40, latest))
+    return case
+
+
 RUNS = {"long_rates": rates, "long_link_loss": link_loss, "long_bunch_loss": bunch_loss,
-        "long_realign_worst": realign_worst}
+        "long_realign_worst": realign_worst,
+        "long_realign_stop": lambda: realign_stopped("long_realign_stop", (1,)),
+        "long_realign_all": lambda: realign_stopped("long_realign_all", (0, 1, 2))}
 
 
 def write_eye(directory, lines):

@@ -6,7 +6,7 @@
 # The testbench files of tb/top.mk come first, so this fragment is included
 # after it.
 LONG_DIR   := $(BUILD)/long
-LONG_RUNS  ?= long_rates long_link_loss long_bunch_loss long_realign_worst
+LONG_RUNS  ?= long_rates long_link_loss long_bunch_loss long_realign_worst long_realign_stop long_realign_all
 LONG_TB    := $(SIM_TB) tb/long/long_monitor.sv tb/long/lane_eye.sv tb/long/tb_long.sv
 LONG_BIN   := $(LONG_DIR)/obj/Vtb_long
 LONG_LIMIT ?= 1200
@@ -21,9 +21,11 @@ $(LONG_BIN): $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(LONG_TB) tb/long.mk
 # ---- runs ---------------------------------------------------------------------
 # The rates run fails on any drop or overflow. The others hold a link or
 # the engines on purpose, so their drops are only reported. The worst-case
-# realignment run must find its eye file.
+# realignment runs must find their eye files.
 LONG_FLAGS_long_rates         := +no_drops
 LONG_FLAGS_long_realign_worst := +eye_required
+LONG_FLAGS_long_realign_stop  := +eye_required
+LONG_FLAGS_long_realign_all   := +eye_required
 
 # $(1) run name
 define long_start

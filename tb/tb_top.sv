@@ -13,7 +13,8 @@ module tb_top #(
   parameter int HOLDOVER_EDGES_HIGH    = 84,
   parameter int HOLDOVER_RELOCK_WAIT   = 128,
   parameter int HOLDOVER_LOCK_STEADY   = 64,
-  parameter int HOLDOVER_PULL_IN_LIMIT = 256
+  parameter int HOLDOVER_PULL_IN_LIMIT = 256,
+  parameter bit STORED_TAP_RETURN      = 1'b1
 );
   import code_group_pkg::*;
   import ethernet_pkg::*;
@@ -652,7 +653,8 @@ module tb_top #(
 
   // A link whose forwarded clock stopped must come back on the trial of its
   // stored tap, because the eye of the testbench lines never moves. A coarse
-  // scan of either lane before the link is aligned again fails the case.
+  // scan of either lane before the link is aligned again fails the case. The
+  // long runs turn this off, because their lines carry noise at the return.
   for (genvar n = 0; n < 3; n++) begin : stop_return
     bit watching = 1'b0;
     int scans    = 0;
@@ -671,7 +673,7 @@ module tb_top #(
       watching = 1'b0;
       $display("NOTE %s: hit link %0d aligned %0.1f us after its clock returned", slot_now(), n,
                ($realtime - T0 - real'(first + length) * SLOT_PS) / 1.0e6);
-      if (scans != 0) begin
+      if (STORED_TAP_RETURN && scans != 0) begin
         $display("FAIL %s: hit link %0d scanned after its clock stop", slot_now(), n);
         failed++;
       end

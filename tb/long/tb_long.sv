@@ -16,7 +16,8 @@ module tb_long;
     .HOLDOVER_EDGES_HIGH    (336),
     .HOLDOVER_RELOCK_WAIT   (2048),
     .HOLDOVER_LOCK_STEADY   (1024),
-    .HOLDOVER_PULL_IN_LIMIT (90500)
+    .HOLDOVER_PULL_IN_LIMIT (90500),
+    .STORED_TAP_RETURN      (1'b0)
   ) bench ();
 
   // ==========================================================================
@@ -240,17 +241,17 @@ module tb_long;
   // ==========================================================================
 
   // A case with an eye.cfg gives every hit lane the eye it lists, and may
-  // hold one link absent with random bits on its line. The other cases keep
+  // hold links absent with random bits on their lines. The other cases keep
   // the ideal line.
-  bit eye_ready    = 1'b0;
-  bit eye_on       = 1'b0;
-  int eye_low      = 0;
-  int eye_high     = 127;
-  int eye_late     = 2;
-  int absent_link  = -1;
-  int absent_slot  = 0;
-  int return_first = 0;
-  int return_last  = 0;
+  bit eye_ready        = 1'b0;
+  bit eye_on           = 1'b0;
+  int eye_low          = 0;
+  int eye_high         = 127;
+  int eye_late         = 2;
+  bit absent_link  [3] = '{3{1'b0}};
+  int absent_slot  [3] = '{3{0}};
+  int return_first [3] = '{3{0}};
+  int return_last  [3] = '{3{0}};
 
   initial begin
     string dir, line, word;
@@ -271,11 +272,12 @@ module tb_long;
           eye_high = second;
         end else if ($sscanf(line, "late %d", first) == 1) begin
           eye_late = first;
-        end else if ($sscanf(line, "absent %d %d %d %d", first, second, third, fourth) == 4) begin
-          absent_link  = first;
-          absent_slot  = second;
-          return_first = third;
-          return_last  = fourth;
+        end else if ($sscanf(line, "absent %d %d %d %d", first, second, third, fourth) == 4
+                     && first >= 0 && first < 3) begin
+          absent_link[first]  = 1'b1;
+          absent_slot[first]  = second;
+          return_first[first] = third;
+          return_last[first]  = fourth;
         end else begin
           $fatal(1, "FAIL %s/eye.cfg: line not understood: %s", dir, line);
         end
@@ -324,21 +326,39 @@ module tb_long;
     // last coarse tap of the eye, so the scan under way has failed every tap
     // of the eye.
     realtime returned_at = -1.0;
+    realtime clock_back  = -1.0;
     bit      resumed     = 1'b0;
     int      limit_us    = 1000;
 
     initial
       void'($value$plusargs("realign_limit_us=%d", limit_us));
 
+    // A stopped forwarded clock returns with the line still absent. The
+    // gearing domain leaves reset after the presence windows and the edge
+    // clock start, and that time is reported on its own.
+    initial begin
+      wait (bench.links_started);
+      foreach (bench.events[i])
+        if (bench.events[i].kind == "stop" && bench.events[i].target == $sformatf("link%0d", n))
+          clock_back = T0 + real'(bench.events[i].slot + bench.events[i].length) * SLOT_PS;
+      if (clock_back >= 0.0) begin
+        #(clock_back - $realtime);
+        $display("NOTE slot %0d: forwarded clock of hit link %0d returns", slot_now(), n);
+        wait (bench.dut.hit_rst[n] === 1'b0);
+        $display("realign hit link %0d: gearing reset released %0.1f us after the clock returned",
+                 n, ($realtime - clock_back) / 1.0e6);
+      end
+    end
+
     initial begin
       wait (eye_ready);
-      if (eye_on && absent_link == n) begin
-        #(T0 + real'(absent_slot) * SLOT_PS - $realtime);
+      if (eye_on && absent_link[n]) begin
+        #(T0 + real'(absent_slot[n]) * SLOT_PS - $realtime);
         eye_lane[0].eye.absent = 1'b1;
         eye_lane[1].eye.absent = 1'b1;
         $display("NOTE slot %0d: hit link %0d absent, random bits on its line", slot_now(), n);
-        while (slot_now() < return_first || !eye_lane[0].eye.past_eye || !eye_lane[1].eye.past_eye) begin
-          if (slot_now() > return_last) begin
+        while (slot_now() < return_first[n] || !eye_lane[0].eye.past_eye || !eye_lane[1].eye.past_eye) begin
+          if (slot_now() > return_last[n]) begin
             $display("FAIL slot %0d: hit link %0d never passed the eye while absent", slot_now(), n);
             break;
           end
@@ -357,15 +377,19 @@ module tb_long;
         resumed = 1'b1;
         $display("realign hit link %0d: first word taken %0.1f us after the return, limit %0d us",
                  n, ($realtime - returned_at) / 1.0e6, limit_us);
-        $display("realign hit link %0d: with two clock windows of 16.4 us, %0.1f us against the 800 us target",
-                 n, ($realtime - returned_at) / 1.0e6 + 16.4);
+        if (clock_back >= 0.0)
+          $display("realign hit link %0d: first word taken %0.1f us after the forwarded clock returned",
+                   n, ($realtime - clock_back) / 1.0e6);
+        else
+          $display("realign hit link %0d: with two clock windows of 16.4 us, %0.1f us against the 800 us target",
+                   n, ($realtime - returned_at) / 1.0e6 + 16.4);
         if ($realtime - returned_at >= real'(limit_us) * 1.0e6)
           $display("FAIL slot %0d: hit link %0d realigned %0d us or more after its return", slot_now(), n,
                    limit_us);
       end
 
     final
-      if (eye_on && absent_link == n && !resumed)
+      if (eye_on && absent_link[n] && !resumed)
         $display("FAIL hit link %0d: no word taken after its return", n);
   end
 
