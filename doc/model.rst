@@ -264,9 +264,12 @@ Link reset or mute  The station is lost for a seed whose window overlaps
 Link clock stop     As for a mute, with ``end + 1000`` replaced by
                     ``end + 680 + 1000``, because the forwarded clock is seen
                     again at the end of the second presence window after its
-                    return and the edge clock start follows. No hit arrives
-                    from ``K − 16`` to ``end + 16``. The stop must last at
-                    least 680 slots, so that the clock is surely found absent.
+                    return and the edge clock start follows. No hit of the
+                    stopped link arrives from ``K − 16`` to ``end + 1696``,
+                    and no accept scans a hit window within 20 crossings of
+                    ``[K, K + 100]`` or ``[end, end + 1680]``. The stop must
+                    last at least 680 slots, so that the clock is surely
+                    found absent.
 System reset        No effect on candidates.
 Bunch clock stop    A seed gets no candidate when ``K − 330 < SOF < K + N + 800``,
                     where ``N`` is the length of the stop, and a later seed is
@@ -452,9 +455,9 @@ reset_link0 to 2    2500      4     reset of link ``n`` at 900, no seed within r
                                     seed phases 7 to 9
 stop_link0 to 2     5400      7     forwarded clock of link ``n`` stopped for 1000 crossings
                                     from slot 1400, three seeds without station ``n``,
-                                    ``STATUS``, ``STATUS_STICKY`` and ``LINK_LOSSES_0`` to 2
-                                    read in the stop and after the return, seed phases 2, 5
-                                    and 8
+                                    accepts before, in and after the loss, ``STATUS``,
+                                    ``STATUS_STICKY`` and ``LINK_LOSSES_0`` to 2 read in the
+                                    stop and after the return, seed phases 2, 5 and 8
 stop_links          7500      8     links 0 and 2 stopped from slots 1400 and 1500 for 1000
                                     and 3100 crossings, two seeds with the middle station
                                     alone and two without the outer station, status read
@@ -520,8 +523,9 @@ offset (length LSB), fit hits, peak count, column, bin, overflow, matched hits
 and the lost flag used.
 
 The cases from ``segment_select`` to ``history_overwrite``, ``bit_errors``,
-``counters``, ``register_change``, ``readout_interleave``, ``bunch_stop`` and
-``bunch_late_lock`` and ``full_rate`` send readout frames. They write
+``counters``, ``register_change``, ``readout_interleave``, ``bunch_stop``,
+``bunch_late_lock``, ``full_rate`` and ``stop_link0`` to ``stop_link2`` send
+readout frames. They write
 ``READOUT_MAC``, ``READOUT_PORT`` and then ``READOUT_IP`` through
 ``register`` lines, after ``SEED_LATENCY`` and ``ACCEPT_LATENCY`` where these
 differ from their defaults, and keep every accept and seed at least 200 slots

@@ -54,6 +54,7 @@ LATE_SLACK = 16
 # the clock stops are never decoded and the link reset drops them.
 CLOCK_RETURN = 680
 STOP_EDGE = 16
+WINDOW_SCAN = 32 + 160
 BCR = 0x01
 ACCEPT = 0x02
 ECR = 0x04
@@ -789,7 +790,20 @@ class Case:
         self.events.append((slot, "stop link%d %d" % (station, length)))
         self.lost[station].append((slot, back + CLOCK_RETURN + REALIGN))
         self.held[(station, slot)] = back
-        self.quiet[station].append((slot - STOP_EDGE, back + STOP_EDGE))
+        self.quiet[station].append((slot - STOP_EDGE, back + CLOCK_RETURN + REALIGN + STOP_EDGE))
+
+    def accepts_off_stops(self, margin=20):
+        """Drop the accepts whose scan may meet the uncertain start or end of a stopped link's loss."""
+        latency = self.readout.accept_latency if self.readout else 400
+        uncertain = []
+        for station in range(3):
+            for low, high in self.lost[station]:
+                back = self.held.get((station, low))
+                if back is not None:
+                    uncertain += [(low, low + LOSS_DETECT), (back, high)]
+        self.accepts = [slot for slot in self.accepts
+                        if all(slot - latency + WINDOW_SCAN + margin < low or slot - latency - margin > high
+                               for low, high in uncertain)]
 
     # ---- outcome rules ------------------------------------------------------------
     def candidate_expected(self, slot):
@@ -1316,18 +1330,24 @@ def stopped_traffic(case):
     case.host_write(200, ADDRESS["COUNTER_CLEAR"], 1, check=False)
     case.host_write(260, ADDRESS["STATUS_STICKY"], 0x1FFF, check=False)
     case.bcr(310)
-    case.accepts_at_rate(100e3, 200 + CLEAR_LEAD + 20, case.crossings - 40)
+    case.accepts_at_rate(100e3, 200 + CLEAR_LEAD + 20, case.crossings - 800)
     case.background(2e6, 320, case.crossings - 60)
 
 
 def stop_link(station):
     # The forwarded clock of one link stops for 25 us under traffic. The
     # seeds at 1600 to 2040 see the station lost and those from 4120 see it
-    # back. The host reads the status in the stop and after the return.
+    # back. The readout is on, with the accepts whose scan may meet either
+    # end of the loss left out. The host reads the status in the stop and
+    # after the return.
     def build():
         case = Case("stop_link%d" % station, 5400, seed_phase_bits=2 + 3 * station)
+        case.send_readout(rxc_ppm=(-60, 35, 90)[station])
         stopped_traffic(case)
         case.stop_link(1400, station, 1000)
+        for slot in (2100, 2500, 4560):
+            case.accept(slot)
+        case.accepts_off_stops()
         for slot in (820, 1040, 1600, 1820, 2040, 4120, 4340):
             case.seed(slot)
         lost = 1 << (STATUS_LINK_LOST + station)
