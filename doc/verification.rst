@@ -509,15 +509,15 @@ its return, or if the first word comes 1 ms or more after it.
 constant for 2,000 crossings (50 µs) from slot 20,040, and
 ``long_realign_all`` does the same to all three links at once. The clock
 returns with random bits on the line, as from a cable plugged into a
-transmitter that is still starting up. Each lane then waits for the two
+transmitter that is still starting up. Each lane then waits up to two
 presence windows and the edge clock start, fails its stored tap on the
 noise and scans. The line becomes valid once both lanes of the link have
 moved past tap 48, so the scan under way has passed the 48-tap eye of
-section 4.3. From the return of the clock until 350 µs after the last slot
-at which the line may return, the stopped links send full blocks at the link capacity
-of 20 M words/s, 16 words back to back on each lane followed by a comma, so
-that every trial waits up to the 65 characters of "Sector Trigger
-Specification", section 11.2, for its comma. The transmitter model of these
+section 4.3. From the return of the clock until 350 µs after the last
+slot at which the line may return, the stopped links send full blocks at
+the link capacity of 20 M words/s, 16 words back to back on each lane
+followed by a comma, so that every trial waits up to the 65 characters of
+"Sector Trigger Specification", section 11.2, for its comma. The transmitter model of these
 runs drops the 2.5-crossing spacing and keeps only 2 crossings between the
 starts of successive words.
 

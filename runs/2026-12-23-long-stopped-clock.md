@@ -106,7 +106,12 @@ on `82f93bf`, so the move of the link drivers changed no stimulus.
 the three links. A seed placed at slot 2,300 of a stop case, inside the
 uncertain return of the link, was refused by the case generator (`seed at
 2300 is ambiguous against the loss of link 1`), and so was a stop of 400
-slots, which may leave the clock present.
+slots, which may leave the clock present. The top-level cases
+`stop_link0` to `stop_link2` and `stop_links` fail a link that comes back
+through a coarse scan instead of the trial of its stored tap. On a copy of
+`rtl/lvds_rx_lane.sv` that never tries the stored tap, `stop_link1` gave
+`FAIL slot 3056: hit link 1 scanned after its clock stop` with every
+candidate still matching.
 
 ## Not checked
 
