@@ -29,6 +29,7 @@ SETTLE = 200
 WORD_SETTLE = 82
 SEED_LEAD = 64
 STOP_RESUME = 800
+CLOCK_RETURN = 680
 RELOCK_PS = 1000000
 COUNTER_NAMES = {0x0100: "SEEDS_RECEIVED", 0x0101: "SEEDS_MALFORMED", 0x0102: "SEEDS_COUNTER_INVALID",
                  0x0103: "SEEDS_LOST_RESET", 0x0104: "CANDIDATES_SENT", 0x0106: "ACCEPTS_RECEIVED", 0x010B: "TIMING_VIOLATIONS",
@@ -69,8 +70,9 @@ def read_config(directory):
             config["events"].append((int(fields[1]), "reset", fields[3], 4))
         elif fields[0] == "event" and fields[2] == "mute" and len(fields) == 5:
             config["events"].append((int(fields[1]), "mute", fields[3], int(fields[4])))
-        elif fields[0] == "event" and fields[2:4] == ["stop", "bunch"] and len(fields) == 5:
-            config["events"].append((int(fields[1]), "stop", "bunch", int(fields[4])))
+        elif fields[0] == "event" and fields[2] == "stop" and len(fields) == 5 \
+                and fields[3] in ("bunch", "link0", "link1", "link2"):
+            config["events"].append((int(fields[1]), "stop", fields[3], int(fields[4])))
         elif fields[0] == "register" and len(fields) == 3:
             if int(fields[1], 0) == 0x0011:
                 config["seed_latency"] = int(fields[2], 0)
@@ -264,7 +266,7 @@ def apply_write(regs, tables, address, words):
                 tables.seed_sec[slope], tables.seed_ang[slope] = staged[2] & 0x3FFFF, signed(staged[3], 20)
         elif 0x5000 <= target < 0x6000:
             tables.momentum[target - 0x5000] = value & 0xFFF
-        elif target not in (0x0005, 0x0010, 0x0015):
+        elif target not in (0x0002, 0x0005, 0x0010, 0x0015):
             raise CaseFault("write of 0x%04X under traffic has no rule" % target)
     regs.z0, regs.shift = tuple(regs.z0), tuple(regs.shift)
     return regs, tables
@@ -275,7 +277,7 @@ def seed_settings(writes, slot, seed_latency):
     for at, _, address, words in writes:
         if at + SETTLE + WORD_SETTLE * (len(words) - 1) <= slot - SEED_LEAD:
             regs, tables = apply_write(regs, tables, address, words)
-        elif at < slot + LATENCY and address not in (0x0005, 0x0010, 0x0015):
+        elif at < slot + LATENCY and address not in (0x0002, 0x0005, 0x0010, 0x0015):
             raise CaseFault("seed at %d may see the old or the new contents written at %d" % (slot, at))
     return regs, tables
 
@@ -330,6 +332,8 @@ def check_case(directory):
         elif kind == "reset" and target == "bunch":
             silent.append((slot - 330, slot + 4 + 600))
             invalid.append((slot, min(bcr for bcr in bcrs if bcr > slot)))
+        elif kind == "stop" and target.startswith("link"):
+            lost[int(target[4:])].append((slot, slot + length + CLOCK_RETURN + 1000))
         elif kind == "stop":
             back = slot + length + STOP_RESUME + -(-(config["relock_ps"] - RELOCK_PS) // 25000)
             silent.append((slot - 330, back))
@@ -341,9 +345,9 @@ def check_case(directory):
             unsettled.append((slot, slot + SETTLE))
             invalid.append((slot + SETTLE, min(bcr for bcr in bcrs if bcr > slot)))
 
-    # no hit may arrive in a mute
+    # no hit may arrive in a mute or a stop of its link
     for slot, kind, target, length in config["events"]:
-        for station in [int(target[4:])] if kind == "mute" else []:
+        for station in [int(target[4:])] if target.startswith("link") and kind in ("mute", "stop") else []:
             if any(slot - 4 <= arrival <= slot + length + 8 for arrival, _ in station_hits[station]):
                 raise CaseFault("hit on link %d arrives during the %s at %d" % (station, kind, slot))
 
@@ -438,7 +442,8 @@ def test_all_cases_present():
     for name in ("basic", "worst_road", "orbit_wrap", "link_loss", "reset_engine", "reset_bunch", "reset_system",
                  "reset_link0", "reset_link1", "reset_link2", "stale_votes", "bcr_after_reset", "seed_phase", "road_overflow",
                  "clock_phase", "bit_errors", "counters", "table_write", "register_change", "readout_interleave",
-                 "bunch_stop", "bunch_late_lock", "full_rate"):
+                 "bunch_stop", "bunch_late_lock", "full_rate", "stop_link0", "stop_link1", "stop_link2",
+                 "stop_links"):
         assert name in OWN_CASES
 
 
@@ -571,6 +576,14 @@ def test_checker_rejects_shortened_stop(tmp_path):
                 return
     with pytest.raises(CaseFault, match="candidates.exp differs"):
         check_case(corrupt(tmp_path, "case.cfg", change, case="bunch_stop"))
+
+
+def test_checker_rejects_missing_link_stop(tmp_path):
+    # The seeds in the stop would then keep all three stations.
+    def change(lines):
+        lines[:] = [line for line in lines if not (line.startswith("event ") and " stop link1 " in line)]
+    with pytest.raises(CaseFault, match="candidates.exp differs"):
+        check_case(corrupt(tmp_path, "case.cfg", change, case="stop_link1"))
 
 
 def test_checker_rejects_moved_write(tmp_path):
