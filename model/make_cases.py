@@ -1258,10 +1258,16 @@ class Case:
                 raise CaseError("timing lane error at %d is near a command or a seed" % slot)
 
         # A character turned into data is taken first where its bits 2:0
-        # would have read as a BCR at a receiver of release 1.0.
+        # would have read as a BCR at a receiver of release 1.0. An accept
+        # turned into data also keeps bits 4:3 zero where it can, so that only
+        # the compare of the two copies rejects it.
         for slot in sorted(self.lane_errors["timing"] + list(self.broken_accepts)):
             if ("timing", slot) in self.data_errors:
-                timing_symbols[slot] = data_error(timing_symbols, slot, lambda byte: 1 - (byte & 1))[0]
+                if slot in self.broken_accepts:
+                    prefer = lambda byte: (byte & 0x18 != 0, 1 - (byte & 1))
+                else:
+                    prefer = lambda byte: 1 - (byte & 1)
+                timing_symbols[slot] = data_error(timing_symbols, slot, prefer)[0]
             else:
                 timing_symbols[slot] = bit_error(timing_symbols, slot)
 
