@@ -14,6 +14,10 @@ module tb_lvds_rx_lane;
   localparam int LOG_SIZE      = 1 << 16;
   localparam int MATCH_LENGTH  = 8;
   localparam longint LOCK_LIMIT_PS = 64'd3_000_000_000;
+  localparam longint RELOCK_LIMIT_PS = 64'd10_000_000;
+  localparam int START_PS      = 700;
+  localparam int TAP_PS        = 25;
+  localparam int CENTRE_SLACK  = 8;
 
   // ==========================================================================
   // Clocks and unit under test
@@ -260,7 +264,7 @@ module tb_lvds_rx_lane;
   initial begin : transmitter
     logic [9:0] symbol;
     pad = 1'b0;
-    #700;
+    #(START_PS);
     forever begin
       if (pending_shift_ps > 0) begin
         #(pending_shift_ps);
@@ -289,6 +293,7 @@ module tb_lvds_rx_lane;
   int  losses = 0;
   int  locks = 0;
   bit  synced = 1'b0;
+  bit  slipping = 1'b0;
   int  next_index = 0;
   int  held_count = 0;
   int  held [MATCH_LENGTH];
@@ -326,7 +331,7 @@ module tb_lvds_rx_lane;
   always @(posedge sclk) begin
     if (loss_event)
       losses++;
-    if (!aligned || rst) begin
+    if (!aligned || rst || slipping) begin
       synced = 1'b0;
       held_count = 0;
     end else if (char_valid) begin
@@ -413,6 +418,46 @@ module tb_lvds_rx_lane;
     end
   endtask
 
+  // ---- eye centre -----------------------------------------------------------
+  // A tap fails when the delayed data edge lands in the IDDRX2F model's
+  // sample window before an ECLK edge, and ECLK edges fall on whole bits.
+  // The search must settle in the middle of the widest run of good taps.
+  function automatic bit tap_in_eye(int tap, int line_phase_ps);
+    int before_edge;
+    before_edge = ((BIT_PS - (line_phase_ps + tap * TAP_PS) % BIT_PS) % BIT_PS);
+    return before_edge >= lane.input_ddr.SAMPLE_WINDOW_PS;
+  endfunction
+
+  function automatic int eye_centre(int line_phase_ps);
+    int best_low, best_length, run_low, run_length;
+    best_low = 0;
+    best_length = 0;
+    run_length = 0;
+    for (int tap = 0; tap <= 127; tap++) begin
+      if (tap_in_eye(tap, line_phase_ps)) begin
+        if (run_length == 0)
+          run_low = tap;
+        run_length++;
+        if (run_length > best_length) begin
+          best_low = run_low;
+          best_length = run_length;
+        end
+      end else begin
+        run_length = 0;
+      end
+    end
+    return best_low + (best_length - 1) / 2;
+  endfunction
+
+  task automatic expect_centre(string label, int line_phase_ps);
+    int centre;
+    centre = eye_centre(line_phase_ps);
+    if (int'(delay_tap) > centre + CENTRE_SLACK || int'(delay_tap) + CENTRE_SLACK < centre) begin
+      errors++;
+      $display("ERROR %s: locked on tap %0d, the widest eye is centred on tap %0d", label, delay_tap, centre);
+    end
+  endtask
+
   // a character takes 2.5 gearing clock cycles
   task automatic run_characters(int count);
     repeat ((count * 5) / 2) @(posedge sclk);
@@ -450,6 +495,7 @@ module tb_lvds_rx_lane;
 
     // ---- first lock and clean traffic ----------------------------------------
     wait_lock("after reset");
+    expect_centre("first search", START_PS);
     losses_before = losses;
     run_characters(4000);
     expect_kept("clean traffic", losses_before);
@@ -557,6 +603,29 @@ module tb_lvds_rx_lane;
     end
     wait_lock("after violations on block boundaries");
 
+    // ---- relock on the stored tap at every word offset -----------------------
+    // Each one-bit slip moves the commas to the next bit of the word. The
+    // stored tap stays in the eye, so the first trial must lock whatever the
+    // offset, and a full search (about 40 us here) means the comma phase was
+    // taken from the wrong candidate.
+    for (int offset = 0; offset < 4; offset++) begin
+      longint lost_at;
+      run_characters(400);
+      losses_before = losses;
+      slipping = 1'b1;
+      pending_slips = 1;
+      expect_loss($sformatf("slip %0d", offset), losses_before);
+      lost_at = $time;
+      slipping = 1'b0;
+      wait_lock($sformatf("after slip %0d", offset));
+      $display("slip %0d: relock in %0d ns", offset, ($time - lost_at) / 1000);
+      if ($time - lost_at > RELOCK_LIMIT_PS) begin
+        errors++;
+        $display("ERROR slip %0d: relock took %0d ns, more than one stored-tap trial (%0d ns)",
+                 offset, ($time - lost_at) / 1000, RELOCK_LIMIT_PS / 1000);
+      end
+    end
+
     // ---- reset in mid-traffic, new phase and boundary ------------------------
     run_characters(400);
     #3_333;
@@ -576,9 +645,9 @@ module tb_lvds_rx_lane;
       $display("ERROR after reset only %0d characters compared", compared - compared_before);
     end
 
-    if (losses != 4) begin
+    if (losses != 8) begin
       errors++;
-      $display("ERROR %0d loss events, expected 4", losses);
+      $display("ERROR %0d loss events, expected 8", losses);
     end
     if (errors != 0)
       $fatal(1, "FAIL tb_lvds_rx_lane: %0d errors, %0d characters compared", errors, compared);
