@@ -22,14 +22,19 @@ module IDDRX2F (
   // a delay search sits this far early.
   parameter integer SAMPLE_WINDOW_PS = 150;
 
+  // A testbench may widen the window of one lane to close its eye.
+  integer sample_window_ps = SAMPLE_WINDOW_PS;
+
   realtime last_change;
 
   initial last_change = -1.0e9;
 
-  always @(D) last_change = $realtime;
+  // The change time is taken on D edges, because an always @(D) here never
+  // ran under Verilator in the board top level and every tap passed there.
+  always @(posedge D or negedge D) last_change = $realtime;
 
   function automatic reg sample(input reg value);
-    if ($realtime - last_change < SAMPLE_WINDOW_PS)
+    if ($realtime - last_change < sample_window_ps)
       sample = $urandom_range(1, 0) == 1;
     else
       sample = value;
