@@ -272,6 +272,8 @@ class Case:
         self.links = [HitLink(self.ppm[n], self.offsets[n]) for n in range(3)]
         self.seed_phase_bits = seed_phase_bits
         self.seed_skew_ps = seed_skew_ps
+        self.bunch_data_delay_ps = 0
+        self.sample_windows = {}
         self.bcrs = []
         self.ecrs = []
         self.stops = []
@@ -1148,6 +1150,9 @@ class Case:
             config += ["bunch_relock_ps %d" % self.relock_ps]
         if self.seed_skew_ps:
             config += ["seed_skew_ps %d" % self.seed_skew_ps]
+        if self.bunch_data_delay_ps:
+            config += ["bunch_data_delay_ps %d" % self.bunch_data_delay_ps]
+        config += ["sample_window_ps %s %d" % item for item in sorted(self.sample_windows.items())]
         config += ["event %d %s" % event for event in sorted(self.events)]
         if self.readout:
             config += ["rxc_ppm %d" % self.rxc_ppm]
@@ -1313,20 +1318,36 @@ def seed_phase():
     return case
 
 
-def seed_skew_late():
-    # The seed pair lags the timing pair by 1.5 bits, so a SOF sent 9 bits
-    # into a crossing is stamped with the next one.
-    case = Case("seed_skew_late", 1860, seed_phase_bits=9, seed_skew_ps=3 * BIT_PS // 2)
-    standard(case, 6)
+# ---- seed skew against the tap correction -------------------------------------
+# Both bunch pairs reach the pins 550 ps after the bunch clock, so their bit
+# edges sit at tap 78. The timing lane keeps its stored tap 24. The seed eye
+# is closed to taps 79 to 118, so the seed lane centres on tap 98 and samples
+# one bit earlier than the timing lane at the same edge. Only the tap
+# correction (74 taps, one bit) stamps these seeds in the crossing of their
+# pins.
+SKEW_DATA_DELAY_PS = 550
+SKEW_SEED_WINDOW_PS = 1500
+
+
+# The full search of the seed lane ends near crossing 1100, so the seeds
+# start at 1320.
+def skewed(case):
+    case.bunch_data_delay_ps = SKEW_DATA_DELAY_PS
+    case.sample_windows["seed"] = SKEW_SEED_WINDOW_PS
+    standard(case, 5, first=1320)
     return case
+
+
+def seed_skew_late():
+    # The seed pair lags the timing pair by one bit, so a SOF sent 8 bits into
+    # a crossing reaches the pins in its last bit.
+    return skewed(Case("seed_skew_late", 2600, seed_phase_bits=8, seed_skew_ps=BIT_PS))
 
 
 def seed_skew_early():
-    # The seed pair leads the timing pair by 1.5 bits, so a SOF sent at the
-    # start of a crossing is stamped with the one before.
-    case = Case("seed_skew_early", 1860, seed_phase_bits=0, seed_skew_ps=-3 * BIT_PS // 2)
-    standard(case, 6)
-    return case
+    # The seed pair leads the timing pair by one bit, so a SOF sent at the
+    # start of a crossing reaches the pins in the last bit of the one before.
+    return skewed(Case("seed_skew_early", 2600, seed_phase_bits=0, seed_skew_ps=-BIT_PS))
 
 
 def clock_phase():

@@ -70,6 +70,7 @@ module tb_top #(
   real     hit_offset_ps [3];
   int      seed_phase_bits;
   real     seed_skew_ps;
+  real     bunch_data_delay_ps;
   real     rxc_ppm;
   int      last_slot;
 
@@ -148,6 +149,7 @@ module tb_top #(
     crossings       = -1;
     seed_phase_bits = -1;
     seed_skew_ps    = 0.0;
+    bunch_data_delay_ps = 0.0;
     for (int n = 0; n < 3; n++) begin
       hit_ppm[n]       = 0.0;
       hit_offset_ps[n] = 0.0;
@@ -173,6 +175,9 @@ module tb_top #(
       else if (key == "seed_skew_ps" && $sscanf(line, "%s %d", word, value) == 2
                && value >= -5000 && value <= 5000)
         seed_skew_ps = real'(value);
+      else if (key == "bunch_data_delay_ps" && $sscanf(line, "%s %d", word, value) == 2
+               && value >= 0 && value < 2500)
+        bunch_data_delay_ps = real'(value);
       else if (key == "rxc_ppm" && words.size() == 2 && $sscanf(words[1], "%f", ppm) == 1
                && ppm >= -100.0 && ppm <= 100.0)
         rxc_ppm = ppm;
@@ -183,6 +188,13 @@ module tb_top #(
         script_path = {case_dir, "/", words[1]};
       else if (key == "bunch_relock_ps" && $sscanf(line, "%s %d", word, value) == 2 && value > 0)
         dut.clocks.bunch_pll.relock_delay_ps = value;
+      else if (key == "sample_window_ps" && $sscanf(line, "%s %s %d", word, target, value) == 3
+               && target inside {"timing", "seed"} && value > 0 && value < 2500) begin
+        if (target == "timing")
+          dut.timing.timing_lane.input_ddr.sample_window_ps = value;
+        else
+          dut.timing.seed_lane.input_ddr.sample_window_ps = value;
+      end
       else if (key == "event" && $sscanf(line, "%s %d %s %s %d", word, slot, kind, target, length) == 5
                && ((kind == "mute" && target inside {"timing", "seed", "link0", "link1", "link2"})
                    || (kind == "stop" && target == "bunch")))
@@ -1234,6 +1246,7 @@ module tb_top #(
       crossings       = IDLE_CROSSINGS;
       seed_phase_bits = 0;
       seed_skew_ps    = 0.0;
+      bunch_data_delay_ps = 0.0;
       foreach (hit_ppm[n]) begin
         hit_ppm[n]       = 0.0;
         hit_offset_ps[n] = 0.0;
@@ -1267,9 +1280,9 @@ module tb_top #(
     host.start(rxc_ppm);
     fork
       drive_bunch_clock();
-      drive_line(TIMING, T0, BIT_PS);
-      drive_line(SEED, T0 + real'(seed_phase_bits) * BIT_PS + seed_skew_ps, BIT_PS);
-      drive_seed_clock(T0 + real'(seed_phase_bits) * BIT_PS + seed_skew_ps);
+      drive_line(TIMING, T0 + bunch_data_delay_ps, BIT_PS);
+      drive_line(SEED, T0 + bunch_data_delay_ps + real'(seed_phase_bits) * BIT_PS + seed_skew_ps, BIT_PS);
+      drive_seed_clock(T0 + bunch_data_delay_ps + real'(seed_phase_bits) * BIT_PS + seed_skew_ps);
       watch_candidates();
       watch_frames();
       run_host();

@@ -80,6 +80,10 @@ def read_config(directory):
             pass
         elif fields[0] == "bunch_relock_ps" and len(fields) == 2 and int(fields[1]) > RELOCK_PS:
             config["relock_ps"] = int(fields[1])
+        elif fields[0] == "bunch_data_delay_ps" and len(fields) == 2 and 0 <= int(fields[1]) < 2500:
+            pass
+        elif fields[0] == "sample_window_ps" and len(fields) == 3 and fields[1] in ("timing", "seed"):
+            pass
         else:
             raise CaseFault("unparsed case.cfg line: %s" % " ".join(fields))
     if "crossings" not in config:
@@ -527,7 +531,7 @@ def test_checker_rejects_unshifted_skew(tmp_path):
     def change(lines):
         lines[:] = [line for line in lines if not line.startswith("seed_skew_ps")]
     with pytest.raises(CaseFault, match="candidates.exp differs"):
-        check_case(corrupt(tmp_path, "case.cfg", change, case="seed_skew_late"))
+        check_case(corrupt(tmp_path, "case.cfg", change, case="seed_skew_early"))
 
 
 def test_checker_rejects_uncounted_words_behind(tmp_path):
