@@ -21,6 +21,8 @@ LANE_ARGS    :=
 SEARCH_TB    := tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/links/lane_search_tb.sv
 FIFO_RTL     := rtl/dcfifo.sv
 FIFO_TB      := tb/unit/tb_dcfifo.sv
+CODEC_RTL    := rtl/encoder_8b10b.sv rtl/decoder_8b10b.sv
+CODEC_TB     := tb/links/codec_tb.sv
 
 # The behavioural DELAYF and the lane transmitter use delays computed at run
 # time, which Verilator reports as possibly zero.
@@ -34,9 +36,9 @@ CLOCK_TB  := tb/ecp5/EHXPLLL.sv tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/top/e
 # its VCO with a delay computed at run time.
 CLOCK_VERILATOR_FLAGS := -Wno-WIDTHEXPAND -Wno-ZERODLY
 
-.PHONY: unit unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-broken
+.PHONY: unit unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-codec unit-broken
 
-unit: unit-bank unit-lane unit-search unit-fifo unit-clock unit-start
+unit: unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-codec
 
 # ---- one testbench under both simulators -------------------------------------
 # $(1) top, $(2) sources, $(3) include flags, $(4) run arguments, $(5) folder,
@@ -68,6 +70,9 @@ unit-search:
 
 unit-clock:
 	$(call unit_run,tb_clock_reset,$(CLOCK_RTL) $(CLOCK_TB),,,$(UNIT_BUILD)/clock,$(CLOCK_VERILATOR_FLAGS))
+
+unit-codec:
+	$(call unit_run,codec_tb,$(CODEC_RTL) $(CODEC_TB),,,$(UNIT_BUILD)/codec,)
 
 # ---- start checks of the X2 DDR cell models -----------------------------------
 # The good start must pass under both simulators, and every bad start must end
@@ -116,6 +121,7 @@ unit-fifo:
 BANK_FAULTS := saturation forwarding tie stale scrubber clear
 LANE_FAULTS := phase disparity comma_timeout realign violation
 CLOCK_FAULTS := stop_held late_release
+CODEC_FAULTS := codec_disparity
 
 FAULT_OLD_saturation    := (old_count == 7'(SATURATE))
 FAULT_NEW_saturation    := (old_count == 7'(SATURATE - 1))
@@ -143,6 +149,8 @@ FAULT_OLD_stop_held     := edge_stop     <= !request && timer
 FAULT_NEW_stop_held     := edge_stop     <= request || timer
 FAULT_OLD_late_release  := parameter int RESET_UNTIL  = 16,
 FAULT_NEW_late_release  := parameter int RESET_UNTIL  = 40,
+FAULT_OLD_codec_disparity := disparity_error <= mismatch && !stage_code_error;
+FAULT_NEW_codec_disparity := disparity_error <= 1'b0;
 
 # ---- planted search faults, checked by the eye search testbench -------------
 SEARCH_FAULTS := search_stored search_low_edge search_high_edge search_min_eye \
@@ -185,9 +193,10 @@ $(foreach fault,$(BANK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/raster_bank
 $(foreach fault,$(LANE_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,tb_lvds_rx_lane,$(LANE_TB),rtl/decoder_8b10b.sv,$(LANE_INCLUDE) $(LANE_VERILATOR_FLAGS),$(LANE_ARGS))))
 $(foreach fault,$(SEARCH_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_search_tb,$(SEARCH_TB),rtl/decoder_8b10b.sv,$(LANE_VERILATOR_FLAGS),)))
 $(foreach fault,$(CLOCK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/edge_start.sv,tb_clock_reset,rtl/bunch_holdover.sv rtl/reset_copy.sv rtl/clock_reset.sv $(CLOCK_TB),,$(CLOCK_VERILATOR_FLAGS),)))
+$(foreach fault,$(CODEC_FAULTS),$(eval $(call unit_fault,$(fault),rtl/decoder_8b10b.sv,codec_tb,$(CODEC_TB),rtl/encoder_8b10b.sv,,)))
 
-.PHONY: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS))
-unit-broken: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS))
+.PHONY: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS) $(CODEC_FAULTS))
+unit-broken: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS) $(CODEC_FAULTS))
 
 # ---- lane timing out of context ----------------------------------------------------
 # The pad is no I/O cell out of context, so nextpnr cannot pack the DELAYF.

@@ -30,13 +30,3 @@ grep -q '^PASS lane_search_tb' "$OUT/search_verilator.log"
 iverilog -g2012 -o "$OUT/search.vvp" -s lane_search_tb $SEARCH_SOURCES
 vvp -n "$OUT/search.vvp" | tee "$OUT/search_icarus.log"
 grep -q '^PASS lane_search_tb' "$OUT/search_icarus.log"
-
-# ---- link layer -------------------------------------------------------------
-verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module links_tb -Mdir "$OUT/obj" -Irtl \
-  rtl/smt_pkg.sv rtl/encoder_8b10b.sv rtl/decoder_8b10b.sv rtl/dcfifo.sv \
-  rtl/lvds_rx_lane.sv rtl/hit_link_rx.sv rtl/candidate_tx.sv \
-  tb/ecp5/*.sv tb/links/links_tb.sv > "$OUT/build.log"
-
-"$OUT/obj/Vlinks_tb" "+seed=$SEED" | tee "$OUT/run.log"
-grep -q '^PASS links_tb' "$OUT/run.log"
