@@ -33,8 +33,11 @@ module IDDRX2F (
   // ran under Verilator in the board top level and every tap passed there.
   always @(posedge D or negedge D) last_change = $realtime;
 
+  // A change in the time step of the edge itself is left to the order of
+  // the simulator, as before, because the DDR start testbench loops an
+  // ODDRX2F into this cell on the same edges.
   function automatic reg sample(input reg value);
-    if ($realtime - last_change < sample_window_ps)
+    if ($realtime - last_change < sample_window_ps && $realtime != last_change)
       sample = $urandom_range(1, 0) == 1;
     else
       sample = value;
