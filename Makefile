@@ -56,8 +56,8 @@ pinplan-check:
 -include tb/long.mk
 
 ifeq ($(wildcard tb/top.mk),)
-.PHONY: sim netlist-sim xcheck coverage
-sim netlist-sim xcheck coverage:
+.PHONY: sim netlist-sim netlist-events xcheck coverage
+sim netlist-sim netlist-events xcheck coverage:
 	@echo "$@: tb/top.mk is missing" >&2; exit 1
 endif
 ifeq ($(wildcard tb/unit.mk),)
@@ -224,7 +224,7 @@ bitstream: $(PNR_DIR)/$(TOP).bit
 full: $(NETLIST)
 	test -n "$(SEED)" || { echo "full: flow/seed.txt holds no seed" >&2; exit 1; }
 	$(PYTHON) flow/crossing_scan.py $(NETLIST)
-	$(MAKE) -j$$(( $(PNR_JOBS) + 1 )) pnr-seeds netlist-sim
+	$(MAKE) -j$$(( $(PNR_JOBS) + 2 )) pnr-seeds netlist-sim netlist-events
 	$(PYTHON) flow/report.py --committed $(SEED) --out $(PNR_DIR)/summary.txt \
 	    $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s))
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/placement.png

@@ -1247,6 +1247,23 @@ def reset_engine():
     return case
 
 
+def netlist_events():
+    # Short enough for the gate-level run. Link 1 is lost and comes back, an
+    # engine reset falls between two seeds, and two counters are read.
+    case = Case("netlist_events", 2480, seed_phase_bits=2)
+    standard(case, 0)
+    case.mute(740, 1, 300)
+    case.reset(1300, "engine")
+    for slot in (400, 880, 2080):
+        case.seed(slot)
+    # LINK_LOSSES_1 also holds the loss flagged from configuration to the
+    # first lock, and both seeds before the reset are taken for launch before
+    # it starts.
+    case.host_read(1200, 0x0111, 1, values=[2])
+    case.host_read(1400, 0x0103, 1, values=[0])
+    return case
+
+
 def reset_bunch():
     # The seed at 1720 is stamped while the orbit count is invalid, and the
     # BCR that validates it comes 80 crossings later, before its launch. At
@@ -1741,7 +1758,7 @@ CASES = {
     "accept_burst": accept_burst, "readout_rate": readout_rate, "history_overwrite": history_overwrite,
     "bit_errors": bit_errors, "counters": counters, "table_write": table_write, "register_change": register_change,
     "readout_interleave": readout_interleave, "bunch_stop": bunch_stop, "bunch_late_lock": bunch_late_lock,
-    "full_rate": full_rate,
+    "full_rate": full_rate, "netlist_events": netlist_events,
 }
 
 

@@ -249,21 +249,37 @@ $(NETLIST_VVP): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(PRIM_MODELS) $(NETLIST_TB)
 	    > $(NETLIST_SIM_DIR)/build.log 2>&1 || { tail -n 30 $(NETLIST_SIM_DIR)/build.log >&2; exit 1; }
 	mv $@.tmp $@
 
-# The case is cut after NETLIST_CROSSINGS, with the candidates that end
+# The case is cut after its crossing count, with the candidates that end
 # before it. Readout frames must arrive in the order of the case, the first
-# NETLIST_READOUT of them at least.
-.PHONY: netlist-sim
-netlist-sim: $(NETLIST_VVP) tb/netlist/check_frames.py
-	rm -rf $(NETLIST_SIM_DIR)/case && cp -r tests/cases/$(NETLIST_CASE) $(NETLIST_SIM_DIR)/case
-	sed -i 's/^crossings .*/crossings $(NETLIST_CROSSINGS)/' $(NETLIST_SIM_DIR)/case/case.cfg
-	awk '/^#/ || $$1 + 10 <= $(NETLIST_CROSSINGS)' tests/cases/$(NETLIST_CASE)/candidates.exp \
-	    > $(NETLIST_SIM_DIR)/case/candidates.exp
+# of them up to the given count at least. Each run has its own folder.
+# $(1) target, $(2) case, $(3) crossings, $(4) candidates, $(5) readout frames,
+# $(6) time limit in seconds
+define netlist_run
+	rm -rf $(NETLIST_SIM_DIR)/$(1) && mkdir -p $(NETLIST_SIM_DIR)/$(1)
+	cp -r tests/cases/$(2) $(NETLIST_SIM_DIR)/$(1)/case
+	sed -i 's/^crossings .*/crossings $(3)/' $(NETLIST_SIM_DIR)/$(1)/case/case.cfg
+	awk '/^#/ || $$1 + 10 <= $(3)' tests/cases/$(2)/candidates.exp > $(NETLIST_SIM_DIR)/$(1)/case/candidates.exp
 	@rc=0; start=$$(date +%s); \
-	timeout $(NETLIST_LIMIT) vvp -n $(NETLIST_VVP) +case=$(NETLIST_SIM_DIR)/case \
-	    +capture=$(NETLIST_SIM_DIR)/capture.txt > $(NETLIST_SIM_DIR)/run.log 2>&1 || rc=$$?; \
-	echo "netlist-sim: $$(( $$(date +%s) - start )) s for $(NETLIST_CROSSINGS) crossings"; \
-	last=$$(tail -n 1 $(NETLIST_SIM_DIR)/run.log); \
+	timeout $(6) vvp -n $(NETLIST_VVP) +case=$(NETLIST_SIM_DIR)/$(1)/case \
+	    +capture=$(NETLIST_SIM_DIR)/$(1)/capture.txt > $(NETLIST_SIM_DIR)/$(1)/run.log 2>&1 || rc=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s for $(3) crossings of $(2)"; \
+	last=$$(tail -n 1 $(NETLIST_SIM_DIR)/$(1)/run.log); \
 	[ $$rc -eq 0 ] && [[ "$$last" =~ ^[0-9]+\ slots\ captured$$ ]] \
-	    || { echo "netlist-sim: FAILED (exit $$rc, last line: $$last)" >&2; exit 1; }
-	$(PYTHON) tb/netlist/check_frames.py --candidates $(NETLIST_CANDIDATES) --readout $(NETLIST_READOUT) \
-	    $(NETLIST_SIM_DIR)/case $(NETLIST_SIM_DIR)/capture.txt
+	    || { echo "$(1): FAILED (exit $$rc, last line: $$last)" >&2; exit 1; }
+	$(PYTHON) tb/netlist/check_frames.py --candidates $(4) --readout $(5) \
+	    $(NETLIST_SIM_DIR)/$(1)/case $(NETLIST_SIM_DIR)/$(1)/capture.txt
+endef
+
+.PHONY: netlist-sim netlist-events
+netlist-sim: $(NETLIST_VVP) tb/netlist/check_frames.py
+	$(call netlist_run,netlist-sim,$(NETLIST_CASE),$(NETLIST_CROSSINGS),$(NETLIST_CANDIDATES),$(NETLIST_READOUT),$(NETLIST_LIMIT))
+
+# The second run takes a hit link loss and its return, an engine reset and
+# two counter reads on the netlist. Its last candidate leaves in crossing 2400.
+NETLIST_EVENTS_CASE       ?= netlist_events
+NETLIST_EVENTS_CROSSINGS  ?= 2410
+NETLIST_EVENTS_CANDIDATES ?= 3
+NETLIST_EVENTS_LIMIT      ?= 5400
+
+netlist-events: $(NETLIST_VVP) tb/netlist/check_frames.py
+	$(call netlist_run,netlist-events,$(NETLIST_EVENTS_CASE),$(NETLIST_EVENTS_CROSSINGS),$(NETLIST_EVENTS_CANDIDATES),0,$(NETLIST_EVENTS_LIMIT))

@@ -88,7 +88,7 @@ def run(case_dir, lines, readout_frames=1):
 def test_good_capture_passes(case_dir):
     code, output = run(case_dir, capture_lines())
     assert code == 0, output
-    assert "1 candidates, 2 registers, 1 readout frames matched" in output
+    assert "1 candidates, 2 registers, 0 reads, 1 readout frames matched" in output
 
 
 # ---- unknown values -------------------------------------------------------------
@@ -167,6 +167,45 @@ def test_refused_register_fails(case_dir):
     code, output = run(case_dir, capture_lines(registers="refused"))
     assert code == 1
     assert "FAIL register 0x0035 = 0x0a000064: refused" in output
+
+
+# ---- host script reads --------------------------------------------------------------
+SCRIPT = ["host A 10.0.0.101 50003", "send A query 1 S0", "expect A query ok 1 S0 S1", "at 200",
+          "send A read 2 S1 0x0111 1", "expect A read ok 2 S1 S1 0x2"]
+
+
+def test_good_read_passes(case_dir):
+    (case_dir / "host.txt").write_text("\n".join(SCRIPT) + "\n")
+    lines = capture_lines()
+    lines.insert(3, "read 2 00000111 ok 00000002")
+    code, output = run(case_dir, lines)
+    assert code == 0, output
+    assert "1 reads" in output
+
+
+def test_wrong_read_value_fails(case_dir):
+    (case_dir / "host.txt").write_text("\n".join(SCRIPT) + "\n")
+    lines = capture_lines()
+    lines.insert(3, "read 2 00000111 ok 00000001")
+    code, output = run(case_dir, lines)
+    assert code == 1
+    assert "FAIL read 2 of 0x0111 gave 0x00000001, expected 0x00000002" in output
+
+
+def test_unanswered_read_fails(case_dir):
+    (case_dir / "host.txt").write_text("\n".join(SCRIPT) + "\n")
+    lines = capture_lines()
+    lines.insert(3, "read 2 00000111 none 00000000")
+    code, output = run(case_dir, lines)
+    assert code == 1
+    assert "FAIL read 2 of 0x0111: none" in output
+
+
+def test_missing_read_fails(case_dir):
+    (case_dir / "host.txt").write_text("\n".join(SCRIPT) + "\n")
+    code, output = run(case_dir, capture_lines())
+    assert code == 1
+    assert "FAIL read 2 of 0x0111: not sent" in output
 
 
 # ---- broken captures --------------------------------------------------------------

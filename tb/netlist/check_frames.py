@@ -25,6 +25,7 @@ SLOT_LINE = re.compile(r"slot\s+(\d+)\s+([0-9a-fA-FxXzZ]{3})")
 RESET_LINE = re.compile(r"reset\s+(\d+)")
 SESSION_LINE = re.compile(r"session\s+([0-9a-f]{8}|none)")
 REGISTER_LINE = re.compile(r"register\s+([0-9a-f]{8})\s+([0-9a-f]{8})\s+(ok|refused|none)")
+READ_LINE = re.compile(r"read\s+(\d+)\s+([0-9a-f]{8})\s+(ok|refused|none)\s+([0-9a-fxz]{8})")
 FRAME_LINE = re.compile(r"frame\s+(\d+)\s+((?:[0-9a-fA-FxXzZ]{2})*)(\s+error)?")
 CONTROL_LINE = re.compile(r"control\s+(\d+)\s+unknown")
 END_LINE = re.compile(r"end\s+(\d+)")
@@ -36,6 +37,7 @@ class Capture:
         self.reset = None
         self.session = None
         self.registers = []
+        self.reads = []
         self.frames = []
         self.control_unknown = None
         self.end = None
@@ -69,6 +71,8 @@ def read_capture(path):
             capture.session = match[1]
         elif match := REGISTER_LINE.fullmatch(line):
             capture.registers.append((int(match[1], 16), int(match[2], 16), match[3]))
+        elif match := READ_LINE.fullmatch(line):
+            capture.reads.append((int(match[1]), int(match[2], 16), match[3], match[4]))
         elif match := FRAME_LINE.fullmatch(line):
             capture.frames.append((int(match[1]), match[2].lower(), match[3] is not None))
         elif match := CONTROL_LINE.fullmatch(line):
@@ -107,6 +111,25 @@ def read_readout(path):
     return [bytes.fromhex(line) for _, line in case_lines(path)]
 
 
+def read_script(path):
+    """Reads of the host script with their packet id, address and expected value."""
+    reads = {}
+    if not os.path.isfile(path):
+        return []
+    for number, line in case_lines(path):
+        fields = line.split()
+        if fields[:3] == ["send", "A", "read"] and len(fields) == 7:
+            reads[int(fields[3])] = [int(fields[5], 16), None]
+        elif fields[:4] == ["expect", "A", "read", "ok"] and len(fields) == 8 and int(fields[4]) in reads:
+            reads[int(fields[4])][1] = int(fields[7], 16)
+        elif fields[:3] in (["send", "A", "read"], ["expect", "A", "read"]):
+            raise ValueError(f"{path}:{number}: read line not understood: {line}")
+    for packet, (address, value) in reads.items():
+        if value is None:
+            raise ValueError(f"{path}: read {packet} of 0x{address:04x} has no expected value")
+    return [(packet, address, value) for packet, (address, value) in sorted(reads.items())]
+
+
 def read_registers(path):
     registers = []
     for number, line in case_lines(path):
@@ -121,7 +144,7 @@ def read_registers(path):
 # ---- checks -----------------------------------------------------------------
 class Checker:
     def __init__(self):
-        self.passed = {"candidates": 0, "registers": 0, "readout frames": 0}
+        self.passed = {"candidates": 0, "registers": 0, "reads": 0, "readout frames": 0}
         self.failed = 0
 
     def fail(self, text):
@@ -203,6 +226,23 @@ class Checker:
             else:
                 self.fail(f"register 0x{address:04x} = 0x{value:08x}: {status or 'not sent'}")
 
+    def reads(self, capture, script):
+        if script and capture.session in (None, "none"):
+            self.fail("no answer to the session query")
+            return
+        got = {packet: (address, status, value) for packet, address, status, value in capture.reads}
+        for packet, address, value in script:
+            if packet not in got:
+                self.fail(f"read {packet} of 0x{address:04x}: not sent")
+                continue
+            sent, status, text = got[packet]
+            if sent != address or status != "ok":
+                self.fail(f"read {packet} of 0x{address:04x}: {status} at 0x{sent:04x}")
+            elif text != f"{value:08x}":
+                self.fail(f"read {packet} of 0x{address:04x} gave 0x{text}, expected 0x{value:08x}")
+            else:
+                self.passed["reads"] += 1
+
     def frames(self, capture, wanted, readout, least):
         settings = dict(wanted)
         readout_ip = settings.get(READOUT_IP, 0)
@@ -268,6 +308,7 @@ def main():
         expected = read_expected(os.path.join(args.case, "candidates.exp"))
         wanted = read_registers(os.path.join(args.case, "case.cfg"))
         readout = read_readout(os.path.join(args.case, "readout.exp"))
+        script = read_script(os.path.join(args.case, "host.txt"))
     except (CaptureError, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
@@ -280,6 +321,7 @@ def main():
     checker.unknowns(capture)
     checker.candidates(capture, seed_sof, expected)
     checker.registers(capture, wanted)
+    checker.reads(capture, script)
     checker.frames(capture, wanted, readout, args.readout)
 
     print(", ".join(f"{count} {kind}" for kind, count in checker.passed.items()) + " matched")

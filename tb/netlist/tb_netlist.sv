@@ -26,6 +26,9 @@ module tb_netlist;
   localparam logic [15:0] OWN_PORT      = 16'd50000;
   localparam logic [15:0] REGISTER_PORT = 16'd50010;
   localparam int          REGISTERS     = 16;
+  localparam int          READS         = 16;
+  localparam int          RESETS        = 4;
+  localparam int          RESET_SLOTS   = 4;
 
   // serial lines: timing, seed, then hit link n lane m at 2 + 2n + m
   localparam int LINES  = 8;
@@ -47,6 +50,14 @@ module tb_netlist;
   reg   [31:0] register_address [0:REGISTERS-1];
   reg   [31:0] register_value [0:REGISTERS-1];
 
+  // host script reads and engine resets
+  integer      read_count;
+  integer      read_slot [0:READS-1];
+  reg   [15:0] read_id [0:READS-1];
+  reg   [31:0] read_address [0:READS-1];
+  integer      reset_count;
+  integer      reset_slot [0:RESETS-1];
+
   // Icarus reads "\r" as a plain r, so line ends are compared by code.
   function automatic bit blank(input string line);
     return line.len() == 0 || line[0] == "#" || line[0] == 8'd10 || line[0] == 8'd13;
@@ -62,11 +73,45 @@ module tb_netlist;
     return {1'b1, value};
   endfunction
 
+  // Only the session query and reads are run. The expected replies stay in
+  // the script for the frame checker.
+  task read_script(input string path);
+    integer    fd, slot, id, count;
+    string     line, word, host, kind, session;
+    reg [32:0] address;
+
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open %s", path);
+    slot = 0;
+    while ($fgets(line, fd) != 0) begin
+      if (blank(line))
+        continue;
+      void'($sscanf(line, "%s", word));
+      if (word == "at" && $sscanf(line, "%s %d", word, slot) == 2)
+        ;
+      else if (word == "send" && $sscanf(line, "%s %s %s %d %s %s %d", word, host, kind, id, session,
+                                         word, count) == 7 && kind == "read" && read_count < READS) begin
+        address = hex_word(word);
+        if (!address[32] || count != 1)
+          $fatal(1, "%s: read not supported by this run: %s", path, line);
+        read_slot[read_count]    = slot;
+        read_id[read_count]      = 16'(id);
+        read_address[read_count] = address[31:0];
+        read_count               = read_count + 1;
+      end else if (!(word == "host" || word == "expect"
+                     || (word == "send" && $sscanf(line, "%s %s %s", word, host, kind) == 3 && kind == "query")))
+        $fatal(1, "%s: line not supported by this run: %s", path, line);
+    end
+    $fclose(fd);
+  endtask
+
   task read_config(input string path);
     integer    fd, index, value, fields;
-    string     key, line, first, second;
+    string     key, line, first, second, third;
     real       number;
     reg [32:0] address, data;
+    integer    slot, length;
 
     fd = $fopen(path, "r");
     if (fd == 0)
@@ -75,6 +120,8 @@ module tb_netlist;
     seed_phase_bits = -1;
     rxc_ppm         = 0.0;
     register_count  = 0;
+    read_count      = 0;
+    reset_count     = 0;
     for (int n = 0; n < 3; n++) begin
       hit_ppm[n]       = 0.0;
       hit_offset_ps[n] = 0.0;
@@ -103,6 +150,20 @@ module tb_netlist;
         register_address[register_count] = address[31:0];
         register_value[register_count]   = data[31:0];
         register_count                   = register_count + 1;
+      end else if (key == "event" && $sscanf(line, "%s %d %s %s %d", key, slot, first, second, length) == 5
+                   && first == "mute" && (second == "link0" || second == "link1" || second == "link2")) begin
+        if (second == "link0")
+          hit_link0.mute(slot, length);
+        else if (second == "link1")
+          hit_link1.mute(slot, length);
+        else
+          hit_link2.mute(slot, length);
+      end else if (key == "event" && $sscanf(line, "%s %d %s %s", key, slot, first, second) == 4
+                   && first == "reset" && second == "engine" && reset_count < RESETS) begin
+        reset_slot[reset_count] = slot;
+        reset_count             = reset_count + 1;
+      end else if (key == "host" && $sscanf(line, "%s %s", key, first) == 2) begin
+        read_script({case_dir, "/", first});
       end else
         $fatal(1, "%s: line not supported by this run: %s", path, line);
     end
@@ -307,7 +368,7 @@ module tb_netlist;
     reg [31:0] crc;
     integer    udp_length;
 
-    udp_length     = 8 + 16 + 4 * count;
+    udp_length     = 8 + 16 + 4 * ((opcode == 8'h02) ? count : 0);
     request_length = 0;
     put_word(BOARD_MAC, 6);
     put_word({16'h0200, OWN_IP}, 6);
@@ -332,7 +393,7 @@ module tb_netlist;
     put_word(session, 4);
     put_word(address, 4);
     put_word({count[15:0], 16'h0000}, 4);
-    if (count > 0)
+    if (opcode == 8'h02 && count > 0)
       put_word(value, 4);
     sum = ~ones_sum(34, udp_length, OWN_IP[31:16] + OWN_IP[15:0] + BOARD_IP[31:16]
                                     + BOARD_IP[15:0] + 32'd17 + udp_length);
@@ -376,6 +437,7 @@ module tb_netlist;
   reg  [15:0] response_id;
   reg  [31:0] response_session;
   reg   [7:0] response_status;
+  reg  [31:0] response_value;
   reg         control_unknown = 1'b0;
 
   task automatic finish_frame();
@@ -400,6 +462,8 @@ module tb_netlist;
       response_id      = {frame[start + 44], frame[start + 45]};
       response_session = {frame[start + 50], frame[start + 51], frame[start + 52], frame[start + 53]};
       response_status  = frame[start + 54];
+      response_value   = (start + 62 <= frame_length)
+                       ? {frame[start + 58], frame[start + 59], frame[start + 60], frame[start + 61]} : 32'hx;
       response_ready   = 1'b1;
     end
     in_frame = 1'b0;
@@ -479,6 +543,24 @@ module tb_netlist;
       status = !answered ? "none" : response_status == 8'h00 ? "ok" : "refused";
       $fwrite(capture, "register %08h %08h %s\n", register_address[i], register_value[i], status);
     end
+
+    for (int i = 0; i < read_count; i++) begin
+      wait_until(T0 + read_slot[i] * SLOT_PS);
+      request_reply(8'h01, read_id[i], session, read_address[i], 1, 32'd0, answered);
+      status = !answered ? "none" : response_status == 8'h00 ? "ok" : "refused";
+      $fwrite(capture, "read %0d %08h %s %08h\n", read_id[i], read_address[i], status,
+              answered ? response_value : 32'd0);
+    end
+  endtask
+
+  // The request net of the engine reset synchronizer keeps its name in the
+  // flattened netlist, and a netlist without it does not compile. Resets are
+  // applied in file order.
+  task automatic apply_engine_reset(input integer slot);
+    wait_until(T0 + slot * SLOT_PS);
+    force dut.netlist.\clocks.engine_reset_in  = 1'b1;
+    wait_until(T0 + (slot + RESET_SLOTS) * SLOT_PS);
+    release dut.netlist.\clocks.engine_reset_in ;
   endtask
 
   // ==========================================================================
@@ -518,8 +600,12 @@ module tb_netlist;
     hit_link1.start(T0 + hit_offset_ps[1], BIT_PS * (1.0 - hit_ppm[1] * 1.0e-6), limit);
     hit_link2.start(T0 + hit_offset_ps[2], BIT_PS * (1.0 - hit_ppm[2] * 1.0e-6), limit);
     fork
-      if (register_count > 0)
+      if (register_count > 0 || read_count > 0)
         configure_board();
+    join_none
+    fork
+      for (int i = 0; i < reset_count; i++)
+        apply_engine_reset(reset_slot[i]);
     join_none
 
     capture_candidates(limit + tail_slots);
