@@ -78,6 +78,11 @@ Key                             Meaning
 ``hit_offset_ps n V``           start offset of hit link ``n`` in ps
 ``seed_phase_bits V``           seed link delay in bit periods (0 to 9), for the
                                 whole case
+``seed_skew_ps V``              further seed link delay in ps (−5,000 to 5,000)
+``bunch_data_delay_ps V``       delay of the timing and seed pairs after the bunch
+                                clock in ps (0 to 2,499, default 0)
+``sample_window_ps LANE V``     sampling window of the IDDRX2F model of the
+                                ``timing`` or ``seed`` lane in ps (default 150)
 ``rxc_ppm V``                   frequency offset of the host's RGMII clock in ppm
                                 (−100 to 100, default 0)
 ``register ADDRESS VALUE``      register write through the RGMII port, in file
@@ -261,8 +266,8 @@ them. Every check fails when its tool, input file or report is missing.
 Check                  Target           Pass condition
 ====================== ================ ==========================================================
 Model tests            test-model       every pytest case passes, at least one runs
-Unit testbenches       unit             bank, lane, eye search and clock testbenches pass in
-                                        Verilator and Icarus (section 4.1), and the DDR start
+Unit testbenches       unit             bank, lane, eye search, 8b/10b and clock testbenches pass
+                                        in Verilator and Icarus (section 4.1), and the DDR start
                                         testbench passes its good start and ends each of its four
                                         bad starts with the cell model's message
 Unit testbenches       tables-unit,     each unit testbench passes, and its ``-broken`` target
@@ -281,6 +286,8 @@ Line coverage          coverage         at least 90% of the RTL lines reached by
 Planted faults         mutate           the named check fails on every row of the fault table
 Netlist smoke test     netlist-sim      the start of segment_select passes on the synthesized
                                         netlist (section 2.1)
+Netlist event run      netlist-events   netlist_events passes on the synthesized netlist
+                                        (section 2.2)
 Full-length runs       long-runs        the rates, link loss, bunch-clock loss and worst-case
                                         realignment runs at the production eye search match the
                                         model (section 4.3)
@@ -289,11 +296,16 @@ Protocol models        model            both Murphi models finish without error 
 
 The top-level testbench and the four-state run configure every lane with a
 stored tap of 24 (``INITIAL_TAP``), which lies inside the eye of every lane
-they drive. Their cases send the first BCR and seed about 10 µs after the
-start of the run, before a full scan can end, so these runs start every lane on
-the trial of its stored tap. The coarse scan and the edge trials are run by
-the lane unit testbench and by the full-length runs, which start without a
-configured tap.
+they drive except the seed lane of the two seed skew cases (section 2.3).
+The other cases send the first BCR and seed about 10 µs after the start of
+the run, before a full scan can end, so these runs start every lane on the
+trial of its stored tap. The coarse scan and the edge trials are run by the
+lane unit testbench, the seed skew cases and the full-length runs.
+
+The IDDRX2F model takes the time of the last data change on the rising and
+falling edges of ``D``. An ``always @(D)`` block in its place never ran under
+Verilator in the top-level testbench, so up to commit ``12ed1b6`` no tap of
+any lane failed there and every case ran with open eyes.
 
 The four-state run starts checking a domain at the first edge of its own
 clock after its reset has been released, because registers without a reset
@@ -323,6 +335,19 @@ comma, the last character given before ``aligned`` rises, as character 0. It
 places K28.0 violations so that 3 + 1 and 1 + 3 across a block boundary keep
 the lock, and four in one block, on its first and last characters among them,
 end the lock on the fourth.
+
+The same testbench works out the good taps from the phase of its line against
+the edge clock and the sampling window of the IDDRX2F model. Its first search
+must lock within 8 taps of the centre of the widest run of good taps. Later
+the line slips by one bit four times, which moves the commas through every
+bit of the gearing word, and after each loss the lane must lock again on its
+stored tap within 10 µs, which is one trial. A comma phase taken from the
+wrong candidate fails both checks.
+
+``tb/links/codec_tb.sv`` compares the 8b/10b encoder with a reference written
+from the code tables for every data and control character at both running
+disparities, and feeds every 10-bit group at both disparities to the decoder,
+which must accept exactly the groups that the encoder makes.
 
 2.1 Netlist smoke test
 ----------------------
@@ -372,6 +397,67 @@ Register lines                  4 of 4 answered ``ok``
 Readout frames                  4 in order (slots 999, 1,062, 1,215, 1,275)
 =============================== ===============================================
 
+2.2 Netlist event run
+---------------------
+
+The second gate-level run uses the testbench, cell models and netlist of
+section 2.1 on the first 2,410 crossings of ``netlist_events``. Hit link 1 is
+muted from slot 740 for 300 slots and is lost and aligned again, the engines
+are reset from slot 1,300 for 4 slots, and the host reads ``LINK_LOSSES_1``
+at slot 1,200 and ``SEEDS_LOST_RESET`` at slot 1,400. The three seeds give a
+candidate before the loss, one from two stations during it, and one after
+both the return of the link and the engine reset.
+
+The engine reset is made by forcing the request net of the engine reset
+synchronizer, ``clocks.engine_reset_in``, which keeps its name in the
+flattened netlist. The testbench runs only the session query and the reads
+of the host script. ``check_frames.py`` takes the packet ids, addresses and
+values of the reads from the script and fails on a read that is not
+answered ``ok`` with the expected value, in addition to the rules of section
+2.1. ``LINK_LOSSES_1`` reads 2, because the loss flagged from configuration
+until the first lock of the link is counted too. The run is part of
+``make full`` beside the place-and-route seeds and has a limit of 5,400 s.
+
+The last run is listed below. It was made with the testbench of commit
+``e465e87`` on the netlist of the RTL of commit ``12ed1b6`` (netlist key
+``2e2d0a263f61acae``), with other jobs sharing the machine.
+
+=============================== ===============================================
+Item                            Result
+=============================== ===============================================
+Synthesis for the run           989 s
+Simulated                       2,440 slots, 2,199 s in Icarus
+Whole target                    2,318 s without synthesis
+Unknown slots and frame bytes   none
+Candidates                      3 of 3 (slots 720, 1,200 and 2,400)
+Reads                           ``LINK_LOSSES_1`` 2, ``SEEDS_LOST_RESET`` 0
+=============================== ===============================================
+
+2.3 Seed skew cases
+-------------------
+
+The seed stamp moves the seed position by the tap difference of the two
+bunch lanes, rounded to a whole bit ("Sector Trigger Specification", section
+4.4). The cases ``seed_skew_early`` and ``seed_skew_late`` are built so that
+only this correction gives the right crossing. Both bunch pairs reach the
+pins 550 ps after the bunch clock (``bunch_data_delay_ps``), which puts their
+bit edges at tap 78. The timing lane locks on its stored tap 24. The seed
+lane has a sampling window of 1,500 ps, so its eye runs from tap 79 to tap
+118, its stored tap fails, and its search centres on tap 98 near crossing
+1,100. At one edge clock edge the seed lane then samples a bit one period
+earlier at the pins than the timing lane does, and the tap difference of 74
+is corrected by one bit. The settings of the two cases are listed below.
+
+================= =================== ================ ===================== ========================
+Case              ``seed_phase_bits`` ``seed_skew_ps`` SOF first bit at pins Stamp without correction
+================= =================== ================ ===================== ========================
+seed_skew_early   0                   −2,500           bit 9 of crossing −1  one crossing late
+seed_skew_late    8                   2,500            bit 9 of crossing 0   one crossing late
+================= =================== ================ ===================== ========================
+
+Seeds start at slot 1,320, after the seed lane has locked. Planted fault M015
+holds the tap difference at zero and is caught by both cases.
+
 3. Planted faults
 =================
 
@@ -382,6 +468,10 @@ is matched by its line text, so a fault follows its line when the line moves,
 and a rewritten line gets the same fault in its new form. A row leaves the
 table only when it does not build or its logic is deleted. At least one row
 is in the constraints or flow settings.
+
+Row M015 was placed by hand rather than drawn, because no operator of the
+list removes the seed tap correction. It sets the registered tap difference
+of the bunch timing unit to zero.
 
 Row M005 left the table when the bank read its column maxima out of the
 maxima ring with a single assignment, because its line no longer existed. The
