@@ -22,16 +22,22 @@ module IDDRX2F (
   // a delay search sits this far early.
   parameter integer SAMPLE_WINDOW_PS = 150;
 
+  // A testbench may widen the window of one lane to close its eye.
+  integer sample_window_ps = SAMPLE_WINDOW_PS;
+
   realtime last_change;
 
   initial last_change = -1.0e9;
 
-  // Both edges are named, because Verilator 5.046 never ran this block as
-  // always @(D), which left every sample clean.
+  // The change time is taken on D edges, because an always @(D) here never
+  // ran under Verilator in the board top level and every tap passed there.
   always @(posedge D or negedge D) last_change = $realtime;
 
+  // A change in the time step of the edge itself is left to the order of
+  // the simulator, as before, because the DDR start testbench loops an
+  // ODDRX2F into this cell on the same edges.
   function automatic reg sample(input reg value);
-    if ($realtime - last_change < SAMPLE_WINDOW_PS)
+    if ($realtime - last_change < sample_window_ps && $realtime != last_change)
       sample = $urandom_range(1, 0) == 1;
     else
       sample = value;
