@@ -450,8 +450,8 @@ Readout frames                  4 in order (slots 999, 1,062, 1,215, 1,275)
 ---------------------
 
 The second gate-level run uses the testbench, cell models and netlist of
-section 2.1 on the first 2,414 crossings of ``netlist_events``. Hit link 1 is
-muted from slot 740 for 300 slots and is lost and aligned again, the engines
+section 2.1 on the first 2,474 crossings of ``netlist_events``. Hit link 1 is
+muted from slot 740 for 360 slots and is lost and aligned again, the engines
 are reset from slot 1,300 for 4 slots, and the host reads ``LINK_LOSSES_1``
 at slot 1,200 and ``SEEDS_LOST_RESET`` at slot 1,400. The three seeds give a
 candidate before the loss, one from two stations during it, and one after

@@ -1455,9 +1455,9 @@ def netlist_events():
     # engine reset falls between two seeds, and two counters are read.
     case = Case("netlist_events", 2480, seed_phase_bits=2)
     standard(case, 0)
-    case.mute(740, 1, 300)
+    case.mute(740, 1, 360)
     case.reset(1300, "engine")
-    for slot in (400, 880, 2080):
+    for slot in (400, 940, 2140):
         case.seed(slot)
     # LINK_LOSSES_1 also holds the loss flagged from configuration to the
     # first lock, and both seeds before the reset are taken for launch before

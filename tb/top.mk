@@ -275,10 +275,10 @@ netlist-sim: $(NETLIST_VVP) tb/netlist/check_frames.py
 	$(call netlist_run,netlist-sim,$(NETLIST_CASE),$(NETLIST_CROSSINGS),$(NETLIST_CANDIDATES),$(NETLIST_READOUT),$(NETLIST_LIMIT))
 
 # The second run takes a hit link loss and its return, an engine reset and
-# two counter reads on the netlist. Its last candidate leaves in crossing 2400
+# two counter reads on the netlist. Its last candidate leaves in crossing 2460
 and ends 12 crossings later.
 NETLIST_EVENTS_CASE       ?= netlist_events
-NETLIST_EVENTS_CROSSINGS  ?= 2414
+NETLIST_EVENTS_CROSSINGS  ?= 2474
 NETLIST_EVENTS_CANDIDATES ?= 3
 NETLIST_EVENTS_LIMIT      ?= 5400
 
