@@ -197,7 +197,7 @@ PNR_ROUTER  ?= router1
 # seed 37 was still routing after 78 minutes.
 PNR_TIMEOUT ?= 10800
 FLOORPLAN := flow/floorplan.py
-PNR_KEY   := $(call key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_FLAGS) --placer static --router $(PNR_ROUTER) --detailed-timing-report)
+PNR_KEY   := $(call key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_FLAGS) --placer static --router $(PNR_ROUTER) --detailed-timing-report --sdf)
 PNR_DIR   := $(BUILD)/pnr/$(PNR_KEY)
 
 .PHONY: pnr-seeds full bitstream
@@ -208,7 +208,7 @@ $(PNR_DIR)/seed%/done: $(NETLIST)
 	rm -rf $(@D) && mkdir -p $(@D)
 	status=0; timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $(NETLIST) --lpf $(LPF) \
 	    --pre-place $(FLOORPLAN) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --seed $* \
-	    --report $(@D)/report.json --detailed-timing-report \
+	    --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/routed.sdf \
 	    --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
 	    --log $(@D)/nextpnr.log > /dev/null || status=$$?; \
 	echo $$status > $(@D)/status

@@ -406,10 +406,9 @@ output from the synthesized netlist.
 3.2 Check of the routed delays
 ------------------------------
 
-The full-size runs call nextpnr-ecp5 with ``--detailed-timing-report``, which
-adds the routed delay of every net arc to ``report.json``. ``flow/report.py``
-builds from it the routed figure of every line of the crossing table on every
-seed. For each first flop that matches the line in its destination domain,
+Every full-size run writes the SDF of its routed design (``--sdf``), which
+holds the routed delay of every net arc. ``flow/report.py`` builds from it the
+routed figure of every line of the crossing table on every seed. For each first flop that matches the line in its destination domain,
 and each of its inputs on the line's pin, the routed netlist is traced back
 through logic to the cells of the source domain that launch it. The figure
 of a path is the sum of the terms listed below, and the figure of the line is
@@ -424,7 +423,7 @@ Clock-to-out of an I/O register           0.500 ns     nextpnr device timing
 Clock-to-out of a block RAM, port A or B  4.099 ns,    nextpnr device timing
                                           4.263 ns
 Write to read output of a distributed RAM 1.0 ns       assumed
-Routed nets from the launching cell to    per net      detailed net timing
+Routed nets from the launching cell to    per net      SDF of the routed design
 the first flop
 Logic cells on the way                    per arc      nextpnr device timing (LUT 0.180 ns)
 Setup or recovery time of the first flop  0, 0.287 ns  nextpnr device timing (data, LSR)
@@ -456,13 +455,16 @@ interface budgets of "Board Interface" and is only listed. On every seed of
 run 25 the figure of each of these paths, less the clock arrival allowance,
 equals the delay that nextpnr reports for it.
 
-A routed design written without the detailed net timing is checked from the
-SDF of its routing. ``nextpnr-ecp5 --no-pack --no-place --no-route --sdf
-routed.sdf`` reloads a routed netlist and writes it in under two minutes, but
-it runs no timing analysis, so its report holds no net timing, and a reload
-with routing enabled stops on the global clock nets. When ``report.json`` has
-no net timing, ``report.py`` reads ``routed.sdf`` from the seed folder, and
-the summary names the source of the net delays.
+The runs also write ``--detailed-timing-report``, but nextpnr-ecp5 0.11.1
+gives there, for each net that drives a register input, the arrival time at
+that input from the launching clock, not the delay of the net, and lists
+neither the nets into logic cells nor the reset and PLL lock paths. On seed
+37 of run 25 it held 47,446 nets against 357,587 arcs in the SDF, and a check
+built on it failed 18 lines for want of net timing, so it is not used for the
+figures. A routed design written without an SDF gets one from ``nextpnr-ecp5
+--no-pack --no-place --no-route --sdf routed.sdf``, which reloads the routed
+netlist in under two minutes. That reload runs no timing analysis, and with
+routing enabled it stops on the global clock nets.
 
 3.3 Scan of the netlist
 -----------------------

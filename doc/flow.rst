@@ -180,9 +180,9 @@ on a copy of the netlist in which one block RAM of a bank pair of station 1
 was renamed. The committed seed is the number in
 ``flow/seed.txt``, and the others are the first three of 11, 23, 37 and 53
 that differ from it. Neither ``--timing-allow-fail`` nor
-``--lpf-allow-unconstrained`` is used. Every run writes the routed delay of
-each net into ``report.json`` (``--detailed-timing-report``) for the crossing
-check of section 5. The router is router1
+``--lpf-allow-unconstrained`` is used. Every run writes the SDF of its routed
+design (``--sdf``) for the crossing check of section 5, and the detailed net
+timing into ``report.json`` (``--detailed-timing-report``). The router is router1
 (``PNR_ROUTER``). router2 was used up to run 10: it routed runs 2 to 4, and
 on runs 5, 6, 9 and 10 it reached its fewest overused wires within about 25
 iterations and then lost ground until the runs were stopped. router1 routed
@@ -247,12 +247,11 @@ or 200 MHz has fallen back to the tool default and counts as a failure.
 nextpnr prints a hold line only when there are violations, so a count of zero
 is accepted only from a log that reached the end of routing.
 
-Every seed is run with ``--detailed-timing-report``, and the summary gives
-the routed figure of every line of the crossing table ``flow/crossings.txt``
-with its bound. The figure adds the routed nets from the launching cell to
-the first flop, the cells on the way, the launching cell's clock-to-out, the
-first flop's setup or recovery time and an assumed allowance for
-clock arrival. A seed fails on a line over its bound and on a line without a
+The summary gives the routed figure of every line of the crossing table
+``flow/crossings.txt`` with its bound. The figure adds the routed nets from
+the launching cell to the first flop, the cells on the way, the launching
+cell's clock-to-out, the first flop's setup or recovery time and an assumed
+allowance for clock arrival. A seed fails on a line over its bound and on a line without a
 routed figure, which is a line that matches no first flop or no launching
 cell, or one whose path has a net without a routed delay. The summary takes
 the other net names of the first flops from the synthesized netlist

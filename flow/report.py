@@ -227,18 +227,6 @@ def crossing_rows(report, table, names=None):
 # Routed figure of every row
 # ============================================================================
 
-def detailed_arcs(report):
-    """Routed delay of every net arc from nextpnr's detailed net timing."""
-    arcs = {}
-    for net in report.get("detailed_net_timings", []):
-        for sink in net["endpoints"]:
-            delay = sink["delay"]
-            delay = max(delay) if isinstance(delay, list) else delay
-            key = (net["driver"], net["port"], sink["cell"], sink["port"])
-            arcs[key] = max(arcs.get(key, 0.0), float(delay))
-    return arcs
-
-
 SDF_ARC = re.compile(r"\(INTERCONNECT (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
 
 
@@ -449,13 +437,12 @@ def summarize_seed(folder, table, netlist_names=None):
     result["clocks"] = clock_rows(report)
     result["utilization"] = report.get("utilization", {})
 
-    # A routed design written without the detailed net timing can be
-    # checked from the SDF that nextpnr writes when it reloads the design.
+    # The detailed net timing of nextpnr-ecp5 0.11.1 gives the arrival at
+    # each register input, not the delay of each net, so the net delays are
+    # taken from the SDF of the routed design.
     if table is not None:
         sdf = os.path.join(folder, "routed.sdf")
-        if report.get("detailed_net_timings"):
-            arcs, result["delays"] = detailed_arcs(report), "detailed net timing"
-        elif os.path.isfile(sdf):
+        if os.path.isfile(sdf):
             arcs, result["delays"] = sdf_arcs(sdf), "routed.sdf"
         else:
             arcs, result["delays"] = {}, "none"

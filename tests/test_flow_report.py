@@ -47,10 +47,13 @@ def lut(inputs, output):
             "connections": {**connections, "F": [output]}}
 
 
-def net(driver, port, sink, sink_port, delay, source="$glbnet$engine_clk", clock="$glbnet$system_clk"):
-    return {"net": f"{driver}_{port}", "driver": driver, "port": port, "event": f"posedge {source}",
-            "sources": [], "endpoints": [{"cell": sink, "port": sink_port, "event": f"posedge {clock}",
-                                          "delay": [delay / 2, delay]}]}
+def escaped(name):
+    return re.sub(r"([\[\]$])", r"\\\1", name)
+
+
+def net(driver, port, sink, sink_port, delay):
+    ps = round(delay * 1000)
+    return f"    (INTERCONNECT {escaped(driver)}/{port} {escaped(sink)}/{sink_port} ({ps // 2}:{ps}:{ps}) ({ps // 2}:{ps}:{ps}))\n"
 
 
 # A count bit of the engine crossing into its first system flop
@@ -69,9 +72,9 @@ def seed_folder(tmp_path, paths, cells=None, nets=None, netnames=None):
         "critical_paths": paths,
         "utilization": {},
     }
-    if nets is not None:
-        contents["detailed_net_timings"] = nets
     (folder / "report.json").write_text(json.dumps(contents))
+    if nets is not None:
+        (folder / "routed.sdf").write_text("".join(nets))
     names = {clock: {"bits": [bit], "hide_name": 0} for clock, bit in CLOCK_BITS.items()}
     names.update(netnames or {})
     (folder / "routed.json").write_text(json.dumps({"modules": {"top": {"cells": cells or {}, "netnames": names}}}))
@@ -290,15 +293,11 @@ def test_first_flop_found_by_synthesized_net_name(tmp_path):
     assert result["rows"][0]["met"] and result["rows"][0]["worst"] == pytest.approx(2.18 + 0.287 + report.CLOCK_ARRIVAL)
 
 
-def test_sdf_gives_the_same_figure(tmp_path):
-    table = small_table(tmp_path, ROW_14)
-    folder = seed_folder(tmp_path, [COUNT_PATH], count_cells())
-    escaped = lambda name: re.sub(r"([\[\]$])", r"\\\1", name)  # noqa: E731
-    with open(os.path.join(folder, "routed.sdf"), "w") as handle:
-        handle.write(f"    (INTERCONNECT {escaped(GRAY)}/Q {escaped(META)}/DI (1000:1500:2000) (1000:1500:2000))\n")
-    result = report.summarize_seed(folder, table)
-    assert result["delays"] == "routed.sdf"
-    assert result["rows"][0]["worst"] == pytest.approx(report.CLOCK_TO_OUT["TRELLIS_FF"] + 2.0 + report.CLOCK_ARRIVAL)
+def test_sdf_names_are_unescaped(tmp_path):
+    path = tmp_path / "routed.sdf"
+    path.write_text(net("link[0].receiver.crossing.memory.0.1$DPRAM_COMB2", "F", "a.b[3]_TRELLIS_FF_Q", "DI", 0.7))
+    assert report.sdf_arcs(str(path)) == {("link[0].receiver.crossing.memory.0.1$DPRAM_COMB2", "F",
+                                          "a.b[3]_TRELLIS_FF_Q", "DI"): pytest.approx(0.7)}
 
 
 # ============================================================================
