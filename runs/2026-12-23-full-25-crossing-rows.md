@@ -1,6 +1,6 @@
 # Crossing rows of run 25 against their own routed figures
 
-The crossing check of commit `258f985` was run with `flow/report.py` over the
+The crossing check of commit `c6d1079` was run with `flow/report.py` over the
 four routed designs of full-size run 25 (commit `82f93bf`, seeds 1, 11, 23
 and 37). Run 25 was made without `--detailed-timing-report`, so its reports
 hold no net timing. Reloading a routed design with `nextpnr-ecp5 --no-pack
@@ -159,10 +159,33 @@ netlist of run 25, seeds 1 and 11 failed on the seven lines of rows 13 and
 Row 33 still matched there, because four of its five hold flops also carry
 the register name `loss.bunch_hold` on their outputs.
 
+## Detailed net timing
+
+Seed 37 was placed and routed again from the netlist of run 25 with
+`--detailed-timing-report` added. Its router log matches that of run 25
+line for line and its frequencies are the same, so the routing is the same.
+The detailed net timing held 47,446 nets, against 357,587 net arcs in the
+SDF of the same routing. It lists only nets that drive a register input, and
+none into logic cells or on the reset and PLL lock paths. Its figure for an
+input is the arrival time from the launching clock, for instance:
+
+```
+{"driver": "clocks.rgmii_divider_count_LUT4_A_Z_LUT4_Z_1", "endpoints": [{"cell":
+ "clocks.rgmii_divider_count_LUT4_A_B_TRELLIS_FF_Q", "delay": [0.773, 1.520], ...
+```
+
+Read as net delays, these figures differ from the SDF by up to 9.2 ns, and
+18 lines failed for want of net timing (all of rows 24 and 30, six lines of
+row 28, rows 20 and 22, and paths of rows 2 and 13). The check therefore takes
+its net delays from the SDF, which the full-size runs now write, and the
+detailed net timing is kept in the report only. With the SDF, seed 37 gives
+the same 72 figures as above.
+
 ## Not checked
 
 The clock arrival allowance (0.25 ns for each clock) and the write-to-read
 delay of a distributed RAM (1.0 ns) are assumed, because the device timing of
 nextpnr-ecp5 0.11.1 gives every primary clock route 0 ps and has no arc from
-WCK to F. The figures of run 25 come from the SDF, not from the detailed net
-timing that `make full` now writes.
+WCK to F. No full-size run has yet been made on the netlist with the
+crossing attributes, so the committed table has been checked against routed
+designs only through the build-folder table described above.
