@@ -276,7 +276,7 @@ netlist-sim: $(NETLIST_VVP) tb/netlist/check_frames.py
 
 # The second run takes a hit link loss and its return, an engine reset and
 # two counter reads on the netlist. Its last candidate leaves in crossing 2460
-and ends 12 crossings later.
+# and ends 12 crossings later.
 NETLIST_EVENTS_CASE       ?= netlist_events
 NETLIST_EVENTS_CROSSINGS  ?= 2474
 NETLIST_EVENTS_CANDIDATES ?= 3
