@@ -123,6 +123,37 @@ with seeds at least 200 crossings apart. The one rotation multiplier also
 computes the eight layer centres of a road at set-up. A road is closed to the
 rasterizer only after the peak unit has taken the previous road's maxima.
 
+The matcher reads one history entry per cycle and alternates between the two
+roads while both have entries left. The choice of road and its read pointer
+are registered before they address the history EBR, because the pointer
+compare, the choice, the address mux and the EBR's write collision check
+left less than 1% of the engine cycle on some placements. The matcher stages that follow the read are listed below, counted from
+the cycle in which the road is chosen.
+
+===== ==============================================================
+Cycle Step
+===== ==============================================================
+0     road chosen from the pointer compares, pointer advanced
+1     history EBR addressed from the registered read pointer
+2     history EBR output
+3     entry registered, arrival rebuilt, crossing difference, T0 and POS
+      addressed
+4     window check, difference modulo the orbit, T0 and POS output
+5     drift time and road position checked, RT addressed
+6     RT output
+7     drift radius registered, kept hit written to the road buffer
+===== ==============================================================
+
+Only the latency of a road moves with this stage, because the entries are
+read in the same order and checked against the same window. The road
+buffer therefore holds the same hits in the same order, and a road ends one
+cycle later.
+
+The seed lookup of ``seed_geometry`` takes the seed at its input in every
+idle cycle and starts the three station lookups on ``seed_valid_in``. The
+seed gate of the bunch timing unit therefore drives only the step register
+and not the enable of the 144 flops that hold the seed.
+
 One ``raster_sequencer`` per rasterizer captures each hit and drives the
 operand select, the drift-radius addend, the event tag and the clear and
 scrub sweep for every bank, through one register level. One
