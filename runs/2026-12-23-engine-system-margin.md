@@ -142,9 +142,10 @@ The runs below were made on commit `8bf2126`.
 The worst_road and full_rate cases check that every candidate leaves
 exactly 320 crossings after its seed. The station engine testbench gives
 the longest time from seed to segment of each stream, listed below in
-engine cycles. The registered pick can move a hit by one turn of the
-eight-cycle rotation phase, which is why one stream gains four cycles and
-the others none.
+engine cycles. The registered pick adds one cycle before the road buffer,
+and the hand-over to the rasterizer follows the free-running rotation
+phase, so the longest time grew by 4 cycles on one stream and not on the
+other two.
 
 | Stream | Before (`12ed1b6`) | After (`8bf2126`) |
 |---|---|---|
