@@ -114,10 +114,17 @@ Warning: ABC: execution of command ""/usr/local/bin/yosys-abc" -s -f /tmp/yosys-
 ```
 
 The synthesis of run 25 shows no such failure, and none of the
-out-of-context runs of the changed units does. The netlist scan of this
-netlist matched rows 10, 11 and 12 of the crossing table (299, 27 and 50
-paths) but failed on row 26, because the flop of the engine reset
-synchronizer in the bunch timing unit took the name of an unrelated net:
+out-of-context runs of the changed units does. A second synthesis with the
+previous `bunch_holdover.sv` and `quasi_static.sv` and the new
+`hit_calib.sv` and `seed_geometry.sv` stopped at the same assertion, so
+one of the two engine changes brings it out. Which one was not found.
+That netlist gave 43,624 LUT4 and 51,178 flip-flops.
+
+The netlist scan of commit `8bf2126` matched rows 10, 11 and 12 of the
+crossing table (299, 27 and 50 paths) but failed on row 26, because the
+flop of the engine reset synchronizer in the bunch timing unit took the
+name of an unrelated net. The scan of the second netlist passed, with 2
+paths on row 26 and the same counts on rows 10 to 12.
 
 ```
 unlisted engine -> bunch_gear: clocks.engine_rst_TRELLIS_FF_Q rtl/clock_reset.sv:408.3 -> timing.candidate_late_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_C_Z_TRELLIS_FF_Q.LSR rtl/bunch_timing.sv:731.3
