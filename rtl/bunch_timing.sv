@@ -767,6 +767,7 @@ module bunch_timing
   logic [2:0] engine_reset_sync;
   logic       engine_in_reset;
 
+  (* crossing = "bunch_timing.engine_reset_sync" *)
   always_ff @(posedge sclk or posedge engine_rst)
     if (engine_rst) engine_reset_sync <= '1;
     else            engine_reset_sync <= {engine_reset_sync[1:0], 1'b0};
