@@ -147,7 +147,8 @@ The faults, their fixes and their coverage are listed below.
      - The front-end latency is specified as at most 32 crossings (an assumed
        figure), so the latest hit arrives at 157.5 and ``WINDOW_POST`` stays
        160 with a latency budget of 300.5 of 320. A slower front end needs a
-       larger ``WINDOW_POST``, up to 179.
+       larger ``WINDOW_POST``, up to 176 with the budget of 304 crossings of
+       release 1.1.
      - worst_road, with its last hits placed near 156 crossings
    * - D2
      - Minor

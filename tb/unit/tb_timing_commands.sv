@@ -85,7 +85,9 @@ module tb_timing_commands;
     .bunch_pulse         (bunch_pulse),
     .engine_pulse        (),
     .count_valid         (),
-    .engines_ready       ()
+    .engines_ready       (),
+    .lane_eye            (),
+    .lane_lock           ()
   );
 
   // ==========================================================================
