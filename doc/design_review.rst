@@ -10,7 +10,8 @@ reachable case such as a reset, a loss or a boundary, and minor when it costs
 margin or affects a narrow case. Rows R1 to R9 come from the first review of
 the plan, S1 to S6 from the second, and D1 to D16 from a reading of the
 "Sector Trigger Specification". Rows C1 onwards were found by the
-testbenches, the full-length runs and the checks of the flow.
+testbenches, the full-length runs and the checks of the flow, and V1 to
+V3 by the review of the release 1.1 plan.
 
 1. Results
 ==========
@@ -518,6 +519,141 @@ The rows below were found after the plan was built and run.
        ("Clock and Reset Plan", section 4).
      - every top-level case, ``tb_clock_reset``, ``tb_regs`` and the
        full-size runs 19, 21, 23, 24 and 25 in runs/
+   * - V1
+     - Critical
+     - A check character closing every hit block, with its comma, costs two
+       characters a block. At 16 M hits/s with the 2.5-crossing spacing the
+       blocks must pair words 4 crossings apart, which gives 13.3 M hits/s,
+       and without the spacing rule the full road reaches 324 to 326
+       crossings.
+     - The hit links keep their format. Timing commands are sent in both
+       sub-blocks, and seed and candidate frames carry a CRC-16 before their
+       EOF ("Sector Trigger Datapath and Formats", section 3). A hit error
+       that decodes as a valid character stays a known issue.
+     - ``tests/test_link_errors.py`` (every single line error, seen to fail
+       on the release 1.0 encoding), ``link_checks``, ``unit-timing``,
+       planted faults M015 to M017 and M019, and ``full_rate`` and
+       ``worst_road`` unchanged in rate and latency
+   * - V2
+     - Major
+     - One bit error on the comma between two full 16-word blocks left 129
+       characters without a comma, above the comma timeout of 100, so the
+       lane left lock and its station fell back.
+     - ``COMMA_TIMEOUT`` is 160 characters. The search time bound of
+       "Sector Trigger Specification", section 11.2, stays 337.1 µs.
+     - ``comma_errors`` (a violation and a flip into data on the comma
+       between two full blocks of every hit link, and on idles of the seed
+       and timing lanes), the lost comma check of ``tb_lvds_rx_lane`` and
+       planted fault M018
+   * - V3
+     - Major
+     - The tie fixes first proposed do not fit. A second fit takes 84 engine
+       cycles (a 48-hit road at 344.5 crossings), and a plateau centre over
+       tied bins 40 and 60 lands outside the fit window of both peaks.
+     - The budget is stated first (at most 8 of the 17.5 crossings of
+       margin, bank hold included, one fit pass, plateaus of adjacent bins
+       only). The cause was measured, and ties between columns are broken by
+       the sum of the two neighbouring column maxima, for 3 engine cycles and
+       no longer bank hold.
+     - ``tests/test_datapath.py`` (two separated tied peaks), the peak unit
+       testbench with 255 directed ties, ``worst_road`` and ``full_rate`` at
+       exactly 320 crossings, ``runs/model-resolution.md``
+   * - C23
+     - Major
+     - The crossings were bounded through the worst path that nextpnr
+       reports for each clock pair. On seed 37 of run 25 that path was a
+       FIFO reset of row 28, which had no bound, so row 6 went unchecked.
+     - Every line of the crossing table is checked on every seed against its
+       own routed figure, from the SDF net delays, the cells on the way, the
+       launching flop's clock-to-out, setup and an allowance for clock
+       arrival. A line without a figure fails. Rows 28 and 31 have bounds,
+       and the table matches flops by name or attribute, never by RTL line.
+     - ``tests/test_flow_report.py``, ``runs/2026-12-23-full-25-crossing-rows.md``
+       and full-size run 26
+   * - C24
+     - Major
+     - Under Verilator the IDDRX2F model never ran its ``always @(D)``, so
+       no lane tap of any top-level case sampled a bit edge, and the seed
+       skew cases passed without the seed stamp correction.
+     - The model takes the change time on both edges of D. The skew cases
+       put the seed lane across its bit edge (tap 98 against the timing
+       lane's 24), so that only the correction stamps them right.
+     - ``seed_skew_early``, ``seed_skew_late`` with planted fault M021, and
+       ``seed_lane_search``
+   * - C25
+     - Minor
+     - ``make unit-broken-phase`` was no longer caught by the lane
+       testbench.
+     - The first search must lock within 8 taps of the centre of the
+       widest eye, and every relock on the stored tap at each word offset
+       must take one trial.
+     - ``make unit-broken-phase``
+   * - C26
+     - Major
+     - Seed 23 of run 25 kept 0.9% on the engine clock in a calibration unit
+       (slot pointer, pick, history address and the block RAM's collision
+       flag, 12.39 ns with 10.19 ns of routing), and seeds 23 and 37 kept
+       9.4% and 9.7% on the system clock (register bus into the engine copy
+       compare, hold-over count compares into the counter enables).
+     - The pick is registered and each slot pointer has its own
+       incrementer, the seed lookup loads its seed register in every idle
+       cycle, the quasi-static copy samples the register bus before its
+       compare, and every hold-over compare is a registered flag.
+     - engine unit testbenches, every top-level case, a lockstep run of the
+       hold-over against the unit of release 1.0, and full-size run 26
+   * - C27
+     - Minor
+     - Eye edges read after a lock on the stored tap would be those of an
+       earlier search, because that lock skips the edge trials.
+     - ``LANE_EYE_k`` bit 24 marks the edges as older than the current lock.
+     - ``unit-search`` with planted faults ``search_stale`` and
+       ``search_report``, ``lane_eye``, ``seed_lane_search``
+   * - C28
+     - Minor
+     - A local reference PLL that lost or never reached lock was seen only
+       during a bunch clock loss.
+     - ``STATUS`` and ``STATUS_STICKY`` bit 12 and ``REFERENCE_LOCK_LOSSES``
+       report its lock.
+     - ``reference_drop``, ``regs-unit``
+   * - C29
+     - Minor
+     - The LVCMOS outputs kept the device's default drive and slew.
+     - Every LVCMOS output has its DRIVE and SLEWRATE in the constraints
+       ("Pin and Bank Plan"), and the pin check fails without them.
+     - ``tests/test_pinplan.py``, planted fault M020, ``make pack``
+   * - C30
+     - Minor
+     - The RTL cleared the event number at a bunch gearing reset and the
+       model did not, so the stop cases sent an event-counter reset only to
+       agree.
+     - A bunch gearing reset clears the event number ("Sector Trigger
+       Specification", section 10.1), in the model too.
+     - ``bunch_stop``, ``bunch_late_lock`` and ``reset_bunch`` without the
+       extra event-counter reset
+   * - C31
+     - Minor
+     - No case stopped a hit link's forwarded clock, the way a pulled cable
+       does, and the worst-case realignment run kept the clock running.
+     - Cases stop the clock of each link and of two links under traffic,
+       and two long runs stop it at the bound of section 11.2.
+     - ``stop_link0`` to ``stop_link2``, ``stop_links``, ``long_realign_stop``
+       and ``long_realign_all``
+   * - C32
+     - Minor
+     - The netlist smoke test ran no reset, link loss or register read.
+     - A second gate-level run takes a hit link loss and return, an engine
+       reset and two counter reads.
+     - ``make netlist-events`` in full-size run 26
+   * - C33
+     - Minor
+     - ``LINK_LOSSES_n`` counts the loss flagged from configuration until
+       the first lock, and every engine reset as a loss of each link, and
+       ``STATUS_STICKY`` bits 6 to 8 are set after every start-up.
+     - Open. Found by the stop cases after the RTL of release 1.1 was
+       fixed for its full-size run. The cases clear the counters and the
+       sticky bits after start-up, and a reset of the loss synchronizer to
+       1 is the likely fix.
+     - none yet
 
 2. Open point
 =============

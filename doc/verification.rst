@@ -504,7 +504,7 @@ seed_skew_early   0                   −2,500           bit 9 of crossing −1 
 seed_skew_late    8                   2,500            bit 9 of crossing 0   one crossing late
 ================= =================== ================ ===================== ========================
 
-Seeds start at slot 1,320, after the seed lane has locked. Planted fault M015
+Seeds start at slot 1,320, after the seed lane has locked. Planted fault M021
 holds the tap difference at zero and is caught by both cases.
 
 3. Planted faults
@@ -518,9 +518,15 @@ and a rewritten line gets the same fault in its new form. A row leaves the
 table only when it does not build or its logic is deleted. At least one row
 is in the constraints or flow settings.
 
-Row M015 was placed by hand rather than drawn, because no operator of the
-list removes the seed tap correction. It sets the registered tap difference
-of the bunch timing unit to zero.
+Rows M015 to M021 were placed by hand rather than drawn, on the link checks,
+the comma timeout, the output drive and the seed tap correction of release
+1.1, for which the list has no operator. Each names its change in the
+operator column. M015 takes the candidate CRC over seven data characters,
+M016 and M019 drop the compare of the two copies of a timing command (caught
+by ``link_checks`` and by ``unit-timing``), M017 drops the seed CRC check,
+M018 restores the comma timeout of 100, M020 removes the drive of one RGMII
+output, and M021 sets the registered tap difference of the bunch timing unit
+to zero.
 
 Row M005 left the table when the bank read its column maxima out of the
 maxima ring with a single assignment, because its line no longer existed. The

@@ -34,9 +34,9 @@ The results are compared below.
 
 | Run | seed_skew_early | seed_skew_late |
 |---|---|---|
-| Both lanes on tap 24, tap correction removed (M015) | not run | 6 passed, 0 failed |
+| Both lanes on tap 24, tap correction removed (M021) | not run | 6 passed, 0 failed |
 | New cases | 5 passed, 0 failed | 5 passed, 0 failed |
-| New cases, tap correction removed (M015) | 0 passed, 10 failed | 0 passed, 10 failed |
+| New cases, tap correction removed (M021) | 0 passed, 10 failed | 0 passed, 10 failed |
 
 Without the correction every candidate leaves one crossing late:
 
