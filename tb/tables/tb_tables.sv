@@ -478,20 +478,20 @@ module tb_tables;
   // ---- random host traffic --------------------------------------------------
   task automatic random_access();
     int kind, n, layer;
-    kind  = $urandom_range(0, 11);
+    kind  = $urandom_range(0, 13);
     n     = $urandom_range(0, 2);
     layer = $urandom_range(0, 3);
     case (kind)
-      0, 1:    write_t0(n, 128 * layer + BUSY_TUBE, 10'($urandom_range(0, 3)));
-      2, 3:    write_pos(n, 128 * layer + BUSY_TUBE, 19'($urandom), 17'($urandom));
-      4:       write_rt(n, $urandom_range(155, 165), 12'($urandom));
-      5:       write_geometry($urandom_range(0, 3), 74'({$urandom, $urandom, $urandom}));
-      6:       write_momentum(int'({2'($urandom_range(0, 3)), 3'($urandom_range(0, 7)), 7'd64}), 12'($urandom));
-      7:       check_station(n, 128 * layer + BUSY_TUBE);
-      8:       check_geometry($urandom_range(0, 3));
-      9:       check_momentum(int'({2'($urandom_range(0, 3)), 3'($urandom_range(0, 7)), 7'd64}));
-      10:      write_geometry($urandom_range(0, 3), 74'({$urandom, $urandom, $urandom}), 1'b1);
-      default: write_momentum($urandom_range(0, 4095), 12'($urandom), 1'b1);
+      0, 1:      write_t0(n, 128 * layer + BUSY_TUBE, 10'($urandom_range(0, 3)));
+      2, 3:      write_pos(n, 128 * layer + BUSY_TUBE, 19'($urandom), 17'($urandom));
+      4, 12, 13: write_rt(n, $urandom_range(157, 163), 12'($urandom));
+      5:         write_geometry($urandom_range(0, 3), 74'({$urandom, $urandom, $urandom}));
+      6:         write_momentum(int'({2'($urandom_range(0, 3)), 3'($urandom_range(0, 7)), 7'd64}), 12'($urandom));
+      7:         check_station(n, 128 * layer + BUSY_TUBE);
+      8:         check_geometry($urandom_range(0, 3));
+      9:         check_momentum(int'({2'($urandom_range(0, 3)), 3'($urandom_range(0, 7)), 7'd64}));
+      10:        write_geometry($urandom_range(0, 3), 74'({$urandom, $urandom, $urandom}), 1'b1);
+      11:        write_momentum($urandom_range(0, 4095), 12'($urandom), 1'b1);
     endcase
   endtask
 
