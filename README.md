@@ -140,17 +140,26 @@ run, or open with its reason (`doc/design_review.rst`).
 ### Known issues
 
 - **Realignment is bounded by arithmetic.** The worst case of 337.1 µs
-  ("Sector Trigger Specification", section 11.2) is derived. The
-  worst-case run keeps the forwarded clock running, sends commas closer than
-  the 65 characters the bound allows and makes only link 1 absent, and no
-  top-level case stops a hit link's forwarded clock, whose return is tested
-  in the clock unit testbench only.
+  ("Sector Trigger Specification", section 11.2) is derived. The runs
+  `long_realign_stop` and `long_realign_all` stop the forwarded clock of one
+  link and of all three, return it with noise until the scan has passed the
+  48-tap eye and send a comma every 65 characters, but their presence
+  windows run at a fixed phase, so the 16.4 µs bound of the windows is not
+  reached, and the seed and timing lanes keep an ideal eye. The bound
+  assumes that a failed trial sees its comma within 65 characters. A trial
+  at an eye edge that misses commas can take 7.5 µs, and if every failed
+  trial did, the worst case would be 481.1 µs, still within 1 ms.
 - **The CI cases start every lane from a configured stored tap**
   (`INITIAL_TAP` 24), because a full scan cannot end before their first
-  BCR. In CI the coarse and edge steps of the search run only in the lane
-  unit testbenches, and the full-length runs scan from no stored tap.
-  `make unit-broken-phase`, which is not part of CI, is no longer caught by
-  `tb_lvds_rx_lane`; the same fault is caught by `unit-broken-search_phase`.
+  BCR. In CI the coarse and edge steps of the search run in the lane unit
+  testbenches and in `seed_lane_search`, where the seed lane makes a full
+  search, and the full-length runs scan from no stored tap.
+- **The DDR input model sampled no bit edge in Verilator before release
+  1.1.** Its `always @(D)` never ran, so every tap of every top-level case
+  passed, and the long runs and cases of release 1.0 rest on a model
+  without its sampling window. The model now takes the change time on both
+  edges of D and leaves a change in the same time step as the edge to the
+  simulator.
 - **Bunch-clock recovery rests on an assumed pull-in time.** The 1 ms holds
   for a pull-in of up to 724.0 µs, or 881.9 µs when the stored taps of the
   bunch lanes pass ("Sector Trigger Specification", section 12). A longer
@@ -180,32 +189,44 @@ run, or open with its reason (`doc/design_review.rst`).
 - **The bunch clock's presence sample is a fabric flop.** nextpnr-ecp5
   refuses an input register on a pin with a second load (`make
   iocell-probe`). Every other data port is registered in its I/O cell.
-- **Local reference PLL.** Its loop-filter settings were added for the
-  release, and its lock is not watched, so a local reference that fails
-  shows only while the bunch clock is absent ("Board Bring-Up", section 3.2).
-- **Clock crossings are bounded through the worst path of each clock pair.**
-  nextpnr-ecp5 reports one path per pair, so most crossings have no routed
-  path of their own, and their bounds hold only to within the spread of
-  clock arrival. The `rgmii_txc` output cell reset has no bound. The crossing table matches some flops by their RTL line, which
-  an edit of that line breaks until the table is updated.
+- **Local reference PLL.** Its lock is reported in `STATUS` bit 12,
+  `STATUS_STICKY` bit 12 and `REFERENCE_LOCK_LOSSES`. A local reference
+  that is locked but off frequency still shows only while the bunch clock is
+  absent ("Board Bring-Up", section 3.2).
+- **The crossing check rests on two assumed figures.** Every line of the
+  crossing table is checked against its own routed path, built from the SDF
+  that each seed writes, because the detailed net timing of nextpnr-ecp5
+  holds only arrival times at register inputs. nextpnr-ecp5 models neither
+  clock arrival nor the write-to-read time of distributed RAM, so the check
+  assumes 0.5 ns and 1.0 ns for them. It takes the worst over launching
+  cells of one clock that the timing data cannot tell apart.
 - **Seed stamp correction.** The stamp corrects the tap difference of the
   bunch lanes rounded to whole bits, which is exact only when both lanes
-  sample at the same point of their eyes. The testbench lanes lock 32 taps
-  apart, so the skew cases pass without the correction too.
+  sample at the same point of their eyes. The skew cases fail without the
+  correction (planted fault M021). A difference of 50 taps or more with both
+  lanes on one side of their bit edges is not tested.
+- **Loss counts at start-up and engine resets.** `LINK_LOSSES_n` counts the
+  loss flagged from configuration until the first lock, and every engine
+  reset as a loss of each link, and `STATUS_STICKY` bits 6 to 8 (and LED 1)
+  are set after every start-up (review row C33, open). The cases clear the
+  counters and the sticky bits after start-up.
+- **Lane reports.** The edges in `LANE_EYE_k` come from trials of 128
+  characters, so they lie near a 10^-3 error rate, a report can lag a search
+  by a few tap steps, and it keeps its last value while the lane's gearing
+  clock is stopped. A lock on the stored tap leaves them stale (bit 24), and
+  the stored tap survives every reset, so a fresh search needs a new
+  configuration.
 - **Loss counts at reset boundaries.** A seed that crosses between the bunch
   gearing and engine clocks within a few cycles of a reset can be counted
   twice or not at all in `SEEDS_LOST_RESET`, and a seed that never gets a
   candidate would be counted at the next engine reset. The model keeps seeds
   out of the 600 slots after a bunch gearing reset, where the stored-tap
   trial may already have the lanes back.
-- A bunch gearing reset, and so a bunch clock loss, clears the event number.
-  "Sector Trigger Specification", section 10.1, leaves this open and the
-  model does not follow it, so the stop cases send an event-counter reset
-  before their accepts.
-- **The netlist smoke test covers the start of one case.** It runs the first
-  1,370 crossings of `segment_select`, because `basic` sends no readout
-  frame. Resets, link loss and register reads are not run on the netlist,
-  and whether the bitstream holds 0 for memory initial bits that synthesis
+- **The netlist runs cover two short cases.** The smoke test runs the first
+  1,372 crossings of `segment_select`, and the event run the first 2,474 of
+  `netlist_events` (a hit link loss and return, an engine reset and two
+  counter reads). The netlist testbench forces only the engine reset, and
+  whether the bitstream holds 0 for memory initial bits that synthesis
   leaves undefined was not checked.
 - **Synthesis.** ABC stops on an internal assertion in its `&mfs` step on
   the whole design (`Abc_LitIsCompl`), and Yosys takes the mapping without
@@ -218,9 +239,9 @@ run, or open with its reason (`doc/design_review.rst`).
   timed with fabric stand-ins (`make net-ooc`, `make lane-ooc`) or not at
   all. The engine quasi-static register copies of the three engines are
   still merged by synthesis.
-- Drive strength and slew rate are not set in the constraints, so the
-  LVCMOS outputs keep the device defaults, and the lanes' delay taps are not
-  in the register map ("Board Bring-Up", section 5).
+- The drive and slew settings of the LVCMOS outputs are argued from their
+  loads, not measured, and only the attributes of the packed netlist were
+  checked, not the decoded bitstream.
 - The dual-clock FIFO's write ready is a register and can stay low one write
   clock longer than the FIFO needs. The MDIO output changes one system
   cycle after MDC falls.
@@ -230,8 +251,19 @@ run, or open with its reason (`doc/design_review.rst`).
   counter case, where it makes the orbit count invalid.
 - The readout repeats the seed and segment pairing of the combination in its
   own segment store, instead of taking the paired result from it.
-- A bit error that still decodes as a valid 8b/10b character reaches the
-  engine as a corrupted hit word, because the hit word has no check field.
+- **Hit link errors.** A bit error that still decodes as a valid 8b/10b
+  character reaches the engine as a corrupted hit word, because the hit
+  links keep their format (review row V1). A comma turned into a data
+  character can misframe the words up to the next comma, and a flip that
+  forms a comma at another bit position reaches only the lane's loss
+  monitor, not a violation counter.
+- **Seed CRC.** A single line error on a seed frame always leaves a
+  disparity error by the K29.7 at the latest, so it is counted in
+  `SEEDS_MALFORMED`, and the CRC catches only errors that keep the
+  disparity (`link_checks` uses two flips in one sub-block). Timing commands
+  are decoded while the timing lane is out of lock, as in release 1.0, and
+  only their counts wait for alignment. The timing lane must never carry 160
+  commands in a row.
 - After a system reset request the board drops datagrams for about 33 µs
   before the reset ("Register Access Protocol", section 8), and the host of
   the testbench waits 40 µs. A domain that answers after more than 256
@@ -240,10 +272,13 @@ run, or open with its reason (`doc/design_review.rst`).
   that carries the read may or may not be counted before it is served.
 - The calibration unit holds two seeds. A third seed arriving while both are
   busy gets no segment, which cannot happen with seeds 200 crossings apart.
-- The tie rule puts the peak at the low edge of a plateau of equal counts, so
-  the refit can place a small drift circle on the wrong side. With perfect
-  hits 9 of 300 segments were off by more than 0.6 mrad or 0.2 mm; the central
-  95% hides this.
+- **Segment tails.** With exact hits and seeds, 15 of 3,000 segments lie
+  beyond 0.6 mrad or 0.2 mm (82 with the tie rule of release 1.0). In 14 of
+  them the true line lies on a cell corner and a line about 2 mrad off gets
+  one vote more, which no tie rule changes. The neighbour tie rule keeps the
+  four beats of every lane in each peak unit, about 2,100 logic cells and
+  2,050 flops a unit. Delivering five beats from the rasterizer would save
+  about 1,100 flops a unit but was not built.
 - The engine-reset and link-loss outcome rules have a few crossings of
   synchronizer uncertainty at their boundaries, and the cases keep seeds at
   least 10 crossings away from them.
@@ -253,23 +288,17 @@ run, or open with its reason (`doc/design_review.rst`).
   minutes a seed in runs 24 and 25 and `make full` 101 to 111 minutes; in
   run 23 seed 11 stalled near 28,600 arcs and was stopped by the 3-hour
   limit, so the routing time of a seed is not predictable from the last run.
-- The seed gate of the bunch timing unit (engine ready and the stamp
-  compare) drives the enable of the 144 flops of the seed lookup's seed
-  register, with most of that path in routing. It was the engine clock's
-  worst path of seeds 23 and 37 in run 24 (14.7% and 23.9%). Loading the
-  seed register whenever the lookup is idle would take the gate off that
-  enable; this has not been made.
 - The floorplan fixes block RAMs and multipliers by their synthesized cell
   names. A renamed bank pair stops placement with an error rather than
   leaving the cell free.
 - The input stages of the station engines and the readout add one engine
   cycle to the path from a hit, seed or segment to its use, and counter
   events are counted one source cycle later.
-- The link drivers of the top-level, four-state and netlist testbenches are
-  copies of one another, and the netlist testbench repeats the frame
-  building of the Ethernet package, which Icarus cannot compile. The input
-  stages of the station engine and the readout repeat the same register
-  list, and the start checks of the IDDRX2F, ODDRX2F and CLKDIVF models
-  repeat one another. `tb/links/links_tb.sv` is run by no target and fails
-  with the new eye search and reset ports.
+- The netlist testbench repeats the frame building of the Ethernet package,
+  which Icarus cannot compile. The input stages of the station engine and
+  the readout repeat the same register list, and the start checks of the
+  IDDRX2F, ODDRX2F and CLKDIVF models repeat one another.
+- The history block RAM of each calibration unit keeps the read and write
+  collision logic that Yosys adds beside it, because `no_rw_check` would let
+  a 512-entry lag read undefined data.
 - The pipeline protocol model takes 176 to 194 s against its 300 s limit.
