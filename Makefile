@@ -192,12 +192,15 @@ PNR_THREADS ?= 1
 # router2 lost ground after its first iterations in runs 5, 6, 9 and 10, and
 # router1 routed the placement of run 10's floorplan.
 PNR_ROUTER  ?= router1
+# The static placer stalled in its strict legalizer at 84% of the logic cells
+# in run 26, where the heap placer legalized the same netlist.
+PNR_PLACER  ?= heap
 # A run that has not finished by then is stopped and reported as failed.
 # router1 took up to 62 minutes on the seeds of run 16 that finished, and
 # seed 37 was still routing after 78 minutes.
 PNR_TIMEOUT ?= 10800
 FLOORPLAN := flow/floorplan.py
-PNR_KEY   := $(call key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_FLAGS) --placer static --router $(PNR_ROUTER) --detailed-timing-report --sdf)
+PNR_KEY   := $(call key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_FLAGS) --placer $(PNR_PLACER) --router $(PNR_ROUTER) --detailed-timing-report --sdf)
 PNR_DIR   := $(BUILD)/pnr/$(PNR_KEY)
 
 .PHONY: pnr-seeds full bitstream
@@ -207,7 +210,7 @@ pnr-seeds: $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/done)
 $(PNR_DIR)/seed%/done: $(NETLIST)
 	rm -rf $(@D) && mkdir -p $(@D)
 	status=0; timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $(NETLIST) --lpf $(LPF) \
-	    --pre-place $(FLOORPLAN) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --seed $* \
+	    --pre-place $(FLOORPLAN) --placer $(PNR_PLACER) --router $(PNR_ROUTER) --threads $(PNR_THREADS) --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/routed.sdf \
 	    --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
 	    --log $(@D)/nextpnr.log > /dev/null || status=$$?; \
