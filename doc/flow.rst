@@ -152,13 +152,16 @@ stage, which also catches an I/O register that nextpnr cannot pack.
 3.4 Placement and routing
 -------------------------
 
-``make full`` runs nextpnr-ecp5 with ``--placer static`` on four seeds in
-parallel (``PNR_JOBS``, default 4), each with one thread (``PNR_THREADS``) and
-a limit of three hours (``PNR_TIMEOUT``), after which the run is stopped and
-reported as failed. Before placement nextpnr runs ``flow/floorplan.py``, which
-keeps the fabric cells of each hit link receiver next to its bank and the
-bunch timing unit next to bank 3, and fixes most block RAMs and multipliers
-on sites of their own. Each station engine takes a block of columns (X0 to
+``make full`` runs nextpnr-ecp5 with the heap placer (``PNR_PLACER``) on four
+seeds in parallel (``PNR_JOBS``, default 4), each with one thread
+(``PNR_THREADS``) and a limit of three hours (``PNR_TIMEOUT``), after which the
+run is stopped and reported as failed. Up to run 25 the static placer was
+used, with regions that kept the fabric cells of each hit link receiver next
+to its bank and the bunch timing unit next to bank 3. At 84% of the logic
+cells (run 26) its strict legalizer stalled on every seed, and the heap
+placer found no legal site in those regions, so the regions were dropped.
+Before placement nextpnr runs ``flow/floorplan.py``, which fixes most block
+RAMs and multipliers on sites of their own. Each station engine takes a block of columns (X0 to
 X38, X39 to X80, X81 to X127) below the top band, with its peak unit at the
 middle of the block and its bank pairs on the block RAM sites of rows Y46,
 Y70 and Y82 nearest to the middle, each pair's multiplier on the nearest
