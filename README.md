@@ -44,8 +44,8 @@ make ci
 
 It lints the RTL, checks the generated tables and the pin plan, runs the model
 tests, the unit testbenches of the bank, lane, eye search, FIFO, clocks,
-tables, readout, network and register access together with their planted
-faults, the top-level testbench on every case of `tests/cases` (the network
+timing commands, 8b/10b code, tables, readout, network and register access
+together with their planted faults, the top-level testbench on every case of `tests/cases` (the network
 cases at both RGMII timing settings), every register access script through
 the RGMII pins, the checker self-tests, the four-state run and line
 coverage, synthesizes the whole design, scans it for unlisted clock
@@ -60,11 +60,13 @@ make full
 ```
 
 It scans the netlist for unlisted clock crossings, places and routes four
-seeds in parallel with the floorplan while the netlist smoke test runs
-beside them, writes a timing, clock-crossing and utilization summary and a
-placement image coloured by unit, packs the bitstream of the committed seed
-and runs the four-state run and coverage. `make long-runs` runs the four
-full-length simulations at the production eye search,
+seeds in parallel with the floorplan while the netlist smoke test and the
+netlist event run go on beside them, writes a timing, utilization and
+clock-crossing summary (every line of the crossing table against its own
+routed path from the SDF of each seed) and a placement image coloured by
+unit, packs the bitstream of the committed seed and runs the four-state run
+and coverage. `make long-runs` runs the six full-length simulations at the
+production eye search,
 `make ooc UNIT=<module>` times one module out of context, and `make model`
 runs the register protocol model checks. Every result can be rebuilt from
 the committed files with these targets.
