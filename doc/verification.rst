@@ -404,7 +404,7 @@ cases with the same rules and checks ``TIMING_INVALID`` and
 The smoke test runs the synthesized netlist in Icarus, with the cell models
 of ``tb/netlist`` and the primitive models of the top-level testbench. The
 netlist is synthesized with the eye search and hold-over constants of the
-top-level testbench. ``tb/netlist/tb_netlist.sv`` drives the first 1,370
+top-level testbench. ``tb/netlist/tb_netlist.sv`` drives the first 1,372
 crossings of the ``segment_select`` case, sends its session query and
 register lines over RGMII as in section 1.6, and writes every candidate link
 slot and every frame from the board to a capture file.
@@ -414,7 +414,7 @@ slot and every frame from the board to a capture file.
 The run passes when all of the following hold:
 
 * every candidate link slot and every frame byte is known,
-* every candidate of the case that ends by crossing 1,370 arrives in its
+* every candidate of the case that ends by crossing 1,372 arrives in its
   slot, 320 crossings after its seed, and there are at least three,
 * every register line is answered ``ok``,
 * the first three frames of readout.exp arrive in order and any later
@@ -431,19 +431,17 @@ that cannot be parsed or stops before its end line, and when the simulation
 stops with an error or runs past its limit of 1,800 s. The gap and length
 checks of section 1.5 are not made.
 
-The last run is listed below. It was made with the testbench of commit
-``0d041c2`` on the netlist of the RTL of commit ``7cda871``.
+The last run is listed below. It was made in full-size run 26 on the RTL and
+testbench of commit ``f9b7890``.
 
 =============================== ===============================================
 Item                            Result
 =============================== ===============================================
-Simulated                       1,400 slots, 1,092 s in Icarus
-Whole target                    20 min without synthesis
-Candidate link reset released   slot 127
+Simulated                       1,372 crossings, 1,349 s in Icarus
 Unknown slots and frame bytes   none
-Candidates                      3 of 3 (slots 920, 1,140 and 1,360)
+Candidates                      3 of 3
 Register lines                  4 of 4 answered ``ok``
-Readout frames                  4 in order (slots 999, 1,062, 1,215, 1,275)
+Readout frames                  4 in order
 =============================== ===============================================
 
 2.2 Netlist event run
@@ -467,18 +465,16 @@ answered ``ok`` with the expected value, in addition to the rules of section
 until the first lock of the link is counted too. The run is part of
 ``make full`` beside the place-and-route seeds and has a limit of 5,400 s.
 
-The last run is listed below. It was made with the testbench of commit
-``e465e87`` on the netlist of the RTL of commit ``12ed1b6`` (netlist key
-``2e2d0a263f61acae``), with other jobs sharing the machine.
+The last run is listed below. It was made in full-size run 26 on the RTL and
+testbench of commit ``f9b7890``, beside the smoke test and four
+place-and-route seeds.
 
 =============================== ===============================================
 Item                            Result
 =============================== ===============================================
-Synthesis for the run           989 s
-Simulated                       2,440 slots, 2,199 s in Icarus
-Whole target                    2,318 s without synthesis
+Simulated                       2,474 crossings, 2,362 s in Icarus
 Unknown slots and frame bytes   none
-Candidates                      3 of 3 (slots 720, 1,200 and 2,400)
+Candidates                      3 of 3 (slots 720, 1,260 and 2,460)
 Reads                           ``LINK_LOSSES_1`` 2, ``SEEDS_LOST_RESET`` 0
 =============================== ===============================================
 
