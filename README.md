@@ -297,7 +297,8 @@ run, or open with its reason (`doc/design_review.rst`).
   cycle to the path from a hit, seed or segment to its use, and counter
   events are counted one source cycle later.
 - The netlist testbench repeats the frame building of the Ethernet package,
-  which Icarus cannot compile. The input stages of the station engine and
+  which Icarus cannot compile, and the candidate receivers of the top-level,
+  four-state and netlist testbenches each hold their own CRC-16 step. The input stages of the station engine and
   the readout repeat the same register list, and the start checks of the
   IDDRX2F, ODDRX2F and CLKDIVF models repeat one another.
 - The history block RAM of each calibration unit keeps the read and write
