@@ -71,75 +71,92 @@ production eye search,
 runs the register protocol model checks. Every result can be rebuilt from
 the committed files with these targets.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the head of `main` that carries this section. Its last RTL
-change is commit `82f93bf`, on which full-size run 25, `.ci/run` from a
-clean clone and `make long-runs` were made. The commits after `82f93bf`
-change only documents and run records. Run 24, made on the commit before
-it (`867abaf`), is kept for comparison in
-`runs/2026-12-22-full-24-release.md`. The `VERSION` register (0x0006) reads
-0x00010000, version 1.0, over UDP.
+Release 1.1 is the head of `main` that carries this section. Its last RTL
+change is commit `c1c4665`. Full-size runs 26 and 27 were made on the
+netlist of commit `f9b7890`, which holds the same RTL, and `.ci/run` from a
+clean clone and `make long-runs` on commit `47b4b0b`, which adds only
+testbench weights, documents and run records to it. The commits after
+`47b4b0b` change only the placement settings, documents and run records. The
+`VERSION` register (0x0006) reads 0x00010001, version 1.1, over UDP.
+
+### Changes since release 1.0
+
+The changes are listed below.
+
+| Change | Where it is stated |
+|---|---|
+| Timing commands carry their three bits in both 8b/10b sub-blocks, and seed and candidate frames a CRC-16 before their EOF; invalid commands and bad seed CRCs are counted (`TIMING_INVALID`, `SEEDS_CRC_ERRORS`) | "Sector Trigger Datapath and Formats", section 3 |
+| `COMMA_TIMEOUT` is 160 characters, so one bit error on the comma between two full blocks leaves the lane aligned | "Sector Trigger Specification", sections 11 to 11.2 |
+| Every receive lane reports its tap, eye edges, a stale flag and its lock count (`LANE_EYE_k`, `LANE_LOCKS_k`) | "Board Interface", section 2, and "Board Bring-Up", section 5 |
+| The local reference PLL lock is watched (`STATUS` and `STATUS_STICKY` bit 12, `REFERENCE_LOCK_LOSSES`) | "Board Interface", section 2.3 |
+| Every LVCMOS output has its drive and slew rate in the constraints, checked by the pin check | "Pin and Bank Plan", "Sector Trigger Specification", section 13.3 |
+| A bunch gearing reset clears the event number, in the model too | "Sector Trigger Specification", section 10.1 |
+| Ties between column maxima are broken by the sum of the two neighbouring columns, for 3 engine cycles | "Sector Trigger Datapath and Formats", section 8, and `runs/model-resolution.md` |
+| The calibration unit registers its pick, the seed lookup loads its seed in every idle cycle, the quasi-static copies sample the register bus and the hold-over compares are registered | "Sector Trigger Microarchitecture", section 4, and `runs/2026-12-23-engine-system-margin.md` |
+| Every line of the crossing table is checked against its own routed path on every seed, and the table matches flops by name or attribute | "Clock and Reset Plan", section 3.2, and `runs/2026-12-23-full-25-crossing-rows.md` |
+| The placement regions are dropped and the heap placer is used | "Build Flow", section 3.4, and `runs/2026-12-23-full-26-stalled.md` |
+| New cases stop the forwarded clocks, hit commas and link characters with bit errors, read the lane reports and drop the reference lock, and two long runs stop the forwarded clocks at the bound of section 11.2 | "Sector Trigger Verification" |
+| The seed skew cases fail without the stamp correction, the lane testbench catches its comma phase fault, the 8b/10b checks run as `codec_tb`, the link drivers are one shared module and a second netlist run takes a loss, a reset and register reads | "Sector Trigger Verification", sections 2 and 3 |
 
 ### Met
 
+The figures below are met on the commits named.
+
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Every clock met at full size, hold too | all four seeds (1 committed, 11, 23, 37) meet every clock with no hold violation | run 25, `runs/2026-12-22-full-25-release.md`, `82f93bf` |
-| 10% margin on the committed seed | seed 1: engine 30.6%, bunch gearing 26.8%, system 12.4%, RGMII receive 25.3%, hit gearing 34.0% or more | run 25 |
-| Margin per clock, seeds 11, 23 and 37 | engine 29.5, 0.9 and 31.2%, bunch gearing 32.8, 23.4 and 25.3%, system 13.1, 9.4 and 9.7%, RGMII receive 31.4, 35.6 and 28.4%, hit gearing 40.4, 31.5 and 32.8% or more (see Open for seed 23's engine clock) | run 25 |
-| Clock crossings | every reported cross-clock path of all four seeds on a listed crossing within its bound; every crossing of the netlist listed; every bounded row covered on seeds 1, 11 and 23 (seed 37: see Open) | run 25 and CI, `82f93bf` |
-| Bitstream | seed 1 packs (1,691,068 bytes, not committed) | run 25 |
-| Netlist smoke test | passes: 1,370 crossings of `segment_select` in 1,101 s, three candidates, four register writes and four readout frames match, no unknown symbol in any candidate link slot and no unknown RGMII TX_CTL | run 25 |
-| Four-state run and line coverage | no unknown control output after reset; 92.1% of RTL lines (4,346 of 4,721, target 90%) | run 25 and CI on `82f93bf` |
-| Bit-exact against the model | all 33 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte | CI on `82f93bf` |
-| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `82f93bf` |
-| Planted faults | all 14 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `82f93bf` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 27 min 26 s alone on `e492a68`, which adds only documents and run records to `82f93bf`, in 28 min 45 s on `82f93bf` and in 30 min 55 s on `867abaf`, each with a full-size run sharing the machine; 33 min 36 s alone on `58293ca` (RTL of `7ff1ad6`) on the same machine, and 15 min 12 s on `06fe4e0` on an earlier machine | `e492a68`, `82f93bf`, `867abaf` |
-| Hit link realigns within 1 ms | 7.8 µs after a quiet loss, 140.8 µs in the worst-case run (157.2 µs with the clock windows), bound 337.1 µs | `runs/2026-12-22-long-release.md`, `82f93bf` |
-| Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.9 µs, first candidate on a valid count after 119.5 µs | same run record |
+| Bit-exact against the model | all 43 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte, every candidate's CRC checked by the testbench receiver | CI on `47b4b0b` |
+| Link checks | no single line error turns an idle, a command or a seed frame into another one that is accepted (`tests/test_link_errors.py`, which finds the idle-to-command flips of the release 1.0 encoding); `link_checks` reads `TIMING_INVALID` 2, `SEEDS_CRC_ERRORS` 1 and `SEEDS_MALFORMED` 1 over UDP | CI on `47b4b0b` |
+| A lane survives one bit error on a comma | `comma_errors`: a violation and a flip into data on the comma between two full blocks of every hit link and on idles of both bunch lanes, no loss, counts as the model; fails with the timeout of 100 (M018) | CI on `47b4b0b` |
+| Lane reports and reference lock | `lane_eye` and `seed_lane_search` read every lane's tap, edges, stale flag and lock count as the testbench eye gives them, `reference_drop` the status, sticky bit and counter of a dropped reference lock | CI on `47b4b0b` |
+| Hit link whose forwarded clock stops | `stop_link0` to `stop_link2` and `stop_links` (links 0 and 2): loss flagged, other stations fall back, return through the edge clock start and the stored tap, every candidate and readout frame as the model | CI on `47b4b0b` |
+| Hit link realigns within 1 ms | stopped forwarded clock with full blocks and the narrowest eye: 175.7 µs (link 1) and 177.3 to 178.9 µs (all three links) against the 337.1 µs bound, first word at most 195.2 µs after the clock returns; 135.2 µs in the worst-case run with a running clock; 7.6 µs after a quiet loss | `runs/2026-12-23-long-release-1.1.md`, `47b4b0b` |
+| Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.8 µs, first candidate on a valid count after 119.6 µs | same run record |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
-| Full rate in CI | `full_rate`, which fails with the road close of before commit `3fb0e6f` | `runs/2026-12-21-full-rate-case.md` |
-| Reference model resolution | σθ = 0.231 mrad, σr = 0.035 mm on the central 95% of 30,000 roads, true segment in the search space in 97.8% (targets 1 mrad, 1 mm, 95%) | `runs/model-resolution.md`, `559725f` |
-| Register protocol models | three models and nine planted protocol faults | `make model` on `3fb0e6f`, not rerun for the release because the protocol is unchanged |
+| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `47b4b0b` |
+| Planted faults | all 21 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `47b4b0b` |
+| Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,511 of 4,821, target 90%) | CI on `2c16b11`, same RTL |
+| Netlist runs | smoke test: 1,372 crossings of `segment_select` in 1,349 s, three candidates, four register writes and four readout frames; event run: 2,474 crossings of `netlist_events` in 2,362 s, three candidates and two counter reads | run 26, `f9b7890` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 46 min 8 s on `47b4b0b`, sharing the machine with four place-and-route seeds and the long runs | `47b4b0b` |
+| Reference model resolution | σθ = 0.220 mrad, σr = 0.034 mm on the central 95% of 30,000 roads, true segment in the search space in 97.8%; 0.74% of valid segments beyond 1 mrad and 0.12% beyond 1 mm (1.91% and 0.33% with the tie rule of release 1.0) | `runs/model-resolution.md` |
+| Register protocol models | three models and nine planted protocol faults | `make model` on `3fb0e6f`, not rerun because the protocol is unchanged |
 
-The DDR cells of every X2 interface leave reset with their edge clock
-stopped (review row C4), every port except the clock inputs and the bunch
-clock's presence sample is registered in its I/O cell, every loss is
-counted, and the design review table has every row closed with its test or
-run, or open with its reason (`doc/design_review.rst`).
+Every port except the clock inputs and the bunch clock's presence sample is
+registered in its I/O cell, every loss is counted, and the design review
+table has every row closed with its test or run, or open with its reason
+(`doc/design_review.rst`).
 
 ### Open
 
-- **Margin on the other seeds.** The committed seed keeps 12.4% or more
-  on every clock in run 25, but seed 23 keeps 0.9% on the engine clock and
-  9.4% on the system clock, and seed 37 9.7% on the system clock. Seed
-  23's engine path lies inside the calibration unit of station 2 (read
-  pointer, queue pop, pick slot, history block RAM address), with 10.19 ns
-  of its 12.39 ns in routing; the floorplan leaves the calibration units
-  free, because regions for them stalled the legalizer or drew their logic
-  out in earlier runs. The system paths of the seeds below 10% run from the
-  register file into the engine register copy and through the bunch clock
-  hold-over, with 5.3 to 5.8 ns of about 7.3 ns in routing (run 25
-  record). In run 24, on the RTL before the last change, the committed seed
-  kept 7.9% on the system clock and every other seed and clock 6.8% or more.
-- **Row 6 unchecked on seed 37.** The summary of run 25 lists the bound of
-  row 6 (the crossing count's toggle and marker synchronizers, bunch
-  gearing to engine, 5 ns) as not checked on seed 37, because the worst
-  path of that pair there is a FIFO reset path of row 28 at 5.33 ns, which
-  has no bound. The other three seeds, and all four of run 24, cover it.
-- **Area.** The design packs to 63,486 LUT cells against the
-  requirement's 47,000 LUTs (run 25). The three station engines hold about
-  40,000 of them, and the eye search of the eight receive lanes about 2,000.
-  The readout uses 18 EBR against a budget of 16, and the peak units 18
-  multipliers against 12 (72 in all, within the design's 115).
+- **Timing at full size.** RUN27_TEXT
+- **Area.** The design packs to 70,732 logic cells (84%) and 58,825 flops
+  against the requirement's 47,000 LUTs (run 26). The neighbour tie rule
+  adds about 6,300 logic cells and 6,150 flops for the three peak units, and
+  the lane reports 631 LUT4 and 855 flops. The readout uses 18 EBR against a
+  budget of 16, and the peak units 18 multipliers against 12 (72 in all,
+  within the design's 115).
+- **CI time.** `.ci/run` took 46 min 8 s from a clean clone while four
+  place-and-route seeds and the long runs shared the machine, and `make ci`
+  27 min 34 s beside one full-size run, against the 20 min aim.
+- **Loss counts at start-up** (review row C33). `LINK_LOSSES_n` counts the
+  search from configuration to the first lock and every engine reset as a
+  loss, and `STATUS_STICKY` bits 6 to 8 are set after every start-up.
 - **Assumed figures.** The PLL pull-in time, the DDR cell behaviour and the
   tap of DELAYF, the data valid window at 400 Mb/s, the RGMII device and
-  board terms, the eye width per link and the front-end and seed latencies
-  are assumed. "Board Bring-Up" gives the measurement of each on the board.
-  No hardware result exists.
+  board terms, the drive and slew settings, the eye width per link and the
+  front-end and seed latencies are assumed. "Board Bring-Up" gives the
+  measurement of each on the board. No hardware result exists.
 
-### Known issues
+## Release 1.0
+
+Release 1.0 is commit `82f93bf` with the documents up to `12ed1b6`. Its
+figures are recorded in `runs/2026-12-22-full-25-release.md` (all four seeds
+met every clock with hold 0, the committed seed kept 12.4% or more on every
+clock) and `runs/2026-12-22-long-release.md`.
+
+## Known issues
+
 
 - **Realignment is bounded by arithmetic.** The worst case of 337.1 µs
   ("Sector Trigger Specification", section 11.2) is derived. The runs
