@@ -568,8 +568,9 @@ The rows below were found after the plan was built and run.
        launching flop's clock-to-out, setup and an allowance for clock
        arrival. A line without a figure fails. Rows 28 and 31 have bounds,
        and the table matches flops by name or attribute, never by RTL line.
-     - ``tests/test_flow_report.py``, ``runs/2026-12-23-full-25-crossing-rows.md``
-       and full-size run 26
+     - ``tests/test_flow_report.py`` and the four seeds of run 25
+       (``runs/2026-12-23-full-25-crossing-rows.md``). No seed of release 1.1
+       has been routed yet (runs 26 and 27).
    * - C24
      - Major
      - Under Verilator the IDDRX2F model never ran its ``always @(D)``, so
@@ -599,8 +600,11 @@ The rows below were found after the plan was built and run.
        incrementer, the seed lookup loads its seed register in every idle
        cycle, the quasi-static copy samples the register bus before its
        compare, and every hold-over compare is a registered flag.
-     - engine unit testbenches, every top-level case, a lockstep run of the
-       hold-over against the unit of release 1.0, and full-size run 26
+     - engine unit testbenches, every top-level case and a lockstep run of
+       the hold-over against the unit of release 1.0. Open at full size: no
+       seed of release 1.1 has been routed (runs 26 and 27), and the engine
+       and system estimates after placement lie 10 to 20% below those of
+       run 25 because the design grew to 84% of the logic cells.
    * - C27
      - Minor
      - Eye edges read after a lock on the stored tap would be those of an
@@ -643,7 +647,8 @@ The rows below were found after the plan was built and run.
      - The netlist smoke test ran no reset, link loss or register read.
      - A second gate-level run takes a hit link loss and return, an engine
        reset and two counter reads.
-     - ``make netlist-events`` in full-size run 26
+     - ``make netlist-events`` in full-size run 26 (three candidates and two
+       reads match)
    * - C33
      - Minor
      - ``LINK_LOSSES_n`` counts the loss flagged from configuration until

@@ -61,11 +61,13 @@ Device                                                                        83
 
 The synthesis flattens the design, so block RAM and multiplier cells are
 assigned to units by their instance names, while LUTs are known only for the
-whole design. At commit 82f93bf (full-size run 25) it gave 42,210 LUT4 and
-7,780 carry cells (CCU2C), which is 57,770 LUT cells with each carry cell
-counted as two, or 69% of the device against the budget of 47,000 (56%).
-Packing for placement places 63,486 logic cells (76%) and 51,119 flip-flops
-(61%). The calibration figures include the seed
+whole design. At commit f9b7890 (full-size run 26) it gave 47,346 LUT4 and
+8,625 carry cells (CCU2C), which is 64,596 LUT cells with each carry cell
+counted as two, or 77% of the device against the budget of 47,000 (56%).
+Packing for placement places 70,732 logic cells (84%) and 58,825 flip-flops
+(70%), against 63,486 and 51,119 in release 1.0 (run 25). The neighbour tie
+rule of the peak units accounts for about 6,300 logic cells and 6,150
+flip-flops of the growth. The calibration figures include the seed
 geometry table (5 EBR) and the rotation multiplier of each station, which the
 budget counts with the rasterizer. The link receivers keep their FIFOs in
 distributed RAM.

@@ -129,7 +129,18 @@ table has every row closed with its test or run, or open with its reason
 
 ### Open
 
-- **Timing at full size.** RUN27_TEXT
+- **Timing at full size.** Release 1.1 has not been placed and routed to
+  the end. Run 26 (`f9b7890`, static placer with the link and bunch timing
+  regions) stalled in the strict legalizer on all four seeds at 84% of the
+  logic cells, and run 27 (heap placer, no regions, seeds 1, 11, 23 and 37)
+  placed every seed but had not finished routing when the session ended
+  (`runs/2026-12-23-full-26-stalled.md`, `runs/2026-12-23-full-27-unfinished.md`).
+  Its placement estimates of the engine and system clocks lie 10 to 20%
+  below those of run 25, so every clock met on all four seeds, the 10%
+  margin and the per-line crossing check on routed release 1.1 seeds are
+  open. The fixes of the engine and system paths of seeds 23 and 37 of run
+  25 (review row C26) are in the RTL but unmeasured at full size, and the
+  bitstream of release 1.1 was not packed.
 - **Area.** The design packs to 70,732 logic cells (84%) and 58,825 flops
   against the requirement's 47,000 LUTs (run 26). The neighbour tie rule
   adds about 6,300 logic cells and 6,150 flops for the three peak units, and
