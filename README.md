@@ -133,7 +133,7 @@ table has every row closed with its test or run, or open with its reason
   the end. Run 26 (`f9b7890`, static placer with the link and bunch timing
   regions) stalled in the strict legalizer on all four seeds at 84% of the
   logic cells, and run 27 (heap placer, no regions, seeds 1, 11, 23 and 37)
-  placed every seed but had not finished routing when the session ended
+  placed every seed but had not finished routing when the runs were stopped
   (`runs/2026-12-23-full-26-stalled.md`, `runs/2026-12-23-full-27-unfinished.md`).
   Its placement estimates of the engine and system clocks lie 10 to 20%
   below those of run 25, so every clock met on all four seeds, the 10%
