@@ -116,7 +116,7 @@ The figures below are met on the commits named.
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
 | Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `47b4b0b` |
 | Planted faults | all 21 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `47b4b0b` |
-| Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,511 of 4,821, target 90%) | CI on `2c16b11`, same RTL |
+| Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,511 of 4,821, target 90%) | CI on `47b4b0b` |
 | Netlist runs | smoke test: 1,372 crossings of `segment_select` in 1,349 s, three candidates, four register writes and four readout frames; event run: 2,474 crossings of `netlist_events` in 2,362 s, three candidates and two counter reads | run 26, `f9b7890` |
 | Clean-clone CI | `.ci/run` with an empty HOME passed in 46 min 8 s on `47b4b0b`, sharing the machine with four place-and-route seeds and the long runs | `47b4b0b` |
 | Reference model resolution | σθ = 0.220 mrad, σr = 0.034 mm on the central 95% of 30,000 roads, true segment in the search space in 97.8%; 0.74% of valid segments beyond 1 mrad and 0.12% beyond 1 mm (1.91% and 0.33% with the tie rule of release 1.0) | `runs/model-resolution.md` |
@@ -136,9 +136,9 @@ table has every row closed with its test or run, or open with its reason
   placed every seed but had not finished routing when the runs were stopped
   (`runs/2026-12-23-full-26-stalled.md`, `runs/2026-12-23-full-27-unfinished.md`).
   Its placement estimates of the engine and system clocks lie 10 to 20%
-  below those of run 25, so every clock met on all four seeds, the 10%
-  margin and the per-line crossing check on routed release 1.1 seeds are
-  open. The fixes of the engine and system paths of seeds 23 and 37 of run
+  below those of run 25. Every clock met on all four seeds, the 10% margin
+  and the per-line crossing check on routed seeds of release 1.1 are
+  therefore open. The fixes of the engine and system paths of seeds 23 and 37 of run
   25 (review row C26) are in the RTL but unmeasured at full size, and the
   bitstream of release 1.1 was not packed.
 - **Area.** The design packs to 70,732 logic cells (84%) and 58,825 flops
