@@ -10,7 +10,7 @@ the same cells on the same sites, and seed 1 ran without
 `--detailed-timing-report`, which the crossing check does not read. Seed 1
 was also placed with the static placer and no regions for comparison.
 
-No seed had finished routing when the runs were stopped at 10:10, so run 27
+No seed had finished routing when the runs were stopped at 09:47, so run 27
 gives no routed timing, crossing figure, placement picture or bitstream,
 because nextpnr writes its design only at the end.
 
@@ -37,15 +37,16 @@ run 25.
 ## Routing
 
 router1 slowed on every seed once fewer than about 100,000 arcs were left.
-The last router1 line of each seed at 09:48 is listed below, about 20 minutes before the runs were stopped.
+The last router1 line of each seed before the runs were stopped at 09:47 is
+listed below.
 
 | Seed | Placer | Arcs processed | Arcs left | Router time | Last 1,000 arcs |
 |---|---|---|---|---|---|
-| 1 | heap | 494,000 | 45,161 | 3,691 s | 61 s |
+| 1 | heap | 497,000 | 44,827 | 3,808 s | 26 s |
 | 11 | heap | 383,000 | 92,626 | 1,880 s | 106 s |
 | 23 | heap | 343,000 | 105,817 | 2,255 s | 423 s |
-| 37 | heap | 336,000 | 103,199 | 2,587 s | 328 s |
-| 1 | static | 538,000 | 37,015 | 3,317 s | 142 s |
+| 37 | heap | 337,000 | 103,148 | 2,771 s | 184 s |
+| 1 | static | 544,000 | 36,237 | 3,550 s | 5 s |
 
 ## Cause and next step
 
