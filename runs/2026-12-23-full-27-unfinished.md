@@ -36,7 +36,8 @@ run 25.
 
 ## Routing
 
-router1 slowed on every seed once fewer than about 100,000 arcs were left.
+router1 slowed on every seed once fewer than about 100,000 arcs were left,
+with batches of 1,000 arcs taking up to 423 s.
 The last router1 line of each seed before the runs were stopped at 09:47 is
 listed below.
 
