@@ -18,6 +18,7 @@ module peak_refit #(
 
   input  logic                          maxima_valid,
   input  smt_pkg::column_max_t [31:0]   maxima,
+  input  logic [31:0][7:0]              neighbours,
 
   input  logic [6:0]                    peak_min,
   input  logic [8:0]                    fit_window,
@@ -90,15 +91,13 @@ module peak_refit #(
   // ==========================================================================
   // Peak search
   // ==========================================================================
-  // The maxima arrive in four beats of one column per bank. Lane b carries
-  // column 4b + t in beat t, or 4b + 3 - t for b of 16 and up. Each lane keeps
-  // its four beats in a ring, so that every column can be ranked with the
-  // counts of the two columns beside it. The ring is read at position 1 for
-  // beats 1, 2, 3 and 0 in turn, from the cycle of the last beat on.
+  // The maxima arrive in four beats of one column per bank, each with the
+  // sum of its two neighbouring counts. Lane b carries column 4b + t in beat
+  // t, or 4b + 3 - t for b of 16 and up.
   //
   // A registered tree of pairwise compares keeps the larger count of each
-  // slot, then the larger neighbour sum, then the lower lane, which is also
-  // the lower column within a slot. The slot winners are merged with the
+  // beat, then the larger neighbour sum, then the lower lane, which is also
+  // the lower column within a beat. The beat winners are merged with the
   // lower column first on equal keys, and the result is held until the
   // refit takes it.
   typedef struct packed {
@@ -121,13 +120,7 @@ module peak_refit #(
 
   refit_state_t         state;
   logic                 search_go;
-  logic [6:0]           ring_count  [32][4];
-  logic [6:0]           ring_bin    [32][4];
   logic [1:0]           beat;
-  logic                 slot_valid;
-  logic [1:0]           slot_beat;
-  logic [6:0]           newer_count [32];
-  logic [6:0]           older_count [32];
   lane_entry_t          lane_entry  [32];
   lane_entry_t          node        [1:31];
   lane_entry_t          root;
@@ -149,61 +142,8 @@ module peak_refit #(
       beat <= maxima_valid ? beat + 2'd1 : 2'd0;
   end
 
-  // The slot is registered a cycle ahead, so that the neighbour selects of
-  // all lanes start at a local flop instead of the rasterizer's beat valid.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      slot_valid <= 1'b0;
-      slot_beat  <= '0;
-    end else if (maxima_valid && beat == 2'd2) begin
-      slot_valid <= 1'b1;
-      slot_beat  <= 2'd1;
-    end else if (slot_valid) begin
-      slot_valid <= slot_beat != 2'd0;
-      slot_beat  <= slot_beat + 2'd1;
-    end
-  end
-
-  // ring of every lane, loaded by the beats and turned for three slots after
-  // Count and bin are kept in separate arrays, because Icarus fails to
-  // elaborate a member select of a two-dimensional array of structs.
-  always_ff @(posedge clk)
-    for (int l = 0; l < 32; l++) begin
-      ring_count[l][0] <= maxima_valid ? maxima[l].count : ring_count[l][3];
-      ring_bin[l][0]   <= maxima_valid ? maxima[l].bin : ring_bin[l][3];
-      for (int p = 1; p < 4; p++) begin
-        ring_count[l][p] <= ring_count[l][p-1];
-        ring_bin[l][p]   <= ring_bin[l][p-1];
-      end
-    end
-
-  // Neighbours within the lane sit at positions 0 and 2. Beat 3 and beat 0
-  // hold the edge columns of a lane, whose outer neighbour is in the next
-  // lane. Lanes 15 and 16 meet at columns 63 and 64, both in beat 3.
-  for (genvar l = 0; l < 32; l++) begin : g_side
-    always_comb begin
-      newer_count[l] = ring_count[l][0];
-      older_count[l] = ring_count[l][2];
-      if (slot_beat == 2'd3) begin
-        if (l == 15)
-          newer_count[l] = ring_count[16][1];
-        else if (l == 16)
-          newer_count[l] = ring_count[15][1];
-        else if (l < 15)
-          newer_count[l] = ring_count[(l + 1) % 32][0];
-        else
-          newer_count[l] = ring_count[(l + 31) % 32][0];
-      end else if (slot_beat == 2'd0) begin
-        if (l == 0 || l == 31)
-          older_count[l] = '0;
-        else if (l < 16)
-          older_count[l] = ring_count[(l + 31) % 32][2];
-        else
-          older_count[l] = ring_count[(l + 1) % 32][2];
-      end
-    end
-
-    assign lane_entry[l] = {ring_count[l][1], 8'(newer_count[l]) + 8'(older_count[l]), 5'(l), ring_bin[l][1]};
+  for (genvar l = 0; l < 32; l++) begin : g_lane
+    assign lane_entry[l] = {maxima[l].count, neighbours[l], 5'(l), maxima[l].bin};
   end
 
   for (genvar i = 1; i < 32; i++) begin : g_node
@@ -218,11 +158,11 @@ module peak_refit #(
     if (rst)
       tree_valid <= '0;
     else
-      tree_valid <= {tree_valid[3:0], slot_valid};
+      tree_valid <= {tree_valid[3:0], maxima_valid};
   end
 
   always_ff @(posedge clk) begin
-    tree_beat[0] <= slot_beat;
+    tree_beat[0] <= beat;
     for (int d = 1; d < 5; d++) tree_beat[d] <= tree_beat[d-1];
   end
 
@@ -230,16 +170,15 @@ module peak_refit #(
   assign beat_best = {root.count, root.neighbours, root.lane,
                       root.lane[4] ? ~tree_beat[4] : tree_beat[4], root.bin};
 
-  // slots come in beat order 1, 2, 3, 0
   always_ff @(posedge clk)
-    if (tree_valid[4] && (tree_beat[4] == 2'd1 ||
+    if (tree_valid[4] && (tree_beat[4] == 2'd0 ||
         {beat_best.count, beat_best.neighbours, ~beat_best.column} > {found.count, found.neighbours, ~found.column}))
       found <= beat_best;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       found_valid <= 1'b0;
-    else if (tree_valid[4] && tree_beat[4] == 2'd0)
+    else if (tree_valid[4] && tree_beat[4] == 2'd3)
       found_valid <= 1'b1;
     else if (search_go)
       found_valid <= 1'b0;

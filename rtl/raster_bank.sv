@@ -78,8 +78,10 @@ module raster_bank #(
     .product      (product),
     .product_last (product_last),
     .product_odd  (product_odd),
-    .maxima       (maxima),
-    .ring_head    ()
+    .maxima        (maxima),
+    .ring_head     (),
+    .ring_next     (),
+    .ring_previous ()
   );
 
 endmodule
@@ -335,7 +337,9 @@ module raster_columns #(
   input  logic signed [31:0]         product_last,
   input  logic                       product_odd,
   output smt_pkg::column_max_t [3:0] maxima,
-  output smt_pkg::column_max_t       ring_head
+  output smt_pkg::column_max_t       ring_head,
+  output logic [6:0]                 ring_next,
+  output logic [6:0]                 ring_previous
 );
 
   localparam int SATURATE = 127;
@@ -503,7 +507,9 @@ module raster_columns #(
     assign maxima[f] = ring[MIRROR ? 3 - f : f];
   end
 
-  assign ring_head = ring[0];
+  assign ring_head     = ring[0];
+  assign ring_next     = ring[1].count;
+  assign ring_previous = ring[3].count;
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -11,7 +11,8 @@ module rasterizer (
   output logic                          hit_ready,
   input  logic                          road_end,
   output logic                          maxima_valid,
-  output smt_pkg::column_max_t [31:0]   maxima
+  output smt_pkg::column_max_t [31:0]   maxima,
+  output logic [31:0][7:0]              neighbours
 );
 
   localparam int BANKS  = smt_pkg::BANKS;
@@ -96,6 +97,8 @@ module rasterizer (
   raster_pkg::operand_t [PAIRS-1:0]  pair_operand;
   raster_pkg::step_t [PAIRS-1:0]     pair_step;
   smt_pkg::column_max_t [BANKS-1:0]  ring_head;
+  logic [6:0]                        ring_next     [BANKS];
+  logic [6:0]                        ring_previous [BANKS];
 
   raster_sequencer sequencer (
     .clk        (clk),
@@ -140,8 +143,10 @@ module rasterizer (
         .product      (product),
         .product_last (product_last),
         .product_odd  (product_odd),
-        .maxima       (),
-        .ring_head    (ring_head[B])
+        .maxima        (),
+        .ring_head     (ring_head[B]),
+        .ring_next     (ring_next[B]),
+        .ring_previous (ring_previous[B])
       );
 
       raster_columns #(.MIRROR(1'b1)) mirror (
@@ -150,8 +155,10 @@ module rasterizer (
         .product      (product),
         .product_last (product_last),
         .product_odd  (product_odd),
-        .maxima       (),
-        .ring_head    (ring_head[BANKS - 1 - B])
+        .maxima        (),
+        .ring_head     (ring_head[BANKS - 1 - B]),
+        .ring_next     (ring_next[BANKS - 1 - B]),
+        .ring_previous (ring_previous[BANKS - 1 - B])
       );
     end
   end
@@ -191,25 +198,65 @@ module rasterizer (
   // The take enable and a synchronous clear are registered in kept copies,
   // one for every four lanes, so that neither net spans the station. Lane b
   // holds column 4b + t in beat t, or 4b + 3 - t for a mirrored bank.
+  //
+  // Every column goes out with the sum of the counts of the two columns
+  // beside it, which the peak unit ranks equal counts by. Within a lane they
+  // are the next and previous ring entries. The edge columns of a lane, in
+  // beats 3 and 0, take their outer neighbour from the next lane's ring, and
+  // lanes 15 and 16 meet at columns 63 and 64, both in beat 3.
   localparam int LANES_PER_COPY = BANKS / TAKE_COPIES;
+
+  logic [6:0] newer [BANKS];
+  logic [6:0] older [BANKS];
+  logic [TAKE_COPIES-1:0] first_beat, last_beat;
 
   for (genvar c = 0; c < TAKE_COPIES; c++) begin : g_take
     (* keep *)
     always_ff @(posedge clk or posedge local_rst)
       if (local_rst) begin
-        take[c]  <= 1'b0;
-        clear[c] <= 1'b1;
+        take[c]       <= 1'b0;
+        clear[c]      <= 1'b1;
+        first_beat[c] <= 1'b0;
+        last_beat[c]  <= 1'b0;
       end else begin
-        take[c]  <= unload != '0;
-        clear[c] <= 1'b0;
+        take[c]       <= unload != '0;
+        clear[c]      <= 1'b0;
+        first_beat[c] <= unload[0];
+        last_beat[c]  <= unload[3];
       end
 
     for (genvar l = c * LANES_PER_COPY; l < (c + 1) * LANES_PER_COPY; l++) begin : g_lane
+      always_comb begin
+        newer[l] = ring_next[l];
+        older[l] = ring_previous[l];
+        if (last_beat[c]) begin
+          if (l == 15)
+            newer[l] = ring_head[16].count;
+          else if (l == 16)
+            newer[l] = ring_head[15].count;
+          else if (l < 15)
+            newer[l] = ring_next[(l + 1) % BANKS];
+          else
+            newer[l] = ring_next[(l + BANKS - 1) % BANKS];
+        end
+        if (first_beat[c]) begin
+          if (l == 0 || l == BANKS - 1)
+            older[l] = '0;
+          else if (l < 16)
+            older[l] = ring_previous[(l + BANKS - 1) % BANKS];
+          else
+            older[l] = ring_previous[(l + 1) % BANKS];
+        end
+      end
+
       always_ff @(posedge clk)
-        if (clear[c])
-          maxima[l] <= '0;
-        else if (take[c])
-          maxima[l] <= ring_head[l];
+        if (clear[c]) begin
+          maxima[l]     <= '0;
+          neighbours[l] <= '0;
+        end else if (take[c]) begin
+          maxima[l]     <= ring_head[l];
+          neighbours[l] <= 8'(newer[l]) + 8'(older[l]);
+        end
     end
   end
 

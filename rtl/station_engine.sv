@@ -34,6 +34,7 @@ module station_engine (
   smt_pkg::road_hit_t            road_hit;
   logic                          maxima_valid;
   smt_pkg::column_max_t [31:0]   maxima;
+  logic [31:0][7:0]              neighbours;
 
   // ---- reset copies ---------------------------------------------------------
   // The calibration and refit units take the reset from kept registers of
@@ -177,7 +178,8 @@ module station_engine (
     .hit_ready    (road_hit_ready),
     .road_end,
     .maxima_valid,
-    .maxima
+    .maxima,
+    .neighbours
   );
 
   // ---- peak and refit -------------------------------------------------------
@@ -194,6 +196,7 @@ module station_engine (
     .end_ready     (refit_end_ready),
     .maxima_valid,
     .maxima,
+    .neighbours,
     .peak_min      (regs.peak_min),
     .fit_window    (regs.fit_window),
     .segment_valid,

@@ -16,6 +16,7 @@ module peak_refit_tb;
   logic                          start_ready, end_ready;
   logic                          maxima_valid;
   smt_pkg::column_max_t [31:0]   maxima;
+  logic [31:0][7:0]              neighbours;
   logic                          segment_valid;
   smt_pkg::segment_t             segment;
 
@@ -24,7 +25,7 @@ module peak_refit_tb;
     .road_start, .hit_valid, .hit, .road_end,
     .road_overflow(1'b0), .road_usable(1'b1),
     .start_ready, .end_ready,
-    .maxima_valid, .maxima,
+    .maxima_valid, .maxima, .neighbours,
     .peak_min(7'd3), .fit_window(9'd160),
     .segment_valid, .segment
   );
@@ -94,16 +95,24 @@ module peak_refit_tb;
 
   // ---- maxima after every road end --------------------------------------------
   // Four beats of one column per bank, lane b with column 4b + t in beat t,
-  // or 4b + 3 - t for b of 16 and up.
+  // or 4b + 3 - t for b of 16 and up, each with the sum of the counts of the
+  // columns beside it.
   int maxima_cycle [MAX_ROADS];
   initial begin
     maxima_valid = 1'b0;
     maxima       = '0;
+    neighbours   = '0;
     for (int r = 0; r < MAX_ROADS; r++) begin
       while (ended <= r) @(negedge clk);
       repeat (3 + r % 5) @(negedge clk);
       for (int t = 0; t < 4; t++) begin
-        for (int b = 0; b < 32; b++) maxima[b] = road_maxima[r][(b < 16) ? 4 * b + t : 4 * b + 3 - t];
+        for (int b = 0; b < 32; b++) begin
+          int k;
+          k = (b < 16) ? 4 * b + t : 4 * b + 3 - t;
+          maxima[b]     = road_maxima[r][k];
+          neighbours[b] = ((k > 0) ? 8'(road_maxima[r][k-1][13:7]) : 8'd0)
+                        + ((k < 127) ? 8'(road_maxima[r][k+1][13:7]) : 8'd0);
+        end
         maxima_valid = 1'b1;
         @(negedge clk);
       end

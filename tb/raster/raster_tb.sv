@@ -14,6 +14,7 @@ module raster_tb;
   logic                 road_start = 1'b0, road_end = 1'b0, hit_valid = 1'b0;
   road_hit_t            hit = '0;
   column_max_t [31:0]   maxima;
+  logic [31:0][7:0]     neighbours;
 
   rasterizer dut (
     .clk          (clk),
@@ -25,7 +26,8 @@ module raster_tb;
     .hit_ready    (hit_ready),
     .road_end     (road_end),
     .maxima_valid (maxima_valid),
-    .maxima       (maxima)
+    .maxima       (maxima),
+    .neighbours   (neighbours)
   );
 
   // ==========================================================================
@@ -96,6 +98,7 @@ module raster_tb;
   column_max_t [31:0]  held;
   logic                held_valid = 1'b0;
   column_max_t [127:0] delivery;
+  logic [7:0]          delivered_sum [128];
   int                  beat = 0;
 
   task automatic fail(string message);
@@ -113,7 +116,7 @@ module raster_tb;
       $fatal(1, "time-out after %0d cycles, %0d roads pending", cycle, pending.size());
 
     if (!rst && ($isunknown(ready) || $isunknown(hit_ready) || $isunknown(maxima_valid) ||
-                 $isunknown(maxima)))
+                 $isunknown(maxima) || $isunknown(neighbours)))
       fail("unknown output after reset");
     if (!rst && !ready && hit_ready)
       fail("hit_ready before ready");
@@ -128,8 +131,10 @@ module raster_tb;
       if (beat >= 4)
         fail("delivery of more than 4 beats");
       else
-        for (int b = 0; b < 32; b++)
-          delivery[(b < 16) ? 4 * b + beat : 4 * b + 3 - beat] = maxima[b];
+        for (int b = 0; b < 32; b++) begin
+          delivery[(b < 16) ? 4 * b + beat : 4 * b + 3 - beat]      = maxima[b];
+          delivered_sum[(b < 16) ? 4 * b + beat : 4 * b + 3 - beat] = neighbours[b];
+        end
       beat++;
       if (beat == 4 && pending.size() == 0)
         fail("maxima_valid without an open road");
@@ -143,6 +148,18 @@ module raster_tb;
             if (wrong <= 3)
               fail($sformatf("road %0d column %0d: count %0d bin %0d, expected %0d %0d",
                              road, k, delivery[k].count, delivery[k].bin, column.count, column.bin));
+          end
+        end
+
+        // neighbour sums against the delivered counts
+        for (int k = 0; k < 128; k++) begin
+          logic [7:0] sum;
+          sum = ((k > 0) ? 8'(delivery[k-1].count) : 8'd0) + ((k < 127) ? 8'(delivery[k+1].count) : 8'd0);
+          if (delivered_sum[k] !== sum) begin
+            wrong++;
+            if (wrong <= 3)
+              fail($sformatf("road %0d column %0d: neighbour sum %0d, expected %0d",
+                             road, k, delivered_sum[k], sum));
           end
         end
         delivered++;
