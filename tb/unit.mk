@@ -40,9 +40,9 @@ CLOCK_TB  := tb/ecp5/EHXPLLL.sv tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/top/e
 # its VCO with a delay computed at run time.
 CLOCK_VERILATOR_FLAGS := -Wno-WIDTHEXPAND -Wno-ZERODLY
 
-.PHONY: unit unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-broken
+.PHONY: unit unit-bank unit-raster unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-broken
 
-unit: unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec
+unit: unit-bank unit-raster unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec
 
 # ---- one testbench under both simulators -------------------------------------
 # $(1) top, $(2) sources, $(3) include flags, $(4) run arguments, $(5) folder,
@@ -65,6 +65,13 @@ $(UNIT_BUILD)/gen/column_const.svh: rtl/gen/column_const.svh
 
 unit-bank: $(UNIT_BUILD)/gen/column_const.svh
 	$(call unit_run,tb_raster_bank,$(BANK_RTL) $(BANK_TB),$(BANK_INCLUDE),$(BANK_ARGS),$(UNIT_BUILD)/bank)
+
+# The rasterizer testbench checks every delivered column maximum and
+# neighbour sum against the model, in Verilator only.
+unit-raster:
+	rm -rf $(UNIT_BUILD)/raster
+	sh tb/raster/run.sh $(UNIT_BUILD)/raster 1 verilator > $(UNIT_BUILD)/raster.log 2>&1 || { tail -n 30 $(UNIT_BUILD)/raster.log; exit 1; }
+	grep '^PASS: ' $(UNIT_BUILD)/raster.log
 
 unit-lane:
 	$(call unit_run,tb_lvds_rx_lane,$(LANE_RTL) $(LANE_TB),$(LANE_INCLUDE),$(LANE_ARGS),$(UNIT_BUILD)/lane,$(LANE_VERILATOR_FLAGS))
