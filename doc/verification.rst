@@ -283,7 +283,8 @@ Check                  Target           Pass condition
 ====================== ================ ==========================================================
 Model tests            test-model       every pytest case passes, at least one runs
 Unit testbenches       unit             bank, lane, eye search, 8b/10b and clock testbenches pass
-                                        in Verilator and Icarus (section 4.1), and the DDR start
+                                        in Verilator and Icarus (section 4.1), the rasterizer
+                                        testbench passes in Verilator, and the DDR start
                                         testbench passes its good start and ends each of its four
                                         bad starts with the cell model's message
 Unit testbenches       tables-unit,     each unit testbench passes, and its ``-broken`` target
@@ -514,15 +515,16 @@ and a rewritten line gets the same fault in its new form. A row leaves the
 table only when it does not build or its logic is deleted. At least one row
 is in the constraints or flow settings.
 
-Rows M015 to M021 were placed by hand rather than drawn, on the link checks,
-the comma timeout, the output drive and the seed tap correction of release
-1.1, for which the list has no operator. Each names its change in the
+Rows M015 to M022 were placed by hand rather than drawn, on the link checks,
+the comma timeout, the output drive, the seed tap correction and the
+neighbour sums of release 1.1, for which the list has no operator. Each names its change in the
 operator column. M015 takes the candidate CRC over seven data characters,
 M016 and M019 drop the compare of the two copies of a timing command (caught
 by ``link_checks`` and by ``unit-timing``), M017 drops the seed CRC check,
 M018 restores the comma timeout of 100, M020 removes the drive of one RGMII
-output, and M021 sets the registered tap difference of the bunch timing unit
-to zero.
+output, M021 sets the registered tap difference of the bunch timing unit
+to zero, and M022 gives lane 15 the next count of lane 16 instead of its
+head in beat 3 (caught by ``unit-raster``).
 
 Row M005 left the table when the bank read its column maxima out of the
 maxima ring with a single assignment, because its line no longer existed. The
