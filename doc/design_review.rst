@@ -148,7 +148,7 @@ The faults, their fixes and their coverage are listed below.
      - The front-end latency is specified as at most 32 crossings (an assumed
        figure), so the latest hit arrives at 157.5 and ``WINDOW_POST`` stays
        160 with a latency budget of 300.5 of 320. A slower front end needs a
-       larger ``WINDOW_POST``, up to 176 with the budget of 304 crossings of
+       larger ``WINDOW_POST``, up to 177 with the budget of 302.5 crossings of
        release 1.1.
      - worst_road, with its last hits placed near 156 crossings
    * - D2
@@ -553,10 +553,12 @@ The rows below were found after the plan was built and run.
      - The budget is stated first (at most 8 of the 17.5 crossings of
        margin, bank hold included, one fit pass, plateaus of adjacent bins
        only). The cause was measured, and ties between columns are broken by
-       the sum of the two neighbouring column maxima, for 3 engine cycles and
-       no longer bank hold.
+       the sum of the two neighbouring column maxima. The rasterizer delivers
+       each column with its neighbour sum, so the rule adds no engine cycle
+       and no longer bank hold.
      - ``tests/test_datapath.py`` (two separated tied peaks), the peak unit
-       testbench with 255 directed ties, ``worst_road`` and ``full_rate`` at
+       testbench with 255 directed ties, ``unit-raster`` (every neighbour sum,
+       planted fault M022), ``worst_road`` and ``full_rate`` at
        exactly 320 crossings, ``runs/model-resolution.md``
    * - C23
      - Major

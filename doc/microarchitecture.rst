@@ -171,7 +171,11 @@ because a hit with ``|A| ≥ 16383`` misses every column.
 The column maxima stay in the bank rings until the road is drained. The
 rings of all banks then turn four times, and at each turn the rasterizer
 takes every ring head into a lane register, so the maxima reach the peak unit
-in four beats of 32 lanes, each beat with ``maxima_valid`` asserted. The next
+in four beats of 32 lanes, each beat with ``maxima_valid`` asserted. Each
+lane register also takes the sum of the counts of the two columns beside its
+column, which are the next and previous entries of the same ring. The edge
+columns of a lane, in beats 3 and 0, take their outer neighbour from the ring
+of the next lane, and lanes 15 and 16 meet at columns 63 and 64. The next
 road is started only after the last turn, because its start clears the
 rings. The column that lane ``b`` carries in beat ``t`` is given below.
 
@@ -182,18 +186,13 @@ Lanes     Banks          Column
 16 to 31  mirrored       4b + 3 − t
 ========= ============== ==============
 
-The peak unit keeps the four beats of every lane in a ring of four entries,
-which it turns for three cycles after the last beat. Position 1 of the ring
-then holds beats 1, 2, 3 and 0 in turn, and positions 0 and 2 hold the
-columns beside it within the lane. The edge columns of a lane take their
-outer neighbour from the next lane, and lanes 15 and 16 meet at columns 63
-and 64. Each slot is reduced in a registered tree of 31 pairwise compares,
-which keeps the larger count, then the larger neighbour sum, then the lower
-lane, which is the lower column within a slot. The four slot winners are
-merged with the lower column first on equal keys, and the result is held
-until the refit takes it. The peak unit takes 87 cycles (43.5 crossings) from
-the drain to ``segment_valid`` for a 48-hit road, 3 more than the search
-without neighbours, and the banks are not held longer.
+The peak unit reduces each beat as it arrives in a registered tree of 31
+pairwise compares, which keeps the larger count, then the larger neighbour
+sum, then the lower lane, which is the lower column within a beat. The four
+beat winners are merged with the lower column first on equal keys, and the
+result is held until the refit takes it. The peak unit takes 84 cycles (42
+crossings) from the drain to ``segment_valid`` for a 48-hit road, the same as
+the search without neighbours, and the banks are not held longer.
 
 The refit uses six multipliers. Four form ``A·S`` and ``B·S`` in the residual
 pass and the squares, cross products and final products after it, and two

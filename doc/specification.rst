@@ -385,7 +385,7 @@ With one crossing of edge uncertainty the window must open by −19 and close no
 earlier than 158.5. ``WINDOW_PRE`` is 32 by default (13 crossings of margin)
 and ``WINDOW_POST`` 160 (1.5 crossings of margin). A front end with a longer
 latency needs a larger ``WINDOW_POST``, and every added crossing comes out of
-the latency margin of section 7, which allows at most 176. The windows of two seeds at
+the latency margin of section 7, which allows at most 177. The windows of two seeds at
 the minimum spacing overlap by 8 crossings, and a hit in both is matched
 against both roads.
 
@@ -416,24 +416,25 @@ Step                                                Crossings
 Latest first matched hit at the engine              42.5
 Voting, 48 hits at 4 crossings                      192
 Calibration, fan-out and read-modify-write pipeline 12
-Peak search and refit                               43.5
+Peak search and refit                               42
 Combination, momentum table, framing                10
 Launch queue, gearing and output                    4
-Total                                               304
+Total                                               302.5
 =================================================== =========
 
-The margin is 16 crossings. The seed frame itself takes 18 crossings with
+The margin is 17.5 crossings. The seed frame itself takes 18 crossings with
 its CRC, and the seed is written to the seed FIFO 19 to 20 crossings after
 its stamp. Even a frame of 20 characters would be decoded by crossing 22,
 before the latest first hit at 42.5, so the frame does not add. The
 candidate's CRC follows its eight data characters, so its SOF still leaves
 exactly 320 crossings after the stamp.
 The pipeline and processing figures are the architecture's unit budgets,
-except the peak search and refit, which takes 87 engine cycles (43.5
-crossings) against its 40. The column maxima reach it in four beats, and the
-neighbour ranking of the tie rule ("Datapath", section 8) adds 3 cycles.
+except the peak search and refit, which takes 84 engine cycles (42
+crossings) against its 40. The column maxima reach it in four beats, each
+column with the neighbour sum of the tie rule ("Datapath", section 8), so
+the tie rule adds no cycle.
 Without the spacing rule, hits at the link's burst rate of one word per 2
-crossings would allow a first hit at 160 − 94 = 66 and a total of 325.5.
+crossings would allow a first hit at 160 − 94 = 66 and a total of 324.
 
 A change to the peak search or refit may take at most 8 crossings (16 engine
 cycles) of the 17.5 crossings of margin that release 1.0 left, so that at
@@ -444,8 +445,8 @@ longer hold delays the next seed's voting by the same amount. A second residual 
 refit makes one pass. Where equal counts are grouped into a plateau, the
 plateau holds adjacent columns or bins only, because two tied peaks 20 bins
 apart would otherwise put its centre outside the fit window of both. The
-tie rule uses 3 of the 16 cycles. It ranks the beats from a copy held in the
-peak unit, so the banks are held no longer than before.
+tie rule uses none of the 16 cycles, and the banks are held no longer than
+before.
 
 A road's voting ends at most 234.5 crossings after its stamp, which is 34.5
 crossings into the next seed at the minimum spacing. The four beats of the
