@@ -69,7 +69,7 @@ unit-bank: $(UNIT_BUILD)/gen/column_const.svh
 # The rasterizer testbench checks every delivered column maximum and
 # neighbour sum against the model, in Verilator only.
 unit-raster:
-	rm -rf $(UNIT_BUILD)/raster
+	rm -rf $(UNIT_BUILD)/raster && mkdir -p $(UNIT_BUILD)
 	sh tb/raster/run.sh $(UNIT_BUILD)/raster 1 verilator > $(UNIT_BUILD)/raster.log 2>&1 || { tail -n 30 $(UNIT_BUILD)/raster.log; exit 1; }
 	grep '^PASS: ' $(UNIT_BUILD)/raster.log
 
