@@ -192,9 +192,10 @@ PNR_THREADS ?= 1
 # router2 lost ground after its first iterations in runs 5, 6, 9 and 10, and
 # router1 routed the placement of run 10's floorplan.
 PNR_ROUTER  ?= router1
-# The static placer stalled in its strict legalizer at 84% of the logic cells
-# in run 26, where the heap placer legalized the same netlist.
-PNR_PLACER  ?= heap
+# Without regions the static placer legalizes at 82 to 84% of the logic
+# cells, and its seeds finished routing before the heap placer's in runs 28
+# and 29.
+PNR_PLACER  ?= static
 # A run that has not finished by then is stopped and reported as failed.
 # router1 took up to 62 minutes on the seeds of run 16 that finished, and
 # seed 37 was still routing after 78 minutes.

@@ -152,7 +152,7 @@ stage, which also catches an I/O register that nextpnr cannot pack.
 3.4 Placement and routing
 -------------------------
 
-``make full`` runs nextpnr-ecp5 with the heap placer (``PNR_PLACER``) on four
+``make full`` runs nextpnr-ecp5 with the static placer (``PNR_PLACER``) on four
 seeds in parallel (``PNR_JOBS``, default 4), each with one thread
 (``PNR_THREADS``) and a limit of three hours (``PNR_TIMEOUT``), after which the
 run is stopped and reported as failed. Up to run 25 the static placer was
@@ -160,6 +160,12 @@ used, with regions that kept the fabric cells of each hit link receiver next
 to its bank and the bunch timing unit next to bank 3. At 84% of the logic
 cells (run 26) its strict legalizer stalled on every seed, and the heap
 placer found no legal site in those regions, so the regions were dropped.
+Exclusive regions, which also kept every other fabric cell out of them,
+failed to legalize with both placers (run 28). Without regions both placers
+legalize. In run 29 (82% of the logic cells) the three seeds that finished
+took 2,198 to 3,905 s of router1 with the static placer and 2,737 to
+4,032 s with the heap placer, and seed 1 of the heap placer stalled, so the
+static placer is used again.
 Before placement nextpnr runs ``flow/floorplan.py``, which fixes most block
 RAMs and multipliers on sites of their own. Each station engine takes a block of columns (X0 to
 X38, X39 to X80, X81 to X127) below the top band, with its peak unit at the
