@@ -570,9 +570,11 @@ The rows below were found after the plan was built and run.
        launching flop's clock-to-out, setup and an allowance for clock
        arrival. A line without a figure fails. Rows 28 and 31 have bounds,
        and the table matches flops by name or attribute, never by RTL line.
-     - ``tests/test_flow_report.py`` and the four seeds of run 25
-       (``runs/2026-12-23-full-25-crossing-rows.md``). No seed of release 1.1
-       has been routed yet (runs 26 and 27).
+     - ``tests/test_flow_report.py``, the four seeds of run 25
+       (``runs/2026-12-23-full-25-crossing-rows.md``), run 28 and seeds 11
+       and 37 of run 29. Open for release 1.1: seeds 1 and 23 of run 29
+       missed a clock, and the check runs only on seeds that nextpnr
+       finished without error.
    * - C24
      - Major
      - Under Verilator the IDDRX2F model never ran its ``always @(D)``, so
@@ -603,10 +605,11 @@ The rows below were found after the plan was built and run.
        cycle, the quasi-static copy samples the register bus before its
        compare, and every hold-over compare is a registered flag.
      - engine unit testbenches, every top-level case and a lockstep run of
-       the hold-over against the unit of release 1.0. Open at full size: no
-       seed of release 1.1 has been routed (runs 26 and 27), and the engine
-       and system estimates after placement lie 10 to 20% below those of
-       run 25 because the design grew to 84% of the logic cells.
+       the hold-over against the unit of release 1.0. Run 29 keeps 27 to 37%
+       on the engine clock on every seed. Open on the system clock: seed 23
+       of run 29 misses it by 1.6 to 2.6% on the register bridge's write
+       decision and the receive dispatch's frame type flags, and the seeds
+       that meet keep 5.0 to 6.7%.
    * - C27
      - Minor
      - Eye edges read after a lock on the stored tap would be those of an
