@@ -57,3 +57,21 @@ queue is again the record FIFO at 54 of 512 words.
 The presence windows run at a fixed phase in simulation, so 8.6 µs was
 measured for the gearing reset against its bound of 16.4 µs. The seed and
 timing lanes keep an ideal eye in every run.
+
+## Repeat on commit 4b3f8a7
+
+`make long-runs` was repeated on commit `4b3f8a7`, which moves the
+neighbour sums of the tie rule into the rasterizer, while place-and-route
+seeds shared the machine. All six runs passed.
+
+```
+long_rates: 264 passed, 0 failed, 114 s
+long_link_loss: 31 passed, 0 failed, 78 s
+long_bunch_loss: 285 passed, 0 failed, 136 s
+long_realign_worst: 16 passed, 0 failed, 152 s
+long_realign_stop: 16 passed, 0 failed, 171 s
+long_realign_all: 16 passed, 0 failed, 182 s
+```
+
+The recovery times of the tables above were not compared line by line for
+this repeat.
