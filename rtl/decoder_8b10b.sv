@@ -11,6 +11,7 @@ module decoder_8b10b (
   output logic       out_valid,
   output logic [7:0] out_data,
   output logic       out_k,
+  output logic       out_comma,       // K28.5 without a code or disparity error
   output logic       code_error,
   output logic       disparity_error
 );
@@ -146,6 +147,7 @@ module decoder_8b10b (
   logic         stage_resync;
   logic [7:0]   stage_data;
   logic         stage_k;
+  logic         stage_comma;
   logic         stage_code_error;
   block_class_t stage_class6, stage_class4;
 
@@ -155,6 +157,7 @@ module decoder_8b10b (
       stage_resync     <= 1'b0;
       stage_data       <= '0;
       stage_k          <= 1'b0;
+      stage_comma      <= 1'b0;
       stage_code_error <= 1'b0;
       stage_class6     <= '0;
       stage_class4     <= '0;
@@ -163,6 +166,8 @@ module decoder_8b10b (
       stage_resync     <= resync;
       stage_data       <= {y, x};
       stage_k          <= k28 || k_other;
+      // K28.5 is the only K character with x = 28 and y = 5
+      stage_comma      <= k28 && y == 3'd5;
       stage_code_error <= !valid6 || !valid4 || bad_combination;
       stage_class6     <= class6;
       stage_class4     <= class4;
@@ -214,10 +219,14 @@ module decoder_8b10b (
       out_valid       <= 1'b0;
       out_data        <= '0;
       out_k           <= 1'b0;
+      out_comma       <= 1'b0;
       code_error      <= 1'b0;
       disparity_error <= 1'b0;
     end else begin
       out_valid <= stage_valid;
+      // The comma class is registered here, so the framing logic after the
+      // decoder starts at a flop and not at an 8-bit compare.
+      out_comma <= stage_valid && stage_comma && !stage_code_error && !mismatch;
       if (stage_valid) begin
         rd              <= rd_next;
         rd_known        <= 1'b1;

@@ -54,6 +54,7 @@ module hit_link_rx
   logic [7:0]  lane_data [2];
   logic [1:0]  lane_k;
   logic [1:0]  lane_error;
+  logic [1:0]  lane_comma;
   logic [1:0]  lane_aligned;
   logic [1:0]  lane_loss;
   logic [1:0]  word_valid;
@@ -79,6 +80,7 @@ module hit_link_rx
       .char_data     (lane_data[lane]),
       .char_k        (lane_k[lane]),
       .char_error    (lane_error[lane]),
+      .char_comma    (lane_comma[lane]),
       .char_position (),
       .aligned       (lane_aligned[lane]),
       .delay_tap     (),
@@ -96,7 +98,8 @@ module hit_link_rx
     logic        is_bad;
     logic        start_broken;
 
-    assign is_comma = lane_k[lane] && lane_data[lane] == K_COMMA && !lane_error[lane];
+    // the decoder registers the comma class, so framing starts at flops
+    assign is_comma = lane_comma[lane];
     assign is_bad   = lane_error[lane] || (lane_k[lane] && !is_comma);
 
     // Framing is dropped at a bad character until the next comma, because

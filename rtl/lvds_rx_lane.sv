@@ -22,6 +22,7 @@ module lvds_rx_lane #(
   output logic [7:0] char_data,
   output logic       char_k,
   output logic       char_error,
+  output logic       char_comma,      // a K28.5 without error, with char_valid
   output logic [5:0] char_position,
   output logic       aligned,
   output logic [6:0] delay_tap,
@@ -227,6 +228,7 @@ module lvds_rx_lane #(
   logic       decoded_valid;
   logic [7:0] decoded_data;
   logic       decoded_k;
+  logic       decoded_comma;
   logic       decoded_code_error;
   logic       decoded_disparity_error;
   logic [5:0] start_delay [2];
@@ -241,6 +243,7 @@ module lvds_rx_lane #(
     .out_valid       (decoded_valid),
     .out_data        (decoded_data),
     .out_k           (decoded_k),
+    .out_comma       (decoded_comma),
     .code_error      (decoded_code_error),
     .disparity_error (decoded_disparity_error)
   );
@@ -263,6 +266,7 @@ module lvds_rx_lane #(
   assign char_data     = decoded_data;
   assign char_k        = decoded_k;
   assign char_error    = decoded_valid && (decoded_code_error || decoded_disparity_error);
+  assign char_comma    = decoded_comma;
   assign char_position = start_delay[1];
 
   // ==========================================================================
@@ -272,7 +276,7 @@ module lvds_rx_lane #(
   logic comma_seen;
   logic violation;
 
-  assign comma_seen = decoded_valid && decoded_k && decoded_data == 8'hBC && !char_error;
+  assign comma_seen = decoded_comma;
   assign violation  = misaligned_delay[1]
                    || char_error
                    || (decoded_valid && decoded_k && decoded_data != 8'hBC

@@ -150,27 +150,33 @@ module net_rx (
   // cycle, before the checks that follow it read any field.
   logic                 field_start, field_byte_valid;
   logic [7:0]           field_byte;
+  logic                 field_ip_match;
   logic [POSITIONS-1:6] field_at;
+
+  // The board address byte that a target address byte at this position is
+  // compared with. The compare is registered with the byte, so the ARP and
+  // IPv4 checks read one flop.
+  always_comb begin
+    if (at[30] || at[38])      ip_byte = board_ip[31:24];
+    else if (at[31] || at[39]) ip_byte = board_ip[23:16];
+    else if (at[32] || at[40]) ip_byte = board_ip[15:8];
+    else                       ip_byte = board_ip[7:0];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       field_start      <= 1'b0;
       field_byte_valid <= 1'b0;
       field_byte       <= '0;
+      field_ip_match   <= 1'b0;
       field_at         <= '0;
     end else begin
       field_start      <= take && word_q[8] && !word_q[1];
       field_byte_valid <= take && !word_q[8] && receiving;
       field_byte       <= byte_q;
+      field_ip_match   <= byte_q == ip_byte;
       field_at         <= at[POSITIONS-1:6];
     end
-  end
-
-  always_comb begin
-    if (field_at[30] || field_at[38])      ip_byte = board_ip[31:24];
-    else if (field_at[31] || field_at[39]) ip_byte = board_ip[23:16];
-    else if (field_at[32] || field_at[40]) ip_byte = board_ip[15:8];
-    else                                   ip_byte = board_ip[7:0];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -215,7 +221,7 @@ module net_rx (
       if (field_at[19] && field_byte != 8'h04) arp_ok <= 1'b0;
       if (field_at[20] && field_byte != 8'h00) arp_ok <= 1'b0;
       if (field_at[21] && field_byte != 8'h01) arp_ok <= 1'b0;
-      if (|field_at[41:38] && field_byte != ip_byte) arp_ok <= 1'b0;
+      if (|field_at[41:38] && !field_ip_match) arp_ok <= 1'b0;
       if (type_arp && |field_at[27:22]) peer_mac <= {peer_mac[39:0], field_byte};
       if (type_arp && |field_at[31:28]) peer_ip  <= {peer_ip[23:0], field_byte};
 
@@ -223,7 +229,7 @@ module net_rx (
       if (field_at[14] && field_byte != 8'h45) ip_ok <= 1'b0;
       if (field_at[20] && field_byte[5:0] != 6'd0) ip_ok <= 1'b0;
       if (field_at[21] && field_byte != 8'h00) ip_ok <= 1'b0;
-      if (|field_at[33:30] && field_byte != ip_byte) ip_ok <= 1'b0;
+      if (|field_at[33:30] && !field_ip_match) ip_ok <= 1'b0;
       if (|field_at[17:16]) total_length <= {total_length[7:0], field_byte};
       if (field_at[23])     protocol     <= field_byte;
       if (!type_arp && |field_at[29:26]) peer_ip <= {peer_ip[23:0], field_byte};

@@ -613,6 +613,8 @@ module reg_access #(
   logic [16:0] ex_word_address;
   logic        ex_last;
   logic        ex_writes;
+  logic        ex_table;
+  logic [5:0]  ex_final;
   domain_t     ex_domain;
   logic        check_fail;
   logic        check_bad;
@@ -628,8 +630,7 @@ module reg_access #(
   logic [5:0]  pulse_mask;
   logic [6:0]  pulse_count;
 
-  assign ex_last         = ex_index == 6'(ex.count - 7'd1);
-  assign ex_writes       = ex.opcode != OP_READ;
+  assign ex_last         = ex_index == ex_final;
   assign check_address   = ex_word_address[15:0];
 
   always_comb begin
@@ -638,8 +639,8 @@ module reg_access #(
       check_fail = 1'b1;
     if (ex_domain == DOMAIN_SYSTEM && (!check_mapped || (ex_writes && !check_writable)))
       check_fail = 1'b1;
-    if (ex.opcode == OP_TABLE && (ex_domain != DOMAIN_ENGINE
-                                  || window_of(ex_word_address[15:0]) != ex_window))
+    if (ex_table && (ex_domain != DOMAIN_ENGINE
+                     || window_of(ex_word_address[15:0]) != ex_window))
       check_fail = 1'b1;
   end
 
@@ -651,6 +652,9 @@ module reg_access #(
       ex_valid           <= 1'b0;
       ex_state           <= EX_START;
       ex                 <= '0;
+      ex_writes          <= 1'b1;
+      ex_table           <= 1'b0;
+      ex_final           <= 6'h3F;
       ex_index           <= '0;
       ex_word_address    <= '0;
       ex_domain          <= DOMAIN_NONE;
@@ -778,10 +782,16 @@ module reg_access #(
         default: ex_state <= EX_START;
       endcase
 
+      // The opcode classes and the last word index are decoded as the
+      // request is taken, so the bridge, check and wait decisions start at
+      // flops and not at compares.
       if (lk_move) begin
-        ex_valid <= 1'b1;
-        ex       <= decided;
-        ex_state <= EX_START;
+        ex_valid  <= 1'b1;
+        ex        <= decided;
+        ex_writes <= decided.opcode != OP_READ;
+        ex_table  <= decided.opcode == OP_TABLE;
+        ex_final  <= 6'(decided.count - 7'd1);
+        ex_state  <= EX_START;
       end
     end
   end

@@ -138,10 +138,10 @@ unit-timing:
 BANK_FAULTS := saturation forwarding tie stale scrubber clear
 LANE_FAULTS := phase disparity comma_timeout realign violation
 CLOCK_FAULTS := stop_held late_release
-CODEC_FAULTS := codec_disparity
+CODEC_FAULTS := codec_disparity codec_comma
 
-FAULT_OLD_saturation    := (old_count == 7'(SATURATE))
-FAULT_NEW_saturation    := (old_count == 7'(SATURATE - 1))
+FAULT_OLD_saturation    := old_count != 7'(SATURATE))
+FAULT_NEW_saturation    := old_count != 7'(SATURATE - 1))
 FAULT_OLD_forwarding    := read_from_write <= modify_valid && modify_bin == issue_bin
 FAULT_NEW_forwarding    := read_from_write <= 1'b0 && modify_bin == issue_bin
 FAULT_OLD_tie           := {tally_count, ring[0].bin} > {ring[0].count, tally_bin}
@@ -168,6 +168,8 @@ FAULT_OLD_late_release  := parameter int RESET_UNTIL  = 16,
 FAULT_NEW_late_release  := parameter int RESET_UNTIL  = 40,
 FAULT_OLD_codec_disparity := disparity_error <= mismatch && !stage_code_error;
 FAULT_NEW_codec_disparity := disparity_error <= 1'b0;
+FAULT_OLD_codec_comma     := stage_comma      <= k28 && y == 3'd5;
+FAULT_NEW_codec_comma     := stage_comma      <= k28;
 
 # ---- planted search faults, checked by the eye search testbench -------------
 SEARCH_FAULTS := search_stored search_low_edge search_high_edge search_min_eye \

@@ -87,6 +87,7 @@ module codec_tb;
   logic       codec_out_valid;
   logic [7:0] codec_out_data;
   logic       codec_out_k;
+  logic       codec_out_comma;
   logic       codec_code_error;
   logic       codec_disparity_error;
 
@@ -99,9 +100,12 @@ module codec_tb;
     .out_valid       (codec_out_valid),
     .out_data        (codec_out_data),
     .out_k           (codec_out_k),
+    .out_comma       (codec_out_comma),
     .code_error      (codec_code_error),
     .disparity_error (codec_disparity_error)
   );
+
+  int commas_flagged = 0;
 
   task automatic codec_step();
     #5000 codec_clk = 1'b1;
@@ -126,6 +130,13 @@ module codec_tb;
     codec_step();
     codec_valid  = 1'b0;
     codec_step();
+    // the comma flag is a K28.5 without either error while the output is valid
+    if (codec_out_comma !== (codec_out_valid && codec_out_k && codec_out_data == 8'hBC
+                             && !codec_code_error && !codec_disparity_error))
+      fail($sformatf("comma flag %0d for %b: %h k%0d errors %0d%0d", codec_out_comma, symbol,
+                     codec_out_data, codec_out_k, codec_code_error, codec_disparity_error));
+    if (codec_out_comma)
+      commas_flagged++;
     codec_step();
     data            = codec_out_data;
     k               = codec_out_k;
@@ -210,7 +221,11 @@ module codec_tb;
     // wrong running disparity is flagged: K28.5+ after a negative disparity
     decode_one(1'b0, 10'b1010000011, data, k, code_error, disparity_error);
     if (!disparity_error) fail("K28.5+ at RD- not flagged");
-    $display("codec: %0d groups and disparities produced, %0d accepted", produced, accepted);
+    // K28.5 at both disparities in each of the two loops, and no other group
+    if (commas_flagged != 4)
+      fail($sformatf("comma flag set on %0d groups, expected 4", commas_flagged));
+    $display("codec: %0d groups and disparities produced, %0d accepted, %0d commas flagged",
+             produced, accepted, commas_flagged);
   endtask
 
   initial begin

@@ -88,6 +88,7 @@ module lane_search_tb;
     .char_data     (char_data),
     .char_k        (char_k),
     .char_error    (char_error),
+    .char_comma    (),
     .char_position (char_position),
     .aligned       (aligned),
     .delay_tap     (delay_tap),

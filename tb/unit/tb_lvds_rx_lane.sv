@@ -58,7 +58,7 @@ module tb_lvds_rx_lane;
     else
       word_index <= (word_index == 4'd9) ? 4'd0 : word_index + 4'd1;
 
-  logic       char_valid, char_k, char_error, aligned, loss_event;
+  logic       char_valid, char_k, char_error, char_comma, aligned, loss_event;
   logic [7:0] char_data;
   logic [5:0] char_position;
   logic [6:0] delay_tap;
@@ -81,6 +81,7 @@ module tb_lvds_rx_lane;
     .char_data     (char_data),
     .char_k        (char_k),
     .char_error    (char_error),
+    .char_comma    (char_comma),
     .char_position (char_position),
     .aligned       (aligned),
     .delay_tap     (delay_tap),
@@ -342,7 +343,22 @@ module tb_lvds_rx_lane;
     $display("ERROR %0t: received characters match nothing that was sent", $time);
   endfunction
 
+  // The registered comma class is a K28.5 without error on a valid character.
+  int comma_mismatches = 0;
+  int commas_seen = 0;
+
   always @(posedge sclk) begin
+    if (!rst) begin
+      if (char_comma)
+        commas_seen++;
+      if (char_comma !== (char_valid && char_k && char_data == 8'hBC && !char_error)) begin
+        comma_mismatches++;
+        errors++;
+        if (comma_mismatches <= 5)
+          $display("ERROR %0t: comma flag %0d for valid %0d k %0d data %02x error %0d",
+                   $time, char_comma, char_valid, char_k, char_data, char_error);
+      end
+    end
     if (loss_event)
       losses++;
     if (!aligned || rst || slipping) begin
@@ -673,10 +689,14 @@ module tb_lvds_rx_lane;
       errors++;
       $display("ERROR %0d loss events, expected 8", losses);
     end
+    if (commas_seen == 0) begin
+      errors++;
+      $display("ERROR the comma flag was never set");
+    end
     if (errors != 0)
       $fatal(1, "FAIL tb_lvds_rx_lane: %0d errors, %0d characters compared", errors, compared);
-    $display("PASS tb_lvds_rx_lane: %0d characters compared, %0d flagged, %0d locks, %0d losses",
-             compared, flagged, locks, losses);
+    $display("PASS tb_lvds_rx_lane: %0d characters compared, %0d flagged, %0d locks, %0d losses, %0d commas",
+             compared, flagged, locks, losses, commas_seen);
     $finish;
   end
 

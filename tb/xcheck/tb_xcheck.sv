@@ -273,6 +273,7 @@ module tb_xcheck;
     .out_valid       (cand_valid),
     .out_data        (cand_char),
     .out_k           (cand_k),
+    .out_comma       (),
     .code_error      (cand_code_error),
     .disparity_error (cand_disparity_error)
   );
