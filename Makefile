@@ -242,7 +242,7 @@ mutate: $(NETLIST)
 
 # ---- continuous integration -------------------------------------------------
 .PHONY: ci
-ci: lint tables-check test-model pinplan-check pin-probe unit tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
+ci: lint tables-check test-model pinplan-check pin-probe unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
 
 .PHONY: clean
 clean:

@@ -41,6 +41,7 @@ Target               Work                                                       
 ``pin-probe``        place and route of the clock structure on the constraints          yes
 ``iocell-probe``     I/O register packing of three probe designs (see the pin plan)     no
 ``unit``             unit testbenches of the bank and the receive lane (``tb/unit.mk``) yes
+``unit-broken``      planted faults of the bank, the receive lane, clocks and decoder   yes
 ``tables-unit``      unit testbench of the table port (``tb/tables.mk``)                yes
 ``tables-broken``    planted faults of the table port, each caught by ``tables-unit``   yes
 ``readout-unit``     unit testbench of the readout (``tb/readout.mk``)                  yes
@@ -57,9 +58,8 @@ Target               Work                                                       
 ``pack``             port check and nextpnr-ecp5 ``--pack-only``                        yes
 ``crossing-scan``    every clock crossing of the netlist matches the crossing table     yes
 ``mutate``           planted faults (section 6)                                         yes
-``sim-regproto``     register protocol scripts through the RGMII pins of the top level  no
+``sim-regproto``     register protocol scripts through the RGMII pins of the top level  yes
 ``netlist-sim``      top-level smoke test on the synthesized netlist                    no
-``unit-broken``      planted faults of the bank and the receive lane                    no
 ``ooc``              out-of-context timing of ``UNIT=<module>`` at ``OOC_FREQ`` MHz     no
 ``net-ooc``          out-of-context timing of the network unit                          no
 ``readout-ooc``      out-of-context timing of the readout                               no

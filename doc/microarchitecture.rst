@@ -556,7 +556,10 @@ and checks run one cycle behind the byte position, so the last byte is
 checked at the latest in the cycle in which the end word is taken. The
 frame type is registered with the second EtherType byte, so the enables of
 the ARP and IPv4 address fields, which start at byte 22, read a register and
-not the type compare. When a delivered frame ends, the first of two cycles adds the length offsets and
+not the type compare. The byte of ``BOARD_IP`` that a target address byte is
+compared with is selected by the byte position one cycle ahead, and the
+compare is registered with the byte, so the ARP and IPv4 address checks read
+one register. When a delivered frame ends, the first of two cycles adds the length offsets and
 registers the frame type and the second folds the sums and compares the
 lengths, so the decision reads only registers. The frame is then handled
 as listed below.
@@ -729,6 +732,11 @@ candidate frames use CRC-16 with polynomial 0x1021, initial value 0xFFFF,
 most significant bit first and no final XOR (check value 0x29B1 over the
 ASCII string 123456789). The module ``crc16`` advances the CRC by one byte
 and is instantiated once for each link.
+
+The 8b/10b decoder registers, beside each character, a comma flag that is
+set for a K28.5 without a code or disparity error. The word framing of
+``hit_link_rx`` and the comma search of ``lvds_rx_lane`` read this flag and
+not an 8-bit compare of the decoded character.
 
 9.1 Timing commands
 -------------------

@@ -93,7 +93,9 @@ A request is answered with ``bad address`` when any of the following holds.
 * A table write leaves its table window or addresses the system domain.
 
 The check covers every word before the first one is executed, so a refused
-request writes nothing.
+request writes nothing. The execute stage decodes whether a request writes,
+whether it is a table access and the index of its last word as it takes the
+request, so its check, issue and wait decisions start at registers.
 
 2.2 Reset requests
 ------------------

@@ -364,7 +364,13 @@ wrong candidate fails both checks.
 ``tb/links/codec_tb.sv`` compares the 8b/10b encoder with a reference written
 from the code tables for every data and control character at both running
 disparities, and feeds every 10-bit group at both disparities to the decoder,
-which must accept exactly the groups that the encoder makes.
+which must accept exactly the groups that the encoder makes. The decoder's
+registered comma flag must equal a valid K28.5 without a code or disparity
+error on every group, and must be set on exactly the four K28.5 groups that
+are accepted. The lane testbench checks the same flag on every character it
+receives. ``make unit-broken`` plants two decoder faults in copies of the
+decoder, a disparity error that is never flagged and a comma flag set on
+every K28 character, and fails unless ``codec_tb`` catches each.
 
 Two model tests carry the link checks. ``tests/test_link_errors.py``
 flips every bit of every character that the timing, seed and candidate links
@@ -572,11 +578,12 @@ In step 3 the trial must also end within the settle, one comma interval, one
 dwell and eight characters more. In steps 4 and 5 no MOVE or LOADN may come later than 4.5 µs and
 2 µs after the line goes quiet.
 
-``make unit-broken`` also plants seven faults, one at a time, in copies of
+``make unit-broken`` also plants nine faults, one at a time, in copies of
 the lane and fails unless this testbench catches each: the stored tap never
 tried, a low edge that does not stop at its first pass, a high edge that does
 not stop at its first failure, an eye of 39 taps accepted, a centre rounded
-up, a quiet line ignored and a comma phase that is not kept.
+up, a quiet line ignored, a comma phase that is not kept, a stale flag that
+is never set and eye edges overwritten by a lock on the stored tap.
 
 The line starts 1,663 ps after the edge clock. The sampling window of the
 IDDRX2F model then meets the bit edges only at taps 28 to 33, where the
