@@ -572,9 +572,9 @@ The rows below were found after the plan was built and run.
        and the table matches flops by name or attribute, never by RTL line.
      - ``tests/test_flow_report.py``, the four seeds of run 25
        (``runs/2026-12-23-full-25-crossing-rows.md``), run 28 and seeds 11
-       and 37 of run 29. Open for release 1.1: seeds 1 and 23 of run 29
-       missed a clock, and the check runs only on seeds that nextpnr
-       finished without error.
+       and 37 of run 29, and all four seeds of run 30
+       (``runs/2026-12-23-full-30-release.md``), where every one of the 62
+       bounded lines met its bound on every seed.
    * - C24
      - Major
      - Under Verilator the IDDRX2F model never ran its ``always @(D)``, so
@@ -606,10 +606,13 @@ The rows below were found after the plan was built and run.
        compare, and every hold-over compare is a registered flag.
      - engine unit testbenches, every top-level case and a lockstep run of
        the hold-over against the unit of release 1.0. Run 29 keeps 27 to 37%
-       on the engine clock on every seed. Open on the system clock: seed 23
-       of run 29 misses it by 1.6 to 2.6% on the register bridge's write
-       decision and the receive dispatch's frame type flags, and the seeds
-       that meet keep 5.0 to 6.7%.
+       on the engine clock on every seed. The register bridge's write
+       decision and the receive dispatch's address checks, which made seed
+       23 of run 29 miss the system clock, start at registers since
+       ``966f133``, and all four seeds of run 30 meet every clock (engine
+       32 to 38%). Open: the system clock keeps only 0.3 to 4.7% in run 30,
+       on the register bus address decode and the lookup's entry claim,
+       against the aim of 10%.
    * - C27
      - Minor
      - Eye edges read after a lock on the stored tap would be those of an
@@ -664,6 +667,25 @@ The rows below were found after the plan was built and run.
        sticky bits after start-up, and a reset of the loss synchronizer to
        1 is the likely fix.
      - none yet
+   * - C34
+     - Minor
+     - The planted faults of the unit testbenches (``make unit-broken``)
+       ran outside ``make ci``, and the text of the saturation fault no
+       longer matched the bank, so that fault could not be planted.
+     - The fault text matches the bank's saturation compare again, and
+       ``make ci`` runs ``unit-broken``, which fails when a fault's text is
+       missing.
+     - ``make unit-broken`` (24 faults caught), ``make ci``
+   * - C35
+     - Major
+     - Seed 1 of run 29 missed hit gearing 0 (98.41 MHz) on the word
+       framing of link 0, which started at an 8-bit compare of the decoded
+       character, with 8.69 ns of routing.
+     - The 8b/10b decoder registers a comma flag beside the character, and
+       the framing and the comma search read it.
+     - ``codec_tb`` and the lane testbench check the flag on every group
+       and character, planted fault ``codec_comma``; run 30 keeps 12.2 to
+       29.0% on hit gearing 0 on all four seeds
 
 2. Open point
 =============

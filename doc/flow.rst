@@ -165,7 +165,7 @@ failed to legalize with both placers (run 28). Without regions both placers
 legalize. In run 29 (82% of the logic cells) the three seeds that finished
 took 2,198 to 3,905 s of router1 with the static placer and 2,737 to
 4,032 s with the heap placer, and seed 1 of the heap placer stalled, so the
-static placer is used again.
+static placer is used again. In run 30 its four seeds took 3,359 to 5,254 s.
 Before placement nextpnr runs ``flow/floorplan.py``, which fixes most block
 RAMs and multipliers on sites of their own. Each station engine takes a block of columns (X0 to
 X38, X39 to X80, X81 to X127) below the top band, with its peak unit at the

@@ -61,11 +61,11 @@ Device                                                                        83
 
 The synthesis flattens the design, so block RAM and multiplier cells are
 assigned to units by their instance names, while LUTs are known only for the
-whole design. At commit 4b3f8a7 (full-size run 29) it gave 45,536 LUT4 and
-8,623 carry cells (CCU2C), which is 62,782 LUT cells with each carry cell
+whole design. At commit 966f133 (full-size run 30) it gave 45,487 LUT4 and
+8,629 carry cells (CCU2C), which is 62,745 LUT cells with each carry cell
 counted as two, or 75% of the device against the budget of 47,000 (56%).
-Packing for placement places 68,918 logic cells (82%) and 54,253 flip-flops
-(64%), against 63,486 and 51,119 in release 1.0 (run 25). The neighbour tie
+Packing for placement places 68,885 logic cells (82%) and 54,278 flip-flops
+(65%), against 63,486 and 51,119 in release 1.0 (run 25). The neighbour tie
 rule of the peak units accounts for about 4,500 logic cells and 1,600
 flip-flops of the growth, after the rasterizer took over the neighbour sums
 (1,814 logic cells and 4,572 flip-flops fewer than at commit f9b7890). The calibration figures include the seed

@@ -74,13 +74,13 @@ the committed files with these targets.
 ## Release 1.1
 
 Release 1.1 is the head of `main` that carries this section. Its last RTL
-change is commit `4b3f8a7`, which moves the neighbour sums of the tie rule
-into the rasterizer. Full-size run 29 and `make long-runs` were made on
-`4b3f8a7`, and `.ci/run` from a clean clone on `b4b8351`, which adds the
-rasterizer testbench to `make unit`, planted fault M022 and a crossing table
-fix. The commits after `b4b8351` change only the placement setting,
-documents and run records. The `VERSION` register (0x0006) reads
-0x00010001, version 1.1, over UDP.
+change is commit `966f133`, which registers the comma flag of the 8b/10b
+decoder, the opcode classes of the register execute stage and the board
+address compare of the receive dispatch. Full-size run 30 (`make full`),
+`make long-runs` and `.ci/run` from a clean clone were made on `966f133`.
+The commits after it change only the CI target list (`make ci` also runs
+the unit planted faults), documents and run records. The `VERSION` register
+(0x0006) reads 0x00010001, version 1.1, over UDP.
 
 ### Changes since release 1.0
 
@@ -96,10 +96,11 @@ The changes are listed below.
 | A bunch gearing reset clears the event number, in the model too | "Sector Trigger Specification", section 10.1 |
 | Ties between column maxima are broken by the sum of the two neighbouring columns, which the rasterizer delivers with every column, so no engine cycle is added | "Sector Trigger Datapath and Formats", section 8, and `runs/model-resolution.md` |
 | The calibration unit registers its pick, the seed lookup loads its seed in every idle cycle, the quasi-static copies sample the register bus and the hold-over compares are registered | "Sector Trigger Microarchitecture", section 4, and `runs/2026-12-23-engine-system-margin.md` |
+| The 8b/10b decoder registers a comma flag, register access decodes its opcode classes as it takes a request, and the receive dispatch registers its board address compare | "Sector Trigger Microarchitecture", sections 8.3 and 9, "Register Access Protocol", section 2.1, and `runs/2026-12-23-full-30-release.md` |
 | Every line of the crossing table is checked against its own routed path on every seed, and the table matches flops by name or attribute | "Clock and Reset Plan", section 3.2, and `runs/2026-12-23-full-25-crossing-rows.md` |
-| The placement regions are dropped, and the static placer places without them | "Build Flow", section 3.4, and `runs/2026-12-23-full-26-stalled.md` to `runs/2026-12-23-full-29-ringless.md` |
+| The placement regions are dropped, and the static placer places without them | "Build Flow", section 3.4, and `runs/2026-12-23-full-26-stalled.md` to `runs/2026-12-23-full-30-release.md` |
 | New cases stop the forwarded clocks, hit commas and link characters with bit errors, read the lane reports and drop the reference lock, and two long runs stop the forwarded clocks at the bound of section 11.2 | "Sector Trigger Verification" |
-| The seed skew cases fail without the stamp correction, the lane testbench catches its comma phase fault, the 8b/10b checks run as `codec_tb`, the link drivers are one shared module and a second netlist run takes a loss, a reset and register reads | "Sector Trigger Verification", sections 2 and 3 |
+| The seed skew cases fail without the stamp correction, the lane testbench catches its comma phase fault, the 8b/10b checks run as `codec_tb`, the link drivers are one shared module, a second netlist run takes a loss, a reset and register reads, and `make ci` runs the unit planted faults | "Sector Trigger Verification", sections 2 and 3, and "Build Flow", section 2 |
 
 ### Met
 
@@ -107,20 +108,22 @@ The figures below are met on the commits named.
 
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Bit-exact against the model | all 43 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte, every candidate's CRC checked by the testbench receiver | CI on `b4b8351` |
-| Link checks | no single line error turns an idle, a command or a seed frame into another one that is accepted (`tests/test_link_errors.py`, which finds the idle-to-command flips of the release 1.0 encoding); `link_checks` reads `TIMING_INVALID` 2, `SEEDS_CRC_ERRORS` 1 and `SEEDS_MALFORMED` 1 over UDP | CI on `47b4b0b` |
-| A lane survives one bit error on a comma | `comma_errors`: a violation and a flip into data on the comma between two full blocks of every hit link and on idles of both bunch lanes, no loss, counts as the model; fails with the timeout of 100 (M018) | CI on `47b4b0b` |
-| Lane reports and reference lock | `lane_eye` and `seed_lane_search` read every lane's tap, edges, stale flag and lock count as the testbench eye gives them, `reference_drop` the status, sticky bit and counter of a dropped reference lock | CI on `47b4b0b` |
-| Hit link whose forwarded clock stops | `stop_link0` to `stop_link2` and `stop_links` (links 0 and 2): loss flagged, other stations fall back, return through the edge clock start and the stored tap, every candidate and readout frame as the model | CI on `47b4b0b` |
-| Hit link realigns within 1 ms | stopped forwarded clock with full blocks and the narrowest eye: 175.7 µs (link 1) and 177.3 to 178.9 µs (all three links) against the 337.1 µs bound, first word at most 195.2 µs after the clock returns; 135.2 µs in the worst-case run with a running clock; 7.6 µs after a quiet loss | `runs/2026-12-23-long-release-1.1.md`, `47b4b0b`; all six runs passed again on `4b3f8a7` |
-| Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.8 µs, first candidate on a valid count after 119.6 µs | same run record |
-| Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | same run record |
-| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `47b4b0b` |
-| Planted faults | all 22 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults | CI on `b4b8351` |
-| Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,499 of 4,809, target 90%) | CI on `b4b8351` |
-| Netlist runs | smoke test: 1,372 crossings of `segment_select` in 1,105 s, three candidates, four register writes and four readout frames; event run: 2,474 crossings of `netlist_events` in 1,919 s, three candidates and two counter reads | run 29, `4b3f8a7` |
-| Timing at full size, seeds 11 and 37 | every clock met with hold 0 with both placers; static placer: engine 37.3% and 35.5%, system 6.7% and 5.6%, bunch gearing 21.2% and 17.9%, hit gearing 16.2% or more, RGMII receive 30.7% and 17.1%; every line of the crossing table within its bound, closest row 28 at 6.55 ns of 8 ns | run 29, `4b3f8a7` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 55 min 49 s on `b4b8351`, sharing the machine with place-and-route seeds | `b4b8351` |
+| Timing at full size | all four seeds meet every clock with hold 0; engine 32.3 to 38.0%, bunch gearing 11.6 to 16.2%, hit gearing 12.2% or more, RGMII receive 23.0 to 32.0%, system 0.3 to 4.7% (see Open); committed seed 1: engine 108.71, system 126.92, bunch gearing 113.17, hit gearing 112.22 / 139.84 / 139.45, RGMII receive 156.45 MHz | run 30, `966f133` |
+| Every crossing bounded by its own routed delay | all 62 bounded lines of the crossing table within their bounds on all four seeds, closest row 28 at 5.87 to 7.10 ns of 8 ns | run 30, `966f133` |
+| Bitstream | packed from seed 1 (`smt_top.bit`, 1,750,924 bytes) | run 30, `966f133` |
+| Bit-exact against the model | all 43 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte, every candidate's CRC checked by the testbench receiver | CI on `966f133` |
+| Link checks | no single line error turns an idle, a command or a seed frame into another one that is accepted (`tests/test_link_errors.py`, which finds the idle-to-command flips of the release 1.0 encoding); `link_checks` reads `TIMING_INVALID` 2, `SEEDS_CRC_ERRORS` 1 and `SEEDS_MALFORMED` 1 over UDP | CI on `966f133` |
+| A lane survives one bit error on a comma | `comma_errors`: a violation and a flip into data on the comma between two full blocks of every hit link and on idles of both bunch lanes, no loss, counts as the model; fails with the timeout of 100 (M018) | CI on `966f133` |
+| Lane reports and reference lock | `lane_eye` and `seed_lane_search` read every lane's tap, edges, stale flag and lock count as the testbench eye gives them, `reference_drop` the status, sticky bit and counter of a dropped reference lock | CI on `966f133` |
+| Hit link whose forwarded clock stops | `stop_link0` to `stop_link2` and `stop_links` (links 0 and 2): loss flagged, other stations fall back, return through the edge clock start and the stored tap, every candidate and readout frame as the model | CI on `966f133` |
+| Hit link realigns within 1 ms | stopped forwarded clock with full blocks and the narrowest eye: 175.7 µs (link 1) and 177.3 to 178.9 µs (all three links) against the 337.1 µs bound, first word at most 195.2 µs after the clock returns; 135.2 µs in the worst-case run with a running clock; 7.6 µs after a quiet loss | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); the same realignment figures on `966f133` (`runs/2026-12-23-full-30-release.md`) |
+| Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.8 µs, first candidate on a valid count after 119.6 µs | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_bunch_loss` passed again on `966f133` |
+| Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_rates` passed again on `966f133` |
+| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `966f133` |
+| Planted faults | all 22 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults (24 in `make unit-broken`, which `make ci` runs after `966f133`) | CI on `966f133`, `make unit-broken` on `966f133` |
+| Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,511 of 4,821, target 90%) | run 30 and CI on `966f133` |
+| Netlist runs | smoke test: 1,372 crossings of `segment_select` in 1,307 s, three candidates, four register writes and four readout frames, 11 checks; event run: 2,474 crossings of `netlist_events` in 2,239 s, three candidates and two counter reads, 5 checks | run 30, `966f133` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 59 min 54 s on `966f133`, sharing the machine with run 30 | `966f133` |
 | Reference model resolution | σθ = 0.220 mrad, σr = 0.034 mm on the central 95% of 30,000 roads, true segment in the search space in 97.8%; 0.74% of valid segments beyond 1 mrad and 0.12% beyond 1 mm (1.91% and 0.33% with the tie rule of release 1.0) | `runs/model-resolution.md` |
 | Register protocol models | three models and nine planted protocol faults | `make model` on `3fb0e6f`, not rerun because the protocol is unchanged |
 
@@ -131,23 +134,22 @@ table has every row closed with its test or run, or open with its reason
 
 ### Open
 
-- **Timing at full size** (`runs/2026-12-23-full-29-ringless.md`). Of the
-  four seeds of run 29, seed 23 misses the system clock with both placers
-  (122.96 MHz static, 121.70 MHz heap), on the register bridge's write
-  decision and on the receive dispatch's frame type flags, and the committed
-  seed 1 misses hit gearing 0 with the static placer (98.41 MHz), on the
-  link 0 decoder, whose receiver has no region. Heap seed 1 did not finish
-  routing. Every clock met on all four seeds, the 10% margin on the system
-  clock (5.0 to 6.7% on the seeds that met), the crossing figures of seeds 1
-  and 23 and the bitstream of release 1.1 are therefore open. The engine
-  paths of review row C26 are closed by run 29 (27 to 37% on every seed).
-- **Area.** The design packs to 68,918 logic cells (82%) and 54,253 flops
-  against the requirement's 47,000 LUTs (run 29). The neighbour tie rule
+- **System clock margin** (`runs/2026-12-23-full-30-release.md`, review row
+  C26). Every seed meets the system clock, but only by 0.3 to 4.7% against
+  the aim of 10%. The limit is routing: the worst paths are 77 to 86%
+  routing, from the register bus address of register access through the
+  write decode of `ORBIT` or the counter read select of the control
+  registers, and the entry claim of the register access lookup. A register
+  stage after the bus address and a registered oldest-entry mask are the
+  next fixes, not yet made or run. Every other clock keeps 11.6% or more on
+  every seed.
+- **Area.** The design packs to 68,885 logic cells (82%) and 54,281 flops
+  against the requirement's 47,000 LUTs (run 30). The neighbour tie rule
   adds about 4,500 logic cells and 1,600 flops for the three peak units, and
   the lane reports 631 LUT4 and 855 flops. The readout uses 18 EBR against a
   budget of 16, and the peak units 18 multipliers against 12 (72 in all,
   within the design's 115).
-- **CI time.** `.ci/run` took 55 min 49 s from a clean clone while
+- **CI time.** `.ci/run` took 59 min 54 s from a clean clone while
   place-and-route seeds shared the machine, and 35 min 6 s on `0a5459c`
   with the machine nearly to itself, against the 20 min aim.
 - **Loss counts at start-up** (review row C33). `LINK_LOSSES_n` counts the
@@ -240,6 +242,10 @@ clock) and `runs/2026-12-22-long-release.md`.
   reset as a loss of each link, and `STATUS_STICKY` bits 6 to 8 (and LED 1)
   are set after every start-up (review row C33, open). The cases clear the
   counters and the sticky bits after start-up.
+- **Board address compare.** The receive dispatch compares a target
+  address byte with the byte of `BOARD_IP` one cycle before the check reads
+  it, so a write of `BOARD_IP` that lands in that cycle of a frame takes
+  effect one byte earlier than the checks' position.
 - **Lane reports.** The edges in `LANE_EYE_k` come from trials of 128
   characters, so they lie near a 10^-3 error rate, a report can lag a search
   by a few tap steps, and it keeps its last value while the lane's gearing
