@@ -236,9 +236,12 @@ full: $(NETLIST)
 	$(MAKE) xcheck coverage
 
 # ---- planted faults ---------------------------------------------------------
+# Baselines and faults run MUTATE_JOBS at a time, each in a tree of its own.
+MUTATE_JOBS ?= 6
+
 .PHONY: mutate
 mutate: $(NETLIST)
-	$(PYTHON) flow/mutate.py run --build $(BUILD)/mutate --synth $(abspath $(BUILD))/synth
+	$(PYTHON) flow/mutate.py run --jobs $(MUTATE_JOBS) --build $(BUILD)/mutate --synth $(abspath $(BUILD))/synth
 
 # ---- continuous integration -------------------------------------------------
 .PHONY: ci

@@ -316,8 +316,10 @@ equivalent stays in the table, and another one is drawn.
 ``make mutate`` copies the tree for each row to ``mutate/<id>/tree``, applies
 the row and runs its check there with its own build folder. The synthesis
 stage is shared between copies through its key. Every check is first run on
-an unchanged copy and must pass there. The target fails if a baseline fails,
-a row's text is not found, a check times out or a mutant is not caught.
+an unchanged copy and must pass there. The baselines and then the rows run
+``MUTATE_JOBS`` at a time (default 6), and every copy takes about 200 MB of
+build output. The target fails if a baseline fails, a row's text is not
+found, a check times out or a mutant is not caught.
 
 7. Continuous integration
 =========================
@@ -327,7 +329,9 @@ an empty or missing home folder. It installs the Debian packages it uses if
 they are missing, checks that yosys, nextpnr-ecp5, ecppack, verilator,
 iverilog and the Trellis database are present, installs
 ``requirements-ci.txt`` into a virtual environment below the build folder and
-runs ``make ci`` with ``JOBS`` parallel jobs (default, every core). Before
+runs ``make ci`` with ``JOBS`` parallel jobs (default, every core). Every
+top-level case and every coverage run is a make target of its own, so the
+cases run side by side within those jobs. Before
 the readout, network and register access were integrated, synthesis took
 6 min 21 s and packing 24 s. Synthesis of the integrated design took
 11 min 33 s (692.7 s in the Yosys log of the snapshot of 2026-12-21), and

@@ -275,11 +275,17 @@ def run(base, jobs, selected, shared, table):
     shared = os.path.abspath(shared or os.path.join(base, "synth"))
 
     # ---- baselines ----
-    failures = []
-    for check in sorted({r["check"] for r in rows}):
+    # Each check runs side by side in a tree of its own.
+    def baseline(check):
         label = re.sub(r"[^\w.-]+", "-", check)
         folder, tree, build = prepare(base, f"baseline-{label}", shared)
         verdict = run_check(tree, build, check, os.path.join(folder, "check.log"))
+        return check, folder, verdict
+
+    failures = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as executor:
+        baselines = list(executor.map(baseline, sorted({r["check"] for r in rows})))
+    for check, folder, verdict in baselines:
         print(f"mutate: baseline {check}: {verdict}")
         if verdict != "pass":
             failures.append(f"baseline {check} does not pass, see {folder}/check.log")

@@ -26,16 +26,32 @@ $(SIM_BIN): $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(SIM_TB) tb/top.mk
 # the run.
 SIM_HOLD_CASES ?= net_arp_ping net_bad_frames net_reset_mid_traffic readout_interleave counters
 
-.PHONY: sim
-sim: $(SIM_BIN)
+# Each run is a target of its own, so make runs the cases side by side. A
+# run records its exit status and never fails by itself, so every case runs,
+# and the sim target then reads every log and fails if any run failed.
+SIM_RUNS := $(addprefix setup/,$(SIM_CASES)) $(addprefix hold/,$(filter $(SIM_HOLD_CASES),$(SIM_CASES)))
+
+.PHONY: sim case-runs-always
+case-runs-always:
+
+# $(1) RGMII timing setting of the host
+define sim_run
+$$(SIM_DIR)/$(1)/%.rc: $$(SIM_BIN) case-runs-always
+	@mkdir -p $$(@D); rc=0; \
+	timeout $$(SIM_LIMIT) $$(SIM_BIN) +verilator+quiet +case=tests/cases/$$* \
+	    +rgmii_timing=$(1) > $$(@:.rc=.log) 2>&1 || rc=$$$$?; \
+	echo $$$$rc > $$@
+endef
+$(eval $(call sim_run,setup))
+$(eval $(call sim_run,hold))
+
+sim: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(run).rc)
 	@test -n "$(SIM_CASES)" || { echo "sim: no cases given" >&2; exit 1; }
-	@mkdir -p $(SIM_DIR)/setup $(SIM_DIR)/hold; status=0; \
-	for run in $(addprefix setup/,$(SIM_CASES)) $(addprefix hold/,$(filter $(SIM_HOLD_CASES),$(SIM_CASES))); do \
-	  timing=$${run%%/*}; name=$${run#*/}; log=$(SIM_DIR)/$$run.log; rc=0; \
-	  timeout $(SIM_LIMIT) $(SIM_BIN) +verilator+quiet +case=tests/cases/$$name \
-	      +rgmii_timing=$$timing > $$log 2>&1 || rc=$$?; \
-	  last=$$(tail -n 1 $$log); \
-	  if [ $$rc -eq 0 ] && [[ "$$last" =~ ^[0-9]+\ passed,\ 0\ failed$$ ]]; then \
+	@status=0; \
+	for run in $(SIM_RUNS); do \
+	  timing=$${run%%/*}; name=$${run#*/}; log=$(SIM_DIR)/$$run.log; \
+	  rc=$$(cat $(SIM_DIR)/$$run.rc 2>/dev/null || echo missing); last=$$(tail -n 1 $$log 2>/dev/null); \
+	  if [ "$$rc" = 0 ] && [[ "$$last" =~ ^[0-9]+\ passed,\ 0\ failed$$ ]]; then \
 	    echo "$$name ($$timing): $$last"; \
 	  else \
 	    echo "$$name ($$timing): FAILED (exit $$rc, last line: $$last)"; status=1; \
@@ -173,23 +189,26 @@ $(COVERAGE_BIN): $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(SIM_TB) tb/top.mk
 	    > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 30 $(COVERAGE_DIR)/build.log >&2; exit 1; }
 
 .PHONY: coverage
-coverage: $(COVERAGE_BIN) flow/coverage.py
+$(COVERAGE_DIR)/runs/%.rc: $(COVERAGE_BIN) case-runs-always
+	@mkdir -p $(@D); rm -f $(@:.rc=.dat); rc=0; \
+	timeout $(SIM_LIMIT) $(COVERAGE_BIN) +verilator+quiet +case=tests/cases/$* \
+	    +verilator+coverage+file+$(@:.rc=.dat) > $(@:.rc=.log) 2>&1 || rc=$$?; \
+	echo $$rc > $@
+
+coverage: $(foreach name,$(COVERAGE_CASES),$(COVERAGE_DIR)/runs/$(name).rc) flow/coverage.py
 	@test -n "$(COVERAGE_CASES)" || { echo "coverage: no cases given" >&2; exit 1; }
-	rm -rf $(COVERAGE_DIR)/runs && mkdir -p $(COVERAGE_DIR)/runs
 	@status=0; \
 	for name in $(COVERAGE_CASES); do \
-	  log=$(COVERAGE_DIR)/runs/$$name.log; rc=0; \
-	  timeout $(SIM_LIMIT) $(COVERAGE_BIN) +verilator+quiet +case=tests/cases/$$name \
-	      +verilator+coverage+file+$(COVERAGE_DIR)/runs/$$name.dat > $$log 2>&1 || rc=$$?; \
-	  last=$$(tail -n 1 $$log); \
-	  if [ $$rc -eq 0 ] && [[ "$$last" =~ ^[0-9]+\ passed,\ 0\ failed$$ ]] && [ -s $(COVERAGE_DIR)/runs/$$name.dat ]; then \
+	  log=$(COVERAGE_DIR)/runs/$$name.log; \
+	  rc=$$(cat $(COVERAGE_DIR)/runs/$$name.rc 2>/dev/null || echo missing); last=$$(tail -n 1 $$log 2>/dev/null); \
+	  if [ "$$rc" = 0 ] && [[ "$$last" =~ ^[0-9]+\ passed,\ 0\ failed$$ ]] && [ -s $(COVERAGE_DIR)/runs/$$name.dat ]; then \
 	    echo "$$name: $$last"; \
 	  else \
 	    echo "$$name: FAILED (exit $$rc, last line: $$last)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
-	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*.dat
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(foreach name,$(COVERAGE_CASES),$(COVERAGE_DIR)/runs/$(name).dat)
 	verilator_coverage --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/merged.dat
 	$(PYTHON) flow/coverage.py --target $(COVERAGE_TARGET) --out $(COVERAGE_DIR)/summary.txt \
 	    $(COVERAGE_DIR)/merged.dat $(RTL)
