@@ -78,8 +78,10 @@ change is commit `966f133`, which registers the comma flag of the 8b/10b
 decoder, the opcode classes of the register execute stage and the board
 address compare of the receive dispatch. Full-size run 30 (`make full`),
 `make long-runs` and `.ci/run` from a clean clone were made on `966f133`.
-The commits after it change only the CI target list (`make ci` also runs
-the unit planted faults), documents and run records. The `VERSION` register
+The commits after it change only how CI runs its tests (`make ci` also runs
+the unit planted faults, and runs the cases and planted faults side by
+side), documents and run records. `.ci/run` passed again on `7783d90`, the
+last of those changes. The `VERSION` register
 (0x0006) reads 0x00010001, version 1.1, over UDP.
 
 ### Changes since release 1.0
@@ -120,10 +122,10 @@ The figures below are met on the commits named.
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.8 µs, first candidate on a valid count after 119.6 µs | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_bunch_loss` passed again on `966f133` |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_rates` passed again on `966f133` |
 | Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `966f133` |
-| Planted faults | all 22 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults (24 in `make unit-broken`, which `make ci` runs after `966f133`) | CI on `966f133`, `make unit-broken` on `966f133` |
+| Planted faults | all 22 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults (40 in all, 24 of them in `make unit-broken`, which `make ci` runs from `6a283f8` on) | CI on `966f133` and `7783d90`, `make unit-broken` on `966f133` |
 | Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,511 of 4,821, target 90%) | run 30 and CI on `966f133` |
 | Netlist runs | smoke test: 1,372 crossings of `segment_select` in 1,307 s, three candidates, four register writes and four readout frames, 11 checks; event run: 2,474 crossings of `netlist_events` in 2,239 s, three candidates and two counter reads, 5 checks | run 30, `966f133` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 59 min 54 s on `966f133`, sharing the machine with run 30 | `966f133` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 59 min 54 s on `966f133` with 4 jobs, sharing the machine with run 30, and in 28 min 51 s on `7783d90` with every core, where the cases, coverage runs and planted faults run side by side (22 of 22 rows and 40 unit testbench faults caught, coverage 93.6%) | `966f133`, `7783d90` |
 | Reference model resolution | σθ = 0.220 mrad, σr = 0.034 mm on the central 95% of 30,000 roads, true segment in the search space in 97.8%; 0.74% of valid segments beyond 1 mrad and 0.12% beyond 1 mm (1.91% and 0.33% with the tie rule of release 1.0) | `runs/model-resolution.md` |
 | Register protocol models | three models and nine planted protocol faults | `make model` on `3fb0e6f`, not rerun because the protocol is unchanged |
 
@@ -149,9 +151,10 @@ table has every row closed with its test or run, or open with its reason
   the lane reports 631 LUT4 and 855 flops. The readout uses 18 EBR against a
   budget of 16, and the peak units 18 multipliers against 12 (72 in all,
   within the design's 115).
-- **CI time.** `.ci/run` took 59 min 54 s from a clean clone while
-  place-and-route seeds shared the machine, and 35 min 6 s on `0a5459c`
-  with the machine nearly to itself, against the 20 min aim.
+- **CI time.** `.ci/run` took 28 min 51 s from a clean clone on `7783d90`
+  with the machine to itself, against the 20 min aim. The planted faults
+  wait for the synthesis of the whole design; the time of each stage was not
+  measured.
 - **Loss counts at start-up** (review row C33). `LINK_LOSSES_n` counts the
   search from configuration to the first lock and every engine reset as a
   loss, and `STATUS_STICKY` bits 6 to 8 are set after every start-up.
