@@ -40,9 +40,9 @@ CLOCK_TB  := tb/ecp5/EHXPLLL.sv tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/top/e
 # its VCO with a delay computed at run time.
 CLOCK_VERILATOR_FLAGS := -Wno-WIDTHEXPAND -Wno-ZERODLY
 
-.PHONY: unit unit-bank unit-raster unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-broken
+.PHONY: unit unit-bank unit-raster unit-engine unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-broken
 
-unit: unit-bank unit-raster unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec
+unit: unit-bank unit-raster unit-engine unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec
 
 # ---- one testbench under both simulators -------------------------------------
 # $(1) top, $(2) sources, $(3) include flags, $(4) run arguments, $(5) folder,
@@ -72,6 +72,14 @@ unit-raster:
 	rm -rf $(UNIT_BUILD)/raster && mkdir -p $(UNIT_BUILD)
 	sh tb/raster/run.sh $(UNIT_BUILD)/raster 1 verilator > $(UNIT_BUILD)/raster.log 2>&1 || { tail -n 30 $(UNIT_BUILD)/raster.log; exit 1; }
 	grep '^PASS: ' $(UNIT_BUILD)/raster.log
+
+# The engine testbenches check the peak unit, the calibration unit, the seed
+# lookup and a whole station engine against the model's vectors, in
+# Verilator only. Every run of tb/engine/run.sh must report PASSED.
+unit-engine:
+	rm -rf $(UNIT_BUILD)/engine && mkdir -p $(UNIT_BUILD)
+	sh tb/engine/run.sh $(UNIT_BUILD)/engine 1 > $(UNIT_BUILD)/engine.log 2>&1 || { tail -n 30 $(UNIT_BUILD)/engine.log; exit 1; }
+	test "$$(grep -c ': PASSED' $(UNIT_BUILD)/engine.log)" = 9
 
 unit-lane:
 	$(call unit_run,tb_lvds_rx_lane,$(LANE_RTL) $(LANE_TB),$(LANE_INCLUDE),$(LANE_ARGS),$(UNIT_BUILD)/lane,$(LANE_VERILATOR_FLAGS))
