@@ -676,6 +676,16 @@ The rows below were found after the plan was built and run.
        ``make ci`` runs ``unit-broken``, which fails when a fault's text is
        missing.
      - ``make unit-broken`` (24 faults caught), ``make ci``
+   * - C36
+     - Major
+     - No test put a hit exactly on a road edge, so a road check one unit
+       too narrow passed every top-level case and the engine benches, which
+       also ran outside ``make ci``.
+     - The calibration vectors hold directed seeds whose hits lie exactly
+       on each road edge or one unit beyond it, and ``make unit`` runs the
+       engine benches (``unit-engine``).
+     - ``unit-engine`` with planted fault M023 (also caught with the other
+       edge one unit too narrow); no top-level case covers the edge
    * - C35
      - Major
      - Seed 1 of run 29 missed hit gearing 0 (98.41 MHz) on the word

@@ -40,7 +40,7 @@ Target               Work                                                       
 ``pinplan-check``    pin plan rules and committed constraints (see the pin plan)        yes
 ``pin-probe``        place and route of the clock structure on the constraints          yes
 ``iocell-probe``     I/O register packing of three probe designs (see the pin plan)     no
-``unit``             unit testbenches of the bank and the receive lane (``tb/unit.mk``) yes
+``unit``             unit testbenches of the bank, lane, engines (``tb/unit.mk``)       yes
 ``unit-broken``      planted faults of the bank, the receive lane, clocks and decoder   yes
 ``tables-unit``      unit testbench of the table port (``tb/tables.mk``)                yes
 ``tables-broken``    planted faults of the table port, each caught by ``tables-unit``   yes

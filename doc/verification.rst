@@ -361,6 +361,11 @@ bit of the gearing word, and after each loss the lane must lock again on its
 stored tap within 10 µs, which is one trial. A comma phase taken from the
 wrong candidate fails both checks.
 
+``make unit-engine`` runs the station engine benches of ``tb/engine``: the
+peak unit against 1,255 model roads, the calibration unit against the
+calibration vectors and three seed streams, the seed lookup, and a whole
+engine with the rasterizer against the model's segments.
+
 ``tb/links/codec_tb.sv`` compares the 8b/10b encoder with a reference written
 from the code tables for every data and control character at both running
 disparities, and feeds every 10-bit group at both disparities to the decoder,
@@ -521,16 +526,21 @@ and a rewritten line gets the same fault in its new form. A row leaves the
 table only when it does not build or its logic is deleted. At least one row
 is in the constraints or flow settings.
 
-Rows M015 to M022 were placed by hand rather than drawn, on the link checks,
-the comma timeout, the output drive, the seed tap correction and the
-neighbour sums of release 1.1, for which the list has no operator. Each names its change in the
+Rows M015 to M023 were placed by hand rather than drawn, on the link checks,
+the comma timeout, the output drive, the seed tap correction, the
+neighbour sums of release 1.1 and the road edge, for which the list has no operator. Each names its change in the
 operator column. M015 takes the candidate CRC over seven data characters,
 M016 and M019 drop the compare of the two copies of a timing command (caught
 by ``link_checks`` and by ``unit-timing``), M017 drops the seed CRC check,
 M018 restores the comma timeout of 100, M020 removes the drive of one RGMII
 output, M021 sets the registered tap difference of the bunch timing unit
-to zero, and M022 gives lane 15 the next count of lane 16 instead of its
-head in beat 3 (caught by ``unit-raster``).
+to zero, M022 gives lane 15 the next count of lane 16 instead of its
+head in beat 3 (caught by ``unit-raster``), and M023 leaves out a hit that
+lies exactly on the road edge (caught by ``unit-engine``). No top-level case
+catches M023, because no case puts a hit exactly on a road edge; the
+calibration vectors of ``model/vectors.py`` hold 32 directed seeds whose
+hits lie exactly on a road edge or one unit beyond it, on both sides and in
+every layer.
 
 Row M005 left the table when the bank read its column maxima out of the
 maxima ring with a single assignment, because its line no longer existed. The

@@ -10,9 +10,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from smt.datapath import (  # noqa: E402
-    ROAD_HITS, Segment, calibrate, combine, decode_station_field, encode_hit,
+    ROAD_HITS, Registers, Segment, calibrate, combine, decode_station_field, encode_hit,
     encode_station_field, layer_y, peak_refit, rasterize, rotate, seed_geometry,
 )
+from smt.tables import default_tables  # noqa: E402
 
 ORBIT = 3564
 
@@ -141,9 +142,37 @@ def write_peak(rng, roads):
     return lines
 
 
+def road_edges(rng):
+    """Seeds with a level road whose edge falls exactly on a tube position.
+
+    Every hit lies at an offset of -ROAD_WIDTH - 1, -ROAD_WIDTH, ROAD_WIDTH or
+    ROAD_WIDTH + 1 from the road, so a road check one unit too narrow or too
+    wide on either side changes the road."""
+    width = Registers().road_width
+    records = []
+    for layer in range(8):
+        for side in (-1, 1):
+            tube = rng.randint(8, 63)
+            xt, _ = default_tables().pos[0][(layer << 7) | tube]
+            for beyond in (0, 1):
+                xs = xt - side * (width + beyond)
+                mc = rng.randint(0, ORBIT - 1)
+                hits = [encode_hit(layer, tube, (mc + dc) % ORBIT, rng.randint(0, 31), rng.randint(0, 31))
+                        for dc in (8, 12, 16)]
+                records.append((encode_station_field(1, xs, 0), mc, hits))
+    return records
+
+
 def write_calib(rng, records):
-    lines = ["%x" % records]
-    for index in range(records):
+    directed = road_edges(rng)
+    lines = ["%x" % (records + len(directed))]
+    for index in range(records + len(directed)):
+        if index >= records:
+            field_word, mc, hits = directed[index - records]
+            seed = decode_station_field(field_word)
+            lines.append("%08x %03x %019x %02x" % (field_word, mc, seed_geom_word(seed.slope), len(hits)))
+            lines += calib_lines(field_word, mc, seed, hits)
+            continue
         slope = rng.choice((rng.randint(-1024, 1023), rng.randint(150, 480), -1024, 1023, 0))
         xs = rng.randint(0, 360000) if index % 5 else rng.randint(0, 0x7FFFF)
         valid = int(index % 11 != 10)
@@ -160,14 +189,20 @@ def write_calib(rng, records):
             crossing = (mc + rng.randint(-4, 70)) % ORBIT
             hits.append(encode_hit(layer, tube, crossing, rng.randint(0, 31), rng.randint(0, 31)))
         lines.append("%08x %03x %019x %02x" % (field_word, mc, seed_geom_word(seed.slope), len(hits)))
-        for word in hits:
-            result = calibrate(word, field_word, mc)
-            if result is None:
-                lines.append("%08x 0 00000 00000 000 %012x" % (word, 0))
-                continue
-            dx, dy, rd = result
-            road_hit = road_hit_word(*rotate(dx, dy, seed.slope), rd)
-            lines.append("%08x 1 %05x %05x %03x %012x" % (word, field(dx, 20), field(dy, 17), rd, road_hit))
+        lines += calib_lines(field_word, mc, seed, hits)
+    return lines
+
+
+def calib_lines(field_word, mc, seed, hits):
+    lines = []
+    for word in hits:
+        result = calibrate(word, field_word, mc)
+        if result is None:
+            lines.append("%08x 0 00000 00000 000 %012x" % (word, 0))
+            continue
+        dx, dy, rd = result
+        road_hit = road_hit_word(*rotate(dx, dy, seed.slope), rd)
+        lines.append("%08x 1 %05x %05x %03x %012x" % (word, field(dx, 20), field(dy, 17), rd, road_hit))
     return lines
 
 
@@ -220,7 +255,7 @@ def main():
     path = os.path.join(args.out, args.kind + ".hex")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("%s: %d records" % (path, args.roads))
+    print("%s: %d records" % (path, int(lines[0], 16)))
 
 
 if __name__ == "__main__":

@@ -8,8 +8,8 @@ import sys
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from smt.datapath import Segment, calibrate, combine, peak_refit, rasterize, rotate  # noqa: E402
-from smt.tables import signed  # noqa: E402
+from smt.datapath import Registers, Segment, calibrate, combine, peak_refit, rasterize, rotate  # noqa: E402
+from smt.tables import default_tables, signed  # noqa: E402
 
 
 def write(tmp_path, kind, records=40, directed=0):
@@ -67,7 +67,8 @@ def test_peak_vectors(tmp_path):
 
 
 def test_calib_vectors(tmp_path):
-    lines = write(tmp_path, "calib")
+    # 32 directed seeds follow the random ones
+    lines = write(tmp_path, "calib", directed=32)
     matches = 0
     for line in lines[1:]:
         fields = line.split()
@@ -84,6 +85,30 @@ def test_calib_vectors(tmp_path):
             a, b = rotate(dx, dy, max(slope, -1023))
             assert int(fields[5], 16) == ((a & 0x3FFFF) << 30) | ((b & 0x3FFFF) << 12) | rd
     assert matches > 20
+
+
+def test_calib_road_edges(tmp_path):
+    """Every directed seed is level, and its hits lie exactly on a road edge
+    (matched in some crossing) or one unit beyond it (never matched)."""
+    lines = write(tmp_path, "calib", directed=32)
+    records, index = [], 1
+    while index < len(lines):
+        head = lines[index].split()
+        count = int(head[3], 16)
+        records.append((int(head[0], 16), [line.split() for line in lines[index + 1:index + 1 + count]]))
+        index += 1 + count
+    width, pos = Registers().road_width, default_tables().pos[0]
+    beyond = {0: 0, 1: 0}
+    for field_word, hits in records[40:]:
+        assert signed(field_word, 11) == 0
+        xs = (field_word >> 12) & 0x7FFFF
+        offsets = {pos[(int(fields[0], 16) >> 22) & 0x3FF][0] - xs for fields in hits}
+        assert len(offsets) == 1
+        outside = abs(offsets.pop()) - width
+        assert outside in (0, 1)
+        beyond[outside] += 1
+        assert any(int(fields[1]) for fields in hits) == (outside == 0)
+    assert beyond == {0: 16, 1: 16}
 
 
 def test_combine_vectors(tmp_path):

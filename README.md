@@ -43,8 +43,9 @@ make ci
 ```
 
 It lints the RTL, checks the generated tables and the pin plan, runs the model
-tests, the unit testbenches of the bank, lane, eye search, FIFO, clocks,
-timing commands, 8b/10b code, tables, readout, network and register access
+tests, the unit testbenches of the bank, rasterizer, station engine, lane,
+eye search, FIFO, clocks, timing commands, 8b/10b code, tables, readout,
+network and register access
 together with their planted faults, the top-level testbench on every case of `tests/cases` (the network
 cases at both RGMII timing settings), every register access script through
 the RGMII pins, the checker self-tests, the four-state run and line
@@ -122,7 +123,7 @@ The figures below are met on the commits named.
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.8 µs, first candidate on a valid count after 119.6 µs | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_bunch_loss` passed again on `966f133` |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_rates` passed again on `966f133` |
 | Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `966f133` |
-| Planted faults | all 22 rows of `tests/mutations.tsv` caught, and every unit testbench catches its own planted faults (40 in all, 24 of them in `make unit-broken`, which `make ci` runs from `6a283f8` on) | CI on `966f133` and `7783d90`, `make unit-broken` on `966f133` |
+| Planted faults | all 23 rows of `tests/mutations.tsv` caught (M023, a road check one unit too narrow, added after `7783d90` and caught by `unit-engine` in a single-row run), and every unit testbench catches its own planted faults (40 in all, 24 of them in `make unit-broken`, which `make ci` runs from `6a283f8` on) | CI on `966f133` and `7783d90`, `make unit-broken` on `966f133` |
 | Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,511 of 4,821, target 90%) | run 30 and CI on `966f133` |
 | Netlist runs | smoke test: 1,372 crossings of `segment_select` in 1,307 s, three candidates, four register writes and four readout frames, 11 checks; event run: 2,474 crossings of `netlist_events` in 2,239 s, three candidates and two counter reads, 5 checks | run 30, `966f133` |
 | Clean-clone CI | `.ci/run` with an empty HOME passed in 59 min 54 s on `966f133` with 4 jobs, sharing the machine with run 30, and in 28 min 51 s on `7783d90` with every core, where the cases, coverage runs and planted faults run side by side (22 of 22 rows and 40 unit testbench faults caught, coverage 93.6%) | `966f133`, `7783d90` |
