@@ -79,10 +79,10 @@ change is commit `966f133`, which registers the comma flag of the 8b/10b
 decoder, the opcode classes of the register execute stage and the board
 address compare of the receive dispatch. Full-size run 30 (`make full`),
 `make long-runs` and `.ci/run` from a clean clone were made on `966f133`.
-The commits after it change only how CI runs its tests (`make ci` also runs
-the unit planted faults, and runs the cases and planted faults side by
-side), documents and run records. `.ci/run` passed again on `7783d90`, the
-last of those changes. The `VERSION` register
+The commits after it change only tests, test vectors, how CI runs its tests
+(`make ci` also runs the unit planted faults and the engine benches, and
+runs the cases and planted faults side by side), documents and run records.
+`.ci/run` passed again on `13537e6`, the last of those changes. The `VERSION` register
 (0x0006) reads 0x00010001, version 1.1, over UDP.
 
 ### Changes since release 1.0
@@ -114,19 +114,19 @@ The figures below are met on the commits named.
 | Timing at full size | all four seeds meet every clock with hold 0; engine 32.3 to 38.0%, bunch gearing 11.6 to 16.2%, hit gearing 12.2% or more, RGMII receive 23.0 to 32.0%, system 0.3 to 4.7% (see Open); committed seed 1: engine 108.71, system 126.92, bunch gearing 113.17, hit gearing 112.22 / 139.84 / 139.45, RGMII receive 156.45 MHz | run 30, `966f133` |
 | Every crossing bounded by its own routed delay | all 62 bounded lines of the crossing table within their bounds on all four seeds, closest row 28 at 5.87 to 7.10 ns of 8 ns | run 30, `966f133` |
 | Bitstream | packed from seed 1 (`smt_top.bit`, 1,750,924 bytes) | run 30, `966f133` |
-| Bit-exact against the model | all 43 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte, every candidate's CRC checked by the testbench receiver | CI on `966f133` |
-| Link checks | no single line error turns an idle, a command or a seed frame into another one that is accepted (`tests/test_link_errors.py`, which finds the idle-to-command flips of the release 1.0 encoding); `link_checks` reads `TIMING_INVALID` 2, `SEEDS_CRC_ERRORS` 1 and `SEEDS_MALFORMED` 1 over UDP | CI on `966f133` |
-| A lane survives one bit error on a comma | `comma_errors`: a violation and a flip into data on the comma between two full blocks of every hit link and on idles of both bunch lanes, no loss, counts as the model; fails with the timeout of 100 (M018) | CI on `966f133` |
-| Lane reports and reference lock | `lane_eye` and `seed_lane_search` read every lane's tap, edges, stale flag and lock count as the testbench eye gives them, `reference_drop` the status, sticky bit and counter of a dropped reference lock | CI on `966f133` |
-| Hit link whose forwarded clock stops | `stop_link0` to `stop_link2` and `stop_links` (links 0 and 2): loss flagged, other stations fall back, return through the edge clock start and the stored tap, every candidate and readout frame as the model | CI on `966f133` |
+| Bit-exact against the model | all 43 top-level cases at the setup setting of the RGMII host and the 5 network cases again at the hold setting, every candidate exactly 320 crossings after its seed, every readout frame byte for byte, every candidate's CRC checked by the testbench receiver | CI on `966f133` and `13537e6` |
+| Link checks | no single line error turns an idle, a command or a seed frame into another one that is accepted (`tests/test_link_errors.py`, which finds the idle-to-command flips of the release 1.0 encoding); `link_checks` reads `TIMING_INVALID` 2, `SEEDS_CRC_ERRORS` 1 and `SEEDS_MALFORMED` 1 over UDP | CI on `966f133` and `13537e6` |
+| A lane survives one bit error on a comma | `comma_errors`: a violation and a flip into data on the comma between two full blocks of every hit link and on idles of both bunch lanes, no loss, counts as the model; fails with the timeout of 100 (M018) | CI on `966f133` and `13537e6` |
+| Lane reports and reference lock | `lane_eye` and `seed_lane_search` read every lane's tap, edges, stale flag and lock count as the testbench eye gives them, `reference_drop` the status, sticky bit and counter of a dropped reference lock | CI on `966f133` and `13537e6` |
+| Hit link whose forwarded clock stops | `stop_link0` to `stop_link2` and `stop_links` (links 0 and 2): loss flagged, other stations fall back, return through the edge clock start and the stored tap, every candidate and readout frame as the model | CI on `966f133` and `13537e6` |
 | Hit link realigns within 1 ms | stopped forwarded clock with full blocks and the narrowest eye: 175.7 µs (link 1) and 177.3 to 178.9 µs (all three links) against the 337.1 µs bound, first word at most 195.2 µs after the clock returns; 135.2 µs in the worst-case run with a running clock; 7.6 µs after a quiet loss | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); the same realignment figures on `966f133` (`runs/2026-12-23-full-30-release.md`) |
 | Engines resume within 1 ms of the bunch clock's return | engine reset released after 24.7 µs, lanes aligned after 30.8 µs, first candidate on a valid count after 119.6 µs | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_bunch_loss` passed again on `966f133` |
 | Full rate | 1.06 ms at 16 M hits/s on every link, 150 kHz seeds, 100 kHz accepts, nothing dropped, deepest queue 54 of 512 | `runs/2026-12-23-long-release-1.1.md` (`47b4b0b`); `long_rates` passed again on `966f133` |
-| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `966f133` |
-| Planted faults | all 23 rows of `tests/mutations.tsv` caught (M023, a road check one unit too narrow, added after `7783d90` and caught by `unit-engine` in a single-row run), and every unit testbench catches its own planted faults (40 in all, 24 of them in `make unit-broken`, which `make ci` runs from `6a283f8` on) | CI on `966f133` and `7783d90`, `make unit-broken` on `966f133` |
+| Register access through the RGMII pins | all 12 scripts at both RGMII timing settings | CI on `966f133` and `13537e6` |
+| Planted faults | all 23 rows of `tests/mutations.tsv` caught, M023 (a road check one unit too narrow) by `unit-engine`, and every unit testbench catches its own planted faults (42 in all, 24 of them in `make unit-broken`, which `make ci` runs from `6a283f8` on) | CI on `13537e6` |
 | Four-state run and line coverage | no unknown control output after reset; 93.6% of RTL lines (4,511 of 4,821, target 90%) | run 30 and CI on `966f133` |
 | Netlist runs | smoke test: 1,372 crossings of `segment_select` in 1,307 s, three candidates, four register writes and four readout frames, 11 checks; event run: 2,474 crossings of `netlist_events` in 2,239 s, three candidates and two counter reads, 5 checks | run 30, `966f133` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 59 min 54 s on `966f133` with 4 jobs, sharing the machine with run 30, and in 28 min 51 s on `7783d90` with every core, where the cases, coverage runs and planted faults run side by side (22 of 22 rows and 40 unit testbench faults caught, coverage 93.6%) | `966f133`, `7783d90` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 59 min 54 s on `966f133` with 4 jobs, sharing the machine with run 30, in 28 min 51 s on `7783d90` with every core, where the cases, coverage runs and planted faults run side by side, and in 34 min 7 s on `13537e6`, which adds the engine benches to `make unit` (23 of 23 rows and 42 unit testbench faults caught, coverage 93.6%) | `966f133`, `7783d90`, `13537e6` |
 | Reference model resolution | σθ = 0.220 mrad, σr = 0.034 mm on the central 95% of 30,000 roads, true segment in the search space in 97.8%; 0.74% of valid segments beyond 1 mrad and 0.12% beyond 1 mm (1.91% and 0.33% with the tie rule of release 1.0) | `runs/model-resolution.md` |
 | Register protocol models | three models and nine planted protocol faults | `make model` on `3fb0e6f`, not rerun because the protocol is unchanged |
 
@@ -153,7 +153,8 @@ table has every row closed with its test or run, or open with its reason
   budget of 16, and the peak units 18 multipliers against 12 (72 in all,
   within the design's 115).
 - **CI time.** `.ci/run` took 28 min 51 s from a clean clone on `7783d90`
-  with the machine to itself, against the 20 min aim. The planted faults
+  and 34 min 7 s on `13537e6` with the machine to itself, against the
+  20 min aim. The planted faults
   wait for the synthesis of the whole design; the time of each stage was not
   measured.
 - **Loss counts at start-up** (review row C33). `LINK_LOSSES_n` counts the
@@ -246,6 +247,9 @@ clock) and `runs/2026-12-22-long-release.md`.
   reset as a loss of each link, and `STATUS_STICKY` bits 6 to 8 (and LED 1)
   are set after every start-up (review row C33, open). The cases clear the
   counters and the sticky bits after start-up.
+- **Road edge only in the engine benches** (review row C36). No top-level
+  case puts a hit exactly on a road edge. The calibration vectors of
+  `unit-engine` do, and planted fault M023 is caught there only.
 - **Board address compare.** The receive dispatch compares a target
   address byte with the byte of `BOARD_IP` one cycle before the check reads
   it, so a write of `BOARD_IP` that lands in that cycle of a frame takes
