@@ -71,13 +71,20 @@ The address field carries the 16-bit word address of the register map of
 or write of ``count`` words covers ``count`` consecutive word addresses. Each
 address belongs to the domain listed below.
 
-=============== ======= ============================== ==========================
+=============== ======= ============================== ============================
 Addresses       Domain  Contents                       Acknowledge
-=============== ======= ============================== ==========================
-0x0000 - 0x01FF system  control, status and counters   same cycle, never times out
-0x1000 - 0x5FFF engine  table windows                  through the engine register
+=============== ======= ============================== ============================
+0x0000 - 0x023F system  control, status, counters,     read word after three cycles,
+                        flash unit and page buffer     never times out
+0x1000 - 0x6FFF engine  table windows                  through the engine register
                                                        bridge, may time out
-=============== ======= ============================== ==========================
+=============== ======= ============================== ============================
+
+Every system target registers the register bus at its own input and decodes
+beside its registers. A word is placed on the bus in cycle t, and its read
+word is valid and taken in cycle t + 3. A target returns 0 for every address
+it does not own, and the read words, mapped flags and writable flags of the
+targets are ORed.
 
 A table window is one table of one station (T0, RT or POS) or one of the two
 shared tables (seed geometry, momentum), as listed in "Board Interface",
@@ -218,7 +225,8 @@ Stage     Work
 receive   the MAC hands over a datagram whose FCS and IPv4 header
           checksum are correct, its header is parsed and its data words are
           written to one of four 64-word slots of a request buffer (one EBR)
-lookup    session check, compare with all store keys, decision, entry claim
+lookup    session check, compare with all store keys, decision and entry
+          claim in one cycle
 execute   register accesses, one word at a time, each waiting for its
           acknowledge, and read data written to the entry's slot
 store     packet id, opcode, status and word count written to the entry
@@ -234,9 +242,22 @@ Two rules keep the store consistent while requests are in flight.
   find the older id and execute again. The execute stage writes the response
   words straight into the entry's slot, and the stall also keeps a replay of
   the same entry from reading a half-written slot.
-* A new key claims its entry in the lookup stage. The claimed entry is marked
-  busy, is never free to another key and never matches a lookup, because the
-  stall above covers every request of its own key.
+* A new key claims its entry in the lookup stage, in the cycle of its
+  decision. The claimed entry is marked busy, is never free to another key
+  and never matches a lookup, because the stall above covers every request of
+  its own key.
+
+The entry to claim is picked ahead of the decision. Each cycle, every entry
+registers whether it is unused or free (age 3 and not busy) and, for every
+other such entry, whether that one has a lower rank. The next cycle reduces
+these flags to a one-hot of the lowest-ranked candidate and registers its
+index. Unused entries always hold the lowest ranks in index order, because an
+entry is emptied only by a reset and every use moves it to the top rank, so
+the pick is the first unused entry, otherwise the least recently used free
+one. A request waits three cycles in lookup, so the pick it uses already
+reflects the claim and rank update of the request before it. A pick that is
+late can only miss an entry that a lease has just freed, which answers
+``busy`` and never gives one entry to two keys.
 
 No other stall or bypass exists. The execute stage holds its request while it
 waits for an acknowledge, and the stages behind it wait.
@@ -304,7 +325,13 @@ execute wait      none                       1 cycle, then timeout      1 cycle,
 The message model treats the board as one atomic step per datagram. The
 pipeline model clocks the five stages of section 6, with their stall, the
 entry claim and the reset flush, and lets a datagram arrive at the receive
-stage in any cycle. A host picks a write or a system reset request for each
+stage in any cycle. Its lookup compares the key with the store as it stands
+and claims the entry that a register picked in the cycle before. The pick is
+taken from the store before the cycle's decision and loses the entry that
+the decision claims, which is what the wait of section 6 gives the design.
+Two lookups can therefore decide in successive cycles, closer than the
+design allows, and with one entry and two hosts this is the race of two new
+keys for the last free entry. A host picks a write or a system reset request for each
 of its requests. The lease of section 5 appears as a rule that may free an
 entry only when no copy of that key's requests, up to the stored id, is left
 in the network or the pipeline.
@@ -334,9 +361,9 @@ below.
 =========================== ========== =========== ====== ========
 Configuration               States     Rules fired Time   Result
 =========================== ========== =========== ====== ========
-message model               4,556,509  29,631,411  93 s   no error
-pipeline model              6,630,839  34,634,115  194 s  no error
-pipeline, reset at any time 1,406,731  7,360,566   36 s   no error
+message model               4,556,509  29,631,411  88 s   no error
+pipeline model              6,761,128  35,288,572  180 s  no error
+pipeline, reset at any time 1,426,905  7,459,592   30 s   no error
 =========================== ========== =========== ====== ========
 
 Most of the pipeline model's time goes into the liveness check. A second
@@ -405,6 +432,13 @@ pipeline         entry claimed late         two keys take the one free entry in 
                                             and the second overwrites the first, so the first
                                             key's retry gets the other key's response or, after
                                             the lease, is executed again
+pipeline         entry claimed one cycle    the decision takes the picked entry but marks it one    ``store_last_entry``
+                 after the decision         cycle later, so two new keys deciding in successive
+                                            cycles take the one entry and a host gets the other
+                                            key's response (response belongs to another request)
+pipeline         pick not corrected for     the pick of the next cycle still names the entry just   ``store_last_entry``
+                 the claim                  claimed, and the second key takes it (response belongs
+                                            to another request)
 ================ ========================== ======================================================= ==========================
 
 9.5 Not covered
@@ -416,6 +450,11 @@ The models leave out the following.
   comparison is covered only by its directed test.
 * More than two keys, more than one store entry and the least recently used
   choice among expired entries.
+* The flags and ranks from which the design picks its entry, and the three
+  cycles that a request waits in lookup. The model's pick stands for them,
+  and the claim that the wait covers is given by the pick's correction. That
+  the unused entries keep the lowest ranks rests on the argument of section 6
+  and on the unit testbench.
 * Read data, multi-word requests, table windows and the register map. A
   write stands for every executed request.
 * Malformed requests, ``bad request`` and ``bad address``.

@@ -74,13 +74,16 @@ REGISTERS = {
     0x0003: Register("RESET_CONTROL", "RW", 0, 0x0000007F),
     0x0004: Register("RESET_STATE", "RO", 0, 0x000000BF, live=True),
     0x0005: Register("COUNTER_CLEAR", "WO", 0, 0xFFFFFFFF),
-    0x0006: Register("VERSION", "RO", 0x00010001, 0xFFFFFFFF),
+    0x0006: Register("VERSION", "RO", 0x00010002, 0xFFFFFFFF),
+    0x0007: Register("IMAGE", "RO", 0, 0xFFFFFFFF, live=True),
+    0x0008: Register("BUILD", "RO", 0, 0xFFFFFFFF, live=True),
     0x0010: Register("ORBIT", "RW", 3564, 0x00000FFF),
     0x0011: Register("SEED_LATENCY", "RW", 40, 0x00000FFF),
     0x0012: Register("WINDOW", "RW", 0x00A00020, 0x01FF00FF),
     0x0013: Register("ROAD_WIDTH", "RW", 5760, 0x0000FFFF),
     0x0014: Register("PEAK", "RW", 0x00A00003, 0x01FF007F),
     0x0015: Register("ACCEPT_LATENCY", "RW", 400, 0x000001FF),
+    0x0016: Register("OCCUPANCY_INTERVAL", "RW", 11223, 0x00FFFFFF),
     0x0023: Register("SHIFT", "RW", 0x000079A9, 0x0000FFFF),
     0x0030: Register("BOARD_MAC_HIGH", "RW", 0x00000200, 0x0000FFFF),
     0x0031: Register("BOARD_MAC_LOW", "RW", 0x00000001, 0xFFFFFFFF),
@@ -115,6 +118,8 @@ for fifo in range(7):
 for index in range(8):
     REGISTERS[0x0128 + index] = Register("NETWORK_%d" % index, "RO", 0, 0xFFFFFFFF)
 REGISTERS[0x0130] = Register("REFERENCE_LOCK_LOSSES", "RO", 0, 0xFFFFFFFF)
+REGISTERS[0x0131] = Register("FLASH_REFUSALS", "RO", 0, 0xFFFFFFFF)
+REGISTERS[0x0132] = Register("REBOOTS_REFUSED", "RO", 0, 0xFFFFFFFF)
 for lane in range(8):
     REGISTERS[0x0140 + lane] = Register("LANE_EYE_%d" % lane, "RO", 0x01000000, 0x037F7F7F, live=True)
     REGISTERS[0x0148 + lane] = Register("LANE_LOCKS_%d" % lane, "RO", 0, 0xFFFFFFFF)
@@ -154,9 +159,9 @@ def window_of(address):
 
 
 def domain_of(address):
-    if 0x0000 <= address <= 0x01FF:
+    if 0x0000 <= address <= 0x023F:
         return "system"
-    if 0x1000 <= address <= 0x5FFF:
+    if 0x1000 <= address <= 0x6FFF:
         return "engine"
     return None
 

@@ -17,6 +17,17 @@ module control_regs
   output logic              check_mapped,
   output logic              check_writable,
   output logic              system_reset_write,
+  output logic              orbit_write,
+
+  // image identity and network identity load
+  input  logic [31:0]       image_word,
+  input  logic [31:0]       build_word,
+  input  logic              identity_load,
+  input  logic [47:0]       identity_board_mac,
+  input  logic [31:0]       identity_board_ip,
+  input  logic [47:0]       identity_readout_mac,
+  input  logic [31:0]       identity_readout_ip,
+  input  logic [31:0]       identity_readout_port,
 
   // supervisors, system domain
   input  logic              bunch_locked,
@@ -46,6 +57,7 @@ module control_regs
   input  logic              rgmii_clk,
   input  logic [4:0]        rgmii_events,
   input  logic [3:0]        system_events,
+  input  logic [1:0]        flash_events,
   input  logic [2:0][1:0]   link_lock_events,
   input  logic [1:0]        bunch_lock_events,
 
@@ -83,44 +95,47 @@ module control_regs
   // Addresses
   // ==========================================================================
 
-  localparam logic [15:0] BOARD_ID         = 16'h0000;
-  localparam logic [15:0] STATUS           = 16'h0001;
-  localparam logic [15:0] STATUS_STICKY    = 16'h0002;
-  localparam logic [15:0] RESET_CONTROL    = 16'h0003;
-  localparam logic [15:0] RESET_STATE      = 16'h0004;
-  localparam logic [15:0] COUNTER_CLEAR    = 16'h0005;
-  localparam logic [15:0] VERSION          = 16'h0006;
-  localparam logic [15:0] ORBIT            = 16'h0010;
-  localparam logic [15:0] SEED_LATENCY     = 16'h0011;
-  localparam logic [15:0] WINDOW           = 16'h0012;
-  localparam logic [15:0] ROAD_WIDTH       = 16'h0013;
-  localparam logic [15:0] PEAK             = 16'h0014;
-  localparam logic [15:0] ACCEPT_LATENCY   = 16'h0015;
-  localparam logic [15:0] ROAD_Y           = 16'h0018;
-  localparam logic [15:0] Z0               = 16'h0020;
-  localparam logic [15:0] SHIFT            = 16'h0023;
-  localparam logic [15:0] BOARD_MAC_HIGH   = 16'h0030;
-  localparam logic [15:0] BOARD_MAC_LOW    = 16'h0031;
-  localparam logic [15:0] BOARD_IP         = 16'h0032;
-  localparam logic [15:0] READOUT_MAC_HIGH = 16'h0033;
-  localparam logic [15:0] READOUT_MAC_LOW  = 16'h0034;
-  localparam logic [15:0] READOUT_IP       = 16'h0035;
-  localparam logic [15:0] READOUT_PORT     = 16'h0036;
-  localparam logic [15:0] MDIO_COMMAND     = 16'h0040;
-  localparam logic [15:0] MDIO_DATA        = 16'h0041;
-  localparam logic [15:0] PHY_CONTROL      = 16'h0042;
-  localparam logic [15:0] COUNTERS         = 16'h0100;
-  localparam logic [15:0] LANE_EYE         = 16'h0140;
-  localparam logic [15:0] LANE_LOCKS       = 16'h0148;
+  localparam logic [15:0] BOARD_ID           = 16'h0000;
+  localparam logic [15:0] STATUS             = 16'h0001;
+  localparam logic [15:0] STATUS_STICKY      = 16'h0002;
+  localparam logic [15:0] RESET_CONTROL      = 16'h0003;
+  localparam logic [15:0] RESET_STATE        = 16'h0004;
+  localparam logic [15:0] COUNTER_CLEAR      = 16'h0005;
+  localparam logic [15:0] VERSION            = 16'h0006;
+  localparam logic [15:0] IMAGE              = 16'h0007;
+  localparam logic [15:0] BUILD              = 16'h0008;
+  localparam logic [15:0] ORBIT              = 16'h0010;
+  localparam logic [15:0] SEED_LATENCY       = 16'h0011;
+  localparam logic [15:0] WINDOW             = 16'h0012;
+  localparam logic [15:0] ROAD_WIDTH         = 16'h0013;
+  localparam logic [15:0] PEAK               = 16'h0014;
+  localparam logic [15:0] ACCEPT_LATENCY     = 16'h0015;
+  localparam logic [15:0] OCCUPANCY_INTERVAL = 16'h0016;
+  localparam logic [15:0] ROAD_Y             = 16'h0018;
+  localparam logic [15:0] Z0                 = 16'h0020;
+  localparam logic [15:0] SHIFT              = 16'h0023;
+  localparam logic [15:0] BOARD_MAC_HIGH     = 16'h0030;
+  localparam logic [15:0] BOARD_MAC_LOW      = 16'h0031;
+  localparam logic [15:0] BOARD_IP           = 16'h0032;
+  localparam logic [15:0] READOUT_MAC_HIGH   = 16'h0033;
+  localparam logic [15:0] READOUT_MAC_LOW    = 16'h0034;
+  localparam logic [15:0] READOUT_IP         = 16'h0035;
+  localparam logic [15:0] READOUT_PORT       = 16'h0036;
+  localparam logic [15:0] MDIO_COMMAND       = 16'h0040;
+  localparam logic [15:0] MDIO_DATA          = 16'h0041;
+  localparam logic [15:0] PHY_CONTROL        = 16'h0042;
+  localparam logic [15:0] COUNTERS           = 16'h0100;
+  localparam logic [15:0] LANE_EYE           = 16'h0140;
+  localparam logic [15:0] LANE_LOCKS         = 16'h0148;
 
   localparam logic [31:0] BOARD_ID_VALUE = 32'h534D5431;
-  localparam logic [31:0] VERSION_VALUE  = {16'd1, 16'd1};
+  localparam logic [31:0] VERSION_VALUE  = {16'd1, 16'd2};
 
   // counters at 0x0100 + index
   localparam int COUNTER_SLOTS = 64;
   localparam logic [COUNTER_SLOTS-1:0] COUNTER_MAPPED = {
     8'hFF,                        // 0x0148 to 0x014F, lane locks
-    8'h01,                        // 0x0130, reference lock losses
+    8'h07,                        // 0x0130 to 0x0132, reference lock, flash
     8'hFF,                        // 0x0128 to 0x012F, network
     8'h7F,                        // 0x0120 to 0x0126, FIFO writes dropped
     8'h77, 8'h77,                 // 0x0110 to 0x011F, per link
@@ -133,6 +148,8 @@ module control_regs
   localparam int SEEDS_CRC_ERRORS   = 'h0F;
   localparam int LINK_LOSSES        = 'h10;
   localparam int REFERENCE_LOSSES   = 'h30;
+  localparam int FLASH_REFUSALS     = 'h31;
+  localparam int REBOOTS_REFUSED    = 'h32;
   localparam int LANE_LOCK_SLOTS    = 'h38;
 
   // LANE_LOCKS_k is kept in slot 0x38 + k, so 0x0138 to 0x013F stay unmapped.
@@ -153,10 +170,10 @@ module control_regs
     check_mapped   = 1'b1;
     check_writable = 1'b1;
     casez (check_address)
-      BOARD_ID, STATUS, RESET_STATE, VERSION, MDIO_DATA, 16'b0000_0001_0100_0???:
+      BOARD_ID, STATUS, RESET_STATE, VERSION, IMAGE, BUILD, MDIO_DATA, 16'b0000_0001_0100_0???:
         check_writable = 1'b0;
       STATUS_STICKY, RESET_CONTROL, COUNTER_CLEAR,
-      ORBIT, SEED_LATENCY, WINDOW, ROAD_WIDTH, PEAK, ACCEPT_LATENCY,
+      ORBIT, SEED_LATENCY, WINDOW, ROAD_WIDTH, PEAK, ACCEPT_LATENCY, OCCUPANCY_INTERVAL,
       16'b0000_0000_0001_1???, Z0, Z0 + 16'd1, Z0 + 16'd2, SHIFT,
       BOARD_MAC_HIGH, BOARD_MAC_LOW, BOARD_IP, READOUT_MAC_HIGH, READOUT_MAC_LOW,
       READOUT_IP, READOUT_PORT, MDIO_COMMAND, PHY_CONTROL: ;
@@ -166,6 +183,34 @@ module control_regs
       end
     endcase
   end
+
+  // ==========================================================================
+  // Bus stage
+  // ==========================================================================
+
+  // The bus is registered here, beside the registers, and every write enable,
+  // read select and the counter RAM address are decoded from this stage.
+  logic        bus_valid;
+  logic        bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_wdata;
+  logic        write;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus_valid   <= 1'b0;
+      bus_write   <= 1'b0;
+      bus_address <= '0;
+      bus_wdata   <= '0;
+    end else begin
+      bus_valid   <= reg_valid;
+      bus_write   <= reg_write;
+      bus_address <= reg_address;
+      bus_wdata   <= reg_wdata;
+    end
+  end
+
+  assign write = bus_valid && bus_write;
 
   // ==========================================================================
   // Control registers
@@ -181,9 +226,6 @@ module control_regs
     17'(-(FIRST + 17'sd2 * PITCH)), 17'(-(FIRST + 17'sd3 * PITCH))
   };
 
-  logic        write;
-  logic [15:0] write_address;
-  logic [31:0] write_data;
   logic [11:0] orbit;
   logic [7:0]  window_pre;
   logic [8:0]  window_post;
@@ -195,30 +237,26 @@ module control_regs
   logic [6:0]  reset_control;
   logic [15:0] shift_bits;
   logic [8:0]  accept_latency_value;
+  logic [23:0] occupancy_interval;
   logic [31:0] mdio_fields;
   logic        counter_clear;
 
-  // Writes are registered once before the decode, which fans out to every
-  // register enable.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write         <= 1'b0;
-      write_address <= '0;
-      write_data    <= '0;
-    end else begin
-      write         <= reg_valid && reg_write;
-      write_address <= reg_address;
-      write_data    <= reg_wdata;
-    end
-  end
-
-  // The sticky status clear is decoded with the write stage, so the sticky
+  // The sticky status clear is registered after its decode, so the sticky
   // bits take it from flops.
   logic [12:0] sticky_clear;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sticky_clear <= '0;
-    else     sticky_clear <= (reg_valid && reg_write && reg_address == STATUS_STICKY) ? reg_wdata[12:0] : '0;
+    else     sticky_clear <= (write && bus_address == STATUS_STICKY) ? bus_wdata[12:0] : '0;
+
+  // Every write of ORBIT makes the orbit count invalid until the next BCR,
+  // even one that keeps the value, so the write is carried as a toggle. The
+  // toggle has no reset, because a system reset is not a write.
+  initial orbit_write = 1'b0;
+
+  always_ff @(posedge clk)
+    if (write && bus_address == ORBIT)
+      orbit_write <= !orbit_write;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -236,6 +274,7 @@ module control_regs
       shift_bits           <= 16'h79A9;
       seed_latency         <= 12'd40;
       accept_latency_value <= 9'd400;
+      occupancy_interval   <= 24'd11223;
       board_mac            <= 48'h0200_0000_0001;
       board_ip             <= 32'h0A00_0002;
       readout_mac          <= '0;
@@ -252,41 +291,51 @@ module control_regs
       system_reset_write <= 1'b0;
       counter_clear      <= 1'b0;
 
+      // A register write in the same cycle as the load takes its own field.
+      if (identity_load) begin
+        board_mac    <= identity_board_mac;
+        board_ip     <= identity_board_ip;
+        readout_mac  <= identity_readout_mac;
+        readout_ip   <= identity_readout_ip;
+        readout_port <= identity_readout_port;
+      end
+
       if (write) begin
-        case (write_address)
+        case (bus_address)
           RESET_CONTROL: begin
-            reset_control      <= write_data[6:0];
-            system_reset_write <= write_data[6];
+            reset_control      <= bus_wdata[6:0];
+            system_reset_write <= bus_wdata[6];
           end
-          COUNTER_CLEAR:    counter_clear      <= 1'b1;
-          ORBIT:            orbit              <= write_data[11:0];
-          SEED_LATENCY:     seed_latency       <= write_data[11:0];
+          COUNTER_CLEAR:      counter_clear        <= 1'b1;
+          ORBIT:              orbit                <= bus_wdata[11:0];
+          SEED_LATENCY:       seed_latency         <= bus_wdata[11:0];
           WINDOW: begin
-            window_pre  <= write_data[7:0];
-            window_post <= write_data[24:16];
+            window_pre  <= bus_wdata[7:0];
+            window_post <= bus_wdata[24:16];
           end
-          ROAD_WIDTH:       road_width         <= write_data[15:0];
+          ROAD_WIDTH:         road_width           <= bus_wdata[15:0];
           PEAK: begin
-            peak_min   <= write_data[6:0];
-            fit_window <= write_data[24:16];
+            peak_min   <= bus_wdata[6:0];
+            fit_window <= bus_wdata[24:16];
           end
-          ACCEPT_LATENCY:   accept_latency_value <= write_data[8:0];
-          Z0 + 16'd0:       z0[0]              <= write_data[20:0];
-          Z0 + 16'd1:       z0[1]              <= write_data[20:0];
-          Z0 + 16'd2:       z0[2]              <= write_data[20:0];
-          SHIFT:            shift_bits         <= write_data[15:0];
-          BOARD_MAC_HIGH:   board_mac[47:32]   <= write_data[15:0];
-          BOARD_MAC_LOW:    board_mac[31:0]    <= write_data;
-          BOARD_IP:         board_ip           <= write_data;
-          READOUT_MAC_HIGH: readout_mac[47:32] <= write_data[15:0];
-          READOUT_MAC_LOW:  readout_mac[31:0]  <= write_data;
-          READOUT_IP:       readout_ip         <= write_data;
-          READOUT_PORT:     readout_port       <= write_data;
+          ACCEPT_LATENCY:     accept_latency_value <= bus_wdata[8:0];
+          OCCUPANCY_INTERVAL: occupancy_interval   <= bus_wdata[23:0];
+          Z0 + 16'd0:         z0[0]                <= bus_wdata[20:0];
+          Z0 + 16'd1:         z0[1]                <= bus_wdata[20:0];
+          Z0 + 16'd2:         z0[2]                <= bus_wdata[20:0];
+          SHIFT:              shift_bits           <= bus_wdata[15:0];
+          BOARD_MAC_HIGH:     board_mac[47:32]     <= bus_wdata[15:0];
+          BOARD_MAC_LOW:      board_mac[31:0]      <= bus_wdata;
+          BOARD_IP:           board_ip             <= bus_wdata;
+          READOUT_MAC_HIGH:   readout_mac[47:32]   <= bus_wdata[15:0];
+          READOUT_MAC_LOW:    readout_mac[31:0]    <= bus_wdata;
+          READOUT_IP:         readout_ip           <= bus_wdata;
+          READOUT_PORT:       readout_port         <= bus_wdata;
           MDIO_COMMAND: begin
-            mdio_fields <= {write_data[31:20], 4'd0, write_data[15:0]};
-            mdio_start  <= write_data[31];
+            mdio_fields <= {bus_wdata[31:20], 4'd0, bus_wdata[15:0]};
+            mdio_start  <= bus_wdata[31];
           end
-          PHY_CONTROL:      phy_reset          <= write_data[0];
+          PHY_CONTROL:        phy_reset            <= bus_wdata[0];
           default: ;
         endcase
 
@@ -295,23 +344,24 @@ module control_regs
         // with every other address (9 LUT levels, 9.10 ns in run 12). None
         // of their addresses is a case item, so the result is the same.
         for (int layer = 0; layer < 8; layer++)
-          if (write_address == ROAD_Y + 16'(layer))
-            road_y[layer] <= write_data[16:0];
+          if (bus_address == ROAD_Y + 16'(layer))
+            road_y[layer] <= bus_wdata[16:0];
       end
     end
   end
 
   always_comb begin
-    engine_regs.orbit       = orbit;
-    engine_regs.window_pre  = window_pre;
-    engine_regs.window_post = window_post;
-    engine_regs.road_width  = road_width;
-    engine_regs.road_y      = {road_y[7], road_y[6], road_y[5], road_y[4],
-                               road_y[3], road_y[2], road_y[1], road_y[0]};
-    engine_regs.peak_min    = peak_min;
-    engine_regs.fit_window  = fit_window;
-    combination_regs.z0     = {z0[2], z0[1], z0[0]};
-    combination_regs.shift  = shift_bits;
+    engine_regs.orbit              = orbit;
+    engine_regs.window_pre         = window_pre;
+    engine_regs.window_post        = window_post;
+    engine_regs.road_width         = road_width;
+    engine_regs.road_y             = {road_y[7], road_y[6], road_y[5], road_y[4],
+                                     road_y[3], road_y[2], road_y[1], road_y[0]};
+    engine_regs.peak_min           = peak_min;
+    engine_regs.fit_window         = fit_window;
+    engine_regs.occupancy_interval = occupancy_interval;
+    combination_regs.z0            = {z0[2], z0[1], z0[0]};
+    combination_regs.shift         = shift_bits;
   end
 
   assign accept_latency = (accept_latency_value > 9'd400) ? 9'd400 : accept_latency_value;
@@ -354,6 +404,7 @@ module control_regs
   logic [12:0]     sticky;
   logic [12:0]     sticky_set;
   logic [25:0]     heartbeat;
+  logic [11:0]     monitor_settle;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -383,6 +434,7 @@ module control_regs
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       loss_last        <= '1;
+      monitor_settle   <= '0;
       late_last        <= 1'b1;
       orbit_valid_last <= 1'b0;
       reference_last   <= 1'b0;
@@ -391,6 +443,15 @@ module control_regs
     end else begin
       loss_last        <= loss;
       late_last        <= status[11];
+
+      // The clock monitors report every clock present until their first
+      // window ends, 1,024 cycles after the reset. A seed or RGMII clock that
+      // has not started yet is no loss, so these bits arm 2,048 cycles after
+      // the reset.
+      if (!monitor_settle[11]) begin
+        monitor_settle <= monitor_settle + 12'd1;
+        loss_last[5:4] <= 2'b11;
+      end
       orbit_valid_last <= status[4];
       reference_last   <= status[12];
       heartbeat        <= heartbeat + 26'd1;
@@ -499,6 +560,8 @@ module control_regs
       increment['h28 + i] = 6'(rgmii_step[i]);
       increment['h2C + i] = 6'(system_events[i]);
     end
+    increment[FLASH_REFUSALS]  = 6'(flash_events[0]);
+    increment[REBOOTS_REFUSED] = 6'(flash_events[1]);
 
     increment[REFERENCE_LOSSES] = 6'(reference_last && !status[12]);
     for (int n = 0; n < 3; n++)
@@ -535,9 +598,9 @@ module control_regs
   logic [31:0]              counter_update;
   logic [5:0]               read_slot;
 
-  assign counter_read = reg_valid && !reg_write
-                     && (reg_address[15:6] == COUNTERS[15:6] || reg_address[15:3] == LANE_LOCKS[15:3]);
-  assign read_slot    = counter_slot(reg_address[6:0]);
+  assign counter_read = bus_valid && !bus_write
+                     && (bus_address[15:6] == COUNTERS[15:6] || bus_address[15:3] == LANE_LOCKS[15:3]);
+  assign read_slot    = counter_slot(bus_address[6:0]);
 
   // The counter bank lies near the event sources and has a reset copy of its
   // own, so it leaves reset one cycle after the registers.
@@ -617,10 +680,10 @@ module control_regs
   // The address is decoded into a registered one-hot select in the first
   // cycle and the words are merged in the second, because a full decode and
   // mux in one cycle misses the clock.
-  localparam int READS = 34;
+  localparam int READS = 37;
 
   localparam logic [16*READS-1:0] READ_ADDRESS = {
-    VERSION, PHY_CONTROL, MDIO_DATA, MDIO_COMMAND,
+    OCCUPANCY_INTERVAL, BUILD, IMAGE, VERSION, PHY_CONTROL, MDIO_DATA, MDIO_COMMAND,
     READOUT_PORT, READOUT_IP, READOUT_MAC_LOW, READOUT_MAC_HIGH, BOARD_IP, BOARD_MAC_LOW,
     BOARD_MAC_HIGH, SHIFT, Z0 + 16'd2, Z0 + 16'd1, Z0,
     ROAD_Y + 16'd7, ROAD_Y + 16'd6, ROAD_Y + 16'd5, ROAD_Y + 16'd4,
@@ -637,7 +700,7 @@ module control_regs
   logic [22:0]            eye_lane;
 
   // LANE_EYE_k fields: tap 6:0, low edge 14:8, high edge 22:16, stale 24, aligned 25
-  assign eye_lane = lane_eye[reg_address[2:0]];
+  assign eye_lane = lane_eye[bus_address[2:0]];
 
   always_comb begin
     read_word[0]  = BOARD_ID_VALUE;
@@ -667,6 +730,9 @@ module control_regs
     read_word[31] = 32'(mdio_read_data);
     read_word[32] = 32'(phy_reset);
     read_word[33] = VERSION_VALUE;
+    read_word[34] = image_word;
+    read_word[35] = build_word;
+    read_word[36] = 32'(occupancy_interval);
   end
 
   always_comb begin
@@ -676,8 +742,8 @@ module control_regs
         read_value = read_value | read_word[k];
   end
 
-  // Read data follows two cycles after the access, from the counter bank or
-  // from the registers.
+  // Read data is valid three cycles after the access, from the counter bank
+  // or from the registers.
   logic [31:0] register_word;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -688,8 +754,8 @@ module control_regs
       register_word <= '0;
     end else begin
       for (int k = 0; k < READS; k++)
-        read_select[k] <= reg_address == READ_ADDRESS[16*k +: 16];
-      eye_select    <= reg_address[15:3] == LANE_EYE[15:3];
+        read_select[k] <= bus_address == READ_ADDRESS[16*k +: 16];
+      eye_select    <= bus_address[15:3] == LANE_EYE[15:3];
       eye_word      <= {6'd0, eye_lane[22:21], 1'b0, eye_lane[20:14], 1'b0, eye_lane[13:7], 1'b0, eye_lane[6:0]};
       register_word <= read_value;
     end

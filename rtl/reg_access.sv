@@ -28,6 +28,7 @@ module reg_access #(
 
   input  logic        first_frame,
   output logic        request_dropped,
+  output logic        response_sent,
 
   // system registers
   output logic        reg_valid,
@@ -343,8 +344,6 @@ module reg_access #(
   logic [ENTRIES-1:0] id_same, id_older;
   logic               id_same_r, id_older_r;
   logic               interlock_r;
-  logic [ENTRIES-1:0] free;
-  logic [ENTRIES-1:0] unused;
   logic [2:0]         claim_entry_r;
   logic               claim_any_r;
 
@@ -383,45 +382,47 @@ module reg_access #(
     assign id_older[e]    = id_distance[e][15];
   end
 
-  // first unused entry, otherwise the least recently used free one
-  logic [2:0]                      claim_entry;
-  logic                            claim_any;
-  logic [ENTRIES-1:0]              oldest;
+  // Entry to claim
+  // An entry is never emptied except by a reset, and every use moves it to
+  // the top rank, so the unused entries keep the lowest ranks in index order.
+  // The lowest-ranked entry that is unused or free is therefore the first
+  // unused one, otherwise the least recently used free one. The rank compares
+  // are registered with the candidates, so the claim register sees only an
+  // 8-input AND and the encoder.
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] candidate_r;
   logic [ENTRIES-1:0] older [ENTRIES];
+  logic [ENTRIES-1:0] oldest;
+  logic [2:0]         claim_entry;
+
+  always_comb
+    for (int e = 0; e < ENTRIES; e++)
+      candidate[e] = !entry_valid[e] || !entry_held[e] && entry_age[e] == 2'd3;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      unused <= '1;
-      free   <= '0;
+      candidate_r <= '1;
       for (int e = 0; e < ENTRIES; e++)
-        older[e] <= '0;
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        unused[e] <= !entry_valid[e];
-        free[e]   <= entry_valid[e] && !entry_held[e] && entry_age[e] == 2'd3;
         for (int f = 0; f < ENTRIES; f++)
-          older[e][f] <= f != e && entry_rank[f] < entry_rank[e];
-      end
+          older[e][f] <= f < e;
+    end else begin
+      candidate_r <= candidate;
+      for (int e = 0; e < ENTRIES; e++)
+        for (int f = 0; f < ENTRIES; f++)
+          older[e][f] <= f != e && entry_rank[f] < entry_rank[e] && candidate[f];
     end
   end
 
   always_comb
     for (int e = 0; e < ENTRIES; e++)
-      oldest[e] = free[e] && (free & older[e]) == '0;
+      oldest[e] = candidate_r[e] && older[e] == '0;
 
+  // ranks are distinct, so oldest is one-hot
   always_comb begin
     claim_entry = '0;
-    claim_any   = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--)
-      if (oldest[e]) begin
-        claim_entry = 3'(e);
-        claim_any   = 1'b1;
-      end
-    for (int e = ENTRIES - 1; e >= 0; e--)
-      if (unused[e]) begin
-        claim_entry = 3'(e);
-        claim_any   = 1'b1;
-      end
+    for (int e = 0; e < ENTRIES; e++)
+      if (oldest[e])
+        claim_entry = claim_entry | 3'(e);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -440,7 +441,7 @@ module reg_access #(
                        || (st_valid && {st.ip, st.port} == {lk.ip, lk.port})
                        || (tx_valid && {tx.ip, tx.port} == {lk.ip, lk.port});
       claim_entry_r <= claim_entry;
-      claim_any_r   <= claim_any;
+      claim_any_r   <= |candidate_r;
     end
   end
 
@@ -594,9 +595,9 @@ module reg_access #(
   } domain_t;
 
   function automatic domain_t domain_of(input logic [15:0] address);
-    if (address < 16'h0200)
+    if (address < 16'h0240)
       return DOMAIN_SYSTEM;
-    if (address >= 16'h1000 && address < 16'h6000)
+    if (address >= 16'h1000 && address < 16'h7000)
       return DOMAIN_ENGINE;
     return DOMAIN_NONE;
   endfunction
@@ -753,7 +754,7 @@ module reg_access #(
 
         EX_WAIT: begin
           wait_count <= wait_count + 9'd1;
-          if (ex_domain == DOMAIN_SYSTEM ? wait_count == 9'd2 : bridge_done) begin
+          if (ex_domain == DOMAIN_SYSTEM ? wait_count == 9'd3 : bridge_done) begin
             slot_write         <= !ex_writes;
             slot_write_address <= {ex.entry, ex_index};
             slot_write_data    <= ex_domain == DOMAIN_SYSTEM ? reg_rdata : bridge_rdata;
@@ -904,6 +905,8 @@ module reg_access #(
   assign rsp_ip     = tx.ip;
   assign rsp_port   = tx.port;
   assign tx_done    = tx_valid && rsp_ready && rsp_last;
+
+  assign response_sent = tx_done;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

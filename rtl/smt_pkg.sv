@@ -107,6 +107,7 @@ package smt_pkg;
     logic [7:0][16:0]  road_y;       // y(L) of the geometry
     logic [6:0]        peak_min;     // 3
     logic [8:0]        fit_window;   // 160
+    logic [23:0]       occupancy_interval;  // 11223
   } engine_regs_t;
 
   typedef struct packed {

@@ -195,13 +195,13 @@ def test_live_register_has_no_reference():
         replay(["host A 10.0.0.10 50001", "send A read 1 S1 0x0004 1"])
 
 
-def test_version_reads_one_one():
+def test_version_reads_one_two():
     lines = ["host A 10.0.0.10 50001", "send A query 1 S0", "expect A query ok 1 S0 S1",
-             "send A read 2 S1 0x0006 1", "expect A read ok 2 S1 S1 0x10001",
+             "send A read 2 S1 0x0006 1", "expect A read ok 2 S1 S1 0x10002",
              "send A write 3 S1 0x0006 0x20000", "expect A write bad_address 3 S1 S1"]
     replay(lines)
     with pytest.raises(AssertionError):
-        replay([line.replace("0x10001", "0x10000") for line in lines])
+        replay([line.replace("0x10002", "0x10001") for line in lines])
 
 
 def test_engine_access_right_after_reset_request_is_undecided():

@@ -22,6 +22,8 @@ const
   --   2  key interlock ignores the store stage
   --   3  no key interlock
   --   4  new entry claimed at the store stage instead of at lookup
+  --   5  new entry claimed one cycle after the lookup decision
+  --   6  pick of the next free entry not corrected for a claim
   BROKEN  : 0;
 
 type
@@ -31,6 +33,7 @@ type
   slot_t    : 1..CHANNEL;
   count_t   : 0..CHANNEL;
   entry_t   : 1..DEPTH;
+  pick_t    : 0..DEPTH;
   kind_t    : enum { QUERY, WRITE, RESET, QUERY_RESPONSE, RESPONSE };
   status_t  : enum { OK, TIMEOUT_ERROR, NO_SESSION, STALE, BUSY };
   action_t  : enum { A_QUERY, A_EXECUTE, A_REPLAY, A_REJECT };
@@ -84,6 +87,13 @@ var
   store        : array [entry_t] of entry_rec_t;
   reset_budget : 0..RESETS;
   reset_armed  : boolean;
+
+  -- free entry for the next claim, chosen one cycle ahead (0 for none)
+  pick         : pick_t;
+
+  -- claim waiting to be applied, planted fault 5 only
+  late_entry   : pick_t;
+  late_host    : host_t;
 
   -- receive, lookup, execute, store, transmit
   rx : stage_t;
@@ -157,6 +167,9 @@ begin
   session := session + 1;
   ClearStore();
   reset_armed := false;
+  pick := 0;
+  late_entry := 0;
+  undefine late_host;
   Empty(rx);
   Empty(lk);
   Empty(ex);
@@ -180,10 +193,29 @@ begin
   return SameKey(ex, h) | SameKey(st, h) | SameKey(tx, h);
 end;
 
--- lookup stage decision, made from the store as it stands this cycle
-procedure Decide(var s: stage_t);
+-- first free entry other than the one given
+function FreeEntry(except: pick_t): pick_t;
+begin
+  for e: entry_t do
+    if !store[e].valid & e != except then
+      return e;
+    endif;
+  endfor;
+  return 0;
+end;
+
+procedure Claim(e: entry_t; h: host_t);
+begin
+  store[e].valid := true;
+  store[e].busy := true;
+  store[e].host := h;
+  store[e].id := 0;
+end;
+
+-- Lookup stage decision. The key compare reads the store as it stands this
+-- cycle, and a new key takes the entry picked in the cycle before.
+procedure Decide(var s: stage_t; var claimed: pick_t);
 var found: 0..DEPTH;
-    free: 0..DEPTH;
 begin
   alias r: s.request do
 
@@ -207,14 +239,9 @@ begin
   endif;
 
   found := 0;
-  free := 0;
   for e: entry_t do
-    if store[e].valid then
-      if store[e].host = r.host then
-        found := e;
-      endif;
-    elsif free = 0 then
-      free := e;
+    if store[e].valid & store[e].host = r.host then
+      found := e;
     endif;
   endfor;
 
@@ -230,15 +257,16 @@ begin
       s.action := A_REJECT;
       s.status := STALE;
     endif;
-  elsif free != 0 then
+  elsif pick != 0 then
     s.action := A_EXECUTE;
-    s.entry := free;
+    s.entry := pick;
     s.wait := 0;
-    if BROKEN != 4 then
-      store[free].valid := true;
-      store[free].busy := true;
-      store[free].host := r.host;
-      store[free].id := 0;
+    if BROKEN = 5 then
+      late_entry := pick;
+      late_host := r.host;
+    elsif BROKEN != 4 then
+      Claim(pick, r.host);
+      claimed := pick;
     endif;
   else
     s.action := A_REJECT;
@@ -294,14 +322,35 @@ end;
 -- in this cycle, then the stages are updated from the transmit end back.
 procedure Clock(arrival: 0..CHANNEL; ack: boolean);
 var ex_done, lk_moves, reset_executed, reset_sent: boolean;
+    next_pick, claimed, late_applied: pick_t;
+    late_applied_host: host_t;
 begin
   ex_done := ex.valid & (ex.action != A_EXECUTE | ack | ex.wait = TIMEOUT);
   reset_executed := ex_done & ex.action = A_EXECUTE & ex.request.kind = RESET;
   lk_moves := lk.valid & (!ex.valid | ex_done) & !reset_executed
               & !Interlock(lk.request.host);
-  if lk_moves then
-    Decide(lk);
+
+  -- The next pick is taken from the store before this cycle's decision and
+  -- then loses the entry that the decision claims.
+  next_pick := FreeEntry(0);
+  claimed := 0;
+  late_applied := late_entry;
+  if late_entry != 0 then
+    late_applied_host := late_host;
+    late_entry := 0;
+    undefine late_host;
   endif;
+  if lk_moves then
+    Decide(lk, claimed);
+  endif;
+  if BROKEN = 5 & late_applied != 0 then
+    Claim(late_applied, late_applied_host);
+    claimed := late_applied;
+  endif;
+  if BROKEN != 6 & claimed != 0 & next_pick = claimed then
+    next_pick := FreeEntry(claimed);
+  endif;
+  pick := next_pick;
 
   -- transmit
   reset_sent := false;
@@ -592,6 +641,9 @@ begin
   ClearStore();
   reset_budget := RESETS;
   reset_armed := false;
+  pick := 0;
+  late_entry := 0;
+  undefine late_host;
   Empty(rx);
   Empty(lk);
   Empty(ex);

@@ -33,6 +33,8 @@ regproto_pipeline store-lookup-disabled BROKEN=1
 regproto_pipeline interlock-misses-store-stage BROKEN=2
 regproto_pipeline no-interlock BROKEN=3
 regproto_pipeline entry-claimed-late BROKEN=4
+regproto_pipeline entry-claimed-next-cycle BROKEN=5
+regproto_pipeline pick-not-corrected BROKEN=6
 "
 
 # ---- one model run -------------------------------------------------------------

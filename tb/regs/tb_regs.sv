@@ -65,6 +65,7 @@ module tb_regs;
   logic [15:0] rsp_port;
   logic        first_frame = 1'b0;
   logic        request_dropped;
+  logic        response_sent;
 
   logic        reg_valid, reg_write, check_mapped, check_writable, system_reset_write;
   logic [15:0] reg_address, check_address;
@@ -96,6 +97,7 @@ module tb_regs;
     .rsp_port             (rsp_port),
     .first_frame          (first_frame),
     .request_dropped      (request_dropped),
+    .response_sent        (response_sent),
     .reg_valid            (reg_valid),
     .reg_write            (reg_write),
     .reg_address          (reg_address),
@@ -126,6 +128,9 @@ module tb_regs;
   logic [1:0]       bunch_lock_events = '0;
   logic [4:0]  rgmii_events = '0;
   logic [3:0]  system_events = '0;
+  logic [1:0]  flash_events = '0;
+  logic        identity_load = 1'b0;
+  logic        orbit_write;
   logic        bunch_reset_request, rgmii_reset_request;
   logic [2:0]  link_reset_request;
   engine_regs_t      engine_regs;
@@ -149,6 +154,15 @@ module tb_regs;
     .check_mapped         (check_mapped),
     .check_writable       (check_writable),
     .system_reset_write   (system_reset_write),
+    .orbit_write          (orbit_write),
+    .image_word           (32'h5349_0101),
+    .build_word           (32'h966F_1330),
+    .identity_load        (identity_load),
+    .identity_board_mac   (48'h0200_0A00_000B),
+    .identity_board_ip    (32'h0A00_000B),
+    .identity_readout_mac (48'h0200_0A00_0063),
+    .identity_readout_ip  (32'h0A00_0063),
+    .identity_readout_port(32'hC351_C352),
     .bunch_locked         (bunch_locked),
     .bunch_lock_late      (bunch_lock_late),
     .seed_clock_present   (seed_clock_present),
@@ -172,6 +186,7 @@ module tb_regs;
     .rgmii_clk            (rgmii_clk),
     .rgmii_events         (rgmii_events),
     .system_events        (system_events),
+    .flash_events         (flash_events),
     .link_lock_events     (link_lock_events),
     .bunch_lock_events    (bunch_lock_events),
     .reset_pulse          (reset_pulse),
@@ -572,11 +587,11 @@ module tb_regs;
     expect_response("write across a read-only hole", 0, OP_WRITE, BAD_ADDRESS, 12, s1, s1);
     send(0, OP_READ, 13, s1, 16'h0013, NONE, 1);
     expect_response("nothing written", 0, OP_READ, OK, 13, s1, s1, {32'h1680});
-    send(0, OP_READ, 14, s1, 16'h0007, NONE, 1);
+    send(0, OP_READ, 14, s1, 16'h0009, NONE, 1);
     expect_response("unmapped", 0, OP_READ, BAD_ADDRESS, 14, s1, s1);
-    send(0, OP_READ, 15, s1, 16'h0130, NONE, 2);
+    send(0, OP_READ, 15, s1, 16'h0132, NONE, 2);
     expect_response("past the counters", 0, OP_READ, BAD_ADDRESS, 15, s1, s1);
-    send(0, OP_READ, 16, s1, 16'h5FFF, NONE, 2);
+    send(0, OP_READ, 16, s1, 16'h6FFF, NONE, 2);
     expect_response("past the tables", 0, OP_READ, BAD_ADDRESS, 16, s1, s1);
     send(0, OP_READ, 17, s1, 32'h0001_0000, NONE, 1);
     expect_response("address above 16 bits", 0, OP_READ, BAD_ADDRESS, 17, s1, s1);
@@ -634,7 +649,7 @@ module tb_regs;
 
     // ---- version and late lock ------------------------------------------------------
     send(5, OP_READ, 3, s1, 16'h0006, NONE, 1);
-    expect_response("version", 5, OP_READ, OK, 3, s1, s1, {32'h0001_0001});
+    expect_response("version", 5, OP_READ, OK, 3, s1, s1, {32'h0001_0002});
     bunch_lock_late <= 1'b1;
     repeat (100) @(posedge clk);
     send(5, OP_READ, 4, s1, 16'h0001, NONE, 2);
@@ -682,6 +697,69 @@ module tb_regs;
     send(5, OP_READ, 14, s1, 16'h0148, NONE, 8);
     expect_response("lane locks", 5, OP_READ, OK, 14, s1, s1,
                     {32'd0, 32'd0, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0, 32'd3});
+
+    // ---- image words, occupancy interval, flash counters ---------------------------
+    send(5, OP_READ, 15, s1, 16'h0006, NONE, 3);
+    expect_response("version, image and build", 5, OP_READ, OK, 15, s1, s1,
+                    {32'h0001_0002, 32'h5349_0101, 32'h966F_1330});
+    send(5, OP_WRITE, 16, s1, 16'h0007, {32'h0});
+    expect_response("image read only", 5, OP_WRITE, BAD_ADDRESS, 16, s1, s1);
+    send(5, OP_READ, 17, s1, 16'h0016, NONE, 1);
+    expect_response("occupancy interval default", 5, OP_READ, OK, 17, s1, s1, {32'd11223});
+    if (engine_regs.occupancy_interval != 24'd11223)
+      fail("occupancy interval output");
+    send(5, OP_WRITE, 18, s1, 16'h0016, {32'hFF12_3456});
+    expect_response("occupancy interval write", 5, OP_WRITE, OK, 18, s1, s1);
+    send(5, OP_READ, 19, s1, 16'h0016, NONE, 1);
+    expect_response("occupancy interval read back", 5, OP_READ, OK, 19, s1, s1, {32'h0012_3456});
+    if (engine_regs.occupancy_interval != 24'h12_3456)
+      fail("occupancy interval output after the write");
+    send(5, OP_READ, 20, s1, 16'h0017, NONE, 1);
+    expect_response("hole above the occupancy interval", 5, OP_READ, BAD_ADDRESS, 20, s1, s1);
+
+    @(posedge clk) flash_events <= 2'b01;
+    @(posedge clk) flash_events <= 2'b11;
+    @(posedge clk) flash_events <= 2'b01;
+    @(posedge clk) flash_events <= 2'b00;
+    repeat (200) @(posedge clk);
+    send(5, OP_READ, 21, s1, 16'h0130, NONE, 3);
+    expect_response("flash counters", 5, OP_READ, OK, 21, s1, s1, {32'd1, 32'd3, 32'd1});
+    send(5, OP_READ, 22, s1, 16'h0133, NONE, 1);
+    expect_response("hole above the flash counters", 5, OP_READ, BAD_ADDRESS, 22, s1, s1);
+    send(5, OP_READ, 23, s1, 16'h0050, NONE, 1);
+    expect_response("flash registers not in the control registers", 5, OP_READ, BAD_ADDRESS, 23, s1, s1);
+    send(5, OP_READ, 24, s1, 16'h0240, NONE, 1);
+    expect_response("beyond the system domain", 5, OP_READ, BAD_ADDRESS, 24, s1, s1);
+
+    // ---- ORBIT write toggle ------------------------------------------------------------
+    begin
+      logic toggle_before;
+      toggle_before = orbit_write;
+      send(5, OP_WRITE, 25, s1, 16'h0010, {32'd3564, 32'd40});
+      expect_response("orbit rewritten with its value", 5, OP_WRITE, OK, 25, s1, s1);
+      if (orbit_write == toggle_before)
+        fail("ORBIT write did not flip the toggle");
+      toggle_before = orbit_write;
+      send(5, OP_WRITE, 26, s1, 16'h0011, {32'd40});
+      expect_response("seed latency write", 5, OP_WRITE, OK, 26, s1, s1);
+      if (orbit_write != toggle_before)
+        fail("a write of another register flipped the ORBIT toggle");
+    end
+
+    // ---- identity load ------------------------------------------------------------------
+    @(posedge clk) identity_load <= 1'b1;
+    @(posedge clk) identity_load <= 1'b0;
+    send(5, OP_READ, 27, s1, 16'h0030, NONE, 7);
+    expect_response("identity loaded", 5, OP_READ, OK, 27, s1, s1,
+                    {32'h0200, 32'h0A00_000B, 32'h0A00_000B, 32'h0200, 32'h0A00_0063, 32'h0A00_0063,
+                     32'hC351_C352});
+    if (board_mac != 48'h0200_0A00_000B || board_ip != 32'h0A00_000B || readout_mac != 48'h0200_0A00_0063
+        || readout_ip != 32'h0A00_0063 || readout_port != 32'hC351_C352)
+      fail("network outputs after the identity load");
+    send(5, OP_WRITE, 28, s1, 16'h0032, {32'h0A00_0002});
+    expect_response("write after the load", 5, OP_WRITE, OK, 28, s1, s1);
+    send(5, OP_READ, 29, s1, 16'h0032, NONE, 1);
+    expect_response("write wins over the load", 5, OP_READ, OK, 29, s1, s1, {32'h0A00_0002});
 
     // ---- lookup stall, copies one to four cycles behind ------------------------------
     block = {};
