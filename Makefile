@@ -28,7 +28,7 @@ LINT_FLAGS := --lint-only -Wall -Irtl -Irtl/gen --top-module $(TOP)
 .PHONY: lint
 lint:
 	verilator $(LINT_FLAGS) lint/verilator.vlt $(PRIM_MODELS) $(RTL)
-	verilator --lint-only -Wall --top-module pin_probe lint/verilator.vlt $(PRIM_MODELS) flow/pin_probe.sv
+	verilator --lint-only -Wall -Irtl/gen --top-module pin_probe lint/verilator.vlt $(PRIM_MODELS) rtl/image_identity.sv flow/pin_probe.sv
 	verilator --lint-only -Wall --top-module iocell_probe lint/verilator.vlt $(PRIM_MODELS) rtl/mdio_master.sv flow/iocell_probe.sv
 
 # ---- model and tests --------------------------------------------------------
@@ -54,6 +54,8 @@ pinplan-check:
 -include tb/net.mk
 -include tb/regs.mk
 -include tb/long.mk
+-include tb/flash.mk
+-include tb/update.mk
 
 ifeq ($(wildcard tb/top.mk),)
 .PHONY: sim netlist-sim netlist-events xcheck coverage
@@ -124,7 +126,7 @@ $(PACK_DIR)/ok: $(NETLIST)
 # A small design with the clock structure of the board is placed and routed on
 # the committed constraints, so the edge clocks and dividers of the pin plan
 # are proved before the full design exists.
-PROBE_KEY := $(call key,flow/pin_probe.sv $(LPF) flow/report.py,$(PNR_FLAGS))
+PROBE_KEY := $(call key,flow/pin_probe.sv rtl/image_identity.sv rtl/gen/image_identity.mem $(LPF) flow/report.py,$(PNR_FLAGS))
 PROBE_DIR := $(BUILD)/pin-probe/$(PROBE_KEY)
 
 .PHONY: pin-probe
@@ -132,11 +134,11 @@ pin-probe: $(PROBE_DIR)/ok
 
 $(PROBE_DIR)/ok:
 	rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
-	yosys -q -l $(PROBE_DIR)/yosys.log -p '$(call yosys_script,pin_probe,$(PROBE_DIR),flow/pin_probe.sv)'
+	yosys -q -l $(PROBE_DIR)/yosys.log -p '$(call yosys_script,pin_probe,$(PROBE_DIR),flow/pin_probe.sv rtl/image_identity.sv)'
 	$(PYTHON) flow/portcheck.py --pins-only $(PROBE_DIR)/pin_probe.json $(LPF) pin_probe
 	status=0; nextpnr-ecp5 $(PNR_FLAGS) --json $(PROBE_DIR)/pin_probe.json --lpf $(LPF) \
 	    --placer static --seed 1 --report $(PROBE_DIR)/report.json --write $(PROBE_DIR)/routed.json \
-	    --log $(PROBE_DIR)/nextpnr.log > /dev/null || status=$$?; echo $$status > $(PROBE_DIR)/status
+	    --textcfg $(PROBE_DIR)/pin_probe.config --log $(PROBE_DIR)/nextpnr.log > /dev/null || status=$$?; echo $$status > $(PROBE_DIR)/status
 	$(PYTHON) flow/report.py --probe $(PROBE_DIR)
 	touch $@
 
@@ -225,6 +227,37 @@ $(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/seed$(SEED)/done
 
 bitstream: $(PNR_DIR)/$(TOP).bit
 
+# ---- flash image ------------------------------------------------------------
+# Both images come from one routed configuration. The identity ROM is patched
+# for each, each is packed with the boot address of the other, and ecpmulti
+# places the golden image at 0 and the updatable image at 0x400000.
+IMAGE_BUILD := $(or $(shell git rev-parse HEAD 2>/dev/null | cut -c1-8),0)
+
+# ecpmulti serializes the images again, uncompressed, and writes the boot
+# address of its own chain over the one ecppack set. ecpbram reports no
+# missing match, so only the decode of flash_check.py shows a patch.
+define flash_image
+	rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON) flow/identity_rom.py --image 0 --build $(IMAGE_BUILD) --from-hex $(2)/placeholder.hex --to-hex $(2)/golden.hex
+	$(PYTHON) flow/identity_rom.py --image 1 --build $(IMAGE_BUILD) --from-hex $(2)/placeholder.hex --to-hex $(2)/updatable.hex
+	ecpbram --input $(1) --output $(2)/golden.config --from $(2)/placeholder.hex --to $(2)/golden.hex
+	ecpbram --input $(1) --output $(2)/updatable.config --from $(2)/placeholder.hex --to $(2)/updatable.hex
+	ecppack --compress --bootaddr 0x400000 --input $(2)/golden.config --bit $(2)/golden.bit
+	ecppack --compress --bootaddr 0 --input $(2)/updatable.config --bit $(2)/updatable.bit
+	ecpmulti --flashsize 128 --input $(2)/golden.bit --input $(2)/updatable.bit --address 0x400000 \
+	    --output $(2)/flash.tmp > $(2)/ecpmulti.log 2>&1
+	$(PYTHON) flow/flash_check.py --build $(IMAGE_BUILD) $(2)/flash.tmp | tee $(2)/flash_check.txt
+	mv $(2)/flash.tmp $(2)/flash.bin
+endef
+
+.PHONY: flash-image flash-image-probe
+flash-image: $(PNR_DIR)/seed$(SEED)/done
+	test "$$(cat $(PNR_DIR)/seed$(SEED)/status)" = 0
+	$(call flash_image,$(PNR_DIR)/seed$(SEED)/$(TOP).config,$(PNR_DIR)/flash)
+
+flash-image-probe: $(PROBE_DIR)/ok
+	$(call flash_image,$(PROBE_DIR)/pin_probe.config,$(PROBE_DIR)/flash)
+
 full: $(NETLIST)
 	test -n "$(SEED)" || { echo "full: flow/seed.txt holds no seed" >&2; exit 1; }
 	$(PYTHON) flow/crossing_scan.py $(NETLIST)
@@ -245,7 +278,7 @@ mutate: $(NETLIST)
 
 # ---- continuous integration -------------------------------------------------
 .PHONY: ci
-ci: lint tables-check test-model pinplan-check pin-probe unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
+ci: lint tables-check test-model pinplan-check pin-probe flash-image-probe unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim update-traffic sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
 
 .PHONY: clean
 clean:

@@ -31,45 +31,47 @@ NumPy, pytest   2.4.6, 9.2.0 model and its tests
 The make targets are listed below. ``make ci`` runs the targets marked CI and
 fails if any of them fails.
 
-==================== ================================================================== ====
-Target               Work                                                               CI
-==================== ================================================================== ====
-``lint``             Verilator ``--lint-only -Wall`` of ``rtl/`` with top ``smt_top``   yes
-``tables-check``     default tables equal their generator output                        yes
-``test-model``       pytest over ``tests/``                                             yes
-``pinplan-check``    pin plan rules and committed constraints (see the pin plan)        yes
-``pin-probe``        place and route of the clock structure on the constraints          yes
-``iocell-probe``     I/O register packing of three probe designs (see the pin plan)     no
-``unit``             unit testbenches of the bank, lane, engines (``tb/unit.mk``)       yes
-``unit-broken``      planted faults of the bank, the receive lane, clocks and decoder   yes
-``tables-unit``      unit testbench of the table port (``tb/tables.mk``)                yes
-``tables-broken``    planted faults of the table port, each caught by ``tables-unit``   yes
-``readout-unit``     unit testbench of the readout (``tb/readout.mk``)                  yes
-``readout-broken``   planted faults of the readout, each caught by ``readout-unit``     yes
-``net-unit``         unit testbench of the network unit (``tb/net.mk``)                 yes
-``net-broken``       planted faults of the network unit, each caught by ``net-unit``    yes
-``regs-unit``        unit testbench of register access and the control registers        yes
-                     (``tb/regs.mk``)
-``regs-broken``      planted faults of register access, each caught by ``regs-unit``    yes
-``sim``              top-level testbench (``tb/top.mk``)                                yes
-``xcheck``           Icarus four-state run of the basic case (``tb/top.mk``)            yes
-``coverage``         line coverage of ``rtl/`` over the top-level cases, 90% floor      yes
-``synth``            Yosys synthesis of ``smt_top`` to a JSON netlist                   yes
-``pack``             port check and nextpnr-ecp5 ``--pack-only``                        yes
-``crossing-scan``    every clock crossing of the netlist matches the crossing table     yes
-``mutate``           planted faults (section 6)                                         yes
-``sim-regproto``     register protocol scripts through the RGMII pins of the top level  yes
-``netlist-sim``      top-level smoke test on the synthesized netlist                    no
-``ooc``              out-of-context timing of ``UNIT=<module>`` at ``OOC_FREQ`` MHz     no
-``net-ooc``          out-of-context timing of the network unit                          no
-``readout-ooc``      out-of-context timing of the readout                               no
-``lane-ooc``         out-of-context timing of the receive lane with fabric stand-ins    no
-``full``             four placement seeds, summary, image, bitstream, netlist checks    no
-``long-runs``        full-length Verilator runs with the production eye search          no
-                     (``tb/long.mk``)
-``model``            protocol model checks (``flow/model.mk``)                          no
-``model-broken``     planted faults of the protocol models                              no
-==================== ================================================================== ====
+===================== ================================================================== ====
+Target                Work                                                               CI
+===================== ================================================================== ====
+``lint``              Verilator ``--lint-only -Wall`` of ``rtl/`` with top ``smt_top``   yes
+``tables-check``      default tables equal their generator output                        yes
+``test-model``        pytest over ``tests/``                                             yes
+``pinplan-check``     pin plan rules and committed constraints (see the pin plan)        yes
+``pin-probe``         place and route of the clock structure on the constraints          yes
+``iocell-probe``      I/O register packing of three probe designs (see the pin plan)     no
+``flash-image-probe`` flash file from the pin probe, patched, packed and decoded back    yes
+``flash-image``       flash file of both images from the committed seed                  no
+``unit``              unit testbenches of the bank, lane, engines (``tb/unit.mk``)       yes
+``unit-broken``       planted faults of the bank, the receive lane, clocks and decoder   yes
+``tables-unit``       unit testbench of the table port (``tb/tables.mk``)                yes
+``tables-broken``     planted faults of the table port, each caught by ``tables-unit``   yes
+``readout-unit``      unit testbench of the readout (``tb/readout.mk``)                  yes
+``readout-broken``    planted faults of the readout, each caught by ``readout-unit``     yes
+``net-unit``          unit testbench of the network unit (``tb/net.mk``)                 yes
+``net-broken``        planted faults of the network unit, each caught by ``net-unit``    yes
+``regs-unit``         unit testbench of register access and the control registers        yes
+                      (``tb/regs.mk``)
+``regs-broken``       planted faults of register access, each caught by ``regs-unit``    yes
+``sim``               top-level testbench (``tb/top.mk``)                                yes
+``xcheck``            Icarus four-state run of the basic case (``tb/top.mk``)            yes
+``coverage``          line coverage of ``rtl/`` over the top-level cases, 90% floor      yes
+``synth``             Yosys synthesis of ``smt_top`` to a JSON netlist                   yes
+``pack``              port check and nextpnr-ecp5 ``--pack-only``                        yes
+``crossing-scan``     every clock crossing of the netlist matches the crossing table     yes
+``mutate``            planted faults (section 6)                                         yes
+``sim-regproto``      register protocol scripts through the RGMII pins of the top level  yes
+``netlist-sim``       top-level smoke test on the synthesized netlist                    no
+``ooc``               out-of-context timing of ``UNIT=<module>`` at ``OOC_FREQ`` MHz     no
+``net-ooc``           out-of-context timing of the network unit                          no
+``readout-ooc``       out-of-context timing of the readout                               no
+``lane-ooc``          out-of-context timing of the receive lane with fabric stand-ins    no
+``full``              four placement seeds, summary, image, bitstream, netlist checks    no
+``long-runs``         full-length Verilator runs with the production eye search          no
+                      (``tb/long.mk``)
+``model``             protocol model checks (``flow/model.mk``)                          no
+``model-broken``      planted faults of the protocol models                              no
+===================== ================================================================== ====
 
 ``make ooc`` reads every RTL file, so it needs all of ``rtl/`` to elaborate.
 ``OOC_RTL`` can name a smaller list, with the package first. The receive lane
@@ -210,6 +212,45 @@ prints is copied into the summary.
 ecppack packs the committed seed's result with ``--compress``, and only if
 that run completed.
 
+3.6 Flash file
+--------------
+
+Both images are made from one routed configuration. ``flow/identity_rom.py``
+writes the placeholder contents of the identity ROM and the contents of each
+image, ecpbram replaces the one with the other in the configuration, and
+ecppack packs each image with ``--compress`` and the boot address of the
+other. ecpmulti then writes the flash file with ``--flashsize 128``. The steps
+and their results are listed below.
+
+==== ================================================ ===============================================
+Step Tool                                             Result
+==== ================================================ ===============================================
+1    ``identity_rom.py --image 0`` and ``--image 1``  IMAGE 0x53490100 and 0x53490101, BUILD from the
+                                                      first 8 hex digits of the commit (0 outside git)
+2    ecpbram                                          ``golden.config``, ``updatable.config``
+3    ecppack ``--bootaddr 0x400000`` and ``0``        ``golden.bit``, ``updatable.bit``
+4    ecpmulti ``--address 0x400000``                  ``flash.bin``
+5    ``flash_check.py``                               offset, boot address and identity of each image
+==== ================================================ ===============================================
+
+ecpmulti decodes every image and serializes it again without compression,
+with the boot address of its own chain (the golden image points to 0x400000,
+the last image back to 0). Each image starts 256 bytes into its slot behind
+a run of 0xFF, and nothing is written past the end of the updatable image,
+so the last sector of the flash holds no jump data. An uncompressed image
+takes 1,927,630 bytes of configuration frames and about 2,320 bytes per
+initialized block RAM. With all 208 block RAMs of the device initialized an
+image takes 2.41 MB, so each image has a slot of 4 MB. A 2 MB slot would hold
+the golden image only with 73 or fewer initialized block RAMs. ecpmulti stops
+with an error when the golden image runs into the next slot.
+
+ecpbram reports no error when it finds no match, so the check decodes each
+image back. It walks the commands of the image, unpacks it with ecpunpack,
+reads the ``BOOTADDR`` word of the ``EFB1_PICB1`` tile and finds the identity
+ROM among the block RAMs by the random fill above word 1. ``make
+flash-image-probe`` runs the same steps on the pin probe, which holds the
+identity ROM, in 19 to 24 s after the probe has been routed.
+
 4. Stage keys
 =============
 
@@ -224,7 +265,8 @@ synthesis       RTL, ``rtl/gen`` tables and headers, ``TRELLIS_IO`` model,   ``s
                 synthesis options
 packing         synthesis key, constraints, port checker, nextpnr options    ``pack/<key>/``
 full runs       synthesis key, constraints, nextpnr options                  ``pnr/<key>/seed<n>/``
-pin probe       probe design, constraints, summary script, nextpnr options   ``pin-probe/<key>/``
+pin probe       probe design, identity ROM and its contents, constraints,    ``pin-probe/<key>/``
+                summary script, nextpnr options
 I/O cell probe  probe designs, MDIO master, ``TRELLIS_IO`` model, checker,   ``iocell-probe/<key>/``
                 constraints, nextpnr options
 out-of-context  RTL, tables, ``TRELLIS_IO`` model, unit name, options         ``ooc/<unit>-<key>/``

@@ -26,8 +26,9 @@ Bank Edge   VCCIO  Contents                                                     
                    and clock, candidate data and clock, hit link 2
 0    top    2.5 V  125 MHz oscillator on the ULC_GPLL1 input, RGMII, MDC, MDIO, none
                    PHY reset
-1    top    3.3 V  status LEDs                                                  none
-8    bottom 3.3 V  configuration                                                none
+1    top    3.3 V  status LEDs, PROGRAMN drive on D13                           none
+8    bottom 3.3 V  configuration, configuration flash as user I/O after           none
+                   configuration (CSN, MOSI, MISO, D2, D3, CCLK by USRMCLK)
 ==== ====== ====== ============================================================ =================
 
 Bank 3 carries 9 of its 16 bonded pairs and bank 7 carries 6 of 16. The spare
@@ -70,6 +71,11 @@ Management     ``mdc``, ``phy_reset_n``        LVCMOS25 none         series, at 
 MDIO           ``mdio``                        LVCMOS25 none         pull-up of the      4 mA, slow    down, on
                                                                      MDIO bus
 LEDs           ``led``                         LVCMOS33 none         LED series resistor 4 mA, slow    none, none
+Flash select   ``flash_cs_n``, ``flash_mosi``  LVCMOS33 none         series, at the FPGA 8 mA, fast    none, none
+Flash input    ``flash_miso``                  LVCMOS33 none         none                none          down, on
+Flash control  ``flash_wp_n``,                 LVCMOS33 none         pull-up (assumed)   4 mA, slow    none, none
+               ``flash_hold_n``
+PROGRAMN       ``program_n``                   LVCMOS33 none         pull-up at PROGRAMN 4 mA, slow    none, none
 ============== =============================== ======== ============ =================== ============= ================
 
 The ECP5 offers a 100 Ω differential termination on the input pairs of the
@@ -103,6 +109,16 @@ line impedance and is not fixed by the design.
 
 ``phy_reset_n`` is driven only after configuration. A pull-down on the board
 keeps the PHY in reset until then.
+
+The flash pins of bank 8 are the balls the device configures from, so the
+flash keeps one connection for configuration and for access from the fabric.
+The chip select and MOSI carry the SPI clock rate of 31.25 MHz and take 8 mA
+and the fast slew rate. WP# and HOLD# are driven high by the fabric after
+configuration, through an output register with a constant 1. During
+configuration the device does not drive D2 and D3, so pull-ups on the board
+must hold WP# and HOLD# inactive then. These pull-ups are an assumed board
+item. ``program_n`` is driven high from configuration on and low only for a
+reboot, and it is wired to the PROGRAMN ball, which keeps its own pull-up.
 
 2.2 Board routing
 -----------------
@@ -207,6 +223,10 @@ Port                                     Register in the I/O cell           Cloc
 ``rgmii_txc``                            ODDRX1F                            system clock at 90°
 ``mdc``, ``phy_reset_n``, ``led``        ODDRX1F                            system clock
 ``mdio``                                 output, tristate and input flops   system clock
+``flash_cs_n``, ``flash_mosi``           output flop                        system clock
+``flash_miso``                           input flop                         system clock
+``flash_wp_n``, ``flash_hold_n``         output flop, constant 1            system clock
+``program_n``                            output flop                        system clock
 ======================================== ================================== ==========================
 
 The MDIO pad is a ``TRELLIS_IO`` instance, and its three flops carry the
@@ -229,6 +249,12 @@ Port          Reason
 ``hit_clk``   forwarded link clocks into ECLKSYNCB on PCLK pins
 ``rgmii_rxc`` RGMII receive clock on a primary clock pin
 ============= ===================================================================
+
+The configuration clock pin (CCLK) is reached only through USRMCLK, which has
+no I/O register. It has no port and no line in the constraints, so it is the
+one flash pin without an I/O register. Synthesis turns a flop with a constant
+input into a constant, so the constant 1 of WP# and HOLD# must come from a
+cell such as ODDRX1F with both inputs high to stay in the I/O cell.
 
 The presence sample of ``bunch_clk`` in the bunch clock supervisor stays in
 the fabric. The pin also feeds the holdover select, and nextpnr-ecp5 refuses
@@ -262,6 +288,7 @@ stops the flow.
 Rule                                                                  Source of truth
 ===================================================================== =============================
 every ball is bonded and lies in the planned bank                      Trellis ``iodb.json``
+every ``flash_`` port is on a ball of bank 8                           Trellis ``iodb.json``
 clock and PLL pins have the required function                          Trellis ``iodb.json``
 an LVDS pin is the true side (A or C) of a bonded pair                 Trellis ``iodb.json``
 an LVDS output is on an A/B pair of a left or right bank               device family data sheet

@@ -135,6 +135,10 @@ class Netlist:
             pins = timing_pins(cell)
             if pins:
                 for pin, clock_pin in pins[1].items():
+                    # a port with a constant clock, such as the write port of
+                    # a ROM, never captures
+                    if not isinstance(cell["connections"][clock_pin][0], int):
+                        continue
                     yield name, pin, self.clock(name, clock_pin)
             for pin in CLOCK_CELL_INPUTS.get(cell["type"], ()):
                 yield name, pin, ("async", name)

@@ -20,7 +20,13 @@ module pin_probe (
   output logic       mdc,
   inout  wire        mdio,
   output logic       phy_reset_n,
-  output logic [3:0] led
+  output logic [3:0] led,
+  output logic       program_n,
+  output logic       flash_cs_n,
+  output logic       flash_mosi,
+  input  logic       flash_miso,
+  output logic       flash_wp_n,
+  output logic       flash_hold_n
 );
 
   // ---- bunch edge and gearing clocks ----
@@ -123,5 +129,22 @@ module pin_probe (
   end
 
   assign mdio = system_count[2] ? system_count[1] : 1'bz;
+
+  // ---- configuration flash and identity ROM ----
+  logic [31:0] image_word, build_word;
+  logic [5:0]  flash_count;
+
+  image_identity identity (.clk (osc_125), .image_word, .build_word);
+
+  always_ff @(posedge osc_125) begin
+    flash_count  <= flash_count + 6'd1;
+    flash_cs_n   <= flash_count[5];
+    flash_mosi   <= image_word[flash_count[4:0]] ^ build_word[flash_count[4:0]] ^ flash_miso;
+    flash_wp_n   <= 1'b1;
+    flash_hold_n <= 1'b1;
+    program_n    <= ~&flash_count;
+  end
+
+  USRMCLK configuration_clock (.USRMCLKI (flash_count[0]), .USRMCLKTS (1'b0));
 
 endmodule

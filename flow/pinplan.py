@@ -35,6 +35,11 @@ OUTPUT_DRIVE = {
     "mdio":         (4, "SLOW"),
     "phy_reset_n":  (4, "SLOW"),
     "led":          (4, "SLOW"),
+    "flash_cs_n":   (8, "FAST"),
+    "flash_mosi":   (8, "FAST"),
+    "flash_wp_n":   (4, "SLOW"),
+    "flash_hold_n": (4, "SLOW"),
+    "program_n":    (4, "SLOW"),
 }
 
 
@@ -109,7 +114,19 @@ PLAN = [
     ("led[1]",         "out",   "A13", 1, "LVCMOS33", None,            "status LED"),
     ("led[2]",         "out",   "B13", 1, "LVCMOS33", None,            "status LED"),
     ("led[3]",         "out",   "C13", 1, "LVCMOS33", None,            "status LED"),
+    ("program_n",      "out",   "D13", 1, "LVCMOS33", None,            "PROGRAMN drive, active low"),
+    ("flash_cs_n",     "out",   "T2",  8, "LVCMOS33", "SN/CSN",        "configuration flash chip select"),
+    ("flash_mosi",     "out",   "W2",  8, "LVCMOS33", "D0/MOSI/IO0",   "serial data to the flash"),
+    ("flash_miso",     "in",    "V2",  8, "LVCMOS33", "D1/MISO/IO1",   "serial data from the flash"),
+    ("flash_wp_n",     "out",   "Y2",  8, "LVCMOS33", "D2/IO2",        "configuration flash write protect, held high"),
+    ("flash_hold_n",   "out",   "W1",  8, "LVCMOS33", "D3/IO3",        "configuration flash hold, held high"),
 ]
+
+# The flash keeps the pins it boots from, so every flash port must sit on a
+# configuration ball of bank 8. Its clock is CCLK, which the fabric reaches
+# only through USRMCLK and which therefore has no port.
+CONFIG_BANK = 8
+CONFIG_PORT_PREFIX = "flash_"
 
 COMPLEMENT = {"A": "B", "C": "D"}
 
@@ -158,6 +175,9 @@ def resolve(balls, metadata, sites):
 
         if info["bank"] != bank:
             errors.append(f"{port}: ball {ball} is in bank {info['bank']}, planned bank {bank}")
+        if port.startswith(CONFIG_PORT_PREFIX) and info["bank"] != CONFIG_BANK:
+            errors.append(f"{port}: ball {ball} is in bank {info['bank']}, flash pins need the "
+                          f"configuration balls of bank {CONFIG_BANK}")
         if function is not None and info.get("function") != function:
             errors.append(f"{port}: ball {ball} has function {info.get('function')}, needs {function}")
         if STANDARD_VCCIO[standard] != VCCIO.get(info["bank"]):
@@ -233,8 +253,6 @@ def render_lpf(rows):
 
     lines.append("# bank supplies")
     for bank in sorted(VCCIO):
-        if bank == 8:
-            continue
         lines.append(f"BANK {bank} VCCIO {VCCIO[bank]:.1f} V;")
 
     groups = [
@@ -245,6 +263,8 @@ def render_lpf(rows):
         ("RGMII and management",
          [r["port"] for r in rows if r["port"].startswith(("rgmii_", "mdc", "mdio", "phy_"))]),
         ("status LEDs", [r["port"] for r in rows if r["port"].startswith("led")]),
+        ("configuration flash and PROGRAMN",
+         ["program_n"] + [r["port"] for r in rows if r["port"].startswith(CONFIG_PORT_PREFIX)]),
     ]
     by_port = {row["port"]: row for row in rows}
     width = max(len(r["port"]) for r in rows) + 2
@@ -341,8 +361,6 @@ def check_lpf(text, rows, balls, metadata):
     by_port = {row["port"]: row for row in rows}
 
     for bank, supply in VCCIO.items():
-        if bank == 8:
-            continue
         if float(parsed["BANK"].get(bank, "nan")) != supply:
             errors.append(f"lpf: bank {bank} VCCIO is {parsed['BANK'].get(bank)}, planned {supply}")
 
@@ -395,14 +413,14 @@ def check_lpf(text, rows, balls, metadata):
 
 
 # ---- main -------------------------------------------------------------------
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true",
                         help="check the committed files instead of writing them")
     parser.add_argument("--database", default=os.environ.get("TRELLIS_DB", DEFAULT_DATABASE))
     parser.add_argument("--lpf", default=LPF_PATH)
     parser.add_argument("--rst", default=RST_PATH)
-    args = parser.parse_args()
+    args = parser.parse_args(argv)
 
     try:
         balls, metadata, sites = load_database(args.database)

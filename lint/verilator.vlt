@@ -14,9 +14,7 @@ lint_off -file "tb/ecp5/*"
 lint_off -rule ZERODLY -file "tb/ecp5/*"
 
 // ---- station engine ----
-// The hit width field is kept for readout only, the engine times its windows
-// on xing_free alone, and SEC and ANG of the seed geometry are used by the
-// combination unit.
+// The hit width field is kept for readout only, and SEC and ANG of the seed
+// geometry are used by the combination unit.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/station_engine.sv" -match "*'in_hit'[4:0]*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/station_engine.sv" -match "*'xing_tick'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/station_engine.sv" -match "*'in_seed_geom'[73:36]*"

@@ -19,7 +19,11 @@ module smt_top
   parameter int HOLDOVER_PULL_IN_LIMIT = 90500,
 
   // lease tick of the register access store, shortened by the testbench
-  parameter int LEASE_TICK_LOG2 = 26
+  parameter int LEASE_TICK_LOG2 = 26,
+
+  // flash timeouts and boot holding time, shortened by the testbench
+  parameter int FLASH_TIMEOUT_SCALE = 1,
+  parameter int HOLD_CYCLES         = 1_250_000_000
 ) (
   input  logic       osc_125,
   input  logic       bunch_clk,
@@ -39,7 +43,13 @@ module smt_top
   output logic       mdc,
   inout  wire        mdio,
   output logic       phy_reset_n,
-  output logic [3:0] led
+  output logic [3:0] led,
+  output logic       flash_cs_n,
+  output logic       flash_mosi,
+  input  logic       flash_miso,
+  output logic       flash_wp_n,
+  output logic       flash_hold_n,
+  output logic       program_n
 );
 
   // ==========================================================================
@@ -108,15 +118,22 @@ module smt_top
   // system unit takes a local copy, set with the reset and released one cycle
   // after it, so the units still leave reset together.
   logic registers_rst, engine_copy_rst, bunch_copy_rst, access_rst;
-  logic readout_system_rst, network_rst, board_rst;
+  logic readout_system_rst, network_rst, board_rst, flash_rst;
+  logic identity_done;
 
   reset_copy registers_reset   (.clk(system_clk), .rst_in(system_rst), .rst(registers_rst));
   reset_copy engine_copy_reset (.clk(system_clk), .rst_in(system_rst), .rst(engine_copy_rst));
   reset_copy bunch_copy_reset  (.clk(system_clk), .rst_in(system_rst), .rst(bunch_copy_rst));
   reset_copy access_reset      (.clk(system_clk), .rst_in(system_rst), .rst(access_rst));
   reset_copy readout_reset     (.clk(system_clk), .rst_in(system_rst), .rst(readout_system_rst));
-  reset_copy network_reset     (.clk(system_clk), .rst_in(system_rst), .rst(network_rst));
   reset_copy board_reset       (.clk(system_clk), .rst_in(system_rst), .rst(board_rst));
+  reset_copy flash_reset       (.clk(system_clk), .rst_in(system_rst), .rst(flash_rst));
+
+  // The network stays in reset until the identity has been loaded from the
+  // flash, so the receiver never answers at the default address first.
+  // identity_done is a flop cleared by the system reset, so the OR cannot
+  // glitch low.
+  reset_copy network_reset     (.clk(system_clk), .rst_in(system_rst || !identity_done), .rst(network_rst));
 
   // ==========================================================================
   // Registers
@@ -160,6 +177,18 @@ module smt_top
   logic [2:0][1:0]   link_lock_events;
   logic [1:0]        bunch_lock_events;
 
+  // flash unit and image identity
+  logic [31:0]       image_word, build_word;
+  logic              identity_load;
+  logic [47:0]       identity_board_mac, identity_readout_mac;
+  logic [31:0]       identity_board_ip, identity_readout_ip, identity_readout_port;
+  logic [1:0]        flash_events;
+  logic [31:0]       control_rdata, flash_rdata;
+  logic              control_mapped, control_writable, flash_mapped, flash_writable;
+  logic              response_sent;
+
+  logic              orbit_write;
+
   control_regs registers (
     .clk                  (system_clk),
     .rst                  (registers_rst),
@@ -167,11 +196,20 @@ module smt_top
     .reg_write            (reg_write),
     .reg_address          (reg_address),
     .reg_wdata            (reg_wdata),
-    .reg_rdata            (reg_rdata),
+    .reg_rdata            (control_rdata),
     .check_address        (check_address),
-    .check_mapped         (check_mapped),
-    .check_writable       (check_writable),
+    .check_mapped         (control_mapped),
+    .check_writable       (control_writable),
     .system_reset_write   (system_reset_write),
+    .orbit_write          (orbit_write),
+    .image_word           (image_word),
+    .build_word           (build_word),
+    .identity_load        (identity_load),
+    .identity_board_mac   (identity_board_mac),
+    .identity_board_ip    (identity_board_ip),
+    .identity_readout_mac (identity_readout_mac),
+    .identity_readout_ip  (identity_readout_ip),
+    .identity_readout_port(identity_readout_port),
     .bunch_locked         (bunch_locked),
     .bunch_lock_late      (bunch_lock_late),
     .seed_clock_present   (seed_clock_present),
@@ -195,6 +233,7 @@ module smt_top
     .rgmii_clk            (rgmii_rx_clk),
     .rgmii_events         (rgmii_events),
     .system_events        (system_events),
+    .flash_events         (flash_events),
     .link_lock_events     (link_lock_events),
     .bunch_lock_events    (bunch_lock_events),
     .reset_pulse          (reset_pulse),
@@ -230,7 +269,7 @@ module smt_top
     12'(ORBIT_DEFAULT), 8'd32, 9'd160, 16'd5760,
     17'sd28471, 17'sd24314, 17'sd20157, 17'sd16000,
     -17'sd16000, -17'sd20157, -17'sd24314, -17'sd28471,
-    7'd3, 9'd160
+    7'd3, 9'd160, 24'd11223
   };
   localparam logic [$bits(combination_regs_t)-1:0] COMBINATION_REGS_DEFAULT = {
     21'd320000, 21'd240000, 21'd160000, 4'd7, 4'd9, 4'd10, 4'd9
@@ -262,17 +301,8 @@ module smt_top
     assign station_regs[n] = engine_copies[n][ENGINE_COPY_BITS-1 -: $bits(engine_regs_t)];
   end
 
-  // Every write of ORBIT makes the orbit count invalid until the next BCR,
-  // also one that leaves its value, so the write is carried as a toggle. The
-  // toggle has no reset, because a system reset is not a write.
-  logic orbit_write;
+  // The ORBIT write toggle comes from the control registers.
   logic bunch_orbit_write;
-
-  initial orbit_write = 1'b0;
-
-  always_ff @(posedge system_clk)
-    if (reg_valid && reg_write && reg_address == 16'h0010)
-      orbit_write <= !orbit_write;
 
   quasi_static #(
     .WIDTH   (25),
@@ -325,6 +355,7 @@ module smt_top
     .rsp_port             (rsp_port),
     .first_frame          (frame_received),
     .request_dropped      (request_dropped),
+    .response_sent        (response_sent),
     .reg_valid            (reg_valid),
     .reg_write            (reg_write),
     .reg_address          (reg_address),
@@ -431,13 +462,20 @@ module smt_top
 
   // The status copies cross to the system clock, so each leaves from one
   // engine flop and no decode can glitch into a synchronizer.
+  // A link is reported lost only after it was aligned since the last engine
+  // reset, so the search after configuration and an engine reset count no
+  // loss. The control registers count every rising edge of this flag.
+  logic [2:0] link_was_aligned;
+
   always_ff @(posedge engine_clk or posedge engine_rst)
     if (engine_rst) begin
       bank_clear       <= 1'b0;
-      link_lost_status <= '1;
+      link_was_aligned <= '0;
+      link_lost_status <= '0;
     end else begin
       bank_clear       <= !engines_ready;
-      link_lost_status <= link_lost;
+      link_was_aligned <= link_was_aligned | ~link_lost;
+      link_lost_status <= link_lost & link_was_aligned;
     end
 
   logic seeds_lost_reset;
@@ -518,7 +556,7 @@ module smt_top
   // ==========================================================================
 
   logic [2:0]       station_table_we, station_table_re, station_table_done;
-  logic [1:0]       station_table_select;
+  logic [2:0]       station_table_select;
   logic [9:0]       station_table_address;
   logic [35:0]      station_table_data;
   logic [2:0][35:0] station_table_rdata;
@@ -754,6 +792,100 @@ module smt_top
 
   assign system_events = {records_sent, tx_frames, network_requests_dropped || request_dropped,
                           rx_unsupported};
+
+  // ==========================================================================
+  // Configuration flash and boot
+  // ==========================================================================
+
+  image_identity image (
+    .clk        (system_clk),
+    .image_word (image_word),
+    .build_word (build_word)
+  );
+
+  logic request_arrived;
+  logic flash_select_n, flash_data_out, flash_data_in, boot_program_n;
+
+  assign request_arrived = req_valid && req_ready && req_last;
+
+  flash_unit #(
+    .FLASH_TIMEOUT_SCALE (FLASH_TIMEOUT_SCALE),
+    .HOLD_CYCLES         (HOLD_CYCLES)
+  ) flash (
+    .clk                   (system_clk),
+    .rst                   (flash_rst),
+    .reg_valid             (reg_valid),
+    .reg_write             (reg_write),
+    .reg_address           (reg_address),
+    .reg_wdata             (reg_wdata),
+    .reg_rdata             (flash_rdata),
+    .check_address         (check_address),
+    .check_mapped          (flash_mapped),
+    .check_writable        (flash_writable),
+    .golden                (image_word[7:0] == 8'd0),
+    .request_arrived       (request_arrived),
+    .response_sent         (response_sent),
+    .identity_load         (identity_load),
+    .identity_board_mac    (identity_board_mac),
+    .identity_board_ip     (identity_board_ip),
+    .identity_readout_mac  (identity_readout_mac),
+    .identity_readout_ip   (identity_readout_ip),
+    .identity_readout_port (identity_readout_port),
+    .identity_done         (identity_done),
+    .events                (flash_events),
+    .program_n             (boot_program_n),
+    .spi_select_n          (flash_select_n),
+    .spi_data_out          (flash_data_out),
+    .spi_data_in           (flash_data_in)
+  );
+
+  assign reg_rdata      = control_rdata | flash_rdata;
+  assign check_mapped   = control_mapped | flash_mapped;
+  assign check_writable = control_writable | flash_writable;
+
+  // ---- flash and PROGRAMN pins ----
+  // The pin registers are placed here, outside the flash unit, so that the
+  // unit can be timed out of context. The flash unit delays its SPI clock by
+  // one register to match them. Select and PROGRAMN are preset, so neither
+  // pin is low between configuration and the first clock edge.
+  (* syn_useioff *) logic flash_select_pin, program_pin;
+  (* syn_useioff *) logic flash_data_pin, flash_sample;
+
+  initial begin
+    flash_select_pin = 1'b1;
+    program_pin      = 1'b1;
+    flash_data_pin   = 1'b0;
+    flash_sample     = 1'b0;
+  end
+
+  always_ff @(posedge system_clk or posedge flash_rst)
+    if (flash_rst) begin
+      flash_select_pin <= 1'b1;
+      program_pin      <= 1'b1;
+    end else begin
+      flash_select_pin <= flash_select_n;
+      program_pin      <= boot_program_n;
+    end
+
+  always_ff @(posedge system_clk or posedge flash_rst)
+    if (flash_rst) begin
+      flash_data_pin <= 1'b0;
+      flash_sample   <= 1'b0;
+    end else begin
+      flash_data_pin <= flash_data_out;
+      flash_sample   <= flash_miso;
+    end
+
+  assign flash_cs_n    = flash_select_pin;
+  assign flash_mosi    = flash_data_pin;
+  assign flash_data_in = flash_sample;
+  assign program_n     = program_pin;
+
+  // WP# and HOLD# held inactive
+  (* keep *)
+  ODDRX1F write_protect_out (.D0(1'b1), .D1(1'b1), .SCLK(system_clk), .RST(1'b0), .Q(flash_wp_n));
+  (* keep *)
+  ODDRX1F hold_out (.D0(1'b1), .D1(1'b1), .SCLK(system_clk), .RST(1'b0), .Q(flash_hold_n));
 
   // ==========================================================================
   // LEDs

@@ -47,3 +47,16 @@ def test_drive_and_slew_faults_fail(tmp_path, old, new, message):
     status, errors = check(tmp_path, old, new)
     assert status == 1
     assert message in errors
+
+
+def test_flash_pin_outside_bank_8_fails(monkeypatch, tmp_path, capsys):
+    sys.path.insert(0, os.path.dirname(PINPLAN))
+    import pinplan
+
+    moved = [("flash_mosi", "out", "A14", 1, "LVCMOS33", None, "serial data to the flash")
+             if row[0] == "flash_mosi" else row for row in pinplan.PLAN]
+    monkeypatch.setattr(pinplan, "PLAN", moved)
+    status = pinplan.main(["--check", "--lpf", str(tmp_path / "unused.lpf"), "--rst", str(tmp_path / "unused.rst")])
+    assert status == 1
+    assert ("flash_mosi: ball A14 is in bank 1, flash pins need the configuration balls of bank 8"
+            in capsys.readouterr().err)
