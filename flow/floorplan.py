@@ -24,7 +24,8 @@
 # take row Y22 below the RGMII and MDIO pins. The calibration units, the
 # readout, the seed lookup and the combination connect to many units and are
 # left to the placer: fixed at the middle of the station blocks and in the
-# top band (run 10), their logic was drawn out over 60 columns.
+# top band (run 10), their logic was drawn out over 60 columns. The occupancy
+# banks are left to the placer as well.
 # station  first and last column
 STATION_COLUMNS = ((0, 38), (39, 80), (81, 127))
 STATION_EBR_ROWS = (46, 70, 82)
@@ -36,7 +37,8 @@ GROUPS = [
     (("register_access.", "registers."), "DP16KD", 22, 40),
 ]
 FREE = ("readout.", "seed_lookup.", "combine.", "station[0].engine.calibration.",
-        "station[1].engine.calibration.", "station[2].engine.calibration.")
+        "station[1].engine.calibration.", "station[2].engine.calibration.",
+        "station[0].engine.occupancy.", "station[1].engine.occupancy.", "station[2].engine.occupancy.")
 
 free = {"DP16KD": {}, "MULT18X18D": {}}
 for bel in ctx.getBels():

@@ -103,32 +103,42 @@ module hit_calib #(
   initial $readmemh(POS_INIT, pos_table);
   initial $readmemh(RT_INIT, rt_table);
 
+  // Tube masks, eight tubes to a word at {layer, tube[6:3]}, clear at
+  // configuration
+  (* ram_style = "block", no_rw_check *) logic [7:0] mask_table [128];
+  initial for (int k = 0; k < 128; k++) mask_table[k] = '0;
+
   logic [9:0]  table_read_address;
   logic [9:0]  rt_read_address;
   logic [9:0]  t0_value;
   logic [35:0] pos_value;
   logic [11:0] rt_value;
+  logic [7:0]  mask_value;
 
   // ---- register access ------------------------------------------------------
-  logic        t0_we, pos_we, rt_we;
+  logic        t0_we, pos_we, rt_we, mask_we;
   logic [9:0]  t0_access;
   logic [35:0] pos_access;
   logic [11:0] rt_access;
+  logic [7:0]  mask_access;
   logic [1:0]  access_select;
   logic        access_pending;
 
   assign t0_we  = table_we && table_select == 2'd0;
   assign pos_we = table_we && table_select == 2'd1;
   assign rt_we  = table_we && table_select == 2'd2;
+  assign mask_we = table_we && table_select == 2'd3;
 
   always_ff @(posedge clk) begin
     if (t0_we)  t0_table[table_address]  <= table_data[9:0];
     if (pos_we) pos_table[table_address] <= table_data;
     if (rt_we)  rt_table[table_address]  <= table_data[11:0];
+    if (mask_we) mask_table[table_address[6:0]] <= table_data[7:0];
     if (table_re) begin
-      t0_access  <= t0_table[table_address];
-      pos_access <= pos_table[table_address];
-      rt_access  <= rt_table[table_address];
+      t0_access   <= t0_table[table_address];
+      pos_access  <= pos_table[table_address];
+      rt_access   <= rt_table[table_address];
+      mask_access <= mask_table[table_address[6:0]];
     end
   end
 
@@ -138,7 +148,8 @@ module hit_calib #(
       case (access_select)
         2'd0:    table_rdata <= 36'(t0_access);
         2'd1:    table_rdata <= pos_access;
-        default: table_rdata <= 36'(rt_access);
+        2'd2:    table_rdata <= 36'(rt_access);
+        default: table_rdata <= 36'(mask_access);
       endcase
     end
   end
@@ -154,25 +165,28 @@ module hit_calib #(
   end
 
   // ---- matcher lookups ------------------------------------------------------
-  logic        t0_collision, pos_collision, rt_collision;
+  logic        t0_collision, pos_collision, rt_collision, mask_collision;
   logic [35:0] written;
 
   always_ff @(posedge clk) begin
-    t0_value  <= t0_table[table_read_address];
-    pos_value <= pos_table[table_read_address];
-    rt_value  <= rt_table[rt_read_address];
+    t0_value   <= t0_table[table_read_address];
+    mask_value <= mask_table[table_read_address[9:3]];
+    pos_value  <= pos_table[table_read_address];
+    rt_value   <= rt_table[rt_read_address];
     if (table_we) written <= table_data;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      t0_collision  <= 1'b0;
-      pos_collision <= 1'b0;
-      rt_collision  <= 1'b0;
+      t0_collision   <= 1'b0;
+      pos_collision  <= 1'b0;
+      rt_collision   <= 1'b0;
+      mask_collision <= 1'b0;
     end else begin
-      t0_collision  <= t0_we && table_address == table_read_address;
-      pos_collision <= pos_we && table_address == table_read_address;
-      rt_collision  <= rt_we && table_address == rt_read_address;
+      t0_collision   <= t0_we && table_address == table_read_address;
+      pos_collision  <= pos_we && table_address == table_read_address;
+      rt_collision   <= rt_we && table_address == rt_read_address;
+      mask_collision <= mask_we && table_address[6:0] == table_read_address[9:3];
     end
   end
 
@@ -324,12 +338,14 @@ module hit_calib #(
   logic signed [12:0]      m3_diff;
   logic [4:0]              m3_fine;
   logic signed [19:0]      m3_centre;
+  logic [2:0]              m3_bit;
   logic                    m4_valid, m4_slot, m4_pass;
   logic [5:0]              m4_dc;
   logic [4:0]              m4_fine;
   logic signed [19:0]      m4_centre;
   logic [9:0]              m4_t0;
   logic [35:0]             m4_pos;
+  logic                    m4_masked;
   logic                    m5_valid, m5_slot, m5_pass;
   logic signed [17:0]      m5_dx;
   logic signed [16:0]      m5_dy;
@@ -418,6 +434,7 @@ module hit_calib #(
       m3_diff   <= '0;
       m3_fine   <= '0;
       m3_centre <= '0;
+      m3_bit    <= '0;
       m4_valid  <= 1'b0;
       m4_slot   <= 1'b0;
       m4_pass   <= 1'b0;
@@ -426,6 +443,7 @@ module hit_calib #(
       m4_centre <= '0;
       m4_t0     <= '0;
       m4_pos    <= '0;
+      m4_masked <= 1'b0;
       m5_valid  <= 1'b0;
       m5_slot   <= 1'b0;
       m5_pass   <= 1'b0;
@@ -456,6 +474,7 @@ module hit_calib #(
       m3_diff    <= m2_diff;
       m3_fine    <= m2_fine;
       m3_centre <= slot_centre[{m2_slot, m2_layer}];
+      m3_bit    <= m2_tube[2:0];
 
       m4_valid  <= m3_valid;
       m4_slot   <= m3_slot;
@@ -465,10 +484,11 @@ module hit_calib #(
       m4_centre <= m3_centre;
       m4_t0     <= t0_collision ? written[9:0] : t0_value;
       m4_pos    <= pos_collision ? written : pos_value;
+      m4_masked <= mask_collision ? written[{3'd0, m3_bit}] : mask_value[m3_bit];
 
       m5_valid <= m4_valid;
       m5_slot  <= m4_slot;
-      m5_pass  <= m4_pass && m4_time >= 0 && m4_time <= 12'sd1023 && m4_inside;
+      m5_pass  <= m4_pass && !m4_masked && m4_time >= 0 && m4_time <= 12'sd1023 && m4_inside;
       m5_dx    <= m4_dx;
       m5_dy    <= m4_yt;
 

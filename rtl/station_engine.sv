@@ -17,7 +17,7 @@ module station_engine (
   input  smt_pkg::engine_regs_t  regs,
   input  logic                   table_we,
   input  logic                   table_re,
-  input  logic [1:0]             table_select,   // 0 t0, 1 position, 2 r(t)
+  input  logic [2:0]             table_select,   // 0 t0, 1 position, 2 r(t), 3 mask, 4 occupancy, 5 status
   input  logic [9:0]             table_address,
   input  logic [35:0]            table_data,
   output logic                   table_done,
@@ -52,6 +52,14 @@ module station_engine (
     if (rst) refit_rst <= 1'b1;
     else     refit_rst <= 1'b0;
 
+  // The occupancy unit samples its reset as data, so it has a copy of its own.
+  logic occupancy_rst;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) occupancy_rst <= 1'b1;
+    else     occupancy_rst <= 1'b0;
+
   // ---- input stage ----------------------------------------------------------
   // The hit, link state, crossing count and seed inputs are registered on
   // entry, all in the same cycle, so the engine sees the same sequence one
@@ -62,7 +70,7 @@ module station_engine (
   // The stages are kept. Synthesis otherwise merges the equal stages of the
   // three engines, and the seed queue logic behind them, into one copy that
   // all three stations share.
-  logic                   in_hit_valid, in_link_lost, in_seed_valid;
+  logic                   in_hit_valid, in_link_lost, in_seed_valid, in_xing_tick;
   smt_pkg::hit_word_t     in_hit;
   logic [11:0]            in_xing_free, in_muon_crossing, in_stamp_free;
   smt_pkg::seed_station_t in_seed_station;
@@ -84,6 +92,7 @@ module station_engine (
     in_hit           <= hit;
     in_link_lost     <= link_lost;
     in_xing_free     <= xing_free;
+    in_xing_tick     <= xing_tick;
     in_seed_station  <= seed_station;
     in_seed_geom     <= seed_geom;
     in_muon_crossing <= muon_crossing;
@@ -94,7 +103,7 @@ module station_engine (
   // The table bus is registered on entry, because the table port is placed
   // apart from the three engines.
   logic        access_we, access_re;
-  logic [1:0]  access_select;
+  logic [2:0]  access_select;
   logic [9:0]  access_address;
   logic [35:0] access_data;
 
@@ -126,6 +135,14 @@ module station_engine (
   assign hit_dropped     = calib_dropped || lost_dropped;
   assign road_overflowed = road_end && road_overflow;
 
+  // ---- table reads ----------------------------------------------------------
+  logic        calib_done, occupancy_done;
+  logic [35:0] calib_rdata;
+  logic [31:0] occupancy_rdata;
+
+  assign table_done  = calib_done || occupancy_done;
+  assign table_rdata = occupancy_done ? 36'(occupancy_rdata) : calib_rdata;
+
   // ---- calibration and matching ---------------------------------------------
   // Words from a lost link are not written into the history, because the
   // receiver may pass partial words while it realigns.
@@ -149,13 +166,13 @@ module station_engine (
     .window_post    (regs.window_post),
     .road_width     (regs.road_width),
     .road_y         (regs.road_y),
-    .table_we       (access_we),
-    .table_re       (access_re),
-    .table_select   (access_select),
+    .table_we       (access_we && !access_select[2]),
+    .table_re       (access_re && !access_select[2]),
+    .table_select   (access_select[1:0]),
     .table_address  (access_address),
     .table_data     (access_data),
-    .table_done,
-    .table_rdata,
+    .table_done     (calib_done),
+    .table_rdata    (calib_rdata),
     .hit_dropped    (calib_dropped),
     .start_ready    (raster_ready && refit_start_ready),
     .end_ready      (refit_end_ready),
@@ -166,6 +183,23 @@ module station_engine (
     .road_end,
     .road_overflow,
     .road_usable
+  );
+
+  // ---- tube occupancy -------------------------------------------------------
+  // Counts exactly the words that the calibration writes into its history.
+  tube_occupancy occupancy (
+    .clk,
+    .rst          (occupancy_rst),
+    .hit_valid    (in_hit_valid && !in_link_lost && in_hit.tube < 7'd72),
+    .hit_entry    ({in_hit.layer, in_hit.tube}),
+    .xing_tick    (in_xing_tick),
+    .orbit        (regs.orbit),
+    .interval     (regs.occupancy_interval),
+    .read         (access_re && access_select[2]),
+    .read_status  (access_select[0]),
+    .read_address (access_address),
+    .read_done    (occupancy_done),
+    .read_data    (occupancy_rdata)
   );
 
   // ---- voting ---------------------------------------------------------------

@@ -14,7 +14,7 @@ module table_port (
 
   output logic [2:0]       station_we,
   output logic [2:0]       station_re,
-  output logic [1:0]       station_select,   // 0 t0, 1 position, 2 r(t)
+  output logic [2:0]       station_select,   // 0 t0, 1 position, 2 r(t), 3 mask, 4 occupancy, 5 status
   output logic [9:0]       station_address,
   output logic [35:0]      station_data,
   input  logic [2:0]       station_done,
@@ -35,23 +35,25 @@ module table_port (
   input  logic [11:0]      momentum_rdata
 );
 
-  typedef enum logic [2:0] {
-    WORD_NONE, WORD_T0, WORD_RT, WORD_POSITION, WORD_GEOMETRY, WORD_MOMENTUM
+  typedef enum logic [3:0] {
+    WORD_NONE, WORD_T0, WORD_RT, WORD_POSITION, WORD_GEOMETRY, WORD_MOMENTUM,
+    WORD_MASK, WORD_OCCUPANCY, WORD_STATUS
   } word_t;
 
   // ==========================================================================
   // Window decode
   // ==========================================================================
-  logic       in_station, in_geometry, in_momentum;
+  logic       in_station, in_geometry, in_momentum, in_tubes;
   logic [1:0] station;
   word_t      word;
-  logic       last_word;
+  logic       last_word, read_only;
 
   always_comb begin
     in_station  = local_address[15:12] == 4'h1 || local_address[15:12] == 4'h2
                   || local_address[15:12] == 4'h3;
     in_geometry = local_address[15:12] == 4'h4;
     in_momentum = local_address[15:12] == 4'h5;
+    in_tubes    = local_address[15:12] == 4'h6;
     station     = local_address[13:12] - 2'd1;
 
     word = WORD_NONE;
@@ -64,6 +66,21 @@ module table_port (
     end
     if (in_geometry) word = WORD_GEOMETRY;
     if (in_momentum) word = WORD_MOMENTUM;
+
+    // occupancy, status and masks
+    if (in_tubes) begin
+      if (local_address[11:10] != 2'd3) begin
+        word    = WORD_OCCUPANCY;
+        station = local_address[11:10];
+      end else if (local_address[9:2] == '0 && local_address[1:0] != 2'd3) begin
+        word    = WORD_STATUS;
+        station = local_address[1:0];
+      end else if (local_address[9] && local_address[8:7] != 2'd3) begin
+        word    = WORD_MASK;
+        station = local_address[8:7];
+      end
+    end
+    read_only = word == WORD_OCCUPANCY || word == WORD_STATUS;
 
     case (word)
       WORD_POSITION: last_word = local_address[0];
@@ -150,7 +167,7 @@ module table_port (
 
         // station tables
         if (word == WORD_T0 || word == WORD_RT || word == WORD_POSITION) begin
-          station_select  <= local_address[11] ? 2'd1 : {local_address[10], 1'b0};
+          station_select  <= local_address[11] ? 3'd1 : {1'b0, local_address[10], 1'b0};
           station_address <= local_address[11] ? local_address[10:1] : local_address[9:0];
           case (word)
             WORD_T0:  station_data <= 36'(local_wdata[9:0]);
@@ -159,6 +176,19 @@ module table_port (
           endcase
           if (word == WORD_POSITION && local_write) position_stage <= position_entry;
           station_we[station] <= local_write && last_word;
+          station_re[station] <= !local_write;
+        end
+
+        // masks, occupancy and status, the last two read only
+        if (word == WORD_MASK || word == WORD_OCCUPANCY || word == WORD_STATUS) begin
+          case (word)
+            WORD_MASK:      station_select <= 3'd3;
+            WORD_OCCUPANCY: station_select <= 3'd4;
+            default:        station_select <= 3'd5;
+          endcase
+          station_address     <= word == WORD_MASK ? {3'd0, local_address[6:0]} : local_address[9:0];
+          station_data        <= 36'(local_wdata[7:0]);
+          station_we[station] <= local_write && !read_only;
           station_re[station] <= !local_write;
         end
 
@@ -179,7 +209,7 @@ module table_port (
           momentum_re      <= !local_write;
         end
 
-        waiting <= word != WORD_NONE && !(local_write && !last_word);
+        waiting <= word != WORD_NONE && !(local_write && (!last_word || read_only));
       end
     end
   end
@@ -187,8 +217,9 @@ module table_port (
   // ==========================================================================
   // Completion
   // ==========================================================================
-  // Staged words and addresses outside the windows complete in the next cycle
-  // without a table access. Outside addresses read as 0.
+  // Staged words, writes of read-only words and addresses outside the windows
+  // complete in the next cycle without a table access. Outside addresses read
+  // as 0.
   logic [35:0] station_word;
 
   assign station_word = station_rdata[read_station];
@@ -201,16 +232,16 @@ module table_port (
       local_done  <= 1'b0;
       local_rdata <= '0;
 
-      if (local_valid && !waiting && (word == WORD_NONE || (local_write && !last_word)))
+      if (local_valid && !waiting && (word == WORD_NONE || (local_write && (!last_word || read_only))))
         local_done <= 1'b1;
 
       if (waiting && unit_done) begin
         local_done <= 1'b1;
         case (read_word)
-          WORD_T0:       local_rdata <= 32'(station_word[9:0]);
-          WORD_RT:       local_rdata <= 32'(station_word[11:0]);
-          WORD_POSITION: local_rdata <= read_part[0] ? 32'(station_word[16:0]) : 32'(station_word[35:17]);
-          WORD_GEOMETRY: begin
+          WORD_T0:        local_rdata <= 32'(station_word[9:0]);
+          WORD_RT:        local_rdata <= 32'(station_word[11:0]);
+          WORD_POSITION:  local_rdata <= read_part[0] ? 32'(station_word[16:0]) : 32'(station_word[35:17]);
+          WORD_GEOMETRY:  begin
             case (read_part)
               2'd0:    local_rdata <= 32'(geometry_rdata[17:0]);
               2'd1:    local_rdata <= 32'(geometry_rdata[35:18]);
@@ -218,8 +249,11 @@ module table_port (
               default: local_rdata <= 32'(geometry_rdata[73:54]);
             endcase
           end
-          WORD_MOMENTUM: local_rdata <= 32'(momentum_rdata);
-          default:       local_rdata <= '0;
+          WORD_MOMENTUM:  local_rdata <= 32'(momentum_rdata);
+          WORD_MASK:      local_rdata <= 32'(station_word[7:0]);
+          WORD_OCCUPANCY: local_rdata <= 32'(station_word[15:0]);
+          WORD_STATUS:    local_rdata <= station_word[31:0];
+          default:        local_rdata <= '0;
         endcase
       end
     end

@@ -8,7 +8,8 @@ TABLES_BUILD := $(BUILD)/tables
 TABLES_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Irtl
 
 TABLES_RTL := rtl/smt_pkg.sv rtl/raster_bank.sv rtl/rasterizer.sv rtl/hit_calib.sv rtl/peak_refit.sv \
-              rtl/station_engine.sv rtl/seed_geometry.sv rtl/combination.sv rtl/table_port.sv
+              rtl/tube_occupancy.sv rtl/station_engine.sv rtl/seed_geometry.sv rtl/combination.sv \
+              rtl/table_port.sv
 TABLES_TB  := tb/tables/tb_tables.sv
 
 .PHONY: tables-unit tables-broken

@@ -74,12 +74,13 @@ unit-raster:
 	grep '^PASS: ' $(UNIT_BUILD)/raster.log
 
 # The engine testbenches check the peak unit, the calibration unit, the seed
-# lookup and a whole station engine against the model's vectors, in
-# Verilator only. Every run of tb/engine/run.sh must report PASSED.
+# lookup and a whole station engine against the model's vectors, and the tube
+# occupancy against its own cycle model, in Verilator only. Every run of
+# tb/engine/run.sh must report PASSED.
 unit-engine:
 	rm -rf $(UNIT_BUILD)/engine && mkdir -p $(UNIT_BUILD)
 	sh tb/engine/run.sh $(UNIT_BUILD)/engine 1 > $(UNIT_BUILD)/engine.log 2>&1 || { tail -n 30 $(UNIT_BUILD)/engine.log; exit 1; }
-	test "$$(grep -c ': PASSED' $(UNIT_BUILD)/engine.log)" = 9
+	test "$$(grep -c ': PASSED' $(UNIT_BUILD)/engine.log)" = 10
 
 unit-lane:
 	$(call unit_run,tb_lvds_rx_lane,$(LANE_RTL) $(LANE_TB),$(LANE_INCLUDE),$(LANE_ARGS),$(UNIT_BUILD)/lane,$(LANE_VERILATOR_FLAGS))

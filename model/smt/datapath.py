@@ -105,6 +105,8 @@ def calibrate(hit_word, field_word, mc, station=0, tables=None, regs=None):
     if not seed.valid or hit.tube >= 72:
         return None
     address = (hit.layer << 7) | hit.tube
+    if tables.mask[station][address]:
+        return None
 
     dc = (hit.crossing - mc) % regs.orbit
     if dc >= 64:

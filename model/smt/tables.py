@@ -68,6 +68,9 @@ class Tables:
         # ---- momentum -----------------------------------------------------------
         self.momentum = read_mem("momentum_default.mem", directory)
 
+        # ---- tube masks, clear at configuration ---------------------------------
+        self.mask = [[0] * 1024 for _ in range(3)]
+
 
 _DEFAULT = None
 

@@ -33,6 +33,12 @@ for case in vectors stream writes close; do
   grep -q 'hit_calib_tb: PASSED' "$OUT/calib_$case.log"
 done
 
+# ---- tube occupancy ----------------------------------------------------------
+$VERILATOR --top-module tube_occupancy_tb -Mdir "$OUT/occupancy" -o tube_occupancy_tb \
+  "$ROOT/rtl/smt_pkg.sv" "$ROOT/rtl/tube_occupancy.sv" "$ROOT/tb/engine/tube_occupancy_tb.sv" > "$OUT/occupancy.log"
+(cd "$ROOT" && "$OUT/occupancy/tube_occupancy_tb" +verilator+seed+"$SEED") | tee "$OUT/occupancy_sim.log"
+grep -q 'tube_occupancy_tb: PASSED' "$OUT/occupancy_sim.log"
+
 # ---- seed geometry -----------------------------------------------------------
 $VERILATOR --top-module seed_geometry_tb -Mdir "$OUT/geometry" -o seed_geometry_tb \
   "$ROOT/rtl/smt_pkg.sv" "$ROOT/rtl/seed_geometry.sv" "$ROOT/tb/engine/seed_geometry_tb.sv" > "$OUT/geometry.log"
@@ -42,7 +48,8 @@ grep -q 'seed_geometry_tb: PASSED' "$OUT/geometry_sim.log"
 # ---- whole engine with the rasterizer ---------------------------------------
 $VERILATOR -I"$OUT" --top-module station_engine_tb -Mdir "$OUT/engine" -o station_engine_tb \
   "$ROOT/rtl/smt_pkg.sv" "$ROOT/rtl/raster_bank.sv" "$ROOT/rtl/rasterizer.sv" "$ROOT/rtl/hit_calib.sv" \
-  "$ROOT/rtl/peak_refit.sv" "$ROOT/rtl/station_engine.sv" "$ROOT/tb/engine/station_engine_tb.sv" > "$OUT/engine.log"
+  "$ROOT/rtl/peak_refit.sv" "$ROOT/rtl/tube_occupancy.sv" "$ROOT/rtl/station_engine.sv" \
+  "$ROOT/tb/engine/station_engine_tb.sv" > "$OUT/engine.log"
 for case in stream writes close; do
   (cd "$ROOT" && "$OUT/engine/station_engine_tb" +stream="$OUT/$case/calib_stream.hex" \
     +segments="$OUT/$case/segments.hex") | tee "$OUT/engine_$case.log"

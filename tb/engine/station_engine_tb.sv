@@ -30,6 +30,7 @@ module station_engine_tb;
     regs.road_width  = 16'd5760;
     regs.peak_min    = 7'd3;
     regs.fit_window  = 9'd160;
+    regs.occupancy_interval = 24'd11223;
     for (int l = 0; l < 8; l++)
       regs.road_y[l] = (l <= 3) ? 17'(-(16000 + (3 - l) * 4157)) : 17'(16000 + (l - 4) * 4157);
   end

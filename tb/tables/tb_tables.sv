@@ -40,7 +40,7 @@ module tb_tables;
   logic [31:0]      local_rdata;
 
   logic [2:0]       station_we, station_re, station_done;
-  logic [1:0]       station_select;
+  logic [2:0]       station_select;
   logic [9:0]       station_address;
   logic [35:0]      station_data;
   logic [2:0][35:0] station_rdata;
@@ -122,7 +122,7 @@ module tb_tables;
 
   target_t     expect_target = TARGET_NONE;
   int          expect_station;
-  logic [1:0]  expect_select;
+  logic [2:0]  expect_select;
   logic [11:0] expect_address;
   logic [73:0] expect_entry;
   int          strobes_seen;
@@ -407,7 +407,7 @@ module tb_tables;
 
   // ---- writes of whole entries ----------------------------------------------
   task automatic write_t0(input int n, input int e, input logic [9:0] value);
-    expect_target = TARGET_STATION; expect_station = n; expect_select = 2'd0;
+    expect_target = TARGET_STATION; expect_station = n; expect_select = 3'd0;
     expect_address = 12'(e); expect_entry = 74'(value);
     write_word(station_base(n) + 16'(e), {22'h3FFFFF, value}, 1'b1);
     host_t0[n][e] = value;
@@ -415,7 +415,7 @@ module tb_tables;
   endtask
 
   task automatic write_rt(input int n, input int t, input logic [11:0] value);
-    expect_target = TARGET_STATION; expect_station = n; expect_select = 2'd2;
+    expect_target = TARGET_STATION; expect_station = n; expect_select = 3'd2;
     expect_address = 12'(t); expect_entry = 74'(value);
     write_word(station_base(n) + 16'h400 + 16'(t), {20'hFFFFF, value}, 1'b1);
     host_rt[n][t] = value;
@@ -423,7 +423,7 @@ module tb_tables;
   endtask
 
   task automatic write_pos(input int n, input int e, input logic [18:0] x, input logic [16:0] y);
-    expect_target = TARGET_STATION; expect_station = n; expect_select = 2'd1;
+    expect_target = TARGET_STATION; expect_station = n; expect_select = 3'd1;
     expect_address = 12'(e); expect_entry = 74'({x, y});
     write_word(station_base(n) + 16'h800 + 16'(2 * e), {13'h1FFF, x}, 1'b0);
     write_word(station_base(n) + 16'h800 + 16'(2 * e + 1), {15'h7FFF, y}, 1'b1);
@@ -576,6 +576,7 @@ module tb_tables;
     regs.road_width  = 16'd5760;
     regs.peak_min    = 7'd3;
     regs.fit_window  = 9'd160;
+    regs.occupancy_interval = 24'd11223;
     for (int l = 0; l < 8; l++)
       regs.road_y[l] = (l <= 3) ? 17'(-(16000 + (3 - l) * 4157)) : 17'(16000 + (l - 4) * 4157);
     combination_regs.z0    = {21'd320000, 21'd240000, 21'd160000};
@@ -630,10 +631,34 @@ module tb_tables;
     // addresses outside the windows
     read_check(16'h0000, '0);
     read_check(16'h0FFF, '0);
-    read_check(16'h6000, '0);
     read_check(16'hFFFF, '0);
     write_word(16'h0FFF, 32'hFFFFFFFF, 1'b0);
-    write_word(16'h6000, 32'hFFFFFFFF, 1'b0);
+
+    // masks, occupancy and status, the last two read only and empty without ticks
+    for (int n = 0; n < 3; n++) begin
+      expect_target = TARGET_STATION; expect_station = n; expect_select = 3'd3;
+      expect_address = 12'(16 * 7 + 8); expect_entry = 74'h5A;
+      write_word(16'h6E00 + 16'(128 * n + 16 * 7 + 8), 32'hFFFF_FF5A, 1'b1);
+      expect_address = 12'(16 * 7 + 8); expect_entry = 74'(8'h80 + n);
+      write_word(16'h6E00 + 16'(128 * n + 16 * 7 + 8), 32'(8'h80 + n), 1'b1);
+      expect_target = TARGET_NONE;
+      read_check(16'h6E00 + 16'(128 * n + 16 * 7 + 8), 32'(8'h80 + n));
+      read_check(16'h6E00 + 16'(128 * n), '0);
+      read_check(16'h6C00 + 16'(n), 32'h0200_0000);
+      read_check(16'h6000 + 16'(1024 * n + 128 * 3 + 17), '0);
+      write_word(16'h6000 + 16'(1024 * n + 5), 32'hFFFFFFFF, 1'b0);
+      write_word(16'h6C00 + 16'(n), 32'hFFFFFFFF, 1'b0);
+    end
+    read_check(16'h6C03, '0);
+    read_check(16'h6F80, '0);
+    write_word(16'h6C03, 32'hFFFFFFFF, 1'b0);
+    write_word(16'h6F80, 32'hFFFFFFFF, 1'b0);
+    for (int n = 0; n < 3; n++) begin
+      expect_target = TARGET_STATION; expect_station = n; expect_select = 3'd3;
+      expect_address = 12'(16 * 7 + 8); expect_entry = '0;
+      write_word(16'h6E00 + 16'(128 * n + 16 * 7 + 8), '0, 1'b1);
+    end
+    expect_target = TARGET_NONE;
 
     // ---- engine reset, then an access in the first cycle after it -------------
     rst = 1'b1;
@@ -722,6 +747,22 @@ module tb_tables;
         fail($sformatf("station %0d: %0d segments for %0d seeds", n, segments_seen[n], seeds_sent));
     if (candidates_seen != seeds_sent)
       fail($sformatf("%0d candidates for %0d seeds", candidates_seen, seeds_sent));
+
+    // 56 road hits with the road tube masked on layers 0 to 3 leave 28 matched,
+    // so the road does not overflow
+    expect_target = TARGET_STATION; expect_station = 0; expect_select = 3'd3;
+    expect_entry = 74'h1;
+    for (int layer = 0; layer < 4; layer++) begin
+      expect_address = 12'(16 * layer + ROAD_TUBE / 8);
+      write_word(16'h6E00 + 16'(16 * layer + ROAD_TUBE / 8), 32'h1, 1'b1);
+    end
+    expect_target = TARGET_NONE;
+    overflow_flags[0] = '0;
+    send_seed(3'b001, ROAD_X, 12'd2000, 1'b0);
+    road_hits(56, 12'd2000);
+    repeat (SEED_SPACING + 1200) @(negedge clk);
+    if (overflow_flags[0][0] != 1'b0 || overflows_seen[0] != 2)
+      fail("a road of 56 hits with half of them masked overflowed");
 
     // ---- coverage of the checks -----------------------------------------------
     if (table_collisions[0] == 0 || table_collisions[1] == 0 || table_collisions[2] == 0)
