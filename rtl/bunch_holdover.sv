@@ -51,6 +51,7 @@ module bunch_holdover #(
   logic [11:0]           steady;
   logic [8:0]            edges;
   logic                  switched;
+  logic                  normal_seen;
   logic [LATE_WIDTH-1:0] since_switch;
 
   // ==========================================================================
@@ -192,13 +193,19 @@ module bunch_holdover #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state      <= RELOCK;
-      switched   <= 1'b0;
-      loss_event <= 1'b0;
+      state       <= RELOCK;
+      switched    <= 1'b0;
+      normal_seen <= 1'b0;
+      loss_event  <= 1'b0;
     end else begin
       loss_event <= in_normal && (gap_seen || !locked);
+      if (in_normal)
+        normal_seen <= 1'b1;
+
+      // A bunch clock that first arrives after configuration is no switch
+      // back, so its lock is never late.
       if (qualified)
-        switched <= 1'b1;
+        switched <= normal_seen;
       else if (in_relock && (gap_seen || relock_done))
         switched <= 1'b0;
       case (state)

@@ -213,7 +213,9 @@ module bunch_timing
   // sub-block gives an invalid character and never another command.
   assign command_form        = timing_data[4:3] == 2'b00 && timing_data[7:5] == timing_data[2:0] && timing_data[2:0] != 3'b000;
   assign char_good           = timing_valid && !timing_error;
-  assign command_valid       = char_good && !timing_k && command_form;
+  // Characters decoded during a trial come from an unchecked eye, so a
+  // command is taken only while the timing lane is aligned.
+  assign command_valid       = char_good && !timing_k && command_form && timing_aligned;
   assign command_invalid     = char_good && !timing_k && !command_form && timing_aligned;
   assign timing_violation    = timing_aligned && (timing_error || (char_good && timing_k && timing_data != K_COMMA));
   assign timing_phase        = mod10(timing_position);
