@@ -14,7 +14,9 @@ module tb_top #(
   parameter int HOLDOVER_RELOCK_WAIT   = 128,
   parameter int HOLDOVER_LOCK_STEADY   = 64,
   parameter int HOLDOVER_PULL_IN_LIMIT = 256,
-  parameter bit STORED_TAP_RETURN      = 1'b1
+  parameter bit STORED_TAP_RETURN      = 1'b1,
+  parameter int FLASH_TIMEOUT_SCALE    = 1024,
+  parameter int HOLD_CYCLES            = 12_500
 );
   import code_group_pkg::*;
   import ethernet_pkg::*;
@@ -26,7 +28,9 @@ module tb_top #(
   localparam realtime SLOT_PS = 25000.0;
   localparam realtime BIT_PS  = 2500.0;
   localparam realtime OSC_PS  = 8000.0;
-  localparam realtime T0      = 100000.0;
+  // The links start 30 us after the oscillator, so the flash unit has loaded
+  // the network identity and the receiver takes frames from about slot 0.
+  localparam realtime T0      = 30100000.0;
   localparam int      TAIL    = 20;
 
   // serial lines: timing, seed, then hit link n lane m at 2 + 2n + m
@@ -38,7 +42,7 @@ module tb_top #(
   localparam int IDLE_CROSSINGS = 1 << 30;
 
   // register access through the RGMII pins
-  localparam realtime     HOST_START_PS   = 2.5e6;
+  localparam realtime     HOST_START_PS   = T0 + 2.4e6;
   localparam realtime     RETRY_PS        = 10.0e6;
   localparam int          RETRIES         = 4;
   localparam realtime     REPLY_LIMIT_PS  = 100.0e6;
@@ -185,7 +189,7 @@ module tb_top #(
       else if (key == "host" && words.size() == 2)
         script_path = {case_dir, "/", words[1]};
       else if (key == "bunch_relock_ps" && $sscanf(line, "%s %d", word, value) == 2 && value > 0)
-        dut.clocks.bunch_pll.relock_delay_ps = value;
+        bunch_relock_ps = value;
       else if (key == "sample_window_ps" && $sscanf(line, "%s %s %d", word, target, value) == 3
                && target inside {"timing", "seed"} && value > 0 && value < 2500) begin
         if (target == "timing")
@@ -346,10 +350,24 @@ module tb_top #(
         "frame_raw":
           good = arguments == 1 && parse_hex(words[1], data, half);
         default:
-          good = 1'b0;
+          good = flash_line_known(words);
       endcase
       if (!good)
         $fatal(1, "%s:%0d: line not understood: %s", path, number, trimmed(line));
+      if (script.size() != 0 && script[script.size() - 1].words[0] == "expect_reboot")
+        $fatal(1, "%s:%0d: a line after expect_reboot", path, number);
+
+      if (verb == "quiet_start") begin
+        if (script.size() != 0 && !(script.size() == 1 && script[0].words[0] == "board"))
+          $fatal(1, "%s:%0d: quiet_start after the first line", path, number);
+        quiet_start = 1'b1;
+      end
+
+      // A board line at the top gives the address of the session query.
+      if (verb == "board" && script.size() == 0) begin
+        void'(parse_mac(words[1], board_mac));
+        void'(parse_ip(words[2], board_ip));
+      end
       script.push_back('{number: number, words: words});
     end
     $fclose(fd);
@@ -372,6 +390,7 @@ module tb_top #(
   logic       rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
   logic [3:0] rgmii_txd, led;
   wire        mdio;
+  wire        flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n, program_n;
 
   assign mdio = 1'bz;
 
@@ -385,7 +404,9 @@ module tb_top #(
     .HOLDOVER_EDGES_HIGH    (HOLDOVER_EDGES_HIGH),
     .HOLDOVER_RELOCK_WAIT   (HOLDOVER_RELOCK_WAIT),
     .HOLDOVER_LOCK_STEADY   (HOLDOVER_LOCK_STEADY),
-    .HOLDOVER_PULL_IN_LIMIT (HOLDOVER_PULL_IN_LIMIT)
+    .HOLDOVER_PULL_IN_LIMIT (HOLDOVER_PULL_IN_LIMIT),
+    .FLASH_TIMEOUT_SCALE    (FLASH_TIMEOUT_SCALE),
+    .HOLD_CYCLES            (HOLD_CYCLES)
   ) dut (
     .osc_125      (osc_125),
     .bunch_clk    (bunch_clk),
@@ -405,6 +426,12 @@ module tb_top #(
     .mdc          (mdc),
     .mdio         (mdio),
     .phy_reset_n  (phy_reset_n),
+    .flash_cs_n   (flash_cs_n),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (flash_miso),
+    .flash_wp_n   (flash_wp_n),
+    .flash_hold_n (flash_hold_n),
+    .program_n    (program_n),
     .led          (led)
   );
 
@@ -563,6 +590,16 @@ module tb_top #(
     dut.clocks.local_pll.lock_drop = 1'b1;
     wait_until(T0 + real'(item.slot + item.length) * SLOT_PS);
     dut.clocks.local_pll.lock_drop = 1'b0;
+  endtask
+
+  // The slow pull-in of a case applies from its bunch clock stop on, so the
+  // switch from the local reference to the first bunch clock after the
+  // oscillator has started keeps the ordinary pull-in.
+  int bunch_relock_ps = 0;
+
+  task automatic slow_bunch_relock(input case_event_t item);
+    wait_until(T0 + real'(item.slot) * SLOT_PS);
+    dut.clocks.bunch_pll.relock_delay_ps = bunch_relock_ps;
   endtask
 
   task automatic apply_reset(input case_event_t item);
@@ -1093,6 +1130,10 @@ module tb_top #(
     end
     got    = response_text(frame, response);
     packet = parse_frame(frame);
+    if (quiet_start && !session_known) begin
+      session_one   = response.board;
+      session_known = 1'b1;
+    end
 
     // compared as values, so hex and decimal spellings both match
     if (got.substr(0, 8) == "response " || got.substr(0, 3) == "not "
@@ -1122,6 +1163,7 @@ module tb_top #(
       if (response.opcode == 8'h85 && sent[$sformatf("%s %0d", name, id)].address[7]) begin
         board_defaults();
         wait_until($realtime + DRAIN_PS);
+        wait (dut.identity_done);
         host.restart_gap();
       end
     end
@@ -1196,6 +1238,8 @@ module tb_top #(
           wait_until($realtime + RESET_HOLD_PS);
           release_reset("system");
           wait_until($realtime + SETTLE_PS);
+          // the receiver takes frames once the network identity is loaded
+          wait (dut.identity_done);
           host.restart_gap();
         end
         "hold": begin
@@ -1221,7 +1265,10 @@ module tb_top #(
           next_gap = MIN_GAP;
         end
         default:
-          $fatal(1, "script line %0d not understood", line.number);
+          if (flash_line_known(line.words))
+            flash_step(line);
+          else
+            $fatal(1, "script line %0d not understood", line.number);
       endcase
     end
     quiet_step(script[script.size() - 1].number, "unchecked");
@@ -1248,11 +1295,20 @@ module tb_top #(
   endtask
 
   task automatic run_host();
+    string requests_path, responses_path;
+
+    if ($value$plusargs("live_requests=%s", requests_path)
+        && $value$plusargs("live_responses=%s", responses_path)) begin
+      run_live(requests_path, responses_path);
+      return;
+    end
     if (register_lines.size() != 0 || script.size() != 0) begin
       if (loopback) begin
         session_one = LOOPBACK_S1;
         if (register_lines.size() != 0)
           $fatal(1, "register lines need the board, not a loopback");
+      end else if (quiet_start) begin
+        wait_until(HOST_START_PS);
       end else begin
         configure_board();
       end
@@ -1261,6 +1317,431 @@ module tb_top #(
     end
     host_done = 1'b1;
   endtask
+
+  // ==========================================================================
+  // Configuration flash and restarts
+  // ==========================================================================
+
+  // The design drives the flash clock through USRMCLK, which has no port.
+  wire flash_sclk = dut.flash.spi_clock_pad.USRMCLKTS ? 1'b0 : dut.flash.spi_clock_pad.USRMCLKI;
+
+  spi_flash flash (
+    .sclk   (flash_sclk),
+    .cs_n   (flash_cs_n),
+    .mosi   (flash_mosi),
+    .miso   (flash_miso),
+    .wp_n   (flash_wp_n),
+    .hold_n (flash_hold_n)
+  );
+
+  config_model configuration (.programn (program_n));
+
+  localparam logic [31:0] IMAGE_GOLDEN_START = 32'h0000_0000;
+  localparam logic [31:0] IMAGE_UPDATE_START = 32'h0040_0000;
+  localparam int          GOLDEN_PAYLOAD     = 236;
+
+  // A simulation cannot reconfigure. A PROGRAMN pulse therefore ends the run
+  // with the flash contents saved, and the next run starts from them as the
+  // image that the configuration model chose.
+  string flash_save_path = "";
+  string boot_save_path  = "";
+  bit    rebooted        = 1'b0;
+  bit    reboot_expected = 1'b0;
+
+  function automatic logic [31:0] image_word_of(input int image);
+    return {16'h5349, 8'h01, 8'(image)};
+  endfunction
+
+  task automatic save_flash();
+    int          file;
+    logic [7:0]  page [256];
+    bit          blank;
+
+    if (flash_save_path != "") begin
+      file = $fopen(flash_save_path, "w");
+      if (file == 0)
+        $fatal(1, "cannot write %s", flash_save_path);
+      for (int unsigned first = 0; first < 32'h0100_0000; first += 256) begin
+        blank = 1'b1;
+        for (int i = 0; i < 256; i++) begin
+          page[i] = flash.read_byte(first + i);
+          blank   = blank && page[i] == 8'hFF;
+        end
+        if (blank)
+          continue;
+        $fwrite(file, "@%06x\n", first);
+        for (int i = 0; i < 256; i++)
+          $fwrite(file, "%02x%s", page[i], (i % 32 == 31) ? "\n" : " ");
+      end
+      $fclose(file);
+    end
+    if (boot_save_path != "") begin
+      file = $fopen(boot_save_path, "w");
+      $fwrite(file, "%06x %0d %0.0f\n", configuration.boot_address, configuration.running_image, $realtime);
+      $fclose(file);
+    end
+  endtask
+
+  // The identity ROM holds what the flow patches into each image. The
+  // testbench gives the running image its IMAGE word and, as BUILD, the CRC
+  // of its testbench header.
+  task automatic start_image();
+    int unsigned address;
+    string       path;
+
+    if ($value$plusargs("boot_from=%h", address)) begin
+      configuration.start(address);
+    end else begin
+      if (!$value$plusargs("flash_hex=%s", path))
+        configuration.write_image(IMAGE_GOLDEN_START, 0, IMAGE_UPDATE_START, GOLDEN_PAYLOAD);
+      configuration.power_up();
+    end
+    if (configuration.running_image < 0)
+      $fatal(1, "no image loads from the flash (boot address 0x%06x)", configuration.boot_address);
+    dut.image.rom[0] = image_word_of(configuration.running_image);
+    dut.image.rom[1] = configuration.flash_word(configuration.running_address + 16);
+    $display("NOTE image %0d from 0x%06x, boot address 0x%06x", configuration.running_image,
+             configuration.running_address, configuration.boot_address);
+  endtask
+
+  task automatic watch_restarts();
+    @(configuration.reconfigure);
+    rebooted = 1'b1;
+    save_flash();
+    $display("NOTE %s: PROGRAMN, the next start loads image %0d from 0x%06x", slot_now(),
+             configuration.running_image, configuration.running_address);
+    if (live_responses != 0) begin
+      live_answer("reboot", $sformatf(" %06x %0d", configuration.boot_address, configuration.running_image));
+      $finish;
+    end
+    if (!reboot_expected) begin
+      $display("FAIL %s: PROGRAMN pulse that the script does not expect", slot_now());
+      failed++;
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("flash_save=%s", flash_save_path));
+    void'($value$plusargs("boot_save=%s", boot_save_path));
+    #1;
+    start_image();
+    watch_restarts();
+  end
+
+  // The board holds WP# and HOLD# high and never leaves MOSI unknown.
+  function automatic void check_flash_pins();
+    if (flash.wp_low_cycles != 0 || flash.hold_low_cycles != 0 || flash.mosi_unknown_cycles != 0) begin
+      $display("FAIL flash pins: %0d clocks with WP# low, %0d with HOLD# low, %0d with MOSI unknown",
+               flash.wp_low_cycles, flash.hold_low_cycles, flash.mosi_unknown_cycles);
+      failed++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Flash script lines
+  // ==========================================================================
+
+  function automatic bit parse_mac(input string text, output logic [47:0] mac);
+    int part [6];
+    if ($sscanf(text, "%h:%h:%h:%h:%h:%h", part[0], part[1], part[2], part[3], part[4], part[5]) != 6)
+      return 1'b0;
+    foreach (part[i])
+      mac = {mac[39:0], 8'(part[i])};
+    return 1'b1;
+  endfunction
+
+  function automatic bit flash_line_known(input string words [$]);
+    logic [47:0] mac;
+    logic [31:0] ip;
+    bytes_t      data;
+    bit          half;
+    int          arguments = words.size() - 1;
+
+    case (words[0])
+      "board":          return arguments == 2 && parse_mac(words[1], mac) && parse_ip(words[2], ip);
+      "poll":           return arguments == 5 && session_token(words[1]) && numbers(words, 2);
+      "flash_count":    return arguments == 2 && numbers(words, 1);
+      "flash_corrupt":  return arguments == 1 && numbers(words, 1);
+      "flash_busy":     return arguments == 1 && words[1] inside {"0", "1"};
+      "flash_stick":    return arguments == 0;
+      "flash_ignored":  return arguments == 1 && numbers(words, 1);
+      "quiet_start":    return arguments == 0;
+      "flash_expect":   return arguments == 2 && numbers(words, 1, 1) && parse_hex(words[2], data, half) && !half;
+      "expect_reboot":  return arguments == 1 && numbers(words, 1);
+      default:          return 1'b0;
+    endcase
+  endfunction
+
+  int own_poll_id = 1000;
+
+  // A start that must see no request in its holding time sends no session
+  // query of its own and takes S1 from the first response.
+  bit quiet_start   = 1'b0;
+  bit session_known = 1'b0;
+
+  // Repeats a read from the testbench's own key until the masked word
+  // matches. A request without a response is sent again with its id.
+  task automatic poll_step(input script_line_t line);
+    logic [31:0] session, address, mask, value, no_words [$];
+    realtime     deadline;
+    bytes_t      frame;
+    response_t   response;
+    string       text;
+    logic [31:0] last;
+    bit          answered;
+
+    session  = session_value(line.words[1]);
+    address  = number_of(line.words[2]);
+    mask     = number_of(line.words[3]);
+    value    = number_of(line.words[4]);
+    deadline = $realtime + real'(number_of(line.words[5])) * SCRIPT_MS_PS;
+    last     = 'x;
+    forever begin
+      own_poll_id++;
+      answered = 1'b0;
+      for (int attempt = 0; attempt < RETRIES && !answered; attempt++) begin
+        send_request('{ip: OWN_IP, port: OWN_PORT}, request(8'h01, 16'(own_poll_id), session, address, 16'd1,
+                                                            no_words));
+        next_reply(RETRY_PS, frame);
+        if (frame.size() == 0)
+          continue;
+        text = response_text(frame, response);
+        if (text.substr(0, 9) != "testbench " || response.status != 8'h00 || response.words.size() != 1
+            || response.packet_id != 16'(own_poll_id)) begin
+          script_fail(line.number, {"poll answered by ", text});
+          return;
+        end
+        answered = 1'b1;
+        last     = response.words[0];
+      end
+      if (!answered) begin
+        script_fail(line.number, "poll not answered");
+        return;
+      end
+      if ((last & mask) == value) begin
+        passed++;
+        return;
+      end
+      if ($realtime > deadline) begin
+        script_fail(line.number, $sformatf("0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x", address,
+                                           last, value, mask));
+        return;
+      end
+      wait_until($realtime + POLL_GAP_PS);
+    end
+  endtask
+
+  localparam realtime POLL_GAP_PS = 2.0e6;
+
+  task automatic flash_step(input script_line_t line);
+    bytes_t      data;
+    bit          half;
+    logic [31:0] address, count;
+    realtime     deadline;
+
+    case (line.words[0])
+      "board": begin
+        void'(parse_mac(line.words[1], board_mac));
+        void'(parse_ip(line.words[2], board_ip));
+      end
+      "poll":
+        poll_step(line);
+      "flash_count": begin
+        count = flash.accepted(8'(number_of(line.words[1])));
+        if (count != number_of(line.words[2]))
+          script_fail(line.number, $sformatf("flash took command 0x%02x %0d times, expected %0d",
+                                             number_of(line.words[1]), count, number_of(line.words[2])));
+        else
+          passed++;
+      end
+      "flash_corrupt":
+        flash.corrupt_byte(number_of(line.words[1]));
+      "flash_busy":
+        flash.set_stuck_busy(line.words[1] == "1");
+      "flash_stick":
+        flash.stick_next_operation();
+      "flash_ignored":
+        if (flash.ignored_while_busy != number_of(line.words[1]))
+          script_fail(line.number, $sformatf("flash ignored %0d commands while busy, expected %0d",
+                                             flash.ignored_while_busy, number_of(line.words[1])));
+        else
+          passed++;
+      "flash_expect": begin
+        address = number_of(line.words[1]);
+        void'(parse_hex(line.words[2], data, half));
+        foreach (data[i])
+          if (flash.read_byte(address + i) != data[i]) begin
+            script_fail(line.number, $sformatf("flash byte 0x%06x is %02x, expected %02x", address + i,
+                                               flash.read_byte(address + i), data[i]));
+            return;
+          end
+        passed++;
+      end
+      "expect_reboot": begin
+        host.wait_sent();
+        reboot_expected = 1'b1;
+        deadline = $realtime + real'(number_of(line.words[1])) * SCRIPT_MS_PS;
+        while (!rebooted && $realtime < deadline)
+          #(POLL_PS);
+        if (rebooted)
+          passed++;
+        else
+          script_fail(line.number, "no PROGRAMN pulse");
+      end
+      default: ;
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Live host
+  // ==========================================================================
+
+  // A host program drives the board through two named pipes, one command
+  // line in and one answer line out, each answer starting with the time.
+  // The simulation stands still while the host program thinks.
+  localparam logic [31:0] LIVE_IP       = 32'h0A00_0064;
+  localparam logic [15:0] LIVE_PORT     = 16'd50100;
+  localparam realtime     ARP_WAIT_PS   = 20.0e6;
+  localparam int          ARP_ATTEMPTS  = 5;
+
+  int          live_requests  = 0;
+  int          live_responses = 0;
+  logic [47:0] arp_cache [logic [31:0]];
+
+  function automatic void live_answer(input string verb, input string rest = "");
+    $fwrite(live_responses, "%s %0.0f%s\n", verb, $realtime, rest);
+    $fflush(live_responses);
+  endfunction
+
+  function automatic bytes_t arp_request(input logic [31:0] ip);
+    bytes_t frame;
+    put48(frame, 48'hFFFF_FFFF_FFFF);
+    put48(frame, host_mac(LIVE_IP));
+    put16(frame, ETHERTYPE_ARP);
+    put32(frame, 32'h0001_0800);
+    put32(frame, 32'h0604_0001);
+    put48(frame, host_mac(LIVE_IP));
+    put32(frame, LIVE_IP);
+    put48(frame, 48'h0);
+    put32(frame, ip);
+    return frame;
+  endfunction
+
+  task automatic resolve(input logic [31:0] ip, output bit found);
+    bytes_t  frame;
+    realtime deadline;
+
+    found = arp_cache.exists(ip);
+    for (int attempt = 0; attempt < ARP_ATTEMPTS && !found; attempt++) begin
+      host.transmit(with_fcs(padded(arp_request(ip)), 1'b0), 1'b0, MIN_GAP);
+      host.wait_sent();
+      deadline = $realtime + ARP_WAIT_PS;
+      while (!found && $realtime < deadline) begin
+        while (replies.size() != 0 && !found) begin
+          frame = replies.pop_front();
+          if (frame.size() >= 42 && get16(frame, 12) == ETHERTYPE_ARP && get16(frame, 20) == 16'd2
+              && get32(frame, 28) == ip) begin
+            arp_cache[ip] = get48(frame, 22);
+            found = 1'b1;
+          end
+        end
+        #(POLL_PS);
+      end
+    end
+  endtask
+
+  task automatic live_send(input logic [31:0] ip, input bytes_t payload);
+    bit found;
+
+    resolve(ip, found);
+    if (!found)
+      return;
+    board_mac = arp_cache[ip];
+    board_ip  = ip;
+    host.transmit(with_fcs(padded(udp_frame(board_mac, host_mac(LIVE_IP), LIVE_IP, board_ip, LIVE_PORT,
+                                            REGISTER_PORT, payload)), 1'b0), 1'b0, MIN_GAP);
+    host.wait_sent();
+  endtask
+
+  task automatic live_receive(input realtime limit);
+    realtime deadline;
+    bytes_t  frame;
+    packet_t packet;
+
+    deadline = $realtime + limit;
+    while ($realtime < deadline) begin
+      while (replies.size() != 0) begin
+        frame  = replies.pop_front();
+        packet = parse_frame(frame);
+        if (packet.udp && packet.source_port == REGISTER_PORT && packet.destination_ip == LIVE_IP
+            && packet.destination_port == LIVE_PORT) begin
+          live_answer("frame", {" ", hex(packet.payload)});
+          return;
+        end
+      end
+      #(POLL_PS);
+    end
+    live_answer("none");
+  endtask
+
+  task automatic run_live(input string requests_path, input string responses_path);
+    string       line;
+    string       words [$];
+    logic [31:0] ip;
+    bytes_t      payload;
+    bit          half;
+    real         length;
+
+    live_requests = $fopen(requests_path, "r");
+    if (live_requests == 0)
+      $fatal(1, "cannot open %s", requests_path);
+    live_responses = $fopen(responses_path, "w");
+    if (live_responses == 0)
+      $fatal(1, "cannot open %s", responses_path);
+    wait_until(HOST_START_PS);
+
+    while ($fgets(line, live_requests) != 0) begin
+      split(line, words);
+      if (words.size() == 3 && words[0] == "send" && parse_ip(words[1], ip) && parse_hex(words[2], payload, half)
+          && !half) begin
+        live_send(ip, payload);
+        live_answer("sent");
+      end else if (words.size() == 2 && words[0] == "receive" && $sscanf(words[1], "%f", length) == 1) begin
+        live_receive(length);
+      end else if (words.size() == 2 && words[0] == "wait" && $sscanf(words[1], "%f", length) == 1) begin
+        wait_until($realtime + length);
+        live_answer("time");
+      end else if (words.size() == 1 && words[0] == "end") begin
+        live_answer("end");
+        break;
+      end else begin
+        live_answer("error");
+        $fatal(1, "live host line not understood: %s", trimmed(line));
+      end
+    end
+    host_done = 1'b1;
+  endtask
+
+  // page corrupted behind the flash unit
+  initial begin
+    int          count;
+    logic [23:0] page;
+
+    if ($value$plusargs("corrupt_program=%d", count)) begin
+      while (flash.accepted(8'h02) < count)
+        #(POLL_PS);
+
+      // The address is latched when chip select rises after the page data.
+      while (!flash.busy())
+        #(POLL_PS);
+      page = flash.operation_address;
+      while (flash.busy())
+        #(POLL_PS);
+      flash.corrupt_byte(32'({page[23:8], 8'h11}));
+      $display("NOTE %s: flash byte 0x%06x corrupted after page program %0d", slot_now(), {page[23:8], 8'h11},
+               count);
+    end
+  end
 
   // ==========================================================================
   // Run
@@ -1281,7 +1762,7 @@ module tb_top #(
       load_links();
       read_expected({case_dir, "/candidates.exp"});
       read_readout({case_dir, "/readout.exp"});
-    end else if ($value$plusargs("script=%s", script_path)) begin
+    end else if ($value$plusargs("script=%s", script_path) || $test$plusargs("live_requests=")) begin
       idle_links      = 1'b1;
       crossings       = IDLE_CROSSINGS;
       seed_phase_bits = 0;
@@ -1292,7 +1773,7 @@ module tb_top #(
         hit_offset_ps[n] = 0.0;
       end
     end else begin
-      $fatal(1, "no +case=<folder> or +script=<file>");
+      $fatal(1, "no +case=<folder>, +script=<file> or +live_requests=<pipe>");
     end
     if ($value$plusargs("readout=%s", readout_path))
       read_readout(readout_path);
@@ -1337,6 +1818,10 @@ module tb_top #(
         fork
           drop_reference(item);
         join_none
+      else if (item.kind == "stop" && item.target == "bunch" && bunch_relock_ps > 0)
+        fork
+          slow_bunch_relock(item);
+        join_none
     end
 
     if (!idle_links)
@@ -1365,6 +1850,7 @@ module tb_top #(
       failed++;
     end
 
+    check_flash_pins();
     failed += bunch_start.finish() + link0_start.finish() + link1_start.finish()
             + link2_start.finish();
     if (stop_return[0].watching || stop_return[1].watching || stop_return[2].watching) begin

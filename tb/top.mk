@@ -6,7 +6,8 @@
 SIM_CASES ?= $(sort $(patsubst tests/cases/%/case.cfg,%,$(wildcard tests/cases/*/case.cfg)))
 SIM_DIR   := $(BUILD)/sim
 SIM_TB    := tb/top/code_group_pkg.sv tb/top/ethernet_pkg.sv tb/top/rgmii_host.sv \
-             tb/top/edge_start_check.sv tb/top/link_driver.sv tb/tb_top.sv
+             tb/top/edge_start_check.sv tb/top/link_driver.sv tb/top/spi_flash.sv \
+             tb/top/config_model.sv tb/tb_top.sv
 SIM_FLAGS ?=
 SIM_BIN   := $(SIM_DIR)/obj/Vtb_top
 SIM_LIMIT ?= 900
