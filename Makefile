@@ -278,7 +278,7 @@ mutate: $(NETLIST)
 
 # ---- continuous integration -------------------------------------------------
 .PHONY: ci
-ci: lint tables-check test-model pinplan-check pin-probe flash-image-probe unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim update-traffic sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
+ci: lint tables-check test-model pinplan-check pin-probe flash-image-probe flash-model-unit unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim update-traffic update-cases update-host sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
 
 .PHONY: clean
 clean:

@@ -662,11 +662,14 @@ The rows below were found after the plan was built and run.
      - ``LINK_LOSSES_n`` counts the loss flagged from configuration until
        the first lock, and every engine reset as a loss of each link, and
        ``STATUS_STICKY`` bits 6 to 8 are set after every start-up.
-     - Open. Found by the stop cases after the RTL of release 1.1 was
-       fixed for its full-size run. The cases clear the counters and the
-       sticky bits after start-up, and a reset of the loss synchronizer to
-       1 is the likely fix.
-     - none yet
+     - The engine domain sends a link's lost status to the registers only
+       when the link has been aligned since the last engine reset, so the
+       search after configuration or after an engine reset is no loss. The
+       cases no longer clear the counters and the sticky bits after
+       start-up.
+     - ``startup_status`` with planted fault M024, and the stop cases,
+       ``comma_errors``, ``reference_drop`` and ``netlist_events``, which
+       read the loss counts and sticky bits from configuration
    * - C34
      - Minor
      - The planted faults of the unit testbenches (``make unit-broken``)
@@ -683,9 +686,10 @@ The rows below were found after the plan was built and run.
        also ran outside ``make ci``.
      - The calibration vectors hold directed seeds whose hits lie exactly
        on each road edge or one unit beyond it, and ``make unit`` runs the
-       engine benches (``unit-engine``).
+       engine benches (``unit-engine``). The case ``road_edges`` puts hits
+       on both edges and one unit beyond them in every station.
      - ``unit-engine`` with planted fault M023 (also caught with the other
-       edge one unit too narrow); no top-level case covers the edge
+       edge one unit too narrow), ``road_edges`` with M026, the same fault
    * - C35
      - Major
      - Seed 1 of run 29 missed hit gearing 0 (98.41 MHz) on the word

@@ -172,8 +172,9 @@ Protocol", section 2.1). Reset values apply after configuration and after
 every system reset.
 
 The control and status registers and every counter live in the system
-domain. They answer in a fixed number of system cycles and can be read and
-written in every state except a system reset. The counters receive their
+domain. They answer in a fixed number of system cycles (a read word three
+cycles after the access) and can be read and written in every state except a
+system reset. The counters receive their
 events from the other domains through event-count crossings (section 2.5).
 The tables live in the engine domain and are reached through the engine
 register bridge, which gives no acknowledge while the engine domain is in
@@ -197,42 +198,63 @@ one update after that release.
 
 The control and status registers are listed below.
 
-======= ================= ====== ============ ===================================================
-Address Name              Access Reset        Fields
-======= ================= ====== ============ ===================================================
-0x0000  BOARD_ID          RO     0x534D5431   board identifier
-0x0001  STATUS            RO     see 2.3      live status
-0x0002  STATUS_STICKY     W1C    0            loss bits latched since the last clear
-0x0003  RESET_CONTROL     RW     0            reset requests, see 2.3
-0x0004  RESET_STATE       RO     see 2.3      domains in reset
-0x0005  COUNTER_CLEAR     WO     0            any write clears every counter
-0x0006  VERSION           RO     0x00010001   31:16 major version (1), 15:0 minor version (1)
-0x0010  ORBIT             RW     3564         11:0 orbit length
-0x0011  SEED_LATENCY      RW     40           11:0 seed latency in crossings
-0x0012  WINDOW            RW     0x00A00020   7:0 ``WINDOW_PRE`` (32), 24:16 ``WINDOW_POST`` (160)
-0x0013  ROAD_WIDTH        RW     5760         15:0 road half-width, length LSB
-0x0014  PEAK              RW     0x00A00003   6:0 ``PEAK_MIN`` (3), 24:16 ``FIT_WINDOW`` (160)
-0x0015  ACCEPT_LATENCY    RW     400          8:0 accept latency in crossings
-0x0018  ROAD_Y0 to Y7     RW     see 2.4      16:0 ``ROADY[L]`` at 0x0018 + L, signed
-0x0020  Z0_0 to Z0_2      RW     see 2.4      20:0 ``Z0`` of station ``n`` at 0x0020 + n
-0x0023  SHIFT             RW     0x000079A9   4 bits per pair code, pair ``p`` in 4p + 3 : 4p
-0x0030  BOARD_MAC_HIGH    RW     0x00000200   15:0 board MAC bits 47:32
-0x0031  BOARD_MAC_LOW     RW     0x00000001   31:0 board MAC bits 31:0
-0x0032  BOARD_IP          RW     0x0A000002   board IPv4 address (10.0.0.2)
-0x0033  READOUT_MAC_HIGH  RW     0            15:0 readout MAC bits 47:32
-0x0034  READOUT_MAC_LOW   RW     0            31:0 readout MAC bits 31:0
-0x0035  READOUT_IP        RW     0            readout IPv4 address, 0 disables sending
-0x0036  READOUT_PORT      RW     0xC350C350   31:16 source port, 15:0 destination port
-0x0040  MDIO_COMMAND      RW     0            see 2.3
-0x0041  MDIO_DATA         RO     0            15:0 data of the last read
-0x0042  PHY_CONTROL       RW     0            0 PHY reset asserted
-0x0140  LANE_EYE_0 to 7   RO     0x01000000   report of receive lane ``k`` at 0x0140 + k, see 2.3
-======= ================= ====== ============ ===================================================
+======= ================== ====== ============ ===================================================
+Address Name               Access Reset        Fields
+======= ================== ====== ============ ===================================================
+0x0000  BOARD_ID           RO     0x534D5431   board identifier
+0x0001  STATUS             RO     see 2.3      live status
+0x0002  STATUS_STICKY      W1C    0            loss bits latched since the last clear
+0x0003  RESET_CONTROL      RW     0            reset requests, see 2.3
+0x0004  RESET_STATE        RO     see 2.3      domains in reset
+0x0005  COUNTER_CLEAR      WO     0            any write clears every counter
+0x0006  VERSION            RO     0x00010002   31:16 major version (1), 15:0 minor version (2)
+0x0007  IMAGE              RO     from ROM     7:0 image (0 golden, 1 updatable), 15:8 identity
+                                               format (1), 31:16 0x5349
+0x0008  BUILD              RO     from ROM     first 8 hex digits of the commit of the image
+0x0010  ORBIT              RW     3564         11:0 orbit length
+0x0011  SEED_LATENCY       RW     40           11:0 seed latency in crossings
+0x0012  WINDOW             RW     0x00A00020   7:0 ``WINDOW_PRE`` (32), 24:16 ``WINDOW_POST`` (160)
+0x0013  ROAD_WIDTH         RW     5760         15:0 road half-width, length LSB
+0x0014  PEAK               RW     0x00A00003   6:0 ``PEAK_MIN`` (3), 24:16 ``FIT_WINDOW`` (160)
+0x0015  ACCEPT_LATENCY     RW     400          8:0 accept latency in crossings
+0x0016  OCCUPANCY_INTERVAL RW     11,223       23:0 occupancy interval in orbits
+0x0018  ROAD_Y0 to Y7      RW     see 2.4      16:0 ``ROADY[L]`` at 0x0018 + L, signed
+0x0020  Z0_0 to Z0_2       RW     see 2.4      20:0 ``Z0`` of station ``n`` at 0x0020 + n
+0x0023  SHIFT              RW     0x000079A9   4 bits per pair code, pair ``p`` in 4p + 3 : 4p
+0x0030  BOARD_MAC_HIGH     RW     0x00000200   15:0 board MAC bits 47:32
+0x0031  BOARD_MAC_LOW      RW     0x00000001   31:0 board MAC bits 31:0
+0x0032  BOARD_IP           RW     0x0A000002   board IPv4 address (10.0.0.2)
+0x0033  READOUT_MAC_HIGH   RW     0            15:0 readout MAC bits 47:32
+0x0034  READOUT_MAC_LOW    RW     0            31:0 readout MAC bits 31:0
+0x0035  READOUT_IP         RW     0            readout IPv4 address, 0 disables sending
+0x0036  READOUT_PORT       RW     0xC350C350   31:16 source port, 15:0 destination port
+0x0040  MDIO_COMMAND       RW     0            see 2.3
+0x0041  MDIO_DATA          RO     0            15:0 data of the last read
+0x0042  PHY_CONTROL        RW     0            0 PHY reset asserted
+0x0050  FLASH_COMMAND      RW     0            3:0 flash operation, a write starts it, see 2.3
+0x0051  FLASH_ADDRESS      RW     0            23:0 flash byte address
+0x0052  FLASH_LENGTH       RW     0            24:0 byte count of the CRC-32 operation
+0x0053  FLASH_STATUS       RO     see 2.3      state and result of the flash unit
+0x0054  FLASH_RESULT       RO     0            ID, status byte or CRC-32 of the last operation
+0x0056  BOOT_CONTROL       WO     0            0x52454254 reboot, 0x54524941 trial boot
+0x0057  BOOT_STATUS        RO     see 2.3      identity load, boot decision and reboot
+0x0140  LANE_EYE_0 to 7    RO     0x01000000   report of receive lane ``k`` at 0x0140 + k, see 2.3
+0x0200  PAGE_BUFFER        RW     none         256-byte page buffer, word ``k`` at 0x0200 + k
+======= ================== ====== ============ ===================================================
 
 ``ORBIT`` values below 1,024 are not supported. An ``ACCEPT_LATENCY`` above
 400 is taken as 400, and a read returns the value written. The fields of
 ``engine_regs_t`` and ``combination_regs_t`` are ``ORBIT``, ``WINDOW``,
-``ROAD_WIDTH``, ``ROAD_Y``, ``PEAK``, ``Z0`` and ``SHIFT``.
+``ROAD_WIDTH``, ``ROAD_Y``, ``PEAK``, ``OCCUPANCY_INTERVAL``, ``Z0`` and
+``SHIFT``.
+
+``BOARD_MAC``, ``BOARD_IP``, ``READOUT_MAC``, ``READOUT_IP`` and
+``READOUT_PORT`` take the network identity in one cycle when it is loaded
+after a start, and a register write after the load replaces the loaded value.
+A write of ``ORBIT`` flips a toggle that the bunch gearing domain receives
+with the orbit length, so every write makes the orbit count invalid until the
+next BCR, even one that keeps the value. The toggle has no reset, because a
+system reset is not a write.
 
 2.3 Field layouts
 -----------------
@@ -245,6 +267,12 @@ that is not yet steady when the limit of "Sector Trigger Specification",
 section 12, has passed after the switch back to a returned bunch clock. Bit 11
 stays set until the lock is steady or the clock is lost again.
 
+Bits 6 to 8 are set only for a link that has been aligned since the last
+engine reset and is no longer aligned. The search from configuration to the
+first lock and the search after an engine reset are not losses, so after a
+clean start-up ``STATUS_STICKY`` reads 0, LED 1 is dark and every
+``LINK_LOSSES_n`` reads 0 without a clear.
+
 === ====================================================== ==========
 Bit Meaning                                                Reset
 === ====================================================== ==========
@@ -254,9 +282,9 @@ Bit Meaning                                                Reset
 3   seed lane aligned                                      live
 4   orbit count valid                                      live
 5   engines ready (out of reset, banks cleared)            live
-6   hit link 0 lost                                        live
-7   hit link 1 lost                                        live
-8   hit link 2 lost                                        live
+6   hit link 0 lost after it was aligned                   live
+7   hit link 1 lost after it was aligned                   live
+8   hit link 2 lost after it was aligned                   live
 9   seed forwarded clock absent                            live
 10  RGMII receive clock absent                             live
 11  bunch PLL lock late                                    live
@@ -321,6 +349,43 @@ report keeps its last value while the lane's gearing clock is stopped. The
 reset values apply after a reset of the lane's gearing domain. A system reset
 leaves the report unchanged.
 
+The flash operations of ``FLASH_COMMAND`` are 1 read ID, 2 read status, 3
+read page, 4 page program, 5 sector erase, 6 block erase and 7 CRC-32
+("Sector Trigger Specification", section 16). A read returns the last code
+written. ``PAGE_BUFFER`` word ``k`` holds page bytes ``4k`` to ``4k + 3``,
+byte ``4k`` in bits 31:24. The bits of ``FLASH_STATUS`` are listed below.
+After a system reset it reads 0x00000001 until the unit has read the flash
+status.
+
+===== ================================================================ =====
+Bits  Field                                                            Reset
+===== ================================================================ =====
+0     busy, an operation or a read of the unit itself is running       1
+1     done, the last operation ended normally                          0
+2     refused, the last operation was refused                          0
+3     timed out, a status wait of the last operation timed out         0
+4     flash busy, WIP of the last status read                          0
+15:8  flash status register of the last status read                    0
+19:16 code of the last operation started                               0
+===== ================================================================ =====
+
+The bits of ``BOOT_STATUS`` are listed below. Bits 2 to 5 are set at most
+once after configuration, in the golden image only, and no system reset
+clears them.
+
+=== ================================================================= ==========
+Bit Meaning                                                           Reset
+=== ================================================================= ==========
+0   network identity loaded from the flash (0: defaults)              0
+1   identity load ended                                               0
+2   confirmation record valid                                         kept
+3   image CRC-32 matched the record                                   kept
+4   golden image held by a request or a reset before the decision     kept
+5   boot decision taken                                               kept
+6   reboot pending, until the PROGRAMN pulse ends                     0
+7   the last reboot or trial boot request was refused                 0
+=== ================================================================= ==========
+
 2.4 Defaults of the geometry registers
 --------------------------------------
 
@@ -365,7 +430,8 @@ Address         Name                     Counts
                                          command (copies of the command bits differ, bits 4:3
                                          not zero, or no command bit)
 0x010F          SEEDS_CRC_ERRORS         seed frames of 16 data characters dropped for a bad CRC
-0x0110 + n      LINK_LOSSES_n            losses of hit link ``n``
+0x0110 + n      LINK_LOSSES_n            losses of lock of hit link ``n`` after it was aligned
+                                         (``STATUS`` bit 6 + ``n``)
 0x0114 + n      LINK_VIOLATIONS_n        code violations on both lanes of hit link ``n``
 0x0118 + n      HITS_DROPPED_n           hit words with a tube above 71, words arriving while the
                                          link is lost, and words lost to a bad character
@@ -386,6 +452,8 @@ Address         Name                     Counts
 0x012E          TX_FRAMES                frames sent
 0x012F          RECORDS_SENT             readout records sent (events and status)
 0x0130          REFERENCE_LOCK_LOSSES    losses of the local reference PLL lock
+0x0131          FLASH_REFUSALS           flash erases, programs and operations refused
+0x0132          REBOOTS_REFUSED          reboots and trial boots refused while the flash was busy
 0x0148 + k      LANE_LOCKS_k             locks of receive lane ``k`` (section 2.3), on the
                                          stored tap or after a full search
 =============== ======================== ========================================================
@@ -424,7 +492,9 @@ TIMING_VIOLATIONS        bunch gearing            ``bunch_events[7]``
 SEED_VIOLATIONS          bunch gearing            ``bunch_events[8]``
 BUNCH_LOCK_LATE          system                   rising edge of the late-lock status of the hold-over
                                                   supervisor
-LINK_LOSSES_n            system                   rising edge of the synchronized ``link_lost[n]``
+LINK_LOSSES_n            system                   rising edge of the synchronized lost status of link
+                                                  ``n``, which the engine domain sets only after the
+                                                  link was aligned
 LINK_VIOLATIONS_n        hit gearing ``n``        ``link_events[n][0]`` (lane 0), ``link_events[n][1]``
                                                   (lane 1)
 HITS_DROPPED_n           hit gearing ``n``,       ``link_events[n][2]`` and ``link_events[n][3]``
@@ -447,6 +517,8 @@ TX_FRAMES                system                   ``system_events[2]``
 RECORDS_SENT             system                   ``system_events[3]``
 REFERENCE_LOCK_LOSSES    system                   falling edge of the synchronized local reference PLL
                                                   lock
+FLASH_REFUSALS           system                   ``flash_events[0]``
+REBOOTS_REFUSED          system                   ``flash_events[1]``
 LANE_LOCKS_k             hit gearing ``n``, bunch ``link_lock_events[n][m]`` for ``k = 2n + m``,
                          gearing                  ``bunch_lock_events[0]`` (seed lane, 6) and
                                                   ``bunch_lock_events[1]`` (timing lane, 7)
@@ -486,19 +558,26 @@ Station ``n`` (0 to 2) has its own window at ``0x1000 · (n + 1)``. Table
 indices are those of the datapath (``e = 128·L + i`` for a layer ``L`` and a
 tube ``i``, ``t`` for a drift time, ``m`` for a slope magnitude).
 
-============================== ============== ================================================
-Address                        Table          Word contents
-============================== ============== ================================================
-0x1000·(n+1) + e               T0, station n  9:0 t0 of entry ``e``
-0x1000·(n+1) + 0x400 + t       RT, station n  11:0 radius of drift time ``t``
-0x1000·(n+1) + 0x800 + 2e      POS, station n 18:0 tube ``x``
-0x1000·(n+1) + 0x800 + 2e + 1  POS, station n 16:0 tube ``y``, signed
-0x4000 + 4m + 0                seed geometry  17:0 ``COS``
-0x4000 + 4m + 1                seed geometry  17:0 ``SIN``, signed
-0x4000 + 4m + 2                seed geometry  17:0 ``SEC``
-0x4000 + 4m + 3                seed geometry  19:0 ``ANG``, signed
-0x5000 + index                 momentum       11:4 momentum code, 3:0 threshold flags
-============================== ============== ================================================
+============================== ==================== ==========================================
+Address                        Table                Word contents
+============================== ==================== ==========================================
+0x1000·(n+1) + e               T0, station n        9:0 t0 of entry ``e``
+0x1000·(n+1) + 0x400 + t       RT, station n        11:0 radius of drift time ``t``
+0x1000·(n+1) + 0x800 + 2e      POS, station n       18:0 tube ``x``
+0x1000·(n+1) + 0x800 + 2e + 1  POS, station n       16:0 tube ``y``, signed
+0x4000 + 4m + 0                seed geometry        17:0 ``COS``
+0x4000 + 4m + 1                seed geometry        17:0 ``SIN``, signed
+0x4000 + 4m + 2                seed geometry        17:0 ``SEC``
+0x4000 + 4m + 3                seed geometry        19:0 ``ANG``, signed
+0x5000 + index                 momentum             11:4 momentum code, 3:0 threshold flags
+0x6000 + 0x400·n + e           OCCUPANCY, station n 15:0 hits of tube ``e`` in the held
+                                                    interval, saturating at 65,535 (RO)
+0x6C00 + n                     OCCUPANCY_STATUS_n   23:0 number of the held interval, 24 held
+                                                    interval incomplete, 25 held bank empty
+                                                    (RO)
+0x6E00 + 0x80·n + 16·L + j     MASK, station n      7:0 bit ``b`` masks tube ``8j + b`` of
+                                                    layer ``L``
+============================== ==================== ==========================================
 
 A POS entry is written by writing its ``x`` word and then its ``y`` word, and a
 seed geometry entry by writing its four words in order. The earlier words are
@@ -510,8 +589,17 @@ writes whatever the stage holds, so the words of one entry must not be
 interleaved with words of another entry of the same kind. An engine reset
 clears both stages.
 
+The mask is packed eight tubes to a word, because one word per tube of the
+three stations does not fit the engine domain. Mask words ``j`` from 9 to 15
+are stored and read back but have no effect. OCCUPANCY words of tubes above
+71 read as 0. Writes to OCCUPANCY and OCCUPANCY_STATUS_n are ignored and
+answered ``ok``, as are accesses to 0x6C03 to 0x6DFF and 0x6F80 to 0x6FFF,
+which read as 0. Counting, intervals and the consistent read of an interval
+are given in "Sector Trigger Specification", section 15.
+
 The defaults are loaded at configuration from the committed initialization
-files. Tables keep their contents through every reset.
+files, and every mask is clear. Tables keep their contents through every
+reset.
 
 3. Ordering and contention
 ==========================
@@ -526,6 +614,16 @@ Table write while seeds use the table               The write takes a free cycle
                                                     least once every 8 engine cycles, so it never stalls the datapath.
                                                     It takes effect for every seed whose SOF comes after the response.
                                                     A seed in progress may see the old or the new entry, never a mix.
+Mask write while seeds use the mask                 As for a table write, for every seed whose SOF comes after the
+                                                    response. A seed in progress may see the old or the new word for
+                                                    each of its hits, so only some of its hits may be masked.
+Occupancy read across an interval end               Each word comes from the interval held when the read reaches the
+                                                    engine. Equal status words before and after the counts, with bit
+                                                    25 clear, show that all counts belong to one interval.
+Engine reset while counting                         The cut interval is never held, and both banks read as empty until
+                                                    the first interval ends ("Sector Trigger Specification", section
+                                                    15.6).
+Hit within 2 crossings of an interval end           Counted in one of the two intervals.
 Register write while seeds are in progress          The new value reaches the other domains in one update within
                                                     1 µs of the response, all fields of the register at once. A seed
                                                     in progress may see the old or the new value.

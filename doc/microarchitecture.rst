@@ -33,6 +33,8 @@ seed_loss            rtl/seed_loss.sv         bunch gearing clock and engine clo
                                               reset on its counts
 station_engine       rtl/station_engine.sv    engine clock
 hit_calib            rtl/hit_calib.sv         engine clock
+tube_occupancy       rtl/tube_occupancy.sv    engine clock, no reset on its banks, tags,
+                                              scrub and interval number
 rasterizer           rtl/rasterizer.sv        engine clock
 raster_sequencer     rtl/raster_bank.sv       engine clock
 raster_products      rtl/raster_bank.sv       engine clock
@@ -58,6 +60,9 @@ net_readout          rtl/net_readout.sv       system
 net_response         rtl/net_response.sv      system
 net_tx               rtl/net_tx.sv            system, TXC from the 90° clock
 mdio_master          rtl/mdio_master.sv       system
+flash_unit           rtl/flash_unit.sv        system (flash registers, page buffer, SPI
+                                              on USRMCLK)
+boot_control         rtl/boot_control.sv      system, no reset on the boot decision
 crc32                rtl/crc32.sv             none (byte step of the FCS)
 crc16                rtl/crc16.sv             none (byte step of the link frame CRC)
 ==================== ======================== ============================================
@@ -139,7 +144,7 @@ Cycle Step
 2     history EBR output
 3     entry registered, arrival rebuilt, crossing difference, T0 and POS
       addressed
-4     window check, difference modulo the orbit, T0 and POS output
+4     window check, difference modulo the orbit, T0, mask and POS output
 5     drift time and road position checked, RT addressed
 6     RT output
 7     drift radius registered, kept hit written to the road buffer
@@ -204,6 +209,36 @@ The rasterizer accepts ``hit_valid`` only after ``ready``, takes
 ``road_start`` only while it is idle, and lets at most one road wait behind
 the one being voted.
 
+The mask of a station is one EBR of 128 words of 8 bits, addressed by layer
+and ``tube[6:3]``. It is read in cycle 3 at the address of T0, and the tube's
+bit is selected as the output is registered in cycle 4. A masked hit fails
+the check of cycle 5, so it is neither kept nor counted as an overflow.
+
+``tube_occupancy`` takes every word that the calibration unit writes into its
+history. Its two banks are EBR of 1,024 words of 17 bits (a tag bit and a
+16-bit count), each with its own read-modify-write pipeline. The stages of a
+hit are listed below, counted from the cycle of its history write.
+
+===== ==============================================================
+Cycle Step
+===== ==============================================================
+0     history write, hit offered to the unit
+1     hit registered, counting bank addressed (or a scrub word)
+2     bank output registered
+3     word merged with the three writes in flight, tag checked, count
+      incremented and saturated, new word registered
+4     new word written
+===== ==============================================================
+
+The scrub of a bank issues a word with no increment in every cycle in which
+the bank takes no hit and no register read, and the scrub of a bank that no
+longer counts runs in every cycle. Register reads of the held bank take
+precedence over its scrub and pass the same merge, three cycles after their
+request. The banks, tags, scrub addresses and pipeline flops have no reset.
+The rest of the unit is cleared synchronously by the engine reset taken
+through two flops, because an assertion between two edges could update only
+some bits of a scrub address.
+
 5. Seed gating and launch
 =========================
 
@@ -242,7 +277,8 @@ Port          Dir    Width        Meaning
 table_we      in     1            write strobe, one cycle (``table_write`` in
                                   ``combination``)
 table_re      in     1            read strobe, one cycle
-table_select  in     2            station engines only, 0 T0, 1 POS, 2 RT
+table_select  in     3            station engines only, 0 T0, 1 POS, 2 RT,
+                                  3 MASK, 4 OCCUPANCY, 5 OCCUPANCY_STATUS
 table_address in     10 or 12     entry index
 table_data    in     36, 74 or 12 whole entry, in the layout of the table
 table_done    out    1            pulse when the access has completed
@@ -277,9 +313,12 @@ each unit handles it as listed below.
 ============== ============================= =================================================
 Table          Lookup on port B              Collision handling
 ============== ============================= =================================================
-T0, POS, RT    matcher, up to every cycle    The write address is compared with the lookup
-                                             address, and on a match the matcher takes the
+T0, POS, RT,   matcher, up to every cycle    The write address is compared with the lookup
+MASK                                         address, and on a match the matcher takes the
                                              written entry from a register.
+Occupancy      none (read only)              A register read addresses the held bank, which
+                                             takes no hit, and is merged with the writes in
+                                             flight as a hit would be.
 Seed geometry  three cycles per seed         The write waits while a lookup is in progress.
 Momentum       one cycle per seed, stage 4   The write waits while stage 4 holds a seed.
 ============== ============================= =================================================
@@ -296,12 +335,14 @@ Seed geometry write, last word                    3 to 6
 Seed geometry read                                4
 Momentum write                                    3 to 4
 Momentum read                                     4
-Staged word, or an address outside every window   1
+Occupancy or status read                          7
+Staged word, occupancy or status write, or an     1
+address outside every window
 ================================================= ===============
 
-An address outside the windows (below 0x1000 or from 0x6000) completes with
-read data 0 and writes nothing. The windows from 0x1000 to 0x5FFF are mapped
-without gaps.
+An address outside the windows (below 0x1000, 0x6C03 to 0x6DFF and from
+0x6F80) completes with read data 0 and writes nothing. The windows from
+0x1000 to 0x6BFF are mapped without gaps.
 
 6.3 Count pulses
 ----------------
@@ -801,3 +842,30 @@ character, and the frame then has no EOF.
 The testbench receivers at the candidate pins (top level, four-state run and
 netlist capture checker) compute the CRC themselves and fail on a mismatch or
 on a frame that is not 12 characters long.
+
+10. Register bus
+================
+
+Register access drives one word at a time on the register bus of the system
+domain (``reg_valid``, ``reg_write``, ``reg_address``, ``reg_wdata``). Every
+system target registers the bus at its own input and decodes its write
+enables, read selects and block RAM read address from that stage, so no
+decode is shared between targets placed apart. The top level ORs the read
+words and the mapped and writable flags of the targets, and a target returns
+0 for addresses it does not own. The cycles of an access in ``control_regs``
+are listed below, with ``t`` the cycle in which ``reg_valid`` is high.
+
+===== ======================================================================
+Cycle Work
+===== ======================================================================
+t     word on the bus
+t + 1 bus stage, write enables, sticky clear, ``ORBIT`` toggle, read select
+      and counter RAM address decoded from it
+t + 2 registers written, read words merged by the registered select, counter
+      RAM word held
+t + 3 read word valid and taken by register access
+===== ======================================================================
+
+The ``ORBIT`` write toggle (``orbit_write``) is decoded from the bus stage
+beside the ``ORBIT`` register, so both change in the same cycle. Register
+access waits three cycles for a system read word.

@@ -478,12 +478,12 @@ access. A read of registers other than counters expects the values of the
 ``register`` lines or the reset values, and the timing rules of this section
 do not apply to it.
 
-The stop cases clear the counters at slot 200 and ``STATUS_STICKY`` at slot
-260 before they read ``LINK_LOSSES_n`` and the sticky bits. The hit links are
-still searching when the system reset ends, and the board counts that start
-as one loss of every link and sets bits 6 to 8 of ``STATUS_STICKY``. A read of
-``STATUS`` expects bits 0 and 2 to 5 set and bit ``6 + n`` set while link
-``n`` is surely lost.
+No case clears the counters or ``STATUS_STICKY`` after the start-up, so a
+read of ``LINK_LOSSES_n`` or of the sticky bits counts from configuration,
+where the search before the first lock is no loss. Only ``counters`` clears
+the counters, because ``TX_FRAMES`` is read there. A read of ``STATUS``
+expects bits 0 and 2 to 5 set and bit ``6 + n`` set while link ``n`` is
+surely lost.
 
 The stimulus of a case with a host script runs at least 1,000 slots past the
 last ``at`` line, and 80 more for every request on that line. The testbench
@@ -556,8 +556,8 @@ link_checks         4300      8     an accept and an idle turned into invalid ch
 comma_errors        4200      4     on lane 0 of every link a violation and a flip into data
                                     on the comma between two full blocks, a violation and a
                                     flip into data on an idle of each bunch lane, the
-                                    violation and dropped-word counters, ``STATUS`` and
-                                    ``STATUS_STICKY`` read back
+                                    violation, loss and dropped-word counters, ``STATUS``
+                                    and ``STATUS_STICKY`` read back
 counters            6300      10    a counter clear, ARP and ping, a queue-full run of 5, a
                                     road over 48 hits in every station, broken words, seed
                                     and accept, a tube above 71 on every link, a write of
@@ -594,6 +594,33 @@ seed_lane_search    3300      3     seed pair 640 ps ahead of the timing pair, s
 reference_drop      2800      3     lock of the local reference PLL low from slot 1000 for
                                     400 slots, ``STATUS`` read before, during and after,
                                     ``STATUS_STICKY`` and ``REFERENCE_LOCK_LOSSES`` after
+startup_status      2400      3     ``STATUS``, ``STATUS_STICKY`` and ``LINK_LOSSES_0`` to 2
+                                    read at 600 and again at 1100 after an engine reset at
+                                    700, all loss bits and counts 0, seed phase 4
+timing_search       3200      5     timing lane muted from slot 1000 for 40 slots, commands
+                                    in every other slot from 1041 to 1089 while it searches,
+                                    accepts before and after, readout on, ``ACCEPTS_RECEIVED``,
+                                    ``TIMING_INVALID`` and ``LANE_LOCKS_7`` read back, seed
+                                    phase 3
+road_edges          3400      8     level roads with the hits of the even or odd layers
+                                    exactly on the low or high road edge or one unit beyond
+                                    it, followed by 48 hits inside, in every station,
+                                    ``ROAD_OVERFLOWS_0`` to 2 read back, seed phase 6
+tube_mask           3900      4     a noisy tube in the road of every seed in each station,
+                                    masked before the first seed, 44 road hits, no overflow,
+                                    masks and ``ROAD_OVERFLOWS_0`` to 2 read back, seed
+                                    phase 1
+tube_unmasked       3900      4     the hits of ``tube_mask`` without a mask, every road over
+                                    48 matched hits, seed phase 5
+tube_mask_write     3100      7     the noisy tube of the middle station masked at 1160 and
+                                    cleared at 1980 under traffic, seed phase 7
+occupancy_interval  7200      1     intervals of one 1,024-crossing orbit from an engine
+                                    reset at 1200, a busy tube quiet two intervals later,
+                                    16 tubes with 0 to 15 hits, status and counts read in
+                                    three intervals, seed phase 3
+occupancy_reset     8400      1     intervals of two orbits, engine resets at 1200 and
+                                    3900, both banks read empty after the second, seed
+                                    phase 6
 =================== ========= ===== ===========================================================
 
 ``seed_phase_bits`` holds for a whole case, so the phases 0 to 9 are spread
@@ -741,3 +768,61 @@ runs with the count in word 3, the segment blocks selected by muon crossing
 with a seed latency of 40, a window across the orbit wrap, the 32-seed
 segment store, the status record and refusals at a span edge, at an open pop
 and at the overwrite limit.
+
+
+9. Tube masks and occupancy
+===========================
+
+``model/smt/tubes.py`` holds the tube masks and the occupancy counts of
+"Sector Trigger Specification", section 15. The mask of each station is a
+list of 1,024 bits in the ``Tables`` object, indexed like T0, and clear by
+default. ``calibrate`` returns ``None`` for a hit of a masked tube, so the hit
+neither votes, nor takes a place of the road, nor counts as matched. The
+readout model takes every hit as before.
+
+The functions and the class are listed below.
+
+========================= ==========================================================
+Name                      Result
+========================= ==========================================================
+``mask_address``          MASK word of a station, layer and tube
+``mask_bit``              bit of a tube in its MASK word
+``write_mask``            the masks of the ``Tables`` object after MASK words
+``read_mask``             the MASK word as the board returns it
+``occupancy_address``     OCCUPANCY word of a station, layer and tube
+``status_address``        OCCUPANCY_STATUS_n
+``Occupancy``             counting and held banks of the three stations, fed with
+                          ``hit``, ``boundary`` and ``reset`` in time order, read
+                          with ``read``
+========================= ==========================================================
+
+``Occupancy.reset`` stands for the release of an engine reset. It empties both
+banks and keeps the interval number, so the interval that the reset cut
+hands its number to the next one. ``tests/test_tubes.py`` checks the window
+addresses, a masked tube that takes no place of a full road and no vote,
+saturation at 65,535, an interval that starts at 0 after a busy interval two
+before it, and the status words around a reset.
+
+The board takes no frame until the flash unit has loaded its network
+identity, and the testbench gets its session near slot 1,013. The mask and
+occupancy cases therefore send no host line before slot 1,100, because the
+model takes a write as leaving at its own slot.
+
+The occupancy cases fix the start of their intervals with an engine reset at
+slot 1200, because the start-up release is not known in slots. They write
+``OCCUPANCY_INTERVAL`` 40 slots after that reset and ``ORBIT`` 1,024 another
+100 slots later, so both land before the first orbit ends. The model keeps
+no orbit of 1,024 crossings, so the only seed of each case comes before
+these writes, and a BCR near the end ends the invalid count. An interval
+end is taken at ``R + k·1024·OCCUPANCY_INTERVAL`` for the release ``R``, 4
+slots after the reset starts. No hit arrives from 24 crossings before an
+interval end or reset to 12 crossings after it.
+
+Reads of one to three words may come while the intervals run, at least 40
+crossings after an interval end and 400 before the next. Longer reads wait
+until ``OCCUPANCY_INTERVAL`` has been written back to 11,223, which holds the
+last interval for the rest of the case. No interval may end within 240
+crossings after that write. A table word took 17.5 crossings over UDP in
+``occupancy_interval``, request included, and the stimulus runs 1,000 slots
+and 20 slots per word past the last read.
+

@@ -171,6 +171,13 @@ the timing link.
 Every sum or difference of orbit crossing numbers is taken modulo ``ORBIT``,
 and of free-running numbers modulo 4,096.
 
+A timing command (BCR, accept or event-counter reset) is acted on and counted
+only while the timing lane is aligned. The trials of the eye search (section
+11) decode characters from an eye that is not yet checked, and a command among
+them is ignored. It changes neither count nor the event number, gives no
+accept and is counted in no counter. The counts keep running from the bunch
+clock while the lane searches.
+
 4.2 Engine copy
 ---------------
 
@@ -924,6 +931,19 @@ A hit link is declared lost on any of the conditions below.
 
 The seed and timing lanes use the same code violation and comma conditions.
 
+A loss is reported and counted only when a link that has been aligned since
+the last engine reset leaves lock. The engine domain sends each link's lost
+status to the registers in that form, and ``LINK_LOSSES_n`` and
+``STATUS_STICKY`` take its rising edges ("Board Interface", section 2.3). The
+search from configuration to the first lock and the search after an engine
+reset are therefore not losses, and a clean start-up leaves every loss count
+at 0. A link reset through ``RESET_CONTROL`` of an aligned link is a loss.
+Note that an engine reset also clears the status of a link that is still
+lost, which then reads as not lost until it has aligned and lost lock again.
+The stations and the readout use the lost flag itself, so a link that
+searches after configuration still drops its station from the combination
+and flags its records.
+
 The comma timeout is set so that a lane survives the loss of one comma. A hit
 lane sends at most 16 words, 64 characters, between two commas, so a bad
 comma between two full blocks leaves 64 + 1 + 64 = 129 characters without a
@@ -1222,8 +1242,9 @@ the engines may still resume in time. A late lock sets ``STATUS`` bit 11 and
 ``STATUS_STICKY`` bit 11, adds one to ``BUNCH_LOCK_LATE`` ("Board Interface",
 section 2) and sets flag 0 of the records (section 8.4). The supervisor keeps
 waiting in Relock on the bunch clock, and the status bit falls when the lock
-is steady or the clock is lost again. The lock from rest after configuration
-follows no switch and is never reported late. The testbench sets the limit to
+is steady or the clock is lost again. The lock from rest after configuration,
+also one of a bunch clock that arrives only after configuration, follows no
+switch and is never reported late. The testbench sets the limit to
 256 system cycles and, in the case ``bunch_late_lock``, the pull-in of its
 PLL model to 6 µs.
 
@@ -1498,3 +1519,327 @@ The following figures are not confirmed by a run or a source.
   characters.
 * The front-end and seed latencies and the skew between the seed and timing
   pairs, which are assumed figures of the system.
+
+15. Tube masks and occupancy
+============================
+
+15.1 Windows
+------------
+
+Each station has a mask of its 576 tubes and counts the hits of every tube
+over an interval set in orbits (``OCCUPANCY_INTERVAL``). The mask, the
+counts and the status of each station are read and written through the
+table windows of "Board Interface", section 2.6. Every mask is clear at
+configuration and keeps its contents through every reset.
+
+15.2 Masks
+----------
+
+A masked tube's hits are written into the history and read out as before,
+but they are never matched to a road. They neither vote, nor take one of the
+48 places of a road, nor count towards its overflow. The mask bit is read
+with the tube's t0 when the history scan of a seed reaches the hit, at the
+same table address and in the same engine cycle, so no engine cycle is added
+to the matcher.
+
+Because the lookup is made during the scan, a mask write takes effect for
+every seed whose SOF comes after the write's response. A seed in progress can
+see the old word for some of its hits and the new word for others.
+
+15.3 Counted hits
+-----------------
+
+A hit is counted exactly when it is written into the station's history. This
+is every word offered to the engine by the hit link while the link is not
+flagged lost and whose tube is below 72, masked or not. Words with a tube
+above 71, words offered while the link is lost and words refused by the hit
+FIFO are not counted. A count increments by one for every hit and saturates
+at 65,535.
+
+15.4 Intervals
+--------------
+
+Intervals are timed on the engine's crossing ticks (section 4.2). Two
+counters are cleared by every engine reset, the crossing ``x`` within the
+orbit and the orbit ``o`` within the interval. At every tick ``x`` becomes 0
+and an orbit starts if ``x + 1 ≥ ORBIT``, otherwise ``x`` increments. At every
+orbit start the interval ends and ``o`` becomes 0 if
+``o + 1 ≥ OCCUPANCY_INTERVAL``, otherwise ``o`` increments. The engine copies
+of both registers are used, so a write of ``ORBIT`` applies here without
+waiting for a BCR. With constant registers every interval lasts exactly
+``ORBIT × max(OCCUPANCY_INTERVAL, 1)`` crossings, 1.00 s at the defaults of
+3,564 and 11,223. A value of 0 acts as 1. The unit takes the engine reset
+through two flops, so the counters start two engine cycles (one crossing)
+after the release, and a hit in the cycle after that is not yet counted.
+
+A hit counts in the interval that is open in the engine cycle of its history
+write. The interval ends in the cycle after the tick that ends it. The tick
+passes a synchronizer (section 4.2), so a hit within 2 crossings of an
+interval end can count in either interval, and test cases keep hits at
+least 4 crossings from it.
+
+Intervals are numbered in flops that no reset clears. The first interval
+after configuration is number 0, and the number advances by one, modulo
+2^24, at every interval end. An interval cut by an engine reset is never held,
+and its number passes to the interval that follows the release, so a held
+number does not repeat within a configuration until 2^24 intervals have
+passed (194 days at the defaults, 7.2 minutes at the shortest interval of
+1,024 crossings).
+
+15.5 Counting banks
+-------------------
+
+Each station has two banks of 1,024 words of 18 bits, one EBR each. One bank
+counts while the other holds the last complete interval, and they swap at
+every interval end. A word holds a 16-bit count and a 1-bit tag. Every bank
+has its own tag, which is inverted when the bank starts to count, and a word
+whose tag differs from its bank's tag reads as 0. A count therefore starts
+every interval at 0 without a clearing pass.
+
+A hit is a read-modify-write of its word. The bank's output is registered
+in the fabric before use, and the new word is registered before the write,
+so a word is written three cycles after its read. The three newer words
+still on their way to the bank are compared with the read address and the
+newest match replaces the bank's word. One hit per engine cycle is
+counted, on one tube or on several.
+
+A word last written four intervals ago, two uses of its bank earlier,
+carries the bank's tag again, so every bank is scrubbed while it counts. The scrub visits all 1,024 words in the engine
+cycles that carry no hit and rewrites each through the same
+read-modify-write with no increment. After the scrub every word carries the
+bank's tag, and each word that no hit reached holds 0. The scrub must end
+within the interval in which its bank counts. The worst case is derived
+below.
+
+======================================================== ===========
+Quantity                                                 Cycles
+======================================================== ===========
+Shortest interval, 1,024 crossings less one cycle of     2,046
+synchronizer jitter at each end
+Hits, one word per 2 crossings (section 5.1), the 16     at most 530
+words of the hit FIFO and 2 at the ends
+Free cycles                                              at least
+                                                         1,516
+Scrub, 1,024 words and 3 pipeline stages                 1,027
+Margin                                                   489
+======================================================== ===========
+
+The two banks and the mask of a station take three EBR, so the three
+stations add 9 EBR to the 157 of 208 that release 1.1 uses.
+
+15.6 Reads
+----------
+
+An OCCUPANCY read returns the count of the held interval, and
+OCCUPANCY_STATUS_n its number and flags. Held counts never change while they
+are held. From configuration and from every engine reset until the first
+interval ends, every OCCUPANCY word reads as 0 and OCCUPANCY_STATUS_n reads
+as 0x02000000. The held interval of the first interval end after a reset is
+flagged incomplete (bit 24), because it started at the reset release and not
+at an interval end.
+
+A host reads one interval consistently by reading OCCUPANCY_STATUS_n, then
+the counts, then OCCUPANCY_STATUS_n again. The counts belong to one interval
+if both status words are equal and bit 25 is 0, otherwise the host repeats.
+The three stations share the registers, ticks and engine reset, so their
+intervals and numbers are equal.
+
+15.7 Resets, BCR and link loss
+------------------------------
+
+An engine reset cuts the counting interval, whose counts are never held. The
+first interval starts at the release. The banks, their tags and the scrub are
+kept in flops that no reset clears, and the scrub of the cut bank goes on
+through the reset. At the release the bank that did not count last starts to
+count if its scrub has ended, otherwise the other bank does.
+
+If an engine reset is released less than 1,028 engine cycles (12.9 µs) after
+the previous one started, neither bank may have ended its scrub. Counting
+then starts when one has, at most 1,028 engine cycles after the previous
+reset started. Hits before that are not counted, and the interval is flagged
+incomplete as usual.
+
+A BCR has no effect, because the free-running count that times the intervals
+never changes at a BCR. A bunch gearing reset or a stopped bunch clock stops
+the ticks, and the engine reset that follows a bunch clock loss restarts the
+interval. A hit link loss neither ends nor flags an interval. Its words are
+not counted while the link is lost, and the loss is reported in
+``LINK_LOSSES_n`` and ``STATUS_STICKY``.
+
+16. Flash access and boot
+=========================
+
+16.1 Flash unit
+---------------
+
+The configuration flash is a 128 Mbit serial NOR device with the JEDEC
+single-SPI command set, on the configuration pins of bank 8. After
+configuration the flash unit drives its clock through the USRMCLK primitive
+and its select and data pins through registers in their I/O cells. WP# and
+HOLD# are driven high. The unit runs in the system domain. It shifts one bit
+in four system cycles (31.25 MHz, mode 0), MSB first. The clock is low in the
+first two cycles of a bit and high in the last two. The unit samples MISO 24 ns
+after the falling clock edge at the pins, which assumes a clock path through
+USRMCLK of less than 8 ns (a bring-up item). Chip select falls two cycles
+before the first rising clock edge, rises four cycles after the last one and
+stays high for at least 16 cycles between commands.
+
+The host starts an operation by writing its code to ``FLASH_COMMAND`` and
+polls ``FLASH_STATUS`` ("Board Interface", section 2.3). The operations are
+listed below. Every operation except the status read first reads the flash
+status (0x05) until WIP (bit 0) is 0 and only then sends its command. A
+program or erase is preceded by a write enable (0x06) and followed by status
+reads until WIP is 0.
+
+==== ============== ==================================== ================================ ===================
+Code Operation      Commands                             Address sent                     Result
+==== ============== ==================================== ================================ ===================
+1    read ID        0x9F, 3 bytes in                     none                             ID in 23:0
+2    read status    0x05, 1 byte in, no wait before it   none                             status in 7:0
+3    read page      0x03, 256 bytes into the buffer      ``FLASH_ADDRESS`` with 7:0 = 0   0
+4    page program   0x06, then 0x02 and 256 buffer bytes ``FLASH_ADDRESS`` with 7:0 = 0   0
+5    sector erase   0x06, then 0x20                      ``FLASH_ADDRESS`` with 11:0 = 0  0
+6    block erase    0x06, then 0xD8                      ``FLASH_ADDRESS`` with 15:0 = 0  0
+7    CRC-32         0x03, ``FLASH_LENGTH`` bytes in      ``FLASH_ADDRESS`` as written     CRC-32
+==== ============== ==================================== ================================ ===================
+
+Byte ``4k + j`` of the page buffer is bits ``31 - 8j`` to ``24 - 8j`` of
+``PAGE_BUFFER`` word ``k`` (0x0200 + k), so byte ``4k`` is in bits 31:24.
+Buffer byte ``i`` is page byte ``i``. The read ID result holds the first byte
+received in bits 23:16. The CRC-32 is that of Ethernet and zlib (reflected
+polynomial 0x04C11DB7, initial value 0xFFFFFFFF, final inversion), over the
+bytes in flash order, so it equals ``zlib.crc32`` of the same bytes. A CRC of
+the whole device takes 4.3 s.
+
+The page buffer is one block RAM. The host must not access it while a read
+page or page program runs, because the unit then reads or writes it word by
+word.
+
+16.2 Status, refusals and timeouts
+----------------------------------
+
+A write of ``FLASH_COMMAND`` while the unit is busy, while a boot read is
+waiting for the unit or while a reboot is pending is refused. It only counts
+in ``FLASH_REFUSALS``, and the running operation and ``FLASH_STATUS`` are
+unchanged. Any other write starts an operation. It clears done, refused and
+timed out and ``FLASH_RESULT``, sets bits 19:16 to the code written and
+latches ``FLASH_ADDRESS`` and ``FLASH_LENGTH``. Every later check and command
+uses the latched values. The operation is then refused (refused set, counted,
+busy never seen by the host) in the following cases:
+
+* a code of 0 or 8 to 15,
+* a program, sector erase or block erase whose aligned page, sector or block
+  overlaps 0x000000 to 0x3FFFFF (golden image slot) or 0xFFF000 to 0xFFFFFF
+  (the last sector, kept free for jump data). A block erase is therefore refused at 0xFF0000 and
+  above, and a page program or sector erase at 0xFFF000 and above,
+* a CRC with a length of 0 or with an address plus length above 0x1000000.
+
+Otherwise busy is set until the operation ends. Done is set when it ends
+normally. Timed out is set instead when a status wait passes its timeout
+while WIP is still 1, and the operation then stops without sending further
+commands. Bits 15:8 and 4 of ``FLASH_STATUS`` are updated by every status
+read of the unit, including its own waits and the boot reads.
+
+The timeouts are listed below, in system cycles. Each lies above the
+maximum of a generic 128 Mbit device, which is assumed. In simulation every
+figure is divided by the parameter ``FLASH_TIMEOUT_SCALE`` (integer
+division, 1 in the design). A wait ends timed out at the first status read
+that ends after the figure has passed and still shows WIP at 1, so it can
+last one status read (about 90 cycles) longer.
+
+=============================== ============ ============= ===========
+Wait                            Time         System cycles Device max.
+=============================== ============ ============= ===========
+before every command            3 s          375,000,000   2 s
+after a system reset            3 s          375,000,000   2 s
+after a page program            5 ms         625,000       3 ms
+after a sector erase            500 ms       62,500,000    400 ms
+after a block erase             3 s          375,000,000   2 s
+=============================== ============ ============= ===========
+
+Reads have no timeout beyond their length.
+
+16.3 Identity load
+------------------
+
+After configuration and after every system reset the unit reads the flash
+status until WIP is 0 (busy set meanwhile), and the boot control then reads
+the first 36 bytes of the identity sector at 0xFFD000. The network unit stays
+in reset until this read has ended (``BOOT_STATUS`` bit 1), so the receiver
+takes no frame before it. The sector holds nine big-endian words, listed
+below.
+
+==== =================================
+Word Content
+==== =================================
+0    magic 0x53494431 ("SID1")
+1    15:0 ``BOARD_MAC`` bits 47:32
+2    ``BOARD_MAC`` bits 31:0
+3    ``BOARD_IP``
+4    15:0 ``READOUT_MAC`` bits 47:32
+5    ``READOUT_MAC`` bits 31:0
+6    ``READOUT_IP``
+7    ``READOUT_PORT``
+8    CRC-32 of bytes 0 to 31
+==== =================================
+
+If the magic and the CRC-32 hold, the five registers take these values in one
+cycle and ``BOOT_STATUS`` bit 0 is set. Otherwise (blank sector, bad magic or
+CRC, or a timed-out status wait) the registers keep their reset values of
+release 1.1. Bits 31:16 of words 1 and 4 are ignored.
+
+16.4 Boot decision
+------------------
+
+The boot decision is taken only in the golden image (``IMAGE`` bits 7:0 = 0)
+and only once after configuration. After the identity load the boot control
+reads the 20 bytes of the confirmation record at 0xFFE000: magic 0x53434631
+("SCF1"), image address, image length in bytes, image CRC-32 and the CRC-32 of
+bytes 0 to 15, each a big-endian word. The record is valid if the magic and
+its CRC-32 hold, the address is 0x400000 and the length is 1 to 0x400000
+(``BOOT_STATUS`` bit 2). The unit then computes the CRC-32 over the length
+from 0x400000, and bit 3 is set if it equals the record.
+
+The holding time is ``HOLD_CYCLES`` system cycles (1,250,000,000, 10 s) from
+the first release of the system reset after configuration. Every request
+datagram that reaches register access before the decision holds the golden
+image (bit 4). The decision is taken when the holding time has passed and the
+checks have ended (bit 5). The golden image drives PROGRAMN low at once for
+16,384 cycles if the record is valid, the CRC matched and nothing held it. A
+system reset before the decision ends it at once, holds the golden image and
+sets bits 4 and 5. A system reset afterwards never starts it again. In the
+updatable image bits 2 to 5 stay 0.
+
+16.5 Reboot
+-----------
+
+A write of 0x52454254 ("REBT") to ``BOOT_CONTROL`` requests a reboot, and a
+write of 0x54524941 ("TRIA") a trial boot, which is accepted in the golden
+image only and skips the confirmation. Both drive the same PROGRAMN pulse,
+and the device then loads the image at the running image's boot address. Any
+other value is ignored. A request is refused if the flash unit is busy or the
+boot reads are running, and otherwise the unit reads the flash status once
+and refuses the request if WIP is 1. A refusal counts in ``REBOOTS_REFUSED``
+and sets ``BOOT_STATUS`` bit 7. An accepted request clears bit 7 and sets bit
+6, which stays set until the pulse ends. Further reboot requests are then
+ignored, and every ``FLASH_COMMAND`` write is refused.
+
+PROGRAMN is driven from the response. The pin falls 4,098 system cycles after
+the cycle in which register access reports that the last byte of a response
+has been taken, and stays low for 16,384 cycles (131 µs). Every response sent
+while the reboot waits restarts the 4,098 cycles, so the response to the
+request itself has left the board first. Without any response the reboot
+waits. PROGRAMN is high from configuration on and while the system reset is
+asserted.
+
+16.6 System reset during an operation
+-------------------------------------
+
+A system reset raises chip select at once and cancels a pending reboot. A
+command that was not complete is dropped by the device. A program or erase
+whose command was complete goes on in the flash, and the unit waits for it
+after the reset (up to 3 s) before the identity load and before reporting
+idle. A page program cut at a byte boundary of its data programs the bytes
+already sent. ``FLASH_COMMAND``, ``FLASH_ADDRESS``, ``FLASH_LENGTH``,
+``FLASH_STATUS`` and ``FLASH_RESULT`` return to their reset values, and the
+page buffer keeps its contents.

@@ -363,8 +363,20 @@ wrong candidate fails both checks.
 
 ``make unit-engine`` runs the station engine benches of ``tb/engine``: the
 peak unit against 1,255 model roads, the calibration unit against the
-calibration vectors and three seed streams, the seed lookup, and a whole
-engine with the rasterizer against the model's segments.
+calibration vectors and three seed streams, the seed lookup, a whole
+engine with the rasterizer against the model's segments, and the tube
+occupancy unit against a cycle model of its own.
+
+The occupancy testbench drives crossing ticks every second cycle and hits
+through a token bucket of the hit link's bound (one word per four engine
+cycles, bursts of 18), with back-to-back bursts on one tube. It reads the
+status and counts after every interval end and compares each word with the
+model, and it covers a tube busy in one interval and quiet two intervals
+later, engine resets while counting and while a bank is scrubbed, two resets
+200 cycles apart (counting must resume within 1,028 cycles of the first),
+an interval register of 0 and a saturated count. At every interval end it
+fails unless both banks have ended their scrub. With ``+flood`` it offers a
+hit in every cycle, beyond the link's bound, and the scrub check fails.
 
 ``tb/links/codec_tb.sv`` compares the 8b/10b encoder with a reference written
 from the code tables for every data and control character at both running
@@ -473,8 +485,9 @@ flattened netlist. The testbench runs only the session query and the reads
 of the host script. ``check_frames.py`` takes the packet ids, addresses and
 values of the reads from the script and fails on a read that is not
 answered ``ok`` with the expected value, in addition to the rules of section
-2.1. ``LINK_LOSSES_1`` reads 2, because the loss flagged from configuration
-until the first lock of the link is counted too. The run is part of
+2.1. ``LINK_LOSSES_1`` reads 1, the mute alone, because the search from
+configuration to the first lock is no loss. The run below was made before
+that rule and read 2. The run is part of
 ``make full`` beside the place-and-route seeds and has a limit of 5,400 s.
 
 The last run is listed below. It was made in full-size run 26 on the RTL and
@@ -515,6 +528,88 @@ seed_skew_late    8                   2,500            bit 9 of crossing 0   one
 Seeds start at slot 1,320, after the seed lane has locked. Planted fault M021
 holds the tap difference at zero and is caught by both cases.
 
+2.4 Status, timing search and road edge cases
+---------------------------------------------
+
+No case clears ``STATUS_STICKY`` or the counters after the start-up, so every
+read of a loss bit or a loss count covers the search from configuration to
+the first lock. Three cases check the rules of "Sector Trigger
+Specification", sections 4.1 and 11, and the road edge of "Sector Trigger
+Datapath and Formats". They are listed below with the planted fault that
+each must catch.
+
+=============== ================================================== ========================= =====
+Case            Stimulus                                           Checked                   Fault
+=============== ================================================== ========================= =====
+startup_status  start-up without a clear, engine reset at slot 700 ``STATUS_STICKY`` 0 and   M024
+                                                                   ``LINK_LOSSES_0`` to 2
+                                                                   read 0 at slots 600 and
+                                                                   1,100
+timing_search   timing lane muted from slot 1,000 for 40 slots,    candidates, readout       M025
+                then a BCR off the orbit grid, an accept, an       frames (event numbers
+                event-counter reset or all three in every other    from 3 on),
+                slot from 1,041 to 1,089                           ``ACCEPTS_RECEIVED`` 6,
+                                                                   ``TIMING_INVALID`` 0,
+                                                                   ``LANE_LOCKS_7`` 2
+road_edges      eight level roads per station, the hits of the     candidates,               M026
+                even or odd layers exactly on the low or high      ``ROAD_OVERFLOWS_0`` to 2
+                road edge or one unit beyond it, then 48 hits      4
+                inside the road
+=============== ================================================== ========================= =====
+
+In ``timing_search`` the stored-tap trial of the timing lane decodes the five
+commands sent at slots 1,071 to 1,079, and the lane is aligned again near
+slot 1,109, 20 slots after the last command of the burst. The case tests the
+gate only while ``DWELL`` is 8 and the stored tap passes its trial, as in
+every case of the testbench.
+
+A hit on a road edge lies 36 mm from the seed, outside the search space of
+the histogram, so it never changes a segment by its vote. In ``road_edges``
+it changes the road instead. The edge hits arrive before 48 hits inside the
+road, so a matched edge hit makes the road overflow and leaves out its last
+hits, and a hit one unit beyond the edge does not.
+
+2.5 Tube mask and occupancy cases
+---------------------------------
+
+Five cases check the masks and the occupancy counts of "Sector Trigger
+Specification", section 15. Every read value comes from the model of
+"Reference Model", section 9, and each case is listed below with the planted
+fault that it must catch.
+
+================== ================================================ ============================ =====
+Case               Stimulus                                         Checked                      Fault
+================== ================================================ ============================ =====
+tube_mask          a noisy tube beside the track in every station,  candidates without overflow, M027
+                   about ten of its hits in each road, 44 road      ``ROAD_OVERFLOWS_0`` to 2
+                   hits, masks written before the first seed        read 0, masks read back
+tube_unmasked      the same hits without a mask                     candidates with the noisy
+                                                                    tube voting and every road
+                                                                    overflowing,
+                                                                    ``ROAD_OVERFLOWS_0`` to 2
+                                                                    read 4
+tube_mask_write    the mask of the middle station written at slot   candidates before, between
+                   1,160 and cleared at 1,980 under traffic         and after the writes
+occupancy_interval intervals of one 1,024-crossing orbit, a busy    status and counts in three   M030
+                   tube every 5 crossings and its neighbour every   intervals, 16 tubes of
+                   10 in the first interval, both quiet in the      each station and 8 tubes
+                   second, 0 to 15 hits on 16 tubes in the third,   across tube 71 in the last
+                   the busy tube of the middle station masked
+occupancy_reset    intervals of two orbits, engine resets at 1,200  status and counts held       M029
+                   and 3,900, the second while both banks hold      before, empty after the
+                   counts                                           reset, then only the hits
+                                                                    after it, flagged incomplete
+                                                                    with number 1
+================== ================================================ ============================ =====
+
+In ``tube_mask_write`` the noisy tube fires only in the windows of the seeds,
+and no seed uses the tables within the allowance of either write ("Reference
+Model", section 7.5), so every one of its hits is matched well before or well
+after the write and the outcome of "Board Interface", section 3, is decided.
+No top-level case reaches a count of 65,535, which takes 65,536 hits of one
+tube in one interval (4.1 ms at the link's word rate), so saturation is
+checked by the unit testbench of the counting banks only.
+
 3. Planted faults
 =================
 
@@ -536,11 +631,27 @@ M018 restores the comma timeout of 100, M020 removes the drive of one RGMII
 output, M021 sets the registered tap difference of the bunch timing unit
 to zero, M022 gives lane 15 the next count of lane 16 instead of its
 head in beat 3 (caught by ``unit-raster``), and M023 leaves out a hit that
-lies exactly on the road edge (caught by ``unit-engine``). No top-level case
-catches M023, because no case puts a hit exactly on a road edge; the
+lies exactly on the road edge (caught by ``unit-engine``). The
 calibration vectors of ``model/vectors.py`` hold 32 directed seeds whose
 hits lie exactly on a road edge or one unit beyond it, on both sides and in
 every layer.
+
+Rows M024 to M026 were placed by hand too. M024 sends the lost flag of a hit
+link to the registers without the condition that the link was aligned, so the
+search from configuration counts again. M025 takes timing commands while the
+timing lane searches. M026 is the fault of M023 with ``road_edges`` as its
+check, because a row names one check and an existing row is not rewritten.
+``road_edges`` catches it at the top level.
+
+Rows M027 to M030 were placed by hand on the masks and the occupancy
+banks. M027 leaves the mask out of the road match and is caught by
+``tube_mask``. M028 lets a count wrap instead of saturating and is caught by
+``unit-engine``. M029 drops the empty flag of a read after an engine reset
+and is caught by ``occupancy_reset``. M030 takes a word of a stale tag as
+its count, so a bank starts with the counts of the interval before last, and
+is caught by ``occupancy_interval``. Dropping the tag compare of a read is no
+row, because the scrub has given every word of a held bank its tag before
+the bank is held, and no case can tell the difference.
 
 Row M005 left the table when the bank read its column maxima out of the
 maxima ring with a single assignment, because its line no longer existed. The
@@ -684,3 +795,318 @@ of the clock to the first word that the engine takes. The sum of the first
 two is the measured counterpart of the 337.1 µs bound, in which the stored
 trial and the scan on the noise do not appear. The runs fail on the same
 conditions as ``long_realign_worst``.
+
+5. Configuration flash model
+============================
+
+5.1 Flash
+---------
+
+``tb/top/spi_flash.sv`` models the 128 Mbit configuration flash of the board
+from the JEDEC single-SPI command set of a serial NOR device, in SPI mode 0
+with 3-byte addresses. It holds the full 16 MB, erased to 0xFF, and takes the
+commands listed below.
+
+====== ====================== ======================================================
+Opcode Command                Model
+====== ====================== ======================================================
+0x9F   read JEDEC ID          ``JEDEC_ID`` (0xEF4018), repeated every three bytes
+0x05   read status register 1 bit 0 WIP, bit 1 WEL, other bits 0, fresh in every byte
+0x06   write enable           sets WEL
+0x04   write disable          clears WEL
+0x03   read                   any length, the address wraps at the end of the device
+0x02   page program           new byte = old byte AND data, the address wraps in its
+                              256-byte page, a later byte replaces an earlier one at
+                              the same page offset
+0x20   sector erase           the aligned 4 KB to 0xFF
+0xD8   block erase            the aligned 64 KB to 0xFF
+====== ====================== ======================================================
+
+Write enable and write disable must end after exactly 8 bits, an erase after
+exactly 4 bytes, and a program on a byte boundary after at least 5 bytes.
+Program and erase also need WEL. Any other command is ignored. An accepted
+program or erase sets WIP for its busy time, changes the array when that time
+ends, and then clears WIP and WEL together. While WIP is 1 every command other
+than 0x05 is ignored, and MISO stays high, so a read during a program or
+erase returns 0xFF. MISO is high impedance while CS# is high and changes 6 ns
+after the falling edge of SCLK (``OUTPUT_DELAY_PS``). The status register has
+no protection bits, because the protection of the golden image is the
+design's own.
+
+The busy times are the typical figures of a generic data sheet divided by the
+parameter ``TIME_SCALE``, which is 1,024 by default. They are listed below.
+
+================ ======= =================== ==========================
+Operation        Typical Parameter           Busy time at scale 1,024
+================ ======= =================== ==========================
+Page program     0.7 ms  ``PAGE_PROGRAM_US`` 683.6 ns
+Sector erase     45 ms   ``SECTOR_ERASE_US`` 43.95 µs
+Block erase      150 ms  ``BLOCK_ERASE_US``  146.5 µs
+================ ======= =================== ==========================
+
+A testbench must shorten the flash unit's timeouts by the same factor, so
+that every timeout keeps its ratio to the busy time.
+
+5.2 Testbench access
+--------------------
+
+The testbench reaches the flash through the tasks, counters and plusargs
+listed below. Addresses wrap at the end of the device.
+
+=============================================== ======================================================
+Name                                            Use
+=============================================== ======================================================
+``read_byte(a)``, ``write_byte(a, v)``          read or set one byte directly, without the AND
+``load_bytes(a, list)``                         load a byte list from ``a``
+``load_hex(path, a)``                           load hex bytes from ``a``, ``@N`` moves to ``a + N``
+``dump_hex(path, a, length)``                   write a region as 16 hex bytes a line
+``corrupt_byte(a)``                             invert one byte
+``set_stuck_busy(s)``                           while set, WIP reads 1 and a running operation
+                                                does not end
+``stick_next_operation()``                      the next accepted program or erase sets stuck busy
+``status_register()``, ``busy()``               status byte and WIP
+``command_count[op]``, ``ignored_count[op]``    commands of each opcode, and those ignored
+``accepted(op)``                                commands of an opcode that were taken
+``ignored_while_busy``,                         ignored commands by reason (framing is a CS# rise
+``ignored_without_enable``,                     off a byte boundary or after the wrong number of
+``ignored_framing``, ``ignored_unknown``        bytes)
+``wp_low_cycles``, ``hold_low_cycles``,         SCLK rising edges in a transfer with WP# or HOLD#
+``mosi_unknown_cycles``                         not high, or with MOSI unknown, each first one
+                                                reported by an ``ERROR spi_flash`` line
+``+flash_hex=FILE``                             ``load_hex(FILE, 0)`` at time 0
+``+flash_stuck_busy``, ``+flash_stuck_next``    stuck busy, or stick the next operation, from time 0
+=============================================== ======================================================
+
+The board holds WP# and HOLD# high, so a testbench must fail a run in which
+any of the three pin counters is not zero. A page program started twice
+shows as ``accepted(8'h02)`` above the number of programs requested.
+
+5.3 Device configuration
+------------------------
+
+The configuration behaviour of the device is assumed from the vendor's
+configuration and is a bring-up item. ``tb/top/config_model.sv`` models it
+on the flash instance named ``flash`` in the same scope. At power-up the
+device loads the image at address 0. When PROGRAMN rises after at least
+``PROGRAMN_MIN_PS`` (110 ns) low, the device loads from the boot address held
+by the running image, or from address 0 if the image at that address has no
+valid header. Nothing loads while the flash is busy or when no valid image is
+found, and the device then stays unconfigured until a PROGRAMN pulse or a
+power-up starts it from address 0. Only a fall of PROGRAMN from a seen 1
+counts, so the pin before the design leaves reset starts nothing.
+
+A simulation cannot load a bitstream, so a testbench image is a header and a
+payload that the testbench writes into the flash. The header is listed below
+in big-endian words.
+
+====== ========================================================================
+Offset Field
+====== ========================================================================
+0      magic 0x534D5442 ("SMTB")
+4      image kind, 0 golden or 1 updatable
+8      boot address of the next PROGRAMN start (golden 0x400000, updatable 0)
+12     payload length in bytes, 1 to ``IMAGE_LIMIT`` − 20 (0x3FFFEC), ending in
+       the flash
+16     CRC-32 of bytes 0 to 15 and the payload, as the flash unit computes it
+20     payload
+====== ========================================================================
+
+The CRC covers the header words, so a changed kind or boot address is caught
+as well. The model gives the harness that restarts the design the calls and
+values listed below.
+
+=============================================== ======================================================
+Name                                            Use
+=============================================== ======================================================
+``power_up()``                                  start from address 0
+``image_for_boot(a)``                           image that a start from ``a`` loads (0 golden,
+                                                1 updatable, −1 none)
+``image_kind(a)``, ``image_valid(a)``           the image at ``a`` alone, without the fallback
+``write_image(a, kind, boot, length)``          header, payload and CRC written into the flash
+``reconfigure``                                 event at every start, with ``running_image``,
+                                                ``running_address`` and ``boot_address`` set
+``starts``, ``fallbacks``, ``failed_starts``,   counts of starts, of starts that fell back to
+``short_pulses``                                address 0, of starts that loaded nothing, and of
+                                                PROGRAMN pulses that were too short
+=============================================== ======================================================
+
+5.4 Unit testbench
+------------------
+
+``make flash-model-unit`` runs ``tb/top/spi_flash_tb.sv`` in Verilator and
+Icarus, with a small file loaded through ``+flash_hex``. An SPI master at
+31.25 MHz checks every command and rule of sections 5.1 to 5.3, the busy
+times to within 1 ns, both stuck-busy controls, the pin counters and the
+storage tasks. Every command and ignored count is compared with the
+testbench's own count of what it sent. The testbench prints ``PASSED`` or
+``FAILED`` with its number of checks and exits non-zero on a failure.
+
+6. Firmware update
+==================
+
+6.1 Testbench board
+-------------------
+
+The top-level testbench connects the flash model of section 5 to the flash
+pins of the board and the configuration model to ``program_n``. The SPI
+clock has no pin of the design, so the testbench takes it from the ``USRMCLKI``
+input of the USRMCLK instance in the flash unit and holds it low while
+``USRMCLKTS`` is high. At every start the testbench writes words 0 and 1 of
+the identity ROM from the image that the configuration model loads. IMAGE is
+0x53490100 plus the image kind, and BUILD is the CRC-32 word of the testbench
+header, so every image has a BUILD of its own. A run without flash contents
+starts from a golden testbench image at address 0 with a payload of 236
+bytes and boot address 0x400000, and every other sector is blank.
+
+The board is built with the shortened figures listed below. The flash model
+and the flash unit use the same factor, so every timeout keeps its ratio to
+the busy time.
+
+======================= ============ =========================================
+Parameter               Testbench    Effect
+======================= ============ =========================================
+``FLASH_TIMEOUT_SCALE`` 1,024        page program timeout 4.9 µs, sector erase
+                                     488 µs, block erase and status waits
+                                     2.93 ms
+``TIME_SCALE`` (flash)  1,024        busy times of section 5.1
+``HOLD_CYCLES``         12,500       holding time 100 µs
+``LEASE_TICK_LOG2``     16           one script millisecond is 2^-10 ms
+======================= ============ =========================================
+
+The SPI clock keeps its 31.25 MHz, so a page moves in 66 µs and the boot
+CRC-32 of an image takes its full time.
+
+6.2 Restarts
+------------
+
+A simulation cannot reconfigure the device, so a PROGRAMN pulse ends the
+run. This is a testbench assumption. When the configuration model starts a
+new image, the testbench writes every page of the flash that is not blank
+to a file (``+flash_save``) and the boot address, the chosen image and the
+time to another (``+boot_save``). ``tb/top/update_board.py`` then starts a
+new simulation with ``+flash_hex`` and ``+boot_from``, in which the
+configuration model starts from that boot address with the saved flash and
+loads the same image again, fallback included. The new run starts the board
+from configuration with every register, the session and the response store
+at their reset values. A program or erase still running in the flash at the
+pulse is not carried over, and a start while the flash is busy loads
+nothing, which fails the run.
+
+6.3 Script lines
+----------------
+
+The host scripts of the flash cases use the lines of section 1.7 and the
+lines listed below.
+
+======================================== ===================================================
+Line                                     Meaning
+======================================== ===================================================
+``board MAC IP``                         requests go to this MAC and IPv4 address, and the
+                                         board's frames must carry them. A first line sets
+                                         the address of the session query
+``quiet_start``                          first line only. The testbench sends no session
+                                         query, so no request reaches the board before the
+                                         script's own, and ``S1`` is taken from the first
+                                         response
+``poll Sk ADDRESS MASK VALUE MS``        reads ``ADDRESS`` from the testbench's own key every
+                                         2 µs until the word under ``MASK`` is ``VALUE``,
+                                         and fails after ``MS`` script milliseconds. Every
+                                         earlier response must have been expected
+``flash_count OPCODE N``                 the flash model took ``N`` commands of ``OPCODE``
+``flash_ignored N``                      the flash model ignored ``N`` commands while busy
+``flash_expect ADDRESS HEX``             the flash model holds these bytes from ``ADDRESS``
+``flash_corrupt ADDRESS``                inverts one byte in the flash model
+``flash_busy 0`` or ``1``                WIP is held at 1, or released
+``flash_stick``                          the next program or erase stays busy
+``expect_reboot MS``                     a PROGRAMN pulse starts a new image within ``MS``
+                                         script milliseconds. It is the last line of a
+                                         start, and a pulse without it fails the run
+======================================== ===================================================
+
+At the end of every run the testbench fails if the flash model saw WP# or
+HOLD# low or MOSI unknown in a transfer.
+
+6.4 Live host
+-------------
+
+With ``+live_requests`` and ``+live_responses`` the testbench takes the
+place of the network for ``host/smt_update.py``. The program writes one
+command to the first named pipe and reads one answer from the second,
+which always starts with the simulated time in ps. The simulation stands
+still while the program works. The commands are listed below.
+
+================= ================================================================
+Command           Answer
+================= ================================================================
+``send IP HEX``   ``sent``. The payload goes in a UDP datagram from 10.0.0.100 port
+                  50100 to port 50010 of ``IP``, whose MAC is found by ARP
+``receive PS``    ``frame HEX`` with the payload of the next response to that key,
+                  or ``none`` after ``PS``
+``wait PS``       ``time`` after ``PS``
+``end``           ``end``, and the run finishes
+================= ================================================================
+
+``update_board.py live`` relays these lines across restarts. It adds the
+time of every earlier run to the answers, and it repeats a ``receive`` or
+``wait`` that a restart cut with the time left. The program is given
+``--time-scale 0.0009765625``, so its retry and poll intervals in board
+seconds shrink with the lease tick. The waits bound by the SPI rate are not
+scaled.
+
+6.5 Cases
+---------
+
+``model/cases_flash.py`` writes every case into ``tests/cases/flash``. A
+case folder holds ``start0.txt`` and one more script for every restart, and
+``flash.hex`` with the flash contents at power-up where the case needs
+them. The testbench images there are a golden image of 236 bytes of payload
+and an updatable image of 748 bytes at 0x400000, three pages in all. The
+traffic cases are case folders of section 1 with the full-rate stimulus of
+7,000 crossings. Their candidates and readout frames come from the model,
+which knows nothing of the flash, so any change caused by the flash access
+fails them. ``make update-cases`` runs the flash cases, ``make
+update-traffic`` the traffic cases, and ``test_smt_update.py`` checks that
+the folders are as the generator writes them and the streams of the traffic
+cases with ``test_cases.py``. The cases are listed below.
+
+================= ====== ==================================================== ==========
+Case              Starts Content                                              Review
+================= ====== ==================================================== ==========
+identify          1      VERSION, IMAGE and BUILD, read ID, read status, read
+                         page and CRC-32 of the golden image, refused codes
+                         and CRC ranges counted
+traffic_write     1      sector erase and page program under full traffic
+traffic_read      1      read page and CRC-32 under full traffic
+golden_refused    1      every aligned size in the golden slot and in the
+                         last sector refused and counted, the first page,
+                         sector and block after it taken, the latched address
+timeout           1      a page program that stays busy times out, and the
+                         next operation waits for the released flash
+reboot_mid_erase  1      reboot and trial boot during a block erase refused   W2
+                         and counted, no PROGRAMN pulse
+reset_mid_erase   1      system reset during a block erase, the network held  W2
+                         until the erase ends, then a program completes
+trial_boot        3      trial boot without confirmation, reboot, the golden  W1
+                         image stays
+confirmed_boot    2      a confirmed image is entered after the holding time  W1
+confirmed_corrupt 1      one byte of the third page changed, not entered      W1
+hold_request      1      a request in the holding time holds the golden image W1
+identity          1      stored identity answers alone after a system reset,  W3
+                         a bad record gives the defaults
+repeat_program    1      a page program request and its copies programmed     W5
+                         once
+================= ====== ==================================================== ==========
+
+A copy of ``repeat_program`` whose second request comes from another key,
+and is therefore executed again, fails on ``FLASH_REFUSALS``.
+
+6.6 Host program run
+--------------------
+
+``make update-host`` runs ``host/smt_update.py update`` on a testbench image
+of 1,000 bytes of payload, four pages, through every step: identification,
+clearing the confirmation, erase, program, read-back of every page and
+CRC-32, trial boot and the check of ``IMAGE``, confirmation, network
+identity and the reboot into the confirmed image. A second run corrupts the
+second page in the flash model as soon as it is programmed, and the program
+must stop on its read-back with exit status 1.

@@ -31,6 +31,7 @@ from smt.readout import (  # noqa: E402
     take_records,
 )
 from smt.tables import default_tables, signed  # noqa: E402
+from smt.tubes import is_mask_address, write_mask  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 REGS = Registers()
@@ -75,7 +76,7 @@ STATUS_PERIOD = 40000
 # testbench's late-lock limit, 320 system cycles (2.56 us) after the switch.
 RELOCK_PS = 1000000
 LATE_RELOCK_PS = 4000000
-VERSION = 0x00010001
+VERSION = 0x00010002
 
 # STATUS bit of hit link n lost
 STATUS_LINK_LOST = 6
@@ -87,6 +88,7 @@ REGISTER_SLOTS = (200, 20)
 HISTORY_STOP = 5630
 ADDRESS = {"STATUS": 0x0001, "STATUS_STICKY": 0x0002, "COUNTER_CLEAR": 0x0005, "ORBIT": 0x0010,
            "SEED_LATENCY": 0x0011, "WINDOW": 0x0012, "ROAD_WIDTH": 0x0013, "PEAK": 0x0014, "ACCEPT_LATENCY": 0x0015,
+           "OCCUPANCY_INTERVAL": 0x0016,
            "Z0_1": 0x0021, "SHIFT": 0x0023,
            "READOUT_MAC_HIGH": 0x0033, "READOUT_MAC_LOW": 0x0034, "READOUT_IP": 0x0035, "READOUT_PORT": 0x0036}
 
@@ -307,6 +309,8 @@ def write_table(settings, address, words):
     """Whole entries of one table window, as a table write request gives them."""
     tables = copy.deepcopy(settings.tables)
     end = address + len(words)
+    if is_mask_address(address) and is_mask_address(end - 1):
+        return dataclasses.replace(settings, tables=write_mask(tables, address, words))
     if 0x1000 <= address and end <= 0x4000 and (address >> 12) == ((end - 1) >> 12):
         station = (address >> 12) - 1
         offset = address & 0xFFF
@@ -400,6 +404,7 @@ class Case:
         self.comma_errors = [[] for _ in range(3)]
         self.lane_errors = {"timing": [], "seed": []}
         self.data_errors = set()
+        self.unaligned_commands = {}
         self.overflows = [0, 0, 0]
         self.records = []
         self.readout_model = None
@@ -463,10 +468,10 @@ class Case:
         count = self.rng.poisson(rate_hz * 25e-9 * (last - first))
         self.accepts += sorted(int(slot) for slot in self.rng.integers(first, last, count))
 
-    def seed(self, slot, invalid=(), road_hits=None, efficiency=generator.EFFICIENCY, broken=False):
+    def seed(self, slot, invalid=(), road_hits=None, efficiency=generator.EFFICIENCY, broken=False, track=None):
         state = self.settings(slot, SEED_LEAD, LATENCY, "seed")
         regs = state.regs
-        track = generator.generate_track(self.rng)
+        track = track or generator.generate_track(self.rng)
         fields = [0 if station in invalid else generator.smear_seed(self.rng, track, station) for station in range(3)]
         mc = (self.stamp(slot, regs) - regs.seed_latency) % REGS.orbit
         index = len(self.seeds)
@@ -605,7 +610,7 @@ class Case:
         elif table:
             write["apply"] = lambda state: write_table(state, address, words)
             self.writes.append(write)
-        elif address not in (ADDRESS["COUNTER_CLEAR"], ADDRESS["STATUS_STICKY"]):
+        elif address not in (ADDRESS["COUNTER_CLEAR"], ADDRESS["STATUS_STICKY"], ADDRESS["OCCUPANCY_INTERVAL"]):
             def apply(state):
                 for offset, value in enumerate(words):
                     state = write_register(state, address + offset, value)
@@ -1246,6 +1251,11 @@ class Case:
             commands[slot] = commands.get(slot, 0) | ACCEPT
         for slot in self.ecrs:
             commands[slot] = commands.get(slot, 0) | ECR
+        # sent while the timing lane searches, so never taken
+        for slot, command in self.unaligned_commands.items():
+            if slot in commands:
+                raise CaseError("the command at %d sent during the search shares its character" % slot)
+            commands[slot] = command
         for slot, command in commands.items():
             timing[slot] = (timing_character(command), False)
         timing_symbols = encode_lane(timing)
@@ -1459,10 +1469,8 @@ def netlist_events():
     case.reset(1300, "engine")
     for slot in (400, 940, 2140):
         case.seed(slot)
-    # LINK_LOSSES_1 also holds the loss flagged from configuration to the
-    # first lock, and both seeds before the reset are taken for launch before
-    # it starts.
-    case.host_read(1200, 0x0111, 1, values=[2])
+    # Both seeds before the reset are taken for launch before it starts.
+    case.host_read(1200, 0x0111, 1, values=[1])
     case.host_read(1400, 0x0103, 1, values=[0])
     return case
 
@@ -1508,15 +1516,13 @@ def reset_link(station):
 
 
 def stopped_traffic(case):
-    """BCR, accepts and hits of a stop case, with its counters and sticky bits cleared before them.
+    """BCR, accepts and hits of a stop case.
 
-    The links are still searching when the system reset ends, and the board
-    counts that as a loss of each, so both clears follow the start-up.
+    Nothing is cleared after the start-up, so the loss counts and sticky bits
+    that the case reads hold the stop alone.
     """
-    case.host_write(200, ADDRESS["COUNTER_CLEAR"], 1, check=False)
-    case.host_write(260, ADDRESS["STATUS_STICKY"], 0x1FFF, check=False)
     case.bcr(310)
-    case.accepts_at_rate(100e3, 200 + CLEAR_LEAD + 20, case.crossings - 800)
+    case.accepts_at_rate(100e3, 820, case.crossings - 800)
     case.background(2e6, 320, case.crossings - 60)
 
 
@@ -1885,11 +1891,10 @@ def seed_lane_search():
 def reference_drop():
     # The lock output of the local reference PLL falls for 10 us. STATUS is
     # read before, during and after the drop, and the sticky bit and the loss
-    # count after it. Only the loss sets a sticky bit after the clear.
+    # count after it. The drop sets the only sticky bit since the start-up.
     case = Case("reference_drop", 2800, seed_phase_bits=1)
     standard(case, 3, first=400, spacing=300)
     case.events.append((1000, "drop reference 400"))
-    case.host_write(500, ADDRESS["STATUS_STICKY"], 0x1FFF, check=False)
     case.host_read(800, ADDRESS["STATUS"], 1, [STATUS_RUNNING | REFERENCE_LOCKED])
     case.host_read(1200, ADDRESS["STATUS"], 1, [STATUS_RUNNING])
     case.host_read(1600, ADDRESS["STATUS"], 2, [STATUS_RUNNING | REFERENCE_LOCKED, REFERENCE_LOCKED])
@@ -1960,12 +1965,10 @@ def comma_errors():
     # them, twice. The first comma takes a code violation and the second is
     # turned into a data character, and each time the 16 words behind it are
     # dropped while the lane stays locked. Idles of the timing and seed lanes
-    # take a violation and a flip into data. The sticky status is cleared
-    # after the first BCR and read back clean at the end. LINK_LOSSES_n is
-    # not read, because it counts the loss at power-up before the first lock.
+    # take a violation and a flip into data. The sticky status and
+    # LINK_LOSSES_n are read at the end without a clear since the start-up.
     case = Case("comma_errors", 4200, seed_phase_bits=4)
     case.bcr(310)
-    case.host_write(330, ADDRESS["STATUS_STICKY"], 0xFFFFFFFF, check=False)
     case.background(2e6, 320, 3200)
     for slot in (400, 2000, 2220, 2440):
         case.seed(slot)
@@ -1976,7 +1979,7 @@ def comma_errors():
     case.lane_error("timing", 1400, data=True)
     case.lane_error("seed", 950)
     case.lane_error("seed", 1450, data=True)
-    read_counters(case, 2880, ((0x0100, 16), (0x0114, 3), (0x0118, 3)))
+    read_counters(case, 2880, ((0x0100, 16), (0x0110, 3), (0x0114, 3), (0x0118, 3)))
     case.host_read(2960, ADDRESS["STATUS"], 2, [STATUS_RUNNING | REFERENCE_LOCKED, 0])
     return case
 
@@ -2170,10 +2173,18 @@ def main():
     parser.add_argument("--out", default=CASES_DIR)
     args = parser.parse_args()
 
-    for name in args.names or sorted(CASES):
-        if name not in CASES:
+    # tube mask and occupancy cases
+    from cases_tubes import CASES as TUBE_CASES
+    cases = dict(CASES, **TUBE_CASES)
+
+    # start-up status, timing search and road edge cases
+    from cases_status import CASES as STATUS_CASES
+    cases.update(STATUS_CASES)
+
+    for name in args.names or sorted(cases):
+        if name not in cases:
             sys.exit("unknown case %s" % name)
-        case = CASES[name]()
+        case = cases[name]()
         candidates, hits = case.write(os.path.join(args.out, name))
         print("%-16s %5d crossings %3d seeds %3d candidates %5d hits" % (
             name, case.crossings, len(case.seeds), candidates, hits))

@@ -19,7 +19,8 @@ from smt.link import K_COMMA, K_EOF, K_SOF, Encoder, decode_table  # noqa: E402
 from smt.tables import default_tables, signed  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
-OWN_CASES = sorted(name for name in os.listdir(CASES) if name != "regproto" and not name.startswith("net_")) if os.path.isdir(CASES) else []
+OWN_CASES = sorted(name for name in os.listdir(CASES) if name not in ("regproto", "flash")
+                   and not name.startswith("net_")) if os.path.isdir(CASES) else []
 ORBIT = 3564
 TABLE = decode_table()
 COMMAS = ("0011111", "1100000")
@@ -31,6 +32,10 @@ SEED_LEAD = 64
 STOP_RESUME = 800
 CLOCK_RETURN = 680
 RELOCK_PS = 1000000
+# A muted timing lane takes no command until TIMING_SEARCH slots after the
+# mute, and is surely aligned again TIMING_ALIGNED slots after it.
+TIMING_SEARCH = 50
+TIMING_ALIGNED = 80
 COUNTER_NAMES = {0x0100: "SEEDS_RECEIVED", 0x0101: "SEEDS_MALFORMED", 0x0102: "SEEDS_COUNTER_INVALID",
                  0x0103: "SEEDS_LOST_RESET", 0x0104: "CANDIDATES_SENT", 0x0106: "ACCEPTS_RECEIVED", 0x010B: "TIMING_VIOLATIONS",
                  0x010C: "SEED_VIOLATIONS", 0x010E: "TIMING_INVALID", 0x010F: "SEEDS_CRC_ERRORS"}
@@ -291,7 +296,11 @@ def apply_write(regs, tables, address, words):
                 tables.seed_sec[slope], tables.seed_ang[slope] = staged[2] & 0x3FFFF, signed(staged[3], 20)
         elif 0x5000 <= target < 0x6000:
             tables.momentum[target - 0x5000] = value & 0xFFF
-        elif target not in (0x0002, 0x0005, 0x0010, 0x0015):
+        elif 0x6E00 <= target < 0x6F80:
+            station, local = divmod(target - 0x6E00, 0x80)
+            for bit in range(8):
+                tables.mask[station][(local // 16) * 128 + 8 * (local % 16) + bit] = (value >> bit) & 1
+        elif target not in (0x0002, 0x0005, 0x0010, 0x0015, 0x0016):
             raise CaseFault("write of 0x%04X under traffic has no rule" % target)
     regs.z0, regs.shift = tuple(regs.z0), tuple(regs.shift)
     return regs, tables
@@ -302,7 +311,7 @@ def seed_settings(writes, slot, seed_latency):
     for at, _, address, words in writes:
         if at + SETTLE + WORD_SETTLE * (len(words) - 1) <= slot - SEED_LEAD:
             regs, tables = apply_write(regs, tables, address, words)
-        elif at < slot + LATENCY and address not in (0x0002, 0x0005, 0x0010, 0x0015):
+        elif at < slot + LATENCY and address not in (0x0002, 0x0005, 0x0010, 0x0015, 0x0016):
             raise CaseFault("seed at %d may see the old or the new contents written at %d" % (slot, at))
     return regs, tables
 
@@ -315,6 +324,14 @@ def check_case(directory):
     counts = {}
 
     timing = decode_strict(read_symbols(os.path.join(directory, "timing.sym"), crossings), "timing")
+    searching = set()
+    for slot, kind, target, length in config["events"]:
+        if kind == "mute" and target == "timing":
+            searching.update(range(slot, slot + length + TIMING_SEARCH))
+            for late in range(slot + length + TIMING_SEARCH, slot + length + TIMING_ALIGNED):
+                if late < crossings and timing[late] is not None and not timing[late][1]:
+                    raise CaseFault("timing character at %d may meet the lane aligned or not" % late)
+    timing = [(K_COMMA, True) if slot in searching else character for slot, character in enumerate(timing)]
     commands = [timing_command(character) for character in timing]
     bcrs = [slot for slot, command in enumerate(commands) if command & 1]
     if not bcrs or bcrs[0] < 300:
@@ -472,7 +489,8 @@ def test_all_cases_present():
                  "reset_link0", "reset_link1", "reset_link2", "stale_votes", "bcr_after_reset", "seed_phase", "road_overflow",
                  "clock_phase", "bit_errors", "counters", "table_write", "register_change", "readout_interleave",
                  "bunch_stop", "bunch_late_lock", "full_rate", "lane_eye", "reference_drop", "seed_lane_search",
-                 "stop_link0", "stop_link1", "stop_link2", "stop_links"):
+                 "stop_link0", "stop_link1", "stop_link2", "stop_links", "startup_status", "timing_search",
+                 "road_edges"):
         assert name in OWN_CASES
 
 

@@ -72,6 +72,99 @@ production eye search,
 runs the register protocol model checks. Every result can be rebuilt from
 the committed files with these targets.
 
+## Firmware update
+
+The configuration flash holds a golden image at address 0, which the
+device loads at power-up, and an updatable image at 0x400000. The golden
+image enters the updatable one only when the confirmation sector names it,
+the CRC-32 that the board reads back over it matches and no request has
+reached the board within the holding time of 10 s after start-up ("Sector
+Trigger Specification", section 16). The golden image is written once
+with a cable, as the flash file of "Build Flow", section 3.6. Every later
+update goes over the network with `host/smt_update.py`, which needs Python
+3 and nothing else.
+
+### Commands
+
+The program talks to the register port of the board given with `--board`
+(default 10.0.0.2). Its commands are listed below.
+
+| Command | Action |
+|---|---|
+| `info` | identification, image, build, boot status, flash ID and the stored records |
+| `update FILE` | clears the confirmation, writes and verifies the image, boots it on trial, checks its `IMAGE`, confirms it, stores the network identity and reboots into it |
+| `confirm FILE` | checks the image in the flash against the file and confirms it |
+| `identity` | stores the network identity, from the current registers and the options given |
+| `reboot` | restarts the board. The golden image restarts into the updatable one, and the updatable one through the golden one, which enters it again only when it is confirmed |
+| `hold` | asks until the board answers (`--limit`, 120 s), so a golden image that is starting stays |
+
+A normal update of a board at 10.0.0.11 is:
+
+```
+python3 host/smt_update.py --board 10.0.0.11 info
+python3 host/smt_update.py --board 10.0.0.11 --build 1a2b3c4d update updatable.bit
+```
+
+`updatable.bit` is the image with boot address 0 from the flash file stage,
+and `--build` (optional) is the first 8 hex digits of its commit, which the
+program compares with `BUILD` after the trial boot. The program prints every
+step with the time it took and stops with exit status 1 and a message on the
+first mismatch, refusal or missing answer. It may be run again from the
+start after any failure, because the confirmation is cleared before
+anything else is written.
+
+`identity` and `update` take `--mac`, `--ip`, `--readout-mac`, `--readout-ip`
+and `--readout-port`. The stored identity is loaded at every start and
+every system reset, so a board moved to 10.0.0.12 answers only there after
+its next reboot:
+
+```
+python3 host/smt_update.py --board 10.0.0.11 identity --ip 10.0.0.12 --mac 02:00:00:00:00:0c
+python3 host/smt_update.py --board 10.0.0.11 reboot
+```
+
+`identity --clear` erases the sector, and the board then starts with the
+defaults of release 1.1.
+
+### Recovery
+
+The golden image is never erased, because the board refuses every program
+and erase that touches its slot. A new image that fails to load falls back
+to the golden image. A confirmed image that loads but cannot be reached is
+left by a power cycle with `hold` started before the power returns, since a
+request in the holding time keeps the golden image running until the next
+start. `update` can then be run again.
+
+A reboot is refused while the flash is busy, and the program reports it.
+After a reboot the program sends nothing until the configuration time
+(`--config-time`, 2 s), the holding time (`--hold-time`, 10 s) and the
+board's CRC-32 of the image have passed, so it never holds the golden
+image itself.
+
+### Update time
+
+The time of a full update follows from the assumed typical flash times
+(page program 0.7 ms, sector erase 45 ms, block erase 150 ms), a round trip
+`R` of 0.5 ms per request on the local network and the program's status
+poll every 2 ms. An image with every block RAM initialized has 2.41 MB, which
+is 9,415 pages, 36 block erases and 13 sector erases. The steps are listed
+below.
+
+| Step | Arithmetic | Time |
+|---|---|---|
+| erase | 36 × (150 ms + 3R) + 13 × (45 ms + 3R) | 6.1 s |
+| program | 9,415 × (5R + 2 ms), buffer write, address, command and two status reads | 42.4 s |
+| read-back | 9,415 × 4R, address, command, status and buffer read | 18.8 s |
+| CRC-32 | 2.41 MB at 31.25 Mb/s | 0.6 s |
+| trial boot | configuration time | 2.0 s |
+| records | confirmation and identity, each a sector erase, a program and a read-back | 0.1 s |
+| reboot | 2 s + 10 s + 1.5 × 0.6 s silent, then the updatable image's configuration | 15 s |
+| total | | about 85 s |
+
+The page program and read-back dominate, and they scale with the round
+trip. With a data-sheet maximum page program of 3 ms the program step takes
+about 47 s.
+
 ## Release 1.1
 
 Release 1.1 is the head of `main` that carries this section. Its last RTL
@@ -242,14 +335,17 @@ clock) and `runs/2026-12-22-long-release.md`.
   sample at the same point of their eyes. The skew cases fail without the
   correction (planted fault M021). A difference of 50 taps or more with both
   lanes on one side of their bit edges is not tested.
-- **Loss counts at start-up and engine resets.** `LINK_LOSSES_n` counts the
-  loss flagged from configuration until the first lock, and every engine
-  reset as a loss of each link, and `STATUS_STICKY` bits 6 to 8 (and LED 1)
-  are set after every start-up (review row C33, open). The cases clear the
-  counters and the sticky bits after start-up.
-- **Road edge only in the engine benches** (review row C36). No top-level
-  case puts a hit exactly on a road edge. The calibration vectors of
-  `unit-engine` do, and planted fault M023 is caught there only.
+- **Link loss status after an engine reset** (review row C33). A link is
+  reported lost only after it has been aligned since the last engine reset,
+  so the search from configuration and an engine reset count no loss. An
+  engine reset therefore also clears the status of a link that is still
+  lost, and `STATUS` bits 6 to 8 show it again only after it has aligned
+  and lost lock once more. A link reset through `RESET_CONTROL` of an
+  aligned link counts as a loss, which no case reads back.
+- **Road edge** (review row C36). `road_edges` at the top level and the
+  calibration vectors of `unit-engine` put hits exactly on each road edge
+  and one unit beyond it, but only on level roads and with the default
+  `ROAD_WIDTH`.
 - **Board address compare.** The receive dispatch compares a target
   address byte with the byte of `BOARD_IP` one cycle before the check reads
   it, so a write of `BOARD_IP` that lands in that cycle of a frame takes
@@ -305,9 +401,9 @@ clock) and `runs/2026-12-22-long-release.md`.
   disparity error by the K29.7 at the latest, so it is counted in
   `SEEDS_MALFORMED`, and the CRC catches only errors that keep the
   disparity (`link_checks` uses two flips in one sub-block). Timing commands
-  are decoded while the timing lane is out of lock, as in release 1.0, and
-  only their counts wait for alignment. The timing lane must never carry 160
-  commands in a row.
+  are taken only while the timing lane is aligned, which `timing_search`
+  tests on the trial of the stored tap only. The timing lane must never
+  carry 160 commands in a row.
 - After a system reset request the board drops datagrams for about 33 µs
   before the reset ("Register Access Protocol", section 8), and the host of
   the testbench waits 40 µs. A domain that answers after more than 256
