@@ -266,6 +266,7 @@ full: $(NETLIST)
 	    $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s))
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/placement.png
 	$(MAKE) bitstream
+	$(MAKE) flash-image
 	$(MAKE) xcheck coverage
 
 # ---- planted faults ---------------------------------------------------------

@@ -23,7 +23,13 @@ module smt_top #(
   output logic       mdc,
   inout  wire        mdio,
   output logic       phy_reset_n,
-  output logic [3:0] led
+  output logic [3:0] led,
+  output logic       flash_cs_n,
+  output logic       flash_mosi,
+  input  logic       flash_miso,
+  output logic       flash_wp_n,
+  output logic       flash_hold_n,
+  output logic       program_n
 );
 
   // The eye search constants are fixed when the netlist is synthesized, so a
@@ -52,7 +58,13 @@ module smt_top #(
     .mdc          (mdc),
     .mdio         (mdio),
     .phy_reset_n  (phy_reset_n),
-    .led          (led)
+    .led          (led),
+    .flash_cs_n   (flash_cs_n),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (flash_miso),
+    .flash_wp_n   (flash_wp_n),
+    .flash_hold_n (flash_hold_n),
+    .program_n    (program_n)
   );
 
   // Reset events force nets inside the clock unit, which flattening removes.

@@ -12,10 +12,12 @@ module tb_netlist;
   localparam realtime SLOT_PS = 25000.0;
   localparam realtime BIT_PS  = 2500.0;
   localparam realtime OSC_PS  = 8000.0;
-  localparam realtime T0      = 100000.0;
+  // The links start 30 us after the oscillator, as in the top-level
+  // testbench, so the network identity is loaded before the host starts.
+  localparam realtime T0      = 30100000.0;
 
   // register access through the RGMII pins
-  localparam realtime     HOST_START_PS = 2.5e6;
+  localparam realtime     HOST_START_PS = T0 + 2.4e6;
   localparam realtime     REPLY_PS      = 10.0e6;
   localparam realtime     POLL_PS       = 8000.0;
   localparam int          RETRIES       = 4;
@@ -188,6 +190,7 @@ module tb_netlist;
   wire        cand_clk, cand_data;
   wire        rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
   wire  [3:0] rgmii_txd, led;
+  wire        flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n, program_n;
   wire        mdio;
 
   pullup (mdio);
@@ -213,8 +216,15 @@ module tb_netlist;
     .rgmii_tx_ctl (rgmii_tx_ctl),
     .mdc          (mdc),
     .mdio         (mdio),
+    // a flash that answers zeros, never busy and without an identity record
     .phy_reset_n  (phy_reset_n),
-    .led          (led)
+    .led          (led),
+    .flash_cs_n   (flash_cs_n),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (1'b0),
+    .flash_wp_n   (flash_wp_n),
+    .flash_hold_n (flash_hold_n),
+    .program_n    (program_n)
   );
 
   // ==========================================================================

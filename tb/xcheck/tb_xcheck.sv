@@ -83,6 +83,7 @@ module tb_xcheck;
   wire        rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
   wire  [3:0] rgmii_txd, led;
   wire        mdio;
+  wire        flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n, program_n;
 
   // The board leaves MDIO to the pull-up on the PHY side.
   pullup (mdio);
@@ -114,8 +115,15 @@ module tb_xcheck;
     .rgmii_tx_ctl (rgmii_tx_ctl),
     .mdc          (mdc),
     .mdio         (mdio),
+    // a flash that answers zeros, never busy and without an identity record
     .phy_reset_n  (phy_reset_n),
-    .led          (led)
+    .led          (led),
+    .flash_cs_n   (flash_cs_n),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (1'b0),
+    .flash_wp_n   (flash_wp_n),
+    .flash_hold_n (flash_hold_n),
+    .program_n    (program_n)
   );
 
   // ==========================================================================
@@ -208,6 +216,11 @@ module tb_xcheck;
       `CHECK(mdio, "pins")
       `CHECK(phy_reset_n, "pins")
       `CHECK(led, "pins")
+      `CHECK(flash_cs_n, "pins")
+      `CHECK(flash_mosi, "pins")
+      `CHECK(flash_wp_n, "pins")
+      `CHECK(flash_hold_n, "pins")
+      `CHECK(program_n, "pins")
     end
 
   // ---- bunch gearing domain -------------------------------------------------
