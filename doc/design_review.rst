@@ -10,8 +10,9 @@ reachable case such as a reset, a loss or a boundary, and minor when it costs
 margin or affects a narrow case. Rows R1 to R9 come from the first review of
 the plan, S1 to S6 from the second, and D1 to D16 from a reading of the
 "Sector Trigger Specification". Rows C1 onwards were found by the
-testbenches, the full-length runs and the checks of the flow, and V1 to
-V3 by the review of the release 1.1 plan.
+testbenches, the full-length runs and the checks of the flow, V1 to V3 by
+the review of the release 1.1 plan, and W1 to W5 by the review of the
+release 1.2 plan.
 
 1. Results
 ==========
@@ -700,6 +701,86 @@ The rows below were found after the plan was built and run.
      - ``codec_tb`` and the lane testbench check the flag on every group
        and character, planted fault ``codec_comma``; run 30 keeps 12.2 to
        29.0% on hit gearing 0 on all four seeds
+   * - W1
+     - Critical
+     - With the updatable image at address 0 and the golden image reached
+       only when a load fails, an image that loads but does not serve the
+       network passes its CRC and is loaded again at every power cycle, so
+       the board needs a cable.
+     - The golden image is the power-up image at 0 and enters the updatable
+       image at 0x400000 only when the confirmation record names it, the CRC
+       read back over it matches and no request arrived in the holding
+       time. The host clears the confirmation first, boots the new image on
+       trial, checks ``IMAGE`` over the network and then confirms. ``IMAGE``
+       and ``BUILD`` tell which image runs.
+     - flash cases ``trial_boot``, ``confirmed_boot``,
+       ``confirmed_corrupt`` and ``hold_request``, ``make update-host``
+       (and its corrupted-page run), ``make flash-image-probe`` with both
+       boot addresses decoded and ``tests/test_flash_check.py`` failing on a
+       wrong one
+   * - W2
+     - Major
+     - A 64 KB block erase takes up to about 2 s. A reboot request during it
+       pulls PROGRAMN while the flash ignores reads, and a system reset
+       during it leaves the unit reporting its next command done although
+       the flash ignored it.
+     - A reboot or trial boot is refused and counted while the flash unit
+       or the flash is busy. The unit reads the flash status after every
+       reset and before every command.
+     - flash cases ``reboot_mid_erase`` (planted fault M034),
+       ``reset_mid_erase`` (M033) and ``timeout``
+   * - W3
+     - Major
+     - Configuration and every system reset returned ``BOARD_MAC``,
+       ``BOARD_IP`` and ``READOUT_IP`` to their defaults, so two boards came
+       back from a power failure at one address.
+     - The network identity is kept in its own flash sector and loaded
+       after configuration and after every system reset before the receiver
+       takes frames. A blank or damaged record gives the defaults. The
+       confirmation is in another sector.
+     - flash case ``identity`` (M035)
+   * - W4
+     - Major
+     - Alternating occupancy banks started an interval with the counts of
+       the interval before last, a clearing pass lost hits, and an engine
+       reset brought old counts and interval numbers back.
+     - Every word carries a tag of its interval and a scrub in free cycles
+       retags the counting bank, which finishes within the shortest
+       interval. After an engine reset both banks read empty and the first
+       interval is flagged incomplete. Interval numbers are kept in flops
+       without reset.
+     - ``occupancy_interval`` (M030), ``occupancy_reset`` (M029) and the
+       occupancy bench of ``unit-engine`` (M028). Open: the full-rate long
+       run does not compare the occupancy with the model.
+   * - W5
+     - Major
+     - Claiming the lookup's entry one cycle after the key compare lets two
+       new keys take the last free entry, and a repeated page-program start
+       would then program the AND of two pages.
+     - Each entry registers in every cycle whether it can be claimed and
+       which such entries rank below it, and the lookup claims the
+       lowest-ranked one in the cycle of its decision, corrected for a claim
+       in that cycle.
+     - ``make model`` (pipeline model with the store-last-entry case, two
+       planted claim faults found), regproto script ``store_last_entry``,
+       flash case ``repeat_program``
+   * - C37
+     - Minor
+     - The clock monitors report every clock present until their first
+       window ends. A seed or RGMII receive clock that starts after the
+       oscillator therefore set ``STATUS_STICKY`` bits 9 and 10 and LED 1 at
+       every start-up. The testbench showed it once the oscillator ran
+       30 µs ahead of the links.
+     - Bits 9 and 10 latch only from 2,048 system cycles after the reset.
+     - ``startup_status`` (M036)
+   * - C38
+     - Minor
+     - A bunch clock that first arrived after configuration took the path
+       of a returned clock through the hold-over supervisor, so a slow first
+       pull-in was counted as a late lock.
+     - A switch counts only after the supervisor has once reached its
+       normal state.
+     - ``startup_slow_lock`` (M037), ``bunch_late_lock``
 
 2. Open point
 =============

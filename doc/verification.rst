@@ -533,29 +533,32 @@ holds the tap difference at zero and is caught by both cases.
 
 No case clears ``STATUS_STICKY`` or the counters after the start-up, so every
 read of a loss bit or a loss count covers the search from configuration to
-the first lock. Three cases check the rules of "Sector Trigger
+the first lock. Four cases check the rules of "Sector Trigger
 Specification", sections 4.1 and 11, and the road edge of "Sector Trigger
 Datapath and Formats". They are listed below with the planted fault that
 each must catch.
 
-=============== ================================================== ========================= =====
-Case            Stimulus                                           Checked                   Fault
-=============== ================================================== ========================= =====
-startup_status  start-up without a clear, engine reset at slot 700 ``STATUS_STICKY`` 0 and   M024
-                                                                   ``LINK_LOSSES_0`` to 2
-                                                                   read 0 at slots 600 and
-                                                                   1,100
-timing_search   timing lane muted from slot 1,000 for 40 slots,    candidates, readout       M025
-                then a BCR off the orbit grid, an accept, an       frames (event numbers
-                event-counter reset or all three in every other    from 3 on),
-                slot from 1,041 to 1,089                           ``ACCEPTS_RECEIVED`` 6,
-                                                                   ``TIMING_INVALID`` 0,
-                                                                   ``LANE_LOCKS_7`` 2
-road_edges      eight level roads per station, the hits of the     candidates,               M026
-                even or odd layers exactly on the low or high      ``ROAD_OVERFLOWS_0`` to 2
-                road edge or one unit beyond it, then 48 hits      4
-                inside the road
-=============== ================================================== ========================= =====
+================= ================================================== ========================= =====
+Case              Stimulus                                           Checked                   Fault
+================= ================================================== ========================= =====
+startup_status    start-up without a clear, engine reset at slot 700 ``STATUS_STICKY`` 0 and   M024
+                                                                     ``LINK_LOSSES_0`` to 2
+                                                                     read 0 at slots 600 and
+                                                                     1,100
+timing_search     timing lane muted from slot 1,000 for 40 slots,    candidates, readout       M025
+                  then a BCR off the orbit grid, an accept, an       frames (event numbers
+                  event-counter reset or all three in every other    from 3 on),
+                  slot from 1,041 to 1,089                           ``ACCEPTS_RECEIVED`` 6,
+                                                                     ``TIMING_INVALID`` 0,
+                                                                     ``LANE_LOCKS_7`` 2
+road_edges        eight level roads per station, the hits of the     candidates,               M026
+                  even or odd layers exactly on the low or high      ``ROAD_OVERFLOWS_0`` to 2
+                  road edge or one unit beyond it, then 48 hits      4
+                  inside the road
+startup_slow_lock the first bunch clock pulls in for 6 µs, longer    ``STATUS_STICKY`` 0,      M037
+                  than the late-lock limit, traffic from the BCR at  ``BUNCH_LOCK_LATE`` 0
+                  slot 800
+================= ================================================== ========================= =====
 
 In ``timing_search`` the stored-tap trial of the timing lane decodes the five
 commands sent at slots 1,071 to 1,079, and the lane is aligned again near
@@ -652,6 +655,19 @@ its count, so a bank starts with the counts of the interval before last, and
 is caught by ``occupancy_interval``. Dropping the tag compare of a read is no
 row, because the scrub has given every word of a held bank its tag before
 the bank is held, and no case can tell the difference.
+
+Rows M031 to M037 were placed by hand on the flash unit, the boot control
+and the start-up status. M031 drops the golden slot from the protection and
+is caught by ``golden_refused``. M032 sends program and erase commands
+without a write enable, which the flash model ignores, and is caught by
+``repeat_program``. M033 lets the unit report idle at once after a reset
+without its status read, and is caught by ``reset_mid_erase``. M034 takes a
+reboot request while the unit is busy and is caught by
+``reboot_mid_erase``. M035 skips the identity load and is caught by
+``identity``. M036 arms the seed and RGMII clock loss bits at once after a
+reset and is caught by ``startup_status``, whose oscillator runs 30 µs ahead
+of the links. M037 counts the first bunch clock after configuration as a
+switch back and is caught by ``startup_slow_lock``.
 
 Row M005 left the table when the bank read its column maxima out of the
 maxima ring with a single assignment, because its line no longer existed. The

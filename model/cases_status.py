@@ -28,6 +28,22 @@ def startup_status():
     return case
 
 
+def startup_slow_lock():
+    # The first bunch clock after configuration arrives 30 us after the
+    # oscillator and its PLL takes 6 us to pull in, longer than the late-lock
+    # limit after a switch back. It follows no switch, so neither the
+    # late-lock counter nor any sticky bit is set. Traffic starts at the BCR
+    # in slot 800, after the engines are up.
+    case = Case("startup_slow_lock", 2800, seed_phase_bits=2)
+    case.relock_ps = 6000000
+    standard(case, 0, bcr=800)
+    for slot in (1100, 1320):
+        case.seed(slot)
+    case.host_read(1600, ADDRESS["STATUS"], 2, [STATUS_RUNNING | REFERENCE_LOCKED, 0])
+    case.host_read(1600, COUNTER_ADDRESS["BUNCH_LOCK_LATE"], 1, [0])
+    return case
+
+
 # ---- timing commands during a search ----------------------------------------------
 # The timing lane sends zeros from MUTE_SLOT for MUTE_LENGTH crossings, loses
 # its lock and makes a trial on its stored tap when the line comes back. The
@@ -123,4 +139,4 @@ def road_edges():
     return case
 
 
-CASES = {"startup_status": startup_status, "timing_search": timing_search, "road_edges": road_edges}
+CASES = {"startup_status": startup_status, "startup_slow_lock": startup_slow_lock, "timing_search": timing_search, "road_edges": road_edges}

@@ -531,7 +531,10 @@ module tb_top #(
       "stop link0":  hit_link0.stop(item.slot, item.length);
       "stop link1":  hit_link1.stop(item.slot, item.length);
       "stop link2":  hit_link2.stop(item.slot, item.length);
-      "stop bunch":  bunch_source.stop(item.slot, item.length);
+      "stop bunch": begin
+        bunch_source.stop(item.slot, item.length);
+        bunch_stopped = 1'b1;
+      end
       default:       ;
     endcase
   endfunction
@@ -596,6 +599,7 @@ module tb_top #(
   // switch from the local reference to the first bunch clock after the
   // oscillator has started keeps the ordinary pull-in.
   int bunch_relock_ps = 0;
+  bit bunch_stopped   = 1'b0;
 
   task automatic slow_bunch_relock(input case_event_t item);
     wait_until(T0 + real'(item.slot) * SLOT_PS);
@@ -1823,6 +1827,9 @@ module tb_top #(
           slow_bunch_relock(item);
         join_none
     end
+    // without a stop the slow pull-in is that of the first bunch clock
+    if (bunch_relock_ps > 0 && !bunch_stopped)
+      dut.clocks.bunch_pll.relock_delay_ps = bunch_relock_ps;
 
     if (!idle_links)
       wait_until(T0 + real'(last_slot) * SLOT_PS + BIT_PS);

@@ -62,6 +62,31 @@ def test_unknown_clock_fails(tmp_path):
         crossing_scan.scan(scanned, report.load_crossings())
 
 
+def rom(clock_a):
+    pins = {"CLKA": "input", "CLKB": "input", "ADA5": "input", "ADB5": "input", "DOB0": "output"}
+    return {"type": "DP16KD", "port_directions": pins, "parameters": {"DATA_WIDTH_A": "00000000000000000000000000010010"},
+            "connections": {"CLKA": [clock_a], "CLKB": [2], "ADA5": ["0"], "ADB5": ["1"], "DOB0": [7]}}
+
+
+def test_constant_clock_port_is_skipped(tmp_path):
+    # a ROM's unused write port has a constant clock and captures nothing
+    path = tmp_path / "smt_top.json"
+    nets = {"system_clk": {"bits": [2]}}
+    path.write_text(json.dumps({"modules": {"smt_top": {"ports": {}, "cells": {"image.rom": rom("0")},
+                                                        "netnames": nets}}}))
+    matched, unlisted = crossing_scan.scan(crossing_scan.Netlist(str(path), "smt_top"), report.load_crossings())
+    assert not unlisted
+
+
+def test_port_on_unknown_clock_fails(tmp_path):
+    path = tmp_path / "smt_top.json"
+    nets = {"system_clk": {"bits": [2]}, "spare_clk": {"bits": [8]}}
+    path.write_text(json.dumps({"modules": {"smt_top": {"ports": {}, "cells": {"image.rom": rom(8)},
+                                                        "netnames": nets}}}))
+    with pytest.raises(report.ReportError, match="no clock net"):
+        crossing_scan.scan(crossing_scan.Netlist(str(path), "smt_top"), report.load_crossings())
+
+
 def test_registered_multiplier_fails(tmp_path):
     path = netlist(tmp_path, "engine_copy.update_sync_TRELLIS_FF_Q")
     design = json.loads(open(path).read())

@@ -333,6 +333,7 @@ TERMS = {
     "local reference PLL lock": {"async"},
     "bunch clock pin": {"async"},
     "bunch PLL reference": {"async"},
+    "flash MISO pin": {"async"},
     "every edge clock": {"async", "bunch_gear", "hit_gear"},
     "every other domain": {"engine", "bunch_gear", "hit_gear", "rgmii_rx"},
     "every domain": {"engine", "bunch_gear", "hit_gear", "rgmii_rx", "system"},
