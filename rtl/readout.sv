@@ -918,6 +918,9 @@ module readout
   logic [1:0] system_reset_sync;
   logic       record_held;
 
+  // The attribute names both flops for the crossing table, because synthesis
+  // can name them after an unrelated net.
+  (* crossing = "readout.system_reset_sync" *)
   always_ff @(posedge clk or posedge system_rst)
     if (system_rst) system_reset_sync <= 2'b11;
     else            system_reset_sync <= {system_reset_sync[0], 1'b0};
