@@ -41,6 +41,12 @@ Seed latency                                             40 crossings        sec
 Seed SOF position against the timing characters          clear of a boundary section 4.4             8.1
 Front-end latency                                        10 to 32 crossings  section 6               8.3
 Receive path                                             0 to 3 crossings    section 6               8.3
+Device start on PROGRAMN, image of a boot address,       assumed             section 16.5            9
+fallback on a failed load
+Configuration clock path through USRMCLK                 below 8 ns          section 16.1            9
+Flash page program, sector and block erase               3 ms, 400 ms, 2 s   section 16.2            9
+                                                         at most
+Holding time of the golden image                         10 s                section 16.4            9
 ======================================================== =================== ======================= =======
 
 The register map gives the tap that each lane chose and its eye in taps, but
@@ -73,7 +79,7 @@ are kept.
 
 After each configuration, once the PHY has left reset and its link is up,
 the registers must read as follows: ``BOARD_ID`` 0x534D5431, ``VERSION``
-0x00010001, ``STATUS`` bits 0, 2, 3, 5 and 12 set and bits 1 and 6 to 11 clear,
+0x00010002, ``IMAGE`` 0x53490100 (golden), ``STATUS`` bits 0, 2, 3, 5 and 12 set and bits 1 and 6 to 11 clear,
 bit 4 set after the first BCR, and ``BUNCH_CLOCK_LOSSES`` 0. The first lock
 is not a loss, and no status record is sent for it.
 
@@ -335,8 +341,49 @@ start of the timing character in which the seed SOF began, and the receive
 path is ``W − d`` to within one crossing. It must not exceed 3 crossings.
 ``WINDOW_POST`` is then set back to 160.
 
-9. Acceptance
-=============
+9. Flash, boot and reboot
+=========================
+
+The flash file of "Build Flow", section 3.6, is written once with a cable.
+The device, the flash and the board wiring of PROGRAMN are then checked in
+the steps listed below, with the host program ``host/smt_update.py`` and a
+scope on PROGRAMN, CCLK and DONE.
+
+==== =========================================================================
+Step Action and expected result
+==== =========================================================================
+1    Power up. ``IMAGE`` reads 0x53490100, ``BUILD`` the commit of the file,
+     ``BOOT_STATUS`` bit 5 is set 10 s after DONE with bit 2 clear, and the
+     golden image stays.
+2    ``smt_update.py info`` gives the JEDEC ID of the fitted device and a
+     status of 0. The CCLK period at the pin is 32 ns.
+3    Read a page written by the cable with operation 3 and compare it with
+     the file at 31.25 MHz and again with the board cooled and heated. A
+     mismatch means that the USRMCLK path and the flash's output time exceed
+     the 24 ns sample point of "Sector Trigger Specification", section 16.1.
+4    Time a block erase, a sector erase and 100 page programs from the
+     ``FLASH_STATUS`` polls. Each must stay below its timeout of section 16.2
+     with a margin of at least a third, otherwise the timeouts are raised.
+5    Run ``smt_update.py update`` with an image built for the board. The
+     trial boot must give DONE within the configuration time and ``IMAGE``
+     0x53490101, which shows that PROGRAMN starts the device and that the
+     boot address of the golden image selects the updatable image.
+6    Power-cycle. The golden image must enter the confirmed image after the
+     holding time and its CRC, 10 s plus about 0.6 s after DONE.
+7    Repeat step 6 with ``smt_update.py hold`` running. The golden image must
+     stay, with ``BOOT_STATUS`` bit 4 set.
+8    Erase one block of the updatable image, confirm it again with the old
+     record and power-cycle. The golden image must refuse to enter it
+     (``BOOT_STATUS`` bit 3 clear). Then write an image whose bitstream is
+     damaged but whose record matches, trial-boot it and check that the
+     device falls back to the golden image.
+9    ``smt_update.py reboot`` from the updatable image must come back through
+     the golden image into the updatable image. A reboot sent during a block
+     erase must be refused and counted in ``REBOOTS_REFUSED``.
+==== =========================================================================
+
+10. Acceptance
+==============
 
 The results that a board must show before it joins a system are listed
 below.
@@ -357,4 +404,6 @@ Candidate skew at the connector                ±210 ps                  6
 Candidate launch                               crossing ``stamp + 320`` 6
 RGMII errors in 10^6 frames each way           none                     7
 Receive path                                   3 crossings              8.3
+Flash times against their timeouts             a third below            9
+Trial boot, confirmed start, hold and fallback as listed                9
 ============================================== ======================== =======

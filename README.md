@@ -42,16 +42,18 @@ The test command is:
 make ci
 ```
 
-It lints the RTL, checks the generated tables and the pin plan, runs the model
-tests, the unit testbenches of the bank, rasterizer, station engine, lane,
-eye search, FIFO, clocks, timing commands, 8b/10b code, tables, readout,
-network and register access
-together with their planted faults, the top-level testbench on every case of `tests/cases` (the network
-cases at both RGMII timing settings), every register access script through
-the RGMII pins, the checker self-tests, the four-state run and line
-coverage, synthesizes the whole design, scans it for unlisted clock
-crossings, packs it with the I/O register check and runs the planted-fault
-check. `.ci/run` installs what CI needs and then runs the same command.
+It lints the RTL, checks the generated tables and the pin plan, builds and
+checks the flash file of the pin probe, runs the model tests, the unit
+testbenches of the flash model, bank, rasterizer, station engine, tube
+occupancy, lane, eye search, FIFO, clocks, timing commands, 8b/10b code,
+tables, readout, network and register access together with their planted
+faults, the top-level testbench on every case of `tests/cases` (the network
+cases at both RGMII timing settings), the flash and boot cases of
+`tests/cases/flash` and the host update program against the testbench
+board, every register access script through the RGMII pins, the checker
+self-tests, the four-state run and line coverage, synthesizes the whole
+design, scans it for unlisted clock crossings, packs it with the I/O
+register check and runs the planted-fault check. `.ci/run` installs what CI needs and then runs the same command.
 Outputs go to `build/` (`BUILD=<folder>` to change it).
 
 The full-size flow runs outside CI:
@@ -65,8 +67,9 @@ seeds in parallel with the floorplan while the netlist smoke test and the
 netlist event run go on beside them, writes a timing, utilization and
 clock-crossing summary (every line of the crossing table against its own
 routed path from the SDF of each seed) and a placement image coloured by
-unit, packs the bitstream of the committed seed and runs the four-state run
-and coverage. `make long-runs` runs the six full-length simulations at the
+unit, packs the bitstream of the committed seed, builds and checks the flash
+file with the golden and the updatable image (`make flash-image`) and runs
+the four-state run and coverage. `make long-runs` runs the six full-length simulations at the
 production eye search,
 `make ooc UNIT=<module>` times one module out of context, and `make model`
 runs the register protocol model checks. Every result can be rebuilt from
@@ -268,6 +271,38 @@ clock) and `runs/2026-12-22-long-release.md`.
 
 ## Known issues
 
+- **The board is silent while it loads its network identity.** After
+  configuration and after every system reset the receiver starts only when
+  the identity sector has been read, about 12 µs with an idle flash. After a
+  system reset in the middle of an erase the unit first waits for the erase
+  to end, so the board answers nothing for up to the erase time (up to the
+  3 s timeout). The testbenches start the oscillator 30 µs ahead of the
+  links and wait for the load after each system reset.
+- **Flash and boot cases run outside the coverage build.** They restart the
+  simulation at every PROGRAMN pulse (`tb/top/update_board.py`), and the
+  coverage build runs only the cases of `tests/cases`, so `flash_unit.sv`
+  and `boot_control.sv` count about 63% of their lines.
+- **Reconfiguration is modelled.** What the device does on PROGRAMN, which
+  image a boot address selects and the fallback on a failed load follow the
+  assumed configuration model of `tb/top/config_model.sv`, whose images are
+  short testbench images with a header of their own ("Sector Trigger
+  Verification", section 5). A restart loads every flop with its initial
+  value, and an erase still running at the pulse is not carried over. No
+  full-size bitstream has been loaded from the flash file.
+- **Occupancy is not compared in the full-rate long run** (review row W4).
+  The cases `occupancy_interval` and `occupancy_reset` and the occupancy
+  bench compare it with the model, and saturation is checked by the bench
+  only. A hit within two crossings of an interval end can land in either
+  interval, and interval numbers wrap after 2^24 intervals.
+- **The MISO sample assumes less than 8 ns through USRMCLK.** The delay of
+  the configuration clock path and the flash's output time are assumed
+  figures and bring-up items, as are the flash's program and erase times,
+  the PROGRAMN wiring and the pull-ups on WP# and HOLD# during
+  configuration.
+- **ecpmulti writes uncompressed images.** Each image takes up to 2.41 MB,
+  so the slots are 4 MB and the updatable image starts at 0x400000.
+  `flow/flash_check.py` reads the images back with ecpunpack and cannot walk
+  compressed frames.
 
 - **Realignment is bounded by arithmetic.** The worst case of 337.1 µs
   ("Sector Trigger Specification", section 11.2) is derived. The runs
