@@ -25,7 +25,8 @@
 # readout, the seed lookup and the combination connect to many units and are
 # left to the placer: fixed at the middle of the station blocks and in the
 # top band (run 10), their logic was drawn out over 60 columns. The occupancy
-# banks are left to the placer as well.
+# banks, the flash page buffer and the identity ROM are left to the placer as
+# well.
 # station  first and last column
 STATION_COLUMNS = ((0, 38), (39, 80), (81, 127))
 STATION_EBR_ROWS = (46, 70, 82)
@@ -38,7 +39,8 @@ GROUPS = [
 ]
 FREE = ("readout.", "seed_lookup.", "combine.", "station[0].engine.calibration.",
         "station[1].engine.calibration.", "station[2].engine.calibration.",
-        "station[0].engine.occupancy.", "station[1].engine.occupancy.", "station[2].engine.occupancy.")
+        "station[0].engine.occupancy.", "station[1].engine.occupancy.", "station[2].engine.occupancy.",
+        "flash.", "image.")
 
 free = {"DP16KD": {}, "MULT18X18D": {}}
 for bel in ctx.getBels():
