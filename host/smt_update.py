@@ -452,7 +452,7 @@ class Updater:
         try:
             result = action(*arguments)
         except UpdateError:
-            print(" failed after %.3f s" % (self.transport.now() - start))
+            print(" failed after %.3f s" % (self.transport.now() - start), flush=True)
             raise
         print(" %8.3f s" % (self.transport.now() - start))
         return result
