@@ -16,7 +16,8 @@ module tb_top #(
   parameter int HOLDOVER_PULL_IN_LIMIT = 256,
   parameter bit STORED_TAP_RETURN      = 1'b1,
   parameter int FLASH_TIMEOUT_SCALE    = 1024,
-  parameter int HOLD_CYCLES            = 12_500
+  parameter int HOLD_CYCLES            = 12_500,
+  parameter realtime LINK_LEAD_PS      = 30.0e6
 );
   import code_group_pkg::*;
   import ethernet_pkg::*;
@@ -28,9 +29,10 @@ module tb_top #(
   localparam realtime SLOT_PS = 25000.0;
   localparam realtime BIT_PS  = 2500.0;
   localparam realtime OSC_PS  = 8000.0;
-  // The links start 30 us after the oscillator, so the flash unit has loaded
-  // the network identity and the receiver takes frames from about slot 0.
-  localparam realtime T0      = 30100000.0;
+  // The links start LINK_LEAD_PS after the oscillator, so the flash unit has
+  // loaded the network identity and the receiver takes frames from about
+  // slot 0.
+  localparam realtime T0      = 100000.0 + LINK_LEAD_PS;
   localparam int      TAIL    = 20;
 
   // serial lines: timing, seed, then hit link n lane m at 2 + 2n + m

@@ -6,7 +6,9 @@
 module tb_long;
   import long_monitor_pkg::*;
 
-  // eye search and bunch clock supervisor at their production values
+  // Eye search and bunch clock supervisor at their production values. The
+  // links start with the oscillator, because the noise and stop schedules of
+  // the realignment runs are placed against that start.
   tb_top #(
     .DWELL                  (128),
     .TAP_STEP               (8),
@@ -17,7 +19,8 @@ module tb_long;
     .HOLDOVER_RELOCK_WAIT   (2048),
     .HOLDOVER_LOCK_STEADY   (1024),
     .HOLDOVER_PULL_IN_LIMIT (90500),
-    .STORED_TAP_RETURN      (1'b0)
+    .STORED_TAP_RETURN      (1'b0),
+    .LINK_LEAD_PS           (0.0)
   ) bench ();
 
   // ==========================================================================

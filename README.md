@@ -278,6 +278,15 @@ clock) and `runs/2026-12-22-long-release.md`.
   to end, so the board answers nothing for up to the erase time (up to the
   3 s timeout). The testbenches start the oscillator 30 µs ahead of the
   links and wait for the load after each system reset.
+- **The long runs start the links with the oscillator.** With the
+  oscillator 30 µs ahead of the links, as in the CI cases, the three
+  realignment long runs locked hit lanes at taps 72 to 93 where their
+  monitor expects 31 (eye at taps 8 to 55) and sent four candidates that
+  differ from the model, while the other three long runs passed (run on
+  `f56ca69`). The same runs pass with the start of release 1.1, which
+  `tb/long/tb_long.sv` keeps (`LINK_LEAD_PS` 0). The cause was not
+  analysed, so a start of the front-end links long after the oscillator is
+  an open risk for the first search.
 - **Flash and boot cases run outside the coverage build.** They restart the
   simulation at every PROGRAMN pulse (`tb/top/update_board.py`), and the
   coverage build runs only the cases of `tests/cases`, so `flash_unit.sv`
