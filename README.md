@@ -281,9 +281,9 @@ clock) and `runs/2026-12-22-long-release.md`.
 - **The long runs start the links with the oscillator.** With the
   oscillator 30 µs ahead of the links, as in the CI cases, the three
   realignment long runs locked hit lanes at taps 72 to 93 where their
-  monitor expects 31 (eye at taps 8 to 55) and sent four candidates that
-  differ from the model, while the other three long runs passed (run on
-  `f56ca69`). The same runs pass with the start of release 1.1, which
+  monitor expects 31 (eye at taps 8 to 55) and failed 4 of their 16
+  checks, with candidate frames that differ from the model, while the other
+  three long runs passed (run on `f56ca69`). The same runs pass with the start of release 1.1, which
   `tb/long/tb_long.sv` keeps (`LINK_LEAD_PS` 0). The cause was not
   analysed, so a start of the front-end links long after the oscillator is
   an open risk for the first search.
