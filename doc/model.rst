@@ -826,3 +826,11 @@ crossings after that write. A table word took 17.5 crossings over UDP in
 ``occupancy_interval``, request included, and the stimulus runs 1,000 slots
 and 20 slots per word past the last read.
 
+The full-rate long run ``long_occupancy`` ("Sector Trigger Verification",
+section 4.5) feeds one ``Occupancy`` object with every hit at its arrival,
+the release of its engine reset and its three interval ends, and takes the
+expected words of each read at the read's slot. It keeps the quiet zones and
+the 20 slots a word of the cases above, and leaves out every seed whose
+road, from 64 crossings before its SOF to 240 after it, would meet a quiet
+zone.
+

@@ -305,9 +305,9 @@ Netlist smoke test     netlist-sim      the start of segment_select passes on th
                                         netlist (section 2.1)
 Netlist event run      netlist-events   netlist_events passes on the synthesized netlist
                                         (section 2.2)
-Full-length runs       long-runs        the rates, link loss, bunch-clock loss and three
-                                        worst-case realignment runs at the production eye search
-                                        match the model (sections 4.3 and 4.4)
+Full-length runs       long-runs        the rates, link loss, bunch-clock loss, occupancy and
+                                        three worst-case realignment runs at the production eye
+                                        search match the model (sections 4.3 to 4.5)
 Protocol models        model            both Murphi models finish without error in 5 minutes
 ====================== ================ ==========================================================
 
@@ -811,6 +811,38 @@ of the clock to the first word that the engine takes. The sum of the first
 two is the measured counterpart of the 337.1 µs bound, in which the stored
 trial and the scan on the noise do not appear. The runs fail on the same
 conditions as ``long_realign_worst``.
+
+4.5 Occupancy run
+-----------------
+
+``long_occupancy`` compares the held occupancy count of every tube of every
+station with the model while every hit link carries 16 M hits/s. The hits and
+the seeds at 150 kHz are made as in ``long_rates``, but the run sends no
+accept, so no readout frame shares the RGMII wire with the responses. An
+engine reset at slot 17,600 starts the intervals at its release. Forty
+slots later ``OCCUPANCY_INTERVAL`` is written to 2 orbits, and ``ORBIT``
+keeps its default of 3,564, so the intervals end at slots 24,732, 31,860
+and 38,988. The quiet zones of "Reference Model", section 9 keep every hit
+away from these ends, and a seed whose road would meet one is left out.
+Writing 11,223 back 100 slots after the third end holds the third interval
+for the rest of the run.
+
+The reads are listed below. Each layer is read in two requests of 36 words,
+because a read carries at most 64 words, and the traffic goes on during
+every read.
+
+========== ================= ========================================================
+Slot       Held interval     Words read
+========== ================= ========================================================
+18,604     none              ``OCCUPANCY_STATUS_n``, 0x02000000
+24,832     0, incomplete     status, one layer of each station (216 counts), status
+31,960     1                 status, another layer of each station, status
+39,388     2                 status, all 1,728 counts in 48 reads, status
+========== ================= ========================================================
+
+The stimulus allows 20 crossings a word after the last read and runs to
+slot 75,468. The run fails on any drop or road overflow, as ``long_rates``
+does, and on every response that differs from the model.
 
 5. Configuration flash model
 ============================

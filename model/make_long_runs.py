@@ -11,13 +11,18 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from make_cases import CLOCK_RETURN, READOUT_HOST, READOUT_PORT, REGS, Case, CaseError  # noqa: E402
-from smt.datapath import LATENCY, ROAD_HITS, calibrate, encode_hit  # noqa: E402
+from cases_tubes import BOUNDARY_QUIET, READ_CLEAR, READ_SLOTS, SMALL_READ  # noqa: E402
+from make_cases import (  # noqa: E402
+    ADDRESS, CLOCK_RETURN, READOUT_HOST, READOUT_PORT, REGS, RESET_SLOTS, SCRIPT_TAIL, WRITE_SETTLE, Case,
+    CaseError,
+)
+from smt.datapath import LATENCY, ROAD_HITS, STATIONS, calibrate, encode_hit  # noqa: E402
 from smt.ethernet import BOARD_IP, BOARD_MAC, host_mac, readout_frame  # noqa: E402
 from smt.link import HitLink  # noqa: E402
 from smt.readout import (  # noqa: E402
     STORE_SEEDS, WINDOW, Accept, Readout, Reset, Undecided, in_window, status_words, take_records,
 )
+from smt.tubes import INTERVAL_DEFAULT, STATUS_BASE, TUBES, Occupancy, occupancy_address  # noqa: E402
 
 OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build", "long", "cases")
 
@@ -78,6 +83,21 @@ RESUME         = (1100, 1600)
 RESUME_LIMIT   = 40000
 BUNCH_REALIGN  = 600
 RESET_GAP      = 16
+
+# ---- tube occupancy -----------------------------------------------------------------
+# An engine reset before the traffic starts the intervals at a known slot.
+# Seeds keep their roads, from 64 crossings before the SOF to 240 after it,
+# away from the quiet zone of every interval end. The read of one layer
+# takes two requests, because a read carries at most 64 words.
+OCCUPANCY_RESET  = FIRST_BCR - 400
+OCCUPANCY_ORBITS = 2
+OCCUPANCY_ENDS   = 3
+ROAD_SPAN        = (64, 240)
+READ_AFTER_END   = 100
+FREEZE_AFTER_END = 100
+FULL_READ_AFTER  = 300
+READ_WORDS       = TUBES // 2
+LAYERS           = 8
 
 
 class BlockLink(HitLink):
@@ -317,6 +337,95 @@ class LongCase(Case):
                 for record in taken]
 
 
+def interval_ends():
+    release = OCCUPANCY_RESET + RESET_SLOTS
+    return release, [release + index * OCCUPANCY_ORBITS * REGS.orbit for index in range(1, OCCUPANCY_ENDS + 1)]
+
+
+class OccupancyRun(LongCase):
+    """Full-rate traffic whose occupancy intervals are timed from an engine reset."""
+
+    def __init__(self, name, crossings, **options):
+        super().__init__(name, crossings, **options)
+        self.occupancy_reads = []
+        self.release, self.ends = interval_ends()
+        self.freeze = self.ends[-1] + FREEZE_AFTER_END
+
+        self.reset(OCCUPANCY_RESET, "engine")
+        self.host_write(OCCUPANCY_RESET + 40, ADDRESS["OCCUPANCY_INTERVAL"], OCCUPANCY_ORBITS)
+        self.host_write(self.freeze, ADDRESS["OCCUPANCY_INTERVAL"], INTERVAL_DEFAULT)
+        for station in range(STATIONS):
+            self.quiet[station] += [(end - BOUNDARY_QUIET[0], end + BOUNDARY_QUIET[1]) for end in self.ends]
+
+    def probe(self, station, arrival):
+        # A hit at the release may or may not be counted, so none is sent.
+        pass
+
+    def seeds_from(self, first, last, road_hits=ROAD_HITS):
+        # A seed whose road would meet an interval end is left out, and the
+        # spacing goes on as if it had been sent.
+        slot, index = first, 0
+        while slot <= last:
+            if all(slot + ROAD_SPAN[1] < end - BOUNDARY_QUIET[0] or slot - ROAD_SPAN[0] > end + BOUNDARY_QUIET[1]
+                   for end in self.ends):
+                self.seed(slot, road_hits=road_hits)
+            slot += SEED_SPACINGS[index % 2]
+            index += 1
+
+    def read(self, slot, address, count):
+        action = {"slot": slot, "kind": "read", "address": address, "count": count, "values": None}
+        self.host.append(action)
+        self.occupancy_reads.append(action)
+
+    def read_layer(self, slot, station, layer):
+        for first in range(0, TUBES, READ_WORDS):
+            self.read(slot, occupancy_address(station, layer, first), READ_WORDS)
+
+    def read_statuses(self, slot):
+        self.read(slot, STATUS_BASE, STATIONS)
+
+    # ---- reads and expected counts ----------------------------------------------------
+    def check_reads(self):
+        if TRAFFIC_START < self.release + BOUNDARY_QUIET[1] or self.freeze < self.ends[-1] + READ_CLEAR:
+            raise CaseError("the traffic or the freeze comes too close to the reset or the last interval end")
+        for slot in sorted({action["slot"] for action in self.occupancy_reads}):
+            words = sum(action["count"] for action in self.occupancy_reads if action["slot"] == slot)
+            finish = slot + READ_SLOTS * words
+            if slot >= self.freeze + WRITE_SETTLE + READ_CLEAR:
+                if finish + SCRIPT_TAIL > self.crossings:
+                    raise CaseError("the reads at %d may run past the stimulus" % slot)
+            elif any(end - SMALL_READ < finish and slot < end + READ_CLEAR for end in self.ends + [self.release]):
+                raise CaseError("the reads at %d may meet an interval end or the reset" % slot)
+
+    def write(self, directory):
+        self.check_reads()
+        return super().write(directory)
+
+    def expected(self, *args, **options):
+        result = super().expected(*args, **options)
+        arrivals = args[0]
+
+        # The quiet zones keep every hit off the ends and the release, so
+        # the order of events in one slot does not matter.
+        events = [(self.release, 0, "reset", None)]
+        events += [(end, 1, "end", None) for end in self.ends]
+        events += [(action["slot"], 2, "read", action) for action in self.occupancy_reads]
+        for station in range(STATIONS):
+            events += [(arrival, 1, "hit", (station, hit[1]))
+                       for hit, arrival in zip(self.hits[station], arrivals[station])]
+        occupancy = Occupancy()
+        for _, _, kind, item in sorted(events, key=lambda event: event[:2]):
+            if kind == "reset":
+                occupancy.reset()
+            elif kind == "end":
+                occupancy.boundary()
+            elif kind == "hit":
+                occupancy.hit(*item)
+            else:
+                item["values"] = occupancy.read(item["address"], item["count"])
+        return result
+
+
 # ---- runs -------------------------------------------------------------------------
 def rates():
     # Roads of 48 hits, seeds alternately 200 and 333 crossings apart
@@ -327,6 +436,34 @@ def rates():
     case.seeds_from(TRAFFIC_START + 260, stop - 400)
     case.accepts_between(TRAFFIC_START + 60, stop - 300)
     case.traffic(TRAFFIC_START, stop)
+    return case
+
+
+def occupancy():
+    # Intervals of two orbits from the engine reset at 17,600. One layer of
+    # every station is read after each of the first two ends, and the third
+    # interval is held by the write back to 11,223 and read in full while
+    # the traffic goes on. No readout frame shares the wire with the reads.
+    release, ends = interval_ends()
+    full_read = ends[-1] + FREEZE_AFTER_END + FULL_READ_AFTER
+    stop = full_read + SCRIPT_TAIL + READ_SLOTS * (STATIONS * LAYERS * TUBES + 2 * STATIONS)
+    case = OccupancyRun("long_occupancy", stop + 400, seed_phase_bits=5, ppm=LINK_PPM, offsets=LINK_OFFSETS)
+    case.seeds_from(TRAFFIC_START + 260, stop - 400)
+    case.traffic(TRAFFIC_START, stop)
+
+    case.read_statuses(release + 1000)
+    for index, end in enumerate(ends[:-1]):
+        slot = end + READ_AFTER_END
+        case.read_statuses(slot)
+        for station in range(STATIONS):
+            case.read_layer(slot, station, (3 * index + station) % LAYERS)
+        case.read_statuses(slot)
+
+    case.read_statuses(full_read)
+    for station in range(STATIONS):
+        for layer in range(LAYERS):
+            case.read_layer(full_read, station, layer)
+    case.read_statuses(full_read)
     return case
 
 
@@ -402,6 +539,7 @@ def realign_stopped(name, stations):
 
 
 RUNS = {"long_rates": rates, "long_link_loss": link_loss, "long_bunch_loss": bunch_loss,
+        "long_occupancy": occupancy,
         "long_realign_worst": realign_worst,
         "long_realign_stop": lambda: realign_stopped("long_realign_stop", (1,)),
         "long_realign_all": lambda: realign_stopped("long_realign_all", (0, 1, 2))}

@@ -6,7 +6,8 @@
 # The testbench files of tb/top.mk come first, so this fragment is included
 # after it.
 LONG_DIR   := $(BUILD)/long
-LONG_RUNS  ?= long_rates long_link_loss long_bunch_loss long_realign_worst long_realign_stop long_realign_all
+LONG_RUNS  ?= long_rates long_link_loss long_bunch_loss long_realign_worst long_realign_stop long_realign_all \
+              long_occupancy
 LONG_TB    := $(SIM_TB) tb/long/long_monitor.sv tb/long/lane_eye.sv tb/long/tb_long.sv
 LONG_BIN   := $(LONG_DIR)/obj/Vtb_long
 LONG_LIMIT ?= 1200
@@ -19,10 +20,11 @@ $(LONG_BIN): $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(LONG_TB) tb/long.mk
 	    > $(LONG_DIR)/build.log 2>&1 || { tail -n 30 $(LONG_DIR)/build.log >&2; exit 1; }
 
 # ---- runs ---------------------------------------------------------------------
-# The rates run fails on any drop or overflow. The others hold a link or
-# the engines on purpose, so their drops are only reported. The worst-case
-# realignment runs must find their eye files.
+# The rates and occupancy runs fail on any drop or overflow. The others
+# hold a link or the engines on purpose, so their drops are only reported.
+# The worst-case realignment runs must find their eye files.
 LONG_FLAGS_long_rates         := +no_drops
+LONG_FLAGS_long_occupancy     := +no_drops
 LONG_FLAGS_long_realign_worst := +eye_required
 LONG_FLAGS_long_realign_stop  := +eye_required
 LONG_FLAGS_long_realign_all   := +eye_required

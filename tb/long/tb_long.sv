@@ -226,6 +226,7 @@ module tb_long;
   level_watch #(.NAME ("timing lane aligned"))   timing_aligned (.level (bench.dut.timing.timing_aligned));
   level_watch #(.NAME ("seed lane aligned"))     seed_aligned   (.level (bench.dut.timing.seed_aligned));
   level_watch #(.NAME ("orbit count valid"))     orbit_valid    (.level (bench.dut.timing.orbit_valid));
+  level_watch #(.NAME ("host script done"))      script_done    (.level (bench.host_done));
 
   // first candidate on a valid count after every engine reset
   bit exact_seen = 1'b0;
