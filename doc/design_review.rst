@@ -749,9 +749,10 @@ The rows below were found after the plan was built and run.
        interval. After an engine reset both banks read empty and the first
        interval is flagged incomplete. Interval numbers are kept in flops
        without reset.
-     - ``occupancy_interval`` (M030), ``occupancy_reset`` (M029) and the
-       occupancy bench of ``unit-engine`` (M028). Open: the full-rate long
-       run does not compare the occupancy with the model.
+     - ``occupancy_interval`` (M030), ``occupancy_reset`` (M029), the
+       occupancy bench of ``unit-engine`` (M028) and the full-rate long run
+       ``long_occupancy``, which compares every tube of one interval with
+       the model
    * - W5
      - Major
      - Claiming the lookup's entry one cycle after the key compare lets two

@@ -69,7 +69,7 @@ clock-crossing summary (every line of the crossing table against its own
 routed path from the SDF of each seed) and a placement image coloured by
 unit, packs the bitstream of the committed seed, builds and checks the flash
 file with the golden and the updatable image (`make flash-image`) and runs
-the four-state run and coverage. `make long-runs` runs the six full-length simulations at the
+the four-state run and coverage. `make long-runs` runs the seven full-length simulations at the
 production eye search,
 `make ooc UNIT=<module>` times one module out of context, and `make model`
 runs the register protocol model checks. Every result can be rebuilt from
@@ -298,10 +298,12 @@ clock) and `runs/2026-12-22-long-release.md`.
   Verification", section 5). A restart loads every flop with its initial
   value, and an erase still running at the pulse is not carried over. No
   full-size bitstream has been loaded from the flash file.
-- **Occupancy is not compared in the full-rate long run** (review row W4).
-  The cases `occupancy_interval` and `occupancy_reset` and the occupancy
-  bench compare it with the model, and saturation is checked by the bench
-  only. A hit within two crossings of an interval end can land in either
+- **Occupancy at full rate covers one complete interval.** `long_occupancy`
+  compares all 1,728 counts of one interval and one layer of two earlier
+  intervals with the model at 16 M hits/s per link, with quiet zones around
+  every interval end and without readout frames on the wire. `long_rates`
+  does not read the occupancy, saturation is checked by the occupancy bench
+  only, a hit within two crossings of an interval end can land in either
   interval, and interval numbers wrap after 2^24 intervals.
 - **The MISO sample assumes less than 8 ns through USRMCLK.** The delay of
   the configuration clock path and the flash's output time are assumed
