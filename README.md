@@ -168,10 +168,59 @@ The page program and read-back dominate, and they scale with the round
 trip. With a data-sheet maximum page program of 3 ms the program step takes
 about 47 s.
 
+## Release 1.2 on main
+
+Release 1.2 adds field operation: firmware update over the network with a
+golden and an updatable image, reboot over UDP, a network identity kept in
+the flash, tube masks, tube occupancy, a clean status after start-up, and
+margin work on the system clock. It is not yet released, because the
+full-size closure of section "Open" below is not complete. The `VERSION`
+register reads 0x00010002. The last RTL change is `f56ca69`. The commits
+after it change the floorplan script, tests, the testbenches, the host
+program and documents.
+
+### Changes since release 1.1
+
+The changes are listed below.
+
+| Change | Where it is stated |
+|---|---|
+| Flash unit on the bank 8 configuration pins and USRMCLK: identification, status, page read and program through a 256-byte buffer, 4 KB and 64 KB erase and a CRC-32 read-back, with timeouts, a status read after every reset and before every command, and refusal of every change to the golden slot or the last sector (`FLASH_*`, `PAGE_BUFFER`, `FLASH_REFUSALS`) | "Sector Trigger Specification", section 16, and "Board Interface", section 2 |
+| Golden image at 0 and updatable image at 0x400000 from one routed design, the identity ROM patched for each, the flash file assembled and decoded back by `make flash-image` (`make flash-image-probe` in CI) | "Build Flow", section 3.6 |
+| Boot decision with confirmation record, CRC-32 and holding time, trial boot and reboot over UDP refused while the flash is busy, network identity loaded from the flash after every start and system reset (`IMAGE`, `BUILD`, `BOOT_CONTROL`, `BOOT_STATUS`, `REBOOTS_REFUSED`) | "Sector Trigger Specification", sections 16.3 to 16.6, and "Board Bring-Up", section 9 |
+| `host/smt_update.py` updates, verifies, confirms and reboots a board with the Python standard library | "Firmware update" above |
+| Tube masks (eight tubes a word) keep masked hits out of road matching, and each station counts the hits of every tube per interval in two tagged banks (`OCCUPANCY_INTERVAL`, windows at 0x6000 to 0x6FFF) | "Sector Trigger Specification", section 15, and "Board Interface", section 2.6 |
+| A link loss counts only after the link was aligned, the seed and RGMII clock bits wait for the first monitor window, a first bunch clock after configuration is no late lock, and timing commands act only while the timing lane is aligned | "Sector Trigger Specification", and review rows C33, C37 and C38 |
+| Each system target registers the register bus at its input, and the lookup claims the lowest-ranked free entry from registered flags | "Sector Trigger Microarchitecture", section 10, and "Register Access Protocol" |
+| The testbenches start the oscillator 30 µs ahead of the links, the top-level testbench restarts as the chosen image on a PROGRAMN pulse, and a flash model with an assumed configuration model stands for the device | "Sector Trigger Verification", sections 5 and 6 |
+
+### Met
+
+The figures below are met on the commits named.
+
+| Requirement | Figure | Run, commit |
+|---|---|---|
+| Flash, boot and update cases | all 13 cases of `tests/cases/flash`, two of them under full traffic with every candidate and readout frame as the model; the host program updates the testbench board end to end in 2.99 s of board time and stops on a corrupted page | CI on `97bf5b9` |
+| Masks, occupancy and start-up status | `tube_mask`, `tube_unmasked`, `tube_mask_write`, `occupancy_interval`, `occupancy_reset`, `startup_status`, `startup_slow_lock`, `timing_search` and `road_edges` as the model | CI on `97bf5b9` |
+| Bit-exact against the model | all 52 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting | CI on `97bf5b9` |
+| Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` |
+| Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` |
+| Coverage | 90.9% of RTL lines (5,047 of 5,551, target 90%) | CI on `97bf5b9` |
+| Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
+| Full-length runs | all seven pass; the realignment figures (135.2, 175.7, 177.3 and 178.9 µs) are those of release 1.1, the first candidate after a bunch clock return comes after 119.5 µs (119.6 µs in release 1.1), `long_occupancy` compares all 1,728 counts of an interval at full rate | `make long-runs` on `55732f9` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 30 min 1 s with 8 jobs, sharing the machine with full-size run 31 | `97bf5b9` |
+
+### Open
+
+- **Full-size closure of release 1.2.** RUN31_PLACEHOLDER
+- **Area.** The netlist has 48,622 LUT4, 8,973 carry cells, 56,911 flops,
+  168 DP16KD and 72 multipliers, and packs to 72,815 logic cells (87%)
+  against the requirement's 47,000 LUTs.
+- **CI time.** 30 min 1 s against the 20 min aim (see Release 1.1).
+
 ## Release 1.1
 
-Release 1.1 is the head of `main` that carries this section. Its last RTL
-change is commit `966f133`, which registers the comma flag of the 8b/10b
+Release 1.1 is commit `bcf8fc6`, whose last RTL change is commit `966f133`, which registers the comma flag of the 8b/10b
 decoder, the opcode classes of the register execute stage and the board
 address compare of the receive dispatch. Full-size run 30 (`make full`),
 `make long-runs` and `.ci/run` from a clean clone were made on `966f133`.
