@@ -212,7 +212,19 @@ The figures below are met on the commits named.
 
 ### Open
 
-- **Full-size closure of release 1.2.** RUN31_PLACEHOLDER
+- **Full-size closure of release 1.2** (`runs/2026-12-24-full-31-release-1.2.md`).
+  Run 31 on `b16b81b` misses the system clock on the committed seed 1:
+  114.35 MHz against 125 MHz, on the path from the network transmitter's
+  read address through the offset adder of the receive dispatch into its
+  frame buffer (8.74 ns, 6.59 ns of routing). Every other clock of seed 1
+  passes, with hold 0: engine 96.57 MHz (20.7%), bunch gearing 109.63
+  (9.6%), hit gearing 105.45 / 127.21 / 130.34 and RGMII receive 166.42 MHz.
+  The design packs to 87% of the logic cells, and the other three seeds
+  route far more slowly than in run 30. The 10% aim on every clock and the
+  per-crossing check of release 1.2 are therefore open, and the bitstream,
+  the four-state run and coverage of `make full` were not made at full size.
+  The flash-file steps ran by hand on seed 1's configuration and decoded
+  both images back.
 - **Area.** The netlist has 48,622 LUT4, 8,973 carry cells, 56,911 flops,
   168 DP16KD and 72 multipliers, and packs to 72,815 logic cells (87%)
   against the requirement's 47,000 LUTs.
