@@ -611,9 +611,12 @@ The rows below were found after the plan was built and run.
        decision and the receive dispatch's address checks, which made seed
        23 of run 29 miss the system clock, start at registers since
        ``966f133``, and all four seeds of run 30 meet every clock (engine
-       32 to 38%). Open: the system clock keeps only 0.3 to 4.7% in run 30,
-       on the register bus address decode and the lookup's entry claim,
-       against the aim of 10%.
+       32 to 38%). The register bus is registered at each target and the
+       lookup claims from registered flags since ``6665c2a``, and those paths
+       are gone from the top of run 31. Open: with the flash unit, masks and
+       occupancy the design packs to 87%, and seed 1 of run 31 misses the
+       system clock (114.35 MHz) on the transmitter's read address into the
+       dispatch buffer, against the aim of 10% on every seed.
    * - C27
      - Minor
      - Eye edges read after a lock on the stored tap would be those of an
