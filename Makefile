@@ -279,7 +279,20 @@ mutate: $(NETLIST)
 
 # ---- continuous integration -------------------------------------------------
 .PHONY: ci
-ci: lint tables-check test-model pinplan-check pin-probe flash-image-probe flash-model-unit unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim update-traffic update-cases update-host sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
+CI_STAGES := lint tables-check test-model pinplan-check pin-probe flash-image-probe flash-model-unit unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim update-traffic update-cases update-host sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
+
+ci: $(CI_STAGES)
+
+# Each stage of make ci alone, in order, with its time, to see where the CI
+# time goes. Stages that run side by side in make ci take longer together.
+.PHONY: ci-stages
+ci-stages:
+	@rm -f $(BUILD)/ci-stages.txt; mkdir -p $(BUILD); \
+	for stage in $(CI_STAGES); do \
+	  start=$$(date +%s); $(MAKE) --no-print-directory $$stage > $(BUILD)/ci-stage-$$stage.log 2>&1 \
+	    || { echo "ci-stages: $$stage failed, see $(BUILD)/ci-stage-$$stage.log" >&2; exit 1; }; \
+	  printf '%-20s %5d s\n' $$stage $$(( $$(date +%s) - start )) | tee -a $(BUILD)/ci-stages.txt; \
+	done
 
 .PHONY: clean
 clean:
