@@ -61,6 +61,12 @@ Target                Work                                                      
 ``crossing-scan``     every clock crossing of the netlist matches the crossing table     yes
 ``mutate``            planted faults (section 6)                                         yes
 ``sim-regproto``      register protocol scripts through the RGMII pins of the top level  yes
+``flash-model-unit``  unit testbench of the flash and configuration models               yes
+``update-cases``      flash and boot cases of ``tests/cases/flash`` (``tb/update.mk``)   yes
+``update-traffic``    page operations under full traffic, frames as the model            yes
+``update-host``       ``host/smt_update.py`` against the testbench board, and with a     yes
+                      corrupted page
+``ci-stages``         every stage of ``make ci`` alone, in order, with its time          no
 ``netlist-sim``       top-level smoke test on the synthesized netlist                    no
 ``ooc``               out-of-context timing of ``UNIT=<module>`` at ``OOC_FREQ`` MHz     no
 ``net-ooc``           out-of-context timing of the network unit                          no
