@@ -208,7 +208,7 @@ The figures below are met on the commits named.
 | Coverage | 90.9% of RTL lines (5,047 of 5,551, target 90%) | CI on `97bf5b9` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
 | Full-length runs | all seven pass; the realignment figures (135.2, 175.7, 177.3 and 178.9 µs) are those of release 1.1, the first candidate after a bunch clock return comes after 119.5 µs (119.6 µs in release 1.1), `long_occupancy` compares all 1,728 counts of an interval at full rate | `make long-runs` on `55732f9` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 30 min 1 s with 8 jobs, sharing the machine with full-size run 31 | `97bf5b9` |
+| Clean-clone CI | `.ci/run` with an empty HOME passed in 30 min 1 s with 8 jobs and in 25 min 24 s with every core, both sharing the machine with full-size run 31 (37 of 37 planted faults caught, coverage 90.9%) | `97bf5b9`, `bd7ba46` |
 
 ### Open
 
@@ -228,7 +228,28 @@ The figures below are met on the commits named.
 - **Area.** The netlist has 48,622 LUT4, 8,973 carry cells, 56,911 flops,
   168 DP16KD and 72 multipliers, and packs to 72,815 logic cells (87%)
   against the requirement's 47,000 LUTs.
-- **CI time.** 30 min 1 s against the 20 min aim (see Release 1.1).
+- **CI time.** `.ci/run` took 25 min 24 s on `bd7ba46` and 30 min 1 s on
+  `97bf5b9` against the 20 min aim, both beside the routing of run 31.
+  `make ci-stages` on `3c7327e` ran every stage alone, in order, with 15
+  jobs, in 38 min 31 s. The stages are listed below in seconds. A stage
+  that first builds a testbench carries its build time.
+
+  | Stage | Time | Stage | Time |
+  |---|---|---|---|
+  | `synth` | 562 | `mutate` | 639 |
+  | `sim-regproto` | 130 | `sim` | 107 |
+  | `update-host` | 101 | `flash-model-unit` | 95 |
+  | `coverage` | 91 | `test-model` | 71 |
+  | `unit-broken` | 61 | `unit` | 49 |
+  | `regs-broken` | 46 | `tables-broken` | 39 |
+  | `update-cases` | 35 | `net-broken` | 35 |
+  | `tables-unit` | 33 | `net-unit` | 31 |
+  | `xcheck` | 25 | `flash-image-probe` | 24 |
+  | 12 further stages | 137 in all | | |
+
+  Synthesis and the planted faults that wait for it take 20 min of the
+  critical path, so the aim cannot be met while `mutate` waits for a
+  synthesis of the whole design.
 
 ## Release 1.1
 
