@@ -253,12 +253,12 @@ The figures below are met on the commits named.
 
 ## Release 1.1
 
-Release 1.1 is commit `bcf8fc6`, whose last RTL change is commit `966f133`, which registers the comma flag of the 8b/10b
-decoder, the opcode classes of the register execute stage and the board
+Release 1.1 is commit `bcf8fc6`, whose last RTL change is commit
+`966f133`, which registers the comma flag of the 8b/10b decoder, the opcode classes of the register execute stage and the board
 address compare of the receive dispatch. Full-size run 30 (`make full`),
 `make long-runs` and `.ci/run` from a clean clone were made on `966f133`.
-The commits after it change only tests, test vectors, how CI runs its tests
-(`make ci` also runs the unit planted faults and the engine benches, and
+The commits from it to `bcf8fc6` change only tests, test vectors, how CI
+runs its tests (`make ci` also runs the unit planted faults and the engine benches, and
 runs the cases and planted faults side by side), documents and run records.
 `.ci/run` passed again on `13537e6`, the last of those changes. The `VERSION` register
 (0x0006) reads 0x00010001, version 1.1, over UDP.
