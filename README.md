@@ -219,8 +219,8 @@ The figures below are met on the commits named.
   frame buffer (8.74 ns, 6.59 ns of routing). Every other clock of seed 1
   passes, with hold 0: engine 96.57 MHz (20.7%), bunch gearing 109.63
   (9.6%), hit gearing 105.45 / 127.21 / 130.34 and RGMII receive 166.42 MHz.
-  The design packs to 87% of the logic cells, and the other three seeds
-  route far more slowly than in run 30. The 10% aim on every clock and the
+  The design packs to 87% of the logic cells, and seeds 11, 23 and 37 were
+  stopped by the 3-hour limit with 31,216 to 83,990 arcs left to route. The 10% aim on every clock and the
   per-crossing check of release 1.2 are therefore open, and the bitstream,
   the four-state run and coverage of `make full` were not made at full size.
   The flash-file steps ran by hand on seed 1's configuration and decoded

@@ -1,4 +1,4 @@
-# Full-size run 31: release 1.2 misses the system clock
+# Full-size run 31: release 1.2 misses the system clock and three seeds do not route
 
 Run 31 is `make full` on commit `b16b81b`, the first full-size run with the
 flash unit, the boot control, the tube masks and the tube occupancy in place,
@@ -42,8 +42,21 @@ Info: Max frequency for clock              '$glbnet$engine_clk': 96.57 MHz (PASS
 Info: Router1 time 3337.88s
 ```
 
-Seeds 11, 23 and 37 were still routing after 3,600 s with 92,000 to 103,000
-arcs left and falling slowly, against 3,359 to 3,827 s in all for run 30.
+Seeds 11, 23 and 37 did not finish. The 3-hour limit stopped each of them
+(exit 124) in router1, whose last reports are listed below, and `make full`
+ended with an error after 180 min 13 s. Run 30 routed those seeds in 3,359
+to 3,827 s.
+
+| Seed | Router1 time at the last report (s) | Arcs left | Time of the last 1,000 iterations (s) |
+|---|---|---|---|
+| 11 | 9,760 | 40,920 | 53.05 |
+| 23 | 9,784 | 31,216 | 45.60 |
+| 37 | 9,695 | 83,990 | 208.32 |
+
+The placement estimates of these seeds gave the system clock 75.4 to 82.3
+MHz, against 74.3 MHz for seed 1, and every seed estimated hit gearing 1
+at 72 to 91 MHz, so their routing fought congestion on several clocks at
+once.
 
 ## Cause
 
@@ -96,5 +109,6 @@ checks), both with the oscillator 30 µs ahead of the links.
 ## Not checked
 
 The crossing rows were not checked against the routed delays, because the
-report stops at the failed committed seed. The placement picture is
+report stops at the failed committed seed, and no seed other than seed 1
+has routed figures. The placement picture is
 `runs/2026-12-24-full-31-placement.png`.
