@@ -77,19 +77,25 @@ module net_rx (
   // Frame buffer
   // ==========================================================================
 
+  // Byte n of a frame is stored at word n - 34 (modulo 2,048), so the reply
+  // payload, which starts at byte 34, is read at the transmitter's own
+  // address without an adder between its flops and the block RAM.
+  localparam logic [10:0] BUFFER_OFFSET = 11'd34;
+
   logic [7:0]  buffer [2048];
   logic [10:0] index;
+  logic [10:0] write_address;
   logic [10:0] read_address;
   logic [10:0] stream_address;
   logic [7:0]  buffer_out, buffer_out_q;
   logic        buffer_write;
 
   assign buffer_write = take && !word_q[8] && receiving;
-  assign read_address = (state == REQUEST) ? stream_address : 11'd34 + reply_address;
+  assign read_address = (state == REQUEST) ? stream_address : reply_address;
 
   always_ff @(posedge clk) begin
     if (buffer_write)
-      buffer[index] <= word_q[7:0];
+      buffer[write_address] <= word_q[7:0];
     buffer_out <= buffer[read_address];
   end
 
@@ -127,20 +133,23 @@ module net_rx (
   // position and receive state, at the speed of the FIFO words
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      receiving <= 1'b0;
-      index     <= '0;
-      at        <= '0;
+      receiving     <= 1'b0;
+      index         <= '0;
+      write_address <= -BUFFER_OFFSET;
+      at            <= '0;
     end else if (take) begin
       if (word_q[8]) begin
         // start word, or end word
         receiving <= !word_q[1];
         if (!word_q[1]) begin
-          index <= '0;
-          at    <= POSITIONS'(1);
+          index         <= '0;
+          write_address <= -BUFFER_OFFSET;
+          at            <= POSITIONS'(1);
         end
       end else if (receiving) begin
-        index <= index + 11'd1;
-        at    <= at << 1;
+        index         <= index + 11'd1;
+        write_address <= write_address + 11'd1;
+        at            <= at << 1;
       end
     end
   end
@@ -379,7 +388,7 @@ module net_rx (
             end else if (is_register && udp_fits) begin
               if (request_fits) begin
                 state            <= REQUEST;
-                stream_address   <= 11'd42;
+                stream_address   <= 11'd42 - BUFFER_OFFSET;
                 stream_remaining <= request_length;
               end else begin
                 request_dropped <= 1'b1;
