@@ -37,10 +37,19 @@ GROUPS = [
     (("network.",), "DP16KD", 22, 50),
     (("register_access.", "registers."), "DP16KD", 22, 40),
 ]
-FREE = ("readout.", "seed_lookup.", "combine.", "station[0].engine.calibration.",
-        "station[1].engine.calibration.", "station[2].engine.calibration.",
-        "station[0].engine.occupancy.", "station[1].engine.occupancy.", "station[2].engine.occupancy.",
-        "flash.", "image.")
+# Left free in run 31, the block RAMs of each station's calibration and
+# occupancy units were spread over 80 to 100 columns of rows Y22 and Y46,
+# and the calibration logic of station 0 followed them from X10 to X88. After
+# the stations, each station's calibration and occupancy block RAMs therefore
+# take the free sites of rows Y22 and Y46 nearest to the top of the station's
+# block, then its readout store, and the flash page buffer takes the site
+# nearest to the flash pins. Their logic cells and the calibration multiplier
+# stay free.
+STATION_UNITS = (("calibration.", "occupancy."), ("readout.station[%d].",))
+UNIT_ROWS = (22, 46)
+FLASH_SITE = (10, 82)
+FREE = ("readout.", "seed_lookup.", "combine.", "image.", "station[0].engine.calibration.",
+        "station[1].engine.calibration.", "station[2].engine.calibration.")
 
 free = {"DP16KD": {}, "MULT18X18D": {}}
 for bel in ctx.getBels():
@@ -118,6 +127,28 @@ for station, columns in enumerate(STATION_COLUMNS):
         take(mults[0], "MULT18X18D", STATION_DSP_ROWS, x, y, columns)
     print("floorplan: station[%d]        %3d hard cells in columns X%d to X%d"
           % (station, len(centre) + 48, columns[0], columns[1]))
+
+for station, columns in enumerate(STATION_COLUMNS):
+    centre_x = (columns[0] + columns[1]) / 2
+    for units in STATION_UNITS:
+        prefixes = tuple(("station[%d].engine." % station + u) if "%d" not in u else (u % station)
+                         for u in units)
+        names = sorted(n for n in hard if n not in placed and kinds[n] == "DP16KD" and n.startswith(prefixes))
+        if not names:
+            raise RuntimeError("floorplan: no block RAM matches %s" % prefixes[0])
+        spots = []
+        for name in names:
+            inside = any(columns[0] <= x <= columns[1] for row in UNIT_ROWS for x, _ in free["DP16KD"].get(row, []))
+            spots.append(take(name, "DP16KD", UNIT_ROWS, centre_x, UNIT_ROWS[0], columns if inside else (0, 127)))
+        print("floorplan: %-28s %3d DP16KD in X%d to X%d, rows %s"
+              % (prefixes[0], len(names), min(x for x, _ in spots), max(x for x, _ in spots),
+                 "/".join("Y%d" % r for r in sorted(set(r for _, r in spots)))))
+
+names = sorted(n for n in hard if n not in placed and kinds[n] == "DP16KD" and n.startswith("flash."))
+if len(names) != 1:
+    raise RuntimeError("floorplan: the flash unit has %d block RAMs, not one" % len(names))
+take(names[0], "DP16KD", (FLASH_SITE[1], 70, 46), FLASH_SITE[0], FLASH_SITE[1])
+print("floorplan: flash.                          1 DP16KD near X%d/Y%d" % FLASH_SITE)
 
 left = sorted(n for n in hard if n not in placed and not n.startswith(FREE))
 if left:
