@@ -55,7 +55,8 @@ Target                Work                                                      
 ``regs-broken``       planted faults of register access, each caught by ``regs-unit``    yes
 ``sim``               top-level testbench (``tb/top.mk``)                                yes
 ``xcheck``            Icarus four-state run of the basic case (``tb/top.mk``)            yes
-``coverage``          line coverage of ``rtl/`` over the top-level cases, 90% floor      yes
+``coverage``          line coverage of ``rtl/`` over the top-level and flash cases,      yes
+                      90% floor
 ``synth``             Yosys synthesis of ``smt_top`` to a JSON netlist                   yes
 ``pack``              port check and nextpnr-ecp5 ``--pack-only``                        yes
 ``crossing-scan``     every clock crossing of the netlist matches the crossing table     yes
@@ -180,8 +181,15 @@ X38, X39 to X80, X81 to X127) below the top band, with its peak unit at the
 middle of the block and its bank pairs on the block RAM sites of rows Y46,
 Y70 and Y82 nearest to the middle, each pair's multiplier on the nearest
 free site of rows Y34 and Y58. The network, register access and registers
-take row Y22 below the RGMII and MDIO pins. The calibration units, the
-readout, the seed lookup and the combination are left to the placer. Run 9
+take row Y22 below the RGMII and MDIO pins. Then the block RAMs of each
+station's calibration and occupancy units and of its readout store take
+the free sites of rows Y22 and Y46 nearest to the top of the station's
+block, and the flash page buffer takes the site nearest to the flash pins.
+Left to the placer in run 31, the calibration and occupancy block RAMs of
+one station lay 80 to 100 columns apart, and the calibration logic of
+station 0 followed them from X10 to X88. The logic of these units, the
+calibration multipliers, the rest of the readout, the seed lookup and the
+combination are left to the placer. Run 9
 showed why the rest is fixed: left free, the block RAMs and multiplier of
 one bank pair lay up to 90 tiles apart, and the three calibration units,
 the readout histories and the register copies met in one area where routing

@@ -623,7 +623,10 @@ padding is stripped.
 
 The frame buffer holds one frame. While a reply waits for the transmitter or
 a request is streamed, no further word is taken from the receive FIFO, which
-holds the next frame meanwhile. The echo reply is read from the frame buffer
+holds the next frame meanwhile. Byte ``n`` of a frame is written at word
+``n - 34`` modulo 2,048, so the echo payload, which starts at byte 34, is read
+at the transmitter's own read address with no adder on the path from the
+transmitter's flops to the block RAM. The echo reply is read from the frame buffer
 with the type byte cleared and the checksum replaced by the request's
 checksum plus 0x0800 with end-around carry. The ARP reply is built from
 registers.
