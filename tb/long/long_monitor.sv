@@ -5,9 +5,12 @@
 
 package long_monitor_pkg;
 
-  // crossing slots of tb_top, whose start and slot length are repeated here
-  localparam realtime SLOT_PS = 25000.0;
-  localparam realtime T0      = 100000.0;
+  // Crossing slots of tb_top, whose start and slot length are repeated
+  // here. tb_long hands LINK_LEAD_PS to tb_top, so both see the same T0.
+  // The links start 30 us after the oscillator, as in the top-level cases.
+  localparam realtime LINK_LEAD_PS = 30.0e6;
+  localparam realtime SLOT_PS      = 25000.0;
+  localparam realtime T0           = 100000.0 + LINK_LEAD_PS;
 
   function automatic int slot_now();
     return int'(($realtime - T0) / SLOT_PS);

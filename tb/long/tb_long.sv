@@ -7,8 +7,7 @@ module tb_long;
   import long_monitor_pkg::*;
 
   // Eye search and bunch clock supervisor at their production values. The
-  // links start with the oscillator, because the noise and stop schedules of
-  // the realignment runs are placed against that start.
+  // links start LINK_LEAD_PS of long_monitor_pkg after the oscillator.
   tb_top #(
     .DWELL                  (128),
     .TAP_STEP               (8),
@@ -20,8 +19,15 @@ module tb_long;
     .HOLDOVER_LOCK_STEADY   (1024),
     .HOLDOVER_PULL_IN_LIMIT (90500),
     .STORED_TAP_RETURN      (1'b0),
-    .LINK_LEAD_PS           (0.0)
+    .LINK_LEAD_PS           (LINK_LEAD_PS)
   ) bench ();
+
+  // The eye models, the absent lines and every slot number are timed from
+  // the package's T0. Stop at once if it differs from the bench's, because
+  // the eye model would then frame the line off its characters and bits.
+  initial
+    if (T0 != bench.T0)
+      $fatal(1, "FAIL T0 of long_monitor_pkg is %0.1f ps, tb_top starts the links at %0.1f ps", T0, bench.T0);
 
   // ==========================================================================
   // Hit links and station engines
