@@ -299,7 +299,8 @@ Register scripts       sim-regproto     every script of tests/cases/regproto pas
 Checker self-test      sim-checkers,    the checkers fail on every planted bad input, and the
                        rgmii-loop       host model passes its loopback
 Four-state run         xcheck           no X or Z on a control signal after its domain's reset
-Line coverage          coverage         at least 90% of the RTL lines reached by the cases
+Line coverage          coverage         at least 90% of the RTL lines reached by the top-level
+                                        and flash cases (section 2.6)
 Planted faults         mutate           the named check fails on every row of the fault table
 Netlist smoke test     netlist-sim      the start of segment_select passes on the synthesized
                                         netlist (section 2.1)
@@ -327,9 +328,7 @@ any lane failed there and every case ran with open eyes.
 The four-state run starts checking a domain at the first edge of its own
 clock after its reset has been released, because registers without a reset
 may hold X before that and the PLL clocks do not run before lock. Data paths
-are not checked, only outputs and control signals. A line counts as covered
-when every coverage point on it was reached in any instance. The behavioural
-primitive models and the testbench are excluded from the coverage figure.
+are not checked, only outputs and control signals.
 
 The clock unit testbench times one start of each edge clock in system cycles
 against the step table of "Clock and Reset Plan", section 4.1, with STOP and
@@ -613,6 +612,47 @@ No top-level case reaches a count of 65,535, which takes 65,536 hits of one
 tube in one interval (4.1 ms at the link's word rate), so saturation is
 checked by the unit testbench of the counting banks only.
 
+2.6 Line coverage
+-----------------
+
+The coverage build is the top-level testbench compiled by Verilator with
+``--coverage-line``. Every top-level case except ``regproto`` runs on it,
+and so does every start of the flash cases of section 6.5, which ``make
+update-cases`` runs on this build only. Each run and each start writes a
+coverage file of its own, and ``verilator_coverage`` merges them.
+``flow/coverage.py`` then counts the lines of every file of ``rtl/``. A line
+counts as covered when every coverage point on it was reached in any
+instance. The behavioural primitive models and the testbench are excluded.
+
+The ``coverage`` target fails when the total is below 90% of the RTL lines
+(``COVERAGE_TARGET``), when a case or a start fails or leaves no coverage
+file, when a file of ``rtl/`` holds procedural code but no coverage points,
+when the data names a file that is neither RTL nor a known exclusion, and
+when a line of the data cannot be parsed. The traffic cases and the host
+program run of section 6.6 use the build without coverage and are not
+counted.
+
+The figures of the last run are listed below. They were taken with ``make
+coverage`` on a tree with uncommitted changes to the coverage flow on top of
+commit ``4e731b0``. The second column is the figure of ``4e731b0`` itself,
+whose coverage target runs the top-level cases only.
+
+======================= ========================== ==========================
+File                    With the flash cases       Top-level cases only
+======================= ========================== ==========================
+``flash_unit.sv``       345 of 355 lines (97.2%)   224 of 355 lines (63.1%)
+``boot_control.sv``     162 of 175 lines (92.6%)   111 of 175 lines (63.4%)
+Total of ``rtl/``       5,248 of 5,554 (94.5%)     5,050 of 5,554 (90.9%)
+======================= ========================== ==========================
+
+No case writes ``FLASH_COMMAND`` while an operation runs or reads back
+``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_LENGTH``, and no status wait
+after a reset times out. No reboot request is refused by its own status
+read, arrives while the boot reads run, or has its response leave after
+that status read. These are the lines of the two files that are never
+reached, apart from default branches and the wait for the last word of a
+page read.
+
 3. Planted faults
 =================
 
@@ -733,8 +773,14 @@ A full-length case whose folder holds ``eye.cfg`` gives every hit lane a
 narrow eye. ``tb/long/lane_eye.sv`` then forces the output of the lane's
 DELAYF with its own copy of the line, delayed by the DELAYF tap and by
 1,600 ps more. The extra delay moves the sampling window of the IDDRX2F
-model from taps 44 to 50 to taps 80 to 86, outside the eye. The keys of
-``eye.cfg`` are listed below.
+model from taps 44 to 50 to taps 80 to 86, outside the eye. The model
+frames its copy from ``T0`` of ``long_monitor_pkg``, which holds the lead of
+the links over the oscillator (``LINK_LEAD_PS``, 30 µs as in the top-level cases).
+``tb_long`` hands that lead to the top-level testbench and stops at time
+zero if the two starts differ, because a copy that is off the bit grid by a
+fraction of a bit moves the sampling window of the IDDRX2F model into the
+scan and hides every comma from the model. The keys of ``eye.cfg`` are
+listed below.
 
 ============================== =====================================================
 Key                            Meaning
@@ -1112,10 +1158,11 @@ and an updatable image of 748 bytes at 0x400000, three pages in all. The
 traffic cases are case folders of section 1 with the full-rate stimulus of
 7,000 crossings. Their candidates and readout frames come from the model,
 which knows nothing of the flash, so any change caused by the flash access
-fails them. ``make update-cases`` runs the flash cases, ``make
-update-traffic`` the traffic cases, and ``test_smt_update.py`` checks that
-the folders are as the generator writes them and the streams of the traffic
-cases with ``test_cases.py``. The cases are listed below.
+fails them. ``make update-cases`` runs the flash cases on the coverage
+build (section 2.6), ``make update-traffic`` the traffic cases, and
+``test_smt_update.py`` checks that the folders are as the generator writes
+them and the streams of the traffic cases with ``test_cases.py``. The cases
+are listed below.
 
 ================= ====== ==================================================== ==========
 Case              Starts Content                                              Review

@@ -176,7 +176,8 @@ xcheck: $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(XCHECK_TB)
 	@echo "xcheck: passed, and the copy without the PHY reset failed with: $$(tail -n 1 $(XCHECK_DIR)/broken/run.log)"
 
 # ---- line coverage ------------------------------------------------------------
-# Every case except the register protocol runs on a build with line coverage.
+# Every case except the register protocol runs on a build with line coverage,
+# and so does every start of the flash cases (update-cases in tb/update.mk).
 # flow/coverage.py sums the lines of rtl/ and fails below COVERAGE_TARGET.
 COVERAGE_CASES  ?= $(filter-out regproto,$(SIM_CASES))
 COVERAGE_DIR    := $(BUILD)/coverage
@@ -196,7 +197,7 @@ $(COVERAGE_DIR)/runs/%.rc: $(COVERAGE_BIN) case-runs-always
 	    +verilator+coverage+file+$(@:.rc=.dat) > $(@:.rc=.log) 2>&1 || rc=$$?; \
 	echo $$rc > $@
 
-coverage: $(foreach name,$(COVERAGE_CASES),$(COVERAGE_DIR)/runs/$(name).rc) flow/coverage.py
+coverage: $(foreach name,$(COVERAGE_CASES),$(COVERAGE_DIR)/runs/$(name).rc) update-cases flow/coverage.py
 	@test -n "$(COVERAGE_CASES)" || { echo "coverage: no cases given" >&2; exit 1; }
 	@status=0; \
 	for name in $(COVERAGE_CASES); do \
@@ -209,7 +210,8 @@ coverage: $(foreach name,$(COVERAGE_CASES),$(COVERAGE_DIR)/runs/$(name).rc) flow
 	  fi; \
 	done; \
 	exit $$status
-	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(foreach name,$(COVERAGE_CASES),$(COVERAGE_DIR)/runs/$(name).dat)
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(foreach name,$(COVERAGE_CASES),$(COVERAGE_DIR)/runs/$(name).dat) \
+	    $(foreach name,$(UPDATE_CASES),$(UPDATE_DIR)/cases/$(name)/coverage*.dat)
 	verilator_coverage --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/merged.dat
 	$(PYTHON) flow/coverage.py --target $(COVERAGE_TARGET) --out $(COVERAGE_DIR)/summary.txt \
 	    $(COVERAGE_DIR)/merged.dat $(RTL)

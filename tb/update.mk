@@ -11,12 +11,16 @@ UPDATE_LIMIT  ?= 900
 # Every case runs its starts in order, each a simulation of its own that
 # starts from the flash contents and boot address saved by the one before.
 # Each case is a target of its own, so make runs them side by side.
+# The cases run only on the coverage build of tb/top.mk, and the coverage
+# target merges the data that every start leaves. That build writes
+# coverage.dat into the checkout when it is given no file, so --coverage
+# must stay.
 .PHONY: update-cases update-runs-always
 update-runs-always:
 
-$(UPDATE_DIR)/cases/%.rc: $(SIM_BIN) $(UPDATE_BOARD) update-runs-always
+$(UPDATE_DIR)/cases/%.rc: $(COVERAGE_BIN) $(UPDATE_BOARD) update-runs-always
 	@rm -rf $(@:.rc=) && mkdir -p $(@:.rc=); rc=0; \
-	$(PYTHON) $(UPDATE_BOARD) case --bin $(SIM_BIN) --work $(@:.rc=) --limit $(UPDATE_LIMIT) \
+	$(PYTHON) $(UPDATE_BOARD) case --bin $(COVERAGE_BIN) --coverage --work $(@:.rc=) --limit $(UPDATE_LIMIT) \
 	    tests/cases/flash/$* > $(@:.rc=.log) 2>&1 || rc=$$?; \
 	echo $$rc > $@
 

@@ -91,11 +91,18 @@ def run_case(args):
     boot_from = None
     for index, script in enumerate(scripts):
         extra = ["+script=" + os.path.join(args.case, script)] + args.plusarg
+        coverage = os.path.join(args.work, "coverage%d.dat" % index)
+        if os.path.exists(coverage):
+            os.remove(coverage)
+        if args.coverage:
+            extra.append("+verilator+coverage+file+" + coverage)
         start = Start(args, index, flash, boot_from, extra)
         status = start.run()
         last = start.last_line()
         if status != 0 or not PASS_LINE.match(last):
             raise BoardError("start %d: exit %d, last line: %s" % (index, status, last))
+        if args.coverage and not (os.path.isfile(coverage) and os.path.getsize(coverage) > 0):
+            raise BoardError("start %d wrote no coverage data to %s" % (index, coverage))
         print("  start %d (%s): %s" % (index, script, last))
         restart = start.restart()
         if index + 1 < len(scripts):
@@ -215,6 +222,8 @@ def main():
         command.add_argument("--limit", type=int, default=900, help="seconds for one start")
         command.add_argument("--plusarg", action="append", default=[], help="further plusarg of every start")
     commands.choices["case"].add_argument("case", help="case folder with start0.txt and an optional flash.hex")
+    commands.choices["case"].add_argument("--coverage", action="store_true",
+                                          help="every start writes coverage<k>.dat (binary built with coverage)")
     commands.choices["live"].add_argument("--flash", help="flash contents at power-up")
     commands.choices["live"].add_argument("--corrupt-program", type=int, default=0,
                                           help="corrupt the page of this page program in the flash model")

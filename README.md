@@ -360,19 +360,18 @@ clock) and `runs/2026-12-22-long-release.md`.
   to end, so the board answers nothing for up to the erase time (up to the
   3 s timeout). The testbenches start the oscillator 30 µs ahead of the
   links and wait for the load after each system reset.
-- **The long runs start the links with the oscillator.** With the
-  oscillator 30 µs ahead of the links, as in the CI cases, the three
-  realignment long runs locked hit lanes at taps 72 to 93 where their
-  monitor expects 31 (eye at taps 8 to 55) and failed 4 of their 16
-  checks, with candidate frames that differ from the model, while the other
-  three long runs passed (run on `f56ca69`). The same runs pass with the start of release 1.1, which
-  `tb/long/tb_long.sv` keeps (`LINK_LEAD_PS` 0). The cause was not
-  analysed, so a start of the front-end links long after the oscillator is
-  an open risk for the first search.
-- **Flash and boot cases run outside the coverage build.** They restart the
-  simulation at every PROGRAMN pulse (`tb/top/update_board.py`), and the
-  coverage build runs only the cases of `tests/cases`, so `flash_unit.sv`
-  and `boot_control.sv` count about 63% of their lines.
+- **Flash and boot lines that no case reaches.** The flash cases run on the
+  coverage build, and the data of every start is merged with that of the
+  top-level cases ("Sector Trigger Verification", section 2.6). On a tree
+  with uncommitted changes to the coverage flow on top of `4e731b0`,
+  `make coverage` counts 97.2% of the lines of `flash_unit.sv` (345 of
+  355), 92.6% of `boot_control.sv` (162 of 175) and 94.5% of the RTL
+  (5,248 of 5,554), against 63.1%, 63.4% and 90.9% on `4e731b0` itself. No
+  case writes `FLASH_COMMAND` while an operation runs or reads back
+  `FLASH_COMMAND`, `FLASH_ADDRESS` or `FLASH_LENGTH`, and no reboot request
+  is refused by its own status read or arrives during the boot reads. The
+  traffic cases and the host program run on the build without coverage and
+  are not counted.
 - **Reconfiguration is modelled.** What the device does on PROGRAMN, which
   image a boot address selects and the fallback on a failed load follow the
   assumed configuration model of `tb/top/config_model.sv`, whose images are
