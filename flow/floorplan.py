@@ -42,12 +42,17 @@ GROUPS = [
 # and the calibration logic of station 0 followed them from X10 to X88. After
 # the stations, each station's calibration and occupancy block RAMs therefore
 # take the free sites of rows Y22 and Y46 nearest to the top of the station's
-# block, then its readout store, and the flash page buffer takes the site
-# nearest to the flash pins. Their logic cells and the calibration multiplier
-# stay free.
+# block, then its readout store. Each calibration multiplier takes the free
+# site of rows Y10 and Y34 nearest to its block RAMs (run 32 left it 50
+# columns away). The flash page buffer takes the site nearest to register
+# access, because the flash unit's registers and the boot control's identity
+# load are system paths, while the SPI pins run at a quarter of the clock.
+# Placed beside the flash pins in run 32, it drew the flash unit to the
+# bottom edge and three seeds missed the system clock on its paths.
 STATION_UNITS = (("calibration.", "occupancy."), ("readout.station[%d].",))
 UNIT_ROWS = (22, 46)
-FLASH_SITE = (10, 82)
+CALIBRATION_DSP_ROWS = (10, 34)
+FLASH_SITE = (40, 22)
 FREE = ("readout.", "seed_lookup.", "combine.", "image.", "station[0].engine.calibration.",
         "station[1].engine.calibration.", "station[2].engine.calibration.")
 
@@ -143,11 +148,21 @@ for station, columns in enumerate(STATION_COLUMNS):
         print("floorplan: %-28s %3d DP16KD in X%d to X%d, rows %s"
               % (prefixes[0], len(names), min(x for x, _ in spots), max(x for x, _ in spots),
                  "/".join("Y%d" % r for r in sorted(set(r for _, r in spots)))))
+        if units[0] == "calibration.":
+            mults = [n for n in hard if n not in placed and kinds[n] == "MULT18X18D"
+                     and n.startswith("station[%d].engine.calibration." % station)]
+            if len(mults) != 1:
+                raise RuntimeError("floorplan: station %d calibration has %d multipliers, not one"
+                                   % (station, len(mults)))
+            rams = [spot for name, spot in zip(names, spots) if name.startswith(prefixes[0])]
+            x = sum(spot[0] for spot in rams) / len(rams)
+            site = take(mults[0], "MULT18X18D", CALIBRATION_DSP_ROWS, x, UNIT_ROWS[0])
+            print("floorplan: %-28s   1 MULT18X18D at X%d/Y%d" % (prefixes[0], site[0], site[1]))
 
 names = sorted(n for n in hard if n not in placed and kinds[n] == "DP16KD" and n.startswith("flash."))
 if len(names) != 1:
     raise RuntimeError("floorplan: the flash unit has %d block RAMs, not one" % len(names))
-take(names[0], "DP16KD", (FLASH_SITE[1], 70, 46), FLASH_SITE[0], FLASH_SITE[1])
+take(names[0], "DP16KD", (FLASH_SITE[1], 46), FLASH_SITE[0], FLASH_SITE[1])
 print("floorplan: flash.                          1 DP16KD near X%d/Y%d" % FLASH_SITE)
 
 left = sorted(n for n in hard if n not in placed and not n.startswith(FREE))

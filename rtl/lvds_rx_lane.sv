@@ -145,16 +145,26 @@ module lvds_rx_lane #(
   // Comma search and bit slip
   // ==========================================================================
 
-  logic [9:0] candidate [4];
-  logic [3:0] comma_hits;
+  logic [9:0]  candidate [4];
+  logic [15:0] window_next;
+  logic [3:0]  comma_hits;
 
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      candidate[o]  = window[3 + o +: 10];
-      comma_hits[o] = (candidate[o] == COMMA_NEGATIVE)
-                   || (candidate[o] == COMMA_POSITIVE);
-    end
-  end
+  always_comb
+    for (int o = 0; o < 4; o++)
+      candidate[o] = window[3 + o +: 10];
+
+  // The comma flags of each window are found from the word before it and
+  // registered beside it, so the slip and misalignment decisions start at
+  // flops. window shifts in every cycle, so the flags always match it.
+  assign window_next = {iddr_word, window[15:4]};
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst)
+      comma_hits <= '0;
+    else
+      for (int o = 0; o < 4; o++)
+        comma_hits[o] <= (window_next[3 + o +: 10] == COMMA_NEGATIVE)
+                      || (window_next[3 + o +: 10] == COMMA_POSITIVE);
 
   logic       hunt;
   logic       have_phase;
