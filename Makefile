@@ -270,16 +270,35 @@ full: $(NETLIST)
 	$(MAKE) xcheck coverage
 
 # ---- planted faults ---------------------------------------------------------
-# Baselines and faults run MUTATE_JOBS at a time, each in a tree of its own.
-MUTATE_JOBS ?= 6
+# Baselines and faults run each in a tree of its own, in the job slots of
+# make -j or MUTATE_JOBS at a time without it. Only the rows whose check reads
+# the netlist wait for synthesis. The other baselines take both top-level
+# testbench builds of this build instead of building them again.
+MUTATE_JOBS           ?= 6
+MUTATE_DIR            := $(BUILD)/mutate
+MUTATE_NETLIST_CHECKS := pack
+MUTATE_RUN             = $(PYTHON) flow/mutate.py run --jobs $(MUTATE_JOBS) --build $(MUTATE_DIR)
 
-.PHONY: mutate
-mutate: $(NETLIST)
-	$(PYTHON) flow/mutate.py run --jobs $(MUTATE_JOBS) --build $(BUILD)/mutate --synth $(abspath $(BUILD))/synth
+.PHONY: mutate mutate-sources mutate-netlist
+MUTATE_REUSE          := $(SIM_BIN) $(COVERAGE_BIN)
+
+mutate-sources: $(MUTATE_REUSE)
+	$(MUTATE_RUN) --except $(MUTATE_NETLIST_CHECKS) --results $(MUTATE_DIR)/sources.tsv \
+	    $(if $(strip $(MUTATE_REUSE)),--reuse-build $(BUILD) --reuse $(MUTATE_REUSE))
+
+mutate-netlist: $(NETLIST)
+	$(MUTATE_RUN) --only $(MUTATE_NETLIST_CHECKS) --results $(MUTATE_DIR)/netlist.tsv \
+	    --synth $(abspath $(BUILD))/synth
+
+mutate: mutate-sources mutate-netlist
+	$(PYTHON) flow/mutate.py report $(MUTATE_DIR)/sources.tsv $(MUTATE_DIR)/netlist.tsv
 
 # ---- continuous integration -------------------------------------------------
 .PHONY: ci
-CI_STAGES := lint tables-check test-model pinplan-check pin-probe flash-image-probe flash-model-unit unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim update-traffic update-cases update-host sim-regproto sim-checkers rgmii-loop xcheck coverage synth crossing-scan pack mutate
+# make -j starts the stages in this order. Synthesis and the planted faults
+# come first because they are the longest, and the serial runs of the
+# register scripts, the host update and the flash model follow them.
+CI_STAGES := synth mutate sim-regproto update-host flash-model-unit test-model lint tables-check pinplan-check pin-probe flash-image-probe unit unit-broken tables-unit tables-broken readout-unit readout-broken net-unit net-broken regs-unit regs-broken sim update-traffic update-cases sim-checkers rgmii-loop xcheck coverage crossing-scan pack
 
 ci: $(CI_STAGES)
 

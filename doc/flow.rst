@@ -370,12 +370,22 @@ edited so that the same fault applies to the new text. A fault shown to be
 equivalent stays in the table, and another one is drawn.
 
 ``make mutate`` copies the tree for each row to ``mutate/<id>/tree``, applies
-the row and runs its check there with its own build folder. The synthesis
-stage is shared between copies through its key. Every check is first run on
-an unchanged copy and must pass there. The baselines and then the rows run
-``MUTATE_JOBS`` at a time (default 6), and every copy takes about 200 MB of
-build output. The target fails if a baseline fails, a row's text is not
-found, a check times out or a mutant is not caught.
+the row and runs its check there with its own build folder, as one serial
+make. Every check is also run on an unchanged copy and must pass there.
+These baselines are given the two top-level testbench builds of the CI
+build, which make then finds up to date, while every row builds all it needs
+in its own copy. Baselines and rows share one queue and take the job slots
+of ``make -j``, or run ``MUTATE_JOBS`` at a time (default 6) without it. A
+row copy takes up to about 200 MB of build output.
+
+Only the rows whose check reads the netlist (``MUTATE_NETLIST_CHECKS``, now
+``pack``) wait for synthesis, in ``mutate-netlist``, and they share its stage
+through its key. The other rows start at once in ``mutate-sources``, with no
+synthesis stage linked, so a check that needs the netlist but is missing
+from that list synthesizes in its own copy rather than in the shared stage.
+The target fails if a baseline fails, a row's text is not found, a check
+times out or a mutant is not caught, and ``flow/mutate.py report`` fails
+unless every row of the table was caught in one of the two parts.
 
 7. Continuous integration
 =========================

@@ -3,14 +3,15 @@
 # mutate.py  Planted faults, drawn and checked
 # ----------------------------------------------------------------------------
 import argparse
-import concurrent.futures
 import glob
 import os
 import random
+import select
 import re
 import shutil
 import subprocess
 import sys
+import threading
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutations.tsv")
@@ -238,59 +239,156 @@ def apply(tree, row):
     return None
 
 
+def submake_environment():
+    # The check runs serially under the job slot of its row. A -j and the
+    # jobserver of the calling make are removed from MAKEFLAGS, which still
+    # carries the variables given to that make (PYTHON, for one).
+    environment = dict(os.environ)
+    words = environment.get("MAKEFLAGS", "").split(" ")
+    kept = [w for w in words if not re.fullmatch(r"-j\d*|--jobserver-(auth|fds)=\S+", w)]
+    environment["MAKEFLAGS"] = " ".join(kept)
+    environment.pop("MFLAGS", None)
+    return environment
+
+
 def run_check(tree, build, check, log_path):
     os.makedirs(build, exist_ok=True)
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(["make", "-C", tree, f"BUILD={build}", *check.split()],
-                                    stdout=log, stderr=subprocess.STDOUT,
-                                    stdin=subprocess.DEVNULL, timeout=TIMEOUT)
+                                    stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                    env=submake_environment(), timeout=TIMEOUT)
         except subprocess.TimeoutExpired:
             return "timeout"
     return "pass" if result.returncode == 0 else "fail"
 
 
-def prepare(base, name, shared):
+def jobserver():
+    # Only the named pipe of make 4.4 is used. The descriptors of older makes
+    # are open only in recipes marked recursive, so a number taken from
+    # MAKEFLAGS could name some other file.
+    match = re.search(r"--jobserver-auth=fifo:(\S+)", os.environ.get("MAKEFLAGS", ""))
+    if match is None or not os.path.exists(match.group(1)):
+        return None
+    return os.open(match.group(1), os.O_RDWR | os.O_NONBLOCK)
+
+
+def run_in_slots(tasks, count):
+    """Every task once, in the job slots of make -j or count at a time."""
+    fifo = jobserver()
+    results = [None] * len(tasks)
+    pending = list(range(len(tasks)))
+    wake_read, wake_write = os.pipe()
+    lock = threading.Lock()
+    # Under make -j this recipe owns one slot, and every further task takes
+    # a token from the pipe and gives it back when it ends.
+    local = {"free": 1 if fifo is not None else max(count, 1)}
+    threads = []
+
+    def one(index, token):
+        try:
+            results[index] = (True, tasks[index]())
+        except BaseException as error:
+            results[index] = (False, error)
+        finally:
+            if token:
+                os.write(fifo, token)
+            else:
+                with lock:
+                    local["free"] += 1
+                os.write(wake_write, b".")
+
+    def start(token):
+        thread = threading.Thread(target=one, args=(pending.pop(0), token))
+        thread.start()
+        threads.append(thread)
+
+    while pending:
+        with lock:
+            own = local["free"] > 0
+            if own:
+                local["free"] -= 1
+        if own:
+            start(None)
+            continue
+        ready = select.select([wake_read] + ([fifo] if fifo is not None else []), [], [])[0]
+        if wake_read in ready:
+            os.read(wake_read, 64)
+        if fifo in ready:
+            try:
+                token = os.read(fifo, 1)
+            except BlockingIOError:
+                continue
+            start(token)
+
+    for thread in threads:
+        thread.join()
+    os.close(wake_read)
+    os.close(wake_write)
+    if fifo is not None:
+        os.close(fifo)
+    for passed, value in results:
+        if not passed:
+            raise value
+    return [value for _, value in results]
+
+
+def prepare(base, name, shared, reuse=()):
     folder = os.path.join(base, name)
     tree = os.path.join(folder, "tree")
     build = os.path.join(folder, "build")
     copy_tree(tree)
-    os.makedirs(build, exist_ok=True)
+    if os.path.exists(build):
+        shutil.rmtree(build)
+    os.makedirs(build)
     # Synthesis stages are keyed by content, so every copy can share them.
-    os.makedirs(shared, exist_ok=True)
-    link = os.path.join(build, "synth")
-    if not os.path.islink(link):
-        os.symlink(shared, link)
+    if shared:
+        os.makedirs(shared, exist_ok=True)
+        os.symlink(shared, os.path.join(build, "synth"))
+    # Outputs of the CI build, placed at the same path below this build, make
+    # finds newer than the copied sources and does not build again.
+    for source, relative in reuse:
+        target = os.path.join(build, relative)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(source, target)
     return folder, tree, build
 
 
-def run(base, jobs, selected, shared, table):
+def check_target(check):
+    return check.split()[0]
+
+
+def run(base, jobs, selected, shared, table, only, without, reuse_build, reuse, results):
     base = os.path.abspath(base)
     rows = read_table(table)
     if selected:
         rows = [r for r in rows if r["id"] in selected]
+    if only:
+        rows = [r for r in rows if check_target(r["check"]) in only]
+    rows = [r for r in rows if check_target(r["check"]) not in without]
     if not rows:
         print("mutate: no rows to run", file=sys.stderr)
         return 1
-    shared = os.path.abspath(shared or os.path.join(base, "synth"))
+    shared = os.path.abspath(shared) if shared else None
+    reused = []
+    for path in reuse:
+        relative = os.path.relpath(path, reuse_build)
+        if not os.path.isfile(path) or relative.startswith(".."):
+            raise SystemExit(f"mutate: {path} is no file below {reuse_build}")
+        reused.append((path, relative))
+    if results and os.path.exists(results):
+        os.remove(results)
 
-    # ---- baselines ----
-    # Each check runs side by side in a tree of its own.
+    # ---- baselines and mutants ----
+    # Every check runs once on an unchanged copy, which may take the reused
+    # outputs, and once for each of its rows on a changed copy, which builds
+    # everything itself. All of them share one queue.
     def baseline(check):
         label = re.sub(r"[^\w.-]+", "-", check)
-        folder, tree, build = prepare(base, f"baseline-{label}", shared)
+        folder, tree, build = prepare(base, f"baseline-{label}", shared, reused)
         verdict = run_check(tree, build, check, os.path.join(folder, "check.log"))
         return check, folder, verdict
 
-    failures = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as executor:
-        baselines = list(executor.map(baseline, sorted({r["check"] for r in rows})))
-    for check, folder, verdict in baselines:
-        print(f"mutate: baseline {check}: {verdict}")
-        if verdict != "pass":
-            failures.append(f"baseline {check} does not pass, see {folder}/check.log")
-
-    # ---- mutants ----
     def one(row):
         folder, tree, build = prepare(base, row["id"], shared)
         problem = apply(tree, row)
@@ -299,18 +397,67 @@ def run(base, jobs, selected, shared, table):
         verdict = run_check(tree, build, row["check"], os.path.join(folder, "check.log"))
         return row, {"fail": "caught", "pass": "MISSED", "timeout": "timeout"}[verdict]
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as executor:
-        outcomes = list(executor.map(one, rows))
+    checks = sorted({r["check"] for r in rows})
+    tasks = [lambda check=check: baseline(check) for check in checks]
+    tasks += [lambda row=row: one(row) for row in rows]
+    done = run_in_slots(tasks, jobs)
+    baselines, outcomes = done[:len(checks)], done[len(checks):]
 
+    failures = []
+    for check, folder, verdict in baselines:
+        print(f"mutate: baseline {check}: {verdict}")
+        if verdict != "pass":
+            failures.append(f"baseline {check} does not pass, see {folder}/check.log")
     for row, outcome in outcomes:
         print(f"mutate: {row['id']} {row['file']} {row['operator']} [{row['check']}]: {outcome}")
         if outcome != "caught":
             failures.append(f"{row['id']} {outcome}")
 
+    if results:
+        with open(results + ".tmp", "w") as handle:
+            for check, _, verdict in baselines:
+                handle.write(f"baseline\t{check}\t{verdict}\n")
+            for row, outcome in outcomes:
+                handle.write(f"row\t{row['id']}\t{outcome}\n")
+        os.replace(results + ".tmp", results)
+
     for failure in failures:
         print(f"mutate: {failure}", file=sys.stderr)
     caught = sum(1 for _, outcome in outcomes if outcome == "caught")
     print(f"mutate: {caught} of {len(outcomes)} caught")
+    return 1 if failures else 0
+
+
+# ---- report -----------------------------------------------------------------
+# The parts of one run are joined, and every row of the table must be caught
+# in exactly one of them.
+def report(table, paths):
+    outcomes = {}
+    failures = []
+    for path in paths:
+        if not os.path.isfile(path):
+            raise SystemExit(f"mutate: {path} not found")
+        with open(path) as handle:
+            for line in handle:
+                kind, name, verdict = line.rstrip("\n").split("\t")
+                if kind == "baseline" and verdict != "pass":
+                    failures.append(f"baseline {name} {verdict}")
+                elif kind == "row":
+                    if name in outcomes:
+                        failures.append(f"{name} run twice")
+                    outcomes[name] = verdict
+    rows = read_table(table)
+    caught = 0
+    for row in rows:
+        outcome = outcomes.pop(row["id"], "not run")
+        if outcome == "caught":
+            caught += 1
+        else:
+            failures.append(f"{row['id']} {outcome}")
+    failures.extend(f"{name} not in {table}" for name in outcomes)
+    for failure in failures:
+        print(f"mutate: {failure}", file=sys.stderr)
+    print(f"mutate: {caught} of {len(rows)} caught")
     return 1 if failures else 0
 
 
@@ -326,13 +473,28 @@ def main():
     running.add_argument("--build", default=os.path.join(ROOT, "build", "mutate"))
     running.add_argument("--synth", help="synthesis stage folder to share")
     running.add_argument("--table", default=TABLE)
-    running.add_argument("--jobs", type=int, default=2)
+    running.add_argument("--jobs", type=int, default=2,
+                         help="rows at a time when make gives no job slots")
+    running.add_argument("--only", nargs="+", default=(), help="check targets to run")
+    running.add_argument("--except", dest="without", nargs="+", default=(),
+                         help="check targets to leave to another run")
+    running.add_argument("--reuse-build", default=os.path.join(ROOT, "build"),
+                         help="build folder of the files given with --reuse")
+    running.add_argument("--reuse", nargs="+", default=(),
+                         help="outputs of that folder that the baselines take")
+    running.add_argument("--results", help="file of the verdicts, for report")
     running.add_argument("rows", nargs="*")
+    reporting = commands.add_parser("report")
+    reporting.add_argument("--table", default=TABLE)
+    reporting.add_argument("results", nargs="+")
     args = parser.parse_args()
 
     if args.command == "draw":
         return draw(args.count, args.category, args.files)
-    return run(args.build, args.jobs, set(args.rows), args.synth, args.table)
+    if args.command == "report":
+        return report(args.table, args.results)
+    return run(args.build, args.jobs, set(args.rows), args.synth, args.table, set(args.only),
+               set(args.without), args.reuse_build, args.reuse, args.results)
 
 
 if __name__ == "__main__":

@@ -42,7 +42,9 @@ CLOCK_VERILATOR_FLAGS := -Wno-WIDTHEXPAND -Wno-ZERODLY
 
 .PHONY: unit unit-bank unit-raster unit-engine unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-broken
 
-unit: unit-bank unit-raster unit-engine unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec
+# The engine and rasterizer benches take the longest and come last, so a
+# serial run with a planted lane or clock fault stops before them.
+unit: unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-raster unit-engine
 
 # ---- one testbench under both simulators -------------------------------------
 # $(1) top, $(2) sources, $(3) include flags, $(4) run arguments, $(5) folder,

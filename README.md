@@ -228,8 +228,10 @@ The figures below are met on the commits named.
 - **Area.** The netlist has 48,622 LUT4, 8,973 carry cells, 56,911 flops,
   168 DP16KD and 72 multipliers, and packs to 72,815 logic cells (87%)
   against the requirement's 47,000 LUTs.
-- **CI time.** `.ci/run` took 25 min 24 s on `bd7ba46` and 30 min 1 s on
-  `97bf5b9` against the 20 min aim, both beside the routing of run 31.
+- **CI time.** `.ci/run` with 6 jobs took 19 min 54 s on `8216446` with
+  the planted faults started beside synthesis, against 32 min 19 s on the
+  same sources without that change (`7a5a40d`), both beside the routing of
+  a full-size run, and 25 min 24 s on `bd7ba46` with every core.
   `make ci-stages` on `3c7327e` ran every stage alone, in order, with 15
   jobs, in 38 min 31 s. The stages are listed below in seconds. A stage
   that first builds a testbench carries its build time.
@@ -247,9 +249,12 @@ The figures below are met on the commits named.
   | `xcheck` | 25 | `flash-image-probe` | 24 |
   | 12 further stages | 137 in all | | |
 
-  Synthesis and the planted faults that wait for it take 20 min of the
-  critical path, so the aim cannot be met while `mutate` waits for a
-  synthesis of the whole design.
+  In that table `mutate` still waited for synthesis and built the top-level
+  testbench for every baseline. Now only the rows checked by `pack` wait
+  for the netlist, the baselines take the testbench builds of the CI build,
+  and every row runs in one of the job slots of `make -j`. The planted
+  faults then end last, 9 min after synthesis, and the 6 s below the aim
+  are no margin on a shared machine.
 
 ## Release 1.1
 
