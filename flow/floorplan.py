@@ -48,12 +48,13 @@ GROUPS = [
 # access, because the flash unit's registers and the boot control's identity
 # load are system paths, while the SPI pins run at a quarter of the clock.
 # Placed beside the flash pins in run 32, it drew the flash unit to the
-# bottom edge and three seeds missed the system clock on its paths.
+# bottom edge and three seeds missed the system clock on its paths. The
+# identity ROM, left free, lay 48 columns from the boot control in run 33.
 STATION_UNITS = (("calibration.", "occupancy."), ("readout.station[%d].",))
 UNIT_ROWS = (22, 46)
 CALIBRATION_DSP_ROWS = (10, 34)
 FLASH_SITE = (40, 22)
-FREE = ("readout.", "seed_lookup.", "combine.", "image.", "station[0].engine.calibration.",
+FREE = ("readout.", "seed_lookup.", "combine.", "station[0].engine.calibration.",
         "station[1].engine.calibration.", "station[2].engine.calibration.")
 
 free = {"DP16KD": {}, "MULT18X18D": {}}
@@ -159,11 +160,13 @@ for station, columns in enumerate(STATION_COLUMNS):
             site = take(mults[0], "MULT18X18D", CALIBRATION_DSP_ROWS, x, UNIT_ROWS[0])
             print("floorplan: %-28s   1 MULT18X18D at X%d/Y%d" % (prefixes[0], site[0], site[1]))
 
-names = sorted(n for n in hard if n not in placed and kinds[n] == "DP16KD" and n.startswith("flash."))
-if len(names) != 1:
-    raise RuntimeError("floorplan: the flash unit has %d block RAMs, not one" % len(names))
-take(names[0], "DP16KD", (FLASH_SITE[1], 46), FLASH_SITE[0], FLASH_SITE[1])
-print("floorplan: flash.                          1 DP16KD near X%d/Y%d" % FLASH_SITE)
+# The identity ROM feeds the boot control, so it goes beside the page buffer.
+for prefix in ("flash.", "image."):
+    names = sorted(n for n in hard if n not in placed and kinds[n] == "DP16KD" and n.startswith(prefix))
+    if len(names) != 1:
+        raise RuntimeError("floorplan: %s has %d block RAMs, not one" % (prefix, len(names)))
+    site = take(names[0], "DP16KD", (FLASH_SITE[1], 46), FLASH_SITE[0], FLASH_SITE[1])
+    print("floorplan: %-28s   1 DP16KD at X%d/Y%d" % (prefix, site[0], site[1]))
 
 left = sorted(n for n in hard if n not in placed and not n.startswith(FREE))
 if left:

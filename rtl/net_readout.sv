@@ -24,6 +24,26 @@ module net_readout #(
   output logic [7:0]  frame_data
 );
 
+  // ==========================================================================
+  // Status inputs
+  // ==========================================================================
+  // The bunch status comes from the hold-over supervisor beside the bunch
+  // clock pin at the far edge, so it is registered where it arrives. The
+  // status then reaches the records one system cycle later.
+  logic status_lost, status_late, status_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      status_lost  <= 1'b0;
+      status_late  <= 1'b0;
+      status_ready <= 1'b0;
+    end else begin
+      status_lost  <= bunch_lost;
+      status_late  <= lock_late;
+      status_ready <= engines_ready;
+    end
+
+
   // a UDP payload of 1,472 bytes
   localparam int MAX_WORDS = 368;
 
@@ -58,50 +78,50 @@ module net_readout #(
       status_timer       <= '0;
       loss_count         <= '0;
     end else begin
-      lost_q  <= bunch_lost;
-      ready_q <= engines_ready;
+      lost_q  <= status_lost;
+      ready_q <= status_ready;
 
       if (state == STATUS && status_word == 2'd0)
         status_pending <= 1'b0;
 
       // status record on the loss, every period while lost, and on resume
-      if (bunch_lost) begin
+      if (status_lost) begin
         status_timer <= status_timer + 17'd1;
         if (status_timer == 17'(STATUS_PERIOD - 1)) begin
           status_timer   <= '0;
           status_pending <= 1'b1;
         end
       end
-      if (bunch_lost && !lost_q) begin
+      if (status_lost && !lost_q) begin
         status_timer    <= '0;
         status_pending  <= 1'b1;
         awaiting_resume <= 1'b1;
         if (loss_count != '1)
           loss_count <= loss_count + 16'd1;
       end
-      if (engines_ready && !ready_q && awaiting_resume) begin
+      if (status_ready && !ready_q && awaiting_resume) begin
         status_pending  <= 1'b1;
         awaiting_resume <= 1'b0;
       end
 
       // flag 7 covers every loss since the last record that was sent
       if (capture)
-        lost_since_capture <= bunch_lost;
-      else if (bunch_lost)
+        lost_since_capture <= status_lost;
+      else if (status_lost)
         lost_since_capture <= 1'b1;
       if (frame_done)
-        lost_since_sent <= lost_since_capture || bunch_lost;
-      else if (bunch_lost)
+        lost_since_sent <= lost_since_capture || status_lost;
+      else if (status_lost)
         lost_since_sent <= 1'b1;
 
       // flag 0 likewise for a late lock
       if (capture)
-        late_since_capture <= lock_late;
-      else if (lock_late)
+        late_since_capture <= status_late;
+      else if (status_late)
         late_since_capture <= 1'b1;
       if (frame_done)
-        late_since_sent <= late_since_capture || lock_late;
-      else if (lock_late)
+        late_since_sent <= late_since_capture || status_late;
+      else if (status_late)
         late_since_sent <= 1'b1;
     end
   end
@@ -176,8 +196,8 @@ module net_readout #(
   logic        in_range;
 
   assign record_ready    = state == COPY;
-  assign flag_lost       = bunch_lost || lost_since_sent;
-  assign flag_late       = lock_late || late_since_sent;
+  assign flag_lost       = status_lost || lost_since_sent;
+  assign flag_late       = status_late || late_since_sent;
   assign queue_full_next = {1'b0, queue_full_sum} + {5'd0, word[23:12]};
   assign capture         = (word_valid && at_word[1]) || (state == STATUS && status_word == 2'd1);
 
