@@ -298,8 +298,8 @@ No. From             To               Signals                              Synch
     bunch gearing                                                          free handshake
 35  local reference  system           lock                                 two flops                            none
     PLL lock
-36  flash MISO pin   system           flash read data                      none, the flash shifts it on the SPI none
-                                                                           clock that the system clock makes
+36  system           flash SPI clock  SPI clock through USRMCLK, on which  none, the MISO sample is an input    none
+                                      the flash shifts the read data       register of the I/O cell
 === ================ ================ ==================================== ==================================== =====
 
 The bound of a crossing between two clocked domains is the shorter of the two

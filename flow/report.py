@@ -353,6 +353,8 @@ class Design:
                 yield name, "async", [pin for pin in inputs if pin in ("STOP", "RST", "ALIGNWD")]
             elif kind == "EHXPLLL":
                 yield name, "async", [pin for pin in inputs if pin != "CLKFB"]
+            elif kind == "USRMCLK":
+                yield name, "async", [pin for pin in inputs if pin == "PADDO"]
 
     def setup(self, cell, pin):
         kind = self.cells[cell]["type"]

@@ -204,6 +204,34 @@ def test_row_over_tight_bound_fails(tmp_path):
     assert re.search(r"14 engine\s+system\s+1\s+1\s+2\.90\s+2\.50  over bound  FAILED", text)
 
 
+SPI_FLOP = "flash.spi_clock_TRELLIS_FF_Q"
+SPI_PAD  = "flash.spi_clock_pad"
+ROW_36   = r"36  system  async  *  flash\.spi_clock_pad  *  none"
+
+
+def spi_cells(pad_type="USRMCLK"):
+    pad = {"type": pad_type, "port_directions": {"PADDO": "input", "PADDT": "input"}, "parameters": {},
+           "attributes": {}, "connections": {"PADDO": [10], "PADDT": [0]}}
+    return {SPI_FLOP: flop("$glbnet$system_clk", 20, 10), SPI_PAD: pad}
+
+
+def test_spi_clock_reaches_its_pad(tmp_path):
+    spi_path = path("$glbnet$system_clk", "<async>", SPI_FLOP, SPI_PAD, "PADDO", 4.5)
+    (tmp_path / "usrmclk").mkdir()
+    result, text = summary(tmp_path / "usrmclk", [spi_path], spi_cells(),
+                           [net(SPI_FLOP, "Q", SPI_PAD, "PADDO", 4.0)], small_table(tmp_path, ROW_36))
+    assert result["crossings"][0]["row"] == "36"
+    assert (result["rows"][0]["pins"], result["rows"][0]["paths"]) == (1, 1)
+    assert report.seed_passes(result)
+
+    # a pad cell of another type is no first flop of the row
+    (tmp_path / "other").mkdir()
+    result, text = summary(tmp_path / "other", [spi_path], spi_cells("TRELLIS_IO"),
+                           [net(SPI_FLOP, "Q", SPI_PAD, "PADDO", 4.0)], small_table(tmp_path, ROW_36))
+    assert result["rows"][0]["problem"] == "no first flop matches"
+    assert not report.seed_passes(result)
+
+
 def test_row_without_cells_fails(tmp_path):
     table = small_table(tmp_path, ROW_14, r"16  engine  system  *  registers\.(engine_sync|lost_sync)  data  8")
     (tmp_path / "seed").mkdir()
@@ -333,7 +361,7 @@ TERMS = {
     "local reference PLL lock": {"async"},
     "bunch clock pin": {"async"},
     "bunch PLL reference": {"async"},
-    "flash MISO pin": {"async"},
+    "flash SPI clock": {"async"},
     "every edge clock": {"async", "bunch_gear", "hit_gear"},
     "every other domain": {"engine", "bunch_gear", "hit_gear", "rgmii_rx"},
     "every domain": {"engine", "bunch_gear", "hit_gear", "rgmii_rx", "system"},
