@@ -39,6 +39,9 @@ FLASH_STATUS     = 0x0053
 BOOT_CONTROL     = 0x0056
 BOOT_STATUS      = 0x0057
 PAGE_BUFFER      = 0x0200
+OCCUPANCY        = 0x6000
+OCCUPANCY_STATUS = 0x6C00
+MASK             = 0x6E00
 
 BOARD_ID_VALUE = 0x534D5431
 IMAGE_MAGIC    = 0x5349
@@ -435,6 +438,70 @@ class Flash:
 # Steps
 # ============================================================================
 
+# ============================================================================
+# Tube masks and occupancy
+# ============================================================================
+
+STATIONS = 3
+LAYERS   = 8
+TUBES    = 72
+MASK_WORDS_PER_LAYER = 16
+READ_LIMIT = 64
+
+INTERVAL_INCOMPLETE = 1 << 24
+INTERVAL_EMPTY      = 1 << 25
+
+
+def tube_value(text):
+    """A tube given as layer:tube, for example 3:17."""
+    try:
+        layer, tube = (int(part, 0) for part in text.split(":"))
+    except ValueError:
+        raise argparse.ArgumentTypeError("%r is not layer:tube" % text)
+    if not (0 <= layer < LAYERS and 0 <= tube < TUBES):
+        raise argparse.ArgumentTypeError("%r is outside layers 0-%d and tubes 0-%d" % (text, LAYERS - 1, TUBES - 1))
+    return layer, tube
+
+
+def mask_address(station, layer, word):
+    return MASK + 0x80 * station + MASK_WORDS_PER_LAYER * layer + word
+
+
+def masked_tubes(words):
+    """Tubes of one layer's mask words that are masked."""
+    return [8 * word + bit for word in range(TUBES // 8) for bit in range(8) if words[word] >> bit & 1]
+
+
+def apply_mask(words, set_tubes, clear_tubes):
+    """Mask words of one layer with tubes set and cleared, clear winning."""
+    words = list(words)
+    for tube in set_tubes:
+        words[tube // 8] |= 1 << tube % 8
+    for tube in clear_tubes:
+        words[tube // 8] &= ~(1 << tube % 8) & 0xFF
+    return words
+
+
+def read_interval(read, station, attempts=5):
+    """Counts of one held interval, read between two equal status words."""
+    for _ in range(attempts):
+        first, = read(OCCUPANCY_STATUS + station, 1)
+        counts = []
+        for layer in range(LAYERS):
+            base = OCCUPANCY + 0x400 * station + 128 * layer
+            words = []
+            while len(words) < TUBES:
+                count = min(READ_LIMIT, TUBES - len(words))
+                words += read(base + len(words), count)
+            counts.append([word & 0xFFFF for word in words])
+        last, = read(OCCUPANCY_STATUS + station, 1)
+        if first == last and not first & INTERVAL_EMPTY:
+            return first, counts
+        if first == last:
+            raise UpdateError("station %d holds no complete interval yet" % station)
+    raise UpdateError("station %d changed interval during %d reads" % (station, attempts))
+
+
 class Updater:
     # The board drives PROGRAMN 4,098 cycles (33 us) after its last response.
     PROGRAMN_WAIT_S = 0.05
@@ -678,6 +745,33 @@ def command_reboot(updater, args):
     print("  running      %s image" % ("golden" if image & 0xFF == GOLDEN else "updatable"))
 
 
+def command_occupancy(updater, args):
+    updater.board.connect()
+    for station in args.station:
+        status, counts = read_interval(updater.board.read, station)
+        flag = ", incomplete" if status & INTERVAL_INCOMPLETE else ""
+        total = sum(map(sum, counts))
+        print("station %d  interval %d%s  %d hits" % (station, status & 0xFFFFFF, flag, total))
+        for layer, row in enumerate(counts):
+            print("  layer %d  %s" % (layer, " ".join("%d" % count for count in row)))
+
+
+def command_mask(updater, args):
+    updater.board.connect()
+    station = args.station
+    for layer in range(LAYERS):
+        address = mask_address(station, layer, 0)
+        words = updater.board.read(address, TUBES // 8)
+        set_tubes = [tube for where, tube in args.set if where == layer]
+        clear_tubes = [tube for where, tube in args.clear if where == layer]
+        if set_tubes or clear_tubes:
+            words = apply_mask(words, set_tubes, clear_tubes)
+            updater.board.request("table", address, count=len(words), words=words)
+            words = updater.board.read(address, TUBES // 8)
+        tubes = masked_tubes(words)
+        print("station %d layer %d  masked: %s" % (station, layer, " ".join(map(str, tubes)) or "none"))
+
+
 def arguments(argv):
     parser = argparse.ArgumentParser(description="Update, confirm and configure a sector trigger board.")
     parser.add_argument("--board", default="10.0.0.2", help="IPv4 address of the board")
@@ -700,13 +794,22 @@ def arguments(argv):
     commands.add_parser("reboot", help="restart the board")
     hold = commands.add_parser("hold", help="ask until the board answers, holding a starting golden image")
     hold.add_argument("--limit", type=float, default=120.0, help="seconds to keep asking")
+    occupancy = commands.add_parser("occupancy", help="hit counts of every tube in the last complete interval")
+    occupancy.add_argument("--station", type=int, choices=range(STATIONS), action="append")
+    mask = commands.add_parser("mask", help="show, set or clear tube masks of one station")
+    mask.add_argument("--station", type=int, choices=range(STATIONS), required=True)
+    mask.add_argument("--set", type=tube_value, action="append", default=[], metavar="LAYER:TUBE")
+    mask.add_argument("--clear", type=tube_value, action="append", default=[], metavar="LAYER:TUBE")
     for command in (update, identity):
         command.add_argument("--mac", dest="board_mac", type=mac_value)
         command.add_argument("--ip", dest="board_ip", type=ip_value)
         command.add_argument("--readout-mac", type=mac_value)
         command.add_argument("--readout-ip", type=ip_value)
         command.add_argument("--readout-port", type=lambda text: int(text, 0))
-    return parser.parse_args(argv)
+    args = parser.parse_args(argv)
+    if args.command == "occupancy" and not args.station:
+        args.station = list(range(STATIONS))
+    return args
 
 
 def main(argv=None):
@@ -717,7 +820,8 @@ def main(argv=None):
         transport = UdpTransport(args.board)
     updater = Updater(transport, args)
     handlers = {"info": command_info, "update": command_update, "confirm": command_confirm,
-                "identity": command_identity, "reboot": command_reboot, "hold": command_hold}
+                "identity": command_identity, "reboot": command_reboot, "hold": command_hold,
+                "occupancy": command_occupancy, "mask": command_mask}
     start = transport.now()
     try:
         handlers[args.command](updater, args)

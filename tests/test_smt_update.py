@@ -136,3 +136,62 @@ def test_traffic_case_consistent(tmp_path, name):
     with open(directory / "case.cfg", "w") as handle:
         handle.writelines(config)
     assert check_case(str(directory)) > 0
+
+
+# ---- tube masks ----
+def test_mask_set_and_clear():
+    words = smt_update.apply_mask([0] * 9, [0, 9, 71], [])
+    assert words == [0x01, 0x02, 0, 0, 0, 0, 0, 0, 0x80]
+    assert smt_update.masked_tubes(words) == [0, 9, 71]
+    assert smt_update.apply_mask(words, [], [9, 71]) == [0x01] + [0] * 8
+    assert smt_update.mask_address(2, 7, 8) == 0x6E00 + 0x100 + 0x70 + 8
+
+
+@pytest.mark.parametrize("text", ["8:0", "0:72", "3", "a:b"])
+def test_tube_outside_the_station_refused(text):
+    with pytest.raises(smt_update.argparse.ArgumentTypeError):
+        smt_update.tube_value(text)
+
+
+# ---- occupancy ----
+class Occupancy:
+    """Board side of the occupancy window with the interval changing after some reads."""
+
+    def __init__(self, statuses):
+        self.statuses = list(statuses)
+        self.status_reads = 0
+        self.reads = []
+
+    def read(self, address, count):
+        self.reads.append((address, count))
+        if address >= smt_update.OCCUPANCY_STATUS:
+            status = self.statuses[min(self.status_reads, len(self.statuses) - 1)]
+            self.status_reads += 1
+            return [status]
+        tube = address & 0x7F
+        return [(address >> 7 & 7) * 1000 + tube + k for k in range(count)]
+
+
+def test_interval_read_between_equal_status_words():
+    board = Occupancy([5, 5])
+    status, counts = smt_update.read_interval(board.read, 1)
+    assert status == 5
+    assert counts[3][:3] == [3000, 3001, 3002] and counts[7][71] == 7071
+    assert all(count <= smt_update.READ_LIMIT for _, count in board.reads)
+    assert board.reads[1] == (0x6400, 64) and board.reads[2] == (0x6440, 8)
+
+
+def test_interval_read_repeated_after_a_swap():
+    board = Occupancy([5, 6, 6, 6])
+    status, _ = smt_update.read_interval(board.read, 0)
+    assert status == 6 and board.status_reads == 4
+
+
+def test_interval_read_fails_without_a_held_interval():
+    with pytest.raises(smt_update.UpdateError, match="no complete interval"):
+        smt_update.read_interval(Occupancy([0x02000000]).read, 0)
+
+
+def test_interval_read_fails_while_it_keeps_changing():
+    with pytest.raises(smt_update.UpdateError, match="changed interval"):
+        smt_update.read_interval(Occupancy(range(100)).read, 2)
