@@ -173,11 +173,20 @@ about 47 s.
 Release 1.2 adds field operation: firmware update over the network with a
 golden and an updatable image, reboot over UDP, a network identity kept in
 the flash, tube masks, tube occupancy, a clean status after start-up, and
-margin work on the system clock. It is not yet released, because the
-full-size closure of section "Open" below is not complete. The `VERSION`
-register reads 0x00010002. The last RTL change is `f56ca69`. The commits
-after it change the floorplan script, tests, the testbenches, the host
-program and documents.
+margin work on the system clock. It is not yet released, because two of the
+four seeds of the last full-size run miss the system clock (section "Open"
+below). The `VERSION` register reads 0x00010002. The last RTL change is
+`d7a00e5`, on which full-size run 34 was made. The commits after it change
+the crossing table, the report script, the host program, tests and
+documents.
+
+Tube masks and occupancy are reached through the table windows of "Board
+Interface", section 2.6. `host/smt_update.py mask --station n --set L:T
+--clear L:T` sets and clears the mask of tube `T` of layer `L` and lists the
+masked tubes, and `host/smt_update.py occupancy` prints the counts of every
+tube of each station in the last complete interval, read between two equal
+status words ("Sector Trigger Specification", section 15.6). The interval is
+`OCCUPANCY_INTERVAL` orbits, 1 s by default.
 
 ### Changes since release 1.1
 
@@ -205,29 +214,31 @@ The figures below are met on the commits named.
 | Bit-exact against the model | all 52 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting | CI on `97bf5b9` |
 | Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` |
 | Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` |
-| Coverage | 90.9% of RTL lines (5,047 of 5,551, target 90%) | CI on `97bf5b9` |
+| Coverage | 94.5% of RTL lines (5,252 of 5,558, target 90%), with the flash and boot cases on the coverage build | clean-clone CI on `ecc9103` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
-| Full-length runs | all seven pass; the realignment figures (135.2, 175.7, 177.3 and 178.9 µs) are those of release 1.1, the first candidate after a bunch clock return comes after 119.5 µs (119.6 µs in release 1.1), `long_occupancy` compares all 1,728 counts of an interval at full rate | `make long-runs` on `55732f9` |
-| Clean-clone CI | `.ci/run` with an empty HOME passed in 30 min 1 s with 8 jobs and in 25 min 24 s with every core, both sharing the machine with full-size run 31 (37 of 37 planted faults caught, coverage 90.9%) | `97bf5b9`, `bd7ba46` |
+| Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`) | `make long-runs` on `7a5a40d` |
+| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 20 min 49 s beside full-size run 34, with every planted fault caught and coverage 94.5% | `ecc9103` |
 
 ### Open
 
-- **Full-size closure of release 1.2** (`runs/2026-12-24-full-31-release-1.2.md`).
-  Run 31 on `b16b81b` misses the system clock on the committed seed 1:
-  114.35 MHz against 125 MHz, on the path from the network transmitter's
-  read address through the offset adder of the receive dispatch into its
-  frame buffer (8.74 ns, 6.59 ns of routing). Every other clock of seed 1
-  passes, with hold 0: engine 96.57 MHz (20.7%), bunch gearing 109.63
-  (9.6%), hit gearing 105.45 / 127.21 / 130.34 and RGMII receive 166.42 MHz.
-  The design packs to 87% of the logic cells, and seeds 11, 23 and 37 were
-  stopped by the 3-hour limit with 31,216 to 83,990 arcs left to route. The 10% aim on every clock and the
-  per-crossing check of release 1.2 are therefore open, and the bitstream,
-  the four-state run and coverage of `make full` were not made at full size.
-  The flash-file steps ran by hand on seed 1's configuration and decoded
-  both images back.
-- **Area.** The netlist has 48,622 LUT4, 8,973 carry cells, 56,911 flops,
-  168 DP16KD and 72 multipliers, and packs to 72,815 logic cells (87%)
-  against the requirement's 47,000 LUTs.
+- **Full-size closure of release 1.2** (`runs/2026-12-24-full-34-status.md`).
+  Run 34 on `d7a00e5` routes every seed with no hold violation. Seeds 1
+  (committed) and 37 meet every clock and every line of the crossing table,
+  with the system clock at 128.42 and 129.48 MHz (2.7% and 3.6%). Seeds 11
+  and 23 miss the system clock at 124.35 and 123.76 MHz. Every other clock
+  keeps 11.4% or more on every seed (engine 22.6 to 27.9%, bunch gearing
+  11.4 to 17.7%, hit gearing 30.2% or more, RGMII receive 25.2% or more).
+  The 10% aim on the system clock is not reached. Its best figure is
+  129.48 MHz, and what limits it are long routes of the flash unit, the boot
+  control and cross-device status bits at 87% of the logic cells (run 33,
+  `runs/2026-12-24-full-33-lanes.md`). The bitstream, four-state run and
+  coverage of `make full` were not made at full size for release 1.2. The
+  bitstream and flash file of run 33's seed 1, which met every clock at
+  125.31 MHz, were made by hand and decode back. Runs 32 and 33 are recorded
+  in `runs/`.
+- **Area.** The netlist of run 33 has 48,615 LUT4, 8,980 carry cells,
+  56,955 flops, 168 DP16KD and 72 multipliers, and packs to 72,883 logic
+  cells (87%) against the requirement's 47,000 LUTs.
 - **CI time.** `.ci/run` with 6 jobs took 19 min 54 s on `8216446` with
   the planted faults started beside synthesis, against 32 min 19 s on the
   same sources without that change (`7a5a40d`), both beside the routing of
