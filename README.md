@@ -214,10 +214,10 @@ The figures below are met on the commits named.
 | Bit-exact against the model | all 52 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting | CI on `97bf5b9` |
 | Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` |
 | Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` |
-| Coverage | 94.5% of RTL lines (5,252 of 5,558, target 90%), with the flash and boot cases on the coverage build | clean-clone CI on `ecc9103` |
+| Coverage | 94.5% of RTL lines (5,252 of 5,558, target 90%), with the flash and boot cases on the coverage build | `.ci/run` with uncommitted changes on `8216446` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
 | Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`) | `make long-runs` on `7a5a40d` |
-| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 20 min 49 s beside full-size run 34, with every planted fault caught and coverage 94.5% | `ecc9103` |
+| Planted faults and CI | every planted fault caught in `.ci/run` on `ecc9103` (20 min 49 s with 6 jobs beside full-size run 34), which then failed at the crossing scan on row 36 (see the known issues), fixed in the next commit | `ecc9103` |
 
 ### Open
 
@@ -376,6 +376,15 @@ clock) and `runs/2026-12-22-long-release.md`.
   to end, so the board answers nothing for up to the erase time (up to the
   3 s timeout). The testbenches start the oscillator 30 µs ahead of the
   links and wait for the load after each system reset.
+- **Crossing row 36 has a line the full-size report cannot check.** The
+  MISO sample is a flop in the netlist, which the crossing scan of CI needs
+  listed (async to system), and an input register of the I/O cell after
+  packing, where `flow/report.py` finds no first flop and fails the line.
+  Run 34's seeds 1 and 37 passed the report with the table of `ecc9103`,
+  which listed only the SPI clock line of row 36. That table failed the
+  crossing scan of `.ci/run` on `ecc9103`, so the MISO line is listed again,
+  and `make full` will stop at the report until the report skips lines
+  whose first flop is packed into an I/O cell.
 - **Flash and boot lines that no case reaches.** The flash cases run on the
   coverage build, and the data of every start is merged with that of the
   top-level cases ("Sector Trigger Verification", section 2.6). On a tree
