@@ -66,7 +66,10 @@ DOMAINS = (
     ("async", re.compile(r"<async>$")),
 )
 DOMAIN_NAMES = {name for name, _ in DOMAINS}
-PORTS = ("LSR", "data", "*")
+# "pad": the first flop samples an input pin. In the synthesized netlist it is
+# a flop fed from the port; after packing it is the input register of the
+# pin's I/O cell, fed from the pad with no routed net to measure.
+PORTS = ("LSR", "data", "pad", "*")
 CROSSINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "crossings.txt")
 
 
@@ -156,7 +159,7 @@ def match_crossing(table, source, sink, start, end, port):
             continue
         if not matches(entry["start"], start) or not matches(entry["end"], end):
             continue
-        if entry["port"] == "LSR" and port != "LSR" or entry["port"] == "data" and port == "LSR":
+        if entry["port"] == "LSR" and port != "LSR" or entry["port"] in ("data", "pad") and port == "LSR":
             continue
         return entry
     return None
@@ -369,6 +372,9 @@ def row_figures(table, design):
     for entry in table:
         result = {"row": entry["row"], "from": entry["from"], "to": entry["to"], "bound": entry["bound"],
                   "pins": 0, "paths": 0, "missing": 0, "worst": None, "start": None, "end": None}
+        if entry["port"] == "pad":
+            results.append(pad_register(entry, result, design))
+            continue
         for cell, domain, pins in endpoints:
             if domain != entry["to"]:
                 continue
@@ -409,6 +415,44 @@ def row_figures(table, design):
         result["met"] = "problem" not in result and (entry["bound"] is None or result["worst"] <= entry["bound"])
         results.append(result)
     return results
+
+
+def pad_register(entry, result, design):
+    """A pad line is met by an input register of an I/O cell, clocked in the
+    line's sink domain, whose pad input comes from the buffer of a pin that
+    the start pattern names. Its timing is the I/O cell's own, so the line
+    has no routed figure and takes no bound."""
+    found = []
+    for name, cell in design.cells.items():
+        if cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        parameters = cell.get("parameters", {})
+        if parameters.get("FF.INREGMODE") != "FF" and parameters.get("INREG.INREGMODE") != "FF":
+            continue
+        bits = [bit for bit in cell["connections"].get("PADDI", []) if isinstance(bit, int)]
+        if not bits or bits[0] not in design.driver:
+            continue
+        buffer, _ = design.driver[bits[0]]
+        if design.cells[buffer]["type"] != "TRELLIS_IO":
+            continue
+        if not matches(entry["start"], buffer.split("$")[0]):
+            continue
+        try:
+            if design.domain(name, "CLK") != entry["to"]:
+                continue
+        except ReportError:
+            continue
+        found.append(name)
+    result["pins"] = result["paths"] = len(found)
+    if not found:
+        result["problem"] = "no input register of an I/O cell matches"
+    elif entry["bound"] is not None:
+        result["problem"] = "a bound on a pad register, which has no routed figure"
+    else:
+        result.update(start=entry["start"].pattern if entry["start"] else "*", end=", ".join(sorted(found)),
+                      pad=True)
+    result["met"] = "problem" not in result
+    return result
 
 
 # ============================================================================
@@ -489,6 +533,8 @@ def render_rows(rows):
         worst = "-" if row["worst"] is None else f"{row['worst']:.2f}"
         bound = "none" if row["bound"] is None else f"{row['bound']:.2f}"
         verdict = "met" if row["met"] else f"{row.get('problem', 'over bound')}  FAILED"
+        if row["met"] and row.get("pad"):
+            verdict = "met, input register of the I/O cell, no routed net"
         lines.append(f"   {row['row']:>4} {row['from']:<10} {row['to']:<10} {row['pins']:5d} {row['paths']:6d} "
                      f"{worst:>7} {bound:>7}  {verdict}")
         if row["end"]:

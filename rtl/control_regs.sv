@@ -166,20 +166,32 @@ module control_regs
   // Decode for request checks
   // ==========================================================================
 
+  // The answer is registered: it belongs to the address of the previous cycle.
+  logic mapped_now, writable_now;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      check_mapped   <= 1'b0;
+      check_writable <= 1'b0;
+    end else begin
+      check_mapped   <= mapped_now;
+      check_writable <= writable_now;
+    end
+
   always_comb begin
-    check_mapped   = 1'b1;
-    check_writable = 1'b1;
+    mapped_now   = 1'b1;
+    writable_now = 1'b1;
     casez (check_address)
       BOARD_ID, STATUS, RESET_STATE, VERSION, IMAGE, BUILD, MDIO_DATA, 16'b0000_0001_0100_0???:
-        check_writable = 1'b0;
+        writable_now = 1'b0;
       STATUS_STICKY, RESET_CONTROL, COUNTER_CLEAR,
       ORBIT, SEED_LATENCY, WINDOW, ROAD_WIDTH, PEAK, ACCEPT_LATENCY, OCCUPANCY_INTERVAL,
       16'b0000_0000_0001_1???, Z0, Z0 + 16'd1, Z0 + 16'd2, SHIFT,
       BOARD_MAC_HIGH, BOARD_MAC_LOW, BOARD_IP, READOUT_MAC_HIGH, READOUT_MAC_LOW,
       READOUT_IP, READOUT_PORT, MDIO_COMMAND, PHY_CONTROL: ;
       default: begin
-        check_mapped   = counter_mapped(check_address);
-        check_writable = 1'b0;
+        mapped_now   = counter_mapped(check_address);
+        writable_now = 1'b0;
       end
     endcase
   end

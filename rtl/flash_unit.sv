@@ -66,8 +66,8 @@ module flash_unit #(
   // Register bus input stage
   // ==========================================================================
 
-  logic        bus_valid, bus_write;
-  logic [15:0] bus_address;
+  logic        bus_valid;
+  logic [5:0]  bus_address;
   logic [31:0] bus_wdata;
 
   always_ff @(posedge clk or posedge rst)
@@ -75,36 +75,56 @@ module flash_unit #(
     else     bus_valid <= reg_valid;
 
   always_ff @(posedge clk) begin
-    bus_write   <= reg_write;
-    bus_address <= reg_address;
+    bus_address <= reg_address[5:0];
     bus_wdata   <= reg_wdata;
   end
 
   // ---- decode ----
-  logic       buffer_hit, register_hit;
+  // Every strobe is decoded from the bus inputs into a flop of this stage,
+  // so the sequencer, the boot control and the registers start at flops.
+  logic       buffer_hit_in, register_hit_in;
   logic [2:0] register_index;
-  logic       command_write, boot_write, buffer_write_bus, buffer_read_bus;
+  logic       command_write, boot_write, register_write, register_read;
+  logic       buffer_write_bus, buffer_read_bus;
 
-  assign buffer_hit       = bus_address[15:6] == 10'h008;
-  assign register_hit     = bus_address[15:3] == 13'h000A;
-  assign register_index   = bus_address[2:0];
-  assign command_write    = bus_valid && bus_write && register_hit && register_index == 3'd0;
-  assign boot_write       = bus_valid && bus_write && register_hit && register_index == 3'd6;
-  assign buffer_write_bus = bus_valid && bus_write && buffer_hit;
-  assign buffer_read_bus  = bus_valid && !bus_write && buffer_hit;
+  assign buffer_hit_in   = reg_address[15:6] == 10'h008;
+  assign register_hit_in = reg_address[15:3] == 13'h000A;
+  assign register_index  = bus_address[2:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      command_write    <= 1'b0;
+      boot_write       <= 1'b0;
+      register_write   <= 1'b0;
+      register_read    <= 1'b0;
+      buffer_write_bus <= 1'b0;
+      buffer_read_bus  <= 1'b0;
+    end else begin
+      command_write    <= reg_valid && reg_write && register_hit_in && reg_address[2:0] == 3'd0;
+      boot_write       <= reg_valid && reg_write && register_hit_in && reg_address[2:0] == 3'd6;
+      register_write   <= reg_valid && reg_write && register_hit_in;
+      register_read    <= reg_valid && !reg_write && register_hit_in;
+      buffer_write_bus <= reg_valid && reg_write && buffer_hit_in;
+      buffer_read_bus  <= reg_valid && !reg_write && buffer_hit_in;
+    end
 
   // ---- request checks ----
-  always_comb begin
-    check_mapped   = 1'b0;
-    check_writable = 1'b0;
-    if (check_address[15:6] == 10'h008) begin
-      check_mapped   = 1'b1;
-      check_writable = 1'b1;
-    end else if (check_address[15:3] == 13'h000A) begin
-      check_mapped   = check_address[2:0] != 3'd5;
-      check_writable = check_address[2:0] <= 3'd2 || check_address[2:0] == 3'd6;
+  // The answer is registered: it belongs to the address of the previous cycle.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      check_mapped   <= 1'b0;
+      check_writable <= 1'b0;
+    end else begin
+      check_mapped   <= 1'b0;
+      check_writable <= 1'b0;
+      if (check_address[15:6] == 10'h008) begin
+        check_mapped   <= 1'b1;
+        check_writable <= 1'b1;
+      end else if (check_address[15:3] == 13'h000A) begin
+        check_mapped   <= check_address[2:0] != 3'd5;
+        check_writable <= check_address[2:0] <= 3'd2 || check_address[2:0] == 3'd6;
+      end
     end
-  end
 
   // ---- writable registers ----
   logic [3:0]  command_value;
@@ -116,7 +136,7 @@ module flash_unit #(
       command_value <= '0;
       address_value <= '0;
       length_value  <= '0;
-    end else if (bus_valid && bus_write && register_hit) begin
+    end else if (register_write) begin
       case (register_index)
         3'd0:    command_value <= bus_wdata[3:0];
         3'd1:    address_value <= bus_wdata[23:0];
@@ -346,7 +366,7 @@ module flash_unit #(
   // ==========================================================================
 
   typedef enum logic [2:0] {
-    S_RESET, S_IDLE, S_START, S_POLL, S_ENABLE, S_COMMAND, S_END
+    S_RESET, S_IDLE, S_CHECK, S_START, S_POLL, S_ENABLE, S_COMMAND, S_END
   } state_t;
 
   state_t      state;
@@ -373,6 +393,8 @@ module flash_unit #(
   logic        reboot_pending;
 
   logic        op_invalid, op_protected, op_range_bad, op_writes;
+  logic        start_refused;
+  logic [24:0] op_bytes;
 
   // ---- start checks ----
   // An erase or program is refused if its aligned page, sector or block
@@ -444,7 +466,7 @@ module flash_unit #(
       default: begin
         launch_header       <= {CMD_READ, op_address};
         launch_header_bytes <= 3'd4;
-        launch_bytes        <= op_length + 25'd4;
+        launch_bytes        <= op_bytes;
       end
     endcase
   endtask
@@ -475,6 +497,8 @@ module flash_unit #(
       op_address          <= '0;
       op_length           <= '0;
       range_end           <= '0;
+      start_refused       <= 1'b0;
+      op_bytes            <= '0;
       polling_after       <= 1'b0;
       reset_poll          <= 1'b1;
       timed_out_now       <= 1'b0;
@@ -535,7 +559,7 @@ module flash_unit #(
             op_length  <= boot_length;
             range_end  <= {2'b0, boot_address} + {1'b0, boot_length};
             boot_taken <= 1'b1;
-            state      <= S_START;
+            state      <= S_CHECK;
           end else if (command_write && !reboot_pending) begin
             op         <= bus_wdata[3:0];
             internal   <= 1'b0;
@@ -547,12 +571,20 @@ module flash_unit #(
             timed_out  <= 1'b0;
             result_op  <= bus_wdata[3:0];
             result     <= '0;
-            state      <= S_START;
+            state      <= S_CHECK;
           end
         end
 
+        // The start checks and the read length are registered here, so the
+        // start decision and the transfer descriptor begin at flops.
+        S_CHECK: begin
+          start_refused <= op_invalid || op_protected || op_range_bad;
+          op_bytes      <= op_length + 25'd4;
+          state         <= S_START;
+        end
+
         S_START: begin
-          if (op_invalid || op_protected || op_range_bad) begin
+          if (start_refused) begin
             refused <= 1'b1;
             refusal <= 1'b1;
             state   <= S_IDLE;
@@ -706,7 +738,7 @@ module flash_unit #(
       reg_rdata     <= '0;
     end else begin
       register_word <= '0;
-      if (bus_valid && !bus_write && register_hit)
+      if (register_read)
         case (register_index)
           3'd0:    register_word <= {28'd0, command_value};
           3'd1:    register_word <= {8'd0, address_value};

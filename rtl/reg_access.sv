@@ -577,9 +577,10 @@ module reg_access #(
   // Execute
   // ==========================================================================
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     EX_START,
     EX_CHECK,
+    EX_SETTLE,
     EX_VERDICT,
     EX_FETCH,
     EX_HOLD,
@@ -634,16 +635,32 @@ module reg_access #(
   assign ex_last         = ex_index == ex_final;
   assign check_address   = ex_word_address[15:0];
 
+  // The checks take two stages. The system units answer check_address from
+  // flops, one cycle later, and the domain and window compares here are
+  // registered beside them, so no path runs from the word address through
+  // the units' decode to the verdict. EX_SETTLE takes the last word's answer.
+  logic local_fail, local_fail_held, check_stage;
+
   always_comb begin
-    check_fail = ex_word_address[16] || domain_of(ex_word_address[15:0]) != ex_domain;
+    local_fail = ex_word_address[16] || domain_of(ex_word_address[15:0]) != ex_domain;
     if (ex_domain == DOMAIN_NONE)
-      check_fail = 1'b1;
-    if (ex_domain == DOMAIN_SYSTEM && (!check_mapped || (ex_writes && !check_writable)))
-      check_fail = 1'b1;
+      local_fail = 1'b1;
     if (ex_table && (ex_domain != DOMAIN_ENGINE
                      || window_of(ex_word_address[15:0]) != ex_window))
-      check_fail = 1'b1;
+      local_fail = 1'b1;
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      check_stage     <= 1'b0;
+      local_fail_held <= 1'b0;
+    end else begin
+      check_stage     <= ex_state == EX_CHECK;
+      local_fail_held <= local_fail;
+    end
+
+  assign check_fail = check_stage && (local_fail_held || (ex_domain == DOMAIN_SYSTEM
+                      && (!check_mapped || (ex_writes && !check_writable))));
 
   assign buffer_read_address = {ex.tag, ex_index};
   assign ex_done             = ex_valid && ex_state == EX_DONE && !st_valid;
@@ -713,17 +730,23 @@ module reg_access #(
           end
         end
 
-        // every word is checked before the first one is accessed
+        // every word is checked before the first one is accessed, and each
+        // word's answer arrives in the next cycle
         EX_CHECK: begin
           check_bad <= check_bad || check_fail;
           if (ex_last) begin
             ex_index        <= '0;
             ex_word_address <= {1'b0, ex.address[15:0]};
-            ex_state        <= EX_VERDICT;
+            ex_state        <= EX_SETTLE;
           end else begin
             ex_index        <= ex_index + 6'd1;
             ex_word_address <= ex_word_address + 17'd1;
           end
+        end
+
+        EX_SETTLE: begin
+          check_bad <= check_bad || check_fail;
+          ex_state  <= EX_VERDICT;
         end
 
         EX_VERDICT: begin

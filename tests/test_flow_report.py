@@ -406,3 +406,45 @@ def test_table_follows_document():
         assert pair[0] in sources and pair[1] in sinks or pair[1] in sources and pair[0] in sinks, number
         expected = None if bound == "none" else float(bound.removesuffix(" ns"))
         assert entry["bound"] == expected, number
+
+
+# The MISO sample: a pad line is met by the input register of the pin's I/O
+# cell, and fails with no such register, with one of another clock, or with
+# a bound that no routed figure can meet.
+ROW_36_PAD = r"36  async  system  flash_miso  flash_sample  pad  none"
+OTHER_NET = [net(GRAY, "Q", META, "DI", 2.0)]
+
+
+def miso_cells(register="FF", clock="$glbnet$system_clk"):
+    buffer = {"type": "TRELLIS_IO", "port_directions": {"O": "output", "B": "inout"}, "parameters": {},
+              "attributes": {}, "connections": {"O": [30], "B": [31]}}
+    sample = {"type": "SIOLOGIC", "port_directions": {"PADDI": "input", "CLK": "input", "INFF": "output"},
+              "parameters": {"FF.INREGMODE": register, "MODE": "IREG_OREG"}, "attributes": {},
+              "connections": {"PADDI": [30], "CLK": [CLOCK_BITS[clock]], "INFF": [32]}}
+    return {"flash_miso$tr_io": buffer, "flash_miso$tr_io$IOL": sample}
+
+
+def test_pad_line_met_by_input_register(tmp_path):
+    (tmp_path / "good").mkdir()
+    result, text = summary(tmp_path / "good", [], miso_cells(), OTHER_NET, small_table(tmp_path, ROW_36_PAD))
+    row = result["rows"][0]
+    assert row["met"] and (row["pins"], row["worst"]) == (1, None)
+    assert "flash_miso$tr_io$IOL" in text and "input register of the I/O cell" in text
+
+
+@pytest.mark.parametrize("case", ["bypass", "clock", "bound", "pin"])
+def test_pad_line_fails_on_bad_input(tmp_path, case):
+    line = ROW_36_PAD
+    cells = miso_cells()
+    if case == "bypass":
+        cells = miso_cells(register="NONE")
+    elif case == "clock":
+        cells = miso_cells(clock="$glbnet$engine_clk")
+    elif case == "bound":
+        line = ROW_36_PAD.replace("none", "8")
+    else:
+        line = ROW_36_PAD.replace("flash_miso", "flash_mosi")
+    (tmp_path / case).mkdir()
+    result, text = summary(tmp_path / case, [], cells, OTHER_NET, small_table(tmp_path, line))
+    assert not result["rows"][0]["met"]
+    assert "FAILED" in text
