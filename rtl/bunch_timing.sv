@@ -543,7 +543,8 @@ module bunch_timing
     .rd_rst        (engine_rst),
     .rd_valid      (seed_out_valid),
     .rd_data       (seed_out),
-    .rd_ready      (1'b1)
+    .rd_ready      (1'b1),
+    .rd_held       ()
   );
 
   // ==========================================================================
@@ -702,7 +703,8 @@ module bunch_timing
     .rd_rst        (rst),
     .rd_valid      (launch_valid),
     .rd_data       (launch),
-    .rd_ready      (launch_take)
+    .rd_ready      (launch_take),
+    .rd_held       ()
   );
 
   // Output latency, in bits of 2.5 ns. The timing character of the boundary

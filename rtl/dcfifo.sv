@@ -17,7 +17,8 @@ module dcfifo #(
   input  logic             rd_rst,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  input  logic             rd_ready
+  input  logic             rd_ready,
+  output logic             rd_held
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -53,6 +54,7 @@ module dcfifo #(
 
   assign wr_hold = wr_rst || rd_reset_at_wr[1];
   assign rd_hold = rd_rst || wr_reset_at_rd[1];
+  assign rd_held = rd_hold;
 
   // ==========================================================================
   // Storage

@@ -686,14 +686,33 @@ module flash_unit #(
   logic [7:0] boot_status;
   logic       reboot_refused;
 
+  // The image flag and the request strobes from the network come to the
+  // boot control through flops here. A request is seen one cycle after it
+  // arrives, so one that arrives in the cycle in which the holding time
+  // ends lets the trial boot start. The image flag has no reset, so that a
+  // system reset before the decision still holds the golden image.
+  logic golden_held, arrived_held, sent_held;
+
+  always_ff @(posedge clk)
+    golden_held <= golden;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      arrived_held <= 1'b0;
+      sent_held    <= 1'b0;
+    end else begin
+      arrived_held <= request_arrived;
+      sent_held    <= response_sent;
+    end
+
   boot_control #(
     .HOLD_CYCLES (HOLD_CYCLES)
   ) boot (
     .clk                   (clk),
     .rst                   (rst),
-    .golden                (golden),
-    .request_arrived       (request_arrived),
-    .response_sent         (response_sent),
+    .golden                (golden_held),
+    .request_arrived       (arrived_held),
+    .response_sent         (sent_held),
     .boot_write            (boot_write),
     .boot_wdata            (bus_wdata),
     .unit_idle             (state == S_IDLE),

@@ -231,7 +231,8 @@ module hit_link_rx
     .rd_rst        (rst),
     .rd_valid      (hit_valid),
     .rd_data       (hit_bits),
-    .rd_ready      (1'b1)
+    .rd_ready      (1'b1),
+    .rd_held       ()
   );
 
   assign hit = hit_word_t'(hit_bits);

@@ -32,10 +32,20 @@ module image_identity #(
     word_is_build <= address[0];
   end
 
+  // The read word passes one more register, which can sit beside the block
+  // RAM, so no route across the device starts at the RAM's clock-to-out.
+  logic [31:0] word_held;
+  logic        held_is_build;
+
+  always_ff @(posedge clk) begin
+    word_held     <= word;
+    held_is_build <= word_is_build;
+  end
+
   always_ff @(posedge clk)
-    if (word_is_build)
-      build_word <= word;
+    if (held_is_build)
+      build_word <= word_held;
     else
-      image_word <= word;
+      image_word <= word_held;
 
 endmodule

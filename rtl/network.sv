@@ -135,7 +135,8 @@ module network #(
     .rd_rst        (system_rst),
     .rd_valid      (sys_fifo_valid),
     .rd_data       (sys_fifo_data),
-    .rd_ready      (sys_fifo_ready)
+    .rd_ready      (sys_fifo_ready),
+    .rd_held       ()
   );
 
   logic        reply_valid, reply_arp, reply_done;

@@ -286,7 +286,8 @@ module readout
     .rd_rst        (rst),
     .rd_valid      (fifo_valid),
     .rd_data       (fifo_word),
-    .rd_ready      (1'b1)
+    .rd_ready      (1'b1),
+    .rd_held       ()
   );
 
   // Accepts dropped at the FIFO while the engine side is in reset are
@@ -1060,6 +1061,9 @@ module readout
     end
   end
 
+  logic        fifo_record_valid, fifo_record_ready, fifo_record_held;
+  logic [32:0] fifo_record;
+
   dcfifo #(
     .WIDTH      (33),
     .DEPTH_LOG2 (9)
@@ -1073,9 +1077,25 @@ module readout
     .wr_drop_count (),
     .rd_clk        (system_clk),
     .rd_rst        (system_rst),
-    .rd_valid      (record_valid),
-    .rd_data       ({record_last, record_data}),
-    .rd_ready      (record_ready)
+    .rd_valid      (fifo_record_valid),
+    .rd_data       (fifo_record),
+    .rd_ready      (fifo_record_ready),
+    .rd_held       (fifo_record_held)
   );
+
+  // The block RAM output passes a register slice here, beside the RAM, so
+  // that the framer's decisions across the device start at flops and not at
+  // the RAM's clock-to-out. The slice is held with the FIFO's read side,
+  // which takes the system reset too, so a word in it is dropped with the
+  // FIFO's.
+  assign fifo_record_ready = record_ready || !record_valid;
+
+  always_ff @(posedge system_clk or posedge fifo_record_held)
+    if (fifo_record_held)       record_valid <= 1'b0;
+    else if (fifo_record_ready) record_valid <= fifo_record_valid;
+
+  always_ff @(posedge system_clk)
+    if (fifo_record_ready && fifo_record_valid)
+      {record_last, record_data} <= fifo_record;
 
 endmodule

@@ -615,6 +615,8 @@ module reg_access #(
   logic [16:0] ex_word_address;
   logic        ex_last;
   logic        ex_writes;
+  logic        ex_high_address;
+  logic        wait_third, wait_limit;
   logic        ex_table;
   logic [5:0]  ex_final;
   domain_t     ex_domain;
@@ -662,6 +664,18 @@ module reg_access #(
   assign check_fail = check_stage && (local_fail_held || (ex_domain == DOMAIN_SYSTEM
                       && (!check_mapped || (ex_writes && !check_writable))));
 
+  // The wait compares are registered one cycle ahead: wait_third is set in
+  // the fourth cycle of EX_WAIT (wait_count 3), wait_limit when wait_count
+  // reaches TIMEOUT.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      wait_third <= 1'b0;
+      wait_limit <= 1'b0;
+    end else begin
+      wait_third <= ex_state == EX_WAIT && wait_count == 9'd2;
+      wait_limit <= ex_state == EX_WAIT && wait_count == 9'(TIMEOUT - 1);
+    end
+
   assign buffer_read_address = {ex.tag, ex_index};
   assign ex_done             = ex_valid && ex_state == EX_DONE && !st_valid;
 
@@ -671,6 +685,7 @@ module reg_access #(
       ex_state           <= EX_START;
       ex                 <= '0;
       ex_writes          <= 1'b1;
+      ex_high_address    <= 1'b0;
       ex_table           <= 1'b0;
       ex_final           <= 6'h3F;
       ex_index           <= '0;
@@ -722,7 +737,7 @@ module reg_access #(
             end
             ex.system_reset <= ex.address[7];
             ex_state        <= EX_DONE;
-          end else if (ex.address[31:16] != 16'd0) begin
+          end else if (ex_high_address) begin
             ex.status <= ST_BAD_ADDRESS;
             ex_state  <= EX_DONE;
           end else begin
@@ -777,7 +792,7 @@ module reg_access #(
 
         EX_WAIT: begin
           wait_count <= wait_count + 9'd1;
-          if (ex_domain == DOMAIN_SYSTEM ? wait_count == 9'd3 : bridge_done) begin
+          if (ex_domain == DOMAIN_SYSTEM ? wait_third : bridge_done) begin
             slot_write         <= !ex_writes;
             slot_write_address <= {ex.entry, ex_index};
             slot_write_data    <= ex_domain == DOMAIN_SYSTEM ? reg_rdata : bridge_rdata;
@@ -789,7 +804,7 @@ module reg_access #(
               ex_word_address <= ex_word_address + 17'd1;
               ex_state        <= EX_FETCH;
             end
-          end else if (wait_count == 9'(TIMEOUT)) begin
+          end else if (wait_limit) begin
             bridge_cancel <= 1'b1;
             ex.status    <= ST_TIMEOUT;
             ex_state     <= EX_DONE;
@@ -813,6 +828,7 @@ module reg_access #(
         ex_valid  <= 1'b1;
         ex        <= decided;
         ex_writes <= decided.opcode != OP_READ;
+        ex_high_address <= decided.address[31:16] != 16'd0;
         ex_table  <= decided.opcode == OP_TABLE;
         ex_final  <= 6'(decided.count - 7'd1);
         ex_state  <= EX_START;

@@ -14,7 +14,7 @@ module tb_dcfifo;
   logic [WIDTH-1:0] wr_data = '0;
   logic             wr_ready, wr_drop;
   logic [15:0]      wr_drop_count;
-  logic             rd_valid, rd_ready = 1'b0;
+  logic             rd_valid, rd_ready = 1'b0, rd_held;
   logic [WIDTH-1:0] rd_data;
 
   dcfifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
