@@ -385,7 +385,12 @@ RGMII receive           2,048  9 bits   one full frame and margin
 
 The table ``flow/crossings.txt`` gives, for every row above, its pair of
 clock domains, the cell names of its first flops in the synthesized netlist
-as patterns, the pin of the first flop (reset or data) and the bound. A
+as patterns, the pin of the first flop (reset, data, either, or pad) and
+the bound. A pad line names an input pin as its start: its first flop
+samples the pin, which after packing is the input register of the pin's I/O
+cell. That register has no routed net, so the line takes no bound, and the
+full-size check is met by an input register of the I/O cell of that pin,
+clocked in the line's destination domain. A
 pattern can also name the launching flop. The domains are ``engine``,
 ``bunch_gear``, ``hit_gear``, ``system``, ``rgmii_rx``, ``rgmii_tx`` and
 ``async`` (a pin, a PLL lock output or a clock cell input). A pattern is
@@ -456,7 +461,8 @@ therefore assumed and must be replaced by a device figure.
 A line fails on a seed when no first flop matches it, when no launching cell
 of its source domain matches it, when a net on one of its paths has no routed
 delay, and when its figure is over its bound. A line whose bound is none only
-needs a figure. The summary gives for every line the number of first-flop
+needs a figure. A pad line fails when no input register of an I/O cell fed
+from its pin is clocked in its destination domain, and when it has a bound. The summary gives for every line the number of first-flop
 inputs and of paths, the worst figure with its launching cell and first flop
 input, and the bound.
 

@@ -677,6 +677,10 @@ Word     Bits    Contents
                  saturating
 ======== ======= =============================================================
 
+The block RAM output of the record FIFO passes a register slice beside the
+RAM in the readout unit, so the framer's decisions start at flops and not at
+the RAM's clock-to-out. The slice is cleared with the FIFO's read side.
+
 A record is sent once its last word is in the buffer. A record taken while
 ``READOUT_IP`` is 0, or longer than 368 words (1,472 bytes of UDP payload),
 is dropped but still advances the sequence number.
@@ -872,3 +876,15 @@ t + 3 read word valid and taken by register access
 The ``ORBIT`` write toggle (``orbit_write``) is decoded from the bus stage
 beside the ``ORBIT`` register, so both change in the same cycle. Register
 access waits three cycles for a system read word.
+
+Before the first word of a request is accessed, register access checks every
+word. It drives one word address a cycle on ``check_address``, and each
+system target answers with its mapped and writable flags from flops in the
+next cycle. The domain and window compares of register access are
+registered beside them, and a settle cycle takes the answer for the last
+word, so the check of an n-word request takes n + 2 cycles and no path runs
+from the word address through a target's decode to the verdict. The flash
+unit decodes its write and read strobes from the bus inputs into flops, and
+registers its start checks and read length in a check state before an
+operation starts. The identity ROM word passes a second register beside its
+block RAM.

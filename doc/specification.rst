@@ -1803,7 +1803,9 @@ from 0x400000, and bit 3 is set if it equals the record.
 The holding time is ``HOLD_CYCLES`` system cycles (1,250,000,000, 10 s) from
 the first release of the system reset after configuration. Every request
 datagram that reaches register access before the decision holds the golden
-image (bit 4). The decision is taken when the holding time has passed and the
+image (bit 4). The boot control sees a request one system cycle after it
+reaches register access, so one that arrives in the cycle in which the
+decision is taken does not hold it. The decision is taken when the holding time has passed and the
 checks have ended (bit 5). The golden image drives PROGRAMN low at once for
 16,384 cycles if the record is valid, the CRC matched and nothing held it. A
 system reset before the decision ends it at once, holds the golden image and
