@@ -227,6 +227,17 @@ $(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/seed$(SEED)/done
 
 bitstream: $(PNR_DIR)/$(TOP).bit
 
+# The worst paths of one domain on every routed seed, grouped by unit, for the
+# run records (flow/paths.py). nextpnr reports only the worst path of a clock.
+PATHS_DOMAIN ?= system
+PATHS_LIMIT  ?= 7.0
+.PHONY: paths
+paths: pnr-seeds
+	for s in $(SEEDS); do \
+	  test "$$(cat $(PNR_DIR)/seed$$s/status)" = 0 || continue; \
+	  echo "seed $$s"; $(PYTHON) flow/paths.py $(PNR_DIR)/seed$$s --domain $(PATHS_DOMAIN) --limit $(PATHS_LIMIT) || exit 1; \
+	done
+
 # ---- flash image ------------------------------------------------------------
 # Both images come from one routed configuration. The identity ROM is patched
 # for each, each is packed with the boot address of the other, and ecpmulti

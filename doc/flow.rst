@@ -74,6 +74,8 @@ Target                Work                                                      
 ``readout-ooc``       out-of-context timing of the readout                               no
 ``lane-ooc``          out-of-context timing of the receive lane with fabric stand-ins    no
 ``full``              four placement seeds, summary, image, bitstream, netlist checks    no
+``paths``             worst paths of ``PATHS_DOMAIN`` on every routed seed, by unit      no
+                      (``flow/paths.py``)
 ``long-runs``         full-length Verilator runs with the production eye search          no
                       (``tb/long.mk``)
 ``model``             protocol model checks (``flow/model.mk``)                          no
@@ -327,6 +329,16 @@ bound of its row, on one between two clocked domains over the shorter of
 their periods, and when no crossing is reported at all. "Clock and Reset
 Plan", section 3 gives the crossings, the terms of the figure and their
 sources.
+
+nextpnr reports only the worst path of each clock. ``make paths`` lists,
+for every routed seed, the flop inputs of one domain (``PATHS_DOMAIN``,
+system by default) whose figure reaches ``PATHS_LIMIT`` ns, grouped by the
+units of their launching and capturing cells, with the number of logic cells
+on the worst path of each group. The figure is that of the crossing check
+without the clock arrival allowance, so the worst one compares with the
+delay that nextpnr reports. A distributed RAM read counts from its write
+clock with the assumed 1.0 ns, which nextpnr does not time that way. A net
+without a routed delay stops the listing.
 
 The placement image colours each cell by its unit (the three stations, the
 link receivers, the readout, the network unit, the registers and the
