@@ -413,6 +413,8 @@ Attribute                  Flops                                      Crossing
 ``dcfifo.wr_ready``        registered write ready of each FIFO        28
 ``seed_loss.bunch_hold``   bunch gearing reset hold of the seed loss  33
                            count
+``readout.record_slice``   valid flag of the register slice after the 28
+                           record FIFO, held with the FIFO's read side
 ========================== ========================================== ========
 
 The last stage of the system reset synchronizer and the configuration reset

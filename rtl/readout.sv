@@ -1090,6 +1090,7 @@ module readout
   // FIFO's.
   assign fifo_record_ready = record_ready || !record_valid;
 
+  (* crossing = "readout.record_slice" *)
   always_ff @(posedge system_clk or posedge fifo_record_held)
     if (fifo_record_held)       record_valid <= 1'b0;
     else if (fifo_record_ready) record_valid <= fifo_record_valid;
