@@ -376,15 +376,13 @@ clock) and `runs/2026-12-22-long-release.md`.
   to end, so the board answers nothing for up to the erase time (up to the
   3 s timeout). The testbenches start the oscillator 30 µs ahead of the
   links and wait for the load after each system reset.
-- **Crossing row 36 has a line the full-size report cannot check.** The
-  MISO sample is a flop in the netlist, which the crossing scan of CI needs
-  listed (async to system), and an input register of the I/O cell after
-  packing, where `flow/report.py` finds no first flop and fails the line.
-  Run 34's seeds 1 and 37 passed the report with the table of `ecc9103`,
-  which listed only the SPI clock line of row 36. That table failed the
-  crossing scan of `.ci/run` on `ecc9103`, so the MISO line is listed again,
-  and `make full` will stop at the report until the report skips lines
-  whose first flop is packed into an I/O cell.
+- **The MISO sample line of crossing row 36 has no routed figure.** The
+  sample is a flop in the netlist, which the crossing scan checks, and the
+  input register of the pin's I/O cell after packing, with no routed net.
+  The table marks that line as a pad line, and `flow/report.py` meets it by
+  finding an input register of the `flash_miso` I/O cell clocked by the
+  system clock (on the routed design of run 34's seed 1 too). Its timing
+  rests on the I/O cell and on the SPI budget below, not on a routed path.
 - **Flash and boot lines that no case reaches.** The flash cases run on the
   coverage build, and the data of every start is merged with that of the
   top-level cases ("Sector Trigger Verification", section 2.6). On a tree
