@@ -224,6 +224,19 @@ module control_regs
 
   assign write = bus_valid && bus_write;
 
+  // The road row write enables are decoded from the bus inputs into flops of
+  // this stage, so the 136 road row flops take them from a flop. From a
+  // compare of the registered address they ran through 8 LUT levels
+  // (8.12 ns in run 38).
+  logic [7:0] road_y_write;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      road_y_write <= '0;
+    else
+      for (int layer = 0; layer < 8; layer++)
+        road_y_write[layer] <= reg_valid && reg_write && reg_address == ROAD_Y + 16'(layer);
+
   // ==========================================================================
   // Control registers
   // ==========================================================================
@@ -351,14 +364,15 @@ module control_regs
           default: ;
         endcase
 
-        // The road rows are decoded beside the case rather than in its
-        // default branch, which made their enables wait for the compare
-        // with every other address (9 LUT levels, 9.10 ns in run 12). None
-        // of their addresses is a case item, so the result is the same.
-        for (int layer = 0; layer < 8; layer++)
-          if (bus_address == ROAD_Y + 16'(layer))
-            road_y[layer] <= bus_wdata[16:0];
       end
+
+      // The road rows take their enables from flops of the bus stage (see
+      // road_y_write), not from the case, whose default branch made them
+      // wait for the compare with every other address (9 LUT levels,
+      // 9.10 ns in run 12). None of their addresses is a case item.
+      for (int layer = 0; layer < 8; layer++)
+        if (road_y_write[layer])
+          road_y[layer] <= bus_wdata[16:0];
     end
   end
 
