@@ -201,6 +201,8 @@ The changes are listed below.
 | Tube masks (eight tubes a word) keep masked hits out of road matching, and each station counts the hits of every tube per interval in two tagged banks (`OCCUPANCY_INTERVAL`, windows at 0x6000 to 0x6FFF) | "Sector Trigger Specification", section 15, and "Board Interface", section 2.6 |
 | A link loss counts only after the link was aligned, the seed and RGMII clock bits wait for the first monitor window, a first bunch clock after configuration is no late lock, and timing commands act only while the timing lane is aligned | "Sector Trigger Specification", and review rows C33, C37 and C38 |
 | Each system target registers the register bus at its input, and the lookup claims the lowest-ranked free entry from registered flags | "Sector Trigger Microarchitecture", section 10, and "Register Access Protocol" |
+| The request checks take the targets' answers from flops, the flash unit decodes its strobes into flops and registers its start checks, the boot control takes its inputs from flops, the record FIFO passes a register slice and the identity ROM word a second register, all for the system clock | "Sector Trigger Microarchitecture", sections 8.5 and 10, and "Sector Trigger Specification", section 16.4 |
+| The crossing table marks an input sampled in its pin's I/O cell as a pad line, and `make paths` lists the worst paths of a clock on every seed, beyond the one that nextpnr reports | "Clock and Reset Plan", sections 3.1 and 3.2, and "Build Flow", section 5 |
 | The testbenches start the oscillator 30 µs ahead of the links, the top-level testbench restarts as the chosen image on a PROGRAMN pulse, and a flash model with an assumed configuration model stands for the device | "Sector Trigger Verification", sections 5 and 6 |
 
 ### Met
@@ -239,33 +241,34 @@ The figures below are met on the commits named.
 - **Area.** The netlist of run 33 has 48,615 LUT4, 8,980 carry cells,
   56,955 flops, 168 DP16KD and 72 multipliers, and packs to 72,883 logic
   cells (87%) against the requirement's 47,000 LUTs.
-- **CI time.** `.ci/run` with 6 jobs took 19 min 54 s on `8216446` with
-  the planted faults started beside synthesis, against 32 min 19 s on the
-  same sources without that change (`7a5a40d`), both beside the routing of
-  a full-size run, and 25 min 24 s on `bd7ba46` with every core.
-  `make ci-stages` on `3c7327e` ran every stage alone, in order, with 15
-  jobs, in 38 min 31 s. The stages are listed below in seconds. A stage
-  that first builds a testbench carries its build time.
+- **CI time.** `.ci/run` from a clean clone with an empty HOME and 6 jobs
+  passed in 24 min 6 s on `f272b1a`, beside the placement and routing of
+  full-size run 38, against the 20-minute aim. It took 19 min 54 s on
+  `8216446` beside run 34, and 32 min 19 s on `7a5a40d` before the planted
+  faults started beside synthesis. `make ci-stages` on `f272b1a` ran every
+  stage alone, in order, with 11 jobs beside the routing of run 38, in
+  34 min 24 s. The stages are listed below in seconds. A stage that first
+  builds a testbench carries its build time.
 
   | Stage | Time | Stage | Time |
   |---|---|---|---|
-  | `synth` | 562 | `mutate` | 639 |
-  | `sim-regproto` | 130 | `sim` | 107 |
-  | `update-host` | 101 | `flash-model-unit` | 95 |
-  | `coverage` | 91 | `test-model` | 71 |
-  | `unit-broken` | 61 | `unit` | 49 |
-  | `regs-broken` | 46 | `tables-broken` | 39 |
-  | `update-cases` | 35 | `net-broken` | 35 |
-  | `tables-unit` | 33 | `net-unit` | 31 |
-  | `xcheck` | 25 | `flash-image-probe` | 24 |
-  | 12 further stages | 137 in all | | |
+  | `synth` | 683 | `mutate` | 459 |
+  | `sim-regproto` | 119 | `update-host` | 78 |
+  | `flash-model-unit` | 74 | `coverage` | 66 |
+  | `test-model` | 61 | `unit-broken` | 50 |
+  | `regs-broken` | 45 | `unit` | 41 |
+  | `sim` | 40 | `update-cases` | 35 |
+  | `xcheck` | 33 | `tables-broken` | 31 |
+  | `tables-unit` | 29 | `net-broken` | 29 |
+  | `pack` | 26 | `net-unit` | 24 |
+  | `sim-checkers` | 23 | `regs-unit` | 22 |
+  | `flash-image-probe` | 20 | 9 further stages | 76 in all |
 
-  In that table `mutate` still waited for synthesis and built the top-level
-  testbench for every baseline. Now only the rows checked by `pack` wait
-  for the netlist, the baselines take the testbench builds of the CI build,
-  and every row runs in one of the job slots of `make -j`. The planted
-  faults then end last, 9 min after synthesis, and the 6 s below the aim
-  are no margin on a shared machine.
+  In `make ci` the planted faults start beside synthesis, and only the rows
+  checked by `pack` wait for the netlist, so synthesis (683 s alone) and the
+  netlist rows of the planted faults after it set the length of a run. With
+  the machine shared the aim is not met. No `.ci/run` was timed on this
+  commit with the machine to itself.
 
 ## Release 1.1
 
