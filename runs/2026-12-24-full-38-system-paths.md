@@ -32,9 +32,9 @@ new `fifo_record_held` net. Both are now first flops of row 28.
 
 ## Timing
 
-Seeds 1, 23 and 37 routed with no hold violation (seed 1: placement 676 s,
-nextpnr in all. The routed figures are
-listed below in MHz.
+Seeds 1, 23 and 37 routed with no hold violation. Seed 1 took 676 s of
+placement and 2,255 s of router1. The seeds started at 16:05 UTC and ended
+from 16:58 to 17:16. The routed figures are listed below in MHz.
 
 | Clock (target) | Seed 1 (committed) | Seed 23 | Seed 37 |
 |---|---|---|---|
