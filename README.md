@@ -211,15 +211,15 @@ The figures below are met on the commits named.
 
 | Requirement | Figure | Run, commit |
 |---|---|---|
-| Flash, boot and update cases | all 13 cases of `tests/cases/flash`, two of them under full traffic with every candidate and readout frame as the model; the host program updates the testbench board end to end in 2.99 s of board time and stops on a corrupted page | CI on `97bf5b9` |
-| Masks, occupancy and start-up status | `tube_mask`, `tube_unmasked`, `tube_mask_write`, `occupancy_interval`, `occupancy_reset`, `startup_status`, `startup_slow_lock`, `timing_search` and `road_edges` as the model | CI on `97bf5b9` |
-| Bit-exact against the model | all 52 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting | CI on `97bf5b9` |
-| Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` |
-| Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` |
-| Coverage | 94.5% of RTL lines (5,252 of 5,558, target 90%), with the flash and boot cases on the coverage build | `.ci/run` with uncommitted changes on `8216446` |
+| Flash, boot and update cases | all 13 cases of `tests/cases/flash`, two of them under full traffic with every candidate and readout frame as the model; the host program updates the testbench board end to end in 2.99 s of board time and stops on a corrupted page | CI on `97bf5b9` and `f272b1a` |
+| Masks, occupancy and start-up status | `tube_mask`, `tube_unmasked`, `tube_mask_write`, `occupancy_interval`, `occupancy_reset`, `startup_status`, `startup_slow_lock`, `timing_search` and `road_edges` as the model | CI on `97bf5b9` and `f272b1a` |
+| Bit-exact against the model | all 52 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting | CI on `97bf5b9` and `f272b1a` |
+| Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` and `f272b1a` |
+| Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` and `f272b1a` |
+| Coverage | 94.6% of RTL lines (5,327 of 5,633, target 90%), with the flash and boot cases on the coverage build; `flash_unit.sv` 97.4%, `boot_control.sv` 92.6%, `reg_access.sv` 86.5% | `.ci/run` on `f272b1a` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
-| Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`) | `make long-runs` on `7a5a40d` |
-| Planted faults and CI | every planted fault caught in `.ci/run` on `ecc9103` (20 min 49 s with 6 jobs beside full-size run 34), which then failed at the crossing scan on row 36 (see the known issues), fixed in the next commit | `ecc9103` |
+| Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`, `runs/2026-12-24-long-97c262a.md`) | `make long-runs` on `7a5a40d` and `97c262a` |
+| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 24 min 6 s beside full-size run 38: 37 of 37 planted faults caught, every unit testbench's own faults caught, the crossing scan with every crossing listed | `f272b1a` |
 
 ### Open
 
