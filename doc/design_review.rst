@@ -613,10 +613,14 @@ The rows below were found after the plan was built and run.
        ``966f133``, and all four seeds of run 30 meet every clock (engine
        32 to 38%). The register bus is registered at each target and the
        lookup claims from registered flags since ``6665c2a``, and those paths
-       are gone from the top of run 31. Open: with the flash unit, masks and
-       occupancy the design packs to 87%, and seed 1 of run 31 misses the
-       system clock (114.35 MHz) on the transmitter's read address into the
-       dispatch buffer, against the aim of 10% on every seed.
+       are gone from the top of run 31. With the flash unit, masks and
+       occupancy the design packs to 87%. ``make paths`` lists every system
+       path of a routed seed. From run 34's listing the flash unit's
+       strobes, start checks and boot inputs, the request checks, the record
+       FIFO output and the identity ROM word were registered
+       (``f272b1a``), and those groups are gone from run 38's listing, whose
+       committed seed keeps 6.0% on the system clock. RUN39_LINE Open: the
+       aim of 10% on every clock of every seed.
    * - C27
      - Minor
      - Eye edges read after a lock on the stored tap would be those of an

@@ -218,7 +218,7 @@ The figures below are met on the commits named.
 | Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` and `f272b1a` |
 | Coverage | 94.6% of RTL lines (5,327 of 5,633, target 90%), with the flash and boot cases on the coverage build; `flash_unit.sv` 97.4%, `boot_control.sv` 92.6%, `reg_access.sv` 86.5% | `.ci/run` on `f272b1a` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
-| Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`, `runs/2026-12-24-long-97c262a.md`) | `make long-runs` on `7a5a40d` and `97c262a` |
+| Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`, `runs/2026-12-24-long-97c262a.md`) | `make long-runs` on `7a5a40d`, `97c262a` and `5f66b13` |
 | Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 24 min 6 s beside full-size run 38: 37 of 37 planted faults caught, every unit testbench's own faults caught, the crossing scan with every crossing listed | `f272b1a` |
 
 ### Open

@@ -49,3 +49,21 @@ the requirement.
 
 The presence windows run at a fixed phase in simulation, and the seed and
 timing lanes keep an ideal eye in every run.
+
+## Again on `5f66b13`
+
+`make long-runs` was run again on `5f66b13`, whose last RTL change
+(`3ae0ee8`) decodes the road row write enables into flops, beside the
+routing of full-size run 39 and a clean-clone `.ci/run`. All seven runs pass
+with the same counts, all 28 lane locks are at tap 31, and the realignment
+lines are the same as above, in 5 min 12 s.
+
+```
+long_rates: 264 passed, 0 failed, 137 s
+long_link_loss: 31 passed, 0 failed, 98 s
+long_bunch_loss: 285 passed, 0 failed, 153 s
+long_realign_worst: 16 passed, 0 failed, 172 s
+long_realign_stop: 16 passed, 0 failed, 182 s
+long_realign_all: 16 passed, 0 failed, 190 s
+long_occupancy: 278 passed, 0 failed, 159 s
+```
