@@ -1,4 +1,4 @@
-# Full-size run 38: the committed seed keeps 6.0% on the system clock, seed 23 misses it by 1.5%, seed 37 misses the engine clock
+# Full-size run 38: seeds 1 and 11 meet every clock, seed 23 misses the system clock by 1.5%, seed 37 the engine clock
 
 Run 38 is `make full` on commit `f272b1a`. It holds the system clock changes
 made after run 34: the flash unit decodes its strobes into flops from the
@@ -52,9 +52,15 @@ the MISO line of row 36 met by the input register of the `flash_miso` I/O
 cell). The design packs to 72,980 logic cells (87.3%), 57,037 flops,
 168 DP16KD and 72 multipliers.
 
-Seed 11 was still in router1 after 4,270 s with 39,617 overused wires when
-this record was written, so `make full` waited for it and made no
-bitstream, four-state run or coverage at this point.
+Seed 11 took 6,352 s of router1 and ended at 18:22 UTC. It meets every
+clock: engine 101.12 (26.4%), system 126.68 (1.3%), bunch gearing 125.36
+(25.4%), hit gearing 137.46, 141.40 and 130.84 (30.8% or more), RGMII
+receive 155.55 MHz (24.4%), hold 0, with all 81 crossing lines met (closest
+row 28 at 5.72 of 8 ns). The report then passed seeds 1 and 11, and
+`make full` went on in 145 min 48 s in all: the bitstream and flash file
+of seed 1 (the flash check reads back BUILD 0xf272b1a3 in both images), the
+four-state run (`xcheck` passed, and the copy without the PHY reset failed
+with 5,365 unknown values) and coverage at 94.6% (5,327 of 5,633 lines).
 
 ## What limits the clocks
 
