@@ -173,12 +173,13 @@ about 47 s.
 Release 1.2 adds field operation: firmware update over the network with a
 golden and an updatable image, reboot over UDP, a network identity kept in
 the flash, tube masks, tube occupancy, a clean status after start-up, and
-margin work on the system clock. It is not yet released, because two of the
-four seeds of the last full-size run miss the system clock (section "Open"
-below). The `VERSION` register reads 0x00010002. The last RTL change is
-`d7a00e5`, on which full-size run 34 was made. The commits after it change
-the crossing table, the report script, the host program, tests and
-documents.
+margin work on the system clock. It is not yet released: the last
+full-size run met every clock on three of its four seeds, and the system
+clock keeps 2.9 to 5.3% against the aim of 10% (section "Open" below). The
+`VERSION` register reads 0x00010002. The last RTL change is `3ae0ee8`, on
+which full-size run 39 was made. The commits after it change run records,
+tests and documents. `.ci/run` passed on `5f66b13` and `make long-runs` on
+`5f66b13`, both on that RTL.
 
 Tube masks and occupancy are reached through the table windows of "Board
 Interface", section 2.6. `host/smt_update.py mask --station n --set L:T
@@ -216,31 +217,43 @@ The figures below are met on the commits named.
 | Bit-exact against the model | all 52 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting | CI on `97bf5b9` and `f272b1a` |
 | Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` and `f272b1a` |
 | Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` and `f272b1a` |
+| Timing at full size | seeds 1, 23 and 37 of run 39 meet every clock with hold 0 and all 81 lines of the crossing table (closest row 28 at 6.11 of 8 ns); committed seed 1: engine 103.37, system 131.68, bunch gearing 123.20, hit gearing 134.43 / 139.47 / 136.97, RGMII receive 165.81 MHz; seed 11 not recorded (see Open) | run 39, `3ae0ee8` |
+| Bitstream and flash file | `smt_top.bit` of seed 1 (1,837,308 bytes) and the flash file with both images, decoded back with BUILD 0x3ae0ee8b | run 39, `3ae0ee8` |
+| Netlist runs | smoke test 1,372 crossings in 1,023 s (11 checks), event run 2,474 crossings in 1,523 s (5 checks) | run 39, `3ae0ee8` |
 | Coverage | 94.6% of RTL lines (5,327 of 5,633, target 90%), with the flash and boot cases on the coverage build; `flash_unit.sv` 97.4%, `boot_control.sv` 92.6%, `reg_access.sv` 86.5% | `.ci/run` on `f272b1a` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
 | Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`, `runs/2026-12-24-long-97c262a.md`) | `make long-runs` on `7a5a40d`, `97c262a` and `5f66b13` |
-| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 24 min 6 s beside full-size run 38: 37 of 37 planted faults caught, every unit testbench's own faults caught, the crossing scan with every crossing listed | `f272b1a` |
+| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 24 min 6 s beside full-size run 38 and in 21 min 3 s beside run 39: 37 of 37 planted faults caught, every unit testbench's own faults caught, `xcheck`, coverage 94.6% (5,332 of 5,638 on `5f66b13`), the crossing scan with every crossing listed | `f272b1a`, `5f66b13` |
 
 ### Open
 
-- **Full-size closure of release 1.2** (`runs/2026-12-24-full-34-status.md`).
-  Run 34 on `d7a00e5` routes every seed with no hold violation. Seeds 1
-  (committed) and 37 meet every clock and every line of the crossing table,
-  with the system clock at 128.42 and 129.48 MHz (2.7% and 3.6%). Seeds 11
-  and 23 miss the system clock at 124.35 and 123.76 MHz. Every other clock
-  keeps 11.4% or more on every seed (engine 22.6 to 27.9%, bunch gearing
-  11.4 to 17.7%, hit gearing 30.2% or more, RGMII receive 25.2% or more).
-  The 10% aim on the system clock is not reached. Its best figure is
-  129.48 MHz, and what limits it are long routes of the flash unit, the boot
-  control and cross-device status bits at 87% of the logic cells (run 33,
-  `runs/2026-12-24-full-33-lanes.md`). The bitstream, four-state run and
-  coverage of `make full` were not made at full size for release 1.2. The
-  bitstream and flash file of run 33's seed 1, which met every clock at
-  125.31 MHz, were made by hand and decode back. Runs 32 and 33 are recorded
-  in `runs/`.
-- **Area.** The netlist of run 33 has 48,615 LUT4, 8,980 carry cells,
-  56,955 flops, 168 DP16KD and 72 multipliers, and packs to 72,883 logic
-  cells (87%) against the requirement's 47,000 LUTs.
+- **Full-size closure of release 1.2** (`runs/2026-12-24-full-39-road-rows.md`,
+  `runs/2026-12-24-full-38-system-paths.md`). Run 39 on `3ae0ee8`, the last
+  RTL change: seeds 1 (committed), 23 and 37 meet every clock with hold 0
+  and every line of the crossing table. Seed 11 was still routing when the
+  run was recorded, so its figures and the four-state run and coverage of
+  that `make full` are not in the record; the bitstream and flash file of
+  seed 1 were made with `make bitstream flash-image`, and `xcheck` and
+  coverage passed in `.ci/run` on `5f66b13`, on the same RTL. The system
+  clock keeps 5.3%, 2.9% and 3.9% (131.68, 128.68 and 129.92 MHz), against
+  the aim of 10%. Every other clock keeps 10.8% or more (engine 10.8 to
+  30.2%, bunch gearing 16.5% or more, hit gearing 33.6% or more, RGMII
+  receive 32.6% or more). The best system figure of runs 31 to 39 is
+  134.10 MHz (7.3%, seed 37 of run 38). What limits the system clock
+  is the control registers' write decode: from the registered bus address
+  through the shared address decode (7 or 8 logic cells) into the write
+  enables of `BOARD_MAC`, `OCCUPANCY_INTERVAL`, `WINDOW` and other
+  registers (7.70 ns on seed 37 of run 39, 48 endpoints at or above 7.27 ns
+  in `make paths`). Decoding them into flops of the bus stage, as for the
+  road rows, is the next fix, not made. Station 0's calibration unit is
+  spread across the device by the placer on some seeds: run 38's seed 37
+  missed the engine clock there (74.01 MHz), and run 39's seed 23 keeps
+  10.8%. Run 38 on `f272b1a` met every clock on seeds 1 and 11, with the
+  bitstream, flash file, four-state run and coverage of `make full`.
+- **Area.** The design of run 39 packs to 72,889 logic cells (87.1%),
+  57,045 flops, 168 DP16KD and 72 multipliers against the requirement's
+  47,000 LUTs. The netlist of run 33 had 48,615 LUT4 and 8,980 carry
+  cells.
 - **CI time.** `.ci/run` from a clean clone with an empty HOME and 6 jobs
   passed in 24 min 6 s on `f272b1a`, beside the placement and routing of
   full-size run 38, against the 20-minute aim. It took 19 min 54 s on
