@@ -621,7 +621,8 @@ The rows below were found after the plan was built and run.
        (``f272b1a``), and those groups are gone from run 38's listing, whose
        committed seed keeps 6.0% on the system clock. The road row
        enables are flops since ``3ae0ee8``, and run 39's seeds 1, 23 and
-       37 meet every clock with the system clock at 2.9 to 5.3%. Open: the
+       37 meet every clock with the system clock at 2.9 to 5.3%, while seed
+       11 misses it by 1.4% on the lane report read select. Open: the
        aim of 10% on the system clock, limited by the write decode of the
        other control registers, and the engine clock on seeds where the
        placer spreads station 0's calibration unit (run 38's seed 37).

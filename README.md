@@ -174,8 +174,9 @@ Release 1.2 adds field operation: firmware update over the network with a
 golden and an updatable image, reboot over UDP, a network identity kept in
 the flash, tube masks, tube occupancy, a clean status after start-up, and
 margin work on the system clock. It is not yet released: the last
-full-size run met every clock on three of its four seeds, and the system
-clock keeps 2.9 to 5.3% against the aim of 10% (section "Open" below). The
+full-size run met every clock on three of its four seeds, seed 11 missed
+the system clock by 1.4%, and the system clock keeps at most 5.3% against
+the aim of 10% (section "Open" below). The
 `VERSION` register reads 0x00010002. The last RTL change is `3ae0ee8`, on
 which full-size run 39 was made. The commits after it change run records,
 tests and documents. `.ci/run` passed on `5f66b13` and `make long-runs` on
@@ -217,7 +218,7 @@ The figures below are met on the commits named.
 | Bit-exact against the model | all 52 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting | CI on `97bf5b9` and `f272b1a` |
 | Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` and `f272b1a` |
 | Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` and `f272b1a` |
-| Timing at full size | seeds 1, 23 and 37 of run 39 meet every clock with hold 0 and all 81 lines of the crossing table (closest row 28 at 6.11 of 8 ns); committed seed 1: engine 103.37, system 131.68, bunch gearing 123.20, hit gearing 134.43 / 139.47 / 136.97, RGMII receive 165.81 MHz; seed 11 not recorded (see Open) | run 39, `3ae0ee8` |
+| Timing at full size | seeds 1, 23 and 37 of run 39 meet every clock with hold 0 and all 81 lines of the crossing table (closest row 28 at 6.11 of 8 ns); committed seed 1: engine 103.37, system 131.68, bunch gearing 123.20, hit gearing 134.43 / 139.47 / 136.97, RGMII receive 165.81 MHz; seed 11 misses the system clock (see Open) | run 39, `3ae0ee8` |
 | Bitstream and flash file | `smt_top.bit` of seed 1 (1,837,308 bytes) and the flash file with both images, decoded back with BUILD 0x3ae0ee8b | run 39, `3ae0ee8` |
 | Netlist runs | smoke test 1,372 crossings in 1,023 s (11 checks), event run 2,474 crossings in 1,523 s (5 checks) | run 39, `3ae0ee8` |
 | Coverage | 94.6% of RTL lines (5,327 of 5,633, target 90%), with the flash and boot cases on the coverage build; `flash_unit.sv` 97.4%, `boot_control.sv` 92.6%, `reg_access.sv` 86.5% | `.ci/run` on `f272b1a` |
@@ -230,13 +231,11 @@ The figures below are met on the commits named.
 - **Full-size closure of release 1.2** (`runs/2026-12-24-full-39-road-rows.md`,
   `runs/2026-12-24-full-38-system-paths.md`). Run 39 on `3ae0ee8`, the last
   RTL change: seeds 1 (committed), 23 and 37 meet every clock with hold 0
-  and every line of the crossing table. Seed 11 was still routing when the
-  run was recorded, so its figures and the four-state run and coverage of
-  that `make full` are not in the record; the bitstream and flash file of
-  seed 1 were made with `make bitstream flash-image`, and `xcheck` and
-  coverage passed in `.ci/run` on `5f66b13`, on the same RTL. The system
-  clock keeps 5.3%, 2.9% and 3.9% (131.68, 128.68 and 129.92 MHz), against
-  the aim of 10%. Every other clock keeps 10.8% or more (engine 10.8 to
+  and every line of the crossing table, and seed 11 misses the system clock
+  at 123.30 MHz (-1.4%). The bitstream and flash file of seed 1 decode
+  back, and `xcheck` and coverage passed in `.ci/run` on `5f66b13`, on the
+  same RTL. The system clock keeps 5.3%, 2.9% and 3.9% on seeds 1, 23 and 37
+  (131.68, 128.68 and 129.92 MHz), against the aim of 10%. Every other clock keeps 10.8% or more (engine 10.8 to
   30.2%, bunch gearing 16.5% or more, hit gearing 33.6% or more, RGMII
   receive 32.6% or more). The best system figure of runs 31 to 39 is
   134.10 MHz (7.3%, seed 37 of run 38). What limits the system clock
@@ -244,7 +243,8 @@ The figures below are met on the commits named.
   through the shared address decode (7 or 8 logic cells) into the write
   enables of `BOARD_MAC`, `OCCUPANCY_INTERVAL`, `WINDOW` and other
   registers (7.70 ns on seed 37 of run 39, 48 endpoints at or above 7.27 ns
-  in `make paths`). Decoding them into flops of the bus stage, as for the
+  in `make paths`, 8.11 ns on seed 11 into the lane report read select).
+  Decoding them and the read select into flops of the bus stage, as for the
   road rows, is the next fix, not made. Station 0's calibration unit is
   spread across the device by the placer on some seeds: run 38's seed 37
   missed the engine clock there (74.01 MHz), and run 39's seed 23 keeps

@@ -1,4 +1,4 @@
-# Full-size run 39: three seeds meet every clock, the system clock keeps 2.9 to 5.3%
+# Full-size run 39: three seeds meet every clock, seed 11 misses the system clock by 1.4%
 
 Run 39 is `make full` on commit `3ae0ee8`, which adds to run 38
 (`runs/2026-12-24-full-38-system-paths.md`) the road row write enables
@@ -15,20 +15,24 @@ cycle as the bus stage, so each write lands in the same cycle as before.
 ## Timing
 
 Seeds 1, 23 and 37 routed with no hold violation and meet every clock. Seed
-11 was still in router1 when this record was written (started 17:37 UTC),
-so `make full` waited for it, and the report, bitstream and flash file
-below were made by hand with the same commands on the three routed seeds.
-The routed figures are listed below in MHz.
+11 took 3,802 s of router1 and ended at 18:59 UTC. `make full` waited for
+it, so the report, bitstream and flash file of seeds 1, 23 and 37 below were
+first made by hand with the same commands. The routed figures are listed
+below in MHz.
 
-| Clock (target) | Seed 1 (committed) | Seed 23 | Seed 37 |
-|---|---|---|---|
-| engine (80) | 103.37 (29.2%) | 88.63 (10.8%) | 104.13 (30.2%) |
-| system (125) | 131.68 (5.3%) | 128.68 (2.9%) | 129.92 (3.9%) |
-| bunch gearing (100) | 123.20 (23.2%) | 116.47 (16.5%) | 118.13 (18.1%) |
-| hit gearing 0 (100) | 134.43 (34.4%) | 142.98 (43.0%) | 136.31 (36.3%) |
-| hit gearing 1 (100) | 139.47 (39.5%) | 147.21 (47.2%) | 136.93 (36.9%) |
-| hit gearing 2 (100) | 136.97 (37.0%) | 136.48 (36.5%) | 133.58 (33.6%) |
-| RGMII receive (125) | 165.81 (32.6%) | 170.77 (36.6%) | 167.08 (33.7%) |
+| Clock (target) | Seed 1 (committed) | Seed 11 | Seed 23 | Seed 37 |
+|---|---|---|---|---|
+| engine (80) | 103.37 (29.2%) | 102.77 (28.5%) | 88.63 (10.8%) | 104.13 (30.2%) |
+| system (125) | 131.68 (5.3%) | 123.30 (-1.4%) | 128.68 (2.9%) | 129.92 (3.9%) |
+| bunch gearing (100) | 123.20 (23.2%) | 117.41 (17.4%) | 116.47 (16.5%) | 118.13 (18.1%) |
+| hit gearing 0 (100) | 134.43 (34.4%) | 139.98 (40.0%) | 142.98 (43.0%) | 136.31 (36.3%) |
+| hit gearing 1 (100) | 139.47 (39.5%) | 141.00 (41.0%) | 147.21 (47.2%) | 136.93 (36.9%) |
+| hit gearing 2 (100) | 136.97 (37.0%) | 139.33 (39.3%) | 136.48 (36.5%) | 133.58 (33.6%) |
+| RGMII receive (125) | 165.81 (32.6%) | 173.82 (39.1%) | 170.77 (36.6%) | 167.08 (33.7%) |
+
+nextpnr ended seed 11 with the system clock error, so the summary of
+`make full` lists it as failed with no crossing figures. Its log has no hold
+violation line.
 
 `flow/report.py --committed 1` passed all three seeds, each with all 81
 lines of the crossing table met. The closest bounded line is row 28 at 6.11,
@@ -56,8 +60,11 @@ of 5,638).
 
 ## What limits the clocks
 
-`make paths` lists 7, 7 and 48 system endpoints at or above 7.27 ns on seeds
-1, 23 and 37. The worst are 7.59, 7.77 and 7.70 ns. Most run from the
+`make paths` lists 7, 158, 7 and 48 system endpoints at or above 7.27 ns on
+seeds 1, 11, 23 and 37. The worst are 7.59, 8.11, 7.77 and 7.70 ns. On seed
+11 the bus address flop of the control registers sits at X41/Y65, among the
+station blocks, and its path into the lane report read select runs three
+routes of 1.5 to 3.0 ns (8.11 ns, 6.99 ns of routing, 4 logic cells). Most run from the
 control registers' registered bus address through the shared address
 decode (7 or 8 logic cells) into the write enables of the other control
 registers (`BOARD_MAC`, `OCCUPANCY_INTERVAL`, `WINDOW`, `ACCEPT_LATENCY`,
