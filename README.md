@@ -220,7 +220,7 @@ The figures below are met on the commits named.
 | Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | CI on `97bf5b9` and `f272b1a` |
 | Timing at full size | seeds 1, 23 and 37 of run 39 meet every clock with hold 0 and all 81 lines of the crossing table (closest row 28 at 6.11 of 8 ns); committed seed 1: engine 103.37, system 131.68, bunch gearing 123.20, hit gearing 134.43 / 139.47 / 136.97, RGMII receive 165.81 MHz; seed 11 misses the system clock (see Open) | run 39, `3ae0ee8` |
 | Bitstream and flash file | `smt_top.bit` of seed 1 (1,837,308 bytes) and the flash file with both images, decoded back with BUILD 0x3ae0ee8b | run 39, `3ae0ee8` |
-| Netlist runs | smoke test 1,372 crossings in 1,023 s (11 checks), event run 2,474 crossings in 1,523 s (5 checks) | run 39, `3ae0ee8` |
+| Netlist runs and four-state run | smoke test 1,372 crossings in 1,023 s (11 checks), event run 2,474 crossings in 1,523 s (5 checks); `xcheck` passed and its planted fault failed with 5,365 unknown values | run 39, `3ae0ee8` |
 | Coverage | 94.6% of RTL lines (5,327 of 5,633, target 90%), with the flash and boot cases on the coverage build; `flash_unit.sv` 97.4%, `boot_control.sv` 92.6%, `reg_access.sv` 86.5% | `.ci/run` on `f272b1a` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
 | Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`, `runs/2026-12-24-long-97c262a.md`) | `make long-runs` on `7a5a40d`, `97c262a` and `5f66b13` |
@@ -232,9 +232,9 @@ The figures below are met on the commits named.
   `runs/2026-12-24-full-38-system-paths.md`). Run 39 on `3ae0ee8`, the last
   RTL change: seeds 1 (committed), 23 and 37 meet every clock with hold 0
   and every line of the crossing table, and seed 11 misses the system clock
-  at 123.30 MHz (-1.4%). The bitstream and flash file of seed 1 decode
-  back, and `xcheck` and coverage passed in `.ci/run` on `5f66b13`, on the
-  same RTL. The system clock keeps 5.3%, 2.9% and 3.9% on seeds 1, 23 and 37
+  at 123.30 MHz (-1.4%). `make full` made the bitstream and flash file of
+  seed 1, which decode back, both netlist runs, the four-state run and
+  coverage (94.6%). The system clock keeps 5.3%, 2.9% and 3.9% on seeds 1, 23 and 37
   (131.68, 128.68 and 129.92 MHz), against the aim of 10%. Every other clock keeps 10.8% or more (engine 10.8 to
   30.2%, bunch gearing 16.5% or more, hit gearing 33.6% or more, RGMII
   receive 32.6% or more). The best system figure of runs 31 to 39 is

@@ -17,7 +17,7 @@ cycle as the bus stage, so each write lands in the same cycle as before.
 Seeds 1, 23 and 37 routed with no hold violation and meet every clock. Seed
 11 took 3,802 s of router1 and ended at 18:59 UTC. `make full` waited for
 it, so the report, bitstream and flash file of seeds 1, 23 and 37 below were
-first made by hand with the same commands. The routed figures are listed
+first made by hand with the same commands, and then again by `make full`. The routed figures are listed
 below in MHz.
 
 | Clock (target) | Seed 1 (committed) | Seed 11 | Seed 23 | Seed 37 |
@@ -53,10 +53,11 @@ flash_check: file length 0x635c5d
 Both netlist runs of `make full` passed beside the placement: the smoke
 test with 1,372 crossings of `segment_select` in 1,023 s (11 checks, three
 candidates, four register writes and four readout frames) and the event run
-with 2,474 crossings of `netlist_events` in 1,523 s (5 checks). The
-four-state run and coverage of `make full` wait for the report. On the same
-RTL, `.ci/run` on `5f66b13` passed `xcheck` and 94.6% line coverage (5,332
-of 5,638).
+with 2,474 crossings of `netlist_events` in 1,523 s (5 checks). After seed
+11 ended, `make full` passed its report on seeds 1, 23 and 37, packed the
+same bitstream and flash file, passed the four-state run (`xcheck`, and the
+copy without the PHY reset failed with 5,365 unknown values) and coverage
+at 94.6% (5,332 of 5,638 lines), in 103 min 55 s in all.
 
 ## What limits the clocks
 
