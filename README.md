@@ -224,7 +224,7 @@ The figures below are met on the commits named.
 | Coverage | 94.6% of RTL lines (5,327 of 5,633, target 90%), with the flash and boot cases on the coverage build; `flash_unit.sv` 97.4%, `boot_control.sv` 92.6%, `reg_access.sv` 86.5% | `.ci/run` on `f272b1a` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
 | Full-length runs | all seven pass with the links 30 µs after the oscillator, every lane at tap 31, realignment within 3.8 µs of release 1.1 (worst case 134.7 µs), `long_occupancy` compares all 1,728 counts of an interval at full rate (`runs/2026-12-24-long-release-1.2.md`, `runs/2026-12-24-long-97c262a.md`) | `make long-runs` on `7a5a40d`, `97c262a` and `5f66b13` |
-| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 24 min 6 s beside full-size run 38 and in 21 min 3 s beside run 39: 37 of 37 planted faults caught, every unit testbench's own faults caught, `xcheck`, coverage 94.6% (5,332 of 5,638 on `5f66b13`), the crossing scan with every crossing listed | `f272b1a`, `5f66b13` |
+| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 24 min 6 s beside full-size run 38, in 21 min 3 s beside run 39 and in 16 min 2 s on `a01883c`: 37 of 37 planted faults caught, every unit testbench's own faults caught, `xcheck`, coverage 94.6% (5,332 of 5,638 on `5f66b13` and `a01883c`), the crossing scan with every crossing listed | `f272b1a`, `5f66b13`, `a01883c` |
 
 ### Open
 
@@ -255,8 +255,9 @@ The figures below are met on the commits named.
   47,000 LUTs. The netlist of run 33 had 48,615 LUT4 and 8,980 carry
   cells.
 - **CI time.** `.ci/run` from a clean clone with an empty HOME and 6 jobs
-  passed in 24 min 6 s on `f272b1a`, beside the placement and routing of
-  full-size run 38, against the 20-minute aim. It took 19 min 54 s on
+  passed in 16 min 2 s on `a01883c`, beside the last minutes of full-size
+  run 39 (its four-state run and coverage), within the 20-minute aim, and
+  in 24 min 6 s on `f272b1a`, beside the placement and routing of run 38. It took 19 min 54 s on
   `8216446` beside run 34, and 32 min 19 s on `7a5a40d` before the planted
   faults started beside synthesis. `make ci-stages` on `f272b1a` ran every
   stage alone, in order, with 11 jobs beside the routing of run 38, in
@@ -280,8 +281,8 @@ The figures below are met on the commits named.
   In `make ci` the planted faults start beside synthesis, and only the rows
   checked by `pack` wait for the netlist, so synthesis (683 s alone) and the
   netlist rows of the planted faults after it set the length of a run. With
-  the machine shared the aim is not met. No `.ci/run` was timed on this
-  commit with the machine to itself.
+  placement and routing beside it the aim is not met. No `.ci/run` was
+  timed with the machine to itself.
 
 ## Release 1.1
 
