@@ -111,14 +111,14 @@ module bunch_timing
   logic [5:0] seed_position;
   logic       seed_is_sof, seed_is_eof;
   logic [6:0] timing_tap, seed_tap;
-  logic [6:0] timing_search_high;
-  logic       timing_search_done;
+  logic [6:0] timing_lock_high;
 
   lvds_rx_lane #(
     .DWELL       (DWELL),
     .TAP_STEP    (TAP_STEP),
     .MIN_EYE     (MIN_EYE),
-    .INITIAL_TAP (INITIAL_TAP)
+    .INITIAL_TAP (INITIAL_TAP),
+    .STORED_HIGH (1'b1)
   ) timing_lane (
     .eclk          (eclk),
     .sclk          (sclk),
@@ -138,8 +138,7 @@ module bunch_timing
     .loss_event    (timing_loss),
     .eye           (lane_eye[1]),
     .lock_event    (lane_lock[1]),
-    .search_high   (timing_search_high),
-    .search_done   (timing_search_done)
+    .lock_high     (timing_lock_high)
   );
 
   lvds_rx_lane #(
@@ -166,8 +165,7 @@ module bunch_timing
     .loss_event    (),
     .eye           (lane_eye[0]),
     .lock_event    (lane_lock[0]),
-    .search_high   (),
-    .search_done   ()
+    .lock_high     ()
   );
 
   assign seed_is_sof = seed_char_valid && seed_k && !seed_error && seed_data == K_SOF;
@@ -861,9 +859,9 @@ module bunch_timing
   // the SOF leaves in the last bit of the crossing before for every bit edge
   // that reaches its sampling edge more than 150 ps early, the lumped setup
   // and hold window of the sampling cell. That is the case when the high
-  // edge of the last full search lies below 94 taps, and the boundaries then
-  // move one bit later. Without a full search since configuration, which
-  // only a stored tap at configuration gives, the boundaries stay put.
+  // edge of the timing lane's present lock lies below 94 taps, and the
+  // boundaries then move one bit later. Every lock measures that edge, after
+  // a full search or above the stored tap.
   localparam logic [6:0] HIGH_EDGE_LIMIT = 7'd94;
 
   logic       launch_late;
@@ -874,7 +872,7 @@ module bunch_timing
       launch_late <= 1'b0;
       bit_phase   <= '0;
     end else begin
-      launch_late <= timing_search_done && timing_search_high < HIGH_EDGE_LIMIT;
+      launch_late <= timing_lock_high < HIGH_EDGE_LIMIT;
       bit_phase   <= 5'(phase) + PHASE_OFFSET + 5'(launch_late);
     end
   end

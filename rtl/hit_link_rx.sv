@@ -87,8 +87,7 @@ module hit_link_rx
       .loss_event    (lane_loss[lane]),
       .eye           (lane_eye[lane]),
       .lock_event    (lane_lock[lane]),
-      .search_high   (),
-      .search_done   ()
+      .lock_high     ()
     );
 
     // ---- word formation ---------------------------------------------------

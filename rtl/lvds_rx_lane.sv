@@ -8,7 +8,8 @@ module lvds_rx_lane #(
   parameter int COMMA_TIMEOUT  = 160,   // characters without a comma
   parameter int ERROR_LIMIT    = 4,     // violations per error window
   parameter int ERROR_WINDOW   = 128,   // characters
-  parameter int INITIAL_TAP    = -1     // stored tap at configuration, -1 none
+  parameter int INITIAL_TAP    = -1,    // stored tap at configuration, -1 none
+  parameter bit STORED_HIGH    = 1'b0   // find the high edge above a stored tap
 ) (
   input  logic       eclk,
   input  logic       sclk,
@@ -32,10 +33,10 @@ module lvds_rx_lane #(
   output logic [22:0] eye,
   output logic        lock_event,
 
-  // high edge of the last full search since configuration, and whether there
-  // has been one
-  output logic [6:0]  search_high,
-  output logic        search_done
+  // high edge of the eye of the present lock: from the full search, or from
+  // the scan above the stored tap with STORED_HIGH set (the stored tap itself
+  // without it)
+  output logic [6:0]  lock_high
 );
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0101111100;
@@ -343,7 +344,8 @@ module lvds_rx_lane #(
     COARSE_TRIAL,
     LOW_TRIAL,
     HIGH_TRIAL,
-    CENTRE_MOVE
+    CENTRE_MOVE,
+    STORED_COARSE
   } search_step_t;
 
   typedef logic [COUNT_WIDTH-1:0] count_t;
@@ -371,15 +373,13 @@ module lvds_rx_lane #(
   logic [6:0]    edge_low;
   logic [6:0]    edge_high;
   logic          edges_stale;
+  logic          stored_lock;
 
-  // The stored tap and the high edge of the last full search have no reset
-  // and take their values at configuration, so that they survive every
-  // reset of the gearing domain.
+  // The stored tap has no reset and takes its value at configuration, so
+  // that it survives every reset of the gearing domain.
   /* verilator lint_off PROCASSINIT */
   logic          stored_valid = (INITIAL_TAP >= 0);
   logic [6:0]    stored_tap   = (INITIAL_TAP >= 0) ? 7'(INITIAL_TAP) : 7'd0;
-  logic          stored_edges = 1'b0;
-  logic [6:0]    stored_high  = '0;
   /* verilator lint_on PROCASSINIT */
 
   assign high_limit = (8'(best_high) + 8'(TAP_STEP) - 8'd1 > 8'd127)
@@ -393,14 +393,7 @@ module lvds_rx_lane #(
     if (state == LOCK_COMMA && comma_seen) begin
       stored_valid <= 1'b1;
       stored_tap   <= tap;
-      if (!edges_stale) begin
-        stored_edges <= 1'b1;
-        stored_high  <= edge_high;
-      end
     end
-
-  assign search_high = stored_high;
-  assign search_done = stored_edges;
 
   always_ff @(posedge sclk or posedge rst) begin
     if (rst) begin
@@ -428,6 +421,8 @@ module lvds_rx_lane #(
       edge_low        <= '0;
       edge_high       <= '0;
       edges_stale     <= 1'b1;
+      stored_lock     <= 1'b0;
+      lock_high       <= 7'd127;
       loss_event      <= 1'b0;
       lock_event      <= 1'b0;
     end else begin
@@ -439,6 +434,7 @@ module lvds_rx_lane #(
       case (state)
         // ---- stored tap -------------------------------------------------
         START: begin
+          stored_lock <= 1'b0;
           if (stored_valid) begin
             delay_loadn <= 1'b0;
             tap         <= '0;
@@ -453,6 +449,7 @@ module lvds_rx_lane #(
 
         // ---- coarse scan ------------------------------------------------
         COARSE_START: begin
+          stored_lock <= 1'b0;
           delay_loadn <= 1'b0;
           tap         <= '0;
           hunt        <= 1'b1;
@@ -479,8 +476,9 @@ module lvds_rx_lane #(
         end
 
         // ---- high edge --------------------------------------------------
-        // The delay only moves up, so a start above b + 1 goes back
-        // through LOADN.
+        // The fine trials start above the last passing coarse trial. The
+        // delay only moves up, so a start above b + 1 goes back through
+        // LOADN.
         HIGH_START: begin
           if (high_limit == 8'(best_high)) begin
             eye_high <= best_high;
@@ -498,24 +496,29 @@ module lvds_rx_lane #(
         end
 
         // ---- width and centre -------------------------------------------
+        // A lock on the stored tap knows no low edge, so its width is not
+        // checked.
         WIDTH: begin
-          if (eye_width < 8'(MIN_EYE))
+          if (eye_width < 8'(MIN_EYE) && !stored_lock)
             state <= COARSE_START;
           else
             state <= CENTRE;
         end
 
-        // A lock on the stored tap keeps the edges of the last full search.
+        // A lock on the stored tap keeps the edges of the last full search
+        // in the report and returns to the stored tap, which eye_low holds.
         CENTRE: begin
-          edges_stale <= step == STORED_TRIAL;
-          if (step != STORED_TRIAL) begin
+          edges_stale <= stored_lock;
+          if (!stored_lock) begin
             edge_low  <= eye_low;
             edge_high <= eye_high;
           end
+          lock_high   <= eye_high;
           delay_loadn <= 1'b0;
           tap         <= '0;
           hunt        <= 1'b1;
-          target      <= 7'((8'(eye_low) + 8'(eye_high)) >> 1);
+          target      <= stored_lock ? eye_low
+                                     : 7'((8'(eye_low) + 8'(eye_high)) >> 1);
           step        <= CENTRE_MOVE;
           state       <= MOVE_HIGH;
         end
@@ -586,13 +589,35 @@ module lvds_rx_lane #(
         // ---- trial outcome ----------------------------------------------
         TRIAL_END: begin
           case (step)
+            // With STORED_HIGH a passing stored tap is followed by coarse
+            // trials above it and the fine trials of the high edge.
             STORED_TRIAL: begin
-              eye_low  <= tap;
-              eye_high <= tap;
-              if (trial_passed)
-                state <= CENTRE;
-              else
+              eye_low     <= tap;
+              eye_high    <= tap;
+              best_high   <= tap;
+              stored_lock <= trial_passed;
+              if (!trial_passed) begin
                 state <= COARSE_START;
+              end else if (!STORED_HIGH) begin
+                state <= CENTRE;
+              end else if (int'(tap) + TAP_STEP <= 127) begin
+                target <= tap + 7'(TAP_STEP);
+                step   <= STORED_COARSE;
+                state  <= MOVE_HIGH;
+              end else begin
+                state <= HIGH_START;
+              end
+            end
+
+            STORED_COARSE: begin
+              if (trial_passed)
+                best_high <= tap;
+              if (trial_passed && int'(tap) + TAP_STEP <= 127) begin
+                target <= tap + 7'(TAP_STEP);
+                state  <= MOVE_HIGH;
+              end else begin
+                state <= HIGH_START;
+              end
             end
 
             // Ties keep the lower run because only a longer run replaces it.

@@ -225,25 +225,6 @@ module tb_top #(
 
     if (crossings <= 0 || seed_phase_bits < 0)
       $fatal(1, "%s: crossings or seed_phase_bits missing", path);
-    store_timing_search();
-  endtask
-
-  // A stored tap at configuration stands for a full search made earlier at
-  // the case's phase, so the high edge that search finds is stored beside
-  // it, as the timing lane keeps it. The high edge is the last tap whose
-  // delayed bit edge still reaches the sampling edge a window ahead of it.
-  task automatic store_timing_search();
-    int  tap, high;
-    real delayed, lead;
-
-    if (!dut.timing.timing_lane.stored_valid)
-      return;
-    tap     = int'(dut.timing.timing_lane.stored_tap);
-    delayed = bunch_data_delay_ps + real'(tap) * 25.0;
-    lead    = BIT_PS - (delayed - BIT_PS * $floor(delayed / BIT_PS));
-    high    = tap + int'($floor((lead - 150.0) / 25.0));
-    dut.timing.timing_lane.stored_high  = 7'((high > 127) ? 127 : high);
-    dut.timing.timing_lane.stored_edges = 1'b1;
   endtask
 
   // A line ending in "cut" expects the frame to start in its slot and to

@@ -95,8 +95,7 @@ module lane_search_tb;
     .loss_event    (loss_event),
     .eye           (eye_report),
     .lock_event    (lock_event),
-    .search_high   (),
-    .search_done   ()
+    .lock_high     ()
   );
 
   int errors = 0;

@@ -88,8 +88,7 @@ module tb_lvds_rx_lane;
     .loss_event    (loss_event),
     .eye           (),
     .lock_event    (),
-    .search_high   (),
-    .search_done   ()
+    .lock_high     ()
   );
 
   // ==========================================================================
