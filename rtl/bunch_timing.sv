@@ -111,14 +111,17 @@ module bunch_timing
   logic [5:0] seed_position;
   logic       seed_is_sof, seed_is_eof;
   logic [6:0] timing_tap, seed_tap;
-  logic [6:0] timing_lock_high;
+  logic       timing_edge_reached;
+
+  // high edge of the timing eye below which the launch moves (see below)
+  localparam int HIGH_EDGE_LIMIT = 94;
 
   lvds_rx_lane #(
     .DWELL       (DWELL),
     .TAP_STEP    (TAP_STEP),
     .MIN_EYE     (MIN_EYE),
     .INITIAL_TAP (INITIAL_TAP),
-    .STORED_HIGH (1'b1)
+    .EDGE_TAP    (HIGH_EDGE_LIMIT)
   ) timing_lane (
     .eclk          (eclk),
     .sclk          (sclk),
@@ -138,7 +141,7 @@ module bunch_timing
     .loss_event    (timing_loss),
     .eye           (lane_eye[1]),
     .lock_event    (lane_lock[1]),
-    .lock_high     (timing_lock_high)
+    .edge_reached  (timing_edge_reached)
   );
 
   lvds_rx_lane #(
@@ -165,7 +168,7 @@ module bunch_timing
     .loss_event    (),
     .eye           (lane_eye[0]),
     .lock_event    (lane_lock[0]),
-    .lock_high     ()
+    .edge_reached  ()
   );
 
   assign seed_is_sof = seed_char_valid && seed_k && !seed_error && seed_data == K_SOF;
@@ -860,9 +863,8 @@ module bunch_timing
   // that reaches its sampling edge more than 150 ps early, the lumped setup
   // and hold window of the sampling cell. That is the case when the high
   // edge of the timing lane's present lock lies below 94 taps, and the
-  // boundaries then move one bit later. Every lock measures that edge, after
-  // a full search or above the stored tap.
-  localparam logic [6:0] HIGH_EDGE_LIMIT = 7'd94;
+  // boundaries then move one bit later. A lock on a stored tap below 94
+  // tries tap 94 to find out.
 
   logic       launch_late;
   logic [4:0] bit_phase;
@@ -872,7 +874,7 @@ module bunch_timing
       launch_late <= 1'b0;
       bit_phase   <= '0;
     end else begin
-      launch_late <= timing_lock_high < HIGH_EDGE_LIMIT;
+      launch_late <= !timing_edge_reached;
       bit_phase   <= 5'(phase) + PHASE_OFFSET + 5'(launch_late);
     end
   end

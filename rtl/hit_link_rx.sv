@@ -87,7 +87,7 @@ module hit_link_rx
       .loss_event    (lane_loss[lane]),
       .eye           (lane_eye[lane]),
       .lock_event    (lane_lock[lane]),
-      .lock_high     ()
+      .edge_reached  ()
     );
 
     // ---- word formation ---------------------------------------------------

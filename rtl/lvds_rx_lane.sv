@@ -9,7 +9,7 @@ module lvds_rx_lane #(
   parameter int ERROR_LIMIT    = 4,     // violations per error window
   parameter int ERROR_WINDOW   = 128,   // characters
   parameter int INITIAL_TAP    = -1,    // stored tap at configuration, -1 none
-  parameter bit STORED_HIGH    = 1'b0   // find the high edge above a stored tap
+  parameter int EDGE_TAP       = -1     // tap checked against the eye, -1 none
 ) (
   input  logic       eclk,
   input  logic       sclk,
@@ -33,10 +33,9 @@ module lvds_rx_lane #(
   output logic [22:0] eye,
   output logic        lock_event,
 
-  // high edge of the eye of the present lock: from the full search, or from
-  // the scan above the stored tap with STORED_HIGH set (the stored tap itself
-  // without it)
-  output logic [6:0]  lock_high
+  // the eye of the present lock reaches EDGE_TAP (its high edge is at or
+  // above it)
+  output logic        edge_reached
 );
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0101111100;
@@ -345,7 +344,7 @@ module lvds_rx_lane #(
     LOW_TRIAL,
     HIGH_TRIAL,
     CENTRE_MOVE,
-    STORED_COARSE
+    EDGE_TRIAL
   } search_step_t;
 
   typedef logic [COUNT_WIDTH-1:0] count_t;
@@ -374,6 +373,7 @@ module lvds_rx_lane #(
   logic [6:0]    edge_high;
   logic          edges_stale;
   logic          stored_lock;
+  logic          edge_passed;
 
   // The stored tap has no reset and takes its value at configuration, so
   // that it survives every reset of the gearing domain.
@@ -422,7 +422,8 @@ module lvds_rx_lane #(
       edge_high       <= '0;
       edges_stale     <= 1'b1;
       stored_lock     <= 1'b0;
-      lock_high       <= 7'd127;
+      edge_passed     <= 1'b0;
+      edge_reached    <= 1'b0;
       loss_event      <= 1'b0;
       lock_event      <= 1'b0;
     end else begin
@@ -476,9 +477,8 @@ module lvds_rx_lane #(
         end
 
         // ---- high edge --------------------------------------------------
-        // The fine trials start above the last passing coarse trial. The
-        // delay only moves up, so a start above b + 1 goes back through
-        // LOADN.
+        // The delay only moves up, so a start above b + 1 goes back
+        // through LOADN.
         HIGH_START: begin
           if (high_limit == 8'(best_high)) begin
             eye_high <= best_high;
@@ -496,10 +496,8 @@ module lvds_rx_lane #(
         end
 
         // ---- width and centre -------------------------------------------
-        // A lock on the stored tap knows no low edge, so its width is not
-        // checked.
         WIDTH: begin
-          if (eye_width < 8'(MIN_EYE) && !stored_lock)
+          if (eye_width < 8'(MIN_EYE))
             state <= COARSE_START;
           else
             state <= CENTRE;
@@ -513,7 +511,7 @@ module lvds_rx_lane #(
             edge_low  <= eye_low;
             edge_high <= eye_high;
           end
-          lock_high   <= eye_high;
+          edge_reached <= stored_lock ? edge_passed : 8'(eye_high) >= 8'(EDGE_TAP);
           delay_loadn <= 1'b0;
           tap         <= '0;
           hunt        <= 1'b1;
@@ -589,35 +587,29 @@ module lvds_rx_lane #(
         // ---- trial outcome ----------------------------------------------
         TRIAL_END: begin
           case (step)
-            // With STORED_HIGH a passing stored tap is followed by coarse
-            // trials above it and the fine trials of the high edge.
+            // A stored tap below EDGE_TAP is followed by a trial of
+            // EDGE_TAP on the same character framing. It passes only inside
+            // the eye of the stored tap, because the next eye frames the
+            // characters one bit off and the gap between fails.
             STORED_TRIAL: begin
               eye_low     <= tap;
               eye_high    <= tap;
-              best_high   <= tap;
               stored_lock <= trial_passed;
+              edge_passed <= EDGE_TAP >= 0 && int'(tap) >= EDGE_TAP;
               if (!trial_passed) begin
                 state <= COARSE_START;
-              end else if (!STORED_HIGH) begin
-                state <= CENTRE;
-              end else if (int'(tap) + TAP_STEP <= 127) begin
-                target <= tap + 7'(TAP_STEP);
-                step   <= STORED_COARSE;
+              end else if (EDGE_TAP >= 0 && int'(tap) < EDGE_TAP) begin
+                target <= 7'(EDGE_TAP);
+                step   <= EDGE_TRIAL;
                 state  <= MOVE_HIGH;
               end else begin
-                state <= HIGH_START;
+                state <= CENTRE;
               end
             end
 
-            STORED_COARSE: begin
-              if (trial_passed)
-                best_high <= tap;
-              if (trial_passed && int'(tap) + TAP_STEP <= 127) begin
-                target <= tap + 7'(TAP_STEP);
-                state  <= MOVE_HIGH;
-              end else begin
-                state <= HIGH_START;
-              end
+            EDGE_TRIAL: begin
+              edge_passed <= trial_passed;
+              state       <= CENTRE;
             end
 
             // Ties keep the lower run because only a longer run replaces it.

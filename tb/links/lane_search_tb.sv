@@ -95,7 +95,7 @@ module lane_search_tb;
     .loss_event    (loss_event),
     .eye           (eye_report),
     .lock_event    (lock_event),
-    .lock_high     ()
+    .edge_reached  ()
   );
 
   int errors = 0;

@@ -88,7 +88,7 @@ module tb_lvds_rx_lane;
     .loss_event    (loss_event),
     .eye           (),
     .lock_event    (),
-    .lock_high     ()
+    .edge_reached  ()
   );
 
   // ==========================================================================
