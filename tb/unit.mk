@@ -200,9 +200,9 @@ FAULT_OLD_search_quiet     := if (quiet && state != LOCKED) begin
 FAULT_NEW_search_quiet     := if (1'b0 && state != LOCKED) begin
 FAULT_OLD_search_phase     := $(FAULT_OLD_phase)
 FAULT_NEW_search_phase     := $(FAULT_NEW_phase)
-FAULT_OLD_search_stale     := edges_stale <= step == STORED_TRIAL;
+FAULT_OLD_search_stale     := edges_stale <= stored_lock;
 FAULT_NEW_search_stale     := edges_stale <= 1'b0;
-FAULT_OLD_search_report    := if (step != STORED_TRIAL) begin
+FAULT_OLD_search_report    := if (!stored_lock) begin
 FAULT_NEW_search_report    := if (1'b1) begin
 
 UNIT_REPLACE := python3 -c 'import sys; text = open(sys.argv[1]).read(); \
