@@ -279,7 +279,8 @@ that is not yet steady when the limit of "Sector Trigger Specification",
 section 12, has passed after the switch back to a returned bunch clock. Bit 11
 stays set until the lock is steady or the clock is lost again. Each bit of
 ``STATUS_STICKY`` is set when its condition starts, so a bit cleared while its
-condition lasts stays clear.
+condition lasts stays clear. Bits 6 to 8 are also set when a system reset ends
+while their link is lost.
 
 Bits 6 to 8 are set only for a link that has been aligned since the last
 engine reset and is no longer aligned. The search from configuration to the
@@ -671,8 +672,8 @@ Hit in two roads                                    Used by both roads.
 Two seeds whose windows overlap                     A hit in both windows is matched against both roads. At the
                                                     defaults the windows of two seeds at the minimum spacing do not
                                                     overlap, and the second opens 8 crossings after the first closes.
-Seeds closer than 200 crossings                     Outside the specification. Each seed still gets one candidate or
-                                                    is counted in ``LAUNCHES_MISSED``.
+Seeds closer than 200 crossings                     Forbidden by the coarse trigger's rule. Seeds and candidates can
+                                                    then be lost, counted or not, until the next engine reset.
 Overlapping accept windows                          Each event gets all hits of its window, so a hit can go out in
                                                     several events.
 Accept with the queue full                          A record with no hits and the queue full flag is sent, one for

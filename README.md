@@ -604,21 +604,6 @@ clock) and `runs/2026-12-22-long-release.md`.
   cycles gets a timeout, although its write can still land.
 - `RX_FRAMES` is not read back exactly in the counter case, because the frame
   that carries the read may or may not be counted before it is served.
-- The calibration unit holds two seeds. A third seed arriving while both are
-  busy gets no segment, which cannot happen with seeds 200 crossings apart.
-  Read from the RTL and not simulated: with seeds 20 crossings apart each
-  calibration unit holds two roads and queues two more seeds, so a fifth
-  seed is dropped without a count, and five outstanding seeds overwrite the
-  oldest entry of the combination's four-deep seed queue. "Board Interface",
-  section 3, row "Seeds closer than 200 crossings" therefore still promises
-  a candidate or a `LAUNCHES_MISSED` count for every seed, which is not
-  true for such seeds.
-- **Sticky link bits after a system reset.** Read from a throwaway
-  testbench of the control registers, outside the repository: a system
-  reset while a hit link is lost sets `STATUS_STICKY` bits 6 to 8 a few
-  cycles after the release, because the synchronizer of the link-lost flags
-  resets to 0 while its last value resets to 1. Every other sticky bit is
-  set only when its condition starts.
 - **The bunch edge clock comes from an odd divider.** The bunch PLL divides
   its 600 MHz VCO by 3, and the 50% duty cycle that the DDR cells need on
   both edges is assumed from the data sheet's output figure and modelled so
