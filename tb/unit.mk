@@ -194,8 +194,8 @@ FAULT_OLD_search_high_edge := if (!trial_passed || 8'(tap) == high_limit) begin
 FAULT_NEW_search_high_edge := if (8'(tap) == high_limit) begin
 FAULT_OLD_search_min_eye   := if (eye_width < 8'(MIN_EYE))
 FAULT_NEW_search_min_eye   := if (eye_width < 8'(MIN_EYE - 1))
-FAULT_OLD_search_centre    := target      <= 7'((8'(eye_low) + 8'(eye_high)) >> 1);
-FAULT_NEW_search_centre    := target      <= 7'((8'(eye_low) + 8'(eye_high) + 8'd1) >> 1);
+FAULT_OLD_search_centre    := : 7'((8'(eye_low) + 8'(eye_high)) >> 1);
+FAULT_NEW_search_centre    := : 7'((8'(eye_low) + 8'(eye_high) + 8'd1) >> 1);
 FAULT_OLD_search_quiet     := if (quiet && state != LOCKED) begin
 FAULT_NEW_search_quiet     := if (1'b0 && state != LOCKED) begin
 FAULT_OLD_search_phase     := $(FAULT_OLD_phase)
