@@ -852,16 +852,59 @@ In step 3 the trial must also end within the settle, one comma interval, one
 dwell and eight characters more. In steps 4 and 5 no MOVE or LOADN may come later than 4.5 µs and
 2 µs after the line goes quiet.
 
-``make unit-broken`` also plants nine faults, one at a time, in copies of
+``make unit-broken`` also plants ten faults, one at a time, in copies of
 the lane and fails unless this testbench catches each: the stored tap never
 tried, a low edge that does not stop at its first pass, a high edge that does
 not stop at its first failure, an eye of 39 taps accepted, a centre rounded
 up, a quiet line ignored, a comma phase that is not kept, a stale flag that
-is never set and eye edges overwritten by a lock on the stored tap.
+is never set, eye edges overwritten by a lock on the stored tap, and an
+``EDGE_TAP`` default of 94, which adds a trial at tap 94 to steps 3 and 4.
 
 The line starts 1,663 ps after the edge clock. The sampling window of the
 IDDRX2F model then meets the bit edges only at taps 28 to 33, where the
 framing also slips by one bit, so no eye above contains those taps.
+
+``tb/links/lane_edge_tb.sv`` drives a lane with the same settings, line and
+trial rules, but with ``EDGE_TAP`` 94 and a stored tap of 24 at
+configuration (``INITIAL_TAP``). With the same line start, taps 0 to 27 and
+taps 34 to 127 lie in two bit periods, so a trial at tap 94 from the stored
+tap 24 frames the characters one bit late and must fail even where the eye
+model passes every tap. At every lock the testbench checks the trials, the
+lock tap, ``delay_tap`` and the eye report as above, and ``edge_reached``.
+A lock on the stored tap must try the stored tap and then tap 94 when the
+stored tap lies below it. Each of its trials must end within the bound of
+step 3 above, because a second trial on an unchanged tap makes no step at
+the DELAYF pins. ``edge_reached`` must be 0 in reset and never unknown. It
+must not change while aligned, and may change only between the end of the
+last trial and the lock. The steps are listed below.
+
+=== ======================================== ============== =============================== ==============
+No. Step                                     Eye (taps)     Trials, then lock tap           edge_reached
+=== ======================================== ============== =============================== ==============
+1   configuration, stored tap 24             0 to 127       24 94, lock 24                  0
+2   eye off tap 24, full search              40 to 94       24, coarse, 33 to 39,           1
+                                                            89 to 95, lock 67
+3   loss, stored tap 67                      40 to 93       67 94, lock 67                  0
+4   quiet line for 20 µs while locked        40 to 94       67 94, lock 67                  1
+5   eye off tap 67, full search              68 to 120      67, coarse, 65 to 68, 121,      1
+                                                            lock 94
+6   loss, stored tap 94                      68 to 120      94, lock 94                     1
+7   eye off tap 94, full search              40 to 93       94, coarse, 33 to 39,           0
+                                                            89 to 94, lock 66
+8   eye off tap 66, full search              68 to 127      66, coarse, 65 to 68,           1
+                                                            121 to 127, lock 97
+9   loss, stored tap 97                      68 to 127      97, lock 97                     1
+10  reset of the lane                        68 to 127      97, lock 97                     1
+=== ======================================== ============== =============================== ==============
+
+``make unit-broken`` plants eight faults in copies of the lane for this
+testbench: the result of the edge trial ignored, no return to the stored tap
+after the edge trial, a new comma hunt before the edge trial, no edge trial,
+an edge trial on a stored tap of 94, a full search that needs a high edge
+above 94, a stored tap of 94 that does not reach the edge tap, and
+``edge_reached`` set by reset. A lane with an ``EDGE_TAP`` of −1 is covered
+by steps 3 and 4 of the search testbench above, which expect exactly one
+trial on the stored tap 82, below 94.
 
 4.2 Narrow eye in the full-length runs
 --------------------------------------

@@ -19,6 +19,7 @@ LANE_INCLUDE :=
 LANE_ARGS    :=
 
 SEARCH_TB    := tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/links/lane_search_tb.sv
+EDGE_TB      := tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/links/lane_edge_tb.sv
 FIFO_RTL     := rtl/dcfifo.sv
 FIFO_TB      := tb/unit/tb_dcfifo.sv
 CODEC_RTL    := rtl/encoder_8b10b.sv rtl/decoder_8b10b.sv
@@ -40,11 +41,11 @@ CLOCK_TB  := tb/ecp5/EHXPLLL.sv tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/top/e
 # its VCO with a delay computed at run time.
 CLOCK_VERILATOR_FLAGS := -Wno-WIDTHEXPAND -Wno-ZERODLY
 
-.PHONY: unit unit-bank unit-raster unit-engine unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-broken
+.PHONY: unit unit-bank unit-raster unit-engine unit-lane unit-search unit-edge unit-fifo unit-clock unit-start unit-timing unit-codec unit-broken
 
 # The engine and rasterizer benches take the longest and come last, so a
 # serial run with a planted lane or clock fault stops before them.
-unit: unit-bank unit-lane unit-search unit-fifo unit-clock unit-start unit-timing unit-codec unit-raster unit-engine
+unit: unit-bank unit-lane unit-search unit-edge unit-fifo unit-clock unit-start unit-timing unit-codec unit-raster unit-engine
 
 # ---- one testbench under both simulators -------------------------------------
 # $(1) top, $(2) sources, $(3) include flags, $(4) run arguments, $(5) folder,
@@ -89,6 +90,9 @@ unit-lane:
 
 unit-search:
 	$(call unit_run,lane_search_tb,$(LANE_RTL) $(SEARCH_TB),,,$(UNIT_BUILD)/search,$(LANE_VERILATOR_FLAGS))
+
+unit-edge:
+	$(call unit_run,lane_edge_tb,$(LANE_RTL) $(EDGE_TB),,,$(UNIT_BUILD)/edge,$(LANE_VERILATOR_FLAGS))
 
 unit-clock:
 	$(call unit_run,tb_clock_reset,$(CLOCK_RTL) $(CLOCK_TB),,,$(UNIT_BUILD)/clock,$(CLOCK_VERILATOR_FLAGS))
@@ -184,7 +188,8 @@ FAULT_NEW_codec_comma     := stage_comma      <= k28;
 
 # ---- planted search faults, checked by the eye search testbench -------------
 SEARCH_FAULTS := search_stored search_low_edge search_high_edge search_min_eye \
-                 search_centre search_quiet search_phase search_stale search_report
+                 search_centre search_quiet search_phase search_stale search_report \
+                 search_edge_default
 
 FAULT_OLD_search_stored    := if (stored_valid) begin
 FAULT_NEW_search_stored    := if (1'b0) begin
@@ -194,8 +199,8 @@ FAULT_OLD_search_high_edge := if (!trial_passed || 8'(tap) == high_limit) begin
 FAULT_NEW_search_high_edge := if (8'(tap) == high_limit) begin
 FAULT_OLD_search_min_eye   := if (eye_width < 8'(MIN_EYE))
 FAULT_NEW_search_min_eye   := if (eye_width < 8'(MIN_EYE - 1))
-FAULT_OLD_search_centre    := target      <= 7'((8'(eye_low) + 8'(eye_high)) >> 1);
-FAULT_NEW_search_centre    := target      <= 7'((8'(eye_low) + 8'(eye_high) + 8'd1) >> 1);
+FAULT_OLD_search_centre    := : 7'((8'(eye_low) + 8'(eye_high)) >> 1);
+FAULT_NEW_search_centre    := : 7'((8'(eye_low) + 8'(eye_high) + 8'd1) >> 1);
 FAULT_OLD_search_quiet     := if (quiet && state != LOCKED) begin
 FAULT_NEW_search_quiet     := if (1'b0 && state != LOCKED) begin
 FAULT_OLD_search_phase     := $(FAULT_OLD_phase)
@@ -204,6 +209,28 @@ FAULT_OLD_search_stale     := edges_stale <= stored_lock;
 FAULT_NEW_search_stale     := edges_stale <= 1'b0;
 FAULT_OLD_search_report    := if (!stored_lock) begin
 FAULT_NEW_search_report    := if (1'b1) begin
+FAULT_OLD_search_edge_default := parameter int EDGE_TAP       = -1
+FAULT_NEW_search_edge_default := parameter int EDGE_TAP       = 94
+
+# ---- planted edge tap faults, checked by the edge tap testbench --------------
+EDGE_FAULTS := edge_result edge_return edge_hunt edge_skip edge_extra edge_full edge_at edge_reset
+
+FAULT_OLD_edge_result := edge_passed <= trial_passed;
+FAULT_NEW_edge_result := edge_passed <= 1'b1;
+FAULT_OLD_edge_return := target      <= stored_lock ? eye_low
+FAULT_NEW_edge_return := target      <= stored_lock ? tap
+FAULT_OLD_edge_hunt   := target <= 7'(EDGE_TAP);
+FAULT_NEW_edge_hunt   := target <= 7'(EDGE_TAP); hunt <= 1'b1;
+FAULT_OLD_edge_skip   := end else if (EDGE_TAP >= 0 && int'(tap) < EDGE_TAP) begin
+FAULT_NEW_edge_skip   := end else if (1'b0) begin
+FAULT_OLD_edge_extra  := int'(tap) < EDGE_TAP) begin
+FAULT_NEW_edge_extra  := int'(tap) <= EDGE_TAP) begin
+FAULT_OLD_edge_full   := : 8'(eye_high) >= 8'(EDGE_TAP);
+FAULT_NEW_edge_full   := : 8'(eye_high) > 8'(EDGE_TAP);
+FAULT_OLD_edge_at     := && int'(tap) >= EDGE_TAP;
+FAULT_NEW_edge_at     := && int'(tap) > EDGE_TAP;
+FAULT_OLD_edge_reset  := edge_reached    <= 1'b0;
+FAULT_NEW_edge_reset  := edge_reached    <= 1'b1;
 
 UNIT_REPLACE := python3 -c 'import sys; text = open(sys.argv[1]).read(); \
   sys.exit("replacement text not found in " + sys.argv[1]) if sys.argv[2] not in text else None; \
@@ -226,11 +253,12 @@ endef
 $(foreach fault,$(BANK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/raster_bank.sv,tb_raster_bank,$(BANK_TB),rtl/smt_pkg.sv,$(BANK_INCLUDE),$(BANK_ARGS))))
 $(foreach fault,$(LANE_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,tb_lvds_rx_lane,$(LANE_TB),rtl/decoder_8b10b.sv,$(LANE_INCLUDE) $(LANE_VERILATOR_FLAGS),$(LANE_ARGS))))
 $(foreach fault,$(SEARCH_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_search_tb,$(SEARCH_TB),rtl/decoder_8b10b.sv,$(LANE_VERILATOR_FLAGS),)))
+$(foreach fault,$(EDGE_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_edge_tb,$(EDGE_TB),rtl/decoder_8b10b.sv,$(LANE_VERILATOR_FLAGS),)))
 $(foreach fault,$(CLOCK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/edge_start.sv,tb_clock_reset,rtl/bunch_holdover.sv rtl/reset_copy.sv rtl/clock_reset.sv $(CLOCK_TB),,$(CLOCK_VERILATOR_FLAGS),)))
 $(foreach fault,$(CODEC_FAULTS),$(eval $(call unit_fault,$(fault),rtl/decoder_8b10b.sv,codec_tb,$(CODEC_TB),rtl/encoder_8b10b.sv,,)))
 
-.PHONY: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS) $(CODEC_FAULTS))
-unit-broken: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(CLOCK_FAULTS) $(CODEC_FAULTS))
+.PHONY: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(EDGE_FAULTS) $(CLOCK_FAULTS) $(CODEC_FAULTS))
+unit-broken: $(addprefix unit-broken-,$(BANK_FAULTS) $(LANE_FAULTS) $(SEARCH_FAULTS) $(EDGE_FAULTS) $(CLOCK_FAULTS) $(CODEC_FAULTS))
 
 # ---- lane timing out of context ----------------------------------------------------
 # The pad is no I/O cell out of context, so nextpnr cannot pack the DELAYF.
