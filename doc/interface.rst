@@ -64,8 +64,8 @@ Candidate link    ``cand_data`` held low, ``cand_clk`` held low until      K28.5
                                                                         timing lane aligns (see below)
 ================= ===================================================== =====================================
 
-When the timing lane aligns after a bunch gearing release, about 1.4 µs
-later, the candidate's character boundaries move to the timing grid. The
+When the timing lane aligns after a bunch gearing release, the candidate's
+character boundaries move to the timing grid. The
 character in progress is cut short, by 1 to 9 bits, and K28.5 follows at
 the new boundaries. The far end sees a code violation, or a data character
 followed by a disparity error, and a comma at a new position. It must

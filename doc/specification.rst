@@ -311,13 +311,16 @@ edge reaches the sampling edge 150 ps early, which is the lumped setup and
 hold window of the sampling cell (assumed), so the bit started at the pins
 ``150 ps + 25 ps · H`` before its sampling edge. For ``H`` below 94 that start
 lies in the bit period before the one of the sampling edge, and the
-boundaries move one bit later. The high edge of the last full search since
-configuration is kept with the stored tap, so a lock on the stored tap after
-a reset uses it too. Without a full search since configuration the
-boundaries stay at the sampled phase. The board always searches at
-configuration, and only a simulation build with a stored tap at
-configuration starts without a search. Its testbench stores the high edge
-that a search at the case's phase would find beside that tap. The window and the tap
+boundaries move one bit later.
+
+Every lock of the timing lane decides this from its present eye. A full
+search gives ``H``. A lock on a stored tap at or above 94 has ``H`` at or
+above 94. A lock on a stored tap below 94 is followed by one trial of tap 94
+on the same character framing, which passes only when the eye of the stored
+tap reaches it, because the eye one bit period higher frames the characters
+one bit off and the gap between fails. The lane then returns to the stored
+tap. This holds for a lock after a reset, after a bunch clock loss, after a
+loss of lock and at configuration with a stored tap. The window and the tap
 delay are assumed figures, so for a bit edge within about one tap of an
 output bit edge the SOF may leave one bit early or late, which must be
 confirmed on the board.
@@ -1040,7 +1043,9 @@ Step Name        Action
 ==== =========== ===============================================================
 1    Stored tap  If the lane holds a stored tap, LOADN, move to it and make one
                  trial. A pass goes to step 6 with the stored tap as ``c``, a
-                 fail to step 2.
+                 fail to step 2. A passing stored tap below ``EDGE_TAP`` is
+                 followed by a trial of ``EDGE_TAP`` before step 6
+                 (section 4.5).
 2    Coarse scan LOADN, then trials at taps 0, ``S``, 2\ ``S`` and so on up to
                  the last multiple of ``S`` not above 127. The widest run of
                  consecutive passing coarse taps ``[a, b]`` is kept, the lowest
@@ -1086,6 +1091,8 @@ Parameter         Production Meaning
 ``ERROR_LIMIT``   4          violations in a block that end a lock
 ``ERROR_WINDOW``  128        characters in a block
 ``INITIAL_TAP``   −1         stored tap at configuration, −1 for none
+``EDGE_TAP``      −1, 94     tap tried above a passing stored tap, 94 on the
+                             timing lane, −1 for none
 ================= ========== =====================================================
 
 11.1 Single-bit errors
@@ -1256,7 +1263,8 @@ while the two bunch lanes align.
 
 The seed and timing lanes then search as a hit lane does (section 11). Both
 hold the stored taps of their last lock, so each first tries its stored tap
-and scans only if that trial fails. The steps from the return of the clock
+and scans only if that trial fails. The timing lane then tries tap 94 if its
+stored tap lies below it (section 4.5). The steps from the return of the clock
 are listed below for both outcomes, where ``t_pull`` is the time the PLL
 takes to pull in the phase after the switch back.
 
@@ -1269,11 +1277,12 @@ Phase pull-in after the switch back                 ``t_pull``   ``t_pull``
 Lock steady for 1,024 system cycles                 8.2 µs       8.2 µs
 Edge clock start                                    0.5 µs       0.5 µs
 Trial of the stored tap with its climb              7.6 µs       7.6 µs
+Trial of tap 94 with its climb (timing lane)        7.0 µs
 Scan                                                             157.9 µs
 Centre, settle and comma                            4.4 µs       4.4 µs
 Next BCR, at most one orbit                         89.1 µs      89.1 µs
-Total besides ``t_pull``                            118.1 µs     276.0 µs
-Largest ``t_pull`` within 1 ms                      881.9 µs     724.0 µs
+Total besides ``t_pull``                            125.1 µs     276.0 µs
+Largest ``t_pull`` within 1 ms                      874.9 µs     724.0 µs
 =================================================== ============ ============
 
 The supervisor waits at least 16.4 µs after the switch back, so the second
@@ -1303,7 +1312,7 @@ given a steady lock, is reported late. The limit is 90,500 system cycles
 (724.0 µs), the largest ``t_pull`` at which the engines resume within 1 ms
 whether the stored tap passes or fails. The trial of the stored tap comes
 after the lock, so the supervisor cannot use the larger figure of a passing
-trial, and a pull-in from 724.0 µs to 881.9 µs is reported late although
+trial, and a pull-in from 724.0 µs to 874.9 µs is reported late although
 the engines may still resume in time. A late lock sets ``STATUS`` bit 11 and
 ``STATUS_STICKY`` bit 11, adds one to ``BUNCH_LOCK_LATE`` ("Board Interface",
 section 2) and sets flag 0 of the records (section 8.4). The supervisor keeps
@@ -1565,7 +1574,7 @@ The following figures are not confirmed by a run or a source.
 * The maximum PLL lock time and the phase pull-in time ``t_pull`` (section
   12). The recovery does not depend on the first, and holds for the second
   up to 724.0 µs when the stored taps of the bunch lanes fail and up to
-  881.9 µs when they pass.
+  874.9 µs when they pass.
 * The drift of the bunch PLL in the 90 ns before the switch to the local
   reference, assumed to stay within its pull-in range (section 12).
 * The bit order and latency of IDDRX2F and ODDRX2F, the DELAYF controls and

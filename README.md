@@ -488,10 +488,10 @@ clock) and `runs/2026-12-22-long-release.md`.
   edges of D and leaves a change in the same time step as the edge to the
   simulator.
 - **Bunch-clock recovery rests on an assumed pull-in time.** The 1 ms holds
-  for a pull-in of up to 724.0 µs, or 881.9 µs when the stored taps of the
+  for a pull-in of up to 724.0 µs, or 874.9 µs when the stored taps of the
   bunch lanes pass ("Sector Trigger Specification", section 12). A longer
   pull-in is reported as a late lock (`STATUS` bit 11, `BUNCH_LOCK_LATE`,
-  record flag 0), and one from 724.0 to 881.9 µs is reported although the
+  record flag 0), and one from 724.0 to 874.9 µs is reported although the
   engines may still resume in time. The production limit of 90,500 system
   cycles has run only in the full-length bunch-loss run, where the lock was
   never late; the late report itself has run with the testbench limit.
