@@ -106,7 +106,21 @@ Key                             Meaning
                                 their last bit from slot ``K`` for ``N`` slots
 ``bunch_relock_ps V``           pull-in time of the bunch PLL model in ps after a
                                 short reference gap (default 1,000,000)
+``bunch_return_shift_ps V``     the bunch clock comes back from every stop ``V`` ps
+                                later, or earlier when negative (−12,499 to 12,499),
+                                while every pair keeps its timing
+``parameters production``       the case runs on the production build (section
+                                2.8), and any other build stops at once
+``timing_first_lock T L H``     the first lock of the timing lane must follow a full
+                                search and report tap ``T`` and eye ``L`` to ``H``
+``bunch_stored_lock K``         from slot ``K`` on, both bunch lanes must lock on
+                                their stored taps and at least once each, and a
+                                coarse scan of either fails the case
 =============================== =====================================================
+
+With ``timing_first_lock`` or ``bunch_stored_lock`` every lock of a bunch lane
+is reported, a lock on the stored tap with the taps of its trials and their
+outcome.
 
 1.4 Candidate frames
 --------------------
@@ -326,7 +340,8 @@ Unit testbenches       tables-unit,     each unit testbench passes, and its ``-b
 Top-level testbench    sim              every frame of every case matches in content and slot, its
                                         SOF starts in the first bit of its crossing (section 1.4),
                                         and every CLKDIVF and X2 DDR cell leaves reset with its
-                                        ECLKSYNCB stopped
+                                        ECLKSYNCB stopped, the cases of section 2.8 on the
+                                        production build
 Register scripts       sim-regproto     every script of tests/cases/regproto passes through the
                                         RGMII pins
 Checker self-test      sim-checkers,    the checkers fail on every planted bad input, and the
@@ -649,7 +664,8 @@ checked by the unit testbench of the counting banks only.
 -----------------
 
 The coverage build is the top-level testbench compiled by Verilator with
-``--coverage-line``. Every top-level case except ``regproto`` runs on it,
+``--coverage-line``. Every top-level case except ``regproto`` and the
+production cases of section 2.8 runs on it,
 and so does every start of the flash cases of section 6.5, which ``make
 update-cases`` runs on this build only. Each run and each start writes a
 coverage file of its own, and ``verilator_coverage`` merges them.
@@ -736,11 +752,10 @@ A lane locked on a stored tap without a search knows the phase only to
 within its eye. On tap 24 the bit edges of ``sof_phase_2107`` and
 ``sof_phase_3007`` are both sampled on the edge clock edge 5 ns after the
 bunch clock edge, but their SOFs must leave 2.5 ns and 5 ns after it. The
-launch therefore takes the high edge of the timing lane's last full search
-("Sector Trigger Specification", section 4.5). For a stored tap at
-configuration the testbench stores beside it the high edge that a search at
-the case's phase would find, the last tap whose delayed bit edge leads its
-sampling edge by 150 ps or more.
+launch therefore moves one bit later when the high edge of the timing eye
+lies below tap 94 ("Sector Trigger Specification", section 4.5). A lock on a
+stored tap below 94 learns this from one more trial of tap 94 on the same
+character framing, and the testbench stores nothing beside the tap.
 
 On the RTL of commit ``b52ff66``, which launched at a fixed distance from the
 sampled phase, the SOF left at the bunch clock edge while the delayed bit
@@ -749,6 +764,56 @@ otherwise. Every case above except ``sof_phase_2107`` then started its SOFs
 exactly ``p mod 2,500`` ps early, in the last bit of the crossing before,
 and the seed skew cases 550 ps early. Every case passes on commit
 ``c664ef0``.
+
+2.8 Launch after a lock on the stored tap
+-----------------------------------------
+
+The cases ``sof_return_<p>`` run on a second build of the top-level
+testbench with the eye search and hold-over of the board, the values that the
+full-length runs use (``DWELL`` 128, ``TAP_STEP`` 8, ``INITIAL_TAP`` −1).
+``make sim`` builds it for the cases with ``parameters production`` and runs
+them there. Every lane searches in full at configuration with both bunch
+pairs ``p`` ps after the bunch clock, and the timing lane must lock on the
+tap and eye listed below. Three seeds 230 crossings apart follow. The bunch
+clock then stops for 800 crossings (20 µs) and comes back shifted, as after a
+change of the timing cable, while both pairs keep their timing. After the
+hold-over has switched back, both bunch lanes must lock on their stored taps
+without a coarse scan. A BCR and three more seeds follow. A shift ``s``
+(positive later) moves the bit edges to ``p − s`` after the bunch clock, so
+the SOFs after the return must start ``2,500 − ((p − s) mod 2,500)`` ps after
+their crossings.
+
+The bunch lanes lock 3,845 to 4,025 crossings after the links start and
+1,210 to 1,405 crossings after the return, and the BCR ahead of the seeds
+comes at least 255 crossings (6.4 µs) after the last of these locks.
+The cases are listed below with the figures of the runs on the RTL of commit
+``4b9aa50`` and, for the SOFs after the return, of commit ``ea6119c``, which
+kept the high edge of the search at configuration for every later lock.
+
+================= ====== ====== ============= ============== ======== ======== =========
+Case              p (ps) s (ps) First lock    Trials after   SOF      SOF      SOF after
+                                              the return     before   after    on
+                                                             (ps)     (ps)     ``ea6119c``
+================= ====== ====== ============= ============== ======== ======== =========
+sof_return_4628   4,628  −450   62, 17 to 108 62 +, 94 −     372      2,422    −78
+sof_return_9621   9,621  −475   63, 17 to 109 63 +, 94 −     379      2,404    −96
+sof_return_5625   5,625  725    34, 0 to 69   34 +, 94 +     1,875    100      2,600
+sof_return_2528   2,528  150    46, 0 to 92   46 +, 94 +     2,472    122      2,622
+================= ====== ====== ============= ============== ======== ======== =========
+
+The case ``sof_stored_1147`` runs on the ordinary build with the configured
+tap 24 at 1,147 ps, where both bunch lanes must lock on tap 24 without a
+coarse scan. The trial of tap 94 fails there, because the bit edge carries
+the framing into the next eye, and the SOFs start 1,353 ps after their
+crossings. On ``ea6119c``, which kept the boundaries at the sampled phase
+without a full search since configuration, they started 1,147 ps early.
+
+Three of the first eyes rest on the sampling window of the IDDRX2F model to
+within 3 ps. At 5,625 ps the bit edge of tap 69 leads its edge clock edge by
+exactly 150 ps, which the model still samples cleanly, and at 4,628 ps and
+2,528 ps the first tap above the eye leads by 147 ps. The phases 5,625 ps and
+4,900 ps (after the return) are multiples of 25 ps, but the taps that would
+put a bit edge on an edge clock edge (75, and 4 or 104) are never tried.
 
 3. Planted faults
 =================

@@ -403,6 +403,10 @@ class Case:
         self.seed_skew_ps = seed_skew_ps
         self.bunch_data_delay_ps = 0
         self.bunch_stored_tap = None
+        self.bunch_return_shift_ps = 0
+        self.production = False
+        self.timing_first_lock = None
+        self.stored_lock_from = None
         self.sample_windows = {}
         self.bcrs = []
         self.ecrs = []
@@ -956,14 +960,14 @@ class Case:
         if domain == "bunch":
             self.invalid.append((start, min(following)))
 
-    def stop_bunch(self, slot, length, relock_ps=None):
-        """The bunch clock held low, with the engines back no later than STOP_RESUME after its return.
+    def stop_bunch(self, slot, length, relock_ps=None, resume_after=STOP_RESUME):
+        """The bunch clock held low, with the engines back no later than resume_after after its return.
 
         A relock_ps of at least LATE_RELOCK_PS makes the lock late and moves
         the resume back by its excess over the default pull-in.
         """
         back = slot + length
-        resume = back + STOP_RESUME
+        resume = back + resume_after
         if relock_ps is not None:
             if relock_ps < LATE_RELOCK_PS or self.relock_ps is not None:
                 raise CaseError("a late lock needs one pull-in of at least %d ps" % LATE_RELOCK_PS)
@@ -1497,6 +1501,14 @@ class Case:
             config += ["bunch_data_delay_ps %d" % self.bunch_data_delay_ps]
         if self.bunch_stored_tap is not None:
             config += ["bunch_stored_tap %d" % self.bunch_stored_tap]
+        if self.production:
+            config += ["parameters production"]
+        if self.bunch_return_shift_ps:
+            config += ["bunch_return_shift_ps %d" % self.bunch_return_shift_ps]
+        if self.timing_first_lock is not None:
+            config += ["timing_first_lock %d %d %d" % self.timing_first_lock]
+        if self.stored_lock_from is not None:
+            config += ["bunch_stored_lock %d" % self.stored_lock_from]
         config += ["sample_window_ps %s %d" % item for item in sorted(self.sample_windows.items())]
         config += ["event %d %s" % event for event in sorted(self.events)]
         if self.readout:
@@ -1867,6 +1879,65 @@ def sof_phase(phase, stored_tap, seed_phase_bits):
         standard(case, 3, first=first, bcr=first - 90)
         return case
     return build
+
+
+# ---- launch after a lock on the stored tap ----------------------------------------
+# The production build searches every lane in full at configuration, with
+# both bunch pairs the given phase after the bunch clock, and the timing lane
+# must lock on the listed tap and eye. After three seeds the bunch clock stops
+# for 800 crossings and comes back shifted (positive later) while every pair
+# keeps its timing, as after a change of the timing cable. Both bunch lanes
+# must then lock on their stored taps, and every SOF must still start in the
+# first bit of its crossing. The last bunch lane of these cases locks 4,025
+# crossings after the links start and 1,405 after the return, so the BCRs at
+# SEARCH_DONE and RETURN_RESUME keep at least 255 crossings in hand.
+SOF_RETURNS = (
+    # phase ps, shift at the return ps, tap, low edge, high edge, seed_phase_bits
+    (4628, -450, 62, 17, 108, 3),
+    (9621, -475, 63, 17, 109, 6),
+    (5625, 725, 34, 0, 69, 1),
+    (2528, 150, 46, 0, 92, 8),
+)
+SEARCH_DONE = 4400
+RETURN_STOP = 800
+RETURN_RESUME = 1650
+RETURN_SPACING = 230
+
+
+def sof_return(phase, shift, tap, low, high, seed_phase_bits):
+    def build():
+        first = SEARCH_DONE + 100
+        stop = first + 2 * RETURN_SPACING + LATENCY + 60
+        back = stop + RETURN_STOP
+        again = back + RETURN_RESUME + 100
+        case = Case("sof_return_%d" % phase, again + 2 * RETURN_SPACING + LATENCY + 40,
+                    seed_phase_bits=seed_phase_bits)
+        case.production = True
+        case.bunch_data_delay_ps = phase
+        case.bunch_return_shift_ps = shift
+        case.timing_first_lock = (tap, low, high)
+        case.stored_lock_from = stop
+        case.bcr(SEARCH_DONE)
+        case.bcr(back + RETURN_RESUME + 10)
+        case.stop_bunch(stop, RETURN_STOP, resume_after=RETURN_RESUME)
+        case.background(2e6, SEARCH_DONE + 10, case.crossings - 60)
+        for start in (first, again):
+            for index in range(3):
+                case.seed(start + RETURN_SPACING * index)
+        return case
+    return build
+
+
+# The ordinary build configures tap 24 in both bunch lanes, which passes at
+# 1,147 ps, so neither lane searches and the launch learns of the eye only
+# from the trials after the stored one. The seeds start where those of the
+# searching sof_phase cases do, which leaves room for those trials.
+def sof_stored():
+    case = Case("sof_stored_1147", SEARCH_SEEDS + 800, seed_phase_bits=4)
+    case.bunch_data_delay_ps = 1147
+    case.stored_lock_from = 0
+    standard(case, 3, first=SEARCH_SEEDS, spacing=RETURN_SPACING, bcr=SEARCH_SEEDS - 90)
+    return case
 
 
 # ---- readout cases ------------------------------------------------------------------
@@ -2466,6 +2537,8 @@ CASES = {
     "steep_slopes": steep_slopes, "latency_wrap": latency_wrap, "latency_short_orbit": latency_short_orbit,
 }
 CASES.update({"sof_phase_%d" % phase: sof_phase(phase, tap, bits) for phase, tap, bits in SOF_PHASES})
+CASES.update({"sof_return_%d" % item[0]: sof_return(*item) for item in SOF_RETURNS})
+CASES["sof_stored_1147"] = sof_stored
 
 
 def main():

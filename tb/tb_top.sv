@@ -45,6 +45,12 @@ module tb_top #(
   // A run without a case sends K28.5 on every line.
   localparam int IDLE_CROSSINGS = 1 << 30;
 
+  // eye search and hold-over of the board, as tb_long sets them
+  localparam bit PRODUCTION_PARAMETERS = DWELL == 128 && TAP_STEP == 8 && INITIAL_TAP == -1
+                                         && HOLDOVER_WINDOW == 1024 && HOLDOVER_EDGES_LOW == 320
+                                         && HOLDOVER_EDGES_HIGH == 336 && HOLDOVER_RELOCK_WAIT == 2048
+                                         && HOLDOVER_LOCK_STEADY == 1024 && HOLDOVER_PULL_IN_LIMIT == 90500;
+
   // register access through the RGMII pins
   localparam realtime     HOST_START_PS   = T0 + 2.4e6;
   localparam realtime     RETRY_PS        = 10.0e6;
@@ -78,8 +84,13 @@ module tb_top #(
   int      seed_phase_bits;
   real     seed_skew_ps;
   real     bunch_data_delay_ps;
+  real     bunch_return_shift_ps;
   real     rxc_ppm;
   int      last_slot;
+  bit      production_case;
+  int      first_lock [3];
+  bit      first_lock_given;
+  int      stored_lock_from;
 
   typedef struct {
     int    slot;
@@ -157,6 +168,10 @@ module tb_top #(
     seed_phase_bits = -1;
     seed_skew_ps    = 0.0;
     bunch_data_delay_ps = 0.0;
+    bunch_return_shift_ps = 0.0;
+    production_case  = 1'b0;
+    first_lock_given = 1'b0;
+    stored_lock_from = -1;
     for (int n = 0; n < 3; n++) begin
       hit_ppm[n]       = 0.0;
       hit_offset_ps[n] = 0.0;
@@ -201,6 +216,16 @@ module tb_top #(
         script_path = {case_dir, "/", words[1]};
       else if (key == "bunch_relock_ps" && $sscanf(line, "%s %d", word, value) == 2 && value > 0)
         bunch_relock_ps = value;
+      else if (key == "bunch_return_shift_ps" && $sscanf(line, "%s %d", word, value) == 2
+               && value > -12500 && value < 12500)
+        bunch_return_shift_ps = real'(value);
+      else if (key == "parameters" && words.size() == 2 && words[1] == "production")
+        production_case = 1'b1;
+      else if (key == "timing_first_lock" && words.size() == 4
+               && $sscanf(line, "%s %d %d %d", word, first_lock[0], first_lock[1], first_lock[2]) == 4)
+        first_lock_given = 1'b1;
+      else if (key == "bunch_stored_lock" && $sscanf(line, "%s %d", word, value) == 2 && value >= 0)
+        stored_lock_from = value;
       else if (key == "sample_window_ps" && $sscanf(line, "%s %s %d", word, target, value) == 3
                && target inside {"timing", "seed"} && value > 0 && value < 2500) begin
         if (target == "timing")
@@ -225,6 +250,9 @@ module tb_top #(
 
     if (crossings <= 0 || seed_phase_bits < 0)
       $fatal(1, "%s: crossings or seed_phase_bits missing", path);
+    if (production_case && !PRODUCTION_PARAMETERS)
+      $fatal(1, "%s: the case needs the production eye search and hold-over, this build has DWELL %0d, TAP_STEP %0d, INITIAL_TAP %0d, HOLDOVER_WINDOW %0d",
+             path, DWELL, TAP_STEP, INITIAL_TAP, HOLDOVER_WINDOW);
   endtask
 
   // A line ending in "cut" expects the frame to start in its slot and to
@@ -562,6 +590,7 @@ module tb_top #(
     realtime seed_start;
 
     seed_start = T0 + bunch_data_delay_ps + real'(seed_phase_bits) * BIT_PS + seed_skew_ps;
+    bunch_source.shift_returns(bunch_return_shift_ps);
     bunch_source.start(T0, last_slot);
     timing_link.start(T0 + bunch_data_delay_ps, BIT_PS, crossings);
     seed_link.start(seed_start, BIT_PS, crossings);
@@ -978,6 +1007,125 @@ module tb_top #(
           follow(events[i].slot, events[i].length);
     end
   end
+
+  // ==========================================================================
+  // Bunch lane locks
+  // ==========================================================================
+
+  // Lane 0 is the timing lane and lane 1 the seed lane. The trials since a
+  // lane last left START are kept, so that each lock shows how it was
+  // reached, including any trial above the stored tap that the launch
+  // depends on. From the slot of bunch_stored_lock on, both lanes must lock
+  // on their stored taps, and a coarse scan of either fails the case.
+  typedef struct {
+    string       state;
+    int          tap;
+    bit          passed;
+    bit          lock;
+    logic [22:0] eye;
+  } lane_view_t;
+
+  int    lane_locks [2]  = '{0, 0};
+  string lane_trials [2] = '{"", ""};
+  bit    first_lock_seen = 1'b0;
+
+  function automatic string bunch_lane_name(input int lane);
+    return (lane == 0) ? "timing" : "seed";
+  endfunction
+
+  function automatic lane_view_t bunch_lane_view(input int lane);
+    lane_view_t view;
+    if (lane == 0) begin
+      view.state  = dut.timing.timing_lane.state.name();
+      view.tap    = int'(dut.timing.timing_lane.tap);
+      view.passed = dut.timing.timing_lane.trial_passed;
+      view.lock   = dut.timing.timing_lane.lock_event;
+      view.eye    = dut.timing.timing_lane.eye;
+    end else begin
+      view.state  = dut.timing.seed_lane.state.name();
+      view.tap    = int'(dut.timing.seed_lane.tap);
+      view.passed = dut.timing.seed_lane.trial_passed;
+      view.lock   = dut.timing.seed_lane.lock_event;
+      view.eye    = dut.timing.seed_lane.eye;
+    end
+    return view;
+  endfunction
+
+  function automatic bit stored_watch();
+    return stored_lock_from >= 0 && links_started && $realtime >= T0 + real'(stored_lock_from) * SLOT_PS;
+  endfunction
+
+  // The eye of the first lock of the timing lane, which must come from a
+  // full search since its edges are compared.
+  function automatic void check_first_lock(input lane_view_t view);
+    string stale;
+
+    first_lock_seen = 1'b1;
+    stale = view.eye[21] ? " (stale)" : "";
+    if (view.eye[21] || view.tap != first_lock[0] || int'(view.eye[13:7]) != first_lock[1]
+        || int'(view.eye[20:14]) != first_lock[2]) begin
+      $display("FAIL %s: first lock of the timing lane on tap %0d, eye %0d to %0d%s, expected a full search to tap %0d, eye %0d to %0d",
+               slot_now(), view.tap, view.eye[13:7], view.eye[20:14], stale, first_lock[0], first_lock[1],
+               first_lock[2]);
+      failed++;
+    end
+  endfunction
+
+  function automatic void note_bunch_lock(input int lane, input lane_view_t view);
+    if (!view.eye[21])
+      $display("NOTE %s: %s lane locked on tap %0d after a full search, eye %0d to %0d", slot_now(),
+               bunch_lane_name(lane), view.tap, view.eye[13:7], view.eye[20:14]);
+    else
+      $display("NOTE %s: %s lane locked on its stored tap %0d, trials%s", slot_now(), bunch_lane_name(lane),
+               view.tap, lane_trials[lane]);
+  endfunction
+
+  function automatic void watch_bunch_lane(input int lane, input lane_view_t view);
+    case (view.state)
+      "START":
+        lane_trials[lane] = "";
+      "COARSE_START":
+        if (stored_watch()) begin
+          $display("FAIL %s: %s lane started a coarse scan after slot %0d", slot_now(), bunch_lane_name(lane),
+                   stored_lock_from);
+          failed++;
+        end
+      "TRIAL_END":
+        lane_trials[lane] = {lane_trials[lane], $sformatf(" %0d%s", view.tap, view.passed ? "+" : "-")};
+      default: ;
+    endcase
+
+    if (!view.lock)
+      return;
+    if (first_lock_given || stored_lock_from >= 0)
+      note_bunch_lock(lane, view);
+    if (lane == 0 && first_lock_given && !first_lock_seen)
+      check_first_lock(view);
+    if (stored_watch()) begin
+      lane_locks[lane]++;
+      if (!view.eye[21]) begin
+        $display("FAIL %s: %s lane locked after a full search, expected its stored tap", slot_now(),
+                 bunch_lane_name(lane));
+        failed++;
+      end
+    end
+  endfunction
+
+  always @(posedge dut.bunch_gear_clk)
+    for (int lane = 0; lane < 2; lane++)
+      watch_bunch_lane(lane, bunch_lane_view(lane));
+
+  function automatic void finish_bunch_lanes();
+    if (first_lock_given && !first_lock_seen) begin
+      $display("FAIL the timing lane never locked");
+      failed++;
+    end
+    for (int lane = 0; lane < 2 && stored_lock_from >= 0; lane++)
+      if (lane_locks[lane] == 0) begin
+        $display("FAIL the %s lane did not lock after slot %0d", bunch_lane_name(lane), stored_lock_from);
+        failed++;
+      end
+  endfunction
 
   // ==========================================================================
   // RGMII frames from the board
@@ -1980,6 +2128,10 @@ module tb_top #(
       seed_phase_bits = 0;
       seed_skew_ps    = 0.0;
       bunch_data_delay_ps = 0.0;
+      bunch_return_shift_ps = 0.0;
+      production_case  = 1'b0;
+      first_lock_given = 1'b0;
+      stored_lock_from = -1;
       foreach (hit_ppm[n]) begin
         hit_ppm[n]       = 0.0;
         hit_offset_ps[n] = 0.0;
@@ -2072,6 +2224,7 @@ module tb_top #(
       $display("FAIL a hit link never aligned again after its clock stop");
       failed++;
     end
+    finish_bunch_lanes();
 
     $finish;
   end

@@ -19,6 +19,23 @@ $(SIM_BIN): $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(SIM_TB) tb/top.mk
 	    --top-module tb_top -Mdir $(SIM_DIR)/obj $(PRIM_MODELS) $(RTL) $(SIM_TB) \
 	    > $(SIM_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_DIR)/build.log >&2; exit 1; }
 
+# ---- production build -----------------------------------------------------------
+# A case with "parameters production" in its case.cfg runs on a second build
+# with the eye search and hold-over of the board, the values tb_long passes,
+# and the testbench refuses it on the ordinary build.
+SIM_PRODUCTION_CASES := $(patsubst tests/cases/%/case.cfg,%,$(shell grep -l '^parameters production' tests/cases/*/case.cfg 2>/dev/null))
+SIM_PRODUCTION_DIR   := $(BUILD)/sim-production
+SIM_PRODUCTION_BIN   := $(SIM_PRODUCTION_DIR)/obj/Vtb_top
+SIM_PRODUCTION_PARAMS := -GDWELL=128 -GTAP_STEP=8 -GINITIAL_TAP=-1 -GHOLDOVER_WINDOW=1024 \
+    -GHOLDOVER_EDGES_LOW=320 -GHOLDOVER_EDGES_HIGH=336 -GHOLDOVER_RELOCK_WAIT=2048 \
+    -GHOLDOVER_LOCK_STEADY=1024 -GHOLDOVER_PULL_IN_LIMIT=90500
+
+$(SIM_PRODUCTION_BIN): $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(SIM_TB) tb/top.mk
+	mkdir -p $(SIM_PRODUCTION_DIR)
+	verilator --binary --timing -Wno-fatal --build-jobs 2 -Irtl -Irtl/gen $(SIM_FLAGS) $(SIM_PRODUCTION_PARAMS) \
+	    --top-module tb_top -Mdir $(SIM_PRODUCTION_DIR)/obj $(PRIM_MODELS) $(RTL) $(SIM_TB) \
+	    > $(SIM_PRODUCTION_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_PRODUCTION_DIR)/build.log >&2; exit 1; }
+
 # ---- cases ----------------------------------------------------------------------
 # A case passes only when the run ends by itself and its last line reports no
 # failure. A crash, a time-out or a missing summary fails it. Every case runs
@@ -30,7 +47,9 @@ SIM_HOLD_CASES ?= net_arp_ping net_bad_frames net_reset_mid_traffic readout_inte
 # Each run is a target of its own, so make runs the cases side by side. A
 # run records its exit status and never fails by itself, so every case runs,
 # and the sim target then reads every log and fails if any run failed.
-SIM_RUNS := $(addprefix setup/,$(SIM_CASES)) $(addprefix hold/,$(filter $(SIM_HOLD_CASES),$(SIM_CASES)))
+SIM_RUNS := $(addprefix setup/,$(filter-out $(SIM_PRODUCTION_CASES),$(SIM_CASES))) \
+            $(addprefix hold/,$(filter $(SIM_HOLD_CASES),$(SIM_CASES))) \
+            $(addprefix production/,$(filter $(SIM_PRODUCTION_CASES),$(SIM_CASES)))
 
 .PHONY: sim case-runs-always
 case-runs-always:
@@ -45,6 +64,12 @@ $$(SIM_DIR)/$(1)/%.rc: $$(SIM_BIN) case-runs-always
 endef
 $(eval $(call sim_run,setup))
 $(eval $(call sim_run,hold))
+
+$(SIM_DIR)/production/%.rc: $(SIM_PRODUCTION_BIN) case-runs-always
+	@mkdir -p $(@D); rc=0; \
+	timeout $(SIM_LIMIT) $(SIM_PRODUCTION_BIN) +verilator+quiet +case=tests/cases/$* \
+	    +rgmii_timing=setup > $(@:.rc=.log) 2>&1 || rc=$$?; \
+	echo $$rc > $@
 
 sim: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(run).rc)
 	@test -n "$(SIM_CASES)" || { echo "sim: no cases given" >&2; exit 1; }
@@ -176,10 +201,11 @@ xcheck: $(RTL) $(RTL_DATA) $(PRIM_MODELS) $(XCHECK_TB)
 	@echo "xcheck: passed, and the copy without the PHY reset failed with: $$(tail -n 1 $(XCHECK_DIR)/broken/run.log)"
 
 # ---- line coverage ------------------------------------------------------------
-# Every case except the register protocol runs on a build with line coverage,
-# and so does every start of the flash cases (update-cases in tb/update.mk).
+# Every case except the register protocol and the production cases runs on a
+# build with line coverage, and so does every start of the flash cases
+# (update-cases in tb/update.mk).
 # flow/coverage.py sums the lines of rtl/ and fails below COVERAGE_TARGET.
-COVERAGE_CASES  ?= $(filter-out regproto,$(SIM_CASES))
+COVERAGE_CASES  ?= $(filter-out regproto $(SIM_PRODUCTION_CASES),$(SIM_CASES))
 COVERAGE_DIR    := $(BUILD)/coverage
 COVERAGE_BIN    := $(COVERAGE_DIR)/obj/Vtb_top
 COVERAGE_TARGET ?= 90

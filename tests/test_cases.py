@@ -107,6 +107,14 @@ def read_config(directory):
             pass
         elif fields[0] == "sample_window_ps" and len(fields) == 3 and fields[1] in ("timing", "seed"):
             pass
+        elif fields[0] == "bunch_return_shift_ps" and len(fields) == 2 and -12500 < int(fields[1]) < 12500:
+            pass
+        elif fields[0] == "parameters" and fields[1:] == ["production"]:
+            pass
+        elif fields[0] == "timing_first_lock" and len(fields) == 4:
+            pass
+        elif fields[0] == "bunch_stored_lock" and len(fields) == 2 and int(fields[1]) >= 0:
+            pass
         else:
             raise CaseFault("unparsed case.cfg line: %s" % " ".join(fields))
     if "crossings" not in config:
@@ -562,7 +570,8 @@ def test_all_cases_present():
                  "bunch_stop", "bunch_late_lock", "full_rate", "lane_eye", "reference_drop", "seed_lane_search",
                  "stop_link0", "stop_link1", "stop_link2", "stop_links", "startup_status", "timing_search",
                  "road_edges", "steep_slopes", "latency_wrap", "latency_short_orbit",
-                 "bcr_seed0", "bcr_seed1", "bcr_seed2", "bcr_seed3", "bcr_seed4", "reset_cut"):
+                 "bcr_seed0", "bcr_seed1", "bcr_seed2", "bcr_seed3", "bcr_seed4", "reset_cut",
+                 "sof_return_4628", "sof_return_9621", "sof_return_5625", "sof_return_2528", "sof_stored_1147"):
         assert name in OWN_CASES
 
 

@@ -168,6 +168,7 @@ module bunch_clock_driver #(
   bit      running  = 1'b0;
   realtime start_ps = 0.0;
   int      slots    = 0;
+  realtime return_shift_ps = 0.0;
 
   initial
     clk = 1'b0;
@@ -175,6 +176,22 @@ module bunch_clock_driver #(
   function automatic void stop(input int first, input int length);
     stop_first.push_back(first);
     stop_length.push_back(length);
+  endfunction
+
+  // The clock comes back from every stop this much later, or earlier when
+  // negative, as after a change of the timing cable. The data pairs keep
+  // their own timing.
+  function automatic void shift_returns(input realtime shift_ps);
+    return_shift_ps = shift_ps;
+  endfunction
+
+  function automatic realtime shift(input int slot);
+    realtime total;
+    total = 0.0;
+    foreach (stop_first[i])
+      if (slot >= stop_first[i] + stop_length[i])
+        total = total + return_shift_ps;
+    return total;
   endfunction
 
   function automatic void start(input realtime first_edge_ps, input int count);
@@ -199,9 +216,9 @@ module bunch_clock_driver #(
   initial begin
     wait (running);
     for (int k = 0; k < slots; k++) begin
-      wait_until(start_ps + real'(k) * PERIOD_PS);
+      wait_until(start_ps + real'(k) * PERIOD_PS + shift(k));
       clk = !stopped(k);
-      wait_until(start_ps + (real'(k) + 0.5) * PERIOD_PS);
+      wait_until(start_ps + (real'(k) + 0.5) * PERIOD_PS + shift(k));
       clk = 1'b0;
     end
   end
