@@ -302,7 +302,7 @@ The rows below were found after the plan was built and run.
      - The bunch PLL takes its reference through a select that switches to a
        40 MHz local reference, from a third PLL on the system clock, within
        90 ns of the loss. On return only the phase is pulled in, and the
-       budget holds for a pull-in of up to 724.0 µs (881.9 µs when the stored
+       budget holds for a pull-in of up to 724.0 µs (874.9 µs when the stored
        taps of the bunch lanes pass). A lock not steady within 724.0 µs plus
        the steady window is reported in ``STATUS``, ``STATUS_STICKY``,
        ``BUNCH_LOCK_LATE`` and record flag 0, and the supervisor keeps
@@ -839,10 +839,10 @@ The rows below were found after the plan was built and run.
        delayed bit edge lay before its sampling edge by less than a bit the
        SOF left in the last bit of crossing ``stamp + 319``, up to 2.1 ns
        early.
-     - The timing lane keeps the high edge of its last full search with the
-       stored tap, and the boundaries move one bit later when that edge lies
-       below 94 taps ("Sector Trigger Specification", section 4.5). The
-       testbench measures every SOF at the pins against the timing grid.
+     - The boundaries move one bit later when the high edge of the timing
+       lane's eye lies below 94 taps, which every lock decides (row C45 and
+       "Sector Trigger Specification", section 4.5). The testbench measures
+       every SOF at the pins against the timing grid.
      - ``sof_phase_68`` to ``sof_phase_3007``, ``seed_skew_early``,
        ``seed_skew_late``
    * - C43
@@ -865,12 +865,25 @@ The rows below were found after the plan was built and run.
        41.2 MHz ("Sector Trigger Specification", section 3.3).
      - ``make pll-check`` (fails on the 800 MHz setting), the report's
        required targets (fail on an engine clock at 80 MHz), run 40
+   * - C45
+     - Major
+     - A lock on the stored tap kept the high edge of the timing lane's last
+       full search, so after the timing pairs came back at another phase
+       against ``bunch_clk`` the SOF left one bit early or late, and a stored
+       tap at configuration left no high edge at all.
+     - A lock on a stored tap below 94 is followed by one trial of tap 94
+       on the same character framing, which passes only when the present
+       eye reaches it ("Sector Trigger Specification", section 4.5). The
+       testbench no longer writes a high edge into the lane.
+     - ``sof_return_4628``, ``sof_return_9621``, ``sof_return_5625``,
+       ``sof_return_2528`` (production build), ``sof_stored_1147``,
+       ``lane_edge_tb`` and its eight planted faults, M038, run 41
 
 2. Open point
 =============
 
 The maximum lock time of the bunch PLL was not found. Recovery from a lost
 bunch clock within 1 ms holds if the PLL pulls in within 724.0 µs, or
-881.9 µs when the stored taps of the bunch lanes pass. If the device needs longer, the requirement stands
+874.9 µs when the stored taps of the bunch lanes pass. If the device needs longer, the requirement stands
 and the conflict is recorded in the "Sector Trigger Specification",
 section 12.

@@ -869,7 +869,9 @@ reboot request while the unit is busy and is caught by
 ``identity``. M036 arms the seed and RGMII clock loss bits at once after a
 reset and is caught by ``startup_status``, whose oscillator runs 30 µs ahead
 of the links. M037 counts the first bunch clock after configuration as a
-switch back and is caught by ``startup_slow_lock``.
+switch back and is caught by ``startup_slow_lock``. Row M038, also placed by
+hand, keeps the candidate boundaries at the sampled phase whatever the trial
+of tap 94 gives, and is caught by ``sof_stored_1147``.
 
 Row M005 left the table when the bank read its column maxima out of the
 maxima ring with a single assignment, because its line no longer existed. The
