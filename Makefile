@@ -190,7 +190,7 @@ $(OOC_DIR)/report.json:
 
 # ---- full-size place and route ----------------------------------------------
 SEED      := $(shell grep -v '^\#' flow/seed.txt)
-SEEDS     := $(SEED) $(filter-out $(SEED),11 23 37 53)
+SEEDS     := $(SEED) $(filter-out $(SEED),1 11 23 37 53)
 SEEDS     := $(wordlist 1,4,$(SEEDS))
 PNR_JOBS  ?= 4
 PNR_THREADS ?= 1

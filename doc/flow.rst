@@ -207,8 +207,9 @@ error if a group it places matches no cell, a bank pair lacks its two block
 RAMs and multiplier, or a fixed cell finds no free site. It was seen to stop
 on a copy of the netlist in which one block RAM of a bank pair of station 1
 was renamed. The committed seed is the number in
-``flow/seed.txt``, and the others are the first three of 11, 23, 37 and 53
-that differ from it. Neither ``--timing-allow-fail`` nor
+``flow/seed.txt``, and the others are the first three of 1, 11, 23, 37 and
+53 that differ from it, so seeds 1, 11, 23 and 37 run whichever of them is
+committed. Neither ``--timing-allow-fail`` nor
 ``--lpf-allow-unconstrained`` is used. Every run writes the SDF of its routed
 design (``--sdf``) for the crossing check of section 5, and the detailed net
 timing into ``report.json`` (``--detailed-timing-report``). The router is router1
