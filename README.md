@@ -45,10 +45,11 @@ make ci
 It lints the RTL, checks the generated tables and the pin plan, builds and
 checks the flash file of the pin probe, runs the model tests, the unit
 testbenches of the flash model, bank, rasterizer, station engine, tube
-occupancy, lane, eye search, FIFO, clocks, timing commands, 8b/10b code,
+occupancy, lane, eye search, edge trial, FIFO, clocks, timing commands, 8b/10b code,
 tables, readout, network and register access together with their planted
 faults, the top-level testbench on every case of `tests/cases` (the network
-cases at both RGMII timing settings), the flash and boot cases of
+cases at both RGMII timing settings, the `sof_return` cases on a second
+build with the board's eye search and hold-over), the flash and boot cases of
 `tests/cases/flash` and the host update program against the testbench
 board, every register access script through the RGMII pins, the checker
 self-tests, the four-state run and line coverage, synthesizes the whole
@@ -174,19 +175,21 @@ about 47 s.
 Release 1.2 adds field operation: firmware update over the network with a
 golden and an updatable image, reboot over UDP, a network identity kept in
 the flash, tube masks, tube occupancy, a clean status after start-up, and
-margin work on the system clock. On top of that, main now mends six defects
-of the trigger path and the bunch PLL (review rows C39 to C44): the seed
+margin work on the system clock. On top of that, main now mends seven defects
+of the trigger path and the bunch PLL (review rows C39 to C45): the seed
 angle of steep slopes, a seed in the crossing of a BCR, candidates cut by a
-reset, the candidate SOF against the timing phase, `SEED_LATENCY` above
-`ORBIT`, and a bunch PLL VCO above its range. The `VERSION` register reads
-0x00010002. The last RTL change is `f54ae30`, on which full-size run 40
-was made (`runs/2026-12-25-full-40-trigger-fixes.md`): seeds 1 (committed),
-23 and 37 meet every clock with hold 0 and every line of the crossing
-table, with the bunch clocks judged at the highest accepted reference,
-and seed 11 did not route and was stopped after 7,254 s of routing. The
-figures below come from
-that run and from `.ci/run` on `c664ef0` and `b6db57a` and `make long-runs`
-on `0708a75`, whose RTL is that of `f54ae30`.
+reset, the candidate SOF against the timing phase and after a lock on a
+stored tap, `SEED_LATENCY` above `ORBIT`, and a bunch PLL VCO above its
+range. The `VERSION` register reads 0x00010002. The last RTL change is
+`4b9aa50`, on which full-size run 41 was made
+(`runs/2026-12-25-full-41-edge-trial.md`): seeds 11 (committed), 23 and 37
+meet every clock with hold 0 and every line of the crossing table, with the
+bunch clocks judged at the highest accepted reference, and seed 1 misses
+the system clock at 114.06 MHz. The committed seed was 1 until that run.
+The figures below come from that run, whose `make full` completed on
+`777d6a1`, and from `.ci/run` and `make long-runs` on `5f58323`, whose RTL
+is that of `4b9aa50`. The commits after `777d6a1` change run records and
+documents only.
 
 Tube masks and occupancy are reached through the table windows of "Board
 Interface", section 2.6. `host/smt_update.py mask --station n --set L:T
@@ -215,7 +218,9 @@ The changes are listed below.
 | The seed angle `ANG` is carried as a 21-bit signed angle from its 20-bit magnitude, so two-station deflections with a slope above 592 are right, in the RTL and the model (review row C39) | "Sector Trigger Datapath and Formats", section 4, and "Board Interface", section 2.6 |
 | A seed in the gearing cycle of a BCR takes the count that the BCR sets and is valid (C40), and `SEED_LATENCY` is reduced modulo the orbit for latencies above `ORBIT` (C43) | "Sector Trigger Specification", sections 4.3 and 4.5 |
 | A candidate counts in `CANDIDATES_SENT` once its EOF has left the pins, and the seed of a frame that a reset cuts counts in `SEEDS_LOST_RESET` (C41) | "Sector Trigger Specification", sections 4.7 and 10.4, and "Board Interface", section 2.5 |
-| The candidate's character boundaries are placed from the high edge of the timing lane's last full search, so the SOF starts 0 to 2.5 ns after its crossing boundary at the pins for every timing phase (C42) | "Sector Trigger Specification", section 4.5, and "Board Interface", section 1.2 |
+| The candidate's character boundaries move one bit later when the eye of the timing lane's present lock ends below tap 94, so the SOF starts 0 to 2.5 ns after its crossing boundary at the pins for every timing phase (C42). A full search gives the edge, and a lock on a stored tap below 94 is followed by one trial of tap 94 on the same framing (`EDGE_TAP`), so the rule also holds after a reset, a bunch clock return at another phase and a stored tap at configuration (C45) | "Sector Trigger Specification", sections 4.5, 11 and 12, and "Board Interface", section 1.2 |
+| A second build of the top-level testbench with the board's eye search and hold-over runs the `sof_return` cases in `make sim`, and `lane_edge_tb` checks the tap-94 trial with eight planted faults | "Sector Trigger Verification", sections 2.8 and 4 |
+| The committed placement seed is 11, and seeds 1, 11, 23 and 37 are the four reported | "Build Flow", section 3.4, and `runs/2026-12-25-full-41-edge-trial.md` |
 | The edge clock comes from the bunch PLL at a 600 MHz VCO and the engine clock from a new engine PLL at 640 MHz on the same reference, every clock of the bunch reference is constrained at 41.2 MHz and judged there by the report, and `make pll-check` checks every VCO and PFD over the accepted references (C44) | "Sector Trigger Specification", section 3.3, "Clock and Reset Plan", sections 1.1 and 1.2, and "Build Flow" |
 | Every write enable and read select of the control registers is decoded from the bus inputs into flops, with the same cycle timing | review row C26 |
 | The top-level testbench receives candidates on `cand_clk` aligned on commas, measures every SOF against the timing grid at the pins, and accepts a frame cut by a reset against a `cut` entry | "Sector Trigger Verification", sections 1.4 and 2.7 |
@@ -228,42 +233,44 @@ The figures below are met on the commits named.
 |---|---|---|
 | Flash, boot and update cases | all 13 cases of `tests/cases/flash`, two of them under full traffic with every candidate and readout frame as the model; the host program updates the testbench board end to end in 2.99 s of board time and stops on a corrupted page | CI on `97bf5b9` and `f272b1a` |
 | Masks, occupancy and start-up status | `tube_mask`, `tube_unmasked`, `tube_mask_write`, `occupancy_interval`, `occupancy_reset`, `startup_status`, `startup_slow_lock`, `timing_search` and `road_edges` as the model | CI on `97bf5b9` and `f272b1a` |
-| Bit-exact against the model | all 71 top-level cases at the setup setting of the RGMII host and the network cases again at the hold setting, among them `steep_slopes`, `latency_wrap`, `latency_short_orbit`, `bcr_seed0` to `bcr_seed4`, `reset_cut` and the ten `sof_phase` cases, each defect case failing on the RTL before its mend; every candidate SOF measured at the pins | `.ci/run` on `c664ef0` |
+| Bit-exact against the model | all 72 top-level cases at the setup setting of the RGMII host, the network cases again at the hold setting and the four `sof_return` cases on the production build, among them `steep_slopes`, `latency_wrap`, `latency_short_orbit`, `bcr_seed0` to `bcr_seed4`, `reset_cut`, the ten `sof_phase` cases and `sof_stored_1147`, each defect case failing on the RTL before its mend; every candidate SOF measured at the pins | `.ci/run` on `5f58323` |
 | Flash file | both images decoded back with their offsets, boot addresses and identity words on the pin probe; a wrong boot address fails the check | CI on `97bf5b9` and `f272b1a` |
-| Planted faults | all 37 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034) and the identity load skipped (M035) | `.ci/run` on `c664ef0` |
-| Timing at full size | seeds 1, 23 and 37 of run 40 meet every clock with hold 0 and all 81 lines of the crossing table (closest row 28 at 6.19 of 8 ns), with the engine and bunch gearing clocks judged at 82.41 and 103.01 MHz; committed seed 1: engine 100.72, system 130.79, bunch gearing 124.77, hit gearing 136.86 / 138.41 / 141.78, RGMII receive 159.90 MHz; seed 37 keeps 14.2% on the system clock | run 40, `f54ae30` |
-| PLL ranges | every VCO and PFD inside the data sheet's range over every accepted reference (bunch 584.05 to 617.13 MHz, engine 622.98 to 658.27 MHz); the 800 MHz setting fails the check | `make pll-check` in run 40 and `.ci/run` on `c664ef0` |
-| Bitstream and flash file | `smt_top.bit` of seed 1 (1,842,689 bytes) and the flash file with both images, decoded back with BUILD 0xf54ae30b (`make bitstream flash-image` by hand beside `make full`) | run 40, `f54ae30` |
-| Netlist runs and four-state run | smoke test 1,372 crossings in 817 s (11 checks), event run 2,474 crossings in 1,182 s (5 checks); `xcheck` passed and its planted fault failed with 5,365 unknown values | run 40 and `.ci/run` on `c664ef0` |
-| Coverage | 95.0% of RTL lines (5,389 of 5,673, target 90%) | `.ci/run` on `c664ef0` |
+| Planted faults | all 38 rows of `tests/mutations.tsv` caught, among them the golden protection removed (M031), a program without write enable (M032), the status read after reset removed (M033), a reboot accepted while busy (M034), the identity load skipped (M035) and the launch kept at the sampled phase (M038) | `.ci/run` on `5f58323` |
+| Timing at full size | seeds 11, 23 and 37 of run 41 meet every clock with hold 0 and all 81 lines of the crossing table (closest row 28 at 6.82 of 8 ns), with the engine and bunch gearing clocks judged at 82.41 and 103.01 MHz; committed seed 11: engine 101.58, system 132.91, bunch gearing 116.09, hit gearing 113.97 / 131.96 / 143.25, RGMII receive 153.21 MHz | run 41, `4b9aa50` |
+| PLL ranges | every VCO and PFD inside the data sheet's range over every accepted reference (bunch 584.05 to 617.13 MHz, engine 622.98 to 658.27 MHz); the 800 MHz setting fails the check | `make pll-check` in run 41 and `.ci/run` on `5f58323` |
+| Bitstream and flash file | `smt_top.bit` of seed 11 (1,840,828 bytes) and the flash file with both images, decoded back with BUILD 0x777d6a1a | `make full` of run 41 on `777d6a1` |
+| Netlist runs and four-state run | smoke test 1,372 crossings in 900 s (11 checks), event run 2,474 crossings in 1,282 s (5 checks); `xcheck` passed and its planted fault failed with 5,365 unknown values | run 41 on `777d6a1` and `.ci/run` on `5f58323` |
+| Coverage | 95.0% of RTL lines (5,401 of 5,685, target 90%), without the production-build cases | run 41 on `777d6a1` and `.ci/run` on `5f58323` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
-| Full-length runs | all seven pass with every lane searched from no stored tap, every candidate SOF at its crossing boundary, realignment lines equal to those of `97c262a` (`runs/2026-12-25-long-0708a75.md`) | `make long-runs` on `0708a75` |
-| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 20 min 42 s and in 22 min 33 s beside the routing of run 40: 37 of 37 planted faults, every unit testbench's own faults, `make pll-check`, `xcheck`, coverage 95.0%, the crossing scan with every crossing listed | `c664ef0`, `b6db57a` |
+| Full-length runs | all seven pass with every lane searched from no stored tap, every candidate SOF at its crossing boundary (138 of them after a lock on the stored tap with its trial of tap 94), realignment lines equal to those of `97c262a` (`runs/2026-12-25-long-5f58323.md`) | `make long-runs` on `5f58323` |
+| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 19 min 47 s beside the routing of run 41: 38 of 38 planted faults, every unit testbench's own faults, `make pll-check`, `xcheck`, coverage 95.0%, the crossing scan with every crossing listed | `5f58323` |
 
 ### Open
 
-- **Full-size run 40** (`runs/2026-12-25-full-40-trigger-fixes.md`) on
-  `f54ae30`, the last RTL change: seeds 1 (committed), 23 and 37 meet every
+- **Full-size run 41** (`runs/2026-12-25-full-41-edge-trial.md`) on
+  `4b9aa50`, the last RTL change: seeds 11 (committed), 23 and 37 meet every
   clock with hold 0 and every line of the crossing table, which meets the
-  requirement of the committed seed and one of three others. Seed 11 did
-  not route: router1 stalled near 50,700 overused wires and was stopped by
-  hand after 7,254 s, which also ended `make full`, so its report,
-  bitstream and flash file were made by hand with the same commands, and
-  its four-state run and coverage are those of `.ci/run` on `b6db57a`.
-  The system clock keeps 4.6% and 5.6% on seeds 1 and 23 and 14.2% on
-  seed 37, so the aim of 10% is met on one seed only. `make paths` lists 2,
-  4 and 0 system endpoints at or above 7.27 ns, the worst being register
-  access's lookup decision (7.65 ns). Station 0's calibration unit can
-  still be spread by the placer (run 38's seed 37). No layout patch or ECO
-  script exists; every layout is a full `make full` run.
-- **Area.** The design of run 40 packs to 72,989 logic cells (87.3%),
-  57,174 flops, 168 DP16KD, 72 multipliers and all four PLLs against the requirement's
+  requirement of the committed seed and one of three others. Seed 1, the
+  committed seed until this run, misses the system clock at 114.06 MHz on
+  register access's lookup decision (8.77 ns, 7.11 ns of it routing), a
+  path that the run did not change, and the committed seed was moved to 11
+  after the run. The system clock keeps 6.3%, 3.2% and 3.1% on seeds 11, 23
+  and 37, so the aim of 10% is met on no seed (run 40: 14.2% on seed 37).
+  `make paths` lists 10, 45, 6 and 14 system endpoints at or above 7.27 ns
+  on seeds 11, 1, 23 and 37. A register stage in the lookup decision is the
+  next fix and was not made. The bunch gearing clock keeps 6.0% to 12.7%
+  (run 40: 16.1% to 21.1%), limited by the crossing tick from the timing
+  lane's character position. No layout patch or ECO script exists; every
+  layout is a full `make full` run.
+- **Area.** The design of run 41 packs to 73,030 logic cells (87.3%),
+  57,194 flops, 168 DP16KD, 72 multipliers and all four PLLs against the requirement's
   47,000 LUTs. The netlist of run 33 had 48,615 LUT4 and 8,980 carry
   cells.
 - **CI time.** `.ci/run` from a clean clone with an empty HOME and 6 jobs
-  passed in 20 min 42 s on `c664ef0` and in 22 min 33 s on `b6db57a`,
-  beside the routing of run 40, with `make pll-check` and 71 top-level
-  cases, so the 20-minute aim is not met beside a full-size run. The table of stages
+  passed in 19 min 47 s on `5f58323`, beside the routing of run 41 and the
+  long runs, with the production build and its four cases. It passed in
+  20 min 42 s on `c664ef0` and in 22 min 33 s on `b6db57a`, beside the
+  routing of run 40. The table of stages
   below is from `f272b1a` and was not taken again. It passed in 16 min 2 s
   on `a01883c`, beside the last minutes of full-size
   run 39 (its four-state run and coverage), and
@@ -397,25 +404,36 @@ clock) and `runs/2026-12-22-long-release.md`.
 ## Known issues
 
 - **The candidate SOF rests on the timing lane's high edge.** The launch
-  moves the candidate's character boundaries one bit later when the high
-  edge of the timing lane's last full search lies below 94 taps ("Sector
-  Trigger Specification", section 4.5). The 150 ps sampling window and the
-  25 ps tap behind that limit are the testbench model's and assumed figures,
-  so a bunch pair phase within about one tap of an output bit edge may send
-  the SOF one bit early or late on the board. Without a full search since
-  configuration, which only a simulation build with a stored tap has, the
-  boundaries stay at the sampled phase, and the testbench stores the high
-  edge of a search at the case's phase beside the stored tap. The timing
-  phase register follows every good timing character, also while the lane
+  moves the candidate's character boundaries one bit later when the eye of
+  the timing lane's present lock ends below tap 94 ("Sector Trigger
+  Specification", section 4.5). The 150 ps sampling window and the 25 ps
+  tap behind that limit are the testbench model's and assumed figures, so a
+  bunch pair phase within about one tap of an output bit edge may send the
+  SOF one bit early or late on the board. A lock on a stored tap below 94
+  decides it from a single trial of tap 94, so an eye that ends near tap 94,
+  or a bit error in that trial's dwell, can move the SOF by one bit from one
+  lock to the next. The flag is set in the centre step before the lock's
+  comma and is not cleared when the lane loses lock. The timing phase
+  register follows every good timing character, also while the lane
   searches, so the candidate's boundaries move during a search as well as
   at its end.
+- **Launch cases.** The production-build cases `sof_return_<p>` stop the
+  bunch clock only, and no case on that build takes a bunch gearing reset
+  or a loss of lock of the timing lane, so the tap-94 trial after those
+  locks runs only in `lane_edge_tb`. The production cases are not part of
+  the coverage run. Three of their first eyes rest on the sampling window
+  of the testbench model to within 3 ps. With the trial of tap 94 the
+  timing lane of the ordinary build aligned at slot 309.6 in `basic`,
+  `bunch_stop`, `lane_eye` and `sof_phase_2107` (a scratch run with a
+  print added to the testbench), just ahead of their first BCR at slot
+  310, so a slower stored-tap lock would make their seeds count-invalid.
 - **Seed stamp across unequal taps.** The seed stamp corrects the tap
   difference of the two bunch lanes rounded to whole bits, which is exact
   only when both lanes sample at the same point of their eyes. In one
   scratch run at a phase of 2,074 ps, with the timing lane on tap 8 and the
   seed lane on tap 24, every seed was stamped one crossing late. The cases
-  give both bunch lanes the same tap, and the high edges that now place the
-  launch are not used for the stamp.
+  give both bunch lanes the same tap, and the trial of tap 94 that places
+  the launch is not used for the stamp.
 - **The board is silent while it loads its network identity.** After
   configuration and after every system reset the receiver starts only when
   the identity sector has been read, about 12 µs with an idle flash. After a
