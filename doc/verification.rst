@@ -973,6 +973,11 @@ above 94, a stored tap of 94 that does not reach the edge tap, and
 by steps 3 and 4 of the search testbench above, which expect exactly one
 trial on the stored tap 82, below 94.
 
+Both testbenches include ``tb/links/lane_line.svh`` for the clocks and DDR
+cell start, the 8b/10b line with its eye model, the trial tracking at the
+DELAYF pins and the expected trials of a full search. Each keeps its lane
+parameters and the seed of its random data.
+
 4.2 Narrow eye in the full-length runs
 --------------------------------------
 

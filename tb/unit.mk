@@ -20,6 +20,8 @@ LANE_ARGS    :=
 
 SEARCH_TB    := tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/links/lane_search_tb.sv
 EDGE_TB      := tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/links/lane_edge_tb.sv
+LINE_INCLUDE := -Itb/links
+LINE_SHARED  := tb/links/lane_line.svh
 FIFO_RTL     := rtl/dcfifo.sv
 FIFO_TB      := tb/unit/tb_dcfifo.sv
 CODEC_RTL    := rtl/encoder_8b10b.sv rtl/decoder_8b10b.sv
@@ -88,11 +90,11 @@ unit-engine:
 unit-lane:
 	$(call unit_run,tb_lvds_rx_lane,$(LANE_RTL) $(LANE_TB),$(LANE_INCLUDE),$(LANE_ARGS),$(UNIT_BUILD)/lane,$(LANE_VERILATOR_FLAGS))
 
-unit-search:
-	$(call unit_run,lane_search_tb,$(LANE_RTL) $(SEARCH_TB),,,$(UNIT_BUILD)/search,$(LANE_VERILATOR_FLAGS))
+unit-search: $(LINE_SHARED)
+	$(call unit_run,lane_search_tb,$(LANE_RTL) $(SEARCH_TB),$(LINE_INCLUDE),,$(UNIT_BUILD)/search,$(LANE_VERILATOR_FLAGS))
 
-unit-edge:
-	$(call unit_run,lane_edge_tb,$(LANE_RTL) $(EDGE_TB),,,$(UNIT_BUILD)/edge,$(LANE_VERILATOR_FLAGS))
+unit-edge: $(LINE_SHARED)
+	$(call unit_run,lane_edge_tb,$(LANE_RTL) $(EDGE_TB),$(LINE_INCLUDE),,$(UNIT_BUILD)/edge,$(LANE_VERILATOR_FLAGS))
 
 unit-clock:
 	$(call unit_run,tb_clock_reset,$(CLOCK_RTL) $(CLOCK_TB),,,$(UNIT_BUILD)/clock,$(CLOCK_VERILATOR_FLAGS))
@@ -239,7 +241,7 @@ UNIT_REPLACE := python3 -c 'import sys; text = open(sys.argv[1]).read(); \
 # $(1) fault, $(2) RTL file, $(3) top, $(4) sources after the RTL file,
 # $(5) other sources, $(6) flags, $(7) run arguments
 define unit_fault
-unit-broken-$(1):$(if $(filter $(1),$(BANK_FAULTS)), $(UNIT_BUILD)/gen/column_const.svh)
+unit-broken-$(1):$(if $(filter $(1),$(BANK_FAULTS)), $(UNIT_BUILD)/gen/column_const.svh)$(if $(filter $(1),$(SEARCH_FAULTS) $(EDGE_FAULTS)), $(LINE_SHARED))
 	mkdir -p $(UNIT_BUILD)/broken/$(1)
 	$(UNIT_REPLACE) $(2) "$(FAULT_OLD_$(1))" $(UNIT_BUILD)/broken/$(1)/$(notdir $(2)) "$(FAULT_NEW_$(1))"
 	$(UNIT_VERILATOR) $(6) --top-module $(3) -Mdir $(UNIT_BUILD)/broken/$(1)/obj -o tb \
@@ -252,8 +254,8 @@ endef
 
 $(foreach fault,$(BANK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/raster_bank.sv,tb_raster_bank,$(BANK_TB),rtl/smt_pkg.sv,$(BANK_INCLUDE),$(BANK_ARGS))))
 $(foreach fault,$(LANE_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,tb_lvds_rx_lane,$(LANE_TB),rtl/decoder_8b10b.sv,$(LANE_INCLUDE) $(LANE_VERILATOR_FLAGS),$(LANE_ARGS))))
-$(foreach fault,$(SEARCH_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_search_tb,$(SEARCH_TB),rtl/decoder_8b10b.sv,$(LANE_VERILATOR_FLAGS),)))
-$(foreach fault,$(EDGE_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_edge_tb,$(EDGE_TB),rtl/decoder_8b10b.sv,$(LANE_VERILATOR_FLAGS),)))
+$(foreach fault,$(SEARCH_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_search_tb,$(SEARCH_TB),rtl/decoder_8b10b.sv,$(LINE_INCLUDE) $(LANE_VERILATOR_FLAGS),)))
+$(foreach fault,$(EDGE_FAULTS),$(eval $(call unit_fault,$(fault),rtl/lvds_rx_lane.sv,lane_edge_tb,$(EDGE_TB),rtl/decoder_8b10b.sv,$(LINE_INCLUDE) $(LANE_VERILATOR_FLAGS),)))
 $(foreach fault,$(CLOCK_FAULTS),$(eval $(call unit_fault,$(fault),rtl/edge_start.sv,tb_clock_reset,rtl/bunch_holdover.sv rtl/reset_copy.sv rtl/clock_reset.sv $(CLOCK_TB),,$(CLOCK_VERILATOR_FLAGS),)))
 $(foreach fault,$(CODEC_FAULTS),$(eval $(call unit_fault,$(fault),rtl/decoder_8b10b.sv,codec_tb,$(CODEC_TB),rtl/encoder_8b10b.sv,,)))
 

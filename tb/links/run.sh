@@ -22,11 +22,11 @@ grep -q '^PASS primitives_tb' "$OUT/primitives_verilator.log"
 
 # ---- eye search of one lane, both simulators --------------------------------
 SEARCH_SOURCES="rtl/decoder_8b10b.sv rtl/lvds_rx_lane.sv tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv tb/links/lane_search_tb.sv"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb/links \
   --top-module lane_search_tb -Mdir "$OUT/search" $SEARCH_SOURCES > "$OUT/search_build.log"
 "$OUT/search/Vlane_search_tb" | tee "$OUT/search_verilator.log"
 grep -q '^PASS lane_search_tb' "$OUT/search_verilator.log"
 
-iverilog -g2012 -o "$OUT/search.vvp" -s lane_search_tb $SEARCH_SOURCES
+iverilog -g2012 -Itb/links -o "$OUT/search.vvp" -s lane_search_tb $SEARCH_SOURCES
 vvp -n "$OUT/search.vvp" | tee "$OUT/search_icarus.log"
 grep -q '^PASS lane_search_tb' "$OUT/search_icarus.log"
