@@ -2,6 +2,9 @@
 // lane_line.svh  Clocks, eye line and DELAYF trials of the lane testbenches
 // ----------------------------------------------------------------------------
 
+  // Included inside a lane testbench after its lane instance, because it
+  // uses the testbench's localparams, lane ports and instance names.
+
   int errors = 0;
 
   function automatic void fail(input string message);
