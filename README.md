@@ -427,6 +427,12 @@ clock) and `runs/2026-12-22-long-release.md`.
   `bunch_stop`, `lane_eye` and `sof_phase_2107` (a scratch run with a
   print added to the testbench), just ahead of their first BCR at slot
   310, so a slower stored-tap lock would make their seeds count-invalid.
+- **Lane testbenches.** `tb/links/lane_line.svh` holds the line model and
+  trial tracking of the eye search and edge trial testbenches, and its clock
+  start repeats that of `tb_lvds_rx_lane` and `tb_timing_commands`. The
+  search testbench's widened eye relies on running after the trial tracking
+  on the same MOVE or LOADN edge. `tb_dcfifo` prints different counts under
+  Verilator and Icarus and passes in both, which was not looked into.
 - **Seed stamp across unequal taps.** The seed stamp corrects the tap
   difference of the two bunch lanes rounded to whole bits, which is exact
   only when both lanes sample at the same point of their eyes. In one
