@@ -188,8 +188,9 @@ bunch clocks judged at the highest accepted reference, and seed 1 misses
 the system clock at 114.06 MHz. The committed seed was 1 until that run.
 The figures below come from that run, whose `make full` completed on
 `777d6a1`, and from `.ci/run` and `make long-runs` on `5f58323`, whose RTL
-is that of `4b9aa50`. The commits after `777d6a1` change run records and
-documents only.
+is that of `4b9aa50`. The commits after `777d6a1` change run records,
+documents and the lane testbenches only, and `.ci/run` passed again on
+`cd0d798`.
 
 Tube masks and occupancy are reached through the table windows of "Board
 Interface", section 2.6. `host/smt_update.py mask --station n --set L:T
@@ -243,7 +244,7 @@ The figures below are met on the commits named.
 | Coverage | 95.0% of RTL lines (5,401 of 5,685, target 90%), without the production-build cases | run 41 on `777d6a1` and `.ci/run` on `5f58323` |
 | Register protocol models | three models pass, eleven planted protocol faults found, among them a claim one cycle after the decision and a pick not corrected for the claim | `make model` and `make model-broken` on `5e1cbf9` |
 | Full-length runs | all seven pass with every lane searched from no stored tap, every candidate SOF at its crossing boundary (138 of them after a lock on the stored tap with its trial of tap 94), realignment lines equal to those of `97c262a` (`runs/2026-12-25-long-5f58323.md`) | `make long-runs` on `5f58323` |
-| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 19 min 47 s beside the routing of run 41: 38 of 38 planted faults, every unit testbench's own faults, `make pll-check`, `xcheck`, coverage 95.0%, the crossing scan with every crossing listed | `5f58323` |
+| Clean-clone CI | `.ci/run` with an empty HOME and 6 jobs passed in 19 min 47 s beside the routing of run 41, in 21 min 10 s on `73288f7` and in 21 min 37 s on `cd0d798`, which shares the code of the lane testbenches: 38 of 38 planted faults, every unit testbench's own faults, `make pll-check`, `xcheck`, coverage 95.0%, the crossing scan with every crossing listed | `5f58323`, `73288f7`, `cd0d798` |
 
 ### Open
 
@@ -268,7 +269,10 @@ The figures below are met on the commits named.
   cells.
 - **CI time.** `.ci/run` from a clean clone with an empty HOME and 6 jobs
   passed in 19 min 47 s on `5f58323`, beside the routing of run 41 and the
-  long runs, with the production build and its four cases. It passed in
+  long runs, with the production build and its four cases, in 21 min 10 s
+  on `73288f7` beside runs of the unit testbenches, and in 21 min 37 s on
+  `cd0d798` with the machine to itself, so the 20-minute aim is not met.
+  It passed in
   20 min 42 s on `c664ef0` and in 22 min 33 s on `b6db57a`, beside the
   routing of run 40. The table of stages
   below is from `f272b1a` and was not taken again. It passed in 16 min 2 s
